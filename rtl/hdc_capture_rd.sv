@@ -1,0 +1,41 @@
+// ============================================================================
+// hdc_capture_rd.sv  Capture reader, calibration domain
+// ============================================================================
+
+module hdc_capture_rd (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         rd_enable,
+  input  logic [8:0]   rd_addr,
+  input  logic [223:0] mem_rd_data,
+  output logic         mem_rd_enable,
+  output logic [8:0]   mem_rd_addr,
+  output logic [95:0]  rd_raw,
+  output logic [127:0] rd_cor
+);
+
+  logic read_pending;
+
+  // Macro ports are driven straight from the requester's registers
+  assign mem_rd_enable = rd_enable;
+  assign mem_rd_addr   = rd_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= rd_enable;
+    end
+  end
+
+  // Output registers beside the macros
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        rd_raw[12*lane +: 12] <= mem_rd_data[28*lane +: 12];
+        rd_cor[16*lane +: 16] <= mem_rd_data[28*lane + 12 +: 16];
+      end
+    end
+  end
+
+endmodule

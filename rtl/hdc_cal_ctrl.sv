@@ -34,7 +34,7 @@ module hdc_cal_ctrl (
   output logic [8:0] tone_bin,
   output logic [3:0] mu_shift,
   output logic       cal_active,
-  output logic       cal_abort_toggle,
+  output logic       cal_abort_event,
   output logic       enable_goertzel,
   output logic       enable_cordic,
   output logic       enable_normal,
@@ -156,7 +156,6 @@ module hdc_cal_ctrl (
       normal_start     <= 1'b0;
       solve_start      <= 1'b0;
       unit_abort       <= 1'b0;
-      cal_abort_toggle <= 1'b0;
       tone_bin         <= 9'd37;
       mu_shift         <= 4'd1;
     end else begin
@@ -173,7 +172,6 @@ module hdc_cal_ctrl (
         snap_req         <= 1'b0;
         commit_req       <= 1'b0;
         unit_abort       <= 1'b1;
-        cal_abort_toggle <= !cal_abort_toggle;
       end else begin
         case (state)
 
@@ -293,6 +291,33 @@ module hdc_cal_ctrl (
           end
         endcase
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Abort report
+  // --------------------------------------------------------------------------
+
+  // Each abort holds the report high for eight cycles, long enough for the
+  // register side to synchronize it. A level, not a toggle, so that a
+  // calibration reset never shows as an abort there.
+  logic [2:0] abort_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abort_hold <= 3'd0;
+    end else if (abort_now) begin
+      abort_hold <= 3'd7;
+    end else if (abort_hold != 3'd0) begin
+      abort_hold <= abort_hold - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cal_abort_event <= 1'b0;
+    end else begin
+      cal_abort_event <= abort_now || (abort_hold != 3'd0);
     end
   end
 

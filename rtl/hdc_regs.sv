@@ -33,7 +33,7 @@ module hdc_regs #(
   input  logic                      commit_pending,
   input  logic                      load_busy,
   input  logic                      cal_active,
-  input  logic                      cal_abort_toggle,
+  input  logic                      cal_abort_event,
   output logic                      cal_run,
   output logic [8:0]                tone_bin,
   output logic [3:0]                mu_shift,
@@ -194,11 +194,11 @@ module hdc_regs #(
     .q     (active_sync)
   );
 
-  // The toggle is tracked through a register reset, so a reset shows no abort
+  // The report is tracked through a register reset, so a reset shows no abort
   hdc_sync_bit #(.RESET_VALUE(1'b0)) u_cal_abort_sync (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     (cal_abort_toggle),
+    .d     (cal_abort_event),
     .q     (abort_sync)
   );
 
@@ -206,7 +206,7 @@ module hdc_regs #(
     abort_last <= abort_sync;
   end
 
-  assign abort_event = abort_sync ^ abort_last;
+  assign abort_event = abort_sync & ~abort_last;
 
   // An event in the cycle of a clearing write stays set
   assign irq_set   = {cal_drop, bin_error, abort_event, iter_done};

@@ -414,7 +414,7 @@ module taimen_hdc #(
   logic       commit_req;
   logic       commit_ack;
   logic       cal_active;
-  logic       cal_abort_toggle;
+  logic       cal_abort_event;
 
   hdc_cal_ctrl u_cal_ctrl (
     .clk               (cal_clk_root),
@@ -448,7 +448,7 @@ module taimen_hdc #(
     .tone_bin          (cal_tone_bin),
     .mu_shift          (cal_mu_shift),
     .cal_active        (cal_active),
-    .cal_abort_toggle  (cal_abort_toggle),
+    .cal_abort_event  (cal_abort_event),
     .enable_goertzel   (enable_goertzel),
     .enable_cordic     (enable_cordic),
     .enable_normal     (enable_normal),
@@ -514,7 +514,7 @@ module taimen_hdc #(
     .commit_pending   (commit_pending),
     .load_busy        (load_busy),
     .cal_active       (cal_active),
-    .cal_abort_toggle (cal_abort_toggle),
+    .cal_abort_event (cal_abort_event),
     .cal_run          (cal_run),
     .tone_bin         (tone_bin),
     .mu_shift         (mu_shift),

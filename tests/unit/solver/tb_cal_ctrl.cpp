@@ -97,6 +97,8 @@ Unit measure;
 Unit normal;
 Unit solve;
 int aborts = 0;
+int abort_reports = 0;
+int abort_level = 0;
 
 void tick() {
   dut->cap_busy = writer.busy();
@@ -127,6 +129,8 @@ void tick() {
   const int s_start = dut->solve_start;
   const int abort = dut->unit_abort;
   aborts += abort;
+  abort_reports += dut->cal_abort_event && !abort_level;
+  abort_level = dut->cal_abort_event;
 
   dut->clk = 1;
   dut->eval();
@@ -206,7 +210,7 @@ int main() {
 
   // Sample clock stop mid-capture (case 1)
   run_until([] { return writer.state == 1; }, 2000);
-  int toggle = dut->cal_abort_toggle;
+  int reports = abort_reports;
   const int commits = store_commit.events;
   writer.cleared = true;
   dut->smp_stop_seen = 1;
@@ -214,7 +218,7 @@ int main() {
   tick();
   dut->cal_stop_req = 1;
   ok = run_until([] { return dut->cal_stop_ack == 1; }, 200);
-  check(ok && dut->cal_abort_toggle != toggle && !dut->cal_active,
+  check(ok && abort_reports != reports && !dut->cal_active,
         "sample clock stop in capture: abort, then stop acknowledged");
   dut->cal_stop_req = 0;
   run_until([] { return dut->cal_stop_ack == 0; }, 50);
@@ -229,7 +233,7 @@ int main() {
 
   // Register reset during solve (case 2)
   run_until([] { return solve.remaining > 0; }, 2000);
-  toggle = dut->cal_abort_toggle;
+  reports = abort_reports;
   const int commits_2 = store_commit.events;
   const int aborts_2 = aborts;
   dut->reg_reset_seen = 1;
@@ -237,7 +241,7 @@ int main() {
   tick();
   dut->reg_reset_seen = 0;
   tick();
-  check(dut->cal_abort_toggle != toggle && aborts == aborts_2 + 1 && solve.remaining == 0 &&
+  check(abort_reports != reports && aborts == aborts_2 + 1 && solve.remaining == 0 &&
             !dut->commit_req,
         "register reset in solve: abort pulse, no commit request");
   ok = run_until([=] { return store_commit.events == commits_2 + 1; }, 2000);
@@ -245,21 +249,21 @@ int main() {
 
   // Sample reset: aborts in capture, not after it
   run_until([] { return writer.state == 1; }, 2000);
-  toggle = dut->cal_abort_toggle;
+  reports = abort_reports;
   dut->smp_reset_seen = 1;
   tick();
   tick();
   dut->smp_reset_seen = 0;
   tick();
-  check(dut->cal_abort_toggle != toggle, "sample reset during capture aborts");
+  check(abort_reports != reports, "sample reset during capture aborts");
   run_until([] { return normal.remaining > 0; }, 2000);
-  toggle = dut->cal_abort_toggle;
+  reports = abort_reports;
   dut->smp_reset_seen = 1;
   tick();
   tick();
   dut->smp_reset_seen = 0;
   ok = run_until([] { return solve.starts > 0 && solve.remaining > 0; }, 200);
-  check(ok && dut->cal_abort_toggle == toggle, "sample reset after capture does not abort");
+  check(ok && abort_reports == reports, "sample reset after capture does not abort");
 
   // Calibration reset with the writer done: old done never taken (case 4)
   run_until([] { return writer.done() == 1; }, 4000);

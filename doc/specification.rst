@@ -1,0 +1,1064 @@
+=========================
+Taimen-HDC specification
+=========================
+
+1 Design
+========
+
+Taimen-HDC corrects the harmonic distortion of a 1.0 GS/s converter. The
+converter delivers eight 12-bit samples (lanes 0 to 7, one per phase) every
+125 MHz sample cycle. The evaluator applies each lane's inverse polynomial and
+sends eight 16-bit corrected samples to the down-converter at the same
+rate. With a reference tone injected, a calibration engine on its own clock
+captures 512 cycles of raw and corrected samples, measures the residual
+harmonics of each phase, solves for a coefficient update and commits the new
+set to all lanes at one sample edge.
+
+The block is one hardened level, ``taimen_hdc``, implemented flat in IHP
+SG13G2. Its only parameter is ``ORDER``, the highest power corrected (legal
+3 to 6). Every lane has N = ``ORDER`` - 1 coefficients, c\ :sub:`2` to
+c\ :sub:`ORDER`. The delivered block is built at ``ORDER`` = 3, the value
+whose synthesized size is nearest the planned 115,000 cells (section 13.1).
+Figures in this document are for the planned ``ORDER`` = 5 unless a formula
+or a table by ``ORDER`` is given.
+
+The block contains the units in the table below. Each module is one file in
+``rtl/`` of the same name.
+
+===================  ==================================  =====  =====================================================
+Unit                 Modules                             Clock  Function
+===================  ==================================  =====  =====================================================
+Evaluator            hdc_evaluator, 8 x hdc_eval_lane    smp    Horner evaluation per lane, two coefficient banks
+Capture              hdc_capture_wr, hdc_capture_rd      smp,   512-cycle capture into seven macros, read-back
+                                                         cal
+Goertzel bank        hdc_goertzel_bank,                  cal    Bins of the residual and of each raw-sample power
+                     8 x hdc_goertzel_engine
+CORDIC               hdc_cordic                          cal    cos and sin of each harmonic angle
+Normal equations     hdc_normal_eq                       cal    Per-phase normal-equation terms
+Solver               hdc_solver                          cal    LDL\ :sup:`T` solve, damped update into staging bank
+Calibration control  hdc_cal_ctrl                        cal    Iteration sequence, aborts, clock-stop handshake
+Coefficient store    hdc_coef_store                      reg    Committed set, snapshot, commit, loads
+Register file        hdc_regs                            reg    AXI4-Lite slave and software registers
+Clock and reset      hdc_clk_rst                         all    Root muxes, reset synchronizers, cross-domain flags
+===================  ==================================  =====  =====================================================
+
+SRAMs, clock gates, clock muxes and synchronizers are used only through the
+wrappers hdc_sram_2p_512x32, hdc_sram_1p_512x64, hdc_sram_1p_256x48,
+hdc_clock_gate, hdc_clock_mux, hdc_sync_bit and hdc_reset_sync. Every unit has
+its own clock gate. The ports, the register map and the programming sequence
+are given in the Taimen-HDC interface document.
+
+Calibration is iterative. Every iteration measures the residual with the
+current set applied and makes one damped Gauss-Newton update,
+c = c + mu dc with mu = 2\ :sup:`-d`. Within an iteration each phase's N x N
+system is solved directly, because its columns are nearly parallel for a pure
+tone (x\ :sup:`3` and x\ :sup:`5` are about 11 degrees apart), and relaxation
+sweeps would leave most of the error.
+
+
+2 Number formats
+================
+
+All datapath quantities are two's complement fixed point, as listed in the
+table below. Value is the real number that the integer code represents.
+
+==============================  =====  ===================  ====================================
+Quantity                        Width  Format               Value
+==============================  =====  ===================  ====================================
+Sample x (converter lane)       12     signed               X / 2\ :sup:`11`
+Corrected y (output lane)       16     signed               Y / 2\ :sup:`15`
+Coefficient c\ :sub:`k`         18     signed               C / 2\ :sup:`17`, range [-1, 1)
+Power p\ :sub:`k`               16     signed               P / 2\ :sup:`15`
+Goertzel state                  36     signed, wraps        S / 2\ :sup:`17`
+Goertzel coefficient K          18     signed               K / 2\ :sup:`16` (K = 2 cos w)
+CORDIC cos, sin                 18     signed               / 2\ :sup:`16`
+Bin re, im                      32     signed, saturated    / 2\ :sup:`17`
+Normal-equation term            48     signed, saturated    sum of bin products / 2\ :sup:`16`
+==============================  =====  ===================  ====================================
+
+Two operators are used throughout. rnd(a, n) = (a + 2\ :sup:`n-1`) >>> n for
+n >= 1, an arithmetic shift that rounds half up, and rnd(a, 0) = a.
+sat_w(v) clamps v to the signed w-bit range, and wrap_w(v) keeps the low w
+bits as a signed value.
+
+
+3 Evaluator
+===========
+
+3.1 Arithmetic
+--------------
+
+Every lane evaluates y = x + c\ :sub:`2` x\ :sup:`2` + ... +
+c\ :sub:`ORDER` x\ :sup:`ORDER` in Horner form with the active bank's
+coefficients C\ :sub:`k`. The result is bit exact to the following sequence::
+
+    T   = sign_extend_20(C_ORDER)
+    for k = ORDER-1 down to 2:
+        T = sat_20(C_k + rnd(X * T, 11))        20-bit, value T / 2^17
+    X2  = X * X                                 23-bit unsigned, value / 2^22
+    Y17 = (X <<< 6) + rnd(X2 * T, 22)           value / 2^17
+    Y   = sat_16(rnd(Y17, 2))
+
+With every coefficient zero (the identity set) the output is the input
+scaled to 16 bits.
+
+3.2 Pipeline and latency
+------------------------
+
+The lane pipeline has an input register, ``ORDER`` - 1 multiply-add steps of
+exactly two sample cycles each, and an output register that rounds and
+saturates. The corrected sample for the input taken at sample edge E is on
+cor_data after edge E + 2 ``ORDER`` - 1. A testbench that drives at one edge
+and samples at a later edge sees it 2 ``ORDER`` edges after it was driven
+(10 at ``ORDER`` = 5). The limit is 2 ``ORDER`` + 2, so a step can never take a
+third cycle. X, X\ :sup:`2`, the valid bit and the bank select travel with the
+data, and every step reads its coefficient from the bank named by the bank
+bit of its own stage. Every output sample is thus computed with exactly one
+coefficient set, and all eight lanes change set at the same input sample.
+
+In each step the first cycle forms the product and the second adds the
+coefficient, rounds and saturates. The rounding constant and the coefficient
+are added in one carry-propagate adder, because rnd(p, 11) + C equals
+(p + 2\ :sup:`10` + C 2\ :sup:`11`) >> 11 for any p. The stages at
+``ORDER`` = 5 are given in the table below, where stage s is the register
+written at edge E + s. Every other order adds or removes a pair of Horner
+stages.
+
+=====  ====================================================  =======
+Stage  Content                                               Bits
+=====  ====================================================  =======
+0      X (input register), bank bit                          12 + 1
+1      X C\ :sub:`5` (bits 31 to 10 kept), X\ :sup:`2`       22 + 22
+2      T = sat_20(C\ :sub:`4` + rnd(X T, 11))                20
+3      X T                                                   22
+4      T = sat_20(C\ :sub:`3` + rnd(X T, 11))                20
+5      X T                                                   22
+6      T = sat_20(C\ :sub:`2` + rnd(X T, 11))                20
+7      X\ :sup:`2` T (bits 43 to 21 kept)                    23
+8      Y17 = (X <<< 6) + rnd(X\ :sup:`2` T, 22)              22
+9      Y = sat_16(rnd(Y17, 2)), raw X (output register)      16 + 12
+=====  ====================================================  =======
+
+X\ :sup:`2` is stored in 22 bits, without bit 1, which is always 0 for a
+square.
+
+The output stage also feeds the capture writer: cap_raw (the X of the same
+sample, packed like adc_data), cap_cor (equal to cor_data) and cap_valid
+(equal to cor_valid).
+
+3.3 Output valid
+----------------
+
+cor_valid is 0 while the sample control reset (section 10.1) is asserted.
+After release, cor_valid is 1 for an output sample only if that sample entered
+the pipeline while the domain was running and after the first bank flip since
+the release. A sample that enters at the edge of that flip still uses the old
+bank and is marked invalid. After a reset or a clock restart cor_valid
+therefore rises when the reloaded set first reaches the output. cor_data is
+not defined while cor_valid is 0.
+
+The valid bit runs in a shift register of 2 ``ORDER`` stages beside the
+lanes, reset by the sample control reset. cor_valid and cap_valid are both
+its last stage.
+
+
+4 Coefficient store, commit and reload
+======================================
+
+4.1 Store and bus packing
+-------------------------
+
+The coefficient store in the register domain holds the committed set of
+8 lanes x N coefficients of 18 bits, reset to 0 (the identity set). The store, the
+staging bank of the solver and the software shadow registers share one bus
+packing. Coefficient k (2 to ``ORDER``) of lane l is at bits
+[((l N) + (k - 2)) 18 +: 18], for a width of 8 N 18 bits (576 at
+``ORDER`` = 5).
+
+The store changes at exactly three events:
+
+* a software commit, which copies the shadow registers into the store,
+* an accepted calibration commit, which copies the staging bank,
+* a register reset, which clears it to the identity set.
+
+Either commit is deferred while a load or a snapshot handshake is in
+progress, because the store must stay unchanged from the rise of load_req to
+the fall of load_ack and for the whole of a snapshot. The store serves one
+load handshake and one calibration handshake at a time. A load may run while
+a snapshot or commit handshake is open, since a load does not change the
+store. In an idle cycle the store serves the requests in the order of the
+table below.
+
+========  ===========================================  ===========================
+Priority  Condition                                    Action
+========  ===========================================  ===========================
+1         load wanted, or synchronized need_load       raise load_req
+2         software commit pending                      store = shadow, sw_dirty = 1
+3         synchronized commit_req                      accept or drop, commit_ack
+4         synchronized snap_req                        sw_dirty = 0, snap_ack
+========  ===========================================  ===========================
+
+Every store change marks a load wanted. The shadow registers are copied when
+the software commit is applied, not when COMMIT is written. A snapshot is
+granted only after every pending software commit has been applied and loaded,
+and a calibration commit that meets a pending software commit is dropped.
+
+4.2 Loads into the evaluator
+----------------------------
+
+The evaluator always loads from the store. After every store change, and
+whenever the synchronized need_load is 1, the store runs one four-phase load:
+load_req rises, the store waits for the synchronized load_ack to rise, drops
+load_req and waits for load_ack to fall. After a register reset the load of
+the identity set starts without a request from software.
+
+The evaluator side of the load runs in the sample domain as follows.
+
+1. Idle. When the synchronized load_req is 1 and the register-reset flag
+   smp_reg_reset_seen is 0, the whole store bus is copied into the inactive
+   bank of every lane at one edge (E).
+2. Wait. Five more edges (E + 1 to E + 5) follow. If smp_reg_reset_seen is 1
+   or the synchronized load_req is 0 at any of them, the load is dropped
+   without a flip.
+3. Flip. At E + 5, if nothing was dropped, bank_sel flips, load_ack rises and
+   need_load clears.
+4. Acknowledge. load_ack stays 1 until the synchronized load_req is 0, then
+   falls. A dropped load keeps load_ack at 0 and waits for load_req to fall.
+
+need_load is a sample-domain register with reset value 1, so it asks for a
+load after every sample reset and every sample-clock restart. The coefficient
+banks have no reset. bank_sel resets to 0.
+
+The store bus crosses to the sample domain as data qualified by this
+handshake. load_req rises one register cycle after the store changes and
+reaches the state machine three sample edges later, so the bus has been
+stable for at least two sample periods at the copy edge. A copy never
+overwrites a bank that samples in flight still read. The last coefficient
+read of a sample is at most seven edges after it entered, while a second load
+needs four synchronizer passes after a flip, never fewer than 16 sample
+edges. A load takes about ten register cycles while the sample clock runs.
+
+The five edges between copy and flip cover the register-reset flag. A
+register reset that corrupts the copied set reaches smp_reg_reset_seen through
+its two synchronizers within three edges after the copy, and is still seen
+before E + 5 with one extra cycle of metastability. The banks have no reset
+and change only at a copy, through a load enable that synthesis turns into a
+clock gate.
+
+4.3 Reapply after a restart
+---------------------------
+
+After a sample-clock restart or a sample reset, the last committed set must be
+applied again within 64 sample cycles of the release. smp_clk_valid low clears
+the sample control reset at once, which sets need_load and clears load_ack.
+The store sees need_load within three register cycles, even while smp_clk is
+stopped, and raises load_req. The time from the release to the first valid
+output is given in the table below, in sample cycles, for a restart with the
+request already raised (usual) and for one where the store first finishes a
+load it had open (worst case).
+
+=======================================  ==========  ==========
+Step                                     Usual       Worst case
+=======================================  ==========  ==========
+Reset release (hdc_reset_sync)           2           2
+Store finishes an open load              0           5
+Store sees need_load, raises request     0           10
+Request synchronized, copy               3           3
+Wait, flip                               5           5
+Flip to valid output (2 ``ORDER``)       10 to 12    10 to 12
+Total                                    20 to 22    35 to 37
+=======================================  ==========  ==========
+
+The worst case is 37 sample cycles at ``ORDER`` = 6. A simulation of the top
+at ``ORDER`` = 5 gave 10 cycles to the flip and 20 to the first valid output
+after a stop with the request already raised. The clock-stop run measures the
+worst case over its restarts (reapply_cycles).
+
+4.4 Snapshot and calibration commit
+-----------------------------------
+
+Calibration works on a copy of the store and returns its result through two
+four-phase handshakes. The request comes from the calibration domain and the
+acknowledge from the register domain, and each side synchronizes the other
+side's level with hdc_sync_bit.
+
+* Snapshot. Calibration raises snap_req. The store waits until no load is in
+  progress or wanted, clears sw_dirty, raises snap_ack and holds the store
+  unchanged until snap_req falls. On the synchronized snap_ack, calibration
+  copies the store into its staging bank at one calibration edge and drops
+  snap_req.
+* Commit. Calibration raises commit_req with the staging bank held. When the
+  store is idle and sees the synchronized commit_req, it copies the staging
+  bank into the store at one register edge if sw_dirty is 0, counts the
+  iteration (ITER_COUNT + 1) and raises ITER_DONE. If sw_dirty is 1 the commit
+  is dropped and CAL_DROP is raised. In both cases commit_ack is held until
+  commit_req falls.
+
+sw_dirty is a register-domain bit with reset value 1. It is set by a software
+commit and by a register reset and cleared at a snapshot. A calibration result
+computed against a set that software or a reset has since replaced is thus
+never committed.
+
+The store and staging buses cross between the calibration and register
+domains as data, timed as synchronous paths. Each is held by its handshake
+while the other side copies it, and the staging bank has no reset, so a
+calibration reset cannot change it under a commit.
+
+
+5 Capture
+=========
+
+The capture writer (sample domain) stores 512 consecutive output samples, raw
+and corrected, into the seven capture macros. Its reset is the sample control
+reset, so a sample reset or a sample-clock stop returns it to idle at once and
+asynchronously. Its states are listed in the table below.
+
+=====  ====================================================================
+State  Behaviour
+=====  ====================================================================
+IDLE   Goes to ARM on the synchronized cap_req = 1.
+ARM    Waits for cap_valid = 1, then writes word 0 from the current sample
+       and goes to WRITE.
+WRITE  Writes one word per sample cycle, words 0 to 511 from consecutive
+       cycles, then goes to DONE.
+DONE   Holds until the synchronized cap_req is 0, then goes to IDLE.
+=====  ====================================================================
+
+In ARM and WRITE a synchronized cap_req of 0 aborts the capture and returns
+the writer to IDLE, and a write already in flight completes at that edge.
+cap_busy (state not IDLE) and cap_done (state DONE) are registered outputs.
+cap_req passes one hdc_sync_bit in the writer.
+
+A capture word is loaded into the write registers at one edge and written by
+the macros at the next. The writer's timing in sample cycles is given in the
+table below.
+
+===================  =========================================================
+Edge                 Event
+===================  =========================================================
+E0                   synchronized cap_req seen in IDLE, state ARM, cap_busy
+                     rises
+first cap_valid      word 0 loaded into the write registers, state WRITE
+next 511 edges       words 1 to 511 loaded, one per edge
+next edge            word 511 written, state DONE, cap_done rises
+===================  =========================================================
+
+Calibration control raises cap_req only when its synchronized cap_busy is 0.
+Its synchronizers of cap_busy and cap_done have no reset, so they keep the
+true level of the writer through a calibration reset. The capture is taken as
+complete on the synchronized cap_done = 1 while cap_req is 1, and cap_req then
+falls. The capture is read only after that, so the write and read ports never
+work on the macros at the same time.
+
+The reader (calibration domain) passes rd_enable and rd_addr of cycle t
+straight to the seven macros, which read at edge t + 1. The data are
+registered beside the macro at edge t + 2, so rd_raw and rd_cor are valid in
+cycle t + 2 (read latency 2) and hold until the next read.
+
+
+6 Calibration arithmetic
+========================
+
+6.1 Tone and harmonics
+----------------------
+
+The tone bin m (TONE_BIN) is odd, so that no harmonic folds onto another or
+onto DC. For harmonic h = 2 to ``ORDER`` the bin index is
+a\ :sub:`h` = (h m) mod 512 and the angle is w\ :sub:`h` =
+2 pi a\ :sub:`h` / 512. The arithmetic of every calibration unit is bit exact
+with the reference model.
+
+6.2 CORDIC
+----------
+
+hdc_cordic computes cos w and sin w as 18-bit values / 2\ :sup:`16` in
+circular rotation mode, one iteration per cycle, starting from y = 0 and
+x = 1 / A\ :sub:`n` as described in *Co-Procesador Matemático de Funciones
+Trigonométricas en un Sistema Embebido Basado en FPGA*, sections 2.2 and 2.3.
+The angle input is the bin index a (9 bits), and the rotation works on the
+first quadrant, a[6:0]. The fixed-point formats are given in the table below.
+
+===========  =====  =================================================
+Quantity     Width  Value
+===========  =====  =================================================
+x, y         22     signed, / 2\ :sup:`20`
+z            24     signed, turns / 2\ :sup:`24`
+Start x      22     636751 = round(2\ :sup:`20` / A\ :sub:`18`)
+Start z      24     a[6:0] << 15
+Iterations   18     i = 0 to 17
+===========  =====  =================================================
+
+The arctangent table holds round(atan(2\ :sup:`-i`) / (2 pi) x
+2\ :sup:`24`) for i = 0 to 17: 2097152, 1238021, 654136, 332050, 166669,
+83416, 41718, 20860, 10430, 5215, 2608, 1304, 652, 326, 163, 81, 41, 20.
+
+Each iteration takes d = +1 when z >= 0 and d = -1 otherwise, and computes
+x' = x - d (y >>> i), y' = y + d (x >>> i) and z' = z - d atan\ :sub:`i`.
+After the last iteration c = (x + 8) >>> 4 and s = (y + 8) >>> 4. The
+quadrant a[8:7] then maps (c, s) to the 18-bit outputs as given in the table
+below.
+
+========  ======  ======
+Quadrant  COS     SIN
+========  ======  ======
+0         c       s
+1         -s      c
+2         -c      -s
+3         s       -c
+========  ======  ======
+
+Over all 512 angles the error is at most 1 LSB (2\ :sup:`-16`). done is
+asserted 20 cycles after start, and the outputs hold until the next start. A
+start during a rotation restarts it. The Goertzel bank forms
+K = sat_18(2 COS).
+
+6.3 Goertzel bank
+-----------------
+
+Engine l of hdc_goertzel_bank serves lane l, which is phase l of the
+converter. There is one pass per harmonic h. In every pass each engine runs
+``ORDER`` recurrences r = 0 to ``ORDER`` - 1 over the 512 samples n of the
+capture. The recurrence inputs are the corrected sample (v\ :sub:`0` = Y) and
+the raw-sample powers (v\ :sub:`r` = p\ :sub:`r+1` for r >= 1)::
+
+    p_2 = sat_16(rnd(X * X, 7))
+    p_k = sat_16(rnd(p_(k-1) * X, 11))           k = 3 .. ORDER
+
+    s   = wrap_36((v <<< 2) + rnd(K * s1, 16) - s2)      s1 = s2 = 0 at n = 0
+
+    after n = 511, s1 = s[511] and s2 = s[510]:
+    re  = sat_32(s1 - rnd(COS * s2, 16))
+    im  = sat_32(rnd(SIN * s2, 16))
+
+Every engine has two recurrence slots, each with one 18 x 36 multiplier for
+the K s1 product. With C = ceil(``ORDER`` / 2), slot 0 runs recurrences 0 to
+C - 1 and slot 1 the others. Recurrence r of sample n enters its multiplier
+at pass cycle (n + 1) C + r. The product is registered, the next cycle adds
+4 v and subtracts s2, and the result returns to the multiplier C cycles later
+through a ring of C - 1 state registers. The loop therefore has C cycles per
+step.
+
+The capture is read at pass cycle n C and the sample registers load at
+n C + 2. Powers p\ :sub:`2` to p\ :sub:`C+1` are formed by one 16 x 12
+multiplier, one per cycle from n C + 3, and the remaining powers by a second
+multiplier from a copy of the sample taken at n C + C + 2. p\ :sub:`2` is
+formed as rnd(16 X X, 11), which equals rnd(X X, 7), so both multipliers share
+one rounding and saturation path.
+
+After sample 511 every recurrence makes two more trips around its ring, the
+first for re and the second for im, on the same multiplier. The bins leave the
+slots at pass cycles 514 C + 1 + r into a shift buffer of ``ORDER`` words per
+engine. During the first 8 ``ORDER`` cycles of the next pass the buffers
+shift through engine 0 into the bins memory, lane by lane with r ascending.
+After the last pass the same unload runs alone. The CORDIC for harmonic h + 1
+is started at the beginning of pass h, and its result is taken into K, COS
+and SIN at the beginning of pass h + 1.
+
+A pass takes 514 C + ``ORDER`` + 1 cycles. A measurement adds 21 cycles for
+the first CORDIC result, the unload after the last pass and two cycles of
+hand-over. The cycles from start to done, as measured in the unit testbench,
+are given in the table below.
+
+=========  =====  ===========  ===========
+``ORDER``  C      Pass         Measurement
+=========  =====  ===========  ===========
+3          2      1,032        2,111
+4          2      1,033        3,154
+5          3      1,548        6,255
+6          3      1,549        7,816
+=========  =====  ===========  ===========
+
+6.4 Normal equations
+--------------------
+
+For phase l, let P\ :sub:`h,i` be the bin of recurrence r = i + 1 (the
+column of c\ :sub:`i+2`) and E\ :sub:`h` the bin of recurrence r = 0, with
+i, j = 0 to N - 1. hdc_normal_eq forms::
+
+    A_ij = sat_48(rnd(sum over h of (P_re_i * P_re_j + P_im_i * P_im_j), 16))
+    b_i  = sat_48(rnd(sum over h of (P_re_i * E_re   + P_im_i * E_im  ), 16))
+
+The sums over h = 2 to ``ORDER`` are exact and are rounded once. The term
+order t runs through the upper triangle of A row by row, (0,0), (0,1) to
+(0,N-1), (1,1) to (N-1,N-1), and then b\ :sub:`0` to b\ :sub:`N-1`, for
+T = N(N+1)/2 + N terms per phase (14 at ``ORDER`` = 5).
+
+For every phase, term and harmonic the unit reads the first bin of the term
+and then its second (P\ :sub:`j` for A, E for b), in term order. The bins
+output is registered. The real parts are multiplied when the second word
+arrives and the imaginary parts one cycle later, in one 32 x 32 multiplier
+with a registered product. A 72-bit accumulator sums the 2 (``ORDER`` - 1)
+products of a term exactly, and the term is rounded, saturated and written
+to the terms memory. The bins memory is read in every cycle, so a run takes
+16 (``ORDER`` - 1) T + 8 cycles, as measured and given in the table below.
+
+=========  ====  ======
+``ORDER``  T     Cycles
+=========  ====  ======
+3          5     168
+4          9     440
+5          14    904
+6          20    1,608
+=========  ====  ======
+
+6.5 Solver and update
+---------------------
+
+hdc_solver solves A dc = -b for each phase in a small floating-point format
+with truncation, which the reference model and the RTL share bit for bit. A
+value is a sign, a 32-bit magnitude m and a 10-bit two's complement exponent
+e, with the value (-1)\ :sup:`s` m 2\ :sup:`e`. A non-zero magnitude always
+has bit 31 set, and zero is stored as all zeros. The operations are defined in
+the table below.
+
+==========  ====================================================================
+Operation   Definition
+==========  ====================================================================
+Convert     48-bit term t: m is abs(t) shifted so that bit 31 holds the leading
+            one (truncated), e = bitlength(abs(t)) - 32
+Multiply    p = m\ :sub:`a` m\ :sub:`b` (64 bits). If p[63] is 1, m = p[63:32]
+            and e = e\ :sub:`a` + e\ :sub:`b` + 32, otherwise m = p[62:31] and
+            e = e\ :sub:`a` + e\ :sub:`b` + 31
+Add         Operands ordered by (e, m). The smaller magnitude, extended by 3
+            guard bits, is shifted right by the exponent difference (to zero
+            beyond 35) and added or subtracted. The sum is normalized to 32
+            bits by truncation, e = e\ :sub:`large` + bitlength(sum) - 35
+Reciprocal  q = floor(2\ :sup:`63` / m) by restoring division in 33 steps. If
+            q = 2\ :sup:`32`, m = 2\ :sup:`31` and e = -e - 62, otherwise
+            m = q and e = -e - 63
+To dc       dc = rnd(+-m, -(e + 17)) saturated to 24 bits, 0 when
+            e + 17 < -33, saturated when e + 17 >= 0
+==========  ====================================================================
+
+A multiply-accumulate step acc = acc - P Q is normalized by truncation after
+the multiply and after the add. The steps follow the reference model in order:
+
+1. left-looking LDL\ :sup:`T`, with scratch v\ :sub:`k` =
+   L\ :sub:`jk` D\ :sub:`k`, pivot D\ :sub:`j`, reciprocal R\ :sub:`j` =
+   1 / D\ :sub:`j` and column L\ :sub:`ij` = (A\ :sub:`ji` - sum of
+   L\ :sub:`ik` v\ :sub:`k`) R\ :sub:`j`,
+2. forward substitution of -b,
+3. back substitution, with R\ :sub:`i` folded into the first step of each
+   row, giving y,
+4. the residual r = -b - A y, from the original terms read again from the
+   terms memory,
+5. the same substitutions on r, giving z, and y = y + z.
+
+A pivot that is zero or negative ends the phase without an update, so its
+coefficients are unchanged. The update of coefficient k of phase l is damped
+and written into the staging bank::
+
+    c_new = sat_18(c + rnd(dc, d))          d = MU_SHIFT latched at the snapshot
+
+with dc in coefficient LSBs (2\ :sup:`-17`). The staging bank has no reset
+and is written only by the snapshot copy and by the update.
+
+The 32-bit magnitude was set by accuracy. Against a double-precision solve of
+the same terms (tones of amplitude 0.9 and 0.5 with random distortion, 24
+systems per case) the worst difference in dc is below 0.5 LSB at every
+``ORDER``, which is the final rounding, and the model test allows 0.75 LSB. A
+24-bit magnitude gave 3 to 5 LSB at ``ORDER`` = 6. The refinement sweep
+changes dc by less than a quarter of an LSB on these systems.
+
+The datapath has one 32 x 16 multiplier used for two cycles per product and a
+three-stage adder (align, add, normalize). Operations pass a nine-stage
+pipeline (term address, macro read, term magnitude, operand read and term
+normalization, two multiply stages, three add stages). A new operation issues
+every three cycles, which keeps an accumulation chain in step, and waits while
+an older operation in the first five stages writes one of its sources. The
+reciprocal uses the restoring divider, one quotient bit a cycle, after the
+pipeline has drained. The update takes five cycles per coefficient. The
+register file holds N(N+1)/2 values of L and D and N each of the reciprocals,
+the scratch vector and the solution. The cycles from start to done for eight
+phases with positive pivots, as measured in the unit testbench, are given in
+the table below.
+
+=========  ======
+``ORDER``  Cycles
+=========  ======
+3          1,632
+4          2,736
+5          4,200
+6          6,000
+=========  ======
+
+6.6 Calibration reference cases
+-------------------------------
+
+The calibration run checks the result of ITER = 2 iterations with
+MU_SHIFT = 0 from the identity set. The stimulus is a tone at bin 37 of the
+lane sequence at 0.9 of full scale, with its own polynomial distortion in
+every lane, quantized to 12 bits and repeated with a period of 512 cycles. The
+expected set is the reference model's result with the capture starting at
+offset 0 of the stimulus. Because the capture may start at any offset, the
+tolerance is twice the largest change of any coefficient over the offsets
+0, 16, ..., 496, plus 2 LSB. At ``ORDER`` = 6 the even coefficients c\ :sub:`4`
+and c\ :sub:`6` move by up to about 120 LSB with the offset, along the
+nearly parallel directions of x\ :sup:`2`, x\ :sup:`4` and x\ :sup:`6`, so
+the tolerance there is wide.
+
+
+7 Calibration sequence and cycle budget
+=======================================
+
+hdc_cal_ctrl runs one iteration after another while the synchronized CAL_RUN
+is 1. An iteration starts from IDLE only when the synchronized writer busy and
+done, both synchronized store acknowledges and the three flags are 0, and no
+stop is requested. It runs the steps below.
+
+1. SNAP: snapshot handshake (snap_req until the synchronized snap_ack, then
+   snap_load, MU_SHIFT and TONE_BIN latched, snap_req dropped and the
+   acknowledge awaited low).
+2. CAPTURE: cap_req is raised and the synchronized cap_done is awaited.
+3. CAPTURE_END: cap_req falls and the sequence continues at once.
+4. MEASURE: the Goertzel bank runs all passes, the CORDIC included.
+5. NORMAL: normal-equation terms.
+6. SOLVE: solve and damped update into the staging bank.
+7. COMMIT: commit handshake, then the next iteration or IDLE.
+
+In the interface that the units share, start, abort and done are one-cycle
+pulses and busy is a level. An abort returns the unit to idle with
+its SRAM enables low. Each unit's clock-gate enable comes from hdc_cal_ctrl
+and covers the cycles of start and abort.
+
+An iteration must take fewer than 18,000 calibration cycles. The table below
+gives the budget in calibration cycles. Measure, normal equations and solver
+are the unit testbench counts of section 6. The other steps (snapshot 10,
+capture 560, commit 10) are planned.
+
+=========  =======  ======  ======  =====  ======
+``ORDER``  Measure  Normal  Solver  Other  Total
+=========  =======  ======  ======  =====  ======
+3            2,111     168   1,632    580   4,491
+4            3,154     440   2,736    580   6,910
+5            6,255     904   4,200    580  11,939
+6            7,816   1,608   6,000    580  16,004
+=========  =======  ======  ======  =====  ======
+
+The workload run measures the whole iteration (iteration_cycles).
+
+
+8 Memories
+==========
+
+Nine SRAM macros of the PDK are used, all read on the calibration clock, as
+listed in the table below.
+
+=================  ===============================  =====  ================  ================  ===============
+Role               Macro                            Count  Size (um)         Port A            Port B
+=================  ===============================  =====  ================  ================  ===============
+Capture            RM_IHPSG13_2P_512x32_c2_bm_bist  7      685.49 x 219.77   write, smp_clk    read, cal_clk
+Bins               RM_IHPSG13_1P_512x64_c2_bm_bist  1      784.48 x 191.34   read and write,
+                                                                             cal_clk
+Normal-eq. terms   RM_IHPSG13_1P_256x48_c2_bm_bist  1      596.48 x 118.78   read and write,
+                                                                             cal_clk
+=================  ===============================  =====  ================  ================  ===============
+
+The macros' read access at the slow corner is up to 6.9 ns, so every read data
+bus is registered beside the macro and no macro is read on the 8 ns sample
+clock. Their input hold times are about 1.0 ns at the slow corner and 0.4 ns
+at the fast corner, so every write-port input has delay cells beside the
+macro. BIST inputs are tied inactive and A_DLY and B_DLY are tied to 1. In
+shift mode the wrappers hold every macro enable low.
+
+The memory words are laid out as follows.
+
+* Capture word w (0 to 511) is 224 bits, {lane 7, ..., lane 0}, with lane l =
+  {cor_l[15:0], raw_l[11:0]} at bits [28 l +: 28]. Macro i (0 to 6,
+  u_capture_mem_i) holds bits [32 i +: 32] of every word at address w.
+* Bins word = {im[31:0], re[31:0]} at address l 64 + (h - 2) 8 + r.
+* Terms word = the 48-bit term at address l 32 + t.
+
+hdc_normal_eq contains both single-port macros. It offers the bins write port
+to the Goertzel bank and a terms read port with latency 2 to the solver. Bin
+writes and term reads never overlap its own accumulation, by the sequence of
+section 7.
+
+
+9 Clocks
+========
+
+9.1 Clock ports
+---------------
+
+The block has four clock ports, listed in the table below. The SDC clock
+names are the port names.
+
+========  =======  =========  ====  ====================================================
+Clock     Period   Frequency  Edge  Relation
+========  =======  =========  ====  ====================================================
+smp_clk   8.0 ns   125 MHz    S     asynchronous to all others, stops without notice
+cal_clk   10.0 ns  100 MHz    W     asynchronous to smp_clk, stopped by request and
+                                    acknowledge (section 12)
+reg_clk   20.0 ns  50 MHz     W     cal_clk root divided by 2 outside the block, rising
+                                    edges aligned with cal_clk, never stopped
+scan_clk  40.0 ns  25 MHz     W     shift mode only
+========  =======  =========  ====  ====================================================
+
+Every domain has a root, selected by an hdc_clock_mux between its functional
+clock and scan_clk under scan_mode (smp_clk_root, cal_clk_root,
+reg_clk_root). Every unit is clocked from its domain root through its own
+hdc_clock_gate, whose test enable is scan_en.
+
+The clock trees must meet an insertion delay of at most 2.7 ns and a skew of
+at most 0.5 ns on smp_clk and 0.7 ns on the others, macro clock pins
+included. The setup uncertainty is 3% of each period and the hold uncertainty
+50 ps. The cal_clk trunk crosses the whole die from the middle of the west
+edge and is planned on Metal5 with a wide rule, because its insertion delay is
+estimated at 2.3 to 2.8 ns against the 2.7 ns limit.
+
+9.2 Clock-domain crossings
+--------------------------
+
+Paths between cal_clk and reg_clk are timed as synchronous. Either of these
+domains can still be reset alone, so every control signal between them passes
+a receiving synchronizer before logic reads it, and the data it qualifies
+comes from registers without reset or held by the handshake. Every crossing of
+the design is listed in the table below.
+
+======================  ===========  ==================================================
+Signal                  Direction    Handling
+======================  ===========  ==================================================
+load_req                reg to smp   hdc_sync_bit in the evaluator
+load_ack, need_load     smp to reg   hdc_sync_bit in the store
+store bus               reg to smp   data, held from load_req rise to load_ack fall
+snap_req, commit_req    cal to reg   hdc_sync_bit in the store
+snap_ack, commit_ack    reg to cal   hdc_sync_bit in calibration control
+store bus               reg to cal   data, held while snap_ack is 1, timed synchronous
+staging bus             cal to reg   data, held while commit_req is 1, timed synchronous
+cap_req                 cal to smp   hdc_sync_bit in the capture writer
+cap_busy, cap_done      smp to cal   hdc_sync_bit without reset in calibration control
+capture macros          smp to cal   separate ports, kept apart by cap_req and cap_done
+CAL_RUN                 reg to cal   hdc_sync_bit in calibration control
+MU_SHIFT, TONE_BIN      reg to cal   quasi-static, latched at the snapshot
+cal_active              cal to reg   hdc_sync_bit in the register file
+cal_abort_event         cal to reg   hdc_sync_bit, rising edge detected, level held 8 cycles
+cal_stop_req            port to cal  hdc_sync_bit in calibration control
+resets, smp_clk_valid   port to all  flags of section 10.2
+======================  ===========  ==================================================
+
+MU_SHIFT and TONE_BIN are changed by software only while CAL_RUN is 0 and
+calibration is idle (STATUS.CAL_ACTIVE = 0).
+
+9.3 Modes
+---------
+
+Two modes are timed, func and shift. In shift (scan_mode = 1) every root takes
+scan_clk, every reset and flag is held inactive, the SRAM wrappers hold their
+enables low and scan_en opens the clock gates. The scan ports are in the RTL
+with the chains open, and the flow stitches 16 chains, each within one clock
+domain. scan_out is tied low in the RTL.
+
+
+10 Resets
+=========
+
+10.1 Domain resets
+------------------
+
+Every domain has its own active-low reset port, asserted asynchronously and
+released by an hdc_reset_sync on the domain root, as listed in the table
+below. Datapath pipeline registers have no reset. Every control register has
+its domain's control reset.
+
+=============  ======  ================================================  ==========================================
+Control reset  Domain  Asserted by                                       Clears
+=============  ======  ================================================  ==========================================
+smp_ctl_rst_n  smp     smp_rst_n low, or smp_clk_valid low (run flag)    evaluator control, capture writer,
+                                                                         cor_valid
+cal_ctl_rst_n  cal     cal_rst_n low                                     every cal-domain register with reset
+reg_ctl_rst_n  reg     reg_rst_n low                                     every reg-domain register with reset
+=============  ======  ================================================  ==========================================
+
+The sample control reset doubles as the run flag. A synchronizer clocked by
+smp_clk cannot see a clock stop, because smp_clk_valid may fall and rise
+inside the gap, so smp_clk_valid low clears the sample domain through the
+reset-synchronizer cell instead. Release must reach every reset flip-flop of
+its domain within one cycle. The sample reset synchronizer is placed at the
+centre of the evaluator and its output drives a balanced tree.
+
+10.2 Cross-domain flags
+-----------------------
+
+No domain reads another domain's raw reset. Each event is seen through a flag:
+an hdc_reset_sync in the observing domain whose asynchronous input is the raw
+source, followed by an hdc_sync_bit (reset input tied off, reset value 1) in
+the same domain. Logic reads only the synchronized output, which is 1 while
+the event is seen. The flags are listed in the table below.
+
+==================  =========  =============  =============================================
+Flag                Observer   Source         Meaning when 1
+==================  =========  =============  =============================================
+cal_smp_stop_seen   cal        smp_clk_valid  the sample clock stopped since the flag cleared
+cal_smp_reset_seen  cal        smp_rst_n      a sample reset happened
+cal_reg_reset_seen  cal        reg_rst_n      a register reset happened
+smp_reg_reset_seen  smp        reg_rst_n      a register reset happened
+==================  =========  =============  =============================================
+
+A flag stays 1 for at least two cycles of the observing clock after its source
+releases, however short the source pulse. If the observing clock was stopped
+the event is held by the reset-synchronizer cell and shows when the clock
+restarts. In shift mode every flag is held inactive.
+
+10.3 Minimum reset length
+-------------------------
+
+A reset must be held for two cycles of its own domain clock, with that clock
+running, as given in the table below. This covers the domain's own
+synchronizers, and the flags in the other domains hold the event however
+short it is. A calibration reset while cal_clk is stopped therefore needs
+the clock restarted first. All
+three resets are asserted together at power-up, each for at least its minimum
+length.
+
+=========  ==============  =======
+Reset      Clock running   Minimum
+=========  ==============  =======
+smp_rst_n  smp_clk         16 ns
+cal_rst_n  cal_clk         20 ns
+reg_rst_n  reg_clk         40 ns
+=========  ==============  =======
+
+smp_clk_valid has no minimum low time. It is low for the whole time that
+smp_clk is not valid.
+
+10.4 Sample reset alone
+-----------------------
+
+A sample reset (or smp_clk_valid low) clears the evaluator control, the
+capture writer and cor_valid at once. bank_sel returns to 0 and need_load to
+1, and the banks keep their contents. In the register domain nothing changes
+apart from the load that follows. After release the evaluator asks for a
+load, the store loads the committed set again (section 4.3) and cor_valid
+rises when that set reaches the output.
+
+Calibration sees the capture writer go idle and the flag cal_smp_reset_seen
+(or cal_smp_stop_seen). A sample reset aborts the iteration only in SNAP or
+CAPTURE, before the capture was taken, because a completed capture is still
+valid. A sample-clock stop aborts it in any step (section 11).
+
+10.5 Calibration reset alone
+----------------------------
+
+A calibration reset returns every calibration unit to idle with its SRAM
+enables low and ends the iteration without a commit. cap_req, snap_req,
+commit_req and cal_stop_ack fall at once. The staging bank keeps its contents
+and is not committed unless the store has already taken the synchronized
+commit_req, in which case the full set is committed. The capture writer sees
+cap_req fall and returns to IDLE. The evaluator keeps running on its active
+bank, and the register interface is not affected, apart from STATUS.CAL_ACTIVE
+falling.
+
+After release a new iteration starts when the synchronized CAL_RUN is 1, the
+synchronized cap_busy is 0 and every flag is 0. A calibration reset never
+raises CAL_ABORT, because the abort report is a level that the reset can only
+lower.
+
+10.6 Register reset alone
+-------------------------
+
+A register reset holds every AXI ready and valid at 0, returns every register
+to its reset value (CAL_RUN 0, shadow set 0, interrupts cleared and disabled,
+ITER_COUNT 0), clears the store to the identity set and sets sw_dirty. After
+release the store loads the identity set into the evaluator by itself.
+
+The evaluator sees smp_reg_reset_seen. It drops a load in progress without a
+flip and starts none while the flag is 1. It keeps its active bank meanwhile,
+and cor_valid stays 1. When the identity load completes, the output equals the
+input scaled to 16 bits.
+
+Calibration sees cal_reg_reset_seen and aborts the iteration in any step, so
+nothing computed against the replaced set is committed. A commit that still
+reaches the store after the release is dropped because sw_dirty is 1. With
+CAL_RUN at 0, calibration stays idle until software starts it again.
+
+
+11 Aborts
+=========
+
+An abort returns calibration control to IDLE without a commit. It drops every
+request, pulses abort to the units and raises cal_abort_event for eight
+cycles, which the register file reports as IRQ_STATUS.CAL_ABORT. The events that abort are
+given in the table below for each step of the iteration.
+
+==================  ===================  ===========================  =========
+Event (flag)        SNAP, CAPTURE        MEASURE, NORMAL, SOLVE       COMMIT
+==================  ===================  ===========================  =========
+cal_smp_stop_seen   abort                abort                        abort
+cal_smp_reset_seen  abort                continue                     continue
+cal_reg_reset_seen  abort                abort                        abort
+cal_rst_n           reset                reset                        reset
+==================  ===================  ===========================  =========
+
+cal_smp_reset_seen aborts in CAPTURE only before cap_done is taken. An abort
+in the COMMIT step drops commit_req, but the store may already have taken the
+synchronized request. The set is then committed in full, ITER_DONE is raised,
+and CAL_ABORT is raised as well.
+
+The register file raises CAL_ABORT on the rising edge of its synchronized
+copy of cal_abort_event. That synchronizer and register have no reset. A
+register reset does not raise CAL_ABORT by itself. The abort that it causes
+in calibration is reported only if the report is still high after the
+release, which depends on the reset length, so software must not rely on it.
+A calibration reset is covered in section 10.5.
+
+After an abort or a calibration reset, a new iteration starts only when the
+synchronized cap_busy is 0 and all flags are 0. A writer still in ARM or WRITE
+aborts as soon as it sees cap_req fall, and its busy falls. If the sample
+clock is stopped, the cleared run flag has already cleared the writer
+asynchronously, so busy is low and calibration can go on to IDLE or pause.
+
+
+12 Calibration clock stop
+=========================
+
+The power manager stops cal_clk between runs by a request and acknowledge.
+cal_stop_req and cal_stop_ack are asynchronous levels.
+
+1. The power manager raises cal_stop_req.
+2. Calibration control honours the synchronized request only at a step
+   boundary, in IDLE or between two steps, and only when no unit is busy,
+   cap_req is 0 and the synchronized cap_busy and cap_done are 0. Every SRAM
+   enable is then low, and cal_stop_ack rises (registered).
+3. The power manager may stop cal_clk while cal_stop_ack is 1. Nothing
+   advances while the block is paused.
+4. The power manager restarts cal_clk and then lowers cal_stop_req.
+5. When the synchronized request falls, cal_stop_ack falls, the flags are
+   checked and the iteration either aborts (section 11) or resumes with the
+   next step.
+
+A commit, snapshot or capture in progress therefore completes before the
+acknowledge. The worst-case time from request to acknowledge is one step,
+the longest being MEASURE (7,816 calibration cycles at ``ORDER`` = 6).
+A sample reset or clock stop during the pause is held by its flag and acted on
+at step 5. A calibration reset clears cal_stop_ack. It needs cal_clk running
+(section 10.3), and if cal_stop_req is still 1 after its release the
+acknowledge rises again at IDLE once the writer is idle.
+
+The request passes one hdc_sync_bit. In IDLE with the writer idle,
+cal_stop_ack therefore rises at the third cal_clk edge after cal_stop_req
+rises, and it always falls at the third edge after cal_stop_req falls (the
+fourth when the change meets the setup window of an edge).
+
+
+13 Floorplan
+============
+
+13.1 Outline
+------------
+
+The outline is about 2,880 um x 1,800 um (1.6:1). It is derived from the
+estimated content at a starting utilization of 62%, and the final outline is
+set from the measured area at RTL freeze. The cell estimate counts each scan
+flip-flop at 63.5 um\ :sup:`2` and each other cell at 9 um\ :sup:`2`, as given
+per unit in the table below.
+
+===================  =======  ======  ===================  ========
+Unit                 Cells    Flops   Area (mm\ :sup:`2`)  Band
+===================  =======  ======  ===================  ========
+Evaluator             46,000   5,200  0.697                South
+Capture                3,000     500  0.054                Channels
+Goertzel bank         38,000   7,200  0.734                North
+CORDIC                 2,000     100  0.023                North
+Normal equations       6,000     500  0.081                North
+Solver                 7,000   1,100  0.123                North
+Calibration control    2,000     200  0.029                North
+Coefficient store      2,000     600  0.051                North
+Register file          5,000   1,200  0.110                North
+Clock and reset        1,000      50  0.012                South
+Total                112,000  16,650  1.915
+===================  =======  ======  ===================  ========
+
+The macros add 7 x 0.1507 + 0.1501 + 0.0708 = 1.276 mm\ :sup:`2`. The content
+is 1.915 + 1.276 = 3.191 mm\ :sup:`2`, and at 62% it needs 5.147
+mm\ :sup:`2`. At 1.6:1 this gives 2,870 um x 1,794 um, rounded up to
+2,880 um x 1,800 um (5.184 mm\ :sup:`2`, 61.6%). Band limits below are in
+die coordinates.
+
+13.2 Bands
+----------
+
+The die is divided into three bands that follow the data flow from the south
+pins upwards, as given in the table below.
+
+=======  ==============  =========================================================
+Band     y (um)          Contents
+=======  ==============  =========================================================
+South    0 to 430        Evaluator, lane l in the 360 um slice above its own pins,
+                         input and output registers within 50 um of their pins,
+                         sample reset synchronizer and clock entry at the centre
+Capture  470 to 1,160    Seven capture macros turned 90 degrees, channels between
+                         them
+North    1,200 to 1,800  Bins and terms macros on the north edge with pins facing
+                         south, Goertzel engines, CORDIC, normal equations,
+                         solver, calibration control, coefficient store, register
+                         file at the west end beside the AXI pins
+=======  ==============  =========================================================
+
+The band limits are derived as follows.
+
+* The lane slice is 2,880 / 8 = 360 um.
+* The capture band holds the turned macros, 685.49 um tall, in 690 um
+  (470 to 1,160). The 40 um gaps below and above it (430 to 470 and 1,160 to
+  1,200) are the macro halos.
+* The south band must hold 0.709 mm\ :sup:`2` (evaluator, clock and reset).
+  At 62% that is 397 um of height, and 430 um is what remains below the
+  capture band once the north band has 600 um. The south band is then 57%
+  full.
+* The north band is the rest, 600 um x 2,880 um = 1.728 mm\ :sup:`2`. The bins
+  and terms macros with their 40 um halos on three sides take 0.200 and 0.107
+  mm\ :sup:`2`, which leaves 1.421 mm\ :sup:`2` for 1.152 mm\ :sup:`2` of
+  cells. The north band is therefore 81% full at the estimate.
+
+The capture channels carry almost no cells, so the two logic bands average 70%
+where the whole die is at 62%. The capture band height is fixed by the macros,
+so if the measured north content at RTL freeze is near this estimate, the
+outline will grow in height to bring the north band to about 62% (752 um of
+band height at the estimate).
+
+The first unit syntheses at ``ORDER`` = 5 gave 83,136 cells and 7,581
+registers for the Goertzel bank (estimate 38,000 and 7,200) and 17,813 cells
+and 2,331 registers for the solver (estimate 7,000 and 1,100). By the same
+area rule they take 1.161 and 0.287 mm\ :sup:`2` instead of 0.734 and 0.123
+mm\ :sup:`2`, which brings the north band content to 1.743 mm\ :sup:`2`,
+more than its 1.421 mm\ :sup:`2` of placeable area, and the block to about
+168,000 cells. Either these units shrink or the outline grows before RTL
+freeze.
+
+13.3 Capture macros and channels
+--------------------------------
+
+The macros have all their signal pins on one long edge. Turned by 90 degrees
+they are 219.77 um wide, with the pin edge running the whole 685.49 um height
+and facing a channel. Each macro takes a slot of 40 um back halo, 219.77 um
+macro and a 150 um channel (its 40 um pin-side halo included), 409.77 um in
+all. Seven slots take 2,868 um of the 2,880 um width, at a pitch of 2,880 / 7 =
+411.4 um. Macro i holds bits [32 i +: 32] of the capture word, that is part of
+lanes i and i + 1, and is placed above them.
+
+The 110 um of each channel outside the halo holds only the capture write
+registers, the read registers and the hold delay cells of that macro, about
+74 flip-flops or 6% of its 75,900 um\ :sup:`2`. They are spread along the whole
+macro height, because write and read pins alternate along the pin edge. The
+width is set by the wiring. 110 um gives 458 vertical tracks on Metal2 and
+Metal4 (0.48 um pitch), against about 160 wires that cross a channel (its
+share of the 576 coefficient wires from the store to the lanes, and the
+macro's write and read buses). The channel logic is held in placement regions,
+and other logic is kept out of the channels.
+
+13.4 Pins
+---------
+
+The converter input, the corrected output, smp_clk and smp_clk_valid and
+cor_valid are on the south edge, 227 pins at a mean pitch of 12.7 um, in the
+neighbouring blocks' lane and bit order. Every other port, 149 in all, is on
+the west edge. The exact order is given in the Taimen-HDC interface
+document.
+
+13.5 Power grid and routing layers
+----------------------------------
+
+Signals route on Metal1 to Metal5. The standard-cell grid is Metal1 rails,
+TopMetal1 vertical straps and TopMetal2 horizontal straps. The turned macros
+carry their Metal4 supply pins horizontally, so the grid joins them from
+TopMetal1 with stacked vias or with Metal5 laid along them.

@@ -1,0 +1,133 @@
+========================
+Taimen-HDC design review
+========================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it and recomputing its budgets. Findings R1 to
+R12 come from that review, and D1 to D5 from a second reading of the plan.
+The table below gives each failing case, the rule the design now follows and
+the test or run that covers it. The covering column names what exercises the
+case, not a result, and a case marked open is not yet settled by the design.
+
+====  ========  ====================================  ========================================  ==================================
+ID    Severity  Failing case                          Fix                                       Covered by
+====  ========  ====================================  ========================================  ==================================
+R1    Serious   For a pure tone the normal-equation   Each phase's system is solved directly    The model test of the solver
+                columns are nearly parallel (x^3 and  by LDL^T with one refinement sweep.       against a floating-point solve at
+                x^5 about 11 degrees apart).          Calibration stays iterative through its   ORDER 3 to 6, and the calibration
+                Relaxation sweeps keep 73% of the     damped update.                            run against the reference cases of
+                error after eight sweeps at ORDER 5                                             section 6.6 of the specification.
+                and 98% at ORDER 6, and calibration
+                stalls.
+
+R2    Serious   smp_clk_valid falls after the last    smp_clk_valid low clears the sample run   The clock_stop run, iterations 4
+                sample edge and rises before the      flag asynchronously through a             and 7, with smp_clk_valid low only
+                next, so no sample-side synchronizer  reset-synchronizer cell, which clears     inside the gap.
+                sees the stop. The writer resumes     the writer. Capture request and done are
+                mid-capture and old and new words     four-phase (D4).
+                are measured together.
+
+R3    Serious   A stop is acknowledged while          The acknowledge needs the synchronized    The clock_stop run, iteration 1,
+                calibration waits for capture-done,   writer busy low (D5). Sample stops and    where a stop request in the first
+                with the writer still filling the     resets set sticky calibration flags       cycles of the capture must wait at
+                capture macros, and a sample reset    asynchronously.                           least 400 cycles and a sample
+                during the stop goes unseen.                                                    reset is applied while cal_clk is
+                                                                                                stopped.
+
+R4    Serious   After a register reset the store      A register reset clears the store to the  The resets run, whose load sweep
+                holds a default set while the         identity set, which is loaded by itself   asserts reg_rst_n, smp_rst_n or
+                evaluator keeps the old one, and a    after release. The evaluator drops a      all resets in every reg_clk cycle
+                reset edge beside the copy edge       load during which it saw the              from one before a commit edge to
+                loads a mixed set into the lanes.     register-reset flag, and flips five       14 after it.
+                                                      edges after the copy (D3).
+
+R5    Serious   A calibration reset just before the   Every control signal between cal_clk and  The commit_resets run, with
+                register edge that takes a commit     reg_clk passes a receiving synchronizer,  cal_rst_n in every calibration
+                loads part of the new set, and a      the data it qualifies is held by its      cycle and reg_rst_n in every
+                register reset mid-solve changes the  handshake, MU_SHIFT and TONE_BIN are      second cycle around the commit.
+                configuration that calibration        latched at the snapshot. The crossings
+                reads.                                are listed in the specification.
+
+R6    Serious   With every event aborting and one     Two multiply-adds per engine at every     The clock_stop run, whose FIGURE
+                multiply-add per Goertzel engine,     ORDER. After capture only the             stop_run_cycles must stay below
+                the clock-stop run takes about        sample-clock stop, the calibration reset  50,000.
+                80,000 sample cycles against the      and the register reset (D2) abort. The
+                50,000 limit.                         run puts every event that does not abort
+                                                      into one full iteration, beside three
+                                                      mid-solve and four mid-capture aborts.
+                                                      With the measured solver (4,200 cycles)
+                                                      that is about 42,000 calibration cycles
+                                                      or 52,000 sample cycles, before the time
+                                                      the clocks are stopped, so the case is
+                                                      open.
+
+R7    Serious   The Goertzel engines do not fit the   The engines are placed in the north       The flow run, with utilization by
+                capture channels (90 to 104% full),   band. The channels hold only the capture  band after the first placement and
+                while the north band is 28% full.     registers and hold delay cells, in        the congestion map at global
+                                                      placement regions. The north band is      route.
+                                                      then about 81% full at the estimate. The
+                                                      first synthesis of the Goertzel bank
+                                                      gave 83,136 cells against 38,000, which
+                                                      overfills the north band, so the case is
+                                                      open until the outline is set from the
+                                                      measured area at RTL freeze.
+
+R8    Minor     SRAM figures misquoted. The read      6.9 ns is used. Every read bus is         The flow run, with the first
+                access is up to 6.86 ns at the slow   registered beside its macro, and every    routed timing at the fast corner.
+                corner, and write hold is about 1.0   write input has delay cells beside the
+                ns slow and 0.4 ns fast.              macro.
+
+R9    Minor     Latency counted as 2 ORDER + 1.       ORDER - 1 two-cycle steps and the two     The workload run (FIGURE
+                                                      port registers give 2 ORDER cycles (10    latency_cycles) and the evaluator
+                                                      at ORDER 5).                              run.
+
+R10   Minor     8 ORDER (ORDER - 1) complex bins      Bins are written during the next pass,    The workload run (FIGURE
+                pass one single-port macro, at least  those of the last pass after it.          iteration_cycles).
+                160 cycles at ORDER 5, not budgeted.
+
+R11   Minor     Unit cell counts did not add up to    Cells and flip-flops are given per unit   The flow run, with the first
+                the total.                            and the band fill is derived from them.   synthesis report by unit.
+
+R12   Minor     An even tone bin folds harmonics (m   A write of an even TONE_BIN leaves the    The axi run, which writes an even
+                = 128 puts 3m on -m and 4m on DC).    bin unchanged and sets BIN_ERR.           bin.
+
+D1    Serious   The sample clock stops during a       The cleared run flag clears the writer    The cases run, case 1, and the
+                capture. The writer returns to idle   asynchronously, so busy falls and the     clock_stop run, iteration 7.
+                only after a restart, so its busy     acknowledge can follow.
+                stays high and the calibration-clock
+                stop is never acknowledged.
+
+D2    Serious   A register reset during a solve       A register reset aborts the iteration     The clock_stop run, iteration 2,
+                zeroes the store while the solver     without a commit, and the store drops a   the commit_resets run, and the axi
+                works from the old set, and the       commit computed against a set that was    run (software commit during an
+                commit writes a mixed or wrong set.   replaced (sw_dirty).                      iteration gives CAL_DROP).
+
+D3    Serious   Reset and stop flags asserted         Every flag passes an hdc_sync_bit in the  The cases run, case 3
+                asynchronously straight into the      observing domain before logic reads it.   (smp_clk_valid falling 0.5 ns
+                state registers that read them, so    The wait before the bank flip is five     before the commit boundary), and
+                an assertion near a clock edge gives  edges instead of three, because the flag  the resets run.
+                an illegal state.                     now reaches the load state machine up to
+                                                      three edges after the copy, four with
+                                                      one cycle of metastability.
+
+D4    Serious   After a calibration reset the done    Capture request and done are four-phase.  The cases run, case 4 (calibration
+                of a stale capture can be taken for   The writer aborts when the request        reset 250 cycles into an
+                a new request.                        falls, and a new request is raised only   iteration).
+                                                      with the synchronized writer busy low.
+                                                      Those synchronizers have no reset.
+
+D5    Serious   The stop acknowledge can rise just    The acknowledge needs cap_req low and     The cases run, case 5
+                after a capture request was sent,     the synchronized writer busy and done     (cal_stop_req in each cycle after
+                while the writer starts filling the   low, at a step boundary.                  a calibration reset release,
+                macros.                                                                         across the capture request).
+====  ========  ====================================  ========================================  ==================================
+
+2 Noted without a failing case
+==============================
+
+The cal_clk tree from the middle of the west edge is estimated at 2.3 to
+2.8 ns of insertion delay against the 2.7 ns limit. Its trunk is planned on
+Metal5 with a wide rule, and the first clock-tree flow run measures it.

@@ -1,0 +1,151 @@
+# ============================================================================
+# Makefile  Synthesis, layout stages, checks and CI of taimen_hdc
+# ============================================================================
+
+SHELL   := /bin/bash
+TOP     := taimen_hdc
+ORDER   ?= 3
+THREADS ?= 8
+VARIANT ?= main
+PYTHON  ?= python3
+
+BUILD   := build/flow/$(VARIANT)
+SDC     := constraints/taimen_hdc_func.sdc
+
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+export FLOW_TOP     := $(TOP)
+export FLOW_BUILD   := $(BUILD)
+export FLOW_SYNTH_DIR := $(BUILD)/synth
+export FLOW_RTL     := $(RTL)
+export FLOW_SDC     := $(SDC)
+export FLOW_ORDER   := $(ORDER)
+export FLOW_THREADS := $(THREADS)
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan scan pdn place report image check-floorplan \
+        check-floorplan-bad early ci clean-flow FORCE
+
+all: report image check-floorplan
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes, not their dates.
+# The stamp of a stage is rewritten only when the sums of its inputs differ.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo "order $(ORDER) variant $(VARIANT)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_COMMON := flow/settings.tcl flow/common.tcl
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(BUILD)/synth/inputs.sha: FORCE
+	$(call stamp,$(RTL) $(SDC) tools/synth.tcl)
+
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
+	$(call synthesize,$(BUILD)/synth/synth.log) || { tail -40 $(BUILD)/synth/synth.log; exit 1; }
+	@grep -v '^unit,' $(BUILD)/synth/cells_by_unit.csv | sort -t, -k2 -n -r | head -20
+
+synth: $(BUILD)/synth/$(TOP).v
+
+# ----------------------------------------------------------------------------
+# Layout stages, each from the database of the one before
+# ----------------------------------------------------------------------------
+
+# $(call stage,NAME,INPUTS)
+define stage
+$(BUILD)/$(1)/inputs.sha: FORCE $(2)
+	$$(call stamp,$(2) flow/$(1).tcl $(FLOW_COMMON) $(SDC))
+
+$(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.sha
+	$$(call lay_out,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log) || { tail -40 $(BUILD)/$(1)/$(1).log; exit 1; }
+
+$(1): $(BUILD)/$(1)/$(TOP).odb
+endef
+
+$(eval $(call stage,floorplan,$(BUILD)/synth/$(TOP).v))
+$(eval $(call stage,scan,$(BUILD)/floorplan/$(TOP).odb))
+$(eval $(call stage,pdn,$(BUILD)/scan/$(TOP).odb))
+$(eval $(call stage,place,$(BUILD)/pdn/$(TOP).odb))
+
+# Timing, band use and global-route congestion of the placement
+$(BUILD)/report/inputs.sha: FORCE $(BUILD)/place/$(TOP).odb
+	$(call stamp,$(BUILD)/place/$(TOP).odb flow/report.tcl $(FLOW_COMMON) $(SDC))
+
+$(BUILD)/report/done: $(BUILD)/report/inputs.sha
+	$(call lay_out,flow/report.tcl,$(BUILD)/report/report.log) || { tail -40 $(BUILD)/report/report.log; exit 1; }
+	@cat $(BUILD)/report/summary.txt
+	@touch $@
+
+report: $(BUILD)/report/done
+
+# ----------------------------------------------------------------------------
+# Pictures, drawn by OpenROAD from the DEF
+# ----------------------------------------------------------------------------
+
+$(BUILD)/image/inputs.sha: FORCE $(BUILD)/report/done
+	$(call stamp,$(BUILD)/pdn/$(TOP).def $(BUILD)/place/$(TOP).def $(BUILD)/report/route.guide \
+	  flow/image.tcl flow/congestion_map.py flow/settings.tcl)
+
+$(BUILD)/image/done: $(BUILD)/image/inputs.sha
+	for stage in pdn place; do \
+	  IMAGE_STAGE=$$stage QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl \
+	    > $(BUILD)/image/$$stage.log 2>&1 || { tail -20 $(BUILD)/image/$$stage.log; exit 1; }; \
+	done
+	python3 flow/congestion_map.py $(BUILD)/report/route.guide flow/settings.tcl \
+	  $(BUILD)/image/congestion.png $(BUILD)/report/congestion.csv
+	@touch $@
+
+image: $(BUILD)/image/done
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+
+FLOORPLAN_CHECK = openroad -no_init -exit checks/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/place/$(TOP).odb
+	CHECK_DEF=$(BUILD)/place/$(TOP).def $(FLOORPLAN_CHECK) 2>&1 | tee $(BUILD)/place/check_floorplan.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# The committed bad floorplan must fail, and for the planted faults
+check-floorplan-bad:
+	@mkdir -p build/flow
+	CHECK_DEF=checks/tests/bad_floorplan.def $(FLOORPLAN_CHECK) > build/flow/check_floorplan_bad.log 2>&1; \
+	  status=$$?; cat build/flow/check_floorplan_bad.log; \
+	  test $$status -eq 1 || { echo "bad floorplan: expected exit 1, got $$status"; exit 1; }
+	@for fault in orientation halo "south order" "west edge" region "scan flop"; do \
+	  grep -q "FAIL.*$$fault" build/flow/check_floorplan_bad.log \
+	    || { echo "bad floorplan: fault '$$fault' was not reported"; exit 1; }; \
+	done
+	@echo "bad floorplan rejected as expected"
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+early: $(BUILD)/place/$(TOP).odb
+	signoff run signoff/taimen_hdc.toml --early $(BUILD)/place/$(TOP).def --out build/signoff/early
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+
+ci:
+	signoff run signoff/taimen_hdc.toml --only lock,design,bench --out build/signoff/ci
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py' -t .
+	for test in tests/unit/*/run.sh; do bash $$test || exit 1; done
+	$(MAKE) check-floorplan-bad
+	$(MAKE) report image check-floorplan
+	$(MAKE) early
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,25 @@
+# ============================================================================
+# image.tcl  Pictures of a stage's layout, drawn from its DEF
+# ============================================================================
+
+source flow/settings.tcl
+
+set top    $::env(FLOW_TOP)
+set build  $::env(FLOW_BUILD)
+set stage  $::env(IMAGE_STAGE)
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach macro $macro_masters {
+  read_lef [macro_lef $macro]
+}
+
+file mkdir $build/image
+read_def -continue_on_errors $build/$stage/$top.def
+
+# Whole die, cells and macros
+save_image -resolution 2.0 $build/image/$stage.png
+
+# One capture macro's pin edge and channel
+save_image -area {280 860 520 1180} -resolution 0.3 $build/image/${stage}_channel.png
+

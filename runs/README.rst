@@ -1,0 +1,44 @@
+==========================
+Taimen-HDC layout run table
+==========================
+
+1 Runs
+======
+
+Every layout run that decided something has a row in ``runs.csv`` and a
+short record beside it. A run is made with ``make report image
+check-floorplan`` from a clean ``build/flow/VARIANT`` folder, at 8 threads.
+The RTL column says what was synthesised: the real RTL, a trial in which a
+unit not yet written stood as a black box and was left out of the layout, or
+a stand-in top with the real ports and macros. The trial and stand-in
+sources lived only in the build folder.
+
+2 Columns
+=========
+
+The columns of ``runs.csv`` are listed below.
+
+==============================  ===========================================================
+Column                          Meaning
+==============================  ===========================================================
+run, rtl, order                 Run number, RTL used, value of ``ORDER``
+stage                           Last stage reached (``place`` means placed and reported)
+setup_wns_CLOCK_ns              Worst setup slack of each clock at slow_1p08V_125C, placed,
+                                ideal clocks, 5% derates and the SDC's uncertainty
+setup_tns_ns                    Total negative setup slack over all clocks
+hold_slow_ns, hold_fast_ns      Worst hold slack at each corner, before hold repair
+gr_overflow_edges, _tracks      Global-route gcell edges over their adjusted capacity, and
+                                by how many tracks
+drc                             Router violations (no run has been routed yet)
+cells_synth                     Cells in the synthesised netlist, buffers included
+std_cell_area_placed_um2        Standard-cell area after placement and repair, scan included
+band_*_pct                      Cell area over free row area in each band
+record                          The run's record in this folder
+==============================  ===========================================================
+
+3 Cells by unit
+===============
+
+``synth_cells_by_unit.csv`` gives the cells of each top-level instance after
+synthesis at ``ORDER`` 3 to 6. The columns marked trial had the calibration
+control as a black box, which is about 170 cells.

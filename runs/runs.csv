@@ -1,0 +1,5 @@
+run,rtl,order,stage,setup_wns_smp_ns,setup_wns_cal_ns,setup_wns_reg_ns,setup_tns_ns,hold_slow_ns,hold_fast_ns,gr_overflow_edges,gr_overflow_tracks,drc,cells_synth,std_cell_area_placed_um2,band_south_pct,band_capture_pct,band_north_pct,record
+01,stub,5,place,1.093,0.013,3.631,0.000,-0.634,-0.256,25,28,not routed,12143,218931,11.9,6.0,1.9,01_stub.rst
+02,trial (hdc_cal_ctrl black box),5,place,0.332,-0.388,3.539,-4.862,-0.575,-0.236,11,11,not routed,173527,2619663,95.8,17.9,96.0,02_trial_order5.rst
+03,real,5,place,0.489,-0.276,1.726,-2.191,-0.597,-0.245,155,229,not routed,173165,2625760,96.1,18.0,96.2,03_real_order5.rst
+04,real,3,place,0.576,-1.646,3.938,-167.083,-0.601,-0.246,269,403,not routed,132366,1920258,69.6,14.8,69.7,04_real_order3.rst

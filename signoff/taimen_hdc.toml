@@ -1,0 +1,123 @@
+# ============================================================================
+# taimen_hdc.toml  Sign-off configuration of taimen_hdc (draft)
+# ============================================================================
+
+include = "signoff/taimen_hdc.limits.toml"
+design  = "design.json"
+
+# reg_clk is cal_clk divided by two, rising edges aligned
+related_clocks = [["cal_clk", "reg_clk"]]
+
+# ----------------------------------------------------------------------------
+# Files of the layout flow
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/flow/main/synth/taimen_hdc.v"
+def   = "build/flow/main/final/taimen_hdc.def"
+gds   = "build/flow/main/final/taimen_hdc.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/taimen_hdc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/taimen_hdc_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Ports the limits leave open
+# ----------------------------------------------------------------------------
+
+# Clocks, resets, the stop handshake and the scan pins, and every pin in
+# shift, are driven and loaded like the converter and register pins
+[[timing.port]]
+name    = "*"
+modes   = ["func", "shift"]
+driver  = "sg13g2_buf_2"
+load_ff = 20
+
+# In shift the tester holds every pin against scan_clk with 12 ns a side
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Crossings, shift mode
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["smp_rst_n", "cal_rst_n", "reg_rst_n", "smp_clk_valid", "cal_stop_req"]
+reason = "scan_mode holds every reset, flag and synchronizer reset off in shift, so these pins reach no register there"
+
+# ----------------------------------------------------------------------------
+# Crossings, asynchronous inputs
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["smp_rst_n", "cal_rst_n", "reg_rst_n"]
+reason = "domain resets, asserted at once and released by hdc_reset_sync in each domain that reads them"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["smp_clk_valid"]
+reason = "clears the sample run flag and sets the calibration stop flag through hdc_reset_sync, since a stopped smp_clk cannot sample it"
+
+[[crossing]]
+scheme = "synchroniser"
+modes  = ["func"]
+from   = ["cal_stop_req"]
+reason = "level from the power manager, read through hdc_sync_bit on cal_clk"
+
+# ----------------------------------------------------------------------------
+# Crossings between smp_clk and the cal_clk and reg_clk pair
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_coef_store.load_req", "u_evaluator.load_ack", "u_evaluator.need_load"]
+reason = "four-phase load handshake between the store (reg_clk) and the evaluator (smp_clk), each level read through hdc_sync_bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cal_ctrl.cap_req", "u_capture_wr.cap_busy", "u_capture_wr.cap_done"]
+reason = "capture request (cal_clk) and writer state (smp_clk), each level read through hdc_sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_coef_store.store"]
+reason = "the committed set is held still from load_req rising until load_ack falls, and the evaluator copies it only on its synchronized load_req"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops become scan flip-flops after the floorplan and the 16 chains are stitched after the first global placement; the RTL leaves scan_in unread and scan_out low"

@@ -128,47 +128,21 @@ module hdc_goertzel_bank #(
   end
 
   // --------------------------------------------------------------------------
-  // Pass coefficients
-  // --------------------------------------------------------------------------
-
-  logic [17:0] coef_k;
-  logic [17:0] coef_cos;
-  logic [17:0] coef_sin;
-
-  always_ff @(posedge clk) begin
-    if (pass_start && !tail) begin
-      coef_cos <= cordic_cos;
-      coef_sin <= cordic_sin;
-      if (!cordic_cos[17] && cordic_cos[16]) begin
-        coef_k <= 18'h1ffff;
-      end else if (cordic_cos[17] && !cordic_cos[16]) begin
-        coef_k <= 18'h20000;
-      end else begin
-        coef_k <= {cordic_cos[16:0], 1'b0};
-      end
-    end
-  end
-
-  // --------------------------------------------------------------------------
   // Engine schedule
   // --------------------------------------------------------------------------
 
   // Recurrence r of sample n is in stage A at pass cycle (n + 1) CYCLES + r,
   // with n = 512 for the cosine and n = 513 for the sine product. The
-  // registers below are one cycle behind the step and phase counters.
+  // schedule registers are one cycle behind the step and phase counters.
   logic             running;
   logic             slot1_valid;
   logic [ORDER-1:0] phase_select;
   logic [ORDER-1:0] slot_phase_select;
-  logic [1:0]       read_delay;
-  logic [ORDER:2]   power_load;
-  logic [1:0]       stage_a_first;
-  logic [1:0]       stage_a_cos;
-  logic [1:0]       stage_a_sin;
-  logic [1:0]       stage_b_cos;
-  logic [1:0]       stage_b_sin;
-  logic [ORDER-1:0] stage_a_select;
-  logic [ORDER-1:0] stage_b_select;
+  logic [1:0]       first_next;
+  logic [1:0]       cos_next;
+  logic [1:0]       sin_next;
+  logic             coef_load;
+  logic [17:0]      k_next;
 
   assign running     = (state == PASS) && !tail && !abort;
   assign slot1_valid = (32'(phase) + CYCLES < ORDER);
@@ -185,43 +159,35 @@ module hdc_goertzel_bank #(
     phase_select = running ? slot_phase_select : '0;
   end
 
+  assign first_next[0] = running && (step == 10'd1);
+  assign cos_next[0]   = running && (step == 10'd513);
+  assign sin_next[0]   = running && (step == 10'd514);
+  assign first_next[1] = running && slot1_valid && (step == 10'd2);
+  assign cos_next[1]   = running && slot1_valid && (step == 10'd514);
+  assign sin_next[1]   = running && slot1_valid && (step == 10'd515);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cap_rd_enable  <= 1'b0;
-      cap_rd_addr    <= 9'd0;
-      read_delay     <= 2'd0;
-      power_load     <= '0;
-      stage_a_first  <= 2'b00;
-      stage_a_cos    <= 2'b00;
-      stage_a_sin    <= 2'b00;
-      stage_a_select <= '0;
-      stage_b_cos    <= 2'b00;
-      stage_b_sin    <= 2'b00;
-      stage_b_select <= '0;
+      cap_rd_enable <= 1'b0;
+      cap_rd_addr   <= 9'd0;
     end else begin
       cap_rd_enable <= running && (phase == 2'd0) && (step < 10'd512);
       cap_rd_addr   <= step[8:0];
-      read_delay    <= abort ? 2'd0 : {read_delay[0], cap_rd_enable};
-      power_load    <= abort ? '0 : {power_load[ORDER-1:2], read_delay[1]};
-
-      stage_a_first[0] <= running && (step == 10'd1);
-      stage_a_cos[0]   <= running && (step == 10'd513);
-      stage_a_sin[0]   <= running && (step == 10'd514);
-      stage_a_first[1] <= running && slot1_valid && (step == 10'd2);
-      stage_a_cos[1]   <= running && slot1_valid && (step == 10'd514);
-      stage_a_sin[1]   <= running && slot1_valid && (step == 10'd515);
-      stage_a_select   <= phase_select;
-
-      stage_b_cos    <= abort ? 2'b00 : stage_a_cos;
-      stage_b_sin    <= abort ? 2'b00 : stage_a_sin;
-      stage_b_select <= abort ? '0 : stage_a_select;
     end
   end
 
-  // Sample registers load two cycles after the read
-  logic sample_load;
+  // K = 2 cos w, saturated at the top of the range
+  assign coef_load = pass_start && !tail;
 
-  assign sample_load = read_delay[1];
+  always_comb begin
+    if (!cordic_cos[17] && cordic_cos[16]) begin
+      k_next = 18'h1ffff;
+    end else if (cordic_cos[17] && !cordic_cos[16]) begin
+      k_next = 18'h20000;
+    end else begin
+      k_next = {cordic_cos[16:0], 1'b0};
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Bin unload
@@ -232,11 +198,20 @@ module hdc_goertzel_bank #(
   logic [2:0] unload_lane;
   logic [2:0] unload_recurrence;
   logic [2:0] unload_harmonic;
-  logic       unload_shift;
+  logic       unload_next;
 
-  assign unload_last  = bin_wr_enable && (unload_lane == 3'd7) && (unload_recurrence == 3'(ORDER - 1));
-  assign unload_shift = bin_wr_enable;
-  assign bin_wr_addr  = {unload_lane, unload_harmonic, unload_recurrence};
+  assign unload_last = bin_wr_enable && (unload_lane == 3'd7) && (unload_recurrence == 3'(ORDER - 1));
+  assign bin_wr_addr = {unload_lane, unload_harmonic, unload_recurrence};
+
+  always_comb begin
+    if (abort || unload_last) begin
+      unload_next = 1'b0;
+    end else if (pass_start && harmonic != 3'd2) begin
+      unload_next = 1'b1;
+    end else begin
+      unload_next = bin_wr_enable;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -245,19 +220,19 @@ module hdc_goertzel_bank #(
       unload_recurrence <= 3'd0;
       unload_harmonic   <= 3'd0;
     end else begin
-      if (abort || unload_last) begin
-        bin_wr_enable <= 1'b0;
-      end else if (pass_start && harmonic != 3'd2) begin
-        bin_wr_enable     <= 1'b1;
-        unload_lane       <= 3'd0;
-        unload_recurrence <= 3'd0;
-        unload_harmonic   <= harmonic - 3'd3;
-      end else if (bin_wr_enable) begin
-        if (unload_recurrence == 3'(ORDER - 1)) begin
+      bin_wr_enable <= unload_next;
+      if (!abort && !unload_last) begin
+        if (pass_start && harmonic != 3'd2) begin
+          unload_lane       <= 3'd0;
           unload_recurrence <= 3'd0;
-          unload_lane       <= unload_lane + 3'd1;
-        end else begin
-          unload_recurrence <= unload_recurrence + 3'd1;
+          unload_harmonic   <= harmonic - 3'd3;
+        end else if (bin_wr_enable) begin
+          if (unload_recurrence == 3'(ORDER - 1)) begin
+            unload_recurrence <= 3'd0;
+            unload_lane       <= unload_lane + 3'd1;
+          end else begin
+            unload_recurrence <= unload_recurrence + 3'd1;
+          end
         end
       end
     end
@@ -269,17 +244,67 @@ module hdc_goertzel_bank #(
 
   logic [63:0] bin_chain [9];
 
-  assign bin_chain[8]  = '0;
-  assign bin_wr_data   = bin_chain[0];
+  assign bin_chain[8] = '0;
+  assign bin_wr_data  = bin_chain[0];
 
+  // Each engine keeps its own copy of the schedule and pass coefficients, so
+  // that no register drives multipliers across the whole band.
   for (genvar l = 0; l < 8; l++) begin : g_engine
+    logic [1:0]       read_delay;
+    logic [ORDER:2]   power_load;
+    logic [1:0]       stage_a_first;
+    logic [1:0]       stage_a_cos;
+    logic [1:0]       stage_a_sin;
+    logic [1:0]       stage_b_cos;
+    logic [1:0]       stage_b_sin;
+    logic [ORDER-1:0] stage_a_select;
+    logic [ORDER-1:0] stage_b_select;
+    logic             bin_shift;
+    logic [17:0]      coef_k;
+    logic [17:0]      coef_cos;
+    logic [17:0]      coef_sin;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_delay     <= 2'd0;
+        power_load     <= '0;
+        stage_a_first  <= 2'b00;
+        stage_a_cos    <= 2'b00;
+        stage_a_sin    <= 2'b00;
+        stage_a_select <= '0;
+        stage_b_cos    <= 2'b00;
+        stage_b_sin    <= 2'b00;
+        stage_b_select <= '0;
+        bin_shift      <= 1'b0;
+      end else begin
+        read_delay     <= abort ? 2'd0 : {read_delay[0], cap_rd_enable};
+        power_load     <= abort ? '0 : {power_load[ORDER-1:2], read_delay[1]};
+        stage_a_first  <= first_next;
+        stage_a_cos    <= cos_next;
+        stage_a_sin    <= sin_next;
+        stage_a_select <= phase_select;
+        stage_b_cos    <= abort ? 2'b00 : stage_a_cos;
+        stage_b_sin    <= abort ? 2'b00 : stage_a_sin;
+        stage_b_select <= abort ? '0 : stage_a_select;
+        bin_shift      <= unload_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (coef_load) begin
+        coef_k   <= k_next;
+        coef_cos <= cordic_cos;
+        coef_sin <= cordic_sin;
+      end
+    end
+
     hdc_goertzel_engine #(
       .ORDER (ORDER)
     ) u_engine (
       .clk            (clk),
       .sample_raw     (cap_rd_raw[12*l +: 12]),
       .sample_cor     (cap_rd_cor[16*l +: 16]),
-      .sample_load    (sample_load),
+      .sample_load    (read_delay[1]),
       .power_load     (power_load),
       .coef_k         (coef_k),
       .coef_cos       (coef_cos),
@@ -290,7 +315,7 @@ module hdc_goertzel_bank #(
       .stage_b_cos    (stage_b_cos),
       .stage_b_sin    (stage_b_sin),
       .stage_b_select (stage_b_select),
-      .bin_shift      (unload_shift),
+      .bin_shift      (bin_shift),
       .bin_in         (bin_chain[l+1]),
       .bin_out        (bin_chain[l])
     );

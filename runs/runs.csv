@@ -3,3 +3,4 @@ run,rtl,order,stage,setup_wns_smp_ns,setup_wns_cal_ns,setup_wns_reg_ns,setup_tns
 02,trial (hdc_cal_ctrl black box),5,place,0.332,-0.388,3.539,-4.862,-0.575,-0.236,11,11,not routed,173527,2619663,95.8,17.9,96.0,02_trial_order5.rst
 03,real,5,place,0.489,-0.276,1.726,-2.191,-0.597,-0.245,155,229,not routed,173165,2625760,96.1,18.0,96.2,03_real_order5.rst
 04,real,3,place,0.576,-1.646,3.938,-167.083,-0.601,-0.246,269,403,not routed,132366,1920258,69.6,14.8,69.7,04_real_order3.rst
+05,real,3,place,0.592,-0.037,3.299,-0.038,-0.617,-0.253,133,208,not routed,133493,1879547,69.8,14.9,70.2,05_engine_copies.rst

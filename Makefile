@@ -25,7 +25,7 @@ export FLOW_THREADS := $(THREADS)
 include tools/tools.mk
 
 .PHONY: all synth floorplan scan pdn place report image check-floorplan \
-        check-floorplan-bad early ci clean-flow FORCE
+        check-floorplan-bad four-state four-state-bad early ci clean-flow FORCE
 
 all: report image check-floorplan
 
@@ -129,6 +129,23 @@ check-floorplan-bad:
 	@echo "bad floorplan rejected as expected"
 
 # ----------------------------------------------------------------------------
+# Four-state check
+# ----------------------------------------------------------------------------
+
+# No control output may be unknown once the resets have acted
+four-state:
+	( $(call four_state,build/four_state/clean) ) > build/four_state_clean.log 2>&1; \
+	  status=$$?; tail -5 build/four_state_clean.log; test $$status -eq 0
+
+# A floating register reset must fail the check
+four-state-bad:
+	( $(call four_state,build/four_state/bad,+undriven=reg_rst_n) ) > build/four_state_bad.log 2>&1; \
+	  status=$$?; tail -3 build/four_state_bad.log; \
+	  test $$status -ne 0 || { echo "four-state: a floating reset passed"; exit 1; }
+	@grep -q "XCHECK FAIL" build/four_state_bad.log || { echo "four-state: no failure line"; exit 1; }
+	@echo "floating reset rejected as expected"
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -144,6 +161,7 @@ ci:
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py' -t .
 	for test in tests/unit/*/run.sh; do bash $$test || exit 1; done
 	$(MAKE) check-floorplan-bad
+	$(MAKE) four-state four-state-bad
 	$(MAKE) report image check-floorplan
 	$(MAKE) early
 

@@ -25,23 +25,64 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "smp_clk", "period_ns": 8.0, "target_ns": 8.0},
-    {"port": "cal_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "reg_clk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "smp_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "cal_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "smp_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "smp_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cal_rst_n", "active": "low", "sync": false},
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cal_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "taimen_hdc_tb",
-    "files": ["tb/taimen_hdc_tb.sv"],
+    "files": [
+      "tb/taimen_hdc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 16,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=evaluator +seed=1",
+      "+test=calibration +seed=1",
+      "+test=clock_stop +seed=1",
+      "+test=resets +seed=1",
+      "+test=commit_resets +seed=1",
+      "+test=axi +seed=1",
+      "+test=cases +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/calibration.py",
@@ -51,7 +92,18 @@
     "RM_IHPSG13_1P_256x48_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/taimen_hdc_func.sdc"]},
-  "goal": {"figure": "latency_margin_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/taimen_hdc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "latency_margin_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,343 @@
+==============================
+Taimen-HDC top-level test plan
+==============================
+
+1 Testbench
+===========
+
+The top-level testbench ``tb/taimen_hdc_tb.sv`` (module ``taimen_hdc_tb``)
+drives ``taimen_hdc`` only at its ports and judges it only at its ports. It
+was written from the Taimen-HDC specification and the Taimen-HDC interface
+document, without reference to the RTL, so the same bench runs on the RTL and
+on the synthesized and routed netlists. It reads ``ORDER`` from the ID
+register, and every width, latency and loop follows from that value.
+
+Every input is driven at a falling edge of its clock and every output is
+sampled at a falling edge, half a period away from the rising edges that the
+design uses. The bench therefore works with zero-delay netlists and does not
+depend on event order inside a time step. No output is judged before the
+power-up resets have been asserted for four reg_clk cycles.
+
+1.1 Clocks
+----------
+
+The clocks run at the periods of the specification, given in the table below.
+smp_clk takes its period from ``+period_ns`` and starts at an offset set by
+``+seed``, so that different seeds place smp_clk at different phases against
+the other clocks.
+
+========  =======  ===============================================================
+Clock     Period   Generation
+========  =======  ===============================================================
+smp_clk   8 ns     gated from a free-running grid, stopped and restarted low
+cal_clk   10 ns    rising edges aligned with reg_clk, stopped only while
+                   cal_stop_ack is 1, restarted before cal_stop_req falls
+reg_clk   20 ns    never stopped
+scan_clk  40 ns    free-running, scan_mode and scan_en held at 0
+========  =======  ===============================================================
+
+A sample-clock stop leaves smp_clk low after its last falling edge.
+smp_clk_valid falls three quarters of a period later and rises a quarter
+period before the first edge of the restart, so it is low only inside the gap
+and no sample-domain synchronizer can see it.
+
+1.2 Checkers
+------------
+
+The following checkers run in every test.
+
+* Evaluator model. Every output word with cor_valid = 1 is compared bit for
+  bit with the arithmetic of the specification, section 3.1, applied to the
+  sample driven 2 ``ORDER`` cycles earlier. One coefficient set must explain
+  all eight lanes of a word, and the set may only move forward through the
+  history of the store (software commits, register resets and sets learned
+  from COEF_ACTIVE). A word that matches no set is a mixed or wrong set.
+  When calibration may have committed, the bench reads COEF_ACTIVE (checking
+  that ITER_COUNT did not move during the read) and retries the word up to
+  three times before it is reported.
+* Reapply. After every sample-clock restart and every sample reset, the first
+  valid word must come from the latest committed set, and the number of
+  sample cycles from the first edge after the restart to that word must not
+  exceed 64. The worst case is printed as reapply_cycles.
+* Port resets. While reg_rst_n is asserted every AXI ready and valid is 0,
+  while cal_rst_n is asserted cal_stop_ack is 0, and while the sample domain
+  is in reset cor_valid is 0.
+* Stop handshake. cal_stop_ack never stays high more than six cycles after
+  cal_stop_req fell, and cal_clk is never stopped without the acknowledge.
+* AXI. BRESP and RRESP are OKAY, BVALID and RVALID stay high until their
+  handshakes, and RDATA is stable while RVALID waits.
+* Watchdog. Every run has a simulated-time limit, and every wait for a
+  handshake or an interrupt has its own time-out.
+
+2 Runs
+======
+
+The bench has eight runs, selected by ``+test=NAME`` with an optional
+``+seed=N``. They are listed in the table below with their simulated length.
+The wall-clock time of each run in Verilator is given in section 4.
+
+=============  ==================================================  ===================
+Run            Purpose                                             Length
+=============  ==================================================  ===================
+workload       sustained tone while calibration iterates, figures  2 iterations
+evaluator      converter vectors bit for bit, commit sequences     about 6,000 cycles
+calibration    convergence against the model (R1)                  2 iterations
+clock_stop     clock stops and domain resets (R2, R3, R6)          below 50,000 cycles
+resets         reset sweeps across loads, snapshots and captures   about 330 us
+commit_resets  reset sweeps across calibration commits (R5)        36 iterations
+axi            register map, AXI channels, interrupts              1 iteration
+cases          directed cases of the second plan review            4 iterations
+=============  ==================================================  ===================
+
+2.1 workload
+------------
+
+A coherent tone at bin 37 of the 512-cycle lane sequence, with a different
+second- and third-order distortion in every lane, is applied at eight samples
+per cycle. A marker word is driven with the identity set applied, and the
+number of cycles until its corrected value appears on cor_data is printed as
+latency_cycles (it must equal 2 ``ORDER``). CAL_RUN is then set, and the run
+waits for two ITER_DONE interrupts. The calibration cycles between the two
+interrupt edges are printed as iteration_cycles (limit 18,000), and ITER_COUNT
+must read 1 and then 2. cor_valid must be 1 in every cycle of the window, and
+samples_per_cycle is eight times the fraction of valid cycles. order is
+printed from the ID register.
+
+2.2 evaluator
+-------------
+
+The set of ``tests/cases/eval_o{ORDER}_coef.hex`` is written to COEF_SHADOW,
+read back, and committed by software. After COMMIT_PENDING and LOAD_BUSY are
+0, COEF_ACTIVE must read the set and the output must follow it. The 4,096
+input words of ``eval_o{ORDER}_in.hex`` are then streamed on consecutive
+cycles, and every output word is compared with ``eval_o{ORDER}_out.hex``,
+which includes the saturation corners. Four random sets follow, two of them
+committed back to back so that the second commit is deferred behind the
+first load, and the outputs must never show a mixed set. A missing case file
+fails the run.
+
+2.3 calibration
+---------------
+
+``cal_o{ORDER}_tone.hex`` is repeated with a period of 512 cycles, CAL_CFG is
+set to MU_SHIFT = 0 and TONE_BIN = 37, and calibration runs from the identity
+set for two iterations, the iteration count for which the case generator
+computed the expected set. COEF_ACTIVE must then lie within
+``cal_o{ORDER}_tolerance.txt`` LSBs of ``cal_o{ORDER}_expect.hex`` for every
+coefficient. No CAL_ABORT or CAL_DROP may occur. A missing case file fails the
+run.
+
+2.4 clock_stop
+--------------
+
+One run stops and restarts both stoppable clocks and resets each domain alone,
+each at least once mid-capture and once mid-solve, while a background process
+writes random values to COEF_SHADOW every 5 to 16 reg_clk cycles and reads a
+random one back about every third write. Every read-back must return the last
+accepted write (or 0 after a register reset), and all shadow registers are
+read back at the end.
+
+The steps of an iteration are found from the outside with the stop handshake,
+because the acknowledge rises only at a step boundary. In the first iteration
+the bench raises cal_stop_req again as soon as the previous acknowledge has
+fallen, and records the time of every acknowledge in calibration cycles that
+were not paused. The step that ends more than 95% of the measure length,
+(``ORDER`` - 1) x 512 x ceil(``ORDER`` / 2) cycles, after the previous
+boundary is MEASURE, and the next boundary is the end of NORMAL. The solve
+starts there, and its end is found by the stop request placed 600 cycles into
+it. Mid-capture means 250 cycles after the start of an iteration (the capture
+runs from about 20 to about 450). Mid-solve means 100 cycles after the NORMAL
+boundary of the first iteration, measured from the start of the iteration,
+for the events that abort, and 300 and 600 cycles after it for the two that
+do not. The aborting events are kept early in the solve because each of them
+costs an iteration up to that point. An iteration starts at the previous ITER_DONE, at the release of
+the reset or the clock restart that aborted the previous one, or at the CTRL
+write that follows a register reset.
+
+The events are placed as listed in the table below. Events that do not abort
+come first, so that the run needs only one full iteration and three
+iterations that are aborted mid-solve.
+
+=========  ============================================================  ===============================
+Iteration  Events                                                        Expected
+=========  ============================================================  ===============================
+1          stop probes at every boundary, the probe after the snapshot   commits, no CAL_ABORT,
+           lands in the first cycles of the capture and must wait at     acknowledge after the capture
+           least 400 cycles (R3), sample reset while cal_clk is stopped
+           there, sample reset mid-solve, stop request mid-solve
+2          stop request mid-capture (acknowledge at least 100 cycles     aborted, store identity,
+           later) with a sample reset while cal_clk is stopped,          ITER_COUNT 0, no commit request
+           register reset mid-solve (second review, case 2)              reaches the store
+3          sample-clock stop mid-solve (R2)                              CAL_ABORT, no commit
+4          calibration reset mid-solve                                   no commit, no CAL_ABORT
+5          sample reset mid-capture                                      CAL_ABORT
+6          calibration reset mid-capture
+7          sample-clock stop mid-capture, then a calibration stop        cal_stop_ack rises, CAL_ABORT
+           request while smp_clk is still stopped (case 1)
+8          register reset mid-capture                                    store identity
+=========  ============================================================  ===============================
+
+"No commit" is checked after the time at which the aborted iteration would
+have committed: neither ITER_DONE nor CAL_DROP may appear there. The run
+prints reapply_cycles (worst over all sample restarts and resets) and
+stop_run_cycles (simulated time over the smp_clk period, from time 0), which
+must stay under 50,000.
+
+2.5 resets
+----------
+
+Every reset is applied at its minimum length (16, 20 and 40 ns, and 40 ns for
+all three together) at a random point inside the chosen cycle, and each
+sample is followed by an AXI read presented in the first cycle after the
+release, which must be accepted within five reg_clk edges.
+
+* Load sweep. A software commit is issued with AW and W together, so the
+  commit edge is known, and reg_rst_n, smp_rst_n or all three resets are
+  asserted in every reg_clk cycle from one before the commit edge to 14 after
+  it (R4). Afterwards COEF_ACTIVE must read the identity set after a register
+  reset and the committed set otherwise, and the evaluator must apply exactly
+  that set.
+* Start sweep. CAL_RUN is written with a known edge and the reset is asserted
+  in every calibration cycle from 0 to 40 after it (cal_rst_n) or every
+  second cycle (the others), which covers the CAL_RUN crossing, the snapshot
+  handshake and the capture request. ITER_COUNT must stay 0. For register
+  resets, and every eighth sample of the others, COEF_ACTIVE and the applied
+  set are checked.
+
+2.6 commit_resets
+-----------------
+
+Every sample starts from the identity set, with the calibration reset
+released at a fixed phase of all clocks and the tone restarted at that
+release, so that an undisturbed iteration always commits the same set. A
+reference iteration gives that set and the time from the release to
+ITER_DONE. cal_rst_n is then asserted in every calibration cycle from 18
+before that time to 4 after it, and reg_rst_n in every second one. After a
+calibration reset COEF_ACTIVE must hold either the identity set or the whole
+reference set, and ITER_COUNT must count exactly the commits taken. After a
+register reset COEF_ACTIVE must be the identity set and ITER_COUNT 0. In both
+cases the evaluator must apply the set that the store holds.
+
+2.7 axi
+-------
+
+The run checks the reset value of every register and of every word of the
+shadow and active windows, unmapped addresses (the unused slots of every lane
+and six other addresses), address bits 1:0 ignored, sign extension and byte
+strobes on COEF_SHADOW, writes to read-only registers, COMMIT with bit 0 = 0
+and with WSTRB = 0 (no commit), a software commit, AW before W and W before
+AW, a second AW offered while B is held and a second AR offered while R is
+held (neither accepted before the response handshake), RDATA stable under
+back-pressure, a read and a write of one register at the same edge (old value
+returned), the CTRL and CAL_CFG fields, an even TONE_BIN (rejected, MU_SHIFT
+written, BIN_ERR set, R12), TONE_BIN bit 8 written alone, the interrupt
+enable and W1C clearing with reg_irq following one cycle later, CAL_ABORT
+from a sample reset mid-capture, CAL_DROP from a software commit during an
+iteration (ITER_COUNT unchanged), and an access held through reg_rst_n, which
+must not complete during the reset and must complete after it.
+
+2.8 cases
+---------
+
+The cases of the second review of the plan are checked as follows.
+
+1. smp_clk is stopped 250 cycles into an iteration, and cal_stop_req is
+   raised while it is still stopped. cal_stop_ack must rise within 400 cycles
+   and CAL_ABORT must follow.
+2. Register reset during the solve. This case is part of the clock_stop run
+   (iteration 2).
+3. A reference iteration gives the solve-to-commit boundary (a stop request
+   placed in its solve step). In a later identical iteration smp_clk stops two
+   cycles before that boundary and smp_clk_valid falls 0.5 ns before the
+   calibration edge of the boundary. CAL_ABORT must be raised. If the store
+   had already taken the commit request, the set must be complete
+   (section 11 of the specification). The next iteration must then reach its
+   commit, which a software commit turns into CAL_DROP.
+4. A calibration reset 250 cycles into an iteration, with CAL_RUN still set,
+   starts the next iteration at once. Its commit must lie within the
+   calibration tolerance of a clean iteration from the same identity set.
+5. cal_stop_req is raised 0, 1, 2 ... cycles after a calibration reset
+   release with CAL_RUN set, and the acknowledge time is taken from the
+   release. Before the capture request the acknowledge comes at IDLE or at
+   the snapshot boundary, both within 60 cycles. After it, the acknowledge
+   cannot come before the 512 sample cycles of the capture (410 calibration
+   cycles). An acknowledge between 60 and 410 cycles fails, and so does an
+   early acknowledge at any position after the first one that waited. The
+   sweep ends six positions after the first one that waited.
+
+3 Four-state check
+==================
+
+``tb/taimen_hdc_xcheck_tb.sv`` runs in the four-state simulator from an
+unknown start. The resets are asserted for four reg_clk cycles and released,
+then the bench reads ID, writes IRQ_ENABLE, a shadow coefficient, COMMIT and
+CTRL.CAL_RUN, raises and lowers cal_stop_req, and reads STATUS, IRQ_STATUS and
+COEF_ACTIVE, for about 300 reg_clk cycles. At every falling edge of reg_clk
+from the second reset edge on, cor_valid, cal_stop_ack, reg_irq and the five
+AXI ready and valid outputs must be 0 or 1. The bench ends with XCHECK PASS
+or with $fatal. ``+undriven=NAME`` leaves one reset port floating, which must
+make the check fail.
+
+4 Results
+=========
+
+The results of the runs are given in the table below.
+
+The RTL run was built with Verilator 5.046 (``--binary --timing``), the PDK's
+cell and SRAM models, and the RTL's default ``ORDER``, which was 3 at the time.
+Every run was repeated with seeds 1, 2 and 7 and passed each time. The table
+gives seed 1, with four runs at a time on four cores. The runs take about
+6.6 s of CPU time together, and the build about 20 s.
+
+=============  ==========  =======  ============================================
+Run            Result      Seconds  Figures
+=============  ==========  =======  ============================================
+workload       BENCH PASS  0.19     samples_per_cycle 8, latency_cycles 6,
+                                    iteration_cycles 4,376, order 3
+evaluator      BENCH PASS  0.13     4,096 vectors compared
+calibration    BENCH PASS  0.19     within 14 LSB of the model (tolerance 58)
+clock_stop     BENCH PASS  0.32     reapply_cycles 19, stop_run_cycles 18,396
+resets         BENCH PASS  0.75
+commit_resets  BENCH PASS  3.94     commits taken for cal_rst_n from 9 cycles
+                                    before ITER_DONE on
+axi            BENCH PASS  0.17
+cases          BENCH PASS  0.45     case 4 within 5 LSB, case 5 waits from
+                                    20 cycles after the release
+=============  ==========  =======  ============================================
+
+A scratch copy of the RTL in which the store ignored sw_dirty failed the axi
+run (calibration commit accepted after a software commit, ITER_COUNT counting
+a dropped commit). The four-state bench passed and failed with each of the
+three reset ports left floating, as section 3 describes.
+
+5 Not covered
+=============
+
+The following cases are not covered by the bench yet.
+
+* cal_rst_n is swept across the commit step at calibration-cycle resolution
+  and reg_rst_n at reg_clk resolution. The smp_rst_n and all-resets cases are
+  not swept across a calibration commit, because a sample reset does not take
+  part in the commit handshake.
+* The load and start sweeps place the reset inside a cycle at a random offset,
+  not at every phase of smp_clk against the other clocks. Different seeds move
+  smp_clk against cal_clk and reg_clk.
+* Mid-capture and mid-solve are placed by time, calibrated on the first
+  iteration of the run. They are confirmed only indirectly: a mid-capture
+  stop request must wait at least 100 cycles, a mid-capture sample reset must
+  abort, and a mid-solve sample reset must not.
+* Case 3 is placed on the boundary found with a stop probe in a reference
+  iteration. A solver whose length depends on the data would move that
+  boundary by the difference.
+* The calibration result is compared with the model only after the two
+  iterations of the test cases, not after every iteration.
+* The RTL defaults to ``ORDER`` = 3. A scratch copy with ``ORDER`` = 5 was
+  run with seed 1 and passed every run. There the solve step took 4,204
+  calibration cycles against the planned 1,500 (iteration 11,822 cycles
+  against 9,380), and clock_stop took 49,198 sample cycles, within 2% of the
+  50,000 limit. With the aborting events halfway into the solve it had
+  taken 55,281.
+* Scan shift is not simulated here.
+* TONE_BIN writes with only byte 2 strobed and an even low byte are not
+  tested, because the specification does not say whether such a write
+  covers TONE_BIN.

@@ -975,6 +975,13 @@ mm\ :sup:`2`. At 1.6:1 this gives 2,870 um x 1,794 um, rounded up to
 2,880 um x 1,800 um (5.184 mm\ :sup:`2`, 61.6%). Band limits below are in
 die coordinates.
 
+The first placement of the delivered block (``ORDER`` = 3, run 05) measured
+1.880 mm\ :sup:`2` of standard cells with the scan flip-flops in place. With
+the macros that is 3.156 mm\ :sup:`2`, which at 62% needs 5.090
+mm\ :sup:`2`, or 2,854 um x 1,784 um at 1.6:1. The outline of 2,880 um x
+1,800 um therefore stays, at 60.9% utilization, until the area after the
+clock tree and repair is known.
+
 13.2 Bands
 ----------
 

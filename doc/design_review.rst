@@ -58,11 +58,10 @@ R6    Serious   With every event aborting and one     Two multiply-adds per engi
                 50,000 limit.                         run puts every event that does not abort
                                                       into one full iteration, beside three
                                                       mid-solve and four mid-capture aborts.
-                                                      With the measured solver (4,200 cycles)
-                                                      that is about 42,000 calibration cycles
-                                                      or 52,000 sample cycles, before the time
-                                                      the clocks are stopped, so the case is
-                                                      open.
+                                                      At ORDER 5 the measured solver (4,200
+                                                      cycles) would bring the run to about
+                                                      52,000 sample cycles. At the delivered
+                                                      ORDER 3 an iteration is 4,376 cycles.
 
 R7    Serious   The Goertzel engines do not fit the   The engines are placed in the north       The flow run, with utilization by
                 capture channels (90 to 104% full),   band. The channels hold only the capture  band after the first placement and
@@ -71,9 +70,9 @@ R7    Serious   The Goertzel engines do not fit the   The engines are placed in 
                                                       then about 81% full at the estimate. The
                                                       first synthesis of the Goertzel bank
                                                       gave 83,136 cells against 38,000, which
-                                                      overfills the north band, so the case is
-                                                      open until the outline is set from the
-                                                      measured area at RTL freeze.
+                                                      overfills the north band at ORDER 5.
+                                                      At the delivered ORDER 3 both logic
+                                                      bands are 70% full.
 
 R8    Minor     SRAM figures misquoted. The read      6.9 ns is used. Every read bus is         The flow run, with the first
                 access is up to 6.86 ns at the slow   registered beside its macro, and every    routed timing at the fast corner.
@@ -125,7 +124,31 @@ D5    Serious   The stop acknowledge can rise just    The acknowledge needs cap_
                 macros.                                                                         across the capture request).
 ====  ========  ====================================  ========================================  ==================================
 
-2 Noted without a failing case
+2 Results
+=========
+
+The results below were taken at the commit that added this section, with
+the RTL at ``ORDER`` = 3. Every bench run passed in the sign-off's bench
+check, so every case that a bench run covers passed there, D1 to D5
+included. The figures that decide R6, R7, R9 and R10 are given in the table
+below.
+
+==========  ======================================  ====================  ===============
+Finding     Figure                                  Measured              Limit
+==========  ======================================  ====================  ===============
+R1          solver against floating point           0.499 LSB worst       0.75 LSB
+R1          calibration after two iterations        within 14 LSB         58 LSB
+R6          FIGURE stop_run_cycles                  18,396                50,000
+R7          band use south / capture / north        69.8 / 14.9 / 70.2%   80%
+R7          global-route overflow                   133 edges             none
+R9          FIGURE latency_cycles                   6                     8
+R10         FIGURE iteration_cycles                 4,376                 18,000
+==========  ======================================  ====================  ===============
+
+R7 stays open on the global-route overflow, and R8 waits for the first
+routed timing at the fast corner.
+
+3 Noted without a failing case
 ==============================
 
 The cal_clk tree from the middle of the west edge is estimated at 2.3 to

@@ -25,7 +25,8 @@ export FLOW_THREADS := $(THREADS)
 include tools/tools.mk
 
 .PHONY: all synth floorplan scan pdn place report image check-floorplan \
-        check-floorplan-bad four-state four-state-bad early ci clean-flow FORCE
+        check-floorplan-bad four-state four-state-bad early ci clean-flow FORCE \
+        scan_stitch cts route gds check-clock-tree check-clock-tree-bad
 
 all: report image check-floorplan
 
@@ -75,6 +76,50 @@ $(eval $(call stage,floorplan,$(BUILD)/synth/$(TOP).v))
 $(eval $(call stage,scan,$(BUILD)/floorplan/$(TOP).odb))
 $(eval $(call stage,pdn,$(BUILD)/scan/$(TOP).odb))
 $(eval $(call stage,place,$(BUILD)/pdn/$(TOP).odb))
+$(eval $(call stage,scan_stitch,$(BUILD)/place/$(TOP).odb))
+$(eval $(call stage,cts,$(BUILD)/scan_stitch/$(TOP).odb))
+
+# ----------------------------------------------------------------------------
+# Routing and the final layout
+# ----------------------------------------------------------------------------
+
+# The routed database and DEF go to final/, beside the GDS
+$(BUILD)/route/inputs.sha: FORCE $(BUILD)/cts/$(TOP).odb
+	$(call stamp,$(BUILD)/cts/$(TOP).odb flow/route.tcl $(FLOW_COMMON) $(SDC) constraints/taimen_hdc_shift.sdc)
+
+$(BUILD)/final/$(TOP).odb: $(BUILD)/route/inputs.sha
+	@mkdir -p $(BUILD)/final
+	$(call lay_out,flow/route.tcl,$(BUILD)/route/route.log) || { tail -40 $(BUILD)/route/route.log; exit 1; }
+
+route: $(BUILD)/final/$(TOP).odb
+
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py
+	$(PYTHON) flow/gds.py $(BUILD)/final/$(TOP).def $@ > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
+
+gds: $(BUILD)/final/$(TOP).gds
+
+# ----------------------------------------------------------------------------
+# Clock tree check, each corner in a session of its own
+# ----------------------------------------------------------------------------
+
+CLOCK_CHECK = openroad -no_init -exit checks/clock_tree.tcl
+
+check-clock-tree: $(BUILD)/final/$(TOP).odb
+	for corner in slow fast; do \
+	  CHECK_DEF=$(BUILD)/final/$(TOP).def CHECK_SPEF=$(BUILD)/final/$(TOP).spef CHECK_CORNER=$$corner \
+	    $(CLOCK_CHECK) > $(BUILD)/final/check_clock_tree_$$corner.log 2>&1; status=$$?; \
+	  sed -n '/^FAIL/p;/^Clock trees/,$$p' $(BUILD)/final/check_clock_tree_$$corner.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# The stitched placement, which has no tree yet, must fail
+check-clock-tree-bad: $(BUILD)/scan_stitch/$(TOP).odb
+	CHECK_DEF=$(BUILD)/scan_stitch/$(TOP).def CHECK_CORNER=slow \
+	  $(CLOCK_CHECK) > $(BUILD)/scan_stitch/check_clock_tree_bad.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|ERROR)' $(BUILD)/scan_stitch/check_clock_tree_bad.log; \
+	  test $$status -eq 1 || { echo "clock tree: expected exit 1, got $$status"; exit 1; }
+	@grep -q "^FAIL insertion" $(BUILD)/scan_stitch/check_clock_tree_bad.log || { echo "clock tree: no insertion failure"; exit 1; }
+	@echo "untreed placement rejected as expected"
 
 # Timing, band use and global-route congestion of the placement
 $(BUILD)/report/inputs.sha: FORCE $(BUILD)/place/$(TOP).odb

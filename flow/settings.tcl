@@ -79,7 +79,7 @@ set track_x_pitch   0.48
 set track_y_pitch   0.42
 
 # ----------------------------------------------------------------------------
-# Routing
+# Routing layers
 # ----------------------------------------------------------------------------
 
 set signal_layers   Metal1-Metal5
@@ -118,3 +118,34 @@ set clock_gate_master sg13g2_slgcp_1
 set place_density  0.62
 set place_seed     1
 set band_util_max  0.80
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+set scan_chain_count  16
+set scan_column_width 40.0
+
+# ----------------------------------------------------------------------------
+# Clock trees and repair
+# ----------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds the tree's leaves too
+set cts_cluster_size   8
+set cts_max_skew       0.35
+set cts_ndr            root_only
+
+# The SRAMs' hold windows are wide, so their inputs get 0.05 ns of hold
+# uncertainty more than the SDC's, on top of the repair's own margin
+set hold_margin        0.05
+set sram_hold_uncertainty 0.10
+set setup_margin       0.0
+
+# ----------------------------------------------------------------------------
+# Detailed routing and fill
+# ----------------------------------------------------------------------------
+
+set antenna_diode      sg13g2_antennanp
+set antenna_margin     30
+set route_time_limit   3600
+set filler_masters     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

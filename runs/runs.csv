@@ -4,3 +4,5 @@ run,rtl,order,stage,setup_wns_smp_ns,setup_wns_cal_ns,setup_wns_reg_ns,setup_tns
 03,real,5,place,0.489,-0.276,1.726,-2.191,-0.597,-0.245,155,229,not routed,173165,2625760,96.1,18.0,96.2,03_real_order5.rst
 04,real,3,place,0.576,-1.646,3.938,-167.083,-0.601,-0.246,269,403,not routed,132366,1920258,69.6,14.8,69.7,04_real_order3.rst
 05,real,3,place,0.592,-0.037,3.299,-0.038,-0.617,-0.253,133,208,not routed,133493,1879547,69.8,14.9,70.2,05_engine_copies.rst
+06,real,3,route,0.025,0.290,1.605,0.000,-0.320,-0.130,218,387,0 (router),133493,,69.8,14.9,70.2,06_first_route.rst
+07,real,3,global route,,,,,,,516,1048,not routed,133493,,69.8,14.9,70.2,06_first_route.rst

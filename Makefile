@@ -202,7 +202,7 @@ early: $(BUILD)/place/$(TOP).odb
 # ----------------------------------------------------------------------------
 
 ci:
-	signoff run signoff/taimen_hdc.toml --only lock,design,bench --out build/signoff/ci
+	signoff run signoff/taimen_hdc.toml --only lock,design,bench,mutants --out build/signoff/ci
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py' -t .
 	for test in tests/unit/*/run.sh; do bash $$test || exit 1; done
 	$(MAKE) check-floorplan-bad

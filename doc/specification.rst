@@ -585,8 +585,13 @@ the table below.
 6.6 Calibration reference cases
 -------------------------------
 
-The calibration run checks the result of ITER = 2 iterations with
-MU_SHIFT = 0 from the identity set. The stimulus is a tone at bin 37 of the
+The calibration run checks the first commit from the identity set exactly.
+Because the capture may start at any of the 512 offsets of the periodic
+stimulus, the reference model gives the committed set for every offset, and
+the set read back must equal one of them bit for bit. This is done for
+TONE_BIN = 37 with MU_SHIFT = 0 and for TONE_BIN = 259 and 111 with
+MU_SHIFT = 2. The run then checks the result of ITER = 2 iterations with
+MU_SHIFT = 0 from the identity set against a tolerance. The stimulus is a tone at bin 37 of the
 lane sequence at 0.9 of full scale, with its own polynomial distortion in
 every lane, quantized to 12 bits and repeated with a period of 512 cycles. The
 expected set is the reference model's result with the capture starting at

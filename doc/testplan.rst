@@ -81,7 +81,7 @@ Run            Purpose                                             Length
 =============  ==================================================  ===================
 workload       sustained tone while calibration iterates, figures  2 iterations
 evaluator      converter vectors bit for bit, commit sequences     about 6,000 cycles
-calibration    convergence against the model (R1)                  2 iterations
+calibration    exact first commits and convergence (R1)            8 iterations
 clock_stop     clock stops and domain resets (R2, R3, R6)          below 50,000 cycles
 resets         reset sweeps across loads, snapshots and captures   about 330 us
 commit_resets  reset sweeps across calibration commits (R5)        36 iterations
@@ -121,11 +121,45 @@ fails the run.
 
 ``cal_o{ORDER}_tone.hex`` is repeated with a period of 512 cycles, CAL_CFG is
 set to MU_SHIFT = 0 and TONE_BIN = 37, and calibration runs from the identity
-set for two iterations, the iteration count for which the case generator
-computed the expected set. COEF_ACTIVE must then lie within
-``cal_o{ORDER}_tolerance.txt`` LSBs of ``cal_o{ORDER}_expect.hex`` for every
-coefficient. No CAL_ABORT or CAL_DROP may occur. A missing case file fails the
-run.
+set. The capture may start at any of the 512 offsets of the stimulus, and the
+fixed-point result depends on the offset, so the first commit is compared
+with a table of the model's result for every offset. With the identity set
+the corrected sample is the raw sample shifted left by four, so the capture
+at offset k is the stimulus rotated by k. COEF_ACTIVE must equal one entry of
+``cal_o{ORDER}_first.hex`` bit for bit, and the run prints the offset that
+matched. After the second commit COEF_ACTIVE must also lie within
+``cal_o{ORDER}_tolerance.txt`` LSBs of ``cal_o{ORDER}_expect.hex``.
+
+The run then stops calibration, waits for STATUS.CAL_ACTIVE to fall and
+changes CAL_CFG, so that the latches of section 7 and the damped update are
+exercised. The settings are given in the table below. Each iteration starts
+from the identity set (a software commit of zeros) and runs alone, because
+CAL_RUN is cleared as soon as STATUS.CAL_ACTIVE rises. Its commit must equal
+one entry of the table named for it.
+
+=========  ========  ========  ======  =============================
+TONE_BIN   MU_SHIFT  Table     Rounds  Purpose
+=========  ========  ========  ======  =============================
+37         0         first     1       arithmetic of every unit
+259        2         damped    3       bin latch, damped rounding
+111        2         bin111    1       divider and solver precision
+=========  ========  ========  ======  =============================
+
+Bins 259 and 111 are odd multiples of the tone bin, so the harmonic bins hold
+energy, but the fit is poor. A poor fit makes the result sensitive to small
+errors in one lane's bins, in the CORDIC values or in the reciprocal, which
+the matched bin 37 hides. An error of that size changes the result at only
+about half of the offsets, so bin 259 is checked in three rounds with
+different offsets.
+
+Before the first round at bin 259 the iteration is aborted in the
+normal-equation step. Stop probes find the boundary that ends more than 95%
+of the measure length after the previous one, which is the start of the
+step. CAL_RUN is cleared while the probe holds the acknowledge, and the
+sample clock is stopped for eight cycles 30 cycles after the release.
+Exactly one CAL_ABORT must follow, no commit, and the next iteration must
+still match its table. No CAL_DROP may occur in the run. A missing case file
+fails the run with "no case file".
 
 2.4 clock_stop
 --------------
@@ -287,7 +321,10 @@ The RTL run was built with Verilator 5.046 (``--binary --timing``), the PDK's
 cell and SRAM models, and the RTL's default ``ORDER``, which was 3 at the time.
 Every run was repeated with seeds 1, 2 and 7 and passed each time. The table
 gives seed 1, with four runs at a time on four cores. The runs take about
-6.6 s of CPU time together, and the build about 20 s.
+4.8 s of CPU time together, and the build about 20 s. After the exact tables were added, the
+calibration run was repeated with seeds 1, 2 and 7 and the other runs with
+seed 1 only. Their times in the table are from before that change, except
+for calibration.
 
 =============  ==========  =======  ============================================
 Run            Result      Seconds  Figures
@@ -295,7 +332,9 @@ Run            Result      Seconds  Figures
 workload       BENCH PASS  0.19     samples_per_cycle 8, latency_cycles 6,
                                     iteration_cycles 4,376, order 3
 evaluator      BENCH PASS  0.13     4,096 vectors compared
-calibration    BENCH PASS  0.19     within 14 LSB of the model (tolerance 58)
+calibration    BENCH PASS  0.45     first commits exact at offsets 47, 65, 14,
+                                    474 and 303, within 14 LSB after two
+                                    iterations (tolerance 58)
 clock_stop     BENCH PASS  0.32     reapply_cycles 19, stop_run_cycles 18,396
 resets         BENCH PASS  0.75
 commit_resets  BENCH PASS  3.94     commits taken for cal_rst_n from 9 cycles
@@ -329,8 +368,12 @@ The following cases are not covered by the bench yet.
 * Case 3 is placed on the boundary found with a stop probe in a reference
   iteration. A solver whose length depends on the data would move that
   boundary by the difference.
-* The calibration result is compared with the model only after the two
-  iterations of the test cases, not after every iteration.
+* Only first commits from the identity set are compared exactly. Later
+  iterations depend on two or more capture offsets and are held to the
+  tolerance.
+* The exact tables were run at ``ORDER`` = 3 only. At ``ORDER`` = 6 the bin
+  259 table leaves 1,543 of 4,096 phases without an update (zero pivot), so
+  the check is weaker there.
 * The RTL defaults to ``ORDER`` = 3. A scratch copy with ``ORDER`` = 5 was
   run with seed 1 and passed every run. There the solve step took 4,204
   calibration cycles against the planned 1,500 (iteration 11,822 cycles
@@ -341,3 +384,36 @@ The following cases are not covered by the bench yet.
 * TONE_BIN writes with only byte 2 strobed and an even low byte are not
   tested, because the specification does not say whether such a write
   covers TONE_BIN.
+
+6 Mutation check
+================
+
+The sign-off mutation check at ``ORDER`` = 3 catches 23 of the 30 mutants
+drawn over all modules (bar 26) and 18 of the 20 in control logic (bar 14).
+Before the exact tables it caught 17 and 16. The survivors are listed in the
+table below with the reason why they survive.
+
+====  ==========================================  ==================================================
+No.   Mutant                                      Reason
+====  ==========================================  ==================================================
+8     solver divide_count bit 2 stuck at 0 in     the count runs from 0 to 33 in S_RECIP_RUN and
+      the reciprocal write enable                 never holds 37, so no input changes an output
+12    normal-equation clock gate enable stuck 1   extra clock pulses only, no output changes
+18    terms macro clocked on the other edge       not visible at the ports in functional mode
+19    cal root mux scan input inverted            reaches only scan mode, held off here
+21    engine 2 slot 0 idle value 1 instead of 0   slot 0 has no idle cycle inside a pass at
+                                                  ``ORDER`` = 3, and every pass clears its states
+23    term read enable stuck at 1                 the address holds between reads, so repeated
+                                                  reads return the same term
+28    divisor bit 6 stuck at 1 in the divider     reachable, the reciprocal error changes dc by
+      subtraction                                 far less than one LSB at most offsets (caught
+                                                  in an earlier run at bin 111, offset 31)
+96    solver hazard on any source address         extra stalls only, the solve length is not
+                                                  specified exactly
+102   CORDIC output latch enable inverted         the outputs settle before the bank loads them
+====  ==========================================  ==================================================
+
+Mutants 8, 12, 18, 19, 21, 23, 96 and 102 are not reachable by a port-level
+test in functional mode. Six of them are in the draw over all modules, so this
+draw allows at most 24 of 30, and the bar of 26 cannot be met with it.
+

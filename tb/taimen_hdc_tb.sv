@@ -42,6 +42,11 @@ module taimen_hdc_tb;
   // calibration test cases)
   localparam int CAL_ITERATIONS = 2;
 
+  // Damped iterations from the identity set. The capture offset differs in
+  // each, and a small error in one lane's bins changes the result at only
+  // about half of the offsets, so one round is not enough.
+  localparam int DAMPED_ROUNDS = 3;
+
   typedef logic [17:0] coef_set_t [LANES * MAX_TERMS];
 
   typedef struct packed {
@@ -193,6 +198,7 @@ module taimen_hdc_tb;
   logic [95:0] file_tone [512];
   logic [95:0] vector_in [4096];
   logic [127:0] vector_out [4096];
+  logic [17:0] first_table [512 * LANES * MAX_TERMS];
   int          vector_start = -1;
   int          vector_checked;
   int          tone_origin;
@@ -1419,6 +1425,8 @@ module taimen_hdc_tb;
       check_read(ADDR_CAL_CFG, {7'd0, 9'd37, 12'd0, 4'd0}, "CAL_CFG");
       reg_write(ADDR_IRQ_ENABLE, 32'hB);
       reg_write(ADDR_CTRL, 32'h1);
+      wait_iterations(1, 2 * ITERATION_LIMIT, "calibration");
+      match_first({prefix, "_first.hex"}, "TONE_BIN 37, MU_SHIFT 0");
       wait_iterations(CAL_ITERATIONS, (CAL_ITERATIONS + 1) * ITERATION_LIMIT, "calibration");
       reg_write(ADDR_CTRL, 32'h0);
       read_store(result, ok);
@@ -1440,8 +1448,177 @@ module taimen_hdc_tb;
         end
       note($sformatf("calibration result within %0d LSB of the model (tolerance %0d)", worst,
                      tolerance));
-      if (cal_abort_count != 0 || cal_drop_count != 0)
-        fail("CAL_ABORT or CAL_DROP during calibration");
+
+      // Damped iterations at bin 259, each from the identity set
+      wait_cal_idle("calibration");
+      reg_write(ADDR_CAL_CFG, {7'd0, 9'd259, 12'd0, 4'd2});
+      check_read(ADDR_CAL_CFG, {7'd0, 9'd259, 12'd0, 4'd2}, "CAL_CFG damped");
+      for (int round = 0; round < DAMPED_ROUNDS; round++) begin
+        write_shadow(identity_set(), 1'b1);
+        software_commit();
+        wait_load_idle("identity commit");
+        expect_store(identity_set(), "identity commit");
+        if (round == 0)
+          normal_step_abort();
+        single_iteration("damped iteration");
+        match_first({prefix, "_damped_first.hex"}, "TONE_BIN 259, MU_SHIFT 2");
+      end
+
+      // Bin 111 gives a system that shows small errors of the divider
+      reg_write(ADDR_CAL_CFG, {7'd0, 9'd111, 12'd0, 4'd2});
+      check_read(ADDR_CAL_CFG, {7'd0, 9'd111, 12'd0, 4'd2}, "CAL_CFG bin 111");
+      write_shadow(identity_set(), 1'b1);
+      software_commit();
+      wait_load_idle("identity commit");
+      single_iteration("bin 111 iteration");
+      match_first({prefix, "_bin111_first.hex"}, "TONE_BIN 111, MU_SHIFT 2");
+
+      if (cal_abort_count != 1 || cal_drop_count != 0)
+        fail($sformatf("%0d CAL_ABORT and %0d CAL_DROP during calibration, expected one abort",
+                       cal_abort_count, cal_drop_count));
+    endtask
+
+    // First commit from identity against the model's set for every capture
+    // offset. The capture may start anywhere in the 512-cycle stimulus, and
+    // the exact result depends on where, so one offset must match exactly.
+    static task automatic match_first(input string path, input string what);
+      coef_set_t   result;
+      logic [31:0] status;
+      bit          ok;
+      int          base;
+      int          hits;
+      int          matched_offset;
+      int          nearest;
+      int          nearest_offset;
+      int          differences;
+      int          fd;
+
+      fd = $fopen(path, "r");
+      if (fd == 0) begin
+        fail($sformatf("%s: no case file %s", what, path));
+        return;
+      end
+      $fclose(fd);
+      $readmemh(path, first_table);
+
+      read_store(result, ok);
+      read_status(status);
+      if (!ok) begin
+        fail($sformatf("%s: COEF_ACTIVE could not be read", what));
+        return;
+      end
+      if (status[31:16] != 16'(iter_done_count))
+        fail($sformatf("%s: ITER_COUNT %0d while reading the first commit, %0d ITER_DONE seen",
+                       what, status[31:16], iter_done_count));
+
+      hits        = 0;
+      matched_offset    = -1;
+      nearest        = LANES * MAX_TERMS + 1;
+      nearest_offset = -1;
+      for (int offset = 0; offset < 512; offset++) begin
+        base        = offset * LANES * (order - 1);
+        differences = 0;
+        for (int lane = 0; lane < LANES; lane++)
+          for (int k = 2; k <= order; k++)
+            if (result[lane * MAX_TERMS + k - 2] != first_table[base + lane * (order - 1) + k - 2])
+              differences++;
+        if (differences == 0) begin
+          hits++;
+          if (matched_offset < 0)
+            matched_offset = offset;
+        end
+        if (differences < nearest) begin
+          nearest        = differences;
+          nearest_offset = offset;
+        end
+      end
+
+      if (hits == 0) begin
+        fail($sformatf("%s: first commit equals the model at no capture offset (nearest offset %0d, %0d coefficients differ)",
+                       what, nearest_offset, nearest));
+        note($sformatf("  seen    %s", set_text(result)));
+      end else
+        note($sformatf("%s: first commit equals the model at capture offset %0d (%0d of 512 offsets match)",
+                       what, matched_offset, hits));
+    endtask
+
+    // Sample-clock stop 30 cycles into the normal-equation step. The step is
+    // found with stop probes, the one that ends more than 95% of the measure
+    // length after the previous boundary being MEASURE. The iteration that
+    // follows must not depend on where the aborted one stopped reading.
+    static task automatic normal_step_abort();
+      int measure_floor = (order - 1) * 512 * ((order + 1) / 2) * 95 / 100;
+      int previous      = -1;
+      int latency_ack;
+      int aborts        = cal_abort_count;
+      int commits       = iter_done_count;
+      bit found         = 1'b0;
+
+      reg_write(ADDR_CTRL, 32'h1);
+      for (int probe = 0; probe < 12 && !found; probe++) begin
+        stop_request(12000, latency_ack);
+        if (latency_ack < 0) begin
+          fail("normal-step abort: no cal_stop_ack within 12000 cycles");
+          stop_release();
+          return;
+        end
+        found = previous >= 0 && cal_edges - previous > measure_floor;
+        if (found)
+          note($sformatf("normal-step abort: measure step ended %0d cycles after the previous boundary",
+                         cal_edges - previous));
+        if (!found)
+          stop_release();
+        previous = cal_edges;
+      end
+      if (!found) begin
+        fail("normal-step abort: measure step not found");
+        stop_release();
+        return;
+      end
+
+      // CAL_RUN falls while paused, so the abort leaves calibration idle
+      reg_write(ADDR_CTRL, 32'h0);
+      stop_release();
+      wait_cal_edges(cal_edges + 30);
+      smp_clock_gap(8);
+      wait_reg(80);
+      if (cal_abort_count == aborts)
+        fail("normal-step abort: no CAL_ABORT after the sample clock stop");
+      if (iter_done_count != commits)
+        fail("normal-step abort: the aborted iteration committed");
+      wait_cal_idle("normal-step abort");
+    endtask
+
+    // One iteration with CAL_RUN dropped as soon as it has started
+    static task automatic single_iteration(input string what);
+      logic [31:0] status;
+      int          commits = iter_done_count;
+      reg_write(ADDR_CTRL, 32'h1);
+      for (int poll = 0; poll < 200; poll++) begin
+        read_status(status);
+        if (status[0])
+          break;
+      end
+      reg_write(ADDR_CTRL, 32'h0);
+      if (!status[0])
+        fail($sformatf("%s: STATUS.CAL_ACTIVE never rose", what));
+      wait_iterations(commits + 1, 2 * ITERATION_LIMIT, what);
+      wait_cal_idle(what);
+      if (iter_done_count != commits + 1)
+        fail($sformatf("%s: %0d commits, expected one", what, iter_done_count - commits));
+    endtask
+
+    static task automatic wait_cal_idle(input string what);
+      logic [31:0] status;
+      int          start = cal_edges;
+      reg_write(ADDR_CTRL, 32'h0);
+      do begin
+        wait_reg(20);
+        read_status(status);
+      end while (status[0] && cal_edges - start < 2 * ITERATION_LIMIT);
+      if (status[0])
+        fail($sformatf("%s: STATUS.CAL_ACTIVE still high after CAL_RUN fell", what));
+      wait_reg(40);
     endtask
 
     // An iteration aborted mid-solve would have committed well before the

@@ -37,6 +37,11 @@ derates and the specification's uncertainty.
 | Band use south / capture / north | 80% at most | 69.8 / 14.9 / 70.2% | run 05 |
 | Global-route overflow | none before detailed routing | 133 edges, 208 tracks | run 05 |
 | Hold, slow / fast | 0 ns | -0.617 / -0.253 ns, not yet repaired | run 05 |
+| Routed setup WNS smp / cal / reg | 0 ns | +0.025 / +0.290 / +1.605 ns | run 06, extracted in the flow |
+| Routed hold, slow / fast | 0 ns | -0.320 / -0.130 ns | run 06 |
+| Router violations | 0 | 0 | run 06 |
+| Global-route overflow before the route of run 06 | none | 218 edges, 387 tracks | run 06 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 23 / 18 | sign-off mutants check, commit `cb62069` |
 | Insertion delay, skew, IR drop, DRC, LVS | specification | not measured yet | |
 
 ## What is closed and what is open
@@ -58,14 +63,21 @@ Closed at this commit:
 
 Open:
 
-- The design is not signed off. No clock tree, routing, GDS or whole
-  `signoff run` exists yet, so every layout, decks and most timing checks
-  are unrun.
+- The design is not signed off. A first routed layout and GDS exist (run 06:
+  16 scan chains, clock trees, routing with 0 router violations), but its
+  global routing overflowed, its hold misses by 0.320 ns at the SRAM inputs,
+  and no whole `signoff run` has been made, so the layout, decks and most
+  timing checks are unrun. The flow's route stage now stops before
+  detailed routing while global routing overflows.
+- The mutants check catches 23 of 30 over all modules against 26
+  (`signoff/pending`). Six of the seven survivors change nothing visible at
+  the ports in functional mode; the seventh, a divider operand bit, shows at
+  few capture offsets (`doc/testplan.rst`).
 - The Goertzel bank (75,455 cells) and the solver (14,068 cells) are about
   twice their planned size, which is why ORDER is 3 and not the planned 5
   (`runs/order_from_cell_count.rst`).
-- Hold is not repaired, and scan chains are swapped in but not stitched.
-- Mutants and coverage have not yet been judged in CI.
+- Coverage is not judged yet; the project's own clock-tree, reset-release and
+  latency scripts and the scan shift simulation are not written or not run.
 
 ## Building and testing
 
@@ -73,11 +85,12 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off's lock, design and bench checks, the model tests, the
-unit tests, the floorplan and four-state checks with their failing inputs,
-the flow at full size through placement, and `signoff run --early` on the
-placed DEF. `make report image check-floorplan` runs the flow alone;
-`THREADS` sets the thread count (8 by default) and `ORDER` the size.
+It runs the sign-off's lock, design, bench and mutants checks, the model
+tests, the unit tests, the floorplan and four-state checks with their failing
+inputs, the flow at full size through placement, and `signoff run --early` on
+the placed DEF. `make report image check-floorplan` runs the flow alone, and
+`make route gds` continues to the routed layout and GDS. `THREADS` sets the
+thread count (8 by default) and `ORDER` the size.
 
 The project needs the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD, KLayout,
 Verilator, Python 3 with NumPy, and the machine's sign-off command `signoff`.

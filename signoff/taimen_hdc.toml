@@ -62,16 +62,6 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
-# Crossings, shift mode
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["smp_rst_n", "cal_rst_n", "reg_rst_n", "smp_clk_valid", "cal_stop_req"]
-reason = "scan_mode holds every reset, flag and synchronizer reset off in shift, so these pins reach no register there"
-
-# ----------------------------------------------------------------------------
 # Crossings, asynchronous inputs
 # ----------------------------------------------------------------------------
 
@@ -111,6 +101,22 @@ reason = "capture request (cal_clk) and writer state (smp_clk), each level read 
 scheme = "qualified"
 from   = ["u_coef_store.store"]
 reason = "the committed set is held still from load_req rising until load_ack falls, and the evaluator copies it only on its synchronized load_req"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every access completes with OKAY, unmapped addresses included, as the interface specifies"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+          "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]",
+          "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "accesses are whole words, so the two low address bits are ignored, and no register has a writable bit above 24"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -51,6 +51,112 @@ proc open_stage {previous} {
   set_dont_use $dont_use
 }
 
+# ----------------------------------------------------------------------------
+# Channel groups
+# ----------------------------------------------------------------------------
+
+# Repair gives each tied pin of a capture macro its own tie cell, and hold
+# repair buffers the channel's own paths, after the floorplan has filled
+# the channel groups. Outside a group, the legaliser keeps such cells out of
+# the fenced channel, and each lands at a mouth with its wires through it.
+# A cell joins a channel's group when every cell and macro it connects to
+# belongs to that channel. Cells with any connection outside stay where the
+# placer put them: pulled into a channel, the engines' cells broke cal_clk.
+# Ungrouped buffers count for neither side, so that a chain of hold
+# buffers joins one cell at a time
+proc buffer_like {inst} {
+  set inputs 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      incr outputs
+    }
+  }
+  expr {$inputs == 1 && $outputs == 1}
+}
+
+proc gather_channel_cells {} {
+  global capture_orient
+  set block [ord::get_db_block]
+
+  set channel_of [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} {
+      if {[regexp {^u_capture_mem_([0-9]+)[./]} $name -> index]} {
+        if {[lindex $capture_orient $index] eq "R90"} {
+          dict set channel_of $name channel_${index}_[expr {$index + 1}]
+        } else {
+          dict set channel_of $name channel_[expr {$index - 1}]_${index}
+        }
+      }
+    } elseif {[$inst getGroup] ne "NULL"} {
+      dict set channel_of $name [[$inst getGroup] getName]
+    }
+  }
+
+  # Candidates are the ungrouped neighbours of channel members
+  set front [dict keys $channel_of]
+  set joined 0
+  while {[llength $front]} {
+    set candidates [dict create]
+    foreach name $front {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if {![dict exists $channel_of [$cell getName]] && ![[$cell getMaster] isBlock]} {
+            dict set candidates [$cell getName] $cell
+          }
+        }
+      }
+    }
+
+    set front {}
+    dict for {name cell} $candidates {
+      set channels {}
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
+          lappend channels outside
+          break
+        }
+        foreach other [$net getITerms] {
+          set other_name [[$other getInst] getName]
+          if {$other_name eq $name} {
+            continue
+          }
+          if {[dict exists $channel_of $other_name]} {
+            lappend channels [dict get $channel_of $other_name]
+          } elseif {![buffer_like [$other getInst]]} {
+            lappend channels outside
+          }
+        }
+      }
+      set channels [lsort -unique $channels]
+      if {[llength $channels] != 1 || $channels eq "outside"} {
+        continue
+      }
+      [$block findGroup $channels] addInst $cell
+      dict set channel_of $name $channels
+      lappend front $name
+      incr joined
+    }
+  }
+  puts "channel groups: $joined cells joined"
+}
+
 # The DEF beside each database is for the open tools and the checks
 proc save_stage {stage} {
   global build top

@@ -64,6 +64,7 @@ repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 # Legal placement
 # ----------------------------------------------------------------------------
 
+gather_channel_cells
 detailed_placement
 check_placement -verbose
 

@@ -67,11 +67,26 @@ proc write_summary {file} {
 # Global route
 # ----------------------------------------------------------------------------
 
-global_route -congestion_report_file $out/congestion.rpt -verbose
+# The tree and its repairs add about 28 tracks at the mouth of the channel
+# between capture macros 3 and 4, which serves both macros' pins. Metal2
+# and Metal3 keep a little more of their capacity here than at placement.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# A round limit turns the router's early end off
+set congestion_rounds 100
+file delete $out/congestion.rpt
+global_route -congestion_iterations $congestion_rounds \
+  -congestion_report_file $out/congestion.rpt -verbose
 write_guides $out/route.guide
 
-# Detailed routing starts only from a route without overflow
-set congested [regexp -all -line {^violation type} [read [open $out/congestion.rpt]]]
+# Detailed routing starts only from a route without overflow. The router
+# writes no report when there is none, and leaves an old one standing.
+set congested 0
+if {[file exists $out/congestion.rpt]} {
+  set congested [regexp -all -line {^violation type} [read [open $out/congestion.rpt]]]
+}
 if {$congested} {
   error "route: global route left $congested congested gcells, see $out/congestion.rpt"
 }
@@ -84,10 +99,12 @@ report_checks -path_delay max -scene slow -group_path_count 20 > $out/setup_glob
 # Repair on global routes
 # ----------------------------------------------------------------------------
 
-# Routed wires took back hold into the SRAMs and slew at their inputs
+# Routed wires took back hold into the SRAMs and slew at their inputs. The
+# slew margin covers the step from global-route to extracted parasitics.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_slew_margin
 repair_timing -hold -hold_margin $hold_margin
+gather_channel_cells
 detailed_placement
 global_route -end_incremental
 

@@ -87,6 +87,9 @@ set min_signal_layer Metal1
 set max_signal_layer Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+# Routing stage only, after the tree and its repairs
+set route_adjustments {Metal2 0.45 Metal3 0.45}
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
@@ -119,6 +122,10 @@ set place_density  0.62
 set place_seed     1
 set band_util_max  0.80
 
+# Blockages over the channel mouths and edge corridors stop this far short
+# of the bands, so that no row of a band is cut
+set mouth_clearance 2.0
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
@@ -140,6 +147,7 @@ set cts_ndr            root_only
 set hold_margin        0.05
 set sram_hold_uncertainty 0.10
 set setup_margin       0.0
+set route_slew_margin  20
 
 # ----------------------------------------------------------------------------
 # Detailed routing and fill

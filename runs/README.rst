@@ -29,7 +29,7 @@ setup_tns_ns                    Total negative setup slack over all clocks
 hold_slow_ns, hold_fast_ns      Worst hold slack at each corner, before hold repair
 gr_overflow_edges, _tracks      Global-route gcell edges over their adjusted capacity, and
                                 by how many tracks
-drc                             Router violations (no run has been routed yet)
+drc                             Router violations, or "not routed"
 cells_synth                     Cells in the synthesised netlist, buffers included
 std_cell_area_placed_um2        Standard-cell area after placement and repair, scan included
 band_*_pct                      Cell area over free row area in each band

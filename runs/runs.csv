@@ -6,3 +6,9 @@ run,rtl,order,stage,setup_wns_smp_ns,setup_wns_cal_ns,setup_wns_reg_ns,setup_tns
 05,real,3,place,0.592,-0.037,3.299,-0.038,-0.617,-0.253,133,208,not routed,133493,1879547,69.8,14.9,70.2,05_engine_copies.rst
 06,real,3,route,0.025,0.290,1.605,0.000,-0.320,-0.130,218,387,0 (router),133493,,69.8,14.9,70.2,06_first_route.rst
 07,real,3,global route,,,,,,,516,1048,not routed,133493,,69.8,14.9,70.2,06_first_route.rst
+08,real,3,place,0.341,-2.389,3.401,-466.807,-0.608,-0.248,5,5,not routed,133493,1924543,71.9,10.0,73.5,08_channel_mouths.rst
+09,real,3,global route,-1.471,-2.184,0.054,-374.787,0.124,0.052,24,28,not routed,133493,,71.9,10.0,73.5,09_tree_and_route.rst
+10,real,3,global route,,,,,,,4,4,not routed,133493,,71.9,10.0,73.5,09_tree_and_route.rst
+11,real,3,route,-1.355,-1.898,0.362,-294.649,0.275,0.071,0,0,0 (router),133493,,71.9,10.0,73.5,09_tree_and_route.rst
+12,real,3,place,1.049,0.830,3.482,0.000,-0.608,-0.248,15,15,not routed,133493,1947914,72.8,9.6,74.5,12_placement_repair.rst
+13,real,3,route,0.332,0.482,2.706,0.000,0.076,0.076,2,2,0 (router),133493,,72.8,9.6,74.5,12_placement_repair.rst

@@ -10,74 +10,82 @@ LDL^T and commits a damped update to all lanes at one sample edge. The sample,
 calibration and register clocks are stopped and reset independently. The
 block is built at `ORDER` = 3 (see `runs/order_from_cell_count.rst`).
 
-![Placed layout, run 05](doc/images/placed_run05.png)
+![Routed layout, run 13](doc/images/routed_run13.png)
 
-Placed layout of run 05: the evaluator lanes along the south edge under their
-pins, the seven turned capture macros with their channels, and the
-calibration units with the bins and terms macros in the north band.
+Routed layout of run 13: the evaluator lanes along the south edge under
+their pins, the seven turned capture macros with their channels, and the
+calibration units with the bins and terms macros in the north band. The
+placement of run 05 and its congestion map are in `doc/images/`.
 
 ## Targets and measured results
 
-Figures come from commit `daa1acc` (RTL and flow) unless a row says otherwise.
-The placed figures are before the clock tree, at slow_1p08V_125C with 5%
-derates and the specification's uncertainty.
+The bench and mutants figures come from the sign-off command at commit
+`cb62069`; layout figures from the run named, each recorded in `runs/`.
+Placed and routed timing is the flow's own, at slow_1p08V_125C for setup
+and at slow and fast for hold, with 5% derates and the specification's
+uncertainty. The whole sign-off command ran once, on the routed layout of
+run 06 (`runs/14_first_signoff.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Samples per sample cycle | 8 | 8 | sign-off bench, workload run |
-| Latency, converter port to output port | 2 ORDER + 2 = 8 cycles | 6 cycles | sign-off bench, workload run |
-| Calibration iteration | at most 18,000 cycles | 4,376 cycles | sign-off bench, workload run |
-| Reapply after a restart | at most 64 sample cycles | 19 cycles | sign-off bench, clock_stop run |
-| Clock-stop run length | under 50,000 sample cycles | 18,396 cycles | sign-off bench, clock_stop run |
+| Samples per sample cycle | 8 | 8 | bench, workload run |
+| Latency, converter port to output port | 2 ORDER + 2 = 8 cycles | 6 cycles | bench, workload run |
+| Calibration iteration | at most 18,000 cycles | 4,376 cycles | bench, workload run |
+| Reapply after a restart | at most 64 sample cycles | 19 cycles | bench, clock_stop run |
+| Clock-stop run length | under 50,000 sample cycles | 18,396 cycles | bench, clock_stop run |
 | Solver update against a floating-point solve | 0.75 LSB (own test) | 0.499 LSB worst, ORDER 3 to 6 | `model/test_solver.py` |
-| Cells at synthesis | about 115,000 planned | 133,493 | run 05, `runs/runs.csv` |
-| Placed setup WNS, smp_clk | no worse than -0.40 ns | +0.592 ns | run 05 |
-| Placed setup WNS, cal_clk | no worse than -0.50 ns | -0.037 ns | run 05 |
-| Placed setup WNS, reg_clk | no worse than -1.0 ns | +3.299 ns | run 05 |
-| Band use south / capture / north | 80% at most | 69.8 / 14.9 / 70.2% | run 05 |
-| Global-route overflow | none before detailed routing | 133 edges, 208 tracks | run 05 |
-| Hold, slow / fast | 0 ns | -0.617 / -0.253 ns, not yet repaired | run 05 |
-| Routed setup WNS smp / cal / reg | 0 ns | +0.025 / +0.290 / +1.605 ns | run 06, extracted in the flow |
-| Routed hold, slow / fast | 0 ns | -0.320 / -0.130 ns | run 06 |
-| Router violations | 0 | 0 | run 06 |
-| Global-route overflow before the route of run 06 | none | 218 edges, 387 tracks | run 06 |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 23 / 18 | sign-off mutants check, commit `cb62069` |
-| Insertion delay, skew, IR drop, DRC, LVS | specification | not measured yet | |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 23 / 18 | mutants check |
+| Cells at synthesis | about 115,000 planned | 133,493 | run 05 |
+| Placed setup WNS smp / cal / reg | -0.40 / -0.50 / -1.0 ns | +1.049 / +0.830 / +3.482 ns | run 12 |
+| Band use south / capture / north | 80% at most | 72.8 / 9.6 / 74.5% | run 12 |
+| Routed setup WNS smp / cal / reg | 0 ns | +0.332 / +0.482 / +2.706 ns | run 13 |
+| Routed hold, slow / fast / shift fast | 0 ns | +0.243 / +0.076 / +0.020 ns | run 13 |
+| Global-route overflow | none | 2 edges, one track each | run 13 |
+| Router and antenna violations | 0 | 0 and 0 | run 13 |
+| Static IR drop | 3% | within the limit, fed over the TopMetal2 pins | sign-off, run 06 |
+| Insertion delay, skew | 2.7 ns, 0.5 / 0.7 ns | not measured (the project's script has not run) | |
 
 ## What is closed and what is open
 
 Closed at this commit:
 
 - The specification (`doc/specification.rst`), the interface
-  (`doc/interface.rst`) and the review table (`doc/design_review.rst`).
+  (`doc/interface.rst`), the review table (`doc/design_review.rst`) and the
+  test plan (`doc/testplan.rst`).
 - The bit-exact reference model (`model/`) and the cases it writes into
   `tests/cases/`. The unit tests of the evaluator, the measurement path, the
   solver and calibration control pass against it at ORDER 3 to 6.
-- The whole RTL at full size. The sign-off's lock, design and bench checks
-  pass (SIGNOFF PARTIAL, since only those were run).
-- The four-state check (`make four-state`), which also fails as expected when
-  a reset floats (`make four-state-bad`).
-- Constraints for `func` and `shift`, and the flow through placement with a
-  checkpoint per stage. Placed timing meets the trial targets. The floorplan
-  check passes and rejects its planted bad floorplan.
+- The whole RTL at full size, at ORDER 3. The sign-off's lock, design, bench
+  and coverage checks pass.
+- The four-state check (`make four-state`), which fails as expected when a
+  reset floats (`make four-state-bad`).
+- Constraints for `func` and `shift`, and the flow from synthesis to a routed
+  GDS with a checkpoint per stage: placed timing meets the trial targets, and
+  the routed layout of run 13 has positive setup and hold in the flow's own
+  timing, no router or antenna violation and no global-route overflow short
+  of tracks. The floorplan check passes and rejects its planted bad floorplan.
 
 Open:
 
-- The design is not signed off. A first routed layout and GDS exist (run 06:
-  16 scan chains, clock trees, routing with 0 router violations), but its
-  global routing overflowed, its hold misses by 0.320 ns at the SRAM inputs,
-  and no whole `signoff run` has been made, so the layout, decks and most
-  timing checks are unrun. The flow's route stage now stops before
-  detailed routing while global routing overflows.
-- The mutants check catches 23 of 30 over all modules against 26
-  (`signoff/pending`). Six of the seven survivors change nothing visible at
-  the ports in functional mode; the seventh, a divider operand bit, shows at
-  few capture offsets (`doc/testplan.rst`).
+- The design is not signed off. The one whole sign-off run (on run 06, the
+  first routed layout) passed lock, design, bench, coverage, size, placement,
+  grid, macros, equiv, rtl, gatesim, crossings and structure (with the
+  entries now in `signoff/taimen_hdc.toml`), parasitics, corners, clocks,
+  power, ir, sdc, exceptions, routing and lvs, and failed mutants (listed
+  in `signoff/pending`), antenna (3 nets at capture-macro pins), electrical
+  (slew at capture-macro pins, and 146 ports without a buffer), slack (hold
+  at the bins macro by 0.068 ns, and shift-mode hold at scan_out) and
+  constrained (scan_in and scan_out have no delay in `func`). Run 13 was
+  made after it and has not been through the command.
+- The mutants check catches 23 of 30 over all modules against 26. Six of the
+  seven survivors change nothing visible at the ports in functional mode; the
+  seventh, a divider operand bit, shows at few capture offsets
+  (`doc/testplan.rst`).
 - The Goertzel bank (75,455 cells) and the solver (14,068 cells) are about
   twice their planned size, which is why ORDER is 3 and not the planned 5
   (`runs/order_from_cell_count.rst`).
-- Coverage is not judged yet; the project's own clock-tree, reset-release and
-  latency scripts and the scan shift simulation are not written or not run.
+- The scan shift simulation, the project's clock-tree, reset-release and
+  latency scripts, and the RTL freeze are not done.
 
 ## Building and testing
 
@@ -88,8 +96,8 @@ The test command, which CI runs, is:
 It runs the sign-off's lock, design, bench and mutants checks, the model
 tests, the unit tests, the floorplan and four-state checks with their failing
 inputs, the flow at full size through placement, and `signoff run --early` on
-the placed DEF. `make report image check-floorplan` runs the flow alone, and
-`make route gds` continues to the routed layout and GDS. `THREADS` sets the
+the placed DEF. `make report image check-floorplan` runs the flow through
+placement, and `make route gds` continues to the routed layout and GDS. `THREADS` sets the
 thread count (8 by default) and `ORDER` the size.
 
 The project needs the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD, KLayout,

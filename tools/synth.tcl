@@ -70,7 +70,8 @@ link_design $top
 
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort medium
+# The inner stages guide the equivalence check and leave the netlist as it is
+synthesize -effort medium -stages $out/stages
 
 # ----------------------------------------------------------------------------
 # Results

@@ -23,10 +23,15 @@ export FLOW_ORDER   := $(ORDER)
 export FLOW_THREADS := $(THREADS)
 
 include tools/tools.mk
+include tools/scan_shift.mk
+include checks/targets.mk
+include checks/scan_shift.mk
+include checks/equivalence.mk
 
 .PHONY: all synth floorplan scan pdn place report image check-floorplan \
         check-floorplan-bad four-state four-state-bad early ci clean-flow FORCE \
-        scan_stitch cts route gds check-clock-tree check-clock-tree-bad
+        scan_stitch cts route eco gds handoff check-clock-tree check-clock-tree-bad \
+        check-routed check-routed-bad signoff
 
 all: report image check-floorplan
 
@@ -80,18 +85,29 @@ $(eval $(call stage,scan_stitch,$(BUILD)/place/$(TOP).odb))
 $(eval $(call stage,cts,$(BUILD)/scan_stitch/$(TOP).odb))
 
 # ----------------------------------------------------------------------------
-# Routing and the final layout
+# Routing, the ECO on extracted wires and the final layout
 # ----------------------------------------------------------------------------
 
-# The routed database and DEF go to final/, beside the GDS
 $(BUILD)/route/inputs.sha: FORCE $(BUILD)/cts/$(TOP).odb
 	$(call stamp,$(BUILD)/cts/$(TOP).odb flow/route.tcl $(FLOW_COMMON) $(SDC) constraints/taimen_hdc_shift.sdc)
 
-$(BUILD)/final/$(TOP).odb: $(BUILD)/route/inputs.sha
-	@mkdir -p $(BUILD)/final
+$(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 	$(call lay_out,flow/route.tcl,$(BUILD)/route/route.log) || { tail -40 $(BUILD)/route/route.log; exit 1; }
 
-route: $(BUILD)/final/$(TOP).odb
+route: $(BUILD)/route/$(TOP).odb
+
+# The routed database, DEF, netlist and SPEF go to final/, beside the GDS
+$(BUILD)/eco/inputs.sha: FORCE $(BUILD)/route/$(TOP).odb
+	$(call stamp,$(BUILD)/route/$(TOP).odb flow/eco.tcl $(FLOW_COMMON) $(SDC) constraints/taimen_hdc_shift.sdc)
+
+$(BUILD)/final/$(TOP).odb: $(BUILD)/eco/inputs.sha
+	@mkdir -p $(BUILD)/final
+	$(call lay_out,flow/eco.tcl,$(BUILD)/eco/eco.log) || { tail -40 $(BUILD)/eco/eco.log; exit 1; }
+	@cat $(BUILD)/eco/summary.txt
+
+$(BUILD)/final/$(TOP).v: $(BUILD)/final/$(TOP).odb
+
+eco: $(BUILD)/final/$(TOP).odb
 
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py
 	$(PYTHON) flow/gds.py $(BUILD)/final/$(TOP).def $@ > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
@@ -99,23 +115,66 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py
 gds: $(BUILD)/final/$(TOP).gds
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each corner's timing model in a session of its own
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(BUILD)/final/$(TOP).gds
+	@mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+	  HANDOFF_CORNER=$$corner $(call lay_out,flow/handoff.tcl,$(HANDOFF)/handoff_$$corner.log) \
+	    || { tail -20 $(HANDOFF)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).spef $(BUILD)/final/$(TOP).def $(HANDOFF)/
+	cp constraints/taimen_hdc_func.sdc constraints/taimen_hdc_shift.sdc $(HANDOFF)/
+	@ls -l $(HANDOFF)
+
+# ----------------------------------------------------------------------------
+# Routed layout check
+# ----------------------------------------------------------------------------
+
+# Unconstrained endpoints, queries that match nothing, illegal macros,
+# loose supplies, unrouted nets, router DRC and unlisted negative slack
+ROUTED_CHECK_LOG := $(BUILD)/final/check_routed_layout.log
+
+check-routed: $(BUILD)/final/$(TOP).odb
+	CHECK_SPEF=$(BUILD)/final/$(TOP).spef $(call lay_out,checks/routed_layout.tcl,$(ROUTED_CHECK_LOG)); \
+	  status=$$?; sed -n '/^FAIL/p;/^ERROR/p;/^scene/,$$p' $(ROUTED_CHECK_LOG); test $$status -eq 0
+
+# The clock-tree stage is placed but not routed, and a further SDC names a
+# port that the block does not have
+check-routed-bad: $(BUILD)/cts/$(TOP).odb
+	CHECK_STAGE=cts CHECK_EXTRA_SDC=checks/tests/unmatched.sdc $(call lay_out,checks/routed_layout.tcl,$(BUILD)/cts/check_routed_layout_bad.log); \
+	  status=$$?; grep -E '^(FAIL|ERROR)' $(BUILD)/cts/check_routed_layout_bad.log | head -8; \
+	  test $$status -eq 1 || { echo "routed layout: expected exit 1, got $$status"; exit 1; }
+	@for fault in "wiring: .* has no wire" "constraint: matches nothing"; do \
+	  grep -q "^FAIL $$fault" $(BUILD)/cts/check_routed_layout_bad.log \
+	    || { echo "routed layout: fault '$$fault' was not reported"; exit 1; }; \
+	done
+	@echo "unrouted layout rejected as expected"
+
+# ----------------------------------------------------------------------------
 # Clock tree check, each corner in a session of its own
 # ----------------------------------------------------------------------------
 
-CLOCK_CHECK = openroad -no_init -exit checks/clock_tree.tcl
-
+# The calibration tree's insertion delay counts from the cal_clk pin on the
+# west edge, like every other tree's from its own pin
 check-clock-tree: $(BUILD)/final/$(TOP).odb
-	for corner in slow fast; do \
-	  CHECK_DEF=$(BUILD)/final/$(TOP).def CHECK_SPEF=$(BUILD)/final/$(TOP).spef CHECK_CORNER=$$corner \
-	    $(CLOCK_CHECK) > $(BUILD)/final/check_clock_tree_$$corner.log 2>&1; status=$$?; \
-	  sed -n '/^FAIL/p;/^Clock trees/,$$p' $(BUILD)/final/check_clock_tree_$$corner.log; \
-	  test $$status -eq 0 || exit 1; \
-	done
+	status=0; \
+	for run in func:slow func:fast shift:slow shift:fast; do \
+	  mode=$${run%%:*}; corner=$${run#*:}; log=$(BUILD)/final/check_clock_tree_$${mode}_$$corner.log; \
+	  CHECK_DEF=$(BUILD)/final/$(TOP).def CHECK_SPEF=$(BUILD)/final/$(TOP).spef \
+	    CHECK_CORNER=$$corner CHECK_MODE=$$mode $(call lay_out,checks/clock_tree.tcl,$$log) || status=1; \
+	  sed -n '/^FAIL/p;/^ERROR/p;/^Clock trees/,$$p' $$log; \
+	done; \
+	test $$status -eq 0
 
 # The stitched placement, which has no tree yet, must fail
 check-clock-tree-bad: $(BUILD)/scan_stitch/$(TOP).odb
 	CHECK_DEF=$(BUILD)/scan_stitch/$(TOP).def CHECK_CORNER=slow \
-	  $(CLOCK_CHECK) > $(BUILD)/scan_stitch/check_clock_tree_bad.log 2>&1; \
+	  $(call lay_out,checks/clock_tree.tcl,$(BUILD)/scan_stitch/check_clock_tree_bad.log); \
 	  status=$$?; grep -E '^(FAIL|ERROR)' $(BUILD)/scan_stitch/check_clock_tree_bad.log; \
 	  test $$status -eq 1 || { echo "clock tree: expected exit 1, got $$status"; exit 1; }
 	@grep -q "^FAIL insertion" $(BUILD)/scan_stitch/check_clock_tree_bad.log || { echo "clock tree: no insertion failure"; exit 1; }
@@ -155,16 +214,14 @@ image: $(BUILD)/image/done
 # Floorplan check
 # ----------------------------------------------------------------------------
 
-FLOORPLAN_CHECK = openroad -no_init -exit checks/check_floorplan.tcl
-
 check-floorplan: $(BUILD)/place/$(TOP).odb
-	CHECK_DEF=$(BUILD)/place/$(TOP).def $(FLOORPLAN_CHECK) 2>&1 | tee $(BUILD)/place/check_floorplan.log; \
-	  test $${PIPESTATUS[0]} -eq 0
+	CHECK_DEF=$(BUILD)/place/$(TOP).def $(call lay_out,checks/check_floorplan.tcl,$(BUILD)/place/check_floorplan.log); \
+	  status=$$?; cat $(BUILD)/place/check_floorplan.log; test $$status -eq 0
 
 # The committed bad floorplan must fail, and for the planted faults
 check-floorplan-bad:
 	@mkdir -p build/flow
-	CHECK_DEF=checks/tests/bad_floorplan.def $(FLOORPLAN_CHECK) > build/flow/check_floorplan_bad.log 2>&1; \
+	CHECK_DEF=checks/tests/bad_floorplan.def $(call lay_out,checks/check_floorplan.tcl,build/flow/check_floorplan_bad.log); \
 	  status=$$?; cat build/flow/check_floorplan_bad.log; \
 	  test $$status -eq 1 || { echo "bad floorplan: expected exit 1, got $$status"; exit 1; }
 	@for fault in orientation halo "south order" "west edge" region "scan flop"; do \
@@ -201,14 +258,36 @@ early: $(BUILD)/place/$(TOP).odb
 # CI
 # ----------------------------------------------------------------------------
 
+# The flow runs at full size through detailed routing and the ECO, and the
+# routed netlist is then proved equal to the RTL
 ci:
-	signoff run signoff/taimen_hdc.toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/taimen_hdc.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py' -t .
 	for test in tests/unit/*/run.sh; do bash $$test || exit 1; done
-	$(MAKE) check-floorplan-bad
+	$(MAKE) check-floorplan-bad check-utilization-bad check-reset-release-bad check-latency-bad
 	$(MAKE) four-state four-state-bad
 	$(MAKE) report image check-floorplan
 	$(MAKE) early
+	$(MAKE) eco check-routed
+	$(MAKE) equivalence equivalence-bad
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# From a clean checkout to GDS and the hand-off views, then the sign-off
+# command and every own check. Each runs even when one before it failed.
+OWN_CHECKS := check-routed check-floorplan check-clock-tree check-utilization \
+              check-reset-release check-latency scan-shift four-state equivalence
+
+signoff: handoff
+	failed=""; \
+	signoff run signoff/taimen_hdc.toml --out build/signoff/taimen_hdc || failed="sign-off"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "not signed off: $$failed"; exit 1; fi; \
+	echo "sign-off command and own checks passed"
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -39,7 +39,7 @@ proc clock_domain {net} {
       return ""
     }
     set inst [$driver getInst]
-    if {[regexp {^u_clk_rst\.u_(smp|cal|reg)_clock_mux\.} [$inst getName] -> domain]} {
+    if {[regexp {^(?:clone_[0-9]+_)?u_clk_rst[._]u_(smp|cal|reg)_clock_mux[._]} [$inst getName] -> domain]} {
       return $domain
     }
     set master [[$inst getMaster] getName]
@@ -143,13 +143,20 @@ proc run_check {} {
     set_propagated_clock [all_clocks]
 
     foreach clock $clocks {
+      # The timer lists every SRAM clock pin under every clock, so the
+      # SRAMs join the tree that the netlist traces them to
       set sinks [dict create]
       foreach pin [all_registers -rise_clock $clock -clock_pins] {
-        dict set sinks [get_full_name $pin] $pin
+        set name [get_full_name $pin]
+        if {![dict exists $macro_domains $name]} {
+          dict set sinks $name $pin
+        }
       }
+      set macros 0
       foreach {name domain} $macro_domains {
         if {$clock eq "scan_clk" || $clock eq "${domain}_clk"} {
           dict set sinks $name [get_pins $name]
+          incr macros
         }
       }
       if {[dict size $sinks] == 0} {
@@ -158,12 +165,8 @@ proc run_check {} {
 
       set early ""
       set late  ""
-      set macros 0
       foreach pin [dict values $sinks] {
         set value [latency $pin]
-        if {[get_property [get_cells -of_objects $pin] is_macro]} {
-          incr macros
-        }
         if {$early eq "" || $value < [lindex $early 0]} {
           set early [list $value [get_full_name $pin]]
         }

@@ -94,18 +94,39 @@ set_max_delay 4.0 -ignore_clock_latency -from [get_ports smp_clk_valid]
 set_false_path -hold -from [get_ports smp_clk_valid]
 
 # cal_stop_req is a level from the power manager, read through hdc_sync_bit.
-# The bound keeps the synchronizer's first stage close to its pin.
+# The bound keeps the synchronizer's first stage close to its pin. The input
+# delay only gives the pin a launching clock, so that its path counts as
+# constrained; the bound replaces the setup check that it would make.
+set cal_outside [at_mean_arrival cal_clk]
+set_input_delay {*}$cal_outside 0.0 [get_ports cal_stop_req]
 set_max_delay 4.0 -ignore_clock_latency -from [get_ports cal_stop_req]
 set_false_path -hold -from [get_ports cal_stop_req]
 
 # cal_stop_ack is a registered level that the power manager synchronizes on a
 # clock of its own. It has no budget outside, so its output delay is 0 and
 # the bound on the flop-to-pin path is what times it.
-set cal_outside [at_mean_arrival cal_clk]
 set_output_delay {*}$cal_outside -max 0.0 [get_ports cal_stop_ack]
 set_output_delay {*}$cal_outside -min 0.0 [get_ports cal_stop_ack]
 set_max_delay 4.0 -ignore_clock_latency -to [get_ports cal_stop_ack]
 set_false_path -hold -to [get_ports cal_stop_ack]
+
+# ----------------------------------------------------------------------------
+# Scan pins, held in functional mode
+# ----------------------------------------------------------------------------
+
+# With scan_en at 0 no flip-flop takes scan_in, and nothing outside samples
+# scan_out, which follows the last flip-flop of its chain. A chain lies in
+# whichever domain the layout gives it, so the pins are timed like the
+# asynchronous ones: a nominal delay on smp_clk, a bound of one sample
+# period on the wire, and no hold check. Shift mode times them for real.
+set scan_inputs  [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay  {*}$smp_outside 0.0 $scan_inputs
+set_output_delay {*}$smp_outside 0.0 $scan_outputs
+set_max_delay 8.0 -ignore_clock_latency -from $scan_inputs
+set_max_delay 8.0 -ignore_clock_latency -to $scan_outputs
+set_false_path -hold -from $scan_inputs
+set_false_path -hold -to $scan_outputs
 
 # ----------------------------------------------------------------------------
 # Crossings between smp_clk and the cal_clk and reg_clk pair

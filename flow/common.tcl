@@ -157,10 +157,104 @@ proc gather_channel_cells {} {
   puts "channel groups: $joined cells joined"
 }
 
+# ----------------------------------------------------------------------------
+# Fill and detailed route
+# ----------------------------------------------------------------------------
+
+# Fill cells alone: the kit's decap cells break rule M1.b. They go in before
+# detailed routing, which then routes around their rails. Touching the file
+# stop in the stage's folder ends the route early, violations left.
+proc fill_and_route {out} {
+  global filler_masters route_time_limit min_signal_layer max_signal_layer
+
+  filler_placement $filler_masters
+  global_connect
+  check_placement -verbose
+
+  file delete $out/stop
+  detailed_route -output_drc $out/drc.rpt -droute_time_limit $route_time_limit \
+    -droute_stop_file $out/stop \
+    -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+
+  check_antennas -report_file $out/antenna.rpt
+  check_wiring
+}
+
+# ----------------------------------------------------------------------------
+# Stage databases
+# ----------------------------------------------------------------------------
+
 # The DEF beside each database is for the open tools and the checks
 proc save_stage {stage} {
   global build top
   file mkdir $build/$stage
   write_db $build/$stage/$top.odb
   write_def $build/$stage/$top.def
+}
+
+# ----------------------------------------------------------------------------
+# Both modes, once the tree stands
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival, which the SDC finds only
+# once the tree stands. Shift is timed beside the functional mode so that
+# the chains and the pins get hold repair in both. Further functional SDCs
+# may follow the main one.
+proc load_modes {args} {
+  global sdc_func slow_corner
+
+  set ::clock_tree_built 1
+  set_mode func
+  read_sdc $sdc_func
+  foreach extra $args {
+    read_sdc $extra
+  }
+
+  set slow_libs {}
+  set fast_libs {}
+  foreach lib [get_libs *] {
+    set name [get_name $lib]
+    if {[string match *$slow_corner $name]} {
+      lappend slow_libs $name
+    } else {
+      lappend fast_libs $name
+    }
+  }
+  # The shift scenes must stand before the shift SDC is read: with none,
+  # the mean scan_clk arrival is empty and the pins are timed from 0
+  set_mode shift
+  define_scene shift_slow -mode shift -liberty $slow_libs
+  define_scene shift_fast -mode shift -liberty $fast_libs
+  read_sdc -mode shift constraints/taimen_hdc_shift.sdc
+
+  set_propagated_clock [all_clocks]
+  set_mode func
+  set_propagated_clock [all_clocks]
+}
+
+# Worst slack and total of each scene and check, and setup by clock
+proc write_summary {file} {
+  set summary [open $file w]
+  puts $summary [format "%-12s %-8s %10s %10s %8s" scene check WNS TNS failing]
+  foreach scene {slow fast shift_slow shift_fast} {
+    foreach {check delay} {setup max hold min} {
+      set worst 1e9
+      set total 0.0
+      set failing 0
+      foreach path [find_timing_paths -path_delay $delay -scene $scene -group_path_count 100000 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        set worst [expr {min($worst, $slack)}]
+        if {$slack < 0} {
+          set total [expr {$total + $slack}]
+          incr failing
+        }
+      }
+      puts $summary [format "%-12s %-8s %10.3f %10.3f %8d" $scene $check $worst $total $failing]
+    }
+  }
+  foreach clock {smp_clk cal_clk reg_clk} {
+    set path [lindex [find_timing_paths -path_delay max -scene slow -path_group $clock -group_path_count 1] 0]
+    puts $summary [format "%-12s %-8s %10.3f" $clock setup [get_property $path slack]]
+  }
+  close $summary
 }

@@ -46,6 +46,18 @@ foreach box $keep_free {
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every switching port meets one buffer beside its pin, so the chip sees one
+# known load and drive. scan_mode is under case analysis in both modes, which
+# the port buffering skips, so it gets its buffer by hand.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set scan_mode_net [[[ord::get_db_block] findBTerm scan_mode] getNet]
+insert_buffer -buffer_cell $port_buffer -net [$scan_mode_net getName] \
+  -buffer_name scan_mode_port_buffer -net_name scan_mode_buffered
+
+# ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
 

@@ -4,64 +4,15 @@
 
 source flow/common.tcl
 
-# The port budgets follow the tree, as in the clock tree stage
-set ::clock_tree_built 1
 open_stage cts
 
-# ----------------------------------------------------------------------------
-# Modes, as in the clock tree stage
-# ----------------------------------------------------------------------------
+load_modes
 
-set_mode func
-read_sdc $sdc_func
-read_sdc -mode shift constraints/taimen_hdc_shift.sdc
-
-set slow_libs {}
-set fast_libs {}
-foreach lib [get_libs *] {
-  set name [get_name $lib]
-  if {[string match *$slow_corner $name]} {
-    lappend slow_libs $name
-  } else {
-    lappend fast_libs $name
-  }
-}
-define_scene shift_slow -mode shift -liberty $slow_libs
-define_scene shift_fast -mode shift -liberty $fast_libs
-
-set_mode shift
-set_propagated_clock [all_clocks]
-set_mode func
-set_propagated_clock [all_clocks]
-
+# Session-only margin on the SRAM clock pins, see settings.tcl
 set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins {*u_macro/A_CLK *u_macro/B_CLK}]
 
 set out $build/route
 file mkdir $out
-
-proc write_summary {file} {
-  set summary [open $file w]
-  puts $summary [format "%-10s %-8s %10s %10s" scene check WNS TNS]
-  foreach scene {slow fast shift_slow shift_fast} {
-    foreach {check delay} {setup max hold min} {
-      set worst 1e9
-      set total 0.0
-      foreach path [find_timing_paths -path_delay $delay -scene $scene -group_path_count 20000 -endpoint_path_count 1] {
-        set slack [get_property $path slack]
-        set worst [expr {min($worst, $slack)}]
-        if {$slack < 0} {
-          set total [expr {$total + $slack}]
-        }
-      }
-      puts $summary [format "%-10s %-8s %10.3f %10.3f" $scene $check $worst $total]
-    }
-  }
-  foreach clock {smp_clk cal_clk reg_clk} {
-    set path [lindex [find_timing_paths -path_delay max -scene slow -path_group $clock -group_path_count 1] 0]
-    puts $summary [format "%-10s %-8s %10.3f" $clock setup [get_property $path slack]]
-  }
-  close $summary
-}
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -120,38 +71,21 @@ check_placement -verbose
 check_antennas -report_file $out/antenna_global_route.rpt
 
 # ----------------------------------------------------------------------------
-# Fill
+# Fill and detailed route
 # ----------------------------------------------------------------------------
 
-# Fill cells alone: the kit's decap cells break rule M1.b. They go in before
-# detailed routing, which then routes around their rails.
-filler_placement $filler_masters
-global_connect
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
-# Touching build/flow/VARIANT/route/stop ends the route early, violations left
-file delete $out/stop
-detailed_route -output_drc $out/drc.rpt -droute_time_limit $route_time_limit \
-  -droute_stop_file $out/stop \
-  -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
-
-check_antennas -report_file $out/antenna.rpt
-check_wiring
+fill_and_route $out
 
 # The database and DEF are written before extraction, which drops the
 # router's patches
-save_stage final
+save_stage route
 
 # ----------------------------------------------------------------------------
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/final/$top.spef
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $out/$top.spef
 write_summary $out/summary.txt
 report_checks -path_delay max -scene slow -group_path_count 20 > $out/setup_slow.rpt
 report_checks -path_delay min -scene fast -group_path_count 20 > $out/hold_fast.rpt

@@ -207,6 +207,24 @@ proc port_net {name} {
   return $bterm
 }
 
+# A scan pin meets one buffer beside it, as the functional pins do
+set buffer_master [[ord::get_db] findMaster $port_buffer]
+set core [$block getCoreArea]
+proc port_buffer {port name} {
+  global block buffer_master core
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 10000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
+  # Timing repair removed five of these as needless buffers, which left
+  # their ports on logic
+  $buffer setDoNotTouch 1
+  return $buffer
+}
+
 # scan_in is read by nothing in the netlist and scan_out is tied low
 set chain_file [open $out/chains.txt w]
 puts $chain_file "# Scan chains of taimen_hdc, shift order from scan_in to scan_out"
@@ -227,7 +245,11 @@ foreach chain $chains {
     $in_port connect $in_net
   }
 
-  set previous $in_net
+  set in_buffer [port_buffer $in_port "scan_in_port_buffer_$index"]
+  [$in_buffer findITerm A] connect $in_net
+  set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
+  [$in_buffer findITerm X] connect $previous
+
   set last_place ""
   foreach inst $members {
     set scd [$inst findITerm SCD]
@@ -249,7 +271,11 @@ foreach chain $chains {
   set out_port [port_net $out_name]
   set tie_net  [$out_port getNet]
   $out_port disconnect
-  $out_port connect $previous
+  set out_buffer [port_buffer $out_port "scan_out_port_buffer_$index"]
+  [$out_buffer findITerm A] connect $previous
+  set out_net [odb::dbNet_create $block "scan_out_buffered_$index"]
+  [$out_buffer findITerm X] connect $out_net
+  $out_port connect $out_net
   if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
     set loads [lsearch -all -inline -not [lmap iterm [$tie_net getITerms] {$iterm isOutputSignal}] 1]
     if {[llength $loads] == 0} {

@@ -87,8 +87,10 @@ set min_signal_layer Metal1
 set max_signal_layer Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
-# Routing stage only, after the tree and its repairs
-set route_adjustments {Metal2 0.45 Metal3 0.45}
+# Routing stage only, after the tree and its repairs. The port buffers and
+# the coefficient wires into lane 3 left four gcell edges one track over at
+# 0.45, with free tracks on each.
+set route_adjustments {Metal2 0.40 Metal3 0.40}
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -119,6 +121,7 @@ set clock_gate_master sg13g2_slgcp_1
 # ----------------------------------------------------------------------------
 
 set place_density  0.62
+set port_buffer    sg13g2_buf_4
 set place_seed     1
 set band_util_max  0.80
 
@@ -157,3 +160,17 @@ set antenna_diode      sg13g2_antennanp
 set antenna_margin     30
 set route_time_limit   3600
 set filler_masters     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules   $platform_dir/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# ECO on the routed layout
+# ----------------------------------------------------------------------------
+
+# Extraction puts each corner's wires about 11% from the nominal ones that
+# the ECO reads, so its repairs keep that much of a short net's delay as margin
+set eco_hold_margin    0.06
+set eco_slew_margin    10
+
+# The nets that missed the slew limit at sign-off were 2.2 to 3.2 mm long
+set eco_long_wire      1500
+

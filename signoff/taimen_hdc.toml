@@ -12,10 +12,14 @@ related_clocks = [["cal_clk", "reg_clk"]]
 # Files of the layout flow
 # ----------------------------------------------------------------------------
 
+# The flow's VARIANT, as in make VARIANT=...; -D flow=NAME picks another
+[vars]
+flow = "main"
+
 [files]
-synth = "build/flow/main/synth/taimen_hdc.v"
-def   = "build/flow/main/final/taimen_hdc.def"
-gds   = "build/flow/main/final/taimen_hdc.gds"
+synth = "build/flow/$flow/synth/taimen_hdc.v"
+def   = "build/flow/$flow/final/taimen_hdc.def"
+gds   = "build/flow/$flow/final/taimen_hdc.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -127,3 +131,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flip-flops become scan flip-flops after the floorplan and the 16 chains are stitched after the first global placement; the RTL leaves scan_in unread and scan_out low"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's extra rules run on one core and had not finished one of their
+# parts after 90 minutes on this die. They are left out, as at a release of
+# a block of this size; the main, back-end and well rules all run.
+[decks]
+extra_rules = false

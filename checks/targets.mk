@@ -1,0 +1,84 @@
+# ============================================================================
+# targets.mk  Utilization, reset release and latency checks
+# ============================================================================
+
+.PHONY: check-utilization check-utilization-bad check-reset-release \
+        check-reset-release-bad check-latency check-latency-bad
+
+CHECK_LOGS      := $(BUILD)/checks
+BAD_CHECK_LOGS  := build/checks
+SLOW_LIBERTY    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+LATENCY_NETLIST ?= $(BUILD)/final/$(TOP).v
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+# Only the scan-stage layout is judged. The placed and routed figures are
+# printed beside it when their DEFs exist.
+check-utilization: $(BUILD)/scan/$(TOP).odb
+	@mkdir -p $(CHECK_LOGS)
+	CHECK_DEF=$(BUILD)/scan/$(TOP).def CHECK_STAGE=start \
+	  $(call lay_out,checks/utilization.tcl,$(CHECK_LOGS)/utilization_start.log); \
+	  status=$$?; sed -n '/^ERROR/p;/^Utilization/,$$p' $(CHECK_LOGS)/utilization_start.log; \
+	  for stage in placed:place routed:final; do \
+	    def=$(BUILD)/$${stage#*:}/$(TOP).def; log=$(CHECK_LOGS)/utilization_$${stage%%:*}.log; \
+	    if [ ! -f $$def ]; then echo "no $$def, $${stage%%:*} figures not printed"; continue; fi; \
+	    CHECK_DEF=$$def CHECK_STAGE=$${stage%%:*} $(call lay_out,checks/utilization.tcl,$$log) || status=2; \
+	    sed -n '/^ERROR/p;/^Utilization/,$$p' $$log; \
+	  done; \
+	  test $$status -eq 0
+
+check-utilization-bad:
+	@mkdir -p $(BAD_CHECK_LOGS)
+	CHECK_DEF=checks/tests/bad_utilization.def CHECK_STAGE=start \
+	  $(call lay_out,checks/utilization.tcl,$(BAD_CHECK_LOGS)/utilization_bad.log); \
+	  status=$$?; sed -n '/^ERROR/p;/^Utilization/,$$p' $(BAD_CHECK_LOGS)/utilization_bad.log; \
+	  test $$status -eq 1 || { echo "utilization: expected exit 1, got $$status"; exit 1; }
+	@grep -q '^FAIL utilization: starting utilization' $(BAD_CHECK_LOGS)/utilization_bad.log \
+	  || { echo "utilization: no failure line"; exit 1; }
+	@echo "sparse layout rejected as expected"
+
+# ----------------------------------------------------------------------------
+# Reset release, slow corner, functional mode
+# ----------------------------------------------------------------------------
+
+check-reset-release: $(BUILD)/final/$(TOP).odb
+	@mkdir -p $(CHECK_LOGS)
+	CHECK_DEF=$(BUILD)/final/$(TOP).def CHECK_SPEF=$(BUILD)/final/$(TOP).spef \
+	  $(call lay_out,checks/reset_release.tcl,$(CHECK_LOGS)/reset_release.log); \
+	  status=$$?; sed -n '/^ERROR/p;/^FAIL/p;/^Reset release/,$$p' $(CHECK_LOGS)/reset_release.log; \
+	  test $$status -eq 0
+
+# A synchronizer whose release runs through a delay chain longer than the
+# sample period, timed with ideal clocks and no wires
+check-reset-release-bad:
+	@mkdir -p $(BAD_CHECK_LOGS)
+	CHECK_NETLIST=checks/tests/bad_reset_release.v CHECK_SDC=checks/tests/bad_reset_release.sdc \
+	  CHECK_SYNCS=u_clk_rst.u_smp_reset_sync \
+	  $(call lay_out,checks/reset_release.tcl,$(BAD_CHECK_LOGS)/reset_release_bad.log); \
+	  status=$$?; sed -n '/^ERROR/p;/^FAIL/p;/^Reset release/,$$p' $(BAD_CHECK_LOGS)/reset_release_bad.log; \
+	  test $$status -eq 1 || { echo "reset release: expected exit 1, got $$status"; exit 1; }
+	@grep -q '^FAIL recovery: u_clk_rst.u_smp_reset_sync: ' $(BAD_CHECK_LOGS)/reset_release_bad.log \
+	  || { echo "reset release: no recovery failure"; exit 1; }
+	@echo "late reset release rejected as expected"
+
+# ----------------------------------------------------------------------------
+# Latency in register stages
+# ----------------------------------------------------------------------------
+
+check-latency: $(LATENCY_NETLIST)
+	@mkdir -p $(CHECK_LOGS)
+	$(PYTHON) checks/latency.py $(LATENCY_NETLIST) $(SLOW_LIBERTY) --order $(ORDER) \
+	  > $(CHECK_LOGS)/latency.log 2>&1; status=$$?; cat $(CHECK_LOGS)/latency.log; \
+	  test $$status -eq 0
+
+# Lane 1 of the committed netlist has one register more than the limit
+check-latency-bad:
+	@mkdir -p $(BAD_CHECK_LOGS)
+	$(PYTHON) checks/latency.py checks/tests/bad_latency.v $(SLOW_LIBERTY) --order 3 \
+	  > $(BAD_CHECK_LOGS)/latency_bad.log 2>&1; status=$$?; cat $(BAD_CHECK_LOGS)/latency_bad.log; \
+	  test $$status -eq 1 || { echo "latency: expected exit 1, got $$status"; exit 1; }
+	@grep -q '^FAIL latency: lane 1 takes up to 9 register stages, limit 8' $(BAD_CHECK_LOGS)/latency_bad.log \
+	  || { echo "latency: no failure for lane 1"; exit 1; }
+	@echo "deep lane rejected as expected"

@@ -81,7 +81,8 @@
       "+test=resets +seed=1",
       "+test=commit_resets +seed=1",
       "+test=axi +seed=1",
-      "+test=cases +seed=1"
+      "+test=cases +seed=1",
+      "+test=scan +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

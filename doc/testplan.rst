@@ -72,7 +72,7 @@ The following checkers run in every test.
 2 Runs
 ======
 
-The bench has eight runs, selected by ``+test=NAME`` with an optional
+The bench has nine runs, selected by ``+test=NAME`` with an optional
 ``+seed=N``. They are listed in the table below with their simulated length.
 The wall-clock time of each run in Verilator is given in section 4.
 
@@ -81,12 +81,13 @@ Run            Purpose                                             Length
 =============  ==================================================  ===================
 workload       sustained tone while calibration iterates, figures  2 iterations
 evaluator      converter vectors bit for bit, commit sequences     about 6,000 cycles
-calibration    exact first commits and convergence (R1)            8 iterations
+calibration    exact first commits and convergence (R1)            11 iterations
 clock_stop     clock stops and domain resets (R2, R3, R6)          below 50,000 cycles
 resets         reset sweeps across loads, snapshots and captures   about 330 us
 commit_resets  reset sweeps across calibration commits (R5)        36 iterations
 axi            register map, AXI channels, interrupts              1 iteration
 cases          directed cases of the second plan review            4 iterations
+scan           capture mode, every domain on scan_clk               about 20 us
 =============  ==================================================  ===================
 
 2.1 workload
@@ -142,7 +143,7 @@ TONE_BIN   MU_SHIFT  Table     Rounds  Purpose
 =========  ========  ========  ======  =============================
 37         0         first     1       arithmetic of every unit
 259        2         damped    3       bin latch, damped rounding
-111        2         bin111    1       divider and solver precision
+111        2         bin111    4       divider and solver precision
 =========  ========  ========  ======  =============================
 
 Bins 259 and 111 are odd multiples of the tone bin, so the harmonic bins hold
@@ -380,7 +381,16 @@ The following cases are not covered by the bench yet.
   against 9,380), and clock_stop took 49,198 sample cycles, within 2% of the
   50,000 limit. With the aborting events halfway into the solve it had
   taken 55,281.
-* Scan shift is not simulated here.
+* Scan shift is not simulated here. The scan run covers capture mode
+  (``scan_mode`` 1, ``scan_en`` 0). Shifting through the 16 chains is
+  simulated on the routed netlist by the scan shift check (``make
+  scan-shift``).
+* The clock_stop run fails on an RTL build with ``+verilator+seed+9
+  +verilator+rand+reset+2`` (no cal_stop_ack within 12,000 cycles). In that
+  random start the calibration reset synchronizer output starts low, so the
+  bench's reset gives it no falling edge, and a Goertzel engine behind its
+  closed clock gate keeps its random busy flag. The scan run avoids this with
+  a second calibration reset. The clock_stop run has not been changed.
 * TONE_BIN writes with only byte 2 strobed and an even low byte are not
   tested, because the specification does not say whether such a write
   covers TONE_BIN.
@@ -388,32 +398,72 @@ The following cases are not covered by the bench yet.
 6 Mutation check
 ================
 
-The sign-off mutation check at ``ORDER`` = 3 catches 23 of the 30 mutants
-drawn over all modules (bar 26) and 18 of the 20 in control logic (bar 14).
-Before the exact tables it caught 17 and 16. The survivors are listed in the
-table below with the reason why they survive.
+The sign-off mutation check at ``ORDER`` = 3 draws 30 mutants over all
+modules (bar 26) and 20 in control logic (bar 14). With the eight runs of
+section 2 it catches 24 of 30 and 18 of 20. The scan run is not yet in the
+sign-off list of runs. It catches mutant 19 as well, which gives 25 of 30.
+
+Two mutants that survived earlier runs are now caught. Each was run alone
+against the run named in the table below.
+
+====  ========================================  ===========  ==========================================
+No.   Mutant                                    Run          Failing check
+====  ========================================  ===========  ==========================================
+19    cal root mux scan input inverted          scan         cal_stop_ack changes at a falling edge of
+                                                             scan_clk in capture mode
+28    divisor bit 6 stuck at 1 in the divider   calibration  the second bin 111 commit equals the model
+      subtraction                                            at no capture offset
+====  ========================================  ===========  ==========================================
+
+Mutant 28 changes the first bin 111 commit at 422 of the 512 capture offsets,
+as a scratch copy of the model's divider with the same fault showed. At bins
+37 and 259 it changes no first commit at any offset. The first bin 111 round
+captures at offset 303, one of the offsets where the commit does not change.
+The calibration run therefore adds three rounds started at tone phases 128,
+256 and 384, which capture at offsets 154, 282 and 411 with seed 1.
+
+The scan run starts in functional mode, applies a second calibration reset and
+switches scan_mode to 1 with scan_en at 0 while every clock is low. With every
+domain on scan_clk it reads ID and STATUS, writes and reads back every shadow
+coefficient, commits the set and reads it from COEF_ACTIVE, compares 250
+evaluator outputs with the model and runs three stop handshakes. The outputs
+cor_data, cor_valid, cal_stop_ack, reg_irq and the AXI ready, valid and read
+data must change only at a rising edge of scan_clk. The run then returns to
+functional clocks, where the monitor must find the same set applied.
+
+The survivors below cannot be exposed by a port-level test. The table gives
+the reason for each.
 
 ====  ==========================================  ==================================================
 No.   Mutant                                      Reason
 ====  ==========================================  ==================================================
 8     solver divide_count bit 2 stuck at 0 in     the count runs from 0 to 33 in S_RECIP_RUN and
-      the reciprocal write enable                 never holds 37, so no input changes an output
-12    normal-equation clock gate enable stuck 1   extra clock pulses only, no output changes
-18    terms macro clocked on the other edge       not visible at the ports in functional mode
-19    cal root mux scan input inverted            reaches only scan mode, held off here
+      the reciprocal write enable                 leaves the state at 33, so the compare never sees
+                                                  37, the only value the fault changes
+12    normal-equation clock gate enable stuck 1   the gate is open from MEASURE to SOLVE anyway. In
+                                                  the other steps the unit's control registers hold
+                                                  by their own conditions, and its data registers
+                                                  are used only under valid flags that begin with
+                                                  its start pulse
+18    terms macro clocked on the other edge       address, data and enables come from rising-edge
+                                                  registers and are stable at the falling edge, and
+                                                  the read data is registered two rising edges
+                                                  after the request. Only a cal_rst_n that falls in
+                                                  the second half of a write cycle adds one write,
+                                                  of a term that NORMAL rewrites before any read
 21    engine 2 slot 0 idle value 1 instead of 0   slot 0 has no idle cycle inside a pass at
                                                   ``ORDER`` = 3, and every pass clears its states
-23    term read enable stuck at 1                 the address holds between reads, so repeated
-                                                  reads return the same term
-28    divisor bit 6 stuck at 1 in the divider     reachable, the reciprocal error changes dc by
-      subtraction                                 far less than one LSB at most offsets (caught
-                                                  in an earlier run at bin 111, offset 31)
-96    solver hazard on any source address         extra stalls only, the solve length is not
-                                                  specified exactly
-102   CORDIC output latch enable inverted         the outputs settle before the bank loads them
+23    term read enable stuck at 1                 the extra reads go to the address of the solver's
+                                                  last read, which holds between reads, and the
+                                                  solver takes the read data only two cycles after
+                                                  a read that it issued
+96    solver hazard on any source address         extra stalls only, and none occurs with this data:
+                                                  iteration_cycles stays 4,376 in the workload run
+102   CORDIC output latch enable inverted         the outputs load one edge after finish instead of
+                                                  at it, from x, y and quadrant that hold until the
+                                                  next start, and the bank takes them only when
+                                                  the next pass starts
 ====  ==========================================  ==================================================
 
-Mutants 8, 12, 18, 19, 21, 23, 96 and 102 are not reachable by a port-level
-test in functional mode. Six of them are in the draw over all modules, so this
-draw allows at most 24 of 30, and the bar of 26 cannot be met with it.
-
+Five of these (8, 12, 18, 21 and 23) are in the draw over all modules, so this
+draw allows at most 25 of 30, one short of the bar of 26.

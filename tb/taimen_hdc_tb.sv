@@ -46,6 +46,7 @@ module taimen_hdc_tb;
   // each, and a small error in one lane's bins changes the result at only
   // about half of the offsets, so one round is not enough.
   localparam int DAMPED_ROUNDS = 3;
+  localparam int BIN111_ROUNDS = 4;
 
   typedef logic [17:0] coef_set_t [LANES * MAX_TERMS];
 
@@ -273,6 +274,10 @@ module taimen_hdc_tb;
   // Background checks in flight
 
   int background_checks;
+
+  // Capture mode on scan_clk
+  bit      scan_check_on;
+  realtime scan_rise_time = -1.0;
 
 
   // ==========================================================================
@@ -943,6 +948,12 @@ module taimen_hdc_tb;
       wait (cal_active >= target);
     endtask
 
+    static task automatic wait_tone_phase(input int phase);
+      do
+        @(negedge smp_grid);
+      while (((smp_edges - tone_origin) & 511) != phase);
+    endtask
+
     static task automatic wait_iterations(input int count, input int limit_cycles, input string what);
       int start = cal_edges;
       while (iter_done_count < count) begin
@@ -1472,6 +1483,17 @@ module taimen_hdc_tb;
       wait_load_idle("identity commit");
       single_iteration("bin 111 iteration");
       match_first({prefix, "_bin111_first.hex"}, "TONE_BIN 111, MU_SHIFT 2");
+
+      // A divider error shows at some capture offsets only, so the later
+      // rounds start a quarter of the tone period apart
+      for (int round = 1; round < BIN111_ROUNDS; round++) begin
+        write_shadow(identity_set(), 1'b1);
+        software_commit();
+        wait_load_idle("identity commit");
+        wait_tone_phase(round * 512 / BIN111_ROUNDS);
+        single_iteration("bin 111 iteration");
+        match_first({prefix, "_bin111_first.hex"}, "TONE_BIN 111, MU_SHIFT 2");
+      end
 
       if (cal_abort_count != 1 || cal_drop_count != 0)
         fail($sformatf("%0d CAL_ABORT and %0d CAL_DROP during calibration, expected one abort",
@@ -2510,6 +2532,202 @@ module taimen_hdc_tb;
         fail("case 3: calibration did not reach another commit after the abort");
       reg_write(ADDR_CTRL, 32'h0);
     endtask
+
+    // ==========================================================================
+    // Run: scan
+    // ==========================================================================
+
+    // AXI master on scan_clk, same timing rules as on reg_clk
+    static task automatic scan_write(input logic [11:0] address, input logic [31:0] data);
+      int waited = 0;
+      bit aw_taken;
+      bit w_taken;
+      @(negedge scan_clk);
+      drive_s_axi_awaddr  = address;
+      drive_s_axi_wdata   = data;
+      drive_s_axi_wstrb   = 4'hF;
+      drive_s_axi_awvalid = 1'b1;
+      drive_s_axi_wvalid  = 1'b1;
+      while (drive_s_axi_awvalid || drive_s_axi_wvalid) begin
+        aw_taken = drive_s_axi_awvalid && s_axi_awready === 1'b1;
+        w_taken  = drive_s_axi_wvalid && s_axi_wready === 1'b1;
+        @(negedge scan_clk);
+        if (aw_taken)
+          drive_s_axi_awvalid = 1'b0;
+        if (w_taken)
+          drive_s_axi_wvalid = 1'b0;
+        if (++waited > AXI_TIMEOUT) begin
+          fail($sformatf("capture mode: write to %h not accepted", address));
+          drive_s_axi_awvalid = 1'b0;
+          drive_s_axi_wvalid  = 1'b0;
+          return;
+        end
+      end
+
+      drive_s_axi_bready = 1'b1;
+      while (s_axi_bvalid !== 1'b1) begin
+        @(negedge scan_clk);
+        if (++waited > AXI_TIMEOUT) begin
+          fail($sformatf("capture mode: no write response for %h", address));
+          break;
+        end
+      end
+      @(negedge scan_clk);
+      drive_s_axi_bready = 1'b0;
+    endtask
+
+    static task automatic scan_read(input logic [11:0] address, output logic [31:0] data);
+      int waited = 0;
+      data = '1;
+      @(negedge scan_clk);
+      drive_s_axi_araddr  = address;
+      drive_s_axi_arvalid = 1'b1;
+      while (s_axi_arready !== 1'b1) begin
+        @(negedge scan_clk);
+        if (++waited > AXI_TIMEOUT) begin
+          fail($sformatf("capture mode: read of %h not accepted", address));
+          drive_s_axi_arvalid = 1'b0;
+          return;
+        end
+      end
+      @(negedge scan_clk);
+      drive_s_axi_arvalid = 1'b0;
+
+      drive_s_axi_rready = 1'b1;
+      while (s_axi_rvalid !== 1'b1) begin
+        @(negedge scan_clk);
+        if (++waited > AXI_TIMEOUT) begin
+          fail($sformatf("capture mode: no read data for %h", address));
+          drive_s_axi_rready = 1'b0;
+          return;
+        end
+      end
+      data = s_axi_rdata;
+      @(negedge scan_clk);
+      drive_s_axi_rready = 1'b0;
+    endtask
+
+    static task automatic scan_expect(input logic [11:0] address, input logic [31:0] expected,
+                                      input string what);
+      logic [31:0] data;
+      scan_read(address, data);
+      if (data !== expected)
+        fail($sformatf("capture mode: %s reads %h, expected %h", what, data, expected));
+    endtask
+
+    // The roots are switched while every clock is low, so no domain sees a
+    // short pulse. smp_clk and cal_clk are held low in capture mode because
+    // the bench's own monitors count their edges.
+    static task automatic switch_scan_mode(input bit mode);
+      if (mode) begin
+        smp_enable = 1'b0;
+        @(negedge smp_grid);
+      end
+      while (scan_clk || reg_clk || cal_clk || smp_clk)
+        #0.5;
+      scan_en       = 1'b0;
+      scan_mode     = mode;
+      cal_enable    = !mode;
+      smp_enable    = !mode;
+      scan_check_on = mode;
+    endtask
+
+    // Capture mode (scan_mode 1, scan_en 0) after a functional start. Register
+    // file, store load, evaluator and stop handshake run on scan_clk alone.
+    static task automatic run_scan();
+      coef_set_t   set;
+      logic [95:0] samples [64];
+      logic [127:0] expected;
+      logic [31:0] data;
+      int          compared;
+      int          waited;
+
+      power_up();
+
+      // A unit behind a closed clock gate is reset only by a falling edge of
+      // the domain reset, which a random start may have skipped
+      cal_reset_long();
+      wait_load_idle("reset load");
+      monitor_on = 1'b0;
+      switch_scan_mode(1'b1);
+      repeat (4) @(negedge scan_clk);
+      note("capture mode entered");
+
+      // Register file
+      scan_expect(ADDR_ID, {16'h4844, 8'h01, 4'h0, 4'(order)}, "ID");
+      scan_expect(ADDR_STATUS, 32'h0, "STATUS");
+      set = random_set(40000);
+      for (int lane = 0; lane < LANES; lane++)
+        for (int k = 2; k <= order; k++)
+          scan_write(shadow_addr(lane, k), 32'(coef(set, lane, k)));
+      for (int lane = 0; lane < LANES; lane++)
+        for (int k = 2; k <= order; k++)
+          scan_expect(shadow_addr(lane, k), 32'(coef(set, lane, k)),
+                      $sformatf("COEF_SHADOW[%0d][%0d]", lane, k));
+
+      // Commit and load into the evaluator
+      scan_write(ADDR_COMMIT, 32'h1);
+      waited = 0;
+      do begin
+        scan_read(ADDR_STATUS, data);
+        waited++;
+      end while (data[2:1] != 2'b00 && waited < 100);
+      if (data[2:1] != 2'b00)
+        fail($sformatf("capture mode: STATUS %h, the commit was not loaded", data));
+      for (int lane = 0; lane < LANES; lane++)
+        for (int k = 2; k <= order; k++)
+          scan_expect(active_addr(lane, k), 32'(coef(set, lane, k)),
+                      $sformatf("COEF_ACTIVE[%0d][%0d]", lane, k));
+      add_set(set);
+
+      // Evaluator: one random word per scan_clk cycle
+      compared = 0;
+      for (int cycle = 0; cycle < 256; cycle++) begin
+        @(negedge scan_clk);
+        if (cycle >= latency) begin
+          expected = model_word(samples[(cycle - latency) & 63], set);
+          if (cor_valid !== 1'b1 || cor_data !== expected) begin
+            if (compared < 4 || errors < 20)
+              fail($sformatf("capture mode: cycle %0d cor_valid %b cor_data %h, expected %h",
+                             cycle, cor_valid, cor_data, expected));
+          end
+          compared++;
+        end
+        samples[cycle & 63] = {$urandom, $urandom, $urandom};
+        adc_data = samples[cycle & 63];
+      end
+      note($sformatf("capture mode: %0d output words compared", compared));
+
+      // Stop handshake on the scan_clk root
+      for (int round = 0; round < 3; round++) begin
+        repeat (round) @(negedge scan_clk);
+        drive_cal_stop_req = 1'b1;
+        waited = 0;
+        while (cal_stop_ack !== 1'b1 && waited < 16) begin
+          @(negedge scan_clk);
+          waited++;
+        end
+        if (cal_stop_ack !== 1'b1)
+          fail("capture mode: no cal_stop_ack within 16 scan_clk cycles");
+        scan_expect(ADDR_STATUS, 32'h0, "STATUS while paused");
+        drive_cal_stop_req = 1'b0;
+        waited = 0;
+        while (cal_stop_ack === 1'b1 && waited < 16) begin
+          @(negedge scan_clk);
+          waited++;
+        end
+        if (cal_stop_ack !== 1'b0)
+          fail("capture mode: cal_stop_ack did not fall");
+      end
+
+      // Back to functional clocks, the set must still be applied
+      switch_scan_mode(1'b0);
+      note("capture mode left");
+      wait_smp(2 * latency + 4);
+      monitor_on = 1'b1;
+      wait_smp(200);
+      expect_store(set, "after capture mode");
+    endtask
   endclass
 
   // ==========================================================================
@@ -2647,6 +2865,16 @@ module taimen_hdc_tb;
       bench::fail("cor_valid high while the sample domain is in reset");
   end
 
+  // In capture mode every output is a register on a scan_clk root
+  always @(posedge scan_clk) scan_rise_time = $realtime;
+
+  always @(cor_data or cor_valid or cal_stop_ack or s_axi_awready or s_axi_wready or s_axi_bvalid
+           or s_axi_arready or s_axi_rvalid or s_axi_rdata or reg_irq) begin
+    if (scan_check_on && $realtime != scan_rise_time)
+      bench::fail($sformatf("output changed %0.1f ns after the rising scan_clk edge in capture mode",
+                            $realtime - scan_rise_time));
+  end
+
   initial begin : axi_server
     request_t request;
     logic [31:0] data;
@@ -2696,6 +2924,7 @@ module taimen_hdc_tb;
       "commit_resets": limit_ns = 8_000_000.0;
       "axi":           limit_ns = 800_000.0;
       "cases":         limit_ns = 1_500_000.0;
+      "scan":          limit_ns = 300_000.0;
       default: begin
         bench::fail($sformatf("unknown test %s", test_name));
         bench::finish_bench();
@@ -2719,6 +2948,7 @@ module taimen_hdc_tb;
       "commit_resets": bench::run_commit_resets();
       "axi":           bench::run_axi();
       "cases":         bench::run_cases();
+      "scan":          bench::run_scan();
       default:         ;
     endcase
 

@@ -980,12 +980,28 @@ mm\ :sup:`2`. At 1.6:1 this gives 2,870 um x 1,794 um, rounded up to
 2,880 um x 1,800 um (5.184 mm\ :sup:`2`, 61.6%). Band limits below are in
 die coordinates.
 
-The first placement of the delivered block (``ORDER`` = 3, run 05) measured
-1.880 mm\ :sup:`2` of standard cells with the scan flip-flops in place. With
-the macros that is 3.156 mm\ :sup:`2`, which at 62% needs 5.090
-mm\ :sup:`2`, or 2,854 um x 1,784 um at 1.6:1. The outline of 2,880 um x
-1,800 um therefore stays, at 60.9% utilization, until the area after the
-clock tree and repair is known.
+The outline was set at RTL freeze from the measured areas of the frozen
+RTL at ``ORDER`` = 3, as given in the table below. The standard-cell area is
+that of the synthesized netlist with its scan flip-flops, before placement
+repair (the scan stage of run 15), which is the starting content of the core.
+
+=================================  =====================  ==============
+Item                               Area (um\ :sup:`2`)    Count
+=================================  =====================  ==============
+Standard cells                     1,865,999.7            133,484
+Macros                             1,275,503.3            9
+Content                            3,141,503.0
+Core at 62% utilization            5,066,940
+=================================  =====================  ==============
+
+At 1.6:1 the 62% core is 2,847.3 um x 1,779.6 um, and with the core
+margins of 10.08 um and 11.34 um the die is 2,867.5 um x 1,802.3 um. The
+outline of 2,880 um x 1,800 um (die area 5,184,000 um\ :sup:`2`, core
+2,859.84 um x 1,776.6 um, 5,080,792 um\ :sup:`2`) lies within 0.5% of it in
+each direction and gives 61.8% starting utilization, so it stands as the
+frozen outline. Placement repair, the clock trees, hold repair and the ECO
+raise the cell area to 63.4% of the core when placed and 65.1% when routed
+(run 15).
 
 13.2 Bands
 ----------

@@ -20,6 +20,9 @@ read_def -continue_on_errors $build/$stage/$top.def
 # Whole die, cells and macros
 save_image -resolution 2.0 $build/image/$stage.png
 
+# Small whole-die picture for the README
+save_image -resolution 4.0 $build/image/${stage}_small.png
+
 # One capture macro's pin edge and channel
 save_image -area {280 860 520 1180} -resolution 0.3 $build/image/${stage}_channel.png
 

@@ -218,10 +218,6 @@ proc port_buffer {port name} {
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 10000)}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-
-  # Timing repair removed five of these as needless buffers, which left
-  # their ports on logic
-  $buffer setDoNotTouch 1
   return $buffer
 }
 
@@ -294,6 +290,15 @@ foreach chain $chains {
   incr index
 }
 close $chain_file
+
+# Timing repair removed five of the port buffers as needless, which left
+# their ports on logic
+foreach inst [$block getInsts] {
+  if {[string match scan_*_port_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 puts [format "scan_stitch: %d chains, %.0f um of flop-to-flop distance" $index [expr {$wire / $dbu}]]
 
 # ----------------------------------------------------------------------------

@@ -89,8 +89,9 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Routing stage only, after the tree and its repairs. The port buffers and
 # the coefficient wires into lane 3 left four gcell edges one track over at
-# 0.45, with free tracks on each.
-set route_adjustments {Metal2 0.40 Metal3 0.40}
+# 0.45 and one at 0.40, with free tracks on each. Detailed routing finished
+# without a violation at both, so less capacity is held back.
+set route_adjustments {Metal2 0.35 Metal3 0.35}
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -1,6 +1,6 @@
-==========================
+===========================
 Taimen-HDC layout run table
-==========================
+===========================
 
 1 Runs
 ======
@@ -22,11 +22,14 @@ The columns of ``runs.csv`` are listed below.
 Column                          Meaning
 ==============================  ===========================================================
 run, rtl, order                 Run number, RTL used, value of ``ORDER``
-stage                           Last stage reached (``place`` means placed and reported)
-setup_wns_CLOCK_ns              Worst setup slack of each clock at slow_1p08V_125C, placed,
-                                ideal clocks, 5% derates and the SDC's uncertainty
+stage                           Last stage reached (``place`` means placed and reported,
+                                ``eco`` routed and repaired on extracted wires)
+setup_wns_CLOCK_ns              Worst setup slack of each clock at slow_1p08V_125C, with
+                                5% derates and the SDC's uncertainty: placed with ideal
+                                clocks, or routed on the flow's extracted wires
 setup_tns_ns                    Total negative setup slack over all clocks
-hold_slow_ns, hold_fast_ns      Worst hold slack at each corner, before hold repair
+hold_slow_ns, hold_fast_ns      Worst hold slack at each corner, before hold repair when
+                                placed, after it when routed
 gr_overflow_edges, _tracks      Global-route gcell edges over their adjusted capacity, and
                                 by how many tracks
 drc                             Router violations, or "not routed"

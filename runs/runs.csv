@@ -12,3 +12,5 @@ run,rtl,order,stage,setup_wns_smp_ns,setup_wns_cal_ns,setup_wns_reg_ns,setup_tns
 11,real,3,route,-1.355,-1.898,0.362,-294.649,0.275,0.071,0,0,0 (router),133493,,71.9,10.0,73.5,09_tree_and_route.rst
 12,real,3,place,1.049,0.830,3.482,0.000,-0.608,-0.248,15,15,not routed,133493,1947914,72.8,9.6,74.5,12_placement_repair.rst
 13,real,3,route,0.332,0.482,2.706,0.000,0.076,0.076,2,2,0 (router),133493,,72.8,9.6,74.5,12_placement_repair.rst
+15,real,3,eco,0.148,0.203,3.690,0.000,0.206,0.072,0,0,0 (router),133493,1947697,,,,15_port_buffers_eco.rst
+16,real,3,eco,0.253,0.391,3.847,0.000,0.177,0.060,0,0,0 (router),133493,1947697,72.7,9.6,74.6,15_port_buffers_eco.rst

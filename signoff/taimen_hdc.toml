@@ -1,5 +1,5 @@
 # ============================================================================
-# taimen_hdc.toml  Sign-off configuration of taimen_hdc (draft)
+# taimen_hdc.toml  Sign-off configuration of taimen_hdc
 # ============================================================================
 
 include = "signoff/taimen_hdc.limits.toml"
@@ -86,6 +86,15 @@ scheme = "synchroniser"
 modes  = ["func"]
 from   = ["cal_stop_req"]
 reason = "level from the power manager, read through hdc_sync_bit on cal_clk"
+
+# In func the SDC times scan_out against smp_clk only to give the pin a
+# clock, while its chain may lie in any domain
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["*"]
+to     = ["scan_out"]
+reason = "scan_out follows the last flip-flop of its chain and nothing samples it in functional mode; the chains are timed in shift"
 
 # ----------------------------------------------------------------------------
 # Crossings between smp_clk and the cal_clk and reg_clk pair

@@ -251,8 +251,10 @@ four-state-bad:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-early: $(BUILD)/place/$(TOP).odb
-	signoff run signoff/taimen_hdc.toml --early $(BUILD)/place/$(TOP).def --out build/signoff/early
+# The stitched placement, since the func constraints on scan_in and scan_out
+# match no path before the chains exist
+early: $(BUILD)/scan_stitch/$(TOP).odb
+	signoff run signoff/taimen_hdc.toml -D flow=$(VARIANT) --early $(BUILD)/scan_stitch/$(TOP).def --out build/signoff/early
 
 # ----------------------------------------------------------------------------
 # CI

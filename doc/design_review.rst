@@ -144,18 +144,22 @@ R7          global-route overflow, run 05           133 edges             none
 R7          global-route overflow, run 13           2 edges, 1 track      none
 R8          routed hold at fast, run 13 (flow)      +0.076 ns             0
 R8          routed hold at fast, run 06 (sign-off)  -0.043 ns             0
+R8          routed hold, run 16 (sign-off)          met at every corner   0
 R9          FIGURE latency_cycles                   6                     8
 R10         FIGURE iteration_cycles                 4,376                 18,000
 ==========  ======================================  ====================  ===============
 
 R7 was settled by keeping the channel mouths and edge corridors free of
 cells (run 08), after which run 13 routed with no router violation. R8
-stays open until the sign-off command times a routed layout with hold met
-at the SRAM inputs (run 06 missed by 0.043 ns at the bins macro).
+was open while run 06 missed hold by 0.043 ns at the bins macro, and is
+settled by run 16, whose sign-off slack check passed in both modes at every
+corner.
 
 3 Noted without a failing case
 ==============================
 
-The cal_clk tree from the middle of the west edge is estimated at 2.3 to
-2.8 ns of insertion delay against the 2.7 ns limit. Its trunk is planned on
-Metal5 with a wide rule, and the first clock-tree flow run measures it.
+The cal_clk tree from the middle of the west edge was estimated at 2.3 to
+2.8 ns of insertion delay against the 2.7 ns limit. The project's clock-tree
+check measured 2.435 ns from the cal_clk pin at slow_1p08V_125C on run 16,
+with the SRAM clock pins included, so the limit is met without the planned
+wide Metal5 trunk.

@@ -13,9 +13,9 @@ itself, its number formats and its reset behaviour are given in the
 Taimen-HDC specification. This document gives what is seen at the ports and
 registers. Figures are for ``ORDER`` = 5 where a formula is not given.
 
-Every output is driven straight from a flip-flop, and no input reaches an
-output through logic alone. scan_out is the exception, being tied low in the
-RTL until the flow stitches the chains.
+Every output is driven from a flip-flop through one port buffer, every input
+meets one port buffer, and no input reaches an output through logic alone.
+scan_out is tied low in the RTL until the flow stitches the chains.
 
 
 2 Ports
@@ -112,7 +112,11 @@ Asynchronous      smp_rst_n, cal_rst_n, reg_rst_n,              none
 The asynchronous ports are synchronized inside the block and carry written
 timing exceptions. cal_stop_ack comes from a cal_clk register, and the
 power manager must synchronize it. scan_mode is static, and scan_en, scan_in
-and scan_out are timed in shift mode only, against scan_clk.
+and scan_out are timed in shift mode against scan_clk. In functional mode
+scan_in is read by no flip-flop and scan_out follows the last flip-flop of
+its chain, which may lie in any domain. Both must be held or left unsampled
+by the chip in functional mode. Their paths are bounded to 8 ns there, with
+no hold requirement.
 
 
 5 Resets at the ports

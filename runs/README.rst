@@ -45,3 +45,11 @@ record                          The run's record in this folder
 ``synth_cells_by_unit.csv`` gives the cells of each top-level instance after
 synthesis at ``ORDER`` 3 to 6. The columns marked trial had the calibration
 control as a black box, which is about 170 cells.
+
+4 Sign-off figures
+==================
+
+``signoff.csv`` is written by the sign-off command (``signoff run ...
+--record``) and holds the main figures of the whole run on run 16
+(``16_signoff.rst``). Later runs of the command are held within 2% of it by
+its ``record`` check. It is replaced only by another recording run.

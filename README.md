@@ -10,82 +10,100 @@ LDL^T and commits a damped update to all lanes at one sample edge. The sample,
 calibration and register clocks are stopped and reset independently. The
 block is built at `ORDER` = 3 (see `runs/order_from_cell_count.rst`).
 
-![Routed layout, run 13](doc/images/routed_run13.png)
+![Routed layout, run 16](doc/images/routed_run16.png)
 
-Routed layout of run 13: the evaluator lanes along the south edge under
+Routed layout of run 16: the evaluator lanes along the south edge under
 their pins, the seven turned capture macros with their channels, and the
-calibration units with the bins and terms macros in the north band. The
-placement of run 05 and its congestion map are in `doc/images/`.
+calibration units with the bins and terms macros in the north band.
 
 ## Targets and measured results
 
-The bench and mutants figures come from the sign-off command at commit
-`cb62069`; layout figures from the run named, each recorded in `runs/`.
-Placed and routed timing is the flow's own, at slow_1p08V_125C for setup
-and at slow and fast for hold, with 5% derates and the specification's
-uncertainty. The whole sign-off command ran once, on the routed layout of
-run 06 (`runs/14_first_signoff.rst`).
+The figures come from run 16 (`make gds VARIANT=run16`, the scripts of
+commit `e3bf2a3`) and from the whole sign-off run on it
+(`runs/16_signoff.rst`), except where another source is named. Timing is the
+sign-off command's, on its own extraction, at every corner in both modes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Samples per sample cycle | 8 | 8 | bench, workload run |
-| Latency, converter port to output port | 2 ORDER + 2 = 8 cycles | 6 cycles | bench, workload run |
+| Latency, converter port to output port | 2 ORDER + 2 = 8 cycles | 6 cycles (RTL), 6 register stages in every lane (routed netlist) | bench; `make check-latency` |
 | Calibration iteration | at most 18,000 cycles | 4,376 cycles | bench, workload run |
 | Reapply after a restart | at most 64 sample cycles | 19 cycles | bench, clock_stop run |
 | Clock-stop run length | under 50,000 sample cycles | 18,396 cycles | bench, clock_stop run |
-| Solver update against a floating-point solve | 0.75 LSB (own test) | 0.499 LSB worst, ORDER 3 to 6 | `model/test_solver.py` |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 23 / 18 | mutants check |
-| Cells at synthesis | about 115,000 planned | 133,493 | run 05 |
-| Placed setup WNS smp / cal / reg | -0.40 / -0.50 / -1.0 ns | +1.049 / +0.830 / +3.482 ns | run 12 |
-| Band use south / capture / north | 80% at most | 72.8 / 9.6 / 74.5% | run 12 |
-| Routed setup WNS smp / cal / reg | 0 ns | +0.332 / +0.482 / +2.706 ns | run 13 |
-| Routed hold, slow / fast / shift fast | 0 ns | +0.243 / +0.076 / +0.020 ns | run 13 |
-| Global-route overflow | none | 2 edges, one track each | run 13 |
-| Router and antenna violations | 0 | 0 and 0 | run 13 |
-| Static IR drop | 3% | within the limit, fed over the TopMetal2 pins | sign-off, run 06 |
-| Insertion delay, skew | 2.7 ns, 0.5 / 0.7 ns | not measured (the project's script has not run) | |
+| Stop-and-restart run on the routed netlist | pass | pass | sign-off gatesim, 18 of 18 |
+| Setup and hold, func and shift, slow, typical and fast | 0 | worst setup +0.196 ns, worst hold +0.049 ns | sign-off slack, 36 of 36 |
+| Recovery and removal on every reset flop | 0 | met | sign-off slack |
+| Reset release across its domain | one cycle | smp 3.03 ns of 8, cal 9.30 of 10 (recovery +2.41), reg 5.29 of 20 | `make check-reset-release` |
+| Insertion delay, func trees, slow | 2.7 ns | smp 1.436, cal 2.435 (from its west-edge pin), reg 1.482 ns | `make check-clock-tree` |
+| Skew, func trees, slow, macros included | 0.5 smp / 0.7 ns | 0.258 / 0.190 / 0.023 ns | `make check-clock-tree` |
+| Insertion and skew, scan_clk, slow | 2.7 / 0.7 ns | **3.746 / 1.551 ns, missed** | `make check-clock-tree` |
+| Starting utilization | 62% | 61.83% (placed 63.44%, routed 65.06%) | `make check-utilization` |
+| Static IR drop | 3% per rail | 0.13%, 1.55 mV (block pins as sources) | sign-off ir |
+| Port buffers, slew, capacitance, fanout | none over | none | sign-off electrical |
+| Router violations, DRC (main, back-end and well rules), LVS | 0 | 0, pass, pass | sign-off routing, drc, lvs |
+| Scan chains | 16, one domain each | 16 of 648 to 735 flip-flops, shift simulated on the routed netlist | `make scan-shift` |
+| Routed netlist against the RTL | equal | proved | `make equivalence` |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | **25 / 18, missed** | sign-off mutants |
+| Lines and branches covered | 90% | 97.5% / 96.6% | sign-off coverage |
+| Cells at synthesis | about 115,000 planned | 133,484 | sign-off size |
+| Power, workload run | | 81.2 mW | sign-off power |
+
+## RTL freeze
+
+The RTL is frozen as it stands since commit `daa1acc` (ORDER = 3), the RTL
+of runs 05 to 16. Later RTL changes need a reason from a report, a review or
+a failing test. The measured areas and the
+outline that 62% utilization at 1.6:1 gives are listed below
+(`doc/specification.rst` section 13.1).
+
+| Item | Value |
+|---|---|
+| Standard-cell area, synthesized with scan flip-flops | 1,865,999.7 um2 (133,484 cells) |
+| Macro area, nine SRAMs | 1,275,503.3 um2 |
+| Core at 62%, 1.6:1 | 2,847.3 um x 1,779.6 um, 5,066,940 um2 |
+| Frozen outline (die) | 2,880 um x 1,800 um, 5,184,000 um2 |
+| Core of the frozen outline | 2,859.84 um x 1,776.6 um, 5,080,792 um2, 61.8% |
 
 ## What is closed and what is open
 
 Closed at this commit:
 
-- The specification (`doc/specification.rst`), the interface
-  (`doc/interface.rst`), the review table (`doc/design_review.rst`) and the
-  test plan (`doc/testplan.rst`).
-- The bit-exact reference model (`model/`) and the cases it writes into
-  `tests/cases/`. The unit tests of the evaluator, the measurement path, the
-  solver and calibration control pass against it at ORDER 3 to 6.
-- The whole RTL at full size, at ORDER 3. The sign-off's lock, design, bench
-  and coverage checks pass.
-- The four-state check (`make four-state`), which fails as expected when a
-  reset floats (`make four-state-bad`).
-- Constraints for `func` and `shift`, and the flow from synthesis to a routed
-  GDS with a checkpoint per stage: placed timing meets the trial targets, and
-  the routed layout of run 13 has positive setup and hold in the flow's own
-  timing, no router or antenna violation and no global-route overflow short
-  of tracks. The floorplan check passes and rejects its planted bad floorplan.
+- The specification, interface, review table and test plan (`doc/`), the
+  bit-exact model (`model/`), the RTL at full size, and the self-checking
+  testbench with nine runs.
+- The flow from synthesis to GDS at full size, with a checkpoint per stage:
+  synthesis, floorplan, scan flip-flops, power grid, placement with port
+  buffers, scan stitching (16 chains), clock trees, routing, an ECO on the
+  extracted routed layout, the GDS merge and the hand-off views (`make
+  handoff`: GDS, LEF, Liberty per corner, netlist, SPEF, DEF, SDC for both
+  modes).
+- The whole sign-off command ran on run 16 in both modes and at every
+  corner. Every check passed except mutants, which stands in
+  `signoff/pending`.
+- The project's own checks, each seen to fail on its planted input: floorplan,
+  routed layout, clock trees, utilization, reset release, latency, scan shift,
+  four-state, and the equivalence proof.
+- CI runs the flow at full size through detailed routing and the ECO, the
+  routed-layout check and the equivalence proof.
 
 Open:
 
-- The design is not signed off. The one whole sign-off run (on run 06, the
-  first routed layout) passed lock, design, bench, coverage, size, placement,
-  grid, macros, equiv, rtl, gatesim, crossings and structure (with the
-  entries now in `signoff/taimen_hdc.toml`), parasitics, corners, clocks,
-  power, ir, sdc, exceptions, routing and lvs, and failed mutants (listed
-  in `signoff/pending`), antenna (3 nets at capture-macro pins), electrical
-  (slew at capture-macro pins, and 146 ports without a buffer), slack (hold
-  at the bins macro by 0.068 ns, and shift-mode hold at scan_out) and
-  constrained (scan_in and scan_out have no delay in `func`). Run 13 was
-  made after it and has not been through the command.
-- The mutants check catches 23 of 30 over all modules against 26. Six of the
-  seven survivors change nothing visible at the ports in functional mode; the
-  seventh, a divider operand bit, shows at few capture offsets
-  (`doc/testplan.rst`).
-- The Goertzel bank (75,455 cells) and the solver (14,068 cells) are about
-  twice their planned size, which is why ORDER is 3 and not the planned 5
-  (`runs/order_from_cell_count.rst`).
-- The scan shift simulation, the project's clock-tree, reset-release and
-  latency scripts, and the RTL freeze are not done.
+- **The design is not signed off.** SIGNOFF PASS has not been reached.
+- Mutants: 25 of 30 caught against 26 (83.3%, bar 85%). The five survivors
+  of this draw change nothing a port can see (`doc/testplan.rst` section 6),
+  so this draw allows at most 25.
+- The scan_clk tree misses its insertion and skew limits at slow
+  (3.746 ns and 1.551 ns). scan_clk reaches the three root muxes over a net
+  that repair buffered as data, and the cal root mux sits mid-die. Every
+  functional tree meets its limits. This stands in `signoff/pending` under
+  the key `clock_tree`.
+- The kit's extra DRC rules were not run (`[decks] extra_rules = false`, as
+  at a release of this size): one of their parts had not finished after 90
+  minutes. The main, back-end and well rules passed.
+- The clock_stop run fails from one random start (`doc/testplan.rst`
+  section 5).
+- The Goertzel bank and the solver are about twice their planned size, which
+  is why ORDER is 3 and not the planned 5 (`runs/order_from_cell_count.rst`).
 
 ## Building and testing
 
@@ -93,12 +111,14 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off's lock, design, bench and mutants checks, the model
-tests, the unit tests, the floorplan and four-state checks with their failing
-inputs, the flow at full size through placement, and `signoff run --early` on
-the placed DEF. `make report image check-floorplan` runs the flow through
-placement, and `make route gds` continues to the routed layout and GDS. `THREADS` sets the
-thread count (8 by default) and `ORDER` the size.
+It runs the sign-off's lock, design, bench, mutants and coverage checks, the
+model and unit tests, the project's checks with their failing inputs, the
+flow at full size through detailed routing and the ECO, `signoff run --early`
+on the placed DEF, the routed-layout check and the equivalence proof of the
+routed netlist. `make signoff` builds from a clean checkout to GDS and the
+hand-off views, then runs the whole sign-off command and every own check.
+`THREADS` sets the thread count (8 by default), `ORDER` the size and
+`VARIANT` the build folder.
 
 The project needs the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD, KLayout,
 Verilator, Python 3 with NumPy, and the machine's sign-off command `signoff`.
@@ -112,12 +132,12 @@ tools, their versions and the step each runs are listed in
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench and four-state bench |
+| `tb/` | top-level testbench, four-state bench, scan shift bench |
 | `model/` | bit-exact reference model, case generators, model test |
 | `tests/` | committed cases and unit tests |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | one layout script per stage, and the settings |
-| `checks/` | the project's own floorplan check and its bad input |
+| `checks/` | the project's own checks and their failing inputs |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table and records |
 | `doc/` | specification, interface, review table, test plan |

@@ -82,7 +82,18 @@ Excerpts of the report::
 3 What followed
 ===============
 
-The electrical row was removed from ``signoff/pending``. The clocks check
+The electrical row was removed from ``signoff/pending``. ``make signoff`` was
+then run from a clean checkout of commit ``0c3d0ee`` (THREADS = 8): it
+rebuilt the flow from synthesis to GDS and the hand-off views, ran the whole
+sign-off command and every own check, in about 65 minutes. The rebuilt
+layout gave the same flow timing as run 16, and the command ended::
+
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF OPEN taimen_hdc (not signed off): 29 passed; open: mutants;
+          not applicable: frozen, rebuilt, levels, faults
+
+Every own check passed except the clock-tree check, which failed on
+scan_clk at slow (3.746 ns of insertion, 1.551 ns of skew) as on run 16. The clocks check
 reports 3.30 ns of clock latency and 1.51 ns of skew over all clocks, which
 is the scan_clk tree of the project's clock-tree check (section 4 of
 ``runs/15_port_buffers_eco.rst``); the command sets no limit on either, and

@@ -78,13 +78,17 @@ Closed at this commit:
   handoff`: GDS, LEF, Liberty per corner, netlist, SPEF, DEF, SDC for both
   modes).
 - The whole sign-off command ran on run 16 in both modes and at every
-  corner. Every check passed except mutants, which stands in
-  `signoff/pending`.
+  corner. `make signoff` from a clean checkout of commit `0c3d0ee` rebuilt
+  the same layout and ended with SIGNOFF OPEN: 29 checks passed, and
+  mutants, the one open check, stands in `signoff/pending`
+  (`runs/16_signoff.rst`).
 - The project's own checks, each seen to fail on its planted input: floorplan,
   routed layout, clock trees, utilization, reset release, latency, scan shift,
   four-state, and the equivalence proof.
 - CI runs the flow at full size through detailed routing and the ECO, the
-  routed-layout check and the equivalence proof.
+  routed-layout check and the equivalence proof. It passed from a fresh
+  clone with an empty HOME at commit `16529de`, in about 25 minutes on five
+  cores, and reproduced run 16's timing exactly.
 
 Open:
 

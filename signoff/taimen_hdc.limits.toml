@@ -4,7 +4,9 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 230000
+# The size check allows 1.5 times this planned figure, which puts the
+# ceiling at 230,000 cells, twice the estimate of about 115,000
+cells = 153333
 
 [limits]
 ir_drop_pct = 3
@@ -99,3 +101,12 @@ min    = 0
 [[goal]]
 figure = "bench_stop_run_cycles"
 max    = 50000
+
+# --------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# --------------------------------------------------------------------------
+
+# 2,880 um x 1,800 um die, 62% starting utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max    = 5184000

@@ -7,7 +7,9 @@ Taimen-HDC design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it and recomputing its budgets. Findings R1 to
-R12 come from that review, and D1 to D5 from a second reading of the plan.
+R12 come from that review, D1 to D5 from a second reading of the plan, and
+C1 from a reading of the RTL behind the mutants that the bench did not
+catch.
 The table below gives each failing case, the rule the design now follows and
 the test or run that covers it. The covering column names what exercises the
 case, not a result, and a case marked open is not yet settled by the design.
@@ -122,6 +124,18 @@ D5    Serious   The stop acknowledge can rise just    The acknowledge needs cap_
                 after a capture request was sent,     the synchronized writer busy and done     (cal_stop_req in each cycle after
                 while the writer starts filling the   low, at a step boundary.                  a calibration reset release,
                 macros.                                                                         across the capture request).
+
+C1    Minor     A Goertzel slot selected the input    The slot's last recurrence is its         The calibration and workload runs,
+                of its last recurrence by its own     default input, and only the others are    unchanged, and the equivalence
+                select bit and gave 0 in a cycle      selected. Synthesis then drops two        proof of the routed netlist
+                with no select. The sum of such a     select flip-flops in each of the two      against the RTL.
+                cycle is never used, because every    pipeline stages of every engine, 32 in
+                pass clears the states at its first   all, with their gates.
+                step and bins come only from
+                selected recurrences. The select
+                flip-flops and gates of the last
+                recurrence served no function, at
+                every ORDER.
 ====  ========  ====================================  ========================================  ==================================
 
 2 Results

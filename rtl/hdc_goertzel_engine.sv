@@ -166,9 +166,14 @@ module hdc_goertzel_engine #(
     logic signed [31:0] sum_sat;
     logic               invert;
 
+    // The slot's last recurrence needs no select: the sum of a cycle with
+    // no select is never kept, because the pass clears the states at its
+    // first step and the bins come only from selected recurrences
+    localparam int LAST = ((ORDER < (slot + 1) * CYCLES) ? ORDER : (slot + 1) * CYCLES) - 1;
+
     always_comb begin
-      v = '0;
-      for (int r = slot * CYCLES; r < ORDER && r < (slot + 1) * CYCLES; r++) begin
+      v = power[LAST+1];
+      for (int r = slot * CYCLES; r < LAST; r++) begin
         if (stage_b_select[r]) begin
           if (r == 0) begin
             v = y;

@@ -77,7 +77,7 @@ proc run_check {} {
 
   source $platform_dir/setRC.tcl
   if {[info exists ::env(CHECK_SPEF)]} {
-    foreach scene {slow fast} {
+    foreach scene {slow fast shift_slow shift_fast} {
       read_spef -corner $scene $::env(CHECK_SPEF)
     }
     set wires extracted

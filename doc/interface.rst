@@ -85,9 +85,9 @@ order. From west to east it runs as follows.
 The 28 pins of lane l lie under that lane's 360 um slice of the evaluator.
 Every other port (149 pins) is on the west edge. The register interface
 (reg_clk, reg_rst_n, s_axi_* and reg_irq) is in the northern part beside the
-register file, cal_clk enters at the middle of the edge beside cal_rst_n,
-cal_stop_req and cal_stop_ack, and smp_rst_n and the scan ports take the
-southern part.
+register file. At the middle of the edge cal_stop_req, cal_rst_n, cal_clk,
+scan_clk and cal_stop_ack follow from north to south, and the other scan
+ports and smp_rst_n take the southern part.
 
 
 4 Timing budgets

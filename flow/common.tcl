@@ -258,3 +258,129 @@ proc write_summary {file} {
   }
   close $summary
 }
+
+# ----------------------------------------------------------------------------
+# Scan clock feed balance
+# ----------------------------------------------------------------------------
+
+# A cell of the feed and its nets are clock wiring that repair leaves alone
+proc keep_as_clock {cell} {
+  set_dont_touch [get_cells [$cell getName]]
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      $net setSigType CLOCK
+      set_dont_touch [get_nets [$net getName]]
+    }
+  }
+}
+
+# Earliest and latest rising arrival at the sinks of a functional clock
+proc tree_latency {clock scene} {
+  global build
+  set file $build/tree_latency.rpt
+  report_clock_latency -clocks $clock -scenes $scene -digits 4 > $file
+  set report [open $file]
+  set lines [split [read $report] "\n"]
+  close $report
+  file delete $file
+  foreach line $lines {
+    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $line -> early late]} {
+      return [list $early $late]
+    }
+  }
+  error "tree_latency: no latency line for $clock at $scene"
+}
+
+# Arrival at the output of one register, from its clock pin, on a path of
+# the clock's own group: a path under set_max_delay leaves the clock out
+proc register_arrival {clock_pin scene group} {
+  set path [lindex [find_timing_paths -from $clock_pin -scenes $scene -path_delay max -path_group $group] 0]
+  if {$path eq ""} {
+    error "register_arrival: no path from [get_full_name $clock_pin] at $scene"
+  }
+  get_property [lindex [get_property $path points] 0] arrival
+}
+
+# In shift every domain takes scan_clk through the A1 input of its root mux.
+# A domain's shift latency is its functional tree plus the difference that
+# one of its registers sees between the two modes. A branch gets delay
+# cells at its mux until its latest sink is within scan_feed_tolerance of
+# the latest sink of any domain.
+proc balance_scan_feed {func_scene shift_scene} {
+  global scan_feed_delay_cells scan_feed_tolerance scan_feed_max_cells
+  set block [ord::get_db_block]
+
+  set muxes [dict create]
+  foreach port {smp_clk cal_clk reg_clk} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "A0"} {
+        dict set muxes $port [$iterm getInst]
+      }
+    }
+  }
+
+  set probes [dict create]
+  set_mode func
+  foreach clock {smp_clk cal_clk reg_clk} {
+    foreach pin [all_registers -rise_clock $clock -clock_pins] {
+      if {[get_name $pin] eq "CLK" && ![string match *u_macro* [get_full_name $pin]]} {
+        dict set probes $clock $pin
+        break
+      }
+    }
+  }
+
+  for {set round 0} {$round <= $scan_feed_max_cells} {incr round} {
+    set late [dict create]
+    set table {}
+    foreach clock {smp_clk cal_clk reg_clk} {
+      set_mode func
+      lassign [tree_latency $clock $func_scene] early_func late_func
+      set probe [dict get $probes $clock]
+      set func_arrival [register_arrival $probe $func_scene $clock]
+      set_mode shift
+      set offset [expr {[register_arrival $probe $shift_scene scan_clk] - $func_arrival}]
+      dict set late $clock [expr {$late_func + $offset}]
+      lappend table [format "%-8s %8.3f %8.3f %8.3f" $clock [expr {$early_func + $offset}] [expr {$late_func + $offset}] $offset]
+    }
+    set target [tcl::mathfunc::max {*}[dict values $late]]
+    puts "scan feed round $round, $shift_scene: clock, shift early, shift late, feed offset"
+    puts [join $table "\n"]
+
+    set added 0
+    foreach clock {smp_clk cal_clk reg_clk} {
+      set short [expr {$target - [dict get $late $clock]}]
+      if {$short <= $scan_feed_tolerance} {
+        continue
+      }
+      # The largest delay cell that fits the shortfall, else the smallest
+      set choice [lindex $scan_feed_delay_cells end 0]
+      foreach {master delay} [join $scan_feed_delay_cells] {
+        if {$delay <= $short} {
+          set choice $master
+          break
+        }
+      }
+      set mux [dict get $muxes $clock]
+      set count [llength [get_cells -quiet scan_feed_delay_*]]
+      unset_dont_touch [get_nets [[[$mux findITerm A1] getNet] getName]]
+      insert_buffer -buffer_cell $choice -load_pins [list [get_pins [$mux getName]/A1]] \
+        -buffer_name scan_feed_delay_$count -net_name scan_feed_delay_$count
+      foreach other [[[$mux findITerm A1] getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set cell [$other getInst]
+        }
+      }
+      keep_as_clock $cell
+      puts [format "scan feed: %s before %s/A1, %.3f ns short" $choice [$mux getName] $short]
+      incr added
+    }
+    if {$added == 0} {
+      set_mode func
+      return
+    }
+  }
+  set_mode func
+  puts "scan feed: still unbalanced after $scan_feed_max_cells rounds"
+}

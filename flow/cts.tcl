@@ -19,6 +19,33 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
   -max_skew $cts_max_skew -apply_ndr $cts_ndr
 
 # ----------------------------------------------------------------------------
+# Register tree delay
+# ----------------------------------------------------------------------------
+
+# Paths between reg_clk and cal_clk are timed as synchronous, and the reg
+# tree is the shorter. Hold repair of the store-to-staging paths then put
+# delay cells on staging inputs that the solver's update shares, which cost
+# that path its setup slack. The reg tree therefore starts with delay cells
+# at its root, so that it ends within the spread of the cal tree and hold
+# repair falls on the register side, whose paths have twice the period.
+set block [ord::get_db_block]
+foreach iterm [[[$block findBTerm reg_clk] getNet] getITerms] {
+  if {[[$iterm getMTerm] getName] eq "A0"} {
+    set reg_root [[[$iterm getInst] findITerm X] getNet]
+  }
+}
+foreach master $reg_root_delay_cells {
+  unset_dont_touch [get_nets [$reg_root getName]]
+  insert_buffer -buffer_cell $master -net [$reg_root getName] \
+    -buffer_name reg_root_delay -net_name reg_root_delayed
+  foreach iterm [$reg_root getITerms] {
+    if {[$iterm isInputSignal]} {
+      keep_as_clock [$iterm getInst]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Constraints behind the tree
 # ----------------------------------------------------------------------------
 

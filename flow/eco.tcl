@@ -14,11 +14,13 @@ file mkdir $out
 # Extracted wires, each corner
 # ----------------------------------------------------------------------------
 
-# The SPEF is read for each corner, as the sign-off reads its own. Wires
+# The SPEF is read for each scene, as the sign-off reads its own. Wires
 # extracted within the session fed the fast corner's hold with other values,
-# and shift-mode output hold read 0.15 ns better than at sign-off.
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/route/$top.spef
+# and shift-mode output hold read 0.15 ns better than at sign-off. A SPEF
+# read for the slow and fast scenes alone leaves the shift scenes without
+# wires.
+foreach scene {slow fast shift_slow shift_fast} {
+  read_spef -corner $scene $build/route/$top.spef
 }
 write_summary $out/summary_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_before.rpt
@@ -35,6 +37,9 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# The scan clock feed is balanced on the extracted wires
+balance_scan_feed slow shift_slow
 
 # Hold buffers that repair put at the far end of a capture channel drive the
 # whole channel length into an SRAM pin, and only the extracted wire shows
@@ -130,8 +135,8 @@ write_verilog -remove_cells $filler_masters $build/final/$top.v
 
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build/final/$top.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/final/$top.spef
+foreach scene {slow fast shift_slow shift_fast} {
+  read_spef -corner $scene $build/final/$top.spef
 }
 write_summary $out/summary.txt
 report_checks -path_delay max -scene slow -group_path_count 20 > $out/setup_slow.rpt

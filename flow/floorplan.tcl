@@ -221,8 +221,8 @@ foreach name {smp_clk smp_clk_valid cor_valid} {
 }
 
 # West edge, groups from north to south: register interface beside the
-# register file, the calibration clock at mid-height, then scan and the
-# sample reset
+# register file, the calibration and scan clocks at mid-height, then the
+# scan pins and the sample reset
 proc west_group {names top} {
   global pin_layer_west west_pin_pitch track_y_pitch
   set y [on_grid $top $track_y_pitch]
@@ -248,9 +248,11 @@ set register_pins [concat reg_clk reg_rst_n reg_irq \
   [bus s_axi_rdata 32] [bus s_axi_rresp 2] s_axi_rvalid s_axi_rready]
 west_group $register_pins 1760.0
 
-west_group {cal_stop_req cal_rst_n cal_clk cal_stop_ack} 912.0
+# scan_clk enters beside cal_clk, whose tree is the longest of the three
+# that it feeds in shift
+west_group {cal_stop_req cal_rst_n cal_clk scan_clk cal_stop_ack} 912.0
 
-set scan_pins [concat scan_clk scan_mode scan_en [bus scan_in 16] [bus scan_out 16]]
+set scan_pins [concat scan_mode scan_en [bus scan_in 16] [bus scan_out 16]]
 west_group $scan_pins 700.0
 
 west_group {smp_rst_n} 380.0

@@ -28,15 +28,167 @@ set east_corridor [expr {[tcl::mathfunc::max {*}$capture_x] + $macro_halo}]
 set south_top     [lindex $south_band 1]
 set north_bottom  [lindex $north_band 0]
 
+# The strip along the west edge stays open for the clock roots, the scan
+# clock feed and the port buffers of the west pins
 set keep_free [list \
-  [list 0.0            $south_top                 $die_width     [lindex $capture_band 0]] \
-  [list 0.0            [lindex $capture_band 1]   $die_width     $north_bottom] \
-  [list 0.0            $south_top                 $west_corridor $north_bottom] \
+  [list $clock_strip   $south_top                 $die_width     [lindex $capture_band 0]] \
+  [list $clock_strip   [lindex $capture_band 1]   $die_width     $north_bottom] \
+  [list $clock_strip   $south_top                 $west_corridor $north_bottom] \
   [list $east_corridor $south_top                 $die_width     $north_bottom]]
 foreach box $keep_free {
   lassign $box x1 y1 x2 y2
   odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round(($y1 + $mouth_clearance) * $dbu)}] \
     [expr {round($x2 * $dbu)}] [expr {round(($y2 - $mouth_clearance) * $dbu)}]
+}
+
+# ----------------------------------------------------------------------------
+# Clock roots
+# ----------------------------------------------------------------------------
+
+# A cell fixed on the row that holds a point, snapped to the site grid
+proc place_fixed {inst x y} {
+  global dbu
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {round($y * $dbu) < [$box yMin] || round($y * $dbu) >= [$box yMax]} {
+      continue
+    }
+    set site_width [[$row getSite] getWidth]
+    set width [[$inst getMaster] getWidth]
+    set column [expr {round((round($x * $dbu) - [$box xMin] - $width / 2.0) / $site_width)}]
+    set column [expr {max(0, min($column, ([$box xMax] - [$box xMin] - $width) / $site_width))}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {[$box xMin] + $column * $site_width}] [$box yMin]
+    $inst setPlacementStatus FIRM
+    return
+  }
+  error "place: no row at y $y for [$inst getName]"
+}
+
+proc pin_centre {bterm} {
+  global dbu
+  set box [lindex [$bterm getBPins] 0]
+  set box [$box getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Point just inside the core, level with a pin on the west or south edge
+proc inside_pin {bterm} {
+  global core_margin_x core_margin_y
+  lassign [pin_centre $bterm] x y
+  if {$x < $y} {
+    return [list [expr {$core_margin_x + 2.0}] $y]
+  }
+  return [list $x [expr {$core_margin_y + 2.0}]]
+}
+
+# The root mux of each domain is the mux whose A0 input the clock port
+# drives. Each is fixed beside its own pin, so that the functional trees
+# start at the edge where the clock enters.
+set root_muxes [dict create]
+foreach port {smp_clk cal_clk reg_clk} {
+  set bterm [$block findBTerm $port]
+  set mux ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match sg13g2_mux2* [[[$iterm getInst] getMaster] getName]] &&
+        [[$iterm getMTerm] getName] eq "A0"} {
+      set mux [$iterm getInst]
+    }
+  }
+  if {$mux eq ""} {
+    error "place: $port drives no root mux"
+  }
+  dict set root_muxes $port $mux
+  place_fixed $mux {*}[inside_pin $bterm]
+  puts "place: root mux [$mux getName] fixed at [inside_pin $bterm]"
+}
+
+# ----------------------------------------------------------------------------
+# Scan clock feed
+# ----------------------------------------------------------------------------
+
+# scan_clk enters beside cal_clk and drives the cal root mux directly, since
+# the cal tree is the longest of the three. A buffer at the pin drives two
+# repeated branches, north along the west edge to the reg root mux and south
+# then east to the smp root mux. The feed is
+# built as a clock, fixed and kept out of data repair. Its branches are
+# balanced against the trees behind them on the routed layout (eco.tcl).
+set scan_bterm [$block findBTerm scan_clk]
+set scan_loads {}
+foreach iterm [[$scan_bterm getNet] getITerms] {
+  lappend scan_loads [$iterm getInst]
+}
+foreach mux [dict values $root_muxes] {
+  if {[[$mux findITerm A1] getNet] ne [$scan_bterm getNet]} {
+    error "place: scan_clk does not reach [$mux getName]/A1"
+  }
+}
+if {[llength $scan_loads] != 3} {
+  error "place: scan_clk has [llength $scan_loads] loads, not the three root muxes"
+}
+
+# Driver of a pin's net after a buffer went in before it
+proc driver_of {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  error "place: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no driver"
+}
+
+insert_buffer -buffer_cell $scan_feed_root_cell -net [[$scan_bterm getNet] getName] \
+  -load_pins [list [get_pins [[dict get $root_muxes reg_clk] getName]/A1] \
+                   [get_pins [[dict get $root_muxes smp_clk] getName]/A1]] \
+  -buffer_name scan_feed_root -net_name scan_feed
+set feed_root [driver_of [[dict get $root_muxes reg_clk] findITerm A1]]
+lassign [inside_pin $scan_bterm] root_x root_y
+place_fixed $feed_root $root_x $root_y
+set feed_cells [list $feed_root]
+
+# Repeaters along a path of corner points, the last beside the mux
+proc feed_branch {name mux path} {
+  global scan_feed_cell scan_feed_spacing feed_cells
+  set length 0.0
+  set segments {}
+  foreach {x1 y1} [lrange $path 0 end-2] {x2 y2} [lrange $path 2 end] {
+    set step [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    lappend segments [list $x1 $y1 $x2 $y2 $step]
+    set length [expr {$length + $step}]
+  }
+  set count [expr {max(1, int(ceil($length / $scan_feed_spacing)))}]
+  set load [$mux findITerm A1]
+  for {set index 1} {$index <= $count} {incr index} {
+    insert_buffer -buffer_cell $scan_feed_cell -net [[$load getNet] getName] \
+      -load_pins [list [get_pins [$mux getName]/A1]] \
+      -buffer_name scan_feed_${name}_$index -net_name scan_feed_${name}_$index
+    set cell [driver_of $load]
+    set along [expr {$length * $index / $count}]
+    foreach segment $segments {
+      lassign $segment x1 y1 x2 y2 step
+      if {$along <= $step || $segment eq [lindex $segments end]} {
+        set fraction [expr {$step > 0 ? min(1.0, $along / $step) : 0.0}]
+        place_fixed $cell [expr {$x1 + ($x2 - $x1) * $fraction}] [expr {$y1 + ($y2 - $y1) * $fraction}]
+        break
+      }
+      set along [expr {$along - $step}]
+    }
+    lappend feed_cells $cell
+  }
+  puts "place: scan feed to [$mux getName] has $count repeaters over [format %.0f $length] um"
+}
+
+set reg_mux [dict get $root_muxes reg_clk]
+set smp_mux [dict get $root_muxes smp_clk]
+lassign [inside_pin [$block findBTerm reg_clk]] reg_x reg_y
+lassign [inside_pin [$block findBTerm smp_clk]] smp_x smp_y
+feed_branch reg $reg_mux [list $root_x $root_y $root_x [expr {$reg_y - $scan_feed_clearance}]]
+feed_branch smp $smp_mux [list $root_x $root_y $root_x $smp_y [expr {$smp_x - $scan_feed_clearance}] $smp_y]
+
+global_connect
+foreach cell $feed_cells {
+  keep_as_clock $cell
 }
 
 # ----------------------------------------------------------------------------

@@ -28,6 +28,7 @@ proc macro_lef {macro} {
 }
 
 set slow_corner   slow_1p08V_125C
+set typ_corner    typ_1p20V_25C
 set fast_corner   fast_1p32V_m40C
 set macro_fast    fast_1p32V_m55C
 
@@ -126,6 +127,19 @@ set port_buffer    sg13g2_buf_4
 set place_seed     1
 set band_util_max  0.80
 
+# Width of the strip along the west edge that the corridor blockages leave
+# open, for the clock roots and the scan clock feed
+set clock_strip         30.0
+
+# Scan clock feed from its pin to the three root muxes: strong buffers at
+# the pin and every 450 um, the last one 15 um short of its mux. At 250 um
+# with sg13g2_buf_8 the smp branch took 1.5 ns at placement, which left no
+# room under the insertion limit for the smp tree behind it.
+set scan_feed_root_cell sg13g2_buf_16
+set scan_feed_cell      sg13g2_buf_16
+set scan_feed_spacing   450.0
+set scan_feed_clearance 15.0
+
 # Blockages over the channel mouths and edge corridors stop this far short
 # of the bands, so that no row of a band is cut
 set mouth_clearance 2.0
@@ -145,6 +159,21 @@ set scan_column_width 40.0
 set cts_cluster_size   8
 set cts_max_skew       0.35
 set cts_ndr            root_only
+
+# Delay cells at the root of the reg tree. Without them the reg tree ended
+# at 1.57 ns at slow, against 2.01 to 2.41 ns for the cal tree (run 17).
+set reg_root_delay_cells {sg13g2_dlygate4sd3_1}
+
+# Delay cells for the scan clock feed, largest first, with their delay at
+# the slow corner into a small load from Liberty
+set scan_feed_delay_cells {
+  {sg13g2_dlygate4sd3_1 0.54}
+  {sg13g2_dlygate4sd2_1 0.26}
+  {sg13g2_dlygate4sd1_1 0.18}
+  {sg13g2_buf_8         0.08}
+}
+set scan_feed_tolerance 0.08
+set scan_feed_max_cells 6
 
 # The SRAMs' hold windows are wide, so their inputs get 0.05 ns of hold
 # uncertainty more than the SDC's, on top of the repair's own margin

@@ -1,9 +1,10 @@
 # ============================================================================
-# targets.mk  Utilization, reset release and latency checks
+# targets.mk  Utilization, reset release, latency and divider count checks
 # ============================================================================
 
 .PHONY: check-utilization check-utilization-bad check-reset-release \
-        check-reset-release-bad check-latency check-latency-bad
+        check-reset-release-bad check-latency check-latency-bad \
+        check-solver-count check-solver-count-bad
 
 CHECK_LOGS      := $(BUILD)/checks
 BAD_CHECK_LOGS  := build/checks
@@ -82,3 +83,26 @@ check-latency-bad:
 	@grep -q '^FAIL latency: lane 1 takes up to 9 register stages, limit 8' $(BAD_CHECK_LOGS)/latency_bad.log \
 	  || { echo "latency: no failure for lane 1"; exit 1; }
 	@echo "deep lane rejected as expected"
+
+# ----------------------------------------------------------------------------
+# Divider count range, by k-induction
+# ----------------------------------------------------------------------------
+
+# Only a completed proof passes. The bad task claims that the count stays at
+# 32 or below in S_RECIP_RUN, which must not be proved.
+PROOF_LOGS := build/checks/proofs
+
+check-solver-count:
+	@mkdir -p $(PROOF_LOGS)
+	sby -f -d $(PROOF_LOGS)/solver_count_good checks/proofs/solver_count.sby good > $(PROOF_LOGS)/solver_count_good.log 2>&1; \
+	  status=$$?; tail -3 $(PROOF_LOGS)/solver_count_good.log; test $$status -eq 0
+	@grep -q 'DONE (PASS, rc=0)' $(PROOF_LOGS)/solver_count_good.log || { echo "solver count: proof not completed"; exit 1; }
+
+check-solver-count-bad:
+	@mkdir -p $(PROOF_LOGS)
+	sby -f -d $(PROOF_LOGS)/solver_count_bad checks/proofs/solver_count.sby bad > $(PROOF_LOGS)/solver_count_bad.log 2>&1; \
+	  status=$$?; tail -3 $(PROOF_LOGS)/solver_count_bad.log; \
+	  test $$status -ne 0 || { echo "solver count: the false bound was proved"; exit 1; }
+	@grep -q 'returned FAIL for induction\|returned FAIL for basecase' $(PROOF_LOGS)/solver_count_bad.log \
+	  || { echo "solver count: the false bound did not fail its proof"; exit 1; }
+	@echo "false count bound not proved, as expected"

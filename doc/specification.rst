@@ -679,6 +679,52 @@ to the Goertzel bank and a terms read port with latency 2 to the solver. Bin
 writes and term reads never overlap its own accumulation, by the sequence of
 section 7.
 
+8.1 Port enables
+----------------
+
+Each wrapper drives a port from one enable and one write select. MEN is the
+enable, WEN is MEN with the write select and REN is MEN without it. Capture
+port A has WEN equal to MEN and REN tied to 0, and capture port B has REN
+equal to MEN and WEN tied to 0. A port is enabled only in the steps of
+section 7 given in the table below.
+
+===============  ==========  ==========
+Port             Write       Read
+===============  ==========  ==========
+Capture, port A  CAPTURE     never
+Capture, port B  never       MEASURE
+Bins             MEASURE     NORMAL
+Terms            NORMAL      SOLVE
+===============  ==========  ==========
+
+An enable that is 1 when abort is pulsed to the units stays 1 in that cycle
+and is cleared at the edge that ends it. The capture writer stops only when
+it sees the synchronized cap_req fall, so after an abort or a calibration
+reset in CAPTURE port A can still write at up to three smp_clk edges (four
+when the fall meets the setup window of an edge). In every other cycle the
+enables of a port are 0, and while scan_mode is 1 the wrappers hold them at
+0.
+
+While cal_stop_ack is 1, MEN, WEN and REN of every port of every macro are 0.
+
+8.2 Port clocks
+---------------
+
+Every macro port samples its inputs at the rising edge of its clock pin. Each
+clock pin is driven from the root of one domain, as given in the table below,
+and rises only at a rising edge of that root. No macro clock is inverted or
+taken from a falling edge. While scan_mode is 1 every root is scan_clk, so
+every macro clock pin then rises only with scan_clk.
+
+===============  =======  ==================================  ==========
+Port             Pin      Driven by                           Root clock
+===============  =======  ==================================  ==========
+Capture, port A  A_CLK    smp_clk_root, not gated             smp_clk
+Capture, port B  B_CLK    u_capture_rd_gate on cal_clk_root   cal_clk
+Bins             A_CLK    u_normal_gate on cal_clk_root       cal_clk
+Terms            A_CLK    u_normal_gate on cal_clk_root       cal_clk
+===============  =======  ==================================  ==========
+
 
 9 Clocks
 ========
@@ -704,6 +750,19 @@ Every domain has a root, selected by an hdc_clock_mux between its functional
 clock and scan_clk under scan_mode (smp_clk_root, cal_clk_root,
 reg_clk_root). Every unit is clocked from its domain root through its own
 hdc_clock_gate, whose test enable is scan_en.
+
+Each root mux is placed beside the pin of its functional clock, smp_clk on
+the south edge and cal_clk and reg_clk on the west edge, and each tree is
+built from its mux. scan_clk enters beside cal_clk and drives the cal root
+mux directly, because the cal tree is the longest. A buffer at the scan_clk
+pin drives two repeated branches, north along the west edge to the reg root
+mux and south and then east to the smp root mux. The feed is fixed in place
+and kept out of data repair. On the routed layout each branch gets delay
+cells at its mux until its latest sink lies within 0.08 ns of the latest
+sink of any domain, so that scan_clk meets the same limits as the
+functional clocks. The reg tree starts with a delay cell at its root, so
+that it ends within the spread of the cal tree and the hold repair of the
+synchronous paths between the two falls on the register side.
 
 The clock trees must meet an insertion delay of at most 2.7 ns and a skew of
 at most 0.5 ns on smp_clk and 0.7 ns on the others, macro clock pins
@@ -753,6 +812,32 @@ scan_clk, every reset and flag is held inactive, the SRAM wrappers hold their
 enables low and scan_en opens the clock gates. The scan ports are in the RTL
 with the chains open, and the flow stitches 16 chains, each within one clock
 domain. scan_out is tied low in the RTL.
+
+9.4 Unit clock gates
+--------------------
+
+Calibration control opens the five unit clock gates from its state, as given
+in the table below. A gate's latch takes the enable while cal_clk_root is
+low, so the unit is clocked at the rising edge that ends a cycle in which its
+enable was 1.
+
+=================  =======================================  ======================================
+Gate               Clocks                                   Open in
+=================  =======================================  ======================================
+u_goertzel_gate    Goertzel bank                            MEASURE
+u_cordic_gate      CORDIC                                   MEASURE
+u_capture_rd_gate  capture reader, capture port B           MEASURE
+u_normal_gate      normal equations, bins and terms macros  MEASURE, NORMAL, SOLVE
+u_solver_gate      solver                                   SOLVE, and the cycle of snap_load
+=================  =======================================  ======================================
+
+Every gate is also open in the cycle in which abort is pulsed to the units,
+so that each unit sees the abort. In every other cycle (IDLE, SNAP outside
+the snap_load cycle, CAPTURE, COMMIT, the step boundaries and the pause) all
+five gates are closed. The set of open gates therefore shows the step.
+
+While cal_stop_ack is 1 every calibration unit gate is closed. In shift
+scan_en opens every gate whatever its enable.
 
 
 10 Resets

@@ -69,6 +69,40 @@ The following checkers run in every test.
 * Watchdog. Every run has a simulated-time limit, and every wait for a
   handshake or an interrupt has its own time-out.
 
+A second top, ``tb/taimen_hdc_internal_tb.sv`` (module
+``taimen_hdc_internal_tb``), instantiates the bench unchanged and binds
+checkers into the clock-gate cell sg13g2_slgcp_1 and the three SRAM macros.
+These keep their module names in the RTL and in the flattened netlist of the
+mutation check, so the same checkers run on both. A gate checker finds its
+unit from its own instance path. The top runs clock_stop, calibration and
+scan with seed 1, and its checks are given in the table below with the
+section of the Taimen-HDC specification that each follows.
+
+============  =====================================================================  =======
+Check         Rule                                                                   Section
+============  =====================================================================  =======
+Gate pause    GATE of every unit gate is 0 while cal_stop_ack is 1 and SCE is 0      9.4
+Gate set      at every falling edge of the calibration root the open gates form      9.4
+              one of the six sets of a step, of snap_load or of an abort
+Port pause    MEN, WEN and REN of every macro port are 0 while cal_stop_ack is 1     8.1
+Port step     at every falling edge of the calibration root an enabled write or      8.1
+              read of capture port B, bins or terms lies in its own step, as the
+              open gates show it, or in the abort cycle
+Port clock    every rising edge of a macro clock pin is at a rising edge of          8.2
+              smp_clk (capture port A) or cal_clk (the others), or of scan_clk
+              while scan_mode is 1
+Binding       one checker on each of the five gates, on both ports of the seven
+              capture macros and on the bins and terms macros
+============  =====================================================================  =======
+
+The pause checks run 1 ps after every change of an enable or of
+cal_stop_ack, so they also cover the time in which cal_clk is stopped. The
+top records the time of every rising edge of the bench's smp_clk, cal_clk and
+scan_clk, and the port clock check compares it with the macro edge 1 ps after
+that edge, so it does not depend on event order. Every check starts once the
+power-up calibration reset has been asserted for two cal_clk cycles, and a
+violation stops the run with $error.
+
 2 Runs
 ======
 
@@ -385,12 +419,40 @@ The following cases are not covered by the bench yet.
   (``scan_mode`` 1, ``scan_en`` 0). Shifting through the 16 chains is
   simulated on the routed netlist by the scan shift check (``make
   scan-shift``).
-* The clock_stop run fails on an RTL build with ``+verilator+seed+9
-  +verilator+rand+reset+2`` (no cal_stop_ack within 12,000 cycles). In that
-  random start the calibration reset synchronizer output starts low, so the
-  bench's reset gives it no falling edge, and a Goertzel engine behind its
-  closed clock gate keeps its random busy flag. The scan run avoids this with
-  a second calibration reset. The clock_stop run has not been changed.
+* With ``+verilator+seed+9 +verilator+rand+reset+2`` the clock_stop run
+  failed on an RTL build (no cal_stop_ack within 12,000 cycles). In that
+  random start ``u_clk_rst.u_cal_reset_sync.held`` is 0, so cal_ctl_rst_n is
+  low from time 0 and the power-up reset gives it no falling edge. The
+  flip-flop ``u_goertzel_bank.busy`` is reset by that net and clocked through
+  the closed Goertzel gate, so it keeps its start value of 1 and the stop is
+  never allowed. Seeds 32 and 39 fail in the same way (at seed 39 through the
+  busy flag of ``u_normal_eq``), and calibration fails at all three seeds
+  with wrong first commits. In the PDK's cell models a flip-flop reset acts
+  on its level. The synthesized netlist with those models was run in the
+  four-state simulator from two random flip-flop starts with held at 0 and
+  busy at 1. In both, busy was cleared at time 0 and clock_stop passed, so
+  the design does not hang from that start.
+  ``make random-starts`` therefore builds the RTL bench with initial edges
+  (Taimen-HDC tool notes, section 3) and runs clock_stop, calibration,
+  resets, commit_resets and scan at seeds 9, 32, 39, 1, 2 and 4. The results
+  are given in the table below. ``make random-starts-bad`` builds the bench
+  without initial edges and passes only if clock_stop fails at seed 9 on the
+  stop handshake.
+
+  =============  ===============  ===================
+  Run            Initial edges    Without them
+  =============  ===============  ===================
+  clock_stop     pass             fails at 9, 32, 39
+  calibration    pass             fails at 9, 32, 39
+  resets         pass             pass
+  commit_resets  pass             pass
+  scan           pass             pass
+  =============  ===============  ===================
+
+  From an all-unknown start the same netlist fails clock_stop in the
+  four-state simulator. The solver state becomes unknown at 28,865 ns, and
+  solver registers without reset that feed it are unknown from the start.
+  That run was not analysed further.
 * TONE_BIN writes with only byte 2 strobed and an even low byte are not
   tested, because the specification does not say whether such a write
   covers TONE_BIN.
@@ -399,28 +461,83 @@ The following cases are not covered by the bench yet.
 ================
 
 The sign-off mutation check at ``ORDER`` = 3 draws 30 mutants over all
-modules (bar 26) and 20 in control logic (bar 14). With the eight runs of
-section 2 it catches 24 of 30 and 18 of 20. The scan run is not yet in the
-sign-off list of runs. It catches mutant 19 as well, which gives 25 of 30.
+modules (bar 26) and 20 in control logic (bar 14). It runs the nine runs of
+section 2 and the three runs of the internal top of section 1.2. The check was
+run on the RTL before and after the change of the Goertzel slot default
+(Taimen-HDC design review, finding C1), with the results in the table below.
+The change moves the draw after mutant 20, so the mutant numbers in this
+section are those of the later run, with the earlier number in parentheses
+where it differs.
 
-Two mutants that survived earlier runs are now caught. Each was run alone
-against the run named in the table below.
+=========  ========  ========  ======================================
+RTL        All       Control   Survivors
+=========  ========  ========  ======================================
+before C1  28 of 30  18 of 20  8 and 21, and 96 and 102 in control
+after C1   28 of 30  18 of 20  4 and 8, and 96 and 102 in control
+=========  ========  ========  ======================================
 
-====  ========================================  ===========  ==========================================
-No.   Mutant                                    Run          Failing check
-====  ========================================  ===========  ==========================================
-19    cal root mux scan input inverted          scan         cal_stop_ack changes at a falling edge of
-                                                             scan_clk in capture mode
-28    divisor bit 6 stuck at 1 in the divider   calibration  the second bin 111 commit equals the model
-      subtraction                                            at no capture offset
-====  ========================================  ===========  ==========================================
+The nine runs of section 2 alone catch 25 of 30 in both, and only they count
+at a release, because the internal top is an extra bench of the sign-off.
+With no mutant on, every run of both tops passed.
 
-Mutant 28 changes the first bin 111 commit at 422 of the 512 capture offsets,
-as a scratch copy of the model's divider with the same fault showed. At bins
-37 and 259 it changes no first commit at any offset. The first bin 111 round
-captures at offset 303, one of the offsets where the commit does not change.
-The calibration run therefore adds three rounds started at tone phases 128,
-256 and 384, which capture at offsets 154, 282 and 411 with seed 1.
+The mutants that survived earlier runs and are now caught are given in the
+table below with the run that first failed. Each was repeated alone with its
+own command from the check's run folder and failed in the same way.
+
+=======  =======================================  ===================  ============================================
+No.      Mutant                                   Run                  Failing check
+=======  =======================================  ===================  ============================================
+12       normal-equation clock gate enable        internal scan        gate pause, GATE of u_normal_gate is 1 in
+         stuck at 1                                                    the first stop handshake on scan_clk
+                                                                       (18,500 ns)
+18       terms macro clocked on the falling edge  internal clock_stop  port clock, the terms A_CLK rises at a
+                                                                       falling edge of cal_clk in the first
+                                                                       MEASURE step (5,695 ns)
+22 (23)  term read enable stuck at 1              internal clock_stop  port step, the terms port reads with every
+                                                                       gate closed in the cycle after snap_load
+                                                                       (965 ns)
+19       cal root mux scan input inverted         scan                 cal_stop_ack changes at a falling edge of
+                                                                       scan_clk in capture mode
+27 (28)  divisor bit 6 stuck at 1 in the divider  calibration          the second bin 111 commit equals the model
+         subtraction                                                   at no capture offset
+=======  =======================================  ===================  ============================================
+
+Mutants 12, 18 and 22 change nothing at the ports. The normal-equation unit
+holds by its own conditions while its gate is open outside its steps, the
+terms macro's inputs come from rising-edge registers and are stable at the
+falling edge, and the extra term reads go to the address of the solver's last
+read and are never taken. They are caught only by the internal top. A build
+of that top on the flattened netlist also failed mutant 12 in the calibration
+and clock_stop runs, and mutants 18 and 22 in the calibration run.
+
+Each internal check was also seen to fail on a scratch copy of the RTL with
+one fault planted, run with seed 1 as given in the table below. The gate
+pause, port step and port clock checks on the calibration ports are shown to
+fail by mutants 12, 22 and 18.
+
+============================================  ===========  ================================================
+Fault                                         Run          Failing check
+============================================  ===========  ================================================
+capture writer enable also 1 while idle       clock_stop   port pause, capture port A at 1,040 ns
+CORDIC gate enable also 1 in NORMAL           calibration  gate set, open gates 01010 at 26,465 ns
+u_cordic_gate renamed u_cordic_clock_gate     scan         binding, clock gate of no known unit at 0 ns
+a sixth clock gate named u_normal_gate_spare  scan         binding, two checkers on the normal gate at 1 ns
+scan input of the smp root mux inverted       scan         port clock, capture port A clock rises at
+                                                           935.17 ns as scan_mode switches, with no
+                                                           rising scan_clk
+============================================  ===========  ================================================
+
+With no mutant, the three internal runs also passed on the RTL with seeds 2
+and 7 from a zero start and from an all-ones start, and the other six runs of
+section 2 passed under the internal top with seed 1.
+
+Mutant 27 (28) changes the first bin 111 commit at 422 of the 512 capture
+offsets, as a scratch copy of the model's divider with the same fault showed.
+At bins 37 and 259 it changes no first commit at any offset. The first bin
+111 round captures at offset 303, one of the offsets where the commit does
+not change. The calibration run therefore adds three rounds started at tone
+phases 128, 256 and 384, which capture at offsets 154, 282 and 411 with
+seed 1.
 
 The scan run starts in functional mode, applies a second calibration reset and
 switches scan_mode to 1 with scan_en at 0 while every clock is low. With every
@@ -431,32 +548,20 @@ cor_data, cor_valid, cal_stop_ack, reg_irq and the AXI ready, valid and read
 data must change only at a rising edge of scan_clk. The run then returns to
 functional clocks, where the monitor must find the same set applied.
 
-The survivors below cannot be exposed by a port-level test. The table gives
-the reason for each.
+The survivors of the two runs are given in the table below with the reason
+for each.
 
 ====  ==========================================  ==================================================
 No.   Mutant                                      Reason
 ====  ==========================================  ==================================================
-8     solver divide_count bit 2 stuck at 0 in     the count runs from 0 to 33 in S_RECIP_RUN and
-      the reciprocal write enable                 leaves the state at 33, so the compare never sees
-                                                  37, the only value the fault changes
-12    normal-equation clock gate enable stuck 1   the gate is open from MEASURE to SOLVE anyway. In
-                                                  the other steps the unit's control registers hold
-                                                  by their own conditions, and its data registers
-                                                  are used only under valid flags that begin with
-                                                  its start pulse
-18    terms macro clocked on the other edge       address, data and enables come from rising-edge
-                                                  registers and are stable at the falling edge, and
-                                                  the read data is registered two rising edges
-                                                  after the request. Only a cal_rst_n that falls in
-                                                  the second half of a write cycle adds one write,
-                                                  of a term that NORMAL rewrites before any read
-21    engine 2 slot 0 idle value 1 instead of 0   slot 0 has no idle cycle inside a pass at
-                                                  ``ORDER`` = 3, and every pass clears its states
-23    term read enable stuck at 1                 the extra reads go to the address of the solver's
-                                                  last read, which holds between reads, and the
-                                                  solver takes the read data only two cycles after
-                                                  a read that it issued
+4     normal-equation first_im load condition     proved equivalent before C1 and left undecided
+      stuck at 1                                  after it. The only read of first_im that reaches
+                                                  a term is at the edge right after a word_second
+                                                  edge, where the extra loads give the same value
+8     solver divide_count bit 2 stuck at 0 in     see below
+      the reciprocal write enable
+21    engine 2 slot 0 idle value 1 instead of 0   see below
+      (before C1 only)
 96    solver hazard on any source address         extra stalls only, and none occurs with this data:
                                                   iteration_cycles stays 4,376 in the workload run
 102   CORDIC output latch enable inverted         the outputs load one edge after finish instead of
@@ -465,5 +570,24 @@ No.   Mutant                                      Reason
                                                   the next pass starts
 ====  ==========================================  ==================================================
 
-Five of these (8, 12, 18, 21 and 23) are in the draw over all modules, so this
-draw allows at most 25 of 30, one short of the bar of 26.
+6.1 Mutants 8 and 21
+--------------------
+
+Mutant 8 makes the reciprocal write enable true at a divide_count of 33 or
+37. The count is cleared in S_RECIP_CHECK, counts only in S_RECIP_RUN and
+leaves that state when it reaches 33, so it never exceeds 33 in S_RECIP_RUN
+and 34 anywhere. The compare that the mutant changes is gated by
+S_RECIP_RUN, so no input sequence can expose it, at any ORDER. Both bounds
+are proved on hdc_solver at ``ORDER`` = 3 by k-induction from reset (``make
+check-solver-count``, SymbiYosys with Yices). ``make check-solver-count-bad``
+claims a bound of 32 in S_RECIP_RUN, which the proof must not accept. The
+compare itself serves the function, since it ends the division, so the RTL
+is unchanged.
+
+Mutant 21 set the input of a Goertzel slot to 1 in a cycle with no
+recurrence selected. The sum of such a cycle is never used, because every
+pass clears the states at its first step and the bins come only from the
+selected recurrences of a pass, at every ORDER. The select logic of each
+slot's last recurrence therefore served no function, which is finding C1 of
+the Taimen-HDC design review. The slot now takes the input of its last
+recurrence by default, and the mutant's code is gone.

@@ -132,6 +132,18 @@ names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr
 reason = "accesses are whole words, so the two low address bits are ignored, and no register has a writable bit above 24"
 
 # ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+
+# The main bench stays at the ports. This top runs it with checkers bound to
+# the clock-gate cell and the three macros, which keep their names in the
+# RTL and in the flattened netlist.
+[[extra_bench]]
+top      = "taimen_hdc_internal_tb"
+files    = ["tb/taimen_hdc_tb.sv", "tb/taimen_hdc_internal_tb.sv"]
+plusargs = ["+test=clock_stop +seed=1", "+test=calibration +seed=1", "+test=scan +seed=1"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

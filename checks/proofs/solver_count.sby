@@ -1,0 +1,23 @@
+# ============================================================================
+# solver_count.sby  k-induction proof of the divider count range
+# ============================================================================
+
+[tasks]
+good
+bad
+
+[options]
+mode prove
+depth 3
+
+[engines]
+smtbmc yices
+
+[script]
+good: read_slang -G ORDER=3 -DSOLVER_COUNT_LAST=33 --top hdc_solver hdc_solver.sv solver_count.sv
+bad:  read_slang -G ORDER=3 -DSOLVER_COUNT_LAST=32 --top hdc_solver hdc_solver.sv solver_count.sv
+prep -top hdc_solver
+
+[files]
+rtl/hdc_solver.sv
+checks/proofs/solver_count.sv

@@ -1,0 +1,328 @@
+// ============================================================================
+// taimen_hdc_internal_tb.sv  Clock-gate and macro-port checks around the bench
+// ============================================================================
+
+package hdc_internal_check_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Every process of an edge has run this long after it
+  localparam realtime SETTLE = 0.001;
+
+  typedef enum int {
+    GATE_GOERTZEL,
+    GATE_CORDIC,
+    GATE_CAPTURE_RD,
+    GATE_NORMAL,
+    GATE_SOLVER,
+    GATE_COUNT
+  } gate_t;
+
+  typedef enum int {
+    ROLE_CAPTURE_WRITE,
+    ROLE_CAPTURE_READ,
+    ROLE_BINS,
+    ROLE_TERMS,
+    ROLE_COUNT
+  } role_t;
+
+  typedef enum int {
+    STEP_NONE,
+    STEP_SNAP_LOAD,
+    STEP_MEASURE,
+    STEP_NORMAL,
+    STEP_SOLVE,
+    STEP_ABORT,
+    STEP_UNKNOWN
+  } step_t;
+
+  // Bench signals
+  bit      armed = 1'b0;
+  bit      stop_ack;
+  bit      scan_mode;
+  bit      cal_root;
+  realtime smp_rise  = -1.0;
+  realtime cal_rise  = -1.0;
+  realtime scan_rise = -1.0;
+
+  // GATE of every unit gate at the last falling edge of the calibration root
+  logic [GATE_COUNT-1:0] gate_open = '0;
+  int                    gates_found [GATE_COUNT];
+  int                    ports_found [ROLE_COUNT];
+
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Bits {solver, normal, capture_rd, cordic, goertzel}
+  function automatic step_t gate_step(logic [GATE_COUNT-1:0] open);
+    case (open)
+      5'b00000: return STEP_NONE;
+      5'b10000: return STEP_SNAP_LOAD;
+      5'b01111: return STEP_MEASURE;
+      5'b01000: return STEP_NORMAL;
+      5'b11000: return STEP_SOLVE;
+      5'b11111: return STEP_ABORT;
+      default:  return STEP_UNKNOWN;
+    endcase
+  endfunction
+
+  function automatic string role_name(role_t role);
+    case (role)
+      ROLE_CAPTURE_WRITE: return "capture port A";
+      ROLE_CAPTURE_READ:  return "capture port B";
+      ROLE_BINS:          return "bins port";
+      default:            return "terms port";
+    endcase
+  endfunction
+
+  function automatic step_t write_step(role_t role);
+    case (role)
+      ROLE_BINS:  return STEP_MEASURE;
+      ROLE_TERMS: return STEP_NORMAL;
+      default:    return STEP_UNKNOWN;
+    endcase
+  endfunction
+
+  function automatic step_t read_step(role_t role);
+    case (role)
+      ROLE_CAPTURE_READ: return STEP_MEASURE;
+      ROLE_BINS:         return STEP_NORMAL;
+      ROLE_TERMS:        return STEP_SOLVE;
+      default:           return STEP_UNKNOWN;
+    endcase
+  endfunction
+
+endpackage
+
+// ============================================================================
+// Unit clock gate
+// ============================================================================
+
+module hdc_gate_check
+  import hdc_internal_check_pkg::*;
+(
+  input logic clk,
+  input logic gate,
+  input logic test_enable
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  string path;
+  int    unit = -1;
+
+  initial begin
+    path = $sformatf("%m");
+    if (contains(path, "u_goertzel_gate"))
+      unit = GATE_GOERTZEL;
+    else if (contains(path, "u_cordic_gate"))
+      unit = GATE_CORDIC;
+    else if (contains(path, "u_capture_rd_gate"))
+      unit = GATE_CAPTURE_RD;
+    else if (contains(path, "u_normal_gate"))
+      unit = GATE_NORMAL;
+    else if (contains(path, "u_solver_gate"))
+      unit = GATE_SOLVER;
+    if (unit < 0)
+      $error("%s: clock gate of no known unit", path);
+    else
+      gates_found[unit]++;
+  end
+
+  // The latch takes GATE while clk is low
+  always @(negedge clk)
+    if (unit >= 0)
+      gate_open[unit] = gate;
+
+  // Closed during the pause
+  always @(gate, test_enable, stop_ack, armed) begin
+    #(SETTLE);
+    if (armed && stop_ack && !test_enable && gate !== 1'b0)
+      $error("%0.3f ns %s: GATE is %b while cal_stop_ack is 1", $realtime, path, gate);
+  end
+
+endmodule
+
+// ============================================================================
+// Macro port
+// ============================================================================
+
+module hdc_port_check
+  import hdc_internal_check_pkg::*;
+#(
+  parameter role_t ROLE = ROLE_BINS
+) (
+  input logic clk,
+  input logic chip_enable,
+  input logic write_enable,
+  input logic read_enable
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  string path;
+
+  initial begin
+    path = $sformatf("%m");
+    ports_found[ROLE]++;
+  end
+
+  // Idle during the pause
+  always @(chip_enable, write_enable, read_enable, stop_ack, armed) begin
+    #(SETTLE);
+    if (armed && stop_ack && {chip_enable, write_enable, read_enable} !== 3'b000)
+      $error("%0.3f ns %s: %s MEN WEN REN %b%b%b while cal_stop_ack is 1", $realtime, path,
+             role_name(ROLE), chip_enable, write_enable, read_enable);
+  end
+
+  // Enabled only in its own step or for the abort. The enables and the
+  // gates are read half a cycle before the edge that acts on them.
+  if (ROLE != ROLE_CAPTURE_WRITE) begin : g_step
+    step_t step;
+
+    always @(negedge cal_root) begin
+      #(SETTLE);
+      step = gate_step(gate_open);
+      if (armed && chip_enable === 1'b1 && step != STEP_ABORT) begin
+        if (write_enable === 1'b1 && step != write_step(ROLE))
+          $error("%0.3f ns %s: %s written in step %s", $realtime, path, role_name(ROLE),
+                 step.name());
+        if (read_enable === 1'b1 && step != read_step(ROLE))
+          $error("%0.3f ns %s: %s read in step %s", $realtime, path, role_name(ROLE),
+                 step.name());
+      end
+    end
+  end
+
+  // Rising edge of the domain root only
+  realtime edge_time;
+  realtime root_time;
+  string   root_name;
+
+  always @(posedge clk) begin
+    edge_time = $realtime;
+    #(SETTLE);
+    if (scan_mode) begin
+      root_time = scan_rise;
+      root_name = "scan_clk";
+    end else if (ROLE == ROLE_CAPTURE_WRITE) begin
+      root_time = smp_rise;
+      root_name = "smp_clk";
+    end else begin
+      root_time = cal_rise;
+      root_name = "cal_clk";
+    end
+    if (armed && root_time != edge_time)
+      $error("%0.3f ns %s: %s clock rose without a rising %s", edge_time, path, role_name(ROLE),
+             root_name);
+  end
+
+endmodule
+
+// ============================================================================
+// Top
+// ============================================================================
+
+module taimen_hdc_internal_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import hdc_internal_check_pkg::*;
+
+  taimen_hdc_tb bench ();
+
+  // --------------------------------------------------------------------------
+  // Bench signals and root edges
+  // --------------------------------------------------------------------------
+
+  always_comb stop_ack  = (bench.cal_stop_ack === 1'b1);
+  always_comb scan_mode = (bench.scan_mode === 1'b1);
+  always_comb cal_root  = scan_mode ? bench.scan_clk : bench.cal_clk;
+
+  always @(posedge bench.smp_clk)  smp_rise  = $realtime;
+  always @(posedge bench.cal_clk)  cal_rise  = $realtime;
+  always @(posedge bench.scan_clk) scan_rise = $realtime;
+
+  // Armed once the power-up reset has held for two cal_clk cycles
+  initial begin
+    wait (bench.cal_rst_n === 1'b0);
+    repeat (2) @(negedge bench.cal_clk);
+    armed = 1'b1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Checkers
+  // --------------------------------------------------------------------------
+
+  bind sg13g2_slgcp_1 hdc_gate_check u_gate_check (
+    .clk         (CLK),
+    .gate        (GATE),
+    .test_enable (SCE)
+  );
+
+  bind RM_IHPSG13_2P_512x32_c2_bm_bist hdc_port_check #(
+    .ROLE (hdc_internal_check_pkg::ROLE_CAPTURE_WRITE)
+  ) u_port_a_check (
+    .clk          (A_CLK),
+    .chip_enable  (A_MEN),
+    .write_enable (A_WEN),
+    .read_enable  (A_REN)
+  );
+
+  bind RM_IHPSG13_2P_512x32_c2_bm_bist hdc_port_check #(
+    .ROLE (hdc_internal_check_pkg::ROLE_CAPTURE_READ)
+  ) u_port_b_check (
+    .clk          (B_CLK),
+    .chip_enable  (B_MEN),
+    .write_enable (B_WEN),
+    .read_enable  (B_REN)
+  );
+
+  bind RM_IHPSG13_1P_512x64_c2_bm_bist hdc_port_check #(
+    .ROLE (hdc_internal_check_pkg::ROLE_BINS)
+  ) u_port_check (
+    .clk          (A_CLK),
+    .chip_enable  (A_MEN),
+    .write_enable (A_WEN),
+    .read_enable  (A_REN)
+  );
+
+  bind RM_IHPSG13_1P_256x48_c2_bm_bist hdc_port_check #(
+    .ROLE (hdc_internal_check_pkg::ROLE_TERMS)
+  ) u_port_check (
+    .clk          (A_CLK),
+    .chip_enable  (A_MEN),
+    .write_enable (A_WEN),
+    .read_enable  (A_REN)
+  );
+
+  // Every gate and port has its checker
+  initial begin
+    #1;
+    for (int unit = 0; unit < GATE_COUNT; unit++)
+      if (gates_found[unit] != 1)
+        $error("%0d checkers on unit gate %0d", gates_found[unit], unit);
+    if (ports_found[ROLE_CAPTURE_WRITE] != 7 || ports_found[ROLE_CAPTURE_READ] != 7 ||
+        ports_found[ROLE_BINS] != 1 || ports_found[ROLE_TERMS] != 1)
+      $error("port checkers: capture A %0d, capture B %0d, bins %0d, terms %0d, not 7, 7, 1, 1",
+             ports_found[ROLE_CAPTURE_WRITE], ports_found[ROLE_CAPTURE_READ],
+             ports_found[ROLE_BINS], ports_found[ROLE_TERMS]);
+  end
+
+  // Open gates form a known step
+  always @(negedge cal_root) begin
+    #(SETTLE);
+    if (armed && gate_step(gate_open) == STEP_UNKNOWN)
+      $error("%0.3f ns: unit gates open {solver, normal, capture_rd, cordic, goertzel} = %b",
+             $realtime, gate_open);
+  end
+
+endmodule

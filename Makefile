@@ -24,14 +24,17 @@ export FLOW_THREADS := $(THREADS)
 
 include tools/tools.mk
 include tools/scan_shift.mk
+include tools/random_starts.mk
 include checks/targets.mk
 include checks/scan_shift.mk
 include checks/equivalence.mk
+include checks/random_starts.mk
 
 .PHONY: all synth floorplan scan pdn place report image check-floorplan \
         check-floorplan-bad four-state four-state-bad early ci clean-flow FORCE \
         scan_stitch cts route eco gds handoff check-clock-tree check-clock-tree-bad \
-        check-routed check-routed-bad signoff
+        check-routed check-routed-bad signoff handoff-readback handoff-readback-bad \
+        random-starts random-starts-bad
 
 all: report image check-floorplan
 
@@ -118,18 +121,88 @@ gds: $(BUILD)/final/$(TOP).gds
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Each corner's timing model in a session of its own
-HANDOFF := $(BUILD)/handoff
+# Each corner's timing model in a session of its own, then the stand-alone
+# SDC of each mode, written from the project's on the final layout
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func shift
+READBACK        := $(BUILD)/handoff_readback
+READBACK_RUNS   := library $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode):,$(HANDOFF_CORNERS)))
 
 handoff: $(BUILD)/final/$(TOP).gds
 	@mkdir -p $(HANDOFF)
-	for corner in slow fast; do \
+	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_CORNER=$$corner $(call lay_out,flow/handoff.tcl,$(HANDOFF)/handoff_$$corner.log) \
 	    || { tail -20 $(HANDOFF)/handoff_$$corner.log; exit 1; }; \
 	done
-	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).spef $(BUILD)/final/$(TOP).def $(HANDOFF)/
-	cp constraints/taimen_hdc_func.sdc constraints/taimen_hdc_shift.sdc $(HANDOFF)/
+	for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_SDC=constraints/$(TOP)_$$mode.sdc $(call lay_out,flow/handoff_sdc.tcl,$(HANDOFF)/handoff_sdc_$$mode.log) \
+	    || { grep '^handoff sdc' $(HANDOFF)/handoff_sdc_$$mode.log | head -30; tail -5 $(HANDOFF)/handoff_sdc_$$mode.log; exit 1; }; \
+	  grep '^handoff sdc' $(HANDOFF)/handoff_sdc_$$mode.log | tail -1; \
+	done
+	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).def $(HANDOFF)/
+# One SPEF serves every corner. The kit's extraction rules hold a single
+# nominal model and the extraction takes no corner, so no corner's own file
+# can be made. Sign-off scales that capacitance by 1.12 for max RC and by
+# 0.88 for min RC.
+	cp $(BUILD)/final/$(TOP).spef $(HANDOFF)/
+	$(read_back)
 	@ls -l $(HANDOFF)
+
+# Read-back: the LEF and the three models into a test top, then the netlist,
+# SPEF and stand-alone SDC in the timer at each corner and mode
+define read_back
+@mkdir -p $(READBACK)
+status=0; \
+for run in $(READBACK_RUNS); do \
+  log=$(READBACK)/$${run/:/_}.log; \
+  READBACK_RUN=$$run $(call lay_out,checks/handoff_readback.tcl,$$log) || status=1; \
+  sed -n '/^FAIL/p;/^ERROR/p;/^note/p;/^func /p;/^shift /p;/^clock to/p;/^Hand-off read-back/p' $$log; \
+done; \
+test $$status -eq 0
+endef
+
+handoff-readback:
+	$(read_back)
+
+# A planted SDC that names a port the block lacks and leaves cor_valid
+# without an output delay, the project's SDC, which sources the sign-off
+# helper, the slow model planted as the fast one, and a folder without
+# views must each be refused
+READBACK_BAD := $(READBACK)/bad
+
+handoff-readback-bad:
+	@mkdir -p $(READBACK_BAD)
+	grep -v 'set_output_delay.*{cor_valid}' $(HANDOFF)/$(TOP)_func.sdc | cat - checks/tests/unmatched.sdc > $(READBACK_BAD)/$(TOP)_func.sdc
+	READBACK_RUN=func:slow READBACK_SDC=$(READBACK_BAD)/$(TOP)_func.sdc \
+	  $(call lay_out,checks/handoff_readback.tcl,$(READBACK_BAD)/planted_sdc.log); \
+	  status=$$?; grep -E '^(FAIL|ERROR)' $(READBACK_BAD)/planted_sdc.log | cut -c1-160; \
+	  test $$status -eq 1 || { echo "read-back: expected exit 1 on the planted SDC, got $$status"; exit 1; }
+	@for fault in "constraint: .*adc_valid" "endpoints: .*cor_valid"; do \
+	  grep -q "^FAIL $$fault" $(READBACK_BAD)/planted_sdc.log \
+	    || { echo "read-back: fault '$$fault' was not reported"; exit 1; }; \
+	done
+	READBACK_RUN=func:slow READBACK_SDC=$(SDC) \
+	  $(call lay_out,checks/handoff_readback.tcl,$(READBACK_BAD)/project_sdc.log); \
+	  status=$$?; grep -E '^(FAIL|ERROR)' $(READBACK_BAD)/project_sdc.log | cut -c1-160; \
+	  test $$status -eq 1 || { echo "read-back: expected exit 1 on the project SDC, got $$status"; exit 1; }
+	@grep -q '^FAIL constraint: .*does not stand alone' $(READBACK_BAD)/project_sdc.log \
+	  || { echo "read-back: the sourced helper was not reported"; exit 1; }
+	@mkdir -p $(READBACK_BAD)/views
+	cp $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_slow_*.lib $(HANDOFF)/$(TOP)_typ_*.lib $(READBACK_BAD)/views/
+	slow=$$(basename $(HANDOFF)/$(TOP)_slow_*.lib .lib); fast=$$(basename $(HANDOFF)/$(TOP)_fast_*.lib .lib); \
+	  sed "s/^library ($$slow)/library ($$fast)/" $(HANDOFF)/$$slow.lib > $(READBACK_BAD)/views/$$fast.lib
+	READBACK_RUN=library READBACK_VIEWS=$(READBACK_BAD)/views \
+	  $(call lay_out,checks/handoff_readback.tcl,$(READBACK_BAD)/slow_as_fast.log); \
+	  status=$$?; grep -E '^(FAIL|ERROR)' $(READBACK_BAD)/slow_as_fast.log | cut -c1-160; \
+	  test $$status -eq 1 || { echo "read-back: expected exit 1 on the planted model, got $$status"; exit 1; }
+	@grep -q '^FAIL model: clock to cor_valid' $(READBACK_BAD)/slow_as_fast.log \
+	  || { echo "read-back: the slow delays in the fast model were not reported"; exit 1; }
+	READBACK_RUN=library READBACK_VIEWS=$(READBACK_BAD) \
+	  $(call lay_out,checks/handoff_readback.tcl,$(READBACK_BAD)/no_views.log); \
+	  status=$$?; grep -E '^(FAIL|ERROR)' $(READBACK_BAD)/no_views.log | cut -c1-160; \
+	  test $$status -eq 2 || { echo "read-back: expected exit 2 without views, got $$status"; exit 1; }
+	@echo "bad hand-off views rejected as expected"
 
 # ----------------------------------------------------------------------------
 # Routed layout check
@@ -268,9 +341,11 @@ ci:
 	for test in tests/unit/*/run.sh; do bash $$test || exit 1; done
 	$(MAKE) check-floorplan-bad check-utilization-bad check-reset-release-bad check-latency-bad
 	$(MAKE) four-state four-state-bad
+	$(MAKE) random-starts random-starts-bad
+	$(MAKE) check-solver-count check-solver-count-bad
 	$(MAKE) report image check-floorplan
 	$(MAKE) early
-	$(MAKE) eco check-routed
+	$(MAKE) eco check-routed check-clock-tree
 	$(MAKE) equivalence equivalence-bad
 
 # ----------------------------------------------------------------------------
@@ -280,7 +355,8 @@ ci:
 # From a clean checkout to GDS and the hand-off views, then the sign-off
 # command and every own check. Each runs even when one before it failed.
 OWN_CHECKS := check-routed check-floorplan check-clock-tree check-utilization \
-              check-reset-release check-latency scan-shift four-state equivalence
+              check-reset-release check-latency scan-shift four-state equivalence \
+              random-starts check-solver-count handoff-readback-bad
 
 signoff: handoff
 	failed=""; \

@@ -1,0 +1,659 @@
+============================
+Taimen-HDC integration notes
+============================
+
+1 Design
+========
+
+Taimen-HDC corrects the harmonic distortion of a 1.0 GS/s converter. It is
+delivered as one flat hardened block, ``taimen_hdc``, in IHP SG13G2 at
+``ORDER`` = 3. The converter's eight 12-bit samples enter on the south edge
+every 125 MHz sample cycle, and the eight 16-bit corrected samples leave on
+the same edge, beside smp_clk, smp_clk_valid and cor_valid. Every other port
+is on the west edge. The block is timed in two modes, ``func`` and
+``shift``. Its ports and registers are given in the Taimen-HDC interface
+document and its behaviour in the Taimen-HDC specification.
+
+Measured figures are those of run 16, the current routed layout, and of the
+whole sign-off run on it. Every such table names the run and the check that
+gave it. The block is not yet signed off (section 10).
+
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The outline is given in the table below. The core margins are whole sites
+and rows, and the rows set where the core ends at the north.
+
+===========  ======================================================
+Item         Value
+===========  ======================================================
+Die          2,880 um x 1,800 um, origin at the south-west corner
+Core         x 10.08 um to 2,869.92 um, y 11.34 um to 1,787.94 um
+             (2,859.84 um x 1,776.6 um)
+Abstract     LEF class BLOCK, no symmetry declared
+===========  ======================================================
+
+The block is placed in R0, with its south edge facing the converter and the
+down-converter. The south pins follow those blocks' lane and bit order from
+west to east, so a mirrored placement would reverse it.
+
+2.2 Pin sides
+-------------
+
+The signal pins lie on two edges, as given in the table below. The order
+along each edge is given in the Taimen-HDC interface document, section 3.
+In the abstract of run 16 every signal pin is a 0.2 um x 0.72 um shape on
+the die edge.
+
+=====  ======  ====  ===========================================================
+Edge   Layer   Pins  Arrangement
+=====  ======  ====  ===========================================================
+South  Metal2  227   Eight lane groups of 28 pins at 11.04 um pitch, each
+                     centred in its lane's 360 um slice, and smp_clk,
+                     smp_clk_valid and cor_valid at the centre of the edge
+West   Metal3  149   The groups of the pin order, north to south, at 4.2 um
+                     pitch
+North                No pins
+East                 No signal pins, only the supply strap ends
+=====  ======  ====  ===========================================================
+
+2.3 Keep-outs
+-------------
+
+What the layout leaves at each edge, from the floorplan and power-grid
+scripts, is given in the table below. The margins hold no cells.
+
+=====  ========  ===========================================================
+Edge   Margin    What reaches the edge
+=====  ========  ===========================================================
+West   10.08 um  Signal pins on Metal3, TopMetal2 supply straps
+East   10.08 um  TopMetal2 supply straps
+South  11.34 um  Signal pins on Metal2
+North  12.06 um  Nothing. The bins and terms macros reach the top row.
+=====  ========  ===========================================================
+
+Over its whole outline the block uses every metal layer. Signals route on
+Metal1 to Metal5, Metal1 also carries the cell rails, TopMetal1 the vertical
+straps and TopMetal2 the horizontal straps across the full die width. The
+chip must keep its cells and wires out of the outline on every layer from
+Metal1 to TopMetal2, and meets the block only at the signal pins and at the
+strap ends on the west and east edges. The flow places no halo outside the
+die, and none is assumed.
+
+
+3 Supply
+========
+
+3.1 Supply pins and straps
+--------------------------
+
+The block has one supply pair, VDD and VSS. Its supply pins in the abstract
+of run 16 are given in the table below. Each strap runs the full die width
+and is a pin at both ends, and the VDD and VSS straps alternate every
+37.8 um.
+
+====  =========  ======  ======================  ======================  ======  =======
+Net   Layer      Straps  Lowest strap, y (um)    Highest strap, y (um)   Width   Pitch
+====  =========  ======  ======================  ======================  ======  =======
+VDD   TopMetal2  23      61.64 to 63.84          1,724.84 to 1,727.04    2.2 um  75.6 um
+VSS   TopMetal2  24      23.84 to 26.04          1,762.64 to 1,764.84    2.2 um  75.6 um
+====  =========  ======  ======================  ======================  ======  =======
+
+The grid inside the block, as the flow settings build it, is given in the
+table below.
+
+=========  ==============================================  ==========  ==========
+Layer      Use                                             Width (um)  Pitch (um)
+=========  ==============================================  ==========  ==========
+Metal1     Rails along the rows                            0.44        row
+TopMetal1  Vertical straps over the core, the first        2.2         75.6
+           13.6 um from the core edge
+TopMetal2  Horizontal straps to the die edge, the supply   2.2         75.6
+           pins
+TopMetal1  Straps over the seven capture macros, down to   2.2         20.0
+           their Metal4 pins by stacked vias
+Metal5     Stripes across the bins and terms macros,       2.2         20.0
+           joining their Metal4 pins to TopMetal1
+=========  ==============================================  ==========  ==========
+
+3.2 Chip grid
+-------------
+
+TopMetal2 is the highest metal of the kit's technology, and the block's
+straps occupy it over the core, so no chip grid can pass over the block.
+The chip's TopMetal2 grid must meet every strap at both ends, on the west
+and the east edge, at the positions of section 3.1. The sign-off figure of
+section 3.3 holds every pin shape at the supply, the full-width straps
+included, and feeding both ends comes closest to that condition.
+
+3.3 IR-drop share
+-----------------
+
+The specification's static IR-drop limit is 3% per rail, 36 mV of the 1.2 V
+supply. In a hierarchy the drops of the levels add, so this limit is shared
+between the block and the chip. The block's own static drop in the sign-off
+of run 16 and the share that remains for the chip are given in the table
+below. The drop was computed at the 81.2 mW of the workload run (typical
+corner), with every TopMetal2 pin shape held at the supply. The chip's share
+is rounded down.
+
+====  ======================  ============  ======================
+Net   Block, run 16           Limit         Left for the chip
+====  ======================  ============  ======================
+VDD   0.13% (1.55 mV)         3% (36 mV)    2.87% (34.4 mV)
+VSS   0.12% (1.46 mV)         3% (36 mV)    2.87% (34.5 mV)
+====  ======================  ============  ======================
+
+The chip's share covers its own grid up to the strap ends and the drop
+along the block's TopMetal2 straps, which the block figure leaves out. The
+drop along the straps alone is not yet measured.
+
+
+4 Clocks
+========
+
+4.1 Clock ports
+---------------
+
+The four clock ports are given in the table below. The SDC clock names are
+the port names, and each clock is defined at its pin and propagated through
+the block's tree.
+
+========  =======  ====  ==================================  ===================  ==============
+Clock     Period   Pin   Relation                            Stopping             Uncertainty
+                                                                                  (setup, hold)
+========  =======  ====  ==================================  ===================  ==============
+smp_clk   8.0 ns   S     Asynchronous to the others          Without notice,      0.24, 0.05 ns
+                                                             section 7.1
+cal_clk   10.0 ns  W     Asynchronous to smp_clk             By request and       0.30, 0.05 ns
+                                                             acknowledge,
+                                                             section 7.2
+reg_clk   20.0 ns  W     cal_clk divided by 2 outside the    Never                0.60, 0.05 ns
+                         block, rising edges aligned
+scan_clk  40.0 ns  W     Shift mode only                                          1.20, 0.05 ns
+========  =======  ====  ==================================  ===================  ==============
+
+4.2 Insertion delay
+-------------------
+
+The insertion delay of each tree, counted from its clock pin, is given in
+the table below for run 16, from the clock-tree check (``make
+check-clock-tree``). The arrivals are late arrivals of the rising edge on
+extracted wires, with the 5% derates. The sinks are all clock pins of the
+tree, with the macro clock pins among them in parentheses. The limits are
+2.7 ns of insertion, and 0.5 ns of skew on smp_clk and 0.7 ns on the
+others. The check does not run at the typical corner.
+
+========  ======  ======  ============  =============  ===========  =========
+Clock     Mode    Corner  Sinks         Earliest (ns)  Latest (ns)  Skew (ns)
+========  ======  ======  ============  =============  ===========  =========
+smp_clk   func    slow    2,606 (7)     1.177          1.436        0.258
+smp_clk   func    fast    2,606 (7)     0.515          0.615        0.100
+cal_clk   func    slow    7,989 (9)     2.245          2.435        0.190
+cal_clk   func    fast    7,989 (9)     0.966          1.071        0.104
+reg_clk   func    slow    722           1.459          1.482        0.023
+reg_clk   func    fast    722           0.640          0.653        0.013
+scan_clk  shift   slow    11,317 (16)   2.195          3.746        1.551
+scan_clk  shift   fast    11,317 (16)   0.919          1.580        0.662
+========  ======  ======  ============  =============  ===========  =========
+
+The scan_clk tree misses both limits at the slow corner (section 10).
+
+The mean clock arrival at the registers, from which the port budgets of
+section 5 count, is given in the table below for run 16 at all three
+corners, as the sign-off clocks check reports it. It is computed apart from
+the table above, which takes the late arrival, so the two do not compare
+exactly.
+
+========  ======  ===============  =============  ===============
+Clock     Mode    Slow (ns)        Typical (ns)   Fast (ns)
+========  ======  ===============  =============  ===============
+smp_clk   func    1.380            0.872          0.583
+cal_clk   func    2.338            1.500          1.008
+reg_clk   func    1.480            0.939          0.626
+scan_clk  shift   3.300            2.007          1.271
+========  ======  ===============  =============  ===============
+
+4.3 Phase of reg_clk against cal_clk
+------------------------------------
+
+reg_clk must be cal_clk divided by two outside the block, with its rising
+edges aligned with those of cal_clk at the block's pins. The functional SDC
+defines both clocks with their first rising edge at 0 ns and gives the
+reason as follows.
+
+  "reg_clk is cal_clk divided by two outside, rising edges aligned, so paths
+  between the two are timed as synchronous"
+
+The constraints therefore assume no phase offset between the two pins. They
+define no allowance of their own for a phase error, and the Taimen-HDC
+specification gives none. The only allowance that the constraints carry on
+the paths between the two clocks is each clock's uncertainty (section 4.1),
+which the specification
+sets as 3% of the period for setup and 50 ps for hold without assigning any
+of it to the phase error. The difference between the two trees inside the
+block is already timed, so the alignment is needed at the pins, not at the
+registers. The slack of the paths between cal_clk and reg_clk alone is not
+reported, so the phase error that the block tolerates is not yet measured.
+
+
+5 Port timing
+=============
+
+5.1 Budgets
+-----------
+
+The functional port budgets are given in the table below. Every port delay
+counts from the mean clock arrival at the block's registers (section 4.2),
+which lies later than the clock at the pin by that arrival.
+
+================  ================================  ========  ================  ================
+Interface         Ports                             Clock     Input delay       Output delay
+                                                              (max, min)        (max, min)
+================  ================================  ========  ================  ================
+Converter input   adc_data                          smp_clk   3.2 ns, 0
+Corrected output  cor_data, cor_valid               smp_clk                     3.6 ns, 0
+Register input    s_axi_* inputs                    reg_clk   9.0 ns, 0
+Register output   s_axi_* outputs, reg_irq          reg_clk                     10.0 ns, 0
+Stop request      cal_stop_req                      cal_clk   0, section 5.2
+Stop acknowledge  cal_stop_ack                      cal_clk                     0, section 5.2
+Scan              scan_in, scan_out                 smp_clk   0, section 5.2    0, section 5.2
+Resets            smp_rst_n, cal_rst_n, reg_rst_n,            none
+                  smp_clk_valid
+================  ================================  ========  ================  ================
+
+scan_mode and scan_en are held by case analysis, at 0 in func and at 1 in
+shift, so neither is timed. In shift every input other than scan_clk and
+the two mode pins, functional or scan, has an input delay of 12.0 ns (max)
+and 0 (min) against scan_clk, and every output the same output delay. The
+shift SDC gives the reasons as follows.
+
+  "The tester gets 30% of the period on each side (12 ns of 40). That leaves
+  16 ns for the longest pin-to-chain wire across the die, plus uncertainty
+  and setup, and keeps the budget independent of where a chain starts."
+
+  "In shift every flip-flop takes SCD and every root mux scan_clk, so no
+  functional pin reaches a chain. The tester still holds them against
+  scan_clk, with the scan pins' budget."
+
+In both modes every input is driven by an sg13g2_buf_2, every output is
+loaded with 20 fF, and cell and net delays are derated by 5% early and late.
+
+5.2 Asynchronous ports and exceptions
+-------------------------------------
+
+The exceptions of the functional SDC are given in the table below. Each
+bound is a maximum delay with clock latency ignored, which bounds the path
+inside the block.
+
+=================================  ================================================  ======
+Ports or paths                     Exception                                         Reason
+=================================  ================================================  ======
+smp_rst_n, cal_rst_n, reg_rst_n    4.0 ns from the pin, no hold check                1
+smp_clk_valid                      4.0 ns from the pin, no hold check                2
+cal_stop_req                       Input delay 0 on cal_clk, 4.0 ns from the pin,    3
+                                   no hold check
+cal_stop_ack                       Output delay 0 on cal_clk, 4.0 ns to the pin,     4
+                                   no hold check
+scan_in, scan_out                  Delay 0 on smp_clk, 8.0 ns from or to the pin,    5
+                                   no hold check
+smp_clk to and from cal_clk and    8.0 ns, no hold check                             6
+reg_clk, inside the block
+=================================  ================================================  ======
+
+The reasons are quoted from the functional SDC.
+
+1. "The resets assert at once and are released through hdc_reset_sync in
+   every domain that reads them. Bound the pin to the cells at half a sample
+   period so that all stages of a domain see the release together, and drop
+   hold, which the synchronizer makes meaningless."
+2. "smp_clk_valid clears the sample run flag and sets the calibration stop
+   flag through reset synchronizers, like a reset, so it gets the same
+   bound."
+3. "cal_stop_req is a level from the power manager, read through
+   hdc_sync_bit. The bound keeps the synchronizer's first stage close to its
+   pin. The input delay only gives the pin a launching clock, so that its
+   path counts as constrained; the bound replaces the setup check that it
+   would make."
+4. "cal_stop_ack is a registered level that the power manager synchronizes
+   on a clock of its own. It has no budget outside, so its output delay is 0
+   and the bound on the flop-to-pin path is what times it."
+5. "With scan_en at 0 no flip-flop takes scan_in, and nothing outside
+   samples scan_out, which follows the last flip-flop of its chain. A chain
+   lies in whichever domain the layout gives it, so the pins are timed like
+   the asynchronous ones: a nominal delay on smp_clk, a bound of one sample
+   period on the wire, and no hold check. Shift mode times them for real."
+6. "Every signal between the sample domain and the other two enters a
+   synchronizer, or is bus data held still by the load or capture handshake
+   that such a synchronizer qualifies. Bound the wire to one sample period,
+   so that held data settles long before the handshake lets it be taken, and
+   drop hold, which has no meaning between unrelated edges."
+
+In func the chip holds scan_in and leaves scan_out unsampled (Taimen-HDC
+interface document, section 4).
+
+5.3 Timing results
+------------------
+
+The worst slack of run 16 in each mode and corner, from the sign-off slack
+check on its own extraction with 5% derates, is given in the table below in
+ns. Output setup and hold are the paths to the output pins. In shift the
+resets are held inactive, and no recovery or removal path is timed.
+
+======  ===============  ========  =======  ============  ===========  ========  =======
+Mode    Corner           Setup     Hold     Output setup  Output hold  Recovery  Removal
+======  ===============  ========  =======  ============  ===========  ========  =======
+func    slow_1p08V_125C  +0.196    +0.251   +0.338        +2.806       +1.438    +0.867
+func    typ_1p20V_25C    +1.603    +0.114   +1.797        +1.727       +2.407    +0.495
+func    fast_1p32V_m40C  +2.422    +0.049   +2.596        +1.135       +2.926    +0.297
+shift   slow_1p08V_125C  +18.426   +0.349   +23.078       +0.711
+shift   typ_1p20V_25C    +21.870   +0.209   +24.563       +0.403
+shift   fast_1p32V_m40C  +23.738   +0.116   +25.333       +0.250
+======  ===============  ========  =======  ============  ===========  ========  =======
+
+
+6 Resets
+========
+
+6.1 Minimum length
+------------------
+
+Each reset port is active low, asserted asynchronously and released inside
+the block by a synchronizer on its own domain clock. The minimum lengths of
+the Taimen-HDC specification, section 10.3, are given in the table below.
+Each is two cycles of the domain's own clock, with that clock running.
+
+=========  ==============  =======
+Reset      Clock running   Minimum
+=========  ==============  =======
+smp_rst_n  smp_clk         16 ns
+cal_rst_n  cal_clk         20 ns
+reg_rst_n  reg_clk         40 ns
+=========  ==============  =======
+
+All three resets are asserted together at power-up, each for at least its
+minimum length. A calibration reset while cal_clk is stopped needs the clock
+restarted first. smp_clk_valid has no minimum low time.
+
+6.2 Reset of one domain alone
+-----------------------------
+
+What a reset of one domain alone does is given in the table below, after
+the Taimen-HDC specification, sections 10.4 to 10.6, and the Taimen-HDC
+interface document, section 5.
+
+=========  ========================================  ========================================
+Reset      Seen at the ports                         Effect inside
+=========  ========================================  ========================================
+smp_rst_n  cor_valid is 0 and adc_data is ignored.   The evaluator control, the capture
+           After the release cor_valid rises when    writer and cor_valid are cleared, and
+           the committed set has been reloaded       the coefficient banks keep their
+           (section 7.1). The AXI interface is not   contents. Calibration aborts only in
+           affected.                                 its snapshot or capture step.
+cal_rst_n  cal_stop_ack is 0. The AXI interface is   Calibration returns to idle without a
+           not affected, and STATUS.CAL_ACTIVE       commit, unless the store has already
+           falls. CAL_ABORT is not raised.           taken the commit request, in which case
+                                                     the full set is committed. The evaluator
+                                                     keeps running on its active bank.
+reg_rst_n  Every AXI ready and valid is 0 and        Every register returns to its reset
+           reg_irq is 0. cor_valid stays 1.          value and the store to the identity
+                                                     set, which is loaded into the evaluator
+                                                     after the release. A load in progress
+                                                     is dropped, and calibration aborts in
+                                                     any step.
+=========  ========================================  ========================================
+
+After reg_rst_n rises, the register domain is released at the second
+reg_clk edge and the AXI readies are 1 from the next edge.
+
+6.3 Release timing
+------------------
+
+The release must reach every reset flip-flop of its domain within one
+cycle. The release of each domain in run 16 is given in the table below,
+from the reset release check (``make check-reset-release``) at the slow
+corner on extracted wires. Latest is the latest arrival of the release at a
+reset pin of the domain.
+
+============================  ========  ======  ==========  ===========  ============
+Synchronizer                  Clock     Period  Reset pins  Latest (ns)  Recovery (ns)
+============================  ========  ======  ==========  ===========  ============
+u_clk_rst.u_smp_reset_sync    smp_clk   8.0     33          3.031        +5.725
+u_clk_rst.u_cal_reset_sync    cal_clk   10.0    376         9.304        +2.407
+u_clk_rst.u_reg_reset_sync    reg_clk   20.0    646         5.289        +15.192
+============================  ========  ======  ==========  ===========  ============
+
+The sign-off recovery and removal slack at every corner is given in section
+5.3.
+
+
+7 Clock stop
+============
+
+7.1 Sample clock
+----------------
+
+smp_clk may stop without notice. smp_clk_valid must be low for the whole
+time that smp_clk is not valid, and it has no minimum low time. Low, it
+clears the sample domain at once through a reset-synchronizer cell, because
+no synchronizer on smp_clk can see a stop. cor_valid is then 0, a running
+calibration iteration aborts in any step, and the AXI interface stays
+available. While smp_clk is stopped a load cannot complete, so
+STATUS.LOAD_BUSY stays 1 and a further software commit stays pending. After
+the restart the last committed set must be applied again within 64 sample
+cycles of the release, and cor_valid rises when it reaches the output.
+
+The testbench stops smp_clk low after its last falling edge, lowers
+smp_clk_valid three quarters of a period later and raises it a quarter
+period before the first edge of the restart.
+
+7.2 Calibration clock
+---------------------
+
+cal_clk is stopped by the power manager through the cal_stop_req and
+cal_stop_ack levels, as follows.
+
+1. The power manager raises cal_stop_req.
+2. The block raises cal_stop_ack at the next step boundary of calibration,
+   or in idle, once no unit is busy and no capture runs.
+3. The power manager may stop cal_clk while cal_stop_ack is 1.
+4. It restarts cal_clk and then lowers cal_stop_req.
+5. cal_stop_ack falls, and calibration resumes or aborts.
+
+A new request may be raised only after cal_stop_ack has fallen. cal_stop_ack
+comes from a cal_clk register, and the power manager must synchronize it.
+In idle with the capture writer idle, cal_stop_ack rises at the third
+cal_clk edge after cal_stop_req rises, and it always falls at the third edge
+after cal_stop_req falls (the fourth when the change meets the setup window
+of an edge). The worst case from request to acknowledge is one step of
+calibration. At ``ORDER`` = 3 the longest step is the measurement, 2,111
+calibration cycles (Taimen-HDC specification, sections 6.3 and 12).
+
+7.3 Reapply and stop-and-restart results
+----------------------------------------
+
+The reapply time is measured from the first sample edge after a restart or
+a sample reset to the first valid output from the latest committed set, and
+the limit is 64 sample cycles. The clock_stop run stops and restarts both
+stoppable clocks and resets each domain alone, mid-capture and mid-solve.
+The sign-off runs every bench run on the RTL, and again on the synthesized
+and on the routed netlist from four start states each (all ones and three
+random). The results of run 16 are given in the table below, where the last
+column counts the nine bench runs. The netlist runs are zero-delay
+simulations, and timing is covered by section 5.3.
+
+===================  ============  ============  ==============  ===============  ==========
+Build                clock_stop    Start states  reapply_cycles  stop_run_cycles  Bench runs
+===================  ============  ============  ==============  ===============  ==========
+RTL                  BENCH PASS    one           19              18,396           9 of 9
+Synthesized netlist  BENCH PASS    four          19              18,396           9 of 9
+Routed netlist       BENCH PASS    four          19              18,396           9 of 9
+===================  ============  ============  ==============  ===============  ==========
+
+stop_run_cycles is the length of the clock_stop run in sample cycles, and
+its limit is 50,000.
+
+
+8 Scan
+======
+
+8.1 Mode pins
+-------------
+
+The pins that select the mode are given in the table below. In shift every
+domain root takes scan_clk, every reset and flag is held inactive, the SRAM
+enables are held low and scan_en opens every clock gate.
+
+=========  ========  ========  ==========================================
+Pin        func      shift     Function
+=========  ========  ========  ==========================================
+scan_mode  0         1         Root clock muxes to scan_clk, static
+scan_en    0         1         Scan flip-flops take the chain input
+scan_clk   not used  25 MHz    Shift clock, 40 ns
+=========  ========  ========  ==========================================
+
+8.2 Chains
+----------
+
+The flow stitches 16 chains, each within one clock domain. Chain i runs
+from scan_in[i] to scan_out[i], and no chain inverts. The chains of run 16,
+from the scan stitching stage and traced again on the routed netlist by the
+scan shift check (``make scan-shift``), are given in the table below.
+
+=====  ======  =======  ===========  ============
+Chain  Domain  Length   Input        Output
+=====  ======  =======  ===========  ============
+0      cal     724      scan_in[0]   scan_out[0]
+1      cal     726      scan_in[1]   scan_out[1]
+2      cal     735      scan_in[2]   scan_out[2]
+3      cal     725      scan_in[3]   scan_out[3]
+4      cal     724      scan_in[4]   scan_out[4]
+5      cal     724      scan_in[5]   scan_out[5]
+6      cal     724      scan_in[6]   scan_out[6]
+7      cal     725      scan_in[7]   scan_out[7]
+8      cal     724      scan_in[8]   scan_out[8]
+9      cal     724      scan_in[9]   scan_out[9]
+10     cal     725      scan_in[10]  scan_out[10]
+11     reg     722      scan_in[11]  scan_out[11]
+12     smp     648      scan_in[12]  scan_out[12]
+13     smp     649      scan_in[13]  scan_out[13]
+14     smp     649      scan_in[14]  scan_out[14]
+15     smp     653      scan_in[15]  scan_out[15]
+Total          11,301
+=====  ======  =======  ===========  ============
+
+The shift results of run 16 are given in the table below, from the scan
+shift simulation of the routed netlist with seed 1.
+
+===============  =======  ===================
+Case             Shifts   Result
+===============  =======  ===================
+Resets released  1,470    every chain matched
+Resets asserted  1,470    every chain matched
+===============  =======  ===================
+
+Shift timing is given in section 5.3. Capture (scan_mode 1, scan_en 0) is
+not a timed mode.
+
+
+9 Views
+=======
+
+9.1 Views for the chip
+----------------------
+
+``make handoff`` builds the views from the final database of the layout
+into ``build/flow/VARIANT/handoff/``, as given in the table below. CORNER is
+one of slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C.
+
+======================  ============================  =============================================
+View                    File                          Content
+======================  ============================  =============================================
+GDS                     taimen_hdc.gds                Routed layout merged with the kit's cell and
+                                                      SRAM layouts, filler cells, no metal fill
+Abstract                taimen_hdc.lef                Outline, pins and obstructions for the placer
+Timing models           taimen_hdc_CORNER.lib         One model a corner, each written in a session
+                                                      of its own
+Netlist                 taimen_hdc.v                  Routed netlist without supply pins
+Netlist with supplies   taimen_hdc_power.v            Routed netlist with VDD and VSS pins
+Parasitics              taimen_hdc.spef               The flow's extraction of the routed layout,
+                                                      one nominal file for every corner
+Layout database         taimen_hdc.def                Routed DEF
+Constraints             taimen_hdc_func.sdc,          func and shift, standing alone without the
+                        taimen_hdc_shift.sdc          sign-off helper that the project's SDCs
+                                                      source, generated from them on the final
+                                                      layout
+======================  ============================  =============================================
+
+Each timing model is written in a session of its own, because with two
+corners loaded the fast model takes the slow corner's clock latency and
+clock-to-output, which would hide hold misses in the chip. The models are
+written without the SDC's input drivers, so that the chip's own drivers are
+counted once. ``make handoff`` ends by reading its views back, the abstract
+and the timing models into the placer, and the netlist, parasitics and
+constraints into the static timer at each corner and mode.
+
+The kit's extraction rules hold one nominal model, so one SPEF serves every
+corner. The sign-off scales its capacitance by 1.12 for maximum RC and by
+0.88 for minimum RC. The stand-alone SDCs give each port delay against
+one register clock pin of its clock (``-reference_pin``), the pin whose
+arrival is nearest the mean clock arrival, so they hold for this netlist
+only. They are generated in a timer session that loads the three corners,
+and the same session times the written file against the project's SDC and
+finds every endpoint's and every input port's worst slack equal.
+
+9.2 Read-back
+-------------
+
+At the end of ``make handoff`` the views are read back. The block LEF and
+the three timing models are read into the placer with the kit's technology
+and cell LEFs, and the block is placed in a generated test top. Each model
+is checked against the LEF for pins and directions and against its corner's
+voltage and temperature, and must have the same arcs as the slow one. Clock
+to output must grow from fast to typical to slow. The netlist, SPEF and
+stand-alone SDC are then timed at slow, typical and fast in func and shift,
+one session each. A read-back fails on any warning or error while reading,
+an SDC that sources another file, a loaded net without parasitics, a
+constraint gap or an unconstrained endpoint. The 11 input ports that no
+register reads are excepted. Slack is reported, not judged, because the
+wires are nominal. The GDS, the DEF and the netlist with supply pins are not
+read back, and the timing models cover func mode only. ``make
+handoff-readback-bad`` plants a constraint that names a port the block does
+not have, the project's own SDC, the slow model in place of the fast one
+and a folder without views, and passes only if each is refused.
+
+
+10 Open and unchecked items
+===========================
+
+The items that are open or unchecked at run 16 are given in the table
+below. SIGNOFF PASS has not been reached, so the block is not signed off.
+
+==========================  ===================================  ============================================
+Item                        Run 16                               Note
+==========================  ===================================  ============================================
+Sign-off                    SIGNOFF OPEN, mutants open           ``make signoff`` from a clean checkout,
+                                                                 which rebuilt the same layout
+Mutants caught              25 of 30, bar 26                     The five survivors of this draw change
+                                                                 nothing a port can see (Taimen-HDC top-level
+                                                                 test plan, section 6), so the draw allows at
+                                                                 most 25.
+scan_clk tree, slow corner  3.746 ns insertion, 1.551 ns skew    Both limits missed (section 4.2). Every
+                                                                 functional tree meets its limits, and shift
+                                                                 timing is met.
+Extra DRC rules of the kit  Not run                              Left out, as at a release of a block of this
+                                                                 size. The main, back-end and well rules
+                                                                 passed.
+Density                     Not checked
+SRAMs in DRC and LVS        Black boxes                          The kit's macros are not checked inside.
+clock_stop run on the RTL   Fails from one random start state    Taimen-HDC top-level test plan, section 5
+Size                        ``ORDER`` = 3                        The Goertzel bank and the solver are about
+                                                                 twice their planned size, so ``ORDER`` is 3
+                                                                 and not the planned 5.
+cal_clk and reg_clk phase   Not yet measured                     Section 4.3
+IR drop along the straps    Not yet measured                     Section 3.3
+==========================  ===================================  ============================================

@@ -144,5 +144,5 @@ tools, their versions and the step each runs are listed in
 | `checks/` | the project's own checks and their failing inputs |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table and records |
-| `doc/` | specification, interface, review table, test plan |
+| `doc/` | specification, interface, review table, test plan, integration notes |
 | `tools/` | tool command lines, synthesis script, tool notes |

@@ -1088,6 +1088,11 @@ frozen outline. Placement repair, the clock trees, hold repair and the ECO
 raise the cell area to 63.4% of the core when placed and 65.1% when routed
 (run 15).
 
+Finding C1 of the Taimen-HDC design review removed 32 select flip-flops
+after the freeze. The scan stage of run 18 holds 1,863,332.6 um\ :sup:`2` in
+133,437 standard cells, which gives 61.8% starting utilization in the same
+outline, 63.0% placed and 64.3% routed.
+
 13.2 Bands
 ----------
 

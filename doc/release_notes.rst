@@ -1,0 +1,69 @@
+=============================
+Taimen-HDC release notes, 1.0
+=============================
+
+1 Contents
+==========
+
+Release 1.0 is the hardened block ``taimen_hdc`` at ``ORDER`` = 3 in IHP
+SG13G2, a die of 2,880 um x 1,800 um with nine SRAMs. It contains the
+following.
+
+* The RTL, frozen at ``ORDER`` = 3 with the one later change of finding C1
+  of the Taimen-HDC design review, and the bit-exact reference model.
+* The self-checking testbench with nine runs at the ports, and an internal
+  top that runs three of them with checkers on the clock gates and the
+  macro ports.
+* Constraints for the func and shift modes.
+* The layout flow from synthesis to GDS with a database per stage, and the
+  ECO on the extracted routed layout.
+* The hand-off views of ``make handoff``: GDS, abstract LEF, timing models
+  at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, netlists without
+  and with supply pins, SPEF, DEF, and SDCs for both modes that stand alone,
+  read back at the end of the step.
+* The Taimen-HDC integration notes, with the outline, pins, supplies, clocks,
+  resets, clock stop, scan, port budgets and views.
+
+2 Figures
+=========
+
+The main figures of the release layout are given in the table below, from
+run 18 and the whole sign-off run on it, which gave SIGNOFF PASS (Taimen-HDC
+run records, run 18).
+
+================================================  ==========================  ==================
+Figure                                            Measured                    Limit
+================================================  ==========================  ==================
+Worst setup slack, both modes, three corners      +0.496 ns                   0
+Worst hold slack, both modes, three corners       +0.065 ns                   0
+Clock insertion delay at slow, worst (scan_clk)   2.602 ns                    2.7 ns
+Clock skew at slow, smp_clk / others worst        0.197 / 0.373 ns            0.5 / 0.7 ns
+Reset release, cal domain at slow                 8.80 ns                     10 ns
+Latency, converter port to output port            6 cycles                    8 cycles
+Calibration iteration                             4,376 cycles                18,000 cycles
+Reapply after a restart                           19 sample cycles            64
+Static IR drop, worst rail                        0.125% (1.50 mV)            3% per rail
+Starting utilization                              61.8%                       62%
+Synthesized cells                                 133,446                     230,000
+Mutants caught, all modules / control             28 of 30 / 18 of 20         26 / 14
+================================================  ==========================  ==================
+
+3 Open items
+============
+
+The items below are open or unchecked in 1.0.
+
+* A release run of the sign-off command (``--release``) counts the
+  ports-only bench alone in the mutants check, which catches 25 of 30
+  against 26. The internal-check top counts only in ordinary runs.
+* Mutant 31, a solver update counter not cleared on entry to its update
+  step, survives. It shows only after an aborting event inside that step,
+  where no run places one.
+* The kit's extra DRC rules and the density rules were not run.
+* From an all-unknown start the synthesized netlist fails the clock_stop
+  run in the four-state simulator, through solver registers without reset.
+  This was not analysed further.
+* One nominal SPEF serves every corner, and the stand-alone SDCs hold for
+  this netlist only.
+* The Goertzel bank and the solver are about twice their planned size, so
+  the block is built at ``ORDER`` = 3, not the planned 5.

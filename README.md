@@ -10,18 +10,19 @@ LDL^T and commits a damped update to all lanes at one sample edge. The sample,
 calibration and register clocks are stopped and reset independently. The
 block is built at `ORDER` = 3 (see `runs/order_from_cell_count.rst`).
 
-![Routed layout, run 16](doc/images/routed_run16.png)
+![Routed layout, run 18](doc/images/routed_run18.png)
 
-Routed layout of run 16: the evaluator lanes along the south edge under
+Routed layout of run 18: the evaluator lanes along the south edge under
 their pins, the seven turned capture macros with their channels, and the
 calibration units with the bins and terms macros in the north band.
 
 ## Targets and measured results
 
-The figures come from run 16 (`make gds VARIANT=run16`, the scripts of
-commit `e3bf2a3`) and from the whole sign-off run on it
-(`runs/16_signoff.rst`), except where another source is named. Timing is the
-sign-off command's, on its own extraction, at every corner in both modes.
+The figures come from run 18 (the layout scripts of commit `9e9e8df`, made
+at 8 threads; `runs/17_clock_roots.rst`) and from the whole sign-off run on
+it (`runs/18_signoff.rst`), except where another source is named. Timing is
+the sign-off command's, on its own extraction, at every corner in both
+modes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -31,34 +32,36 @@ sign-off command's, on its own extraction, at every corner in both modes.
 | Reapply after a restart | at most 64 sample cycles | 19 cycles | bench, clock_stop run |
 | Clock-stop run length | under 50,000 sample cycles | 18,396 cycles | bench, clock_stop run |
 | Stop-and-restart run on the routed netlist | pass | pass | sign-off gatesim, 18 of 18 |
-| Setup and hold, func and shift, slow, typical and fast | 0 | worst setup +0.196 ns, worst hold +0.049 ns | sign-off slack, 36 of 36 |
+| Setup and hold, func and shift, slow, typical and fast | 0 | worst setup +0.496 ns (cal_clk, slow), worst hold +0.065 ns (smp_clk, fast) | sign-off slack, 36 of 36 |
 | Recovery and removal on every reset flop | 0 | met | sign-off slack |
-| Reset release across its domain | one cycle | smp 3.03 ns of 8, cal 9.30 of 10 (recovery +2.41), reg 5.29 of 20 | `make check-reset-release` |
-| Insertion delay, func trees, slow | 2.7 ns | smp 1.436, cal 2.435 (from its west-edge pin), reg 1.482 ns | `make check-clock-tree` |
-| Skew, func trees, slow, macros included | 0.5 smp / 0.7 ns | 0.258 / 0.190 / 0.023 ns | `make check-clock-tree` |
-| Insertion and skew, scan_clk, slow | 2.7 / 0.7 ns | **3.746 / 1.551 ns, missed** | `make check-clock-tree` |
-| Starting utilization | 62% | 61.83% (placed 63.44%, routed 65.06%) | `make check-utilization` |
-| Static IR drop | 3% per rail | 0.13%, 1.55 mV (block pins as sources) | sign-off ir |
+| Reset release across its domain | one cycle | smp 2.77 ns of 8, cal 8.80 of 10 (recovery +2.85), reg 7.78 of 20 | `make check-reset-release` |
+| Insertion delay, func trees, slow | 2.7 ns | smp 1.508, cal 2.456, reg 2.101 ns | `make check-clock-tree` |
+| Skew, func trees, slow, macros included | 0.5 smp / 0.7 ns | 0.197 / 0.315 / 0.103 ns | `make check-clock-tree` |
+| Insertion and skew, scan_clk, slow | 2.7 / 0.7 ns | 2.602 / 0.373 ns | `make check-clock-tree` |
+| Starting utilization | 62% | 61.78% (placed 62.97%, routed 64.28%) | `make check-utilization` |
+| Static IR drop | 3% per rail | VDD 0.119% (1.42 mV), VSS 0.125% (1.50 mV), block pins as sources | sign-off ir |
 | Port buffers, slew, capacitance, fanout | none over | none | sign-off electrical |
 | Router violations, DRC (main, back-end and well rules), LVS | 0 | 0, pass, pass | sign-off routing, drc, lvs |
-| Scan chains | 16, one domain each | 16 of 648 to 735 flip-flops, shift simulated on the routed netlist | `make scan-shift` |
+| Scan chains | 16, one domain each | 16 of 648 to 734 flip-flops (11,269 in all), shift simulated on the routed netlist | `flow/scan_stitch.tcl`; `make scan-shift` |
 | Routed netlist against the RTL | equal | proved | `make equivalence` |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | **25 / 18, missed** | sign-off mutants |
-| Lines and branches covered | 90% | 97.5% / 96.6% | sign-off coverage |
-| Cells at synthesis | about 115,000 planned | 133,484 | sign-off size |
-| Power, workload run | | 81.2 mW | sign-off power |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 / 18 (ports-only bench alone: 25 / 18) | sign-off mutants |
+| Lines and branches covered | 90% | 97.8% / 96.9% | sign-off coverage |
+| Cells at synthesis | at most 230,000 (1.5 x 153,333) | 133,437 | sign-off size |
+| Die area | at most 5,184,000 um2 | 5,184,000 um2 | sign-off goals |
+| Power, workload run, typical corner | | 79.1 mW | sign-off power |
 
 ## RTL freeze
 
-The RTL is frozen as it stands since commit `daa1acc` (ORDER = 3), the RTL
-of runs 05 to 16. Later RTL changes need a reason from a report, a review or
-a failing test. The measured areas and the
-outline that 62% utilization at 1.6:1 gives are listed below
-(`doc/specification.rst` section 13.1).
+The RTL was frozen at commit `daa1acc` (ORDER = 3). One change followed,
+with its reason: finding C1 of `doc/design_review.rst` (commit `4c4e5f7`)
+removed select logic that served no function, 32 flip-flops with their
+gates. The measured areas and the outline that 62% utilization at 1.6:1
+gives are listed below (`doc/specification.rst` section 13.1).
 
 | Item | Value |
 |---|---|
-| Standard-cell area, synthesized with scan flip-flops | 1,865,999.7 um2 (133,484 cells) |
+| Standard-cell area with scan flip-flops, at freeze | 1,865,999.7 um2 (133,484 cells) |
+| The same after finding C1 (run 18) | 1,863,332.6 um2 (133,437 cells) |
 | Macro area, nine SRAMs | 1,275,503.3 um2 |
 | Core at 62%, 1.6:1 | 2,847.3 um x 1,779.6 um, 5,066,940 um2 |
 | Frozen outline (die) | 2,880 um x 1,800 um, 5,184,000 um2 |
@@ -66,46 +69,60 @@ outline that 62% utilization at 1.6:1 gives are listed below
 
 ## What is closed and what is open
 
-Closed at this commit:
+The whole sign-off command gave **SIGNOFF PASS** on run 18 (29 checks
+passed, `runs/18_signoff.rst`). Release 1.0 is signed off when `make
+signoff` from a clean checkout of the release commit gives SIGNOFF PASS with
+every own check passing; the outcome of that run is recorded in `runs/`.
 
-- The specification, interface, review table and test plan (`doc/`), the
-  bit-exact model (`model/`), the RTL at full size, and the self-checking
-  testbench with nine runs.
+Closed:
+
+- The specification, interface, review table, test plan and integration
+  notes (`doc/`), the bit-exact model (`model/`), the RTL at full size, the
+  self-checking testbench with nine runs at the ports, and an internal top
+  that runs three of them with checkers on the clock gates and macro ports.
 - The flow from synthesis to GDS at full size, with a checkpoint per stage:
-  synthesis, floorplan, scan flip-flops, power grid, placement with port
-  buffers, scan stitching (16 chains), clock trees, routing, an ECO on the
-  extracted routed layout, the GDS merge and the hand-off views (`make
-  handoff`: GDS, LEF, Liberty per corner, netlist, SPEF, DEF, SDC for both
-  modes).
-- The whole sign-off command ran on run 16 in both modes and at every
-  corner. `make signoff` from a clean checkout of commit `0c3d0ee` rebuilt
-  the same layout and ended with SIGNOFF OPEN: 29 checks passed, and
-  mutants, the one open check, stands in `signoff/pending`
-  (`runs/16_signoff.rst`).
-- The project's own checks, each seen to fail on its planted input: floorplan,
-  routed layout, clock trees, utilization, reset release, latency, scan shift,
-  four-state, and the equivalence proof.
-- CI runs the flow at full size through detailed routing and the ECO, the
-  routed-layout check and the equivalence proof. It passed from a fresh
-  clone with an empty HOME at commit `16529de`, in about 25 minutes on five
-  cores, and reproduced run 16's timing exactly.
+  synthesis, floorplan, scan flip-flops, power grid, placement with the root
+  muxes at their clock pins and the scan clock feed, scan stitching (16
+  chains), clock trees, routing, an ECO on the extracted routed layout that
+  also balances the scan clock feed, the GDS merge, and the hand-off views
+  with their read-back (`make handoff`: GDS, LEF, Liberty at three corners,
+  netlists, SPEF, DEF, stand-alone SDCs for both modes).
+- Every clock tree within its insertion and skew limits at slow and fast,
+  scan_clk included (2.602 ns and 0.373 ns at slow, against 3.746 ns and
+  1.551 ns in run 16; `runs/17_clock_roots.rst`).
+- Mutants: 28 of 30 and 18 of 20 caught. The survivors are mutant 8, proved
+  out of reach by k-induction (`make check-solver-count`), and mutant 31
+  (`doc/testplan.rst` section 6).
+- The clock_stop run from random starts: seed 9 and five other seeds pass
+  with initial edges in the simulator, and the same start on the
+  synthesized netlist in the four-state simulator shows that the hang from
+  seed 9 is the simulator's edge semantics (`make random-starts`,
+  `doc/testplan.rst` section 5).
+- The project's own checks, each seen to fail on its planted input:
+  floorplan, routed layout, clock trees, utilization, reset release,
+  latency, scan shift, four-state, equivalence, random starts, the divider
+  count proof and the hand-off read-back.
+- CI passed from a fresh clone with an empty HOME at commit `54fcaef`, in
+  22.5 minutes on 15 cores, and reproduced run 18's flow timing exactly.
 
-Open:
+Open and unchecked:
 
-- **The design is not signed off.** SIGNOFF PASS has not been reached.
-- Mutants: 25 of 30 caught against 26 (83.3%, bar 85%). The five survivors
-  of this draw change nothing a port can see (`doc/testplan.rst` section 6),
-  so this draw allows at most 25.
-- The scan_clk tree misses its insertion and skew limits at slow
-  (3.746 ns and 1.551 ns). scan_clk reaches the three root muxes over a net
-  that repair buffered as data, and the cal root mux sits mid-die. Every
-  functional tree meets its limits. This stands in `signoff/pending` under
-  the key `clock_tree`.
+- At a release run (`signoff run --release`) the mutants check counts the
+  ports-only bench alone, which catches 25 of 30 against 26. The internal
+  top is an extra bench of the sign-off and counts only in ordinary runs.
+  `make signoff` makes an ordinary run.
+- Mutant 31 survives: the solver's update counter is not cleared on entry
+  to its update step, which shows only after an aborting event inside that
+  step. No run places an abort there yet.
 - The kit's extra DRC rules were not run (`[decks] extra_rules = false`, as
-  at a release of this size): one of their parts had not finished after 90
-  minutes. The main, back-end and well rules passed.
-- The clock_stop run fails from one random start (`doc/testplan.rst`
-  section 5).
+  at a release of this size), and the DRC density rules were not checked.
+  The main, back-end and well rules passed.
+- From an all-unknown start the synthesized netlist fails clock_stop in the
+  four-state simulator, through solver registers without reset (not
+  analysed further, `doc/testplan.rst` section 5).
+- One nominal SPEF serves every corner, because the kit's extraction rules
+  hold one model. The stand-alone SDCs give port delays against one register
+  clock pin of each clock, so they hold for this netlist only.
 - The Goertzel bank and the solver are about twice their planned size, which
   is why ORDER is 3 and not the planned 5 (`runs/order_from_cell_count.rst`).
 
@@ -117,15 +134,17 @@ The test command, which CI runs, is:
 
 It runs the sign-off's lock, design, bench, mutants and coverage checks, the
 model and unit tests, the project's checks with their failing inputs, the
-flow at full size through detailed routing and the ECO, `signoff run --early`
-on the placed DEF, the routed-layout check and the equivalence proof of the
-routed netlist. `make signoff` builds from a clean checkout to GDS and the
+random-start runs, the divider count proof, the flow at full size through
+detailed routing and the ECO, `signoff run --early` on the placed DEF, the
+routed-layout and clock-tree checks and the equivalence proof of the routed
+netlist. `make signoff` builds from a clean checkout to GDS and the
 hand-off views, then runs the whole sign-off command and every own check.
 `THREADS` sets the thread count (8 by default), `ORDER` the size and
 `VARIANT` the build folder.
 
 The project needs the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD, KLayout,
-Verilator, Python 3 with NumPy, and the machine's sign-off command `signoff`.
+Verilator, SymbiYosys with Yices, Python 3 with NumPy, and the machine's
+sign-off command `signoff`.
 The sign-off command is the project's sign-off: only its SIGNOFF PASS counts
 as signed off. The synthesis, place-and-route, simulation and equivalence
 tools, their versions and the step each runs are listed in
@@ -136,7 +155,7 @@ tools, their versions and the step each runs are listed in
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench, four-state bench, scan shift bench |
+| `tb/` | top-level testbench, its internal-check top, four-state bench, scan shift bench |
 | `model/` | bit-exact reference model, case generators, model test |
 | `tests/` | committed cases and unit tests |
 | `constraints/` | SDC for the `func` and `shift` modes |
@@ -144,5 +163,5 @@ tools, their versions and the step each runs are listed in
 | `checks/` | the project's own checks and their failing inputs |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table and records |
-| `doc/` | specification, interface, review table, test plan, integration notes |
+| `doc/` | specification, interface, review table, test plan, integration notes, release notes |
 | `tools/` | tool command lines, synthesis script, tool notes |

@@ -8,6 +8,7 @@ Taimen-HDC layout run table
 Every layout run that decided something has a row in ``runs.csv`` and a
 short record beside it. A run is made with ``make report image
 check-floorplan`` from a clean ``build/flow/VARIANT`` folder, at 8 threads.
+Runs 17 and 18 were made with ``make eco``, run 17 at 4 threads.
 The RTL column says what was synthesised: the real RTL, a trial in which a
 unit not yet written stood as a black box and was left out of the layout, or
 a stand-in top with the real ports and macros. The trial and stand-in
@@ -50,6 +51,6 @@ control as a black box, which is about 170 cells.
 ==================
 
 ``signoff.csv`` is written by the sign-off command (``signoff run ...
---record``) and holds the main figures of the whole run on run 16
-(``16_signoff.rst``). Later runs of the command are held within 2% of it by
+--record``) and holds the main figures of the whole run on run 18
+(``18_signoff.rst``). Later runs of the command are held within 2% of it by
 its ``record`` check. It is replaced only by another recording run.

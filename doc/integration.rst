@@ -14,9 +14,11 @@ is on the west edge. The block is timed in two modes, ``func`` and
 ``shift``. Its ports and registers are given in the Taimen-HDC interface
 document and its behaviour in the Taimen-HDC specification.
 
-Measured figures are those of run 16, the current routed layout, and of the
-whole sign-off run on it. Every such table names the run and the check that
-gave it. The block is not yet signed off (section 10).
+Measured figures are those of run 18, the current routed layout, and of the
+whole sign-off run on it, which gave SIGNOFF PASS. Every such table names
+the run and the check that gave it. Where run 18 has no figure yet, the
+table gives that of run 16 and says so. The items still open are given in
+section 10.
 
 
 2 Outline and pins
@@ -25,8 +27,10 @@ gave it. The block is not yet signed off (section 10).
 2.1 Outline
 -----------
 
-The outline is given in the table below. The core margins are whole sites
-and rows, and the rows set where the core ends at the north.
+The outline of run 18, from its layout, is given in the table below. The
+core margins are whole sites and rows, and the rows set where the core ends
+at the north. The abstract of run 18 is not built yet, so the abstract row
+is that of run 16.
 
 ===========  ======================================================
 Item         Value
@@ -44,10 +48,10 @@ west to east, so a mirrored placement would reverse it.
 2.2 Pin sides
 -------------
 
-The signal pins lie on two edges, as given in the table below. The order
-along each edge is given in the Taimen-HDC interface document, section 3.
-In the abstract of run 16 every signal pin is a 0.2 um x 0.72 um shape on
-the die edge.
+The signal pins of run 18 lie on two edges, as given in the table below.
+The order along each edge is given in the Taimen-HDC interface document,
+section 3. In the layout of run 18 every signal pin is a 0.2 um x 0.72 um
+shape on the die edge.
 
 =====  ======  ====  ===========================================================
 Edge   Layer   Pins  Arrangement
@@ -55,8 +59,11 @@ Edge   Layer   Pins  Arrangement
 South  Metal2  227   Eight lane groups of 28 pins at 11.04 um pitch, each
                      centred in its lane's 360 um slice, and smp_clk,
                      smp_clk_valid and cor_valid at the centre of the edge
-West   Metal3  149   The groups of the pin order, north to south, at 4.2 um
-                     pitch
+West   Metal3  149   Four groups, each at 4.2 um pitch, north to south: the
+                     register interface (109 pins) at the north end,
+                     cal_stop_req, cal_rst_n, cal_clk, scan_clk and
+                     cal_stop_ack at the middle, and the other scan ports
+                     (34 pins) and smp_rst_n in the southern part
 North                No pins
 East                 No signal pins, only the supply strap ends
 =====  ======  ====  ===========================================================
@@ -91,8 +98,8 @@ die, and none is assumed.
 3.1 Supply pins and straps
 --------------------------
 
-The block has one supply pair, VDD and VSS. Its supply pins in the abstract
-of run 16 are given in the table below. Each strap runs the full die width
+The block has one supply pair, VDD and VSS. Its supply pins in the layout
+of run 18 are given in the table below. Each strap runs the full die width
 and is a pin at both ends, and the VDD and VSS straps alternate every
 37.8 um.
 
@@ -136,16 +143,16 @@ included, and feeding both ends comes closest to that condition.
 The specification's static IR-drop limit is 3% per rail, 36 mV of the 1.2 V
 supply. In a hierarchy the drops of the levels add, so this limit is shared
 between the block and the chip. The block's own static drop in the sign-off
-of run 16 and the share that remains for the chip are given in the table
-below. The drop was computed at the 81.2 mW of the workload run (typical
+of run 18 and the share that remains for the chip are given in the table
+below. The drop was computed at the 79.1 mW of the workload run (typical
 corner), with every TopMetal2 pin shape held at the supply. The chip's share
 is rounded down.
 
 ====  ======================  ============  ======================
-Net   Block, run 16           Limit         Left for the chip
+Net   Block, run 18           Limit         Left for the chip
 ====  ======================  ============  ======================
-VDD   0.13% (1.55 mV)         3% (36 mV)    2.87% (34.4 mV)
-VSS   0.12% (1.46 mV)         3% (36 mV)    2.87% (34.5 mV)
+VDD   0.12% (1.42 mV)         3% (36 mV)    2.88% (34.5 mV)
+VSS   0.13% (1.50 mV)         3% (36 mV)    2.87% (34.4 mV)
 ====  ======================  ============  ======================
 
 The chip's share covers its own grid up to the strap ends and the drop
@@ -181,7 +188,7 @@ scan_clk  40.0 ns  W     Shift mode only                                        
 -------------------
 
 The insertion delay of each tree, counted from its clock pin, is given in
-the table below for run 16, from the clock-tree check (``make
+the table below for run 18, from the clock-tree check (``make
 check-clock-tree``). The arrivals are late arrivals of the rising edge on
 extracted wires, with the 5% derates. The sinks are all clock pins of the
 tree, with the macro clock pins among them in parentheses. The limits are
@@ -191,20 +198,25 @@ others. The check does not run at the typical corner.
 ========  ======  ======  ============  =============  ===========  =========
 Clock     Mode    Corner  Sinks         Earliest (ns)  Latest (ns)  Skew (ns)
 ========  ======  ======  ============  =============  ===========  =========
-smp_clk   func    slow    2,606 (7)     1.177          1.436        0.258
-smp_clk   func    fast    2,606 (7)     0.515          0.615        0.100
-cal_clk   func    slow    7,989 (9)     2.245          2.435        0.190
-cal_clk   func    fast    7,989 (9)     0.966          1.071        0.104
-reg_clk   func    slow    722           1.459          1.482        0.023
-reg_clk   func    fast    722           0.640          0.653        0.013
-scan_clk  shift   slow    11,317 (16)   2.195          3.746        1.551
-scan_clk  shift   fast    11,317 (16)   0.919          1.580        0.662
+smp_clk   func    slow    2,606 (7)     1.310          1.508        0.197
+smp_clk   func    fast    2,606 (7)     0.581          0.665        0.084
+cal_clk   func    slow    7,957 (9)     2.141          2.456        0.315
+cal_clk   func    fast    7,957 (9)     0.927          1.051        0.123
+reg_clk   func    slow    722           1.998          2.101        0.103
+reg_clk   func    fast    722           0.904          0.938        0.034
+scan_clk  shift   slow    11,285 (16)   2.229          2.602        0.373
+scan_clk  shift   fast    11,285 (16)   0.966          1.161        0.196
 ========  ======  ======  ============  =============  ===========  =========
 
-The scan_clk tree misses both limits at the slow corner (section 10).
+Every tree meets both limits at both corners. Each root mux is placed
+beside the pin of its functional clock. scan_clk enters beside cal_clk and
+drives the cal root mux directly, and a buffered feed from its pin reaches
+the reg and smp root muxes, balanced with delay cells on the routed layout.
+The reg tree starts with a delay cell at its root, which brings its
+insertion close to that of the cal tree.
 
 The mean clock arrival at the registers, from which the port budgets of
-section 5 count, is given in the table below for run 16 at all three
+section 5 count, is given in the table below for run 18 at all three
 corners, as the sign-off clocks check reports it. It is computed apart from
 the table above, which takes the late arrival, so the two do not compare
 exactly.
@@ -212,10 +224,10 @@ exactly.
 ========  ======  ===============  =============  ===============
 Clock     Mode    Slow (ns)        Typical (ns)   Fast (ns)
 ========  ======  ===============  =============  ===============
-smp_clk   func    1.380            0.872          0.583
-cal_clk   func    2.338            1.500          1.008
-reg_clk   func    1.480            0.939          0.626
-scan_clk  shift   3.300            2.007          1.271
+smp_clk   func    1.476            0.944          0.647
+cal_clk   func    2.314            1.461          0.972
+reg_clk   func    2.056            1.332          0.920
+scan_clk  shift   2.441            1.545          1.042
 ========  ======  ===============  =============  ===============
 
 4.3 Phase of reg_clk against cal_clk
@@ -301,8 +313,7 @@ cal_stop_ack                       Output delay 0 on cal_clk, 4.0 ns to the pin,
                                    no hold check
 scan_in, scan_out                  Delay 0 on smp_clk, 8.0 ns from or to the pin,    5
                                    no hold check
-smp_clk to and from cal_clk and    8.0 ns, no hold check                             6
-reg_clk, inside the block
+smp_clk to and from the others     8.0 ns inside the block, no hold check            6
 =================================  ================================================  ======
 
 The reasons are quoted from the functional SDC.
@@ -339,7 +350,7 @@ interface document, section 4).
 5.3 Timing results
 ------------------
 
-The worst slack of run 16 in each mode and corner, from the sign-off slack
+The worst slack of run 18 in each mode and corner, from the sign-off slack
 check on its own extraction with 5% derates, is given in the table below in
 ns. Output setup and hold are the paths to the output pins. In shift the
 resets are held inactive, and no recovery or removal path is timed.
@@ -347,12 +358,12 @@ resets are held inactive, and no recovery or removal path is timed.
 ======  ===============  ========  =======  ============  ===========  ========  =======
 Mode    Corner           Setup     Hold     Output setup  Output hold  Recovery  Removal
 ======  ===============  ========  =======  ============  ===========  ========  =======
-func    slow_1p08V_125C  +0.196    +0.251   +0.338        +2.806       +1.438    +0.867
-func    typ_1p20V_25C    +1.603    +0.114   +1.797        +1.727       +2.407    +0.495
-func    fast_1p32V_m40C  +2.422    +0.049   +2.596        +1.135       +2.926    +0.297
-shift   slow_1p08V_125C  +18.426   +0.349   +23.078       +0.711
-shift   typ_1p20V_25C    +21.870   +0.209   +24.563       +0.403
-shift   fast_1p32V_m40C  +23.738   +0.116   +25.333       +0.250
+func    slow_1p08V_125C  +0.496    +0.289   +2.331        +0.746       +0.883    +0.973
+func    typ_1p20V_25C    +1.903    +0.135   +3.000        +0.417       +2.108    +0.564
+func    fast_1p32V_m40C  +2.607    +0.065   +3.380        +0.243       +2.775    +0.344
+shift   slow_1p08V_125C  +19.575   +0.316   +23.533       +0.729
+shift   typ_1p20V_25C    +22.598   +0.190   +24.896       +0.432
+shift   fast_1p32V_m40C  +24.216   +0.113   +25.621       +0.255
 ======  ===============  ========  =======  ============  ===========  ========  =======
 
 
@@ -414,7 +425,7 @@ reg_clk edge and the AXI readies are 1 from the next edge.
 ------------------
 
 The release must reach every reset flip-flop of its domain within one
-cycle. The release of each domain in run 16 is given in the table below,
+cycle. The release of each domain in run 18 is given in the table below,
 from the reset release check (``make check-reset-release``) at the slow
 corner on extracted wires. Latest is the latest arrival of the release at a
 reset pin of the domain.
@@ -422,9 +433,9 @@ reset pin of the domain.
 ============================  ========  ======  ==========  ===========  ============
 Synchronizer                  Clock     Period  Reset pins  Latest (ns)  Recovery (ns)
 ============================  ========  ======  ==========  ===========  ============
-u_clk_rst.u_smp_reset_sync    smp_clk   8.0     33          3.031        +5.725
-u_clk_rst.u_cal_reset_sync    cal_clk   10.0    376         9.304        +2.407
-u_clk_rst.u_reg_reset_sync    reg_clk   20.0    646         5.289        +15.192
+u_clk_rst.u_smp_reset_sync    smp_clk   8.0     33          2.771        +6.125
+u_clk_rst.u_cal_reset_sync    cal_clk   10.0    344         8.803        +2.846
+u_clk_rst.u_reg_reset_sync    reg_clk   20.0    646         7.780        +13.326
 ============================  ========  ======  ==========  ===========  ============
 
 The sign-off recovery and removal slack at every corner is given in section
@@ -482,7 +493,7 @@ the limit is 64 sample cycles. The clock_stop run stops and restarts both
 stoppable clocks and resets each domain alone, mid-capture and mid-solve.
 The sign-off runs every bench run on the RTL, and again on the synthesized
 and on the routed netlist from four start states each (all ones and three
-random). The results of run 16 are given in the table below, where the last
+random). The results of run 18 are given in the table below, where the last
 column counts the nine bench runs. The netlist runs are zero-delay
 simulations, and timing is covered by section 5.3.
 
@@ -520,34 +531,37 @@ scan_clk   not used  25 MHz    Shift clock, 40 ns
 ----------
 
 The flow stitches 16 chains, each within one clock domain. Chain i runs
-from scan_in[i] to scan_out[i], and no chain inverts. The chains of run 16,
-from the scan stitching stage and traced again on the routed netlist by the
-scan shift check (``make scan-shift``), are given in the table below.
+from scan_in[i] to scan_out[i], and no chain inverts. The chains of run 18,
+from the scan stitching stage, are given in the table below. The scan shift
+check (``make scan-shift``) traces them again on the routed netlist, and it
+has not yet run on run 18.
 
 =====  ======  =======  ===========  ============
 Chain  Domain  Length   Input        Output
 =====  ======  =======  ===========  ============
-0      cal     724      scan_in[0]   scan_out[0]
-1      cal     726      scan_in[1]   scan_out[1]
-2      cal     735      scan_in[2]   scan_out[2]
-3      cal     725      scan_in[3]   scan_out[3]
-4      cal     724      scan_in[4]   scan_out[4]
-5      cal     724      scan_in[5]   scan_out[5]
-6      cal     724      scan_in[6]   scan_out[6]
-7      cal     725      scan_in[7]   scan_out[7]
-8      cal     724      scan_in[8]   scan_out[8]
-9      cal     724      scan_in[9]   scan_out[9]
-10     cal     725      scan_in[10]  scan_out[10]
+0      cal     721      scan_in[0]   scan_out[0]
+1      cal     721      scan_in[1]   scan_out[1]
+2      cal     734      scan_in[2]   scan_out[2]
+3      cal     722      scan_in[3]   scan_out[3]
+4      cal     721      scan_in[4]   scan_out[4]
+5      cal     722      scan_in[5]   scan_out[5]
+6      cal     721      scan_in[6]   scan_out[6]
+7      cal     721      scan_in[7]   scan_out[7]
+8      cal     722      scan_in[8]   scan_out[8]
+9      cal     721      scan_in[9]   scan_out[9]
+10     cal     722      scan_in[10]  scan_out[10]
 11     reg     722      scan_in[11]  scan_out[11]
 12     smp     648      scan_in[12]  scan_out[12]
 13     smp     649      scan_in[13]  scan_out[13]
-14     smp     649      scan_in[14]  scan_out[14]
-15     smp     653      scan_in[15]  scan_out[15]
-Total          11,301
+14     smp     653      scan_in[14]  scan_out[14]
+15     smp     649      scan_in[15]  scan_out[15]
+Total          11,269
 =====  ======  =======  ===========  ============
 
-The shift results of run 16 are given in the table below, from the scan
-shift simulation of the routed netlist with seed 1.
+The shift results in the table below are those of run 16, from the scan
+shift simulation of its routed netlist with seed 1. That simulation has not
+yet run on the routed netlist of run 18, whose results will come from the
+release run.
 
 ===============  =======  ===================
 Case             Shifts   Result
@@ -630,30 +644,43 @@ and a folder without views, and passes only if each is refused.
 10 Open and unchecked items
 ===========================
 
-The items that are open or unchecked at run 16 are given in the table
-below. SIGNOFF PASS has not been reached, so the block is not signed off.
+The whole sign-off gave SIGNOFF PASS on run 18 in an ordinary run. The
+release is signed off when ``make signoff`` from a clean checkout of the
+release commit gives SIGNOFF PASS with every own check passing. The items
+that are open or unchecked at run 18 are given in the table below.
 
-==========================  ===================================  ============================================
-Item                        Run 16                               Note
-==========================  ===================================  ============================================
-Sign-off                    SIGNOFF OPEN, mutants open           ``make signoff`` from a clean checkout,
-                                                                 which rebuilt the same layout
-Mutants caught              25 of 30, bar 26                     The five survivors of this draw change
-                                                                 nothing a port can see (Taimen-HDC top-level
-                                                                 test plan, section 6), so the draw allows at
-                                                                 most 25.
-scan_clk tree, slow corner  3.746 ns insertion, 1.551 ns skew    Both limits missed (section 4.2). Every
-                                                                 functional tree meets its limits, and shift
-                                                                 timing is met.
-Extra DRC rules of the kit  Not run                              Left out, as at a release of a block of this
-                                                                 size. The main, back-end and well rules
-                                                                 passed.
-Density                     Not checked
-SRAMs in DRC and LVS        Black boxes                          The kit's macros are not checked inside.
-clock_stop run on the RTL   Fails from one random start state    Taimen-HDC top-level test plan, section 5
-Size                        ``ORDER`` = 3                        The Goertzel bank and the solver are about
-                                                                 twice their planned size, so ``ORDER`` is 3
-                                                                 and not the planned 5.
-cal_clk and reg_clk phase   Not yet measured                     Section 4.3
-IR drop along the straps    Not yet measured                     Section 3.3
-==========================  ===================================  ============================================
+============================  ===================================  ============================================
+Item                          Run 18                               Note
+============================  ===================================  ============================================
+Mutants at a release run      25 of 30, bar 26                     A release run (``signoff run --release``)
+                                                                   counts the ports-only bench alone. The
+                                                                   internal top is an extra bench of the
+                                                                   sign-off and counts only in ordinary runs,
+                                                                   where run 18 caught 28 of 30. ``make
+                                                                   signoff`` makes an ordinary run.
+Mutant 31                     Survives                             The solver's update counter is not cleared
+                                                                   on entry to its update step, which shows
+                                                                   only after an aborting event inside that
+                                                                   step. No run places an abort there yet.
+Extra DRC rules of the kit    Not run                              Left out (``[decks] extra_rules = false``),
+                                                                   as at a release of this size. The main,
+                                                                   back-end and well rules passed.
+DRC density rules             Not checked
+SRAMs in DRC and LVS          Black boxes                          The kit's SRAM layouts are not checked
+                                                                   inside.
+reg_clk phase against         Not measured                         The constraints assume aligned rising edges
+cal_clk                                                            at the pins (section 4.3).
+IR drop along the straps      Not measured                         The block figure holds every pin shape at
+                                                                   the supply (section 3.3).
+clock_stop, unknown start     Fails on the synthesized netlist     From an all-unknown start in the four-state
+                                                                   simulator, through solver registers without
+                                                                   reset. Not analysed further (Taimen-HDC
+                                                                   top-level test plan, section 5).
+Parasitics at each corner     One nominal SPEF                     The kit's extraction rules hold one model
+                                                                   (section 9.1).
+Stand-alone SDCs              For this netlist only                Port delays are given against one register
+                                                                   clock pin of each clock (section 9.1).
+Size                          ``ORDER`` = 3                        The Goertzel bank and the solver are about
+                                                                   twice their planned size, so ``ORDER`` is 3
+                                                                   and not the planned 5.
+============================  ===================================  ============================================

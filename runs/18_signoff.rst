@@ -77,7 +77,7 @@ func    slow_1p08V_125C     +0.496    +0.289
 func    typ_1p20V_25C       +1.903    +0.135
 func    fast_1p32V_m40C     +2.607    +0.065
 shift   slow_1p08V_125C     +19.575   +0.316
-shift   typ_1p20V_25C       +22.598   +0.191
+shift   typ_1p20V_25C       +22.598   +0.190
 shift   fast_1p32V_m40C     +24.216   +0.113
 ======  ==================  ========  ========
 

@@ -116,7 +116,12 @@ Open and unchecked:
   step. No run places an abort there yet.
 - The kit's extra DRC rules were not run (`[decks] extra_rules = false`, as
   at a release of this size), and the DRC density rules were not checked.
-  The main, back-end and well rules passed.
+  The main, back-end and well rules passed. The kit's SRAMs are black boxes
+  in DRC and LVS.
+- The phase error between cal_clk and reg_clk at the pins that the block
+  tolerates is not measured; the constraints assume aligned rising edges.
+  The IR drop along the block's own straps is not measured, because the
+  sign-off holds every strap end at the supply.
 - From an all-unknown start the synthesized netlist fails clock_stop in the
   four-state simulator, through solver registers without reset (not
   analysed further, `doc/testplan.rst` section 5).

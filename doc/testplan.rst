@@ -120,7 +120,7 @@ clock_stop     clock stops and domain resets (R2, R3, R6)          below 50,000 
 resets         reset sweeps across loads, snapshots and captures   about 330 us
 commit_resets  reset sweeps across calibration commits (R5)        36 iterations
 axi            register map, AXI channels, interrupts              1 iteration
-cases          directed cases of the second plan review            4 iterations
+cases          directed cases of the second plan review            6 iterations
 scan           capture mode, every domain on scan_clk               about 20 us
 =============  ==================================================  ===================
 
@@ -333,6 +333,21 @@ The cases of the second review of the plan are checked as follows.
    cycles). An acknowledge between 60 and 410 cycles fails, and so does an
    early acknowledge at any position after the first one that waited. The
    sweep ends six positions after the first one that waited.
+6. A sample-clock stop inside the solver's update. An iteration like that of
+   case 3 is started from the identity set, and CAL_RUN is cleared 100 cycles
+   into it. smp_clk stops about two calibration cycles before smp_clk_valid
+   falls, and the fall comes half a calibration cycle after the edge that lies
+   8 cycles before the boundary of case 3. The flag and the registered abort
+   pulse bring the abort to the solver in the fourth of the five update cycles
+   of the last coefficient of the last phase. CAL_ABORT must be raised and the
+   iteration must not commit. CAL_CFG is then set to TONE_BIN = 37 and
+   MU_SHIFT = 0, and one iteration runs on ``cal_o{ORDER}_tone.hex``. Its
+   commit must equal one entry of ``cal_o{ORDER}_first.hex``, as in the
+   calibration run. No calibration reset may come between the two iterations,
+   because it would return the solver to its reset state. A scratch copy of
+   the bench that printed the solver state showed the abort in the fourth
+   update cycle with seeds 1, 2, 3, 7 and 11, and in the fifth and third with
+   the stop one cycle later and one cycle earlier.
 
 3 Four-state check
 ==================
@@ -375,8 +390,9 @@ resets         BENCH PASS  0.75
 commit_resets  BENCH PASS  3.94     commits taken for cal_rst_n from 9 cycles
                                     before ITER_DONE on
 axi            BENCH PASS  0.17
-cases          BENCH PASS  0.45     case 4 within 5 LSB, case 5 waits from
-                                    20 cycles after the release
+cases          BENCH PASS  0.58     case 4 within 5 LSB, case 5 waits from
+                                    20 cycles after the release, case 6
+                                    commit exact at offset 93
 =============  ==========  =======  ============================================
 
 A scratch copy of the RTL in which the store ignored sw_dirty failed the axi
@@ -400,9 +416,10 @@ The following cases are not covered by the bench yet.
   iteration of the run. They are confirmed only indirectly: a mid-capture
   stop request must wait at least 100 cycles, a mid-capture sample reset must
   abort, and a mid-solve sample reset must not.
-* Case 3 is placed on the boundary found with a stop probe in a reference
-  iteration. A solver whose length depends on the data would move that
-  boundary by the difference.
+* Cases 3 and 6 are placed on the boundary found with a stop probe in a
+  reference iteration. A solver whose length depends on the data would move
+  that boundary by the difference, and case 6's abort would then miss the
+  update step it aims at by as much.
 * Only first commits from the identity set are compared exactly. Later
   iterations depend on two or more capture offsets and are held to the
   tolerance.
@@ -476,8 +493,9 @@ before C1  28 of 30  18 of 20  8 and 21, and 96 and 102 in control
 after C1   28 of 30  18 of 20  4 and 8, and 96 and 102 in control
 =========  ========  ========  ======================================
 
-The nine runs of section 2 alone catch 25 of 30 in both, and only they count
-at a release, because the internal top is an extra bench of the sign-off.
+The nine runs of section 2 alone caught 25 of 30 in both, and only they
+count at a release, because the internal top is an extra bench of the
+sign-off. With case 6 of the cases run they catch 26 (below).
 With no mutant on, every run of both tops passed.
 
 The mutants that survived earlier runs and are now caught are given in the
@@ -500,6 +518,9 @@ No.      Mutant                                   Run                  Failing c
                                                                        scan_clk in capture mode
 27 (28)  divisor bit 6 stuck at 1 in the divider  calibration          the second bin 111 commit equals the model
          subtraction                                                   at no capture offset
+31       solver update count not cleared when     cases                case 6, the commit after the abort in the
+         an update starts                                              update equals the model at no capture
+                                                                       offset, lane 0 c2 at 131,071 (329,370 ns)
 =======  =======================================  ===================  ============================================
 
 Mutants 12, 18 and 22 change nothing at the ports. The normal-equation unit
@@ -530,6 +551,17 @@ scan input of the smp root mux inverted       scan         port clock, capture p
 With no mutant, the three internal runs also passed on the RTL with seeds 2
 and 7 from a zero start and from an all-ones start, and the other six runs of
 section 2 passed under the internal top with seed 1.
+
+Mutant 31 changes nothing while every update runs to its end, because the
+count is 0 after each coefficient and after a calibration reset. It shows only
+when a sample-clock stop or a register reset aborts the solve in the third to
+fifth cycle of an update. The next iteration then writes its first coefficient
+before that value has been read and rounded, and case 6 of the cases run was
+added for it. The commit check of the case was seen to fail on that mutant,
+and its abort and no-commit checks on a scratch copy of the bench that dropped
+smp_clk_valid 40 cycles after the boundary instead. With case 6 the check
+caught 29 of 30 over all modules (26 by the nine runs alone) and 18 of 20 in
+control, and the survivors were 8, 96 and 102.
 
 Mutant 27 (28) changes the first bin 111 commit at 422 of the 512 capture
 offsets, as a scratch copy of the model's divider with the same fault showed.

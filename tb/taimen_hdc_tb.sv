@@ -48,6 +48,12 @@ module taimen_hdc_tb;
   localparam int DAMPED_ROUNDS = 3;
   localparam int BIN111_ROUNDS = 4;
 
+  // Case 6 drops smp_clk_valid half a cycle after the calibration edge that
+  // lies this many cycles before the solve-to-commit boundary. The two-stage
+  // flag and the registered abort pulse then reach the solver in the fourth
+  // of the five update cycles of the last coefficient.
+  localparam int UPDATE_LEAD = 8;
+
   typedef logic [17:0] coef_set_t [LANES * MAX_TERMS];
 
   typedef struct packed {
@@ -2373,6 +2379,7 @@ module taimen_hdc_tb;
       int          difference;
       int          tolerance = 64;
       int          fd;
+      string       prefix;
       coef_set_t   clean;
       coef_set_t   restarted;
       bit          ok;
@@ -2531,6 +2538,49 @@ module taimen_hdc_tb;
       if (cal_drop_count == drops)
         fail("case 3: calibration did not reach another commit after the abort");
       reg_write(ADDR_CTRL, 32'h0);
+
+      // Case 6: sample-clock stop in the update of the last solver phase.
+      // CAL_RUN falls early, so calibration stays idle after the abort.
+      write_shadow(identity_set(), 1'b1);
+      return_to_identity();
+      reg_write(ADDR_CTRL, 32'h1);
+      aligned_start();
+      start   = cal_active;
+      aborts  = cal_abort_count;
+      commits = iter_done_count;
+      wait_active(start + 100);
+      reg_write(ADDR_CTRL, 32'h0);
+
+      // smp_clk stops first, so the fall of smp_clk_valid lies in the gap
+      wait_active(start + solve_end - UPDATE_LEAD - 2);
+      @(negedge smp_grid);
+      smp_enable     = 1'b0;
+      stop_committed = latest_set();
+      wait_active(start + solve_end - UPDATE_LEAD);
+      #(CAL_PERIOD / 2.0);
+      drive_smp_clk_valid = 1'b0;
+      wait_smp(6);
+      smp_clock_restart();
+      wait_reg(200);
+      if (cal_abort_count == aborts)
+        fail("case 6: no CAL_ABORT after the sample clock stop in the solver update");
+      if (iter_done_count != commits)
+        fail("case 6: the iteration aborted in the solver update committed");
+      wait_cal_idle("case 6");
+
+      // The next iteration from the identity set must follow with no
+      // calibration reset in between, because that reset would clear the
+      // update sequence that the abort left behind
+      prefix = $sformatf("tests/cases/cal_o%0d", order);
+      if (!file_present({prefix, "_tone.hex"}))
+        return;
+      $readmemh({prefix, "_tone.hex"}, file_tone);
+      tone_origin = smp_edges + 1;
+      source      = SRC_FILE_TONE;
+      reg_write(ADDR_CAL_CFG, {7'd0, 9'd37, 12'd0, 4'd0});
+      expect_store(identity_set(), "case 6");
+      single_iteration("case 6");
+      match_first({prefix, "_first.hex"}, "case 6: iteration after the abort in the update");
     endtask
 
     // ==========================================================================

@@ -45,7 +45,7 @@ Reapply after a restart                           19 sample cycles            64
 Static IR drop, worst rail                        0.125% (1.50 mV)            3% per rail
 Starting utilization                              61.8%                       62%
 Synthesized cells                                 133,446                     230,000
-Mutants caught, all modules / control             28 of 30 / 18 of 20         26 / 14
+Mutants caught, all modules / control             29 of 30 / 18 of 20         26 / 14
 ================================================  ==========================  ==================
 
 3 Open items
@@ -53,12 +53,9 @@ Mutants caught, all modules / control             28 of 30 / 18 of 20         26
 
 The items below are open or unchecked in 1.0.
 
-* A release run of the sign-off command (``--release``) counts the
-  ports-only bench alone in the mutants check, which catches 25 of 30
-  against 26. The internal-check top counts only in ordinary runs.
-* Mutant 31, a solver update counter not cleared on entry to its update
-  step, survives. It shows only after an aborting event inside that step,
-  where no run places one.
+* ``make signoff`` makes an ordinary run of the sign-off command. A release
+  run (``--release``) was not made. Its mutants check would count the nine
+  runs at the ports alone, which catch 26 of 30, exactly the bar.
 * The kit's extra DRC rules and the density rules were not run.
 * From an all-unknown start the synthesized netlist fails the clock_stop
   run in the four-state simulator, through solver registers without reset.

@@ -15,10 +15,11 @@ is on the west edge. The block is timed in two modes, ``func`` and
 document and its behaviour in the Taimen-HDC specification.
 
 Measured figures are those of run 18, the current routed layout, and of the
-whole sign-off run on it, which gave SIGNOFF PASS. Every such table names
-the run and the check that gave it. Where run 18 has no figure yet, the
-table gives that of run 16 and says so. The items still open are given in
-section 10.
+whole sign-off run on it, which gave SIGNOFF PASS. Release 1.0 (run 19) is
+``make signoff`` from a clean checkout of commit ``4fba3df``: it rebuilt the
+same layout, DEF byte for byte, and gave SIGNOFF PASS with every own check
+passing. Every table names the run and the check that gave it. The items
+still open are given in section 10.
 
 
 2 Outline and pins
@@ -29,8 +30,7 @@ section 10.
 
 The outline of run 18, from its layout, is given in the table below. The
 core margins are whole sites and rows, and the rows set where the core ends
-at the north. The abstract of run 18 is not built yet, so the abstract row
-is that of run 16.
+at the north. The abstract row is that of the hand-off LEF of run 19.
 
 ===========  ======================================================
 Item         Value
@@ -533,8 +533,8 @@ scan_clk   not used  25 MHz    Shift clock, 40 ns
 The flow stitches 16 chains, each within one clock domain. Chain i runs
 from scan_in[i] to scan_out[i], and no chain inverts. The chains of run 18,
 from the scan stitching stage, are given in the table below. The scan shift
-check (``make scan-shift``) traces them again on the routed netlist, and it
-has not yet run on run 18.
+check (``make scan-shift``) traced the same 16 chains on the routed netlist
+of run 19.
 
 =====  ======  =======  ===========  ============
 Chain  Domain  Length   Input        Output
@@ -558,16 +558,14 @@ Chain  Domain  Length   Input        Output
 Total          11,269
 =====  ======  =======  ===========  ============
 
-The shift results in the table below are those of run 16, from the scan
-shift simulation of its routed netlist with seed 1. That simulation has not
-yet run on the routed netlist of run 18, whose results will come from the
-release run.
+The shift results in the table below come from the scan shift simulation
+of the routed netlist of run 19, the layout of run 18, with seed 1.
 
 ===============  =======  ===================
 Case             Shifts   Result
 ===============  =======  ===================
-Resets released  1,470    every chain matched
-Resets asserted  1,470    every chain matched
+Resets released  1,468    every chain matched
+Resets asserted  1,468    every chain matched
 ===============  =======  ===================
 
 Shift timing is given in section 5.3. Capture (scan_mode 1, scan_en 0) is

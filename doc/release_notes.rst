@@ -5,7 +5,9 @@ Taimen-HDC release notes, 1.0
 1 Contents
 ==========
 
-Release 1.0 is the hardened block ``taimen_hdc`` at ``ORDER`` = 3 in IHP
+Release 1.0 is commit ``4fba3df``, tagged ``v1.0``, whose ``make signoff``
+from a clean checkout gave SIGNOFF PASS with every own check passing (run
+19). It is the hardened block ``taimen_hdc`` at ``ORDER`` = 3 in IHP
 SG13G2, a die of 2,880 um x 1,800 um with nine SRAMs. It contains the
 following.
 
@@ -28,8 +30,8 @@ following.
 =========
 
 The main figures of the release layout are given in the table below, from
-run 18 and the whole sign-off run on it, which gave SIGNOFF PASS (Taimen-HDC
-run records, run 18).
+run 18 and the whole sign-off runs on it, which gave SIGNOFF PASS (Taimen-HDC
+run records, runs 18 and 19).
 
 ================================================  ==========================  ==================
 Figure                                            Measured                    Limit

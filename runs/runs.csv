@@ -16,3 +16,4 @@ run,rtl,order,stage,setup_wns_smp_ns,setup_wns_cal_ns,setup_wns_reg_ns,setup_tns
 16,real,3,eco,0.253,0.391,3.847,0.000,0.177,0.060,0,0,0 (router),133493,1947697,72.7,9.6,74.6,15_port_buffers_eco.rst
 17,real,3,eco,0.392,-0.218,3.962,-4.621,0.108,0.038,1,1,0 (router),133446,1934807,,,,17_clock_roots.rst
 18,real,3,eco,0.524,0.170,3.508,0.000,0.193,0.073,1,1,0 (router),133446,1923520,,,,17_clock_roots.rst
+19,real,3,eco,0.524,0.170,3.508,0.000,0.193,0.073,1,1,0 (router),133446,1923520,,,,19_release.rst

@@ -19,8 +19,10 @@ calibration units with the bins and terms macros in the north band.
 ## Targets and measured results
 
 The figures come from run 18 (the layout scripts of commit `9e9e8df`, made
-at 8 threads; `runs/17_clock_roots.rst`) and from the whole sign-off run on
-it (`runs/18_signoff.rst`), except where another source is named. Timing is
+at 8 threads; `runs/17_clock_roots.rst`), from the whole sign-off run on it
+(`runs/18_signoff.rst`) and from the release run 19, `make signoff` at
+commit `4fba3df`, which rebuilt the same layout (`runs/19_release.rst`),
+except where another source is named. Timing is
 the sign-off command's, on its own extraction, at every corner in both
 modes.
 
@@ -44,7 +46,7 @@ modes.
 | Router violations, DRC (main, back-end and well rules), LVS | 0 | 0, pass, pass | sign-off routing, drc, lvs |
 | Scan chains | 16, one domain each | 16 of 648 to 734 flip-flops (11,269 in all), shift simulated on the routed netlist | `flow/scan_stitch.tcl`; `make scan-shift` |
 | Routed netlist against the RTL | equal | proved | `make equivalence` |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 / 18 (ports-only bench alone: 26 / 18) | sign-off mutants, release run |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 / 18 (ports-only bench alone: 26 / 18) | sign-off mutants, run 19 |
 | Lines and branches covered | 90% | 97.8% / 96.9% | sign-off coverage |
 | Cells at synthesis | at most 230,000 (1.5 x 153,333) | 133,437 | sign-off size |
 | Die area | at most 5,184,000 um2 | 5,184,000 um2 | sign-off goals |
@@ -69,10 +71,12 @@ gives are listed below (`doc/specification.rst` section 13.1).
 
 ## What is closed and what is open
 
-The whole sign-off command gave **SIGNOFF PASS** on run 18 (29 checks
-passed, `runs/18_signoff.rst`). Release 1.0 is signed off when `make
-signoff` from a clean checkout of the release commit gives SIGNOFF PASS with
-every own check passing; the outcome of that run is recorded in `runs/`.
+**Release 1.0 is signed off.** `make signoff` from a clean checkout of
+commit `4fba3df` (run 19, `runs/19_release.rst`) rebuilt the layout of run
+18 byte for byte and ended with SIGNOFF PASS (30 checks passed) and every
+own check passing. The release is tagged `v1.0`. The figures above are
+those of runs 18 and 19, which are one layout; later commits change only
+documents and records.
 
 Closed:
 

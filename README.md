@@ -108,8 +108,9 @@ Closed:
   floorplan, routed layout, clock trees, utilization, reset release,
   latency, scan shift, four-state, equivalence, random starts, the divider
   count proof and the hand-off read-back.
-- CI passed from a fresh clone with an empty HOME at commit `54fcaef`, in
-  22.5 minutes on 15 cores, and reproduced run 18's flow timing exactly.
+- CI passed from a fresh clone with an empty HOME at commit `7c6446d`,
+  which holds the release's code, in 20 minutes on 15 cores, and
+  reproduced run 18's flow timing exactly.
 
 Open and unchecked:
 

@@ -29,12 +29,17 @@ include checks/targets.mk
 include checks/scan_shift.mk
 include checks/equivalence.mk
 include checks/random_starts.mk
+include checks/phase_tolerance.mk
+include tools/four_state_netlist.mk
+include checks/four_state_netlist.mk
+include checks/unknown_start.mk
+include eco/eco1.mk
 
 .PHONY: all synth floorplan scan pdn place report image check-floorplan \
         check-floorplan-bad four-state four-state-bad early ci clean-flow FORCE \
         scan_stitch cts route eco gds handoff check-clock-tree check-clock-tree-bad \
         check-routed check-routed-bad signoff handoff-readback handoff-readback-bad \
-        random-starts random-starts-bad
+        random-starts random-starts-bad handoff-views
 
 all: report image check-floorplan
 
@@ -129,7 +134,11 @@ HANDOFF_MODES   := func shift
 READBACK        := $(BUILD)/handoff_readback
 READBACK_RUNS   := library $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode):,$(HANDOFF_CORNERS)))
 
-handoff: $(BUILD)/final/$(TOP).gds
+# The views of the released layout, which is that of ECO 1 (eco/eco1.mk)
+handoff: eco1-gds
+	$(ECO1_CHECK) handoff-views
+
+handoff-views: $(BUILD)/final/$(TOP).gds
 	@mkdir -p $(HANDOFF)
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_CORNER=$$corner $(call lay_out,flow/handoff.tcl,$(HANDOFF)/handoff_$$corner.log) \
@@ -342,30 +351,37 @@ ci:
 	$(MAKE) check-floorplan-bad check-utilization-bad check-reset-release-bad check-latency-bad
 	$(MAKE) four-state four-state-bad
 	$(MAKE) random-starts random-starts-bad
+	$(MAKE) accumulator-start accumulator-start-bad
 	$(MAKE) check-solver-count check-solver-count-bad
 	$(MAKE) report image check-floorplan
 	$(MAKE) early
 	$(MAKE) eco check-routed check-clock-tree
 	$(MAKE) equivalence equivalence-bad
+	$(MAKE) eco1-source
+	signoff run signoff/taimen_hdc_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1
+	$(MAKE) eco1 eco1-equivalence eco1-equivalence-bad
+	$(MAKE) four-state-netlist four-state-netlist-bad
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# From a clean checkout to GDS and the hand-off views, then the sign-off
-# command and every own check. Each runs even when one before it failed.
+# From a clean checkout to GDS, release 1.0 and then ECO 1 with the hand-off
+# views, each through the sign-off command and every own check. Each runs
+# even when one before it failed.
 OWN_CHECKS := check-routed check-floorplan check-clock-tree check-utilization \
               check-reset-release check-latency scan-shift four-state equivalence \
-              random-starts check-solver-count handoff-readback-bad
+              random-starts accumulator-start check-solver-count phase-tolerance
 
-signoff: handoff
+signoff: $(BUILD)/final/$(TOP).gds
 	failed=""; \
 	signoff run signoff/taimen_hdc.toml --out build/signoff/taimen_hdc || failed="sign-off"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
+	$(MAKE) eco1-signoff || failed="$$failed eco1"; \
 	if [ -n "$$failed" ]; then echo "not signed off: $$failed"; exit 1; fi; \
-	echo "sign-off command and own checks passed"
+	echo "sign-off command and own checks passed for release 1.0 and ECO 1"
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -86,8 +86,11 @@ endif
 # Proof and checks of the ECO layout
 # ----------------------------------------------------------------------------
 
+# The main targets run on the ECO's folder, where the router's report of the
+# ECO stage lies in layout/
+ECO1_CHECK = $(MAKE) BUILD=$(ECO1) CHECK_DRC=layout -o $(ECO1_FINAL)/$(TOP).odb -o $(ECO1_FINAL)/$(TOP).v
+
 # The routed ECO netlist against the patched RTL, through its own synthesis
-ECO1_CHECK = $(MAKE) BUILD=$(ECO1) -o $(ECO1_FINAL)/$(TOP).odb -o $(ECO1_FINAL)/$(TOP).v
 
 eco1-equivalence: $(ECO1_FINAL)/$(TOP).odb $(ECO1)/synth/$(TOP).v
 	$(ECO1_CHECK) equivalence RTL="$(ECO1_RTL)" EQUIVALENCE_SYNTH_DIR=$(ECO1)/synth

@@ -9,7 +9,8 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it and recomputing its budgets. Findings R1 to
 R12 come from that review, D1 to D5 from a second reading of the plan, and
 C1 from a reading of the RTL behind the mutants that the bench did not
-catch.
+catch, and E1 from a gate-level simulation of release 1.0 from an unknown
+start. E1 is fixed in release 1.1 by ECO 1.
 The table below gives each failing case, the rule the design now follows and
 the test or run that covers it. The covering column names what exercises the
 case, not a result, and a case marked open is not yet settled by the design.
@@ -136,6 +137,26 @@ C1    Minor     A Goertzel slot selected the input    The slot's last recurrence
                 flip-flops and gates of the last
                 recurrence served no function, at
                 every ORDER.
+E1    Minor     From an all-unknown start the 1.0     ECO 1 resets the accumulator's sign bit   ``make four-state-netlist`` on the
+                netlist lost its solver state in the  (``accumulator_sign``) on the solver's    routed ECO netlist, which fails on
+                first solve (four-state simulator,    own reset. This one register was the      the 1.0 netlist
+                clock_stop, 28,865 ns), and reg_irq   first unknown read into the solver        (``four-state-netlist-bad``), and
+                went unknown at 28,950 ns. The        state, and with it reset the netlist      ``make accumulator-start``, which
+                accumulator, which has no reset, is   passes clock_stop, calibration and        shows the traces unchanged by the
+                written only at the end of a solve's  resets from an unknown start. A reset     accumulator's start value.
+                first operation. That operation adds  on all 1,440 solver registers without
+                a zero addend with the accumulator's  one would load the solver's reset tree
+                sign, and synthesis built the         about 27 times over. The ECO moves one
+                conditional subtract as XOR gates on  RESET_B pin from the constant tree to
+                the addend (sg13g2_xor2_1 on          the nearest leaf of that reset tree,
+                align_small and align_subtract), so   with no cell added or moved.
+                every sum bit and then the pivot of
+                phase 0 went unknown. The value
+                cannot matter, since the addend is
+                forced to 0 whenever the accumulator
+                is not being added, and runs that
+                differ only in its start value give
+                identical traces.
 ====  ========  ====================================  ========================================  ==================================
 
 2 Results

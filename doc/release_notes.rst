@@ -1,9 +1,48 @@
-=============================
-Taimen-HDC release notes, 1.0
-=============================
+========================
+Taimen-HDC release notes
+========================
 
-1 Contents
-==========
+1 Release 1.1
+=============
+
+Release 1.1 is release 1.0 with ECO 1, a metal-only change of the routed 1.0
+database that gives the sign bit of the solver's accumulator a reset on the
+solver's own reset (Taimen-HDC design review, finding E1). From an
+all-unknown start the 1.0 netlist lost its solver state in the first solve
+and reg_irq went unknown, in the four-state simulator, although the value
+cannot change a result. The 1.1 netlist passes clock_stop, calibration and
+resets from an all-unknown start with every reset at its minimum length.
+
+The released design of 1.0 is frozen. The RTL change and the bench change
+are the patch ``eco/eco1_accumulator_sign.patch``, which the build applies to
+a copy, and ``flow/eco1.tcl`` changes the routed 1.0 database by query. One
+RESET_B pin moves from the constant tree to the nearest leaf of the solver's
+reset tree, two nets are routed again, and no cell is added, removed or
+moved. The hand-off views of ``make handoff`` are built from the ECO's
+layout. The figures of the ECO layout are those of release 1.0 except as
+given in the table below (Taimen-HDC run records, run 21).
+
+================================================  ==========================  ==================
+Figure                                            1.1 (ECO 1)                 1.0
+================================================  ==========================  ==================
+Cells added, removed, resized, moved              0, 0, 0, 0
+Nets routed again                                 2
+Recovery slack at the changed pin, slow           +4.19 ns                    (tied high)
+Mutants at the ports, release bar 26              25 of 30                    26 of 30
+================================================  ==========================  ==================
+
+The new measurements of 1.1 are the phase tolerance of reg_clk against
+cal_clk at the pins, 0.37 ns late and 0.20 ns early (Taimen-HDC integration
+notes, section 4.3), the same on both layouts. The release run of the ECO's
+sign-off configuration fails its mutants check, 25 of 30 at the ports
+against a bar of 26, because the new draw holds mutant 4, which is
+equivalent (Taimen-HDC top-level test plan, section 7).
+
+2 Release 1.0
+=============
+
+2.1 Contents
+------------
 
 Release 1.0 is commit ``4fba3df``, tagged ``v1.0``, whose ``make signoff``
 from a clean checkout gave SIGNOFF PASS with every own check passing (run
@@ -26,8 +65,8 @@ following.
 * The Taimen-HDC integration notes, with the outline, pins, supplies, clocks,
   resets, clock stop, scan, port budgets and views.
 
-2 Figures
-=========
+2.2 Figures
+-----------
 
 The main figures of the release layout are given in the table below, from
 run 18 and the whole sign-off runs on it, which gave SIGNOFF PASS (Taimen-HDC
@@ -50,8 +89,8 @@ Synthesized cells                                 133,446                     23
 Mutants caught, all modules / control             29 of 30 / 18 of 20         26 / 14
 ================================================  ==========================  ==================
 
-3 Open items
-============
+2.3 Open items
+--------------
 
 The items below are open or unchecked in 1.0.
 

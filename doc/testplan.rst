@@ -466,10 +466,9 @@ The following cases are not covered by the bench yet.
   scan           pass             pass
   =============  ===============  ===================
 
-  From an all-unknown start the same netlist fails clock_stop in the
-  four-state simulator. The solver state becomes unknown at 28,865 ns, and
-  solver registers without reset that feed it are unknown from the start.
-  That run was not analysed further.
+  From an all-unknown start the same netlist failed clock_stop in the
+  four-state simulator. Section 7 gives the cause, finding E1 of the
+  Taimen-HDC design review, and its fix in ECO 1.
 * TONE_BIN writes with only byte 2 strobed and an even low byte are not
   tested, because the specification does not say whether such a write
   covers TONE_BIN.
@@ -623,3 +622,68 @@ selected recurrences of a pass, at every ORDER. The select logic of each
 slot's last recurrence therefore served no function, which is finding C1 of
 the Taimen-HDC design review. The slot now takes the input of its last
 recurrence by default, and the mutant's code is gone.
+
+7 Unknown start of the netlist
+==============================
+
+The requirements ask for a four-state simulation in which no control output
+is unknown after reset. ``make four-state-netlist`` runs clock_stop,
+calibration and resets of the bench on a netlist in the four-state simulator,
+from an all-unknown start with the PDK's cell and SRAM models and no
+delays. With ``+min_resets`` the bench asserts the three resets together at
+power-up, clear of every clock edge, and releases each after its minimum
+length of section 10.3 of the Taimen-HDC specification (16, 20 and 40 ns).
+From each reset's first release the bench fails on an unknown or floating
+cor_valid, cal_stop_ack, reg_irq or AXI ready or valid output, sampled at
+every falling reg_clk edge. These two bench changes are part of ECO 1's
+patch, and two-state runs are unchanged by them. The check is given in the
+table below, with seed 1 and each run's first failure.
+
+===========================  ====================================  ===========  ===========
+Netlist                      clock_stop                            calibration  resets
+===========================  ====================================  ===========  ===========
+1.0, synthesized             fails, reg_irq unknown at 28,950 ns   fails        passes
+1.0, routed (the -bad run)   fails, reg_irq unknown at 28,950 ns   fails        passes
+ECO 1, routed                passes                                passes       passes
+===========================  ====================================  ===========  ===========
+
+The first unknown was traced in a waveform of the synthesized 1.0 netlist
+from 28,400 to 29,000 ns, after the normal-equation step of the first
+iteration ended at 28,645 ns. The first operation of the solve (S_PIVOT,
+phase 0, j = 0) reads the pivot term, which is 0 here, and writes D_0 without
+accumulating. At its align stage, 28,810 ns, align_subtract takes the sign of
+the accumulator, which has no reset and has not been written since power-up.
+The subtract is built as sg13g2_xor2_1 gates on align_small with
+align_subtract, so with align_small at 0 every bit of the sum became unknown
+at 28,831 ns, the unknown pivot was written to regs[0] at 28,840 ns, and
+S_RECIP_CHECK took the unknown pivot_bad into the state register at
+28,865 ns. Before that edge no control flip-flop of the solver was unknown.
+
+The value cannot change the result. When the accumulator is not added,
+augend_zero forces the aligned addend to 0, and the sum is then the product
+whatever the sign. ``make accumulator-start`` shows it on the 1.0 RTL: the
+RTL bench, built like the random-start bench, sets the accumulator to 0,
+all ones, the sign alone, all but the sign, and alternate ones after the
+resets, from the same random start of every other register (seeds 1, 2 and
+3), and the solver trace at every solver clock edge, the cal_stop_ack and
+reg_irq edges and the bench's own lines are the same for the five values in
+clock_stop, calibration and cases. ``make accumulator-start-bad`` holds the
+accumulator at its start value for the whole run, and the calibration and
+cases traces then differ, which the check reports.
+
+ECO 1 therefore resets only the accumulator's sign. A copy of the routed 1.0
+netlist with only that pin moved to the solver's reset tree passed the three
+runs, as does the ECO's own routed netlist. ``make four-state-netlist-bad``
+runs the check on the routed 1.0 netlist and passes only if clock_stop fails
+on the unknown reg_irq. Only seed 1 was run, and the other six runs of the
+bench were not run in the four-state simulator.
+
+The mutation check draws again on the ECO's RTL. Its draw caught 28 of 30
+over all modules and 18 of 20 in control logic, and the nine runs at the
+ports caught 25 of 30, one below the release bar of 26. The survivors over
+all modules are 4 and 8, and mutants 12, 18 and 22 are caught by the
+internal bench alone, as in section 6. Mutant 4 is the first_im load
+condition of section 6, equivalent by the reason given there, so no test at
+any level can catch it. The figures come from the ECO's sign-off run of
+run 21.
+

@@ -14,15 +14,20 @@ block is built at `ORDER` = 3 (see `runs/order_from_cell_count.rst`).
 
 Routed layout of run 18: the evaluator lanes along the south edge under
 their pins, the seven turned capture macros with their channels, and the
-calibration units with the bins and terms macros in the north band.
+calibration units with the bins and terms macros in the north band. ECO 1
+(run 21) changes only the wires of two nets in the solver's area
+(`doc/images/eco1_change.png`).
 
 ## Targets and measured results
 
-The figures come from run 18 (the layout scripts of commit `9e9e8df`, made
-at 8 threads; `runs/17_clock_roots.rst`), from the whole sign-off run on it
-(`runs/18_signoff.rst`) and from the release run 19, `make signoff` at
-commit `4fba3df`, which rebuilt the same layout (`runs/19_release.rst`),
-except where another source is named. Timing is
+The released layout is that of ECO 1 (release 1.1, run 21,
+`runs/21_eco1.rst`), a metal-only change of the routed layout of release
+1.0. The figures come from run 18 (the layout scripts of commit `9e9e8df`,
+made at 8 threads; `runs/17_clock_roots.rst`), from the whole sign-off run
+on it (`runs/18_signoff.rst`), from the release run 19, `make signoff` at
+commit `4fba3df`, which rebuilt the same layout (`runs/19_release.rst`), and
+from the ECO's sign-off, run 21, at commit `2e741f1`, whose figures equal
+run 18's except where the table names run 21. Timing is
 the sign-off command's, on its own extraction, at every corner in both
 modes.
 
@@ -46,7 +51,9 @@ modes.
 | Router violations, DRC (main, back-end and well rules), LVS | 0 | 0, pass, pass | sign-off routing, drc, lvs |
 | Scan chains | 16, one domain each | 16 of 648 to 734 flip-flops (11,269 in all), shift simulated on the routed netlist | `flow/scan_stitch.tcl`; `make scan-shift` |
 | Routed netlist against the RTL | equal | proved | `make equivalence` |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 / 18 (ports-only bench alone: 26 / 18) | sign-off mutants, run 19 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 1.0: 29 / 18 (ports alone: 26 / 18); ECO 1: 28 / 18 (ports alone: 25 / 18) | sign-off mutants, runs 19, 20 and 21 |
+| No control output unknown after reset, four-state, netlist | pass | ECO 1 routed netlist: clock_stop, calibration and resets pass from an all-unknown start; the 1.0 netlist fails | `make four-state-netlist` |
+| reg_clk phase against cal_clk at the pins | (not specified) | 0.372 ns late, 0.201 ns early (fast corner binds) | `make phase-tolerance`, runs 18 and 21 |
 | Lines and branches covered | 90% | 97.8% / 96.9% | sign-off coverage |
 | Cells at synthesis | at most 230,000 (1.5 x 153,333) | 133,437 | sign-off size |
 | Die area | at most 5,184,000 um2 | 5,184,000 um2 | sign-off goals |
@@ -73,10 +80,18 @@ gives are listed below (`doc/specification.rst` section 13.1).
 
 **Release 1.0 is signed off.** `make signoff` from a clean checkout of
 commit `4fba3df` (run 19, `runs/19_release.rst`) rebuilt the layout of run
-18 byte for byte and ended with SIGNOFF PASS (30 checks passed) and every
-own check passing. The release is tagged `v1.0`. The figures above are
-those of runs 18 and 19, which are one layout; later commits change only
-documents and records.
+18 byte for byte and ended with SIGNOFF PASS and every own check passing.
+The release run of the sign-off (`signoff run --release`, run 20,
+`runs/20_release_bar.rst`) also gave SIGNOFF PASS on that layout, with 26 of
+30 mutants caught at the ports, exactly the bar. The release is tagged
+`v1.0`.
+
+**Release 1.1 is ECO 1 on release 1.0.** The 1.0 RTL, constraints and flow
+are frozen, so the change is a patch (`eco/`) applied to a copy and a
+scripted stage on the routed 1.0 database (`flow/eco1.tcl`), with its own
+sign-off configuration (`signoff/taimen_hdc_eco1.toml`). Its ordinary
+sign-off, run 21, gave SIGNOFF PASS. The state of its release is given in
+`runs/21_eco1.rst`.
 
 Closed:
 
@@ -89,49 +104,53 @@ Closed:
   muxes at their clock pins and the scan clock feed, scan stitching (16
   chains), clock trees, routing, an ECO on the extracted routed layout that
   also balances the scan clock feed, the GDS merge, and the hand-off views
-  with their read-back (`make handoff`: GDS, LEF, Liberty at three corners,
-  netlists, SPEF, DEF, stand-alone SDCs for both modes).
+  with their read-back (`make handoff`, now from the ECO 1 layout: GDS, LEF,
+  Liberty at three corners, netlists, SPEF, DEF, stand-alone SDCs for both
+  modes).
+- The unknown start (finding E1 of `doc/design_review.rst`): the first
+  unknown read into the solver state is the accumulator's sign bit, which
+  has no reset, at the first operation of a solve. The conditional subtract
+  is built as XOR gates on a zero addend, so the gate-level sum goes
+  unknown, although runs that differ only in the accumulator's start value
+  give identical traces (`make accumulator-start`). ECO 1 resets that one
+  bit by moving one RESET_B pin, with no cell added or moved, and its routed
+  netlist passes `make four-state-netlist` (`doc/testplan.rst` section 7).
+- The ECO netlist is proved equal to the patched RTL, and the 1.0 netlist is
+  told apart from it (`make eco1-equivalence eco1-equivalence-bad`).
 - Every clock tree within its insertion and skew limits at slow and fast,
-  scan_clk included (2.602 ns and 0.373 ns at slow, against 3.746 ns and
-  1.551 ns in run 16; `runs/17_clock_roots.rst`).
-- Mutants: 29 of 30 and 18 of 20 caught, and 26 of 30 by the nine runs at
-  the ports alone, which is what a release run of the sign-off counts. The
-  survivor over all modules is mutant 8, proved out of reach by k-induction
-  (`make check-solver-count`); `doc/testplan.rst` section 6 gives the
-  reasons for the two in control logic.
-- The clock_stop run from random starts: seed 9 and five other seeds pass
-  with initial edges in the simulator, and the same start on the
-  synthesized netlist in the four-state simulator shows that the hang from
-  seed 9 is the simulator's edge semantics (`make random-starts`,
-  `doc/testplan.rst` section 5).
+  scan_clk included (`runs/17_clock_roots.rst`); the ECO keeps every tree
+  cell, place and sink (sign-off frozen, run 21).
+- The phase tolerance of reg_clk against cal_clk at the pins, 0.37 ns late
+  and 0.20 ns early, measured on both layouts (`doc/integration.rst`
+  section 4.3).
 - The project's own checks, each seen to fail on its planted input:
   floorplan, routed layout, clock trees, utilization, reset release,
-  latency, scan shift, four-state, equivalence, random starts, the divider
-  count proof and the hand-off read-back.
-- CI passed from a fresh clone with an empty HOME at commit `7c6446d`,
-  which holds the release's code, in 20 minutes on 15 cores, and
-  reproduced run 18's flow timing exactly.
+  latency, scan shift, four-state on the RTL and on the netlist, accumulator
+  start, equivalence of 1.0 and of ECO 1, random starts, phase tolerance,
+  the divider count proof and the hand-off read-back.
 
 Open and unchecked:
 
-- `make signoff` makes an ordinary run of the sign-off command. A release
-  run (`signoff run --release`) has not been made; its mutants check would
-  count the nine runs at the ports alone, which catch 26 of 30, exactly the
-  bar.
+- The release run of the ECO's configuration cannot meet the mutants bar:
+  the ECO's RTL draws the mutants again, and the nine runs at the ports
+  catch 25 of 30 against a bar of 26. They miss mutant 4, which is
+  equivalent, mutant 8, proved out of reach, and 12, 18 and 22, which
+  change nothing at the ports and are caught by the internal bench
+  (`doc/testplan.rst` sections 6 and 7).
 - The kit's extra DRC rules were not run (`[decks] extra_rules = false`, as
   at a release of this size), and the DRC density rules were not checked.
-  The main, back-end and well rules passed. The kit's SRAMs are black boxes
-  in DRC and LVS.
-- The phase error between cal_clk and reg_clk at the pins that the block
-  tolerates is not measured; the constraints assume aligned rising edges.
-  The IR drop along the block's own straps is not measured, because the
+  The kit's SRAMs are black boxes in DRC and LVS.
+- The IR drop along the block's own straps is not measured, because the
   sign-off holds every strap end at the supply.
-- From an all-unknown start the synthesized netlist fails clock_stop in the
-  four-state simulator, through solver registers without reset (not
-  analysed further, `doc/testplan.rst` section 5).
+- The four-state netlist runs were made with seed 1 only, and only
+  clock_stop, calibration and resets.
 - One nominal SPEF serves every corner, because the kit's extraction rules
   hold one model. The stand-alone SDCs give port delays against one register
   clock pin of each clock, so they hold for this netlist only.
+- The project's phase-tolerance check times with the PDK's Liberty, and on
+  it three cal_clk paths of the Goertzel engines miss setup at slow by up to
+  0.058 ns with the SPEF scaled by 1.12; the sign-off, which reads the
+  platform's Liberty and its own extraction, gives +0.496 ns.
 - The Goertzel bank and the solver are about twice their planned size, which
   is why ORDER is 3 and not the planned 5 (`runs/order_from_cell_count.rst`).
 
@@ -146,8 +165,11 @@ model and unit tests, the project's checks with their failing inputs, the
 random-start runs, the divider count proof, the flow at full size through
 detailed routing and the ECO, `signoff run --early` on the placed DEF, the
 routed-layout and clock-tree checks and the equivalence proof of the routed
-netlist. `make signoff` builds from a clean checkout to GDS and the
-hand-off views, then runs the whole sign-off command and every own check.
+netlist, then ECO 1 through detailed routing, its equivalence proof and the
+four-state netlist runs. `make signoff` builds from a clean checkout to GDS,
+runs the whole sign-off command and every own check on release 1.0, then
+builds ECO 1 and its hand-off views and runs the ECO's sign-off and own
+checks (`ECO1_SIGNOFF_FLAGS=--release` for the release bars).
 `THREADS` sets the thread count (8 by default), `ORDER` the size and
 `VARIANT` the build folder.
 
@@ -173,4 +195,5 @@ tools, their versions and the step each runs are listed in
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table and records |
 | `doc/` | specification, interface, review table, test plan, integration notes, release notes |
+| `eco/` | ECO 1: the RTL and bench patch and its make rules |
 | `tools/` | tool command lines, synthesis script, tool notes |

@@ -148,7 +148,7 @@ ECO1_SIGNOFF_FLAGS ?=
 ECO1_OWN := eco1-checks eco1-equivalence eco1-equivalence-bad four-state-netlist \
             four-state-netlist-bad eco1-image
 
-eco1-signoff: handoff
+eco1-signoff: handoff eco1-synth
 	failed=""; \
 	signoff run signoff/taimen_hdc_eco1.toml $(ECO1_SIGNOFF_FLAGS) --out build/signoff/taimen_hdc_eco1 \
 	  || failed="sign-off"; \

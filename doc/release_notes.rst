@@ -31,6 +31,12 @@ Recovery slack at the changed pin, slow           +4.19 ns                    (t
 Mutants at the ports, release bar 26              25 of 30                    26 of 30
 ================================================  ==========================  ==================
 
+Release 1.1 is commit ``618b2a0``. ``make signoff`` from a clean checkout
+of ``08fca30`` gave SIGNOFF PASS for release 1.0 and every own check of both
+layouts passing, and ``make eco1-signoff`` in that checkout at ``618b2a0``,
+after a make dependency was added, gave SIGNOFF PASS for ECO 1 (Taimen-HDC
+run records, run 22).
+
 The new measurements of 1.1 are the phase tolerance of reg_clk against
 cal_clk at the pins, 0.37 ns late and 0.20 ns early (Taimen-HDC integration
 notes, section 4.3), the same on both layouts. The release run of the ECO's

@@ -89,9 +89,14 @@ The release run of the sign-off (`signoff run --release`, run 20,
 **Release 1.1 is ECO 1 on release 1.0.** The 1.0 RTL, constraints and flow
 are frozen, so the change is a patch (`eco/`) applied to a copy and a
 scripted stage on the routed 1.0 database (`flow/eco1.tcl`), with its own
-sign-off configuration (`signoff/taimen_hdc_eco1.toml`). Its ordinary
-sign-off, run 21, gave SIGNOFF PASS. The state of its release is given in
-`runs/21_eco1.rst`.
+sign-off configuration (`signoff/taimen_hdc_eco1.toml`). `make signoff` from
+a clean checkout of commit `08fca30` (run 22, `runs/22_release11.rst`)
+rebuilt both layouts byte for byte and gave SIGNOFF PASS for release 1.0,
+with every own check of release 1.0 and of ECO 1 passing, but the ECO's
+sign-off command found its inputs missing (a make dependency, fixed in
+`618b2a0`). `make eco1-signoff` in that checkout at `618b2a0` then gave SIGNOFF PASS
+for ECO 1 (31 checks, record included). No release run of the ECO's configuration has
+finished, and its mutants bar cannot be met (below).
 
 Closed:
 

@@ -699,9 +699,11 @@ Wire capacitance, slow        1,195.79 pF     1,195.82 pF
 ===========================
 
 The released layout is that of ECO 1 (run 21). Its ordinary sign-off gave
-SIGNOFF PASS, and a release is signed off when ``make signoff`` from a
-clean checkout of the release commit gives SIGNOFF PASS for release 1.0 and
-for ECO 1, with every own check passing. The items that are open or
+SIGNOFF PASS (runs 21 and 22), and so did the release run of its
+configuration with four cores (run 23). A release is signed off when
+``make signoff`` from a clean checkout of the release commit gives SIGNOFF
+PASS for release 1.0 and for ECO 1, with every own check passing, and the
+release run of the ECO's configuration gives SIGNOFF PASS. The items that are open or
 unchecked are given in the table below.
 
 ============================  ===================================  ============================================
@@ -715,11 +717,13 @@ SRAMs in DRC and LVS          Black boxes                          The kit's SRA
                                                                    inside.
 IR drop along the straps      Not measured                         The block figure holds every pin shape at
                                                                    the supply (section 3.3).
-Mutants at the release bar    25 of 30 on ECO 1                   The ECO's RTL draws the mutants again, and
-                                                                   the bar is 26. The nine runs at the ports
-                                                                   miss 4 (equivalent), 8 (proved out of reach)
-                                                                   and 12, 18 and 22, which change nothing at
-                                                                   the ports.
+Mutants at the release bar    26 of 30 on ECO 1, exactly the bar   Met only where the proof of mutant 4
+                                                                   (equivalent) ends within its bound: with
+                                                                   four cores (run 23). With 15 or 8 the
+                                                                   release run failed on 25 of 30. The nine
+                                                                   runs at the ports miss 8 (proved out of
+                                                                   reach) and 12, 18 and 22, which change
+                                                                   nothing at the ports.
 Parasitics at each corner     One nominal SPEF                     The kit's extraction rules hold one model
                                                                    (section 9.1).
 Stand-alone SDCs              For this netlist only                Port delays are given against one register

@@ -28,21 +28,31 @@ Figure                                            1.1 (ECO 1)                 1.
 Cells added, removed, resized, moved              0, 0, 0, 0
 Nets routed again                                 2
 Recovery slack at the changed pin, slow           +4.19 ns                    (tied high)
-Mutants at the ports, release bar 26              25 of 30                    26 of 30
+Mutants at the ports, release bar 26              26 of 30 (run 23)           26 of 30
 ================================================  ==========================  ==================
 
 Release 1.1 is commit ``618b2a0``. ``make signoff`` from a clean checkout
 of ``08fca30`` gave SIGNOFF PASS for release 1.0 and every own check of both
 layouts passing, and ``make eco1-signoff`` in that checkout at ``618b2a0``,
 after a make dependency was added, gave SIGNOFF PASS for ECO 1 (Taimen-HDC
-run records, run 22).
+run records, run 22). In the same checkout the release run of the ECO's
+configuration, ``signoff run -j 4 signoff/taimen_hdc_eco1.toml --release``,
+gave SIGNOFF PASS with 26 of 30 mutants caught at the ports, exactly the bar
+(run 23).
 
 The new measurements of 1.1 are the phase tolerance of reg_clk against
 cal_clk at the pins, 0.37 ns late and 0.20 ns early (Taimen-HDC integration
-notes, section 4.3), the same on both layouts. The release run of the ECO's
-sign-off configuration fails its mutants check, 25 of 30 at the ports
-against a bar of 26, because the new draw holds mutant 4, which is
-equivalent (Taimen-HDC top-level test plan, section 7).
+notes, section 4.3), the same on both layouts.
+
+The mutants bar of the ECO's release run depends on the proof of mutant 4,
+which is equivalent, finishing within its bound of 20 s of processor time.
+With 15 or 8 cores the proof did not finish beside the other checks, the
+mutant counted as a survivor and the release run failed on 25 of 30; with
+four cores it finished (Taimen-HDC top-level test plan, section 7). The
+release run of 1.1 is therefore made with four cores, in about 70 minutes.
+``make eco1-signoff ECO1_SIGNOFF_FLAGS="--release -j 4"`` passes the same
+flags to the sign-off command and adds the ECO's own checks; it has not been
+run in that form.
 
 2 Release 1.0
 =============

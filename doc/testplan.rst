@@ -585,10 +585,11 @@ for each.
 ====  ==========================================  ==================================================
 No.   Mutant                                      Reason
 ====  ==========================================  ==================================================
-4     normal-equation first_im load condition     proved equivalent before C1 and left undecided
-      stuck at 1                                  after it. The only read of first_im that reaches
-                                                  a term is at the edge right after a word_second
-                                                  edge, where the extra loads give the same value
+4     normal-equation first_im load condition     equivalent, and proved so in the runs where its
+      stuck at 1                                  proof ends within its bound (section 7). The
+                                                  only read of first_im that reaches a term is at
+                                                  the edge right after a word_second edge, where
+                                                  the extra loads give the same value
 8     solver divide_count bit 2 stuck at 0 in     see below
       the reciprocal write enable
 21    engine 2 slot 0 idle value 1 instead of 0   see below
@@ -678,12 +679,19 @@ runs the check on the routed 1.0 netlist and passes only if clock_stop fails
 on the unknown reg_irq. Only seed 1 was run, and the other six runs of the
 bench were not run in the four-state simulator.
 
-The mutation check draws again on the ECO's RTL. Its draw caught 28 of 30
-over all modules and 18 of 20 in control logic, and the nine runs at the
-ports caught 25 of 30, one below the release bar of 26. The survivors over
-all modules are 4 and 8, and mutants 12, 18 and 22 are caught by the
-internal bench alone, as in section 6. Mutant 4 is the first_im load
-condition of section 6, equivalent by the reason given there, so no test at
-any level can catch it. The figures come from the ECO's sign-off run of
-run 21.
+The mutation check draws again on the ECO's RTL. In the ECO's ordinary
+sign-off of run 21 its draw caught 28 of 30 over all modules and 18 of 20 in
+control logic, and the nine runs at the ports caught 25 of 30, one below the
+release bar of 26. The survivors over all modules were 4 and 8, and mutants
+12, 18 and 22 are caught by the internal bench alone, as in section 6.
+Mutant 4 is the first_im load condition of section 6, equivalent by the
+reason given there, so no test at any level can catch it. Its proof is
+bounded at 20 s of processor time, and in run 21 it was left undecided, so
+the mutant counted as a survivor. Where the proof finishes, mutant 4 is
+replaced by the next one drawn (31, the solver's update count with its
+pipe_empty arm never taken), which the cases run catches. The release run
+of the ECO's configuration with four cores proved mutants 4 and 17 and gave
+26 of 30 at the ports and 18 of 20 in control, with SIGNOFF PASS; with 15 and
+8 cores the proof of mutant 4 did not finish beside the other checks, and
+the runs failed on 25 of 30 (Taimen-HDC run records, run 23).
 

@@ -71,26 +71,30 @@ The figures that differ from the release run on the 1.0 layout (run 20)
 are given in the table below. Every slack and every clock-tree figure
 differs by under 0.1 ps.
 
-============================  ==============  ==============
-Figure                        1.0 (run 20)    ECO 1 (run 21)
-============================  ==============  ==============
-Synthesized cells             133,437         133,540
-Timed endpoints               46,978          46,979
-Wire length                   6,947,559 um    6,947,836 um
-Vias                          1,093,682       1,093,694
-Power, workload               79.068 mW       79.068 mW
-Worst setup / hold            +0.496 / +0.065 +0.496 / +0.065
-Mutants, all / at the ports   29 / 26 of 30   28 / 25 of 30
-Lines / branches covered      97.78 / 96.95%  97.79 / 96.96%
-============================  ==============  ==============
+============================  ================  ================
+Figure                        1.0 (run 20)      ECO 1 (run 21)
+============================  ================  ================
+Synthesized cells             133,437           133,540
+Timed endpoints               46,978            46,979
+Wire length                   6,947,559 um      6,947,836 um
+Vias                          1,093,682         1,093,694
+Power, workload               79.068 mW         79.068 mW
+Worst setup / hold            +0.496 / +0.065   +0.496 / +0.065
+Mutants, all / at the ports   29 / 26 of 30     28 / 25 of 30
+Lines / branches covered      97.78 / 96.95%    97.79 / 96.96%
+============================  ================  ================
 
 The synthesized cells are those of the patched RTL's own synthesis, the
 reference of the equivalence proof, and not of the layout, whose cells are
 those of release 1.0. The mutants check draws again on the ECO's RTL. Its
 survivors are 4 and 8 over all modules and 96 and 102 in control logic, and
 the nine runs at the ports also miss 12, 18 and 22. Mutant 4 is
-equivalent (Taimen-HDC top-level test plan, sections 6 and 7), so the
-release bar of 26 at the ports cannot be met by this draw.
+equivalent (Taimen-HDC top-level test plan, sections 6 and 7), but its
+proof was left undecided in this run, so it counted as a survivor. This
+record first concluded that the release bar of 26 at the ports could not be
+met by this draw. Run 23 showed otherwise: where the proof of mutant 4
+finishes, the mutant is replaced, and the nine runs catch 26 of 30 (run 23,
+``23_eco1_release.rst``).
 
 4 Own checks
 ============

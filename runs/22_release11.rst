@@ -65,7 +65,9 @@ sign-off command and own checks passed" after 61 minutes.
 beside the clean-checkout run and was stopped by the system's memory limit
 (the kernel ended it, as its OOM score had been raised so that the other
 run would be kept). It had passed every check up to frozen. No release run
-of the ECO's configuration has finished. The ordinary runs of the ECO
-(runs 21 and 22) give the figure that its mutants bar counts: the nine runs
-at the ports catch 25 of 30, against a bar of 26, so a release run would
-fail on mutants alone (Taimen-HDC top-level test plan, section 7).
+of the ECO's configuration finished in this run. The ordinary runs of the
+ECO (runs 21 and 22) noted 25 of 30 at the ports, against a bar of 26, and
+this record took that as the figure a release run would give. Run 23 made
+the release runs in this checkout at ``618b2a0``: the 25 came from an
+undecided proof of mutant 4, and with four cores the release run gave
+SIGNOFF PASS with 26 of 30 at the ports (``23_eco1_release.rst``).

@@ -10,7 +10,8 @@ short record beside it. A run is made with ``make report image
 check-floorplan`` from a clean ``build/flow/VARIANT`` folder, at 8 threads.
 Runs 17 and 18 were made with ``make eco``, run 17 at 4 threads. Run 21
 is ECO 1 on the routed database of run 18 (``make eco1``), whose stage
-column reads ``eco1``.
+column reads ``eco1``. Runs 22 and 23 are sign-off runs of that layout from a
+clean checkout, and repeat its figures.
 The RTL column says what was synthesised: the real RTL, a trial in which a
 unit not yet written stood as a black box and was left out of the layout, or
 a stand-in top with the real ports and macros. The trial and stand-in

@@ -38,7 +38,9 @@ after a make dependency was added, gave SIGNOFF PASS for ECO 1 (Taimen-HDC
 run records, run 22). In the same checkout the release run of the ECO's
 configuration, ``signoff run -j 4 signoff/taimen_hdc_eco1.toml --release``,
 gave SIGNOFF PASS with 26 of 30 mutants caught at the ports, exactly the bar
-(run 23).
+(run 23). ``make signoff`` from a clean checkout of ``618b2a0`` gave SIGNOFF
+PASS for release 1.0 and for ECO 1, with every own check of both passing, in
+one command (run 24).
 
 The new measurements of 1.1 are the phase tolerance of reg_clk against
 cal_clk at the pins, 0.37 ns late and 0.20 ns early (Taimen-HDC integration

@@ -21,3 +21,4 @@ run,rtl,order,stage,setup_wns_smp_ns,setup_wns_cal_ns,setup_wns_reg_ns,setup_tns
 21,real (ECO 1 patch),3,eco1,0.524,0.170,3.508,0.000,0.193,0.073,,,0 (router),133446,1923520,,,,21_eco1.rst
 22,real (ECO 1 patch),3,eco1,0.524,0.170,3.508,0.000,0.193,0.073,,,0 (router),133446,1923520,,,,22_release11.rst
 23,real (ECO 1 patch),3,eco1,0.524,0.170,3.508,0.000,0.193,0.073,,,0 (router),133446,1923520,,,,23_eco1_release.rst
+24,real (ECO 1 patch),3,eco1,0.524,0.170,3.508,0.000,0.193,0.073,,,0 (router),133446,1923520,,,,24_release11_clean.rst

@@ -100,7 +100,10 @@ for ECO 1 (31 checks, record included). In the same checkout the release
 run of the ECO's configuration with four cores,
 `signoff run -j 4 signoff/taimen_hdc_eco1.toml --release` (run 23,
 `runs/23_eco1_release.rst`), gave SIGNOFF PASS with 26 of 30 mutants caught
-at the ports, exactly the bar. The release is tagged `v1.1`.
+at the ports, exactly the bar. `make signoff` from a clean checkout of
+`618b2a0` (run 24, `runs/24_release11_clean.rst`) then gave SIGNOFF PASS
+for release 1.0 and for ECO 1 with every own check of both passing, in one
+command. The release is tagged `v1.1`.
 
 Closed:
 

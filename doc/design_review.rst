@@ -10,7 +10,11 @@ working concrete cases through it and recomputing its budgets. Findings R1 to
 R12 come from that review, D1 to D5 from a second reading of the plan, and
 C1 from a reading of the RTL behind the mutants that the bench did not
 catch, and E1 from a gate-level simulation of release 1.0 from an unknown
-start. E1 is fixed in release 1.1 by ECO 1.
+start. E1 is fixed in release 1.1 by ECO 1. G1 to G8 come from a review of
+the shared Goertzel bank of release 2.0 (specification, section 6.3), made
+against the requirements and the plan only. The shared bank replaces R6's fix: one
+multiply-add serves two lanes at ``ORDER`` = 3, and the clock-stop run
+measured 38,975 sample cycles.
 The table below gives each failing case, the rule the design now follows and
 the test or run that covers it. The covering column names what exercises the
 case, not a result, and a case marked open is not yet settled by the design.
@@ -157,6 +161,58 @@ E1    Minor     From an all-unknown start the 1.0     ECO 1 resets the accumulat
                 is not being added, and runs that
                 differ only in its start value give
                 identical traces.
+
+G1    Serious   At ORDER = 6 the clock-stop run       None in release 2.0, which is built at    Open. The clock_stop run on a copy
+                takes 65,030 sample cycles against    ORDER = 3. ORDER = 6 stays open until     of the RTL at ORDER = 6 (run 25).
+                50,000. The bank is unchanged there,  the solver (6,000 cycles) and the
+                and the release 1.1 RTL built at      measurement (7,816) are shortened. A
+                ORDER = 6 takes the same 65,030, so   third slot per lane would save 2,570
+                the miss predates the shared bank.    cycles a measurement, not enough alone.
+
+G2    Minor     The cycle budget still held release   The budget in section 7 of the            The workload run's
+                1.1's measurement at ORDER = 3 and 4  specification holds the new measurements  iteration_cycles at ORDER 3 to 6
+                (2,111 and 3,154), so a check built   and the measured iteration at every       (run 25).
+                from it would reject the measured     ORDER.
+                8,492-cycle iteration.
+
+G3    Serious   The outline and the 61.8% starting    The outline is derived again from the     The utilization and floorplan
+                utilization rest on the release 1.1   release 2.0 synthesis with scan flip-     checks on the new layout.
+                netlist. With 46,225 fewer bank       flops (specification, section 13.1).
+                cells the old outline would start at
+                about 54%, against the 62% of the
+                requirements.
+
+G4    Minor     A stop requested early in CAPTURE     The specification gives the worst case    The clock_stop run, whose stop
+                cannot be taken at the end of         as CAPTURE with MEASURE. The design is    request in the first cycles of a
+                CAPTURE_END, where the synchronized   unchanged.                                capture waits for it.
+                cap_done is still 1, so it waits
+                through MEASURE as well, up to 6,789
+                cycles at ORDER = 3, longer than the
+                one step that the specification
+                gave.
+
+G5    Minor     The pass counter ranges were not      The ranges are given in section 6.3.2.    The measurement unit testbench at
+                given. At ORDER = 6 the last bin is   The step counter has 10 bits and the      ORDER = 6, which compares every
+                added in step 516, and a counter      phase counter 3.                          bin with the model.
+                that ended at 515 would lose it. The
+                phase now reaches 5 and needs 3
+                bits.
+
+G6    Minor     A CORDIC start and an abort in one    Abort takes priority and no CORDIC start  Reading of hdc_goertzel_bank,
+                cycle: a rotation left running        is issued in an abort cycle. The CORDIC   hdc_cordic and hdc_cal_ctrl. No
+                behind a closed gate keeps busy at    takes its angle and quadrant at start.    run places an abort on the first
+                1, and a result mapped with a later   Its busy is not part of the stop          cycle of a pass.
+                angle would be wrong.                 handshake. Written in section 6.3.3.
+
+G7    Minor     The entry cycle of a recurrence,      The entry cycle is (n + 1) C + w for      Documentation only.
+                written as (n + 1) C + w - s C, put   every slot.
+                both slots in the same cycles and
+                used p4 before it was formed.
+
+G8    Minor     Placeholders in the option table,     Corrected in sections 1 and 6.3.          Documentation only.
+                eight engines listed where ORDER = 3
+                has four, undefined terms and wrong
+                cross references.
 ====  ========  ====================================  ========================================  ==================================
 
 2 Results

@@ -32,7 +32,7 @@ Evaluator            hdc_evaluator, 8 x hdc_eval_lane    smp    Horner evaluatio
 Capture              hdc_capture_wr, hdc_capture_rd      smp,   512-cycle capture into seven macros, read-back
                                                          cal
 Goertzel bank        hdc_goertzel_bank,                  cal    Bins of the residual and of each raw-sample power
-                     8 x hdc_goertzel_engine
+                     4 or 8 x hdc_goertzel_engine
 CORDIC               hdc_cordic                          cal    cos and sin of each harmonic angle
 Normal equations     hdc_normal_eq                       cal    Per-phase normal-equation terms
 Solver               hdc_solver                          cal    LDL\ :sup:`T` solve, damped update into staging bank
@@ -415,11 +415,10 @@ K = sat_18(2 COS).
 6.3 Goertzel bank
 -----------------
 
-Engine l of hdc_goertzel_bank serves lane l, which is phase l of the
-converter. There is one pass per harmonic h. In every pass each engine runs
-``ORDER`` recurrences r = 0 to ``ORDER`` - 1 over the 512 samples n of the
-capture. The recurrence inputs are the corrected sample (v\ :sub:`0` = Y) and
-the raw-sample powers (v\ :sub:`r` = p\ :sub:`r+1` for r >= 1)::
+There is one pass per harmonic h. In every pass each lane runs ``ORDER``
+recurrences r = 0 to ``ORDER`` - 1 over the 512 samples n of the capture.
+The recurrence inputs are the corrected sample (v\ :sub:`0` = Y) and the
+raw-sample powers (v\ :sub:`r` = p\ :sub:`r+1` for r >= 1)::
 
     p_2 = sat_16(rnd(X * X, 7))
     p_k = sat_16(rnd(p_(k-1) * X, 11))           k = 3 .. ORDER
@@ -430,43 +429,138 @@ the raw-sample powers (v\ :sub:`r` = p\ :sub:`r+1` for r >= 1)::
     re  = sat_32(s1 - rnd(COS * s2, 16))
     im  = sat_32(rnd(SIN * s2, 16))
 
-Every engine has two recurrence slots, each with one 18 x 36 multiplier for
-the K s1 product. With C = ceil(``ORDER`` / 2), slot 0 runs recurrences 0 to
-C - 1 and slot 1 the others. Recurrence r of sample n enters its multiplier
-at pass cycle (n + 1) C + r. The product is registered, the next cycle adds
-4 v and subtracts s2, and the result returns to the multiplier C cycles later
-through a ring of C - 1 state registers. The loop therefore has C cycles per
-step.
+6.3.1 Sharing
+~~~~~~~~~~~~~
 
-The capture is read at pass cycle n C and the sample registers load at
-n C + 2. Powers p\ :sub:`2` to p\ :sub:`C+1` are formed by one 16 x 12
-multiplier, one per cycle from n C + 3, and the remaining powers by a second
-multiplier from a copy of the sample taken at n C + C + 2. p\ :sub:`2` is
-formed as rnd(16 X X, 11), which equals rnd(X X, 7), so both multipliers share
-one rounding and saturation path.
+The recurrences are run by slots. A slot has one 18 x 36 multiplier for the
+K s1, COS s2 and SIN s2 products and takes one recurrence per cycle. An
+engine (hdc_goertzel_engine) serves L lanes with S slots and one or two
+16 x 12 multipliers for the powers. Its W = L ``ORDER`` recurrences are
+numbered w = l ``ORDER`` + r over its lanes l, and slot s runs
+w = s C to (s + 1) C - 1, with C = ceil(W / S) cycles per sample. Engine e
+serves lanes e L to e L + L - 1. The degree of sharing follows ``ORDER`` as
+given in the table below.
+
+=========  =====  =====  =======  ==  ======================  =====================
+``ORDER``  L      S      Engines  C   18 x 36 multipliers     16 x 12 multipliers
+=========  =====  =====  =======  ==  ======================  =====================
+3          2      1      4        6   4                       4
+4          1      1      8        4   8                       8
+5          1      2      8        3   16                      16
+6          1      2      8        3   16                      16
+=========  =====  =====  =======  ==  ======================  =====================
+
+The target at ``ORDER`` = 3 is at most 37,000 cells, half of the release 1.1
+bank. The options that were weighed are listed in the table below, with the
+cells of hdc_goertzel_bank at synthesis (``make synth``, release 2.0 RTL,
+option B from a copy built with L = 1) and the measurement in calibration
+cycles.
+
+======  =============================================  ==========  ===========
+Option  Structure                                      Cells       Measurement
+======  =============================================  ==========  ===========
+A       one lane per engine, two slots (release 1.1)   74,494      2,111
+B       one lane per engine, one slot                  46,393      3,139
+C       two lanes per engine, one slot (release 2.0)   28,269      6,229
+D       as A, with multiples of K formed once per      not built   2,111
+        pass for all engines
+======  =============================================  ==========  ===========
+
+Option D keeps 16 multipliers and removes only about a third of each one's
+partial products, so it cannot reach half of option A. Option B misses the
+target. Option C meets it and keeps the iteration and the clock-stop run
+within their limits, as given in the table below.
+
+At ``ORDER`` = 5 and 6 one slot per lane would make the measurement 4,112
+and 7,710 cycles longer. At ``ORDER`` = 5 the clock-stop run already takes
+49,211 sample cycles, and at ``ORDER`` = 6 the iteration would exceed 18,000,
+so those orders keep two slots per lane. The iteration and the clock-stop run
+at each ``ORDER`` are given in the table below, from the workload and
+clock_stop runs of the top-level testbench on copies of the RTL built at each
+``ORDER`` (run 25).
+
+=========  ==========  ===========  ===============  ===============
+``ORDER``  Iteration   Clock-stop   Iteration, 1.1   Clock-stop, 1.1
+=========  ==========  ===========  ===============  ===============
+3          8,492       38,975       4,376            18,396
+4          9,880       43,128       not run          not run
+5          11,822      49,211       11,822           49,198
+6          15,888      65,030       15,888           65,030
+=========  ==========  ===========  ===============  ===============
+
+The limits are 18,000 calibration cycles and 50,000 sample cycles. At
+``ORDER`` = 6 the clock-stop run exceeds its limit by 30%, with the bank
+unchanged from release 1.1, which exceeds it by the same amount. There the
+solver's 6,000 cycles and a measurement of 7,816 fill most of each iteration,
+so ``ORDER`` = 6 is not legal until both are shortened (Taimen-HDC design
+review, finding G1).
+
+6.3.2 Schedule
+~~~~~~~~~~~~~~
+
+Recurrence w of sample n enters its slot's multiplier at pass cycle
+(n + 1) C + w, so slot 1 runs one step behind slot 0. The product is
+registered, the next cycle adds 4 v and subtracts s2, and the result returns
+to the multiplier C cycles later through a ring of C - 1 state registers. The
+loop therefore has C cycles per step.
+
+The capture is read at pass cycle n C, all seven macros at the same address
+n, with n rising from 0 to 511 once in every pass. The sample registers of
+every lane load at n C + 2. With one slot, one 16 x 12 multiplier forms the
+L (``ORDER`` - 1) powers of the engine's lanes, one per cycle from n C + 3,
+lane by lane with k rising. Since that chain is shorter than C, every power
+of sample n is ready before its recurrence needs it and is replaced only
+after it. The corrected sample of lane 0 of an engine is used before the next
+sample loads. The other lanes' corrected samples are used after it, so they
+are copied with the last power of the chain, which also serves sample 511,
+after which no sample loads. With two slots, powers p\ :sub:`2` to
+p\ :sub:`C+1` are formed by one multiplier, one per cycle from n C + 3, and
+the remaining powers by a second multiplier from a copy of the sample taken
+at n C + C + 2. p\ :sub:`2` is formed as rnd(16 X X, 11), which equals
+rnd(X X, 7), so one rounding and saturation path serves every power.
 
 After sample 511 every recurrence makes two more trips around its ring, the
-first for re and the second for im, on the same multiplier. The bins leave the
-slots at pass cycles 514 C + 1 + r into a shift buffer of ``ORDER`` words per
-engine. During the first 8 ``ORDER`` cycles of the next pass the buffers
-shift through engine 0 into the bins memory, lane by lane with r ascending.
-After the last pass the same unload runs alone. The CORDIC for harmonic h + 1
-is started at the beginning of pass h, and its result is taken into K, COS
-and SIN at the beginning of pass h + 1.
+first for re and the second for im, on the same multiplier. The bins leave
+the slots into a shift buffer of W words per engine, in the order of w.
+During the first 8 ``ORDER`` cycles of the next pass the buffers shift
+through engine 0 into the bins memory, lane by lane with r ascending. After
+the last pass the same unload runs alone. The CORDIC for harmonic h + 1 is
+started at the beginning of pass h, and its result is taken into K, COS and
+SIN at the beginning of pass h + 1.
 
-A pass takes 514 C + ``ORDER`` + 1 cycles. A measurement adds 21 cycles for
-the first CORDIC result, the unload after the last pass and two cycles of
-hand-over. The cycles from start to done, as measured in the unit testbench,
-are given in the table below.
+A pass takes 514 C + W + 1 cycles. Its step counter runs from 0 to
+514 + floor(W / C) (516 at ``ORDER`` = 6, 10 bits) and its phase counter from
+0 to C - 1 (3 bits). A measurement adds 21 cycles for the
+first CORDIC result, 8 ``ORDER`` for the unload after the last pass and two
+cycles of hand-over. The cycles from start to done, as measured in the unit
+testbench, are given in the table below, with those of release 1.1.
 
-=========  =====  ===========  ===========
-``ORDER``  C      Pass         Measurement
-=========  =====  ===========  ===========
-3          2      1,032        2,111
-4          2      1,033        3,154
-5          3      1,548        6,255
-6          3      1,549        7,816
-=========  =====  ===========  ===========
+=========  ==  ======  ===========  ===============
+``ORDER``  C   Pass    Measurement  Release 1.1
+=========  ==  ======  ===========  ===============
+3          6   3,091   6,229        2,111
+4          4   2,061   6,238        3,154
+5          3   1,548   6,255        6,255
+6          3   1,549   7,816        7,816
+=========  ==  ======  ===========  ===============
+
+6.3.3 Aborts and restarts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An abort (section 11) returns the pass sequence to idle and clears the read
+delay, the power chain and the COS, SIN and select controls of the adding
+stage in every engine in the same cycle, so no power, bin or bins-memory
+write of the aborted pass follows it. Abort takes priority over a start of
+the bank and over the CORDIC start of a pass, and no CORDIC start is issued
+in an abort cycle. The CORDIC takes its angle and quadrant at start, so a
+result that it holds is never mapped with a later angle. The CORDIC has no
+abort, and a rotation cut off by its closed clock gate leaves busy at 1 until
+the next start. Its busy does not take part in the stop handshake of section
+12.
+Ring states, sample registers, powers and bin buffers are datapath and keep
+their values. A new start clears the states of every recurrence at its first
+step, and every bin is written by its own pass before it is unloaded, so none
+of those values reaches the bins memory.
 
 6.4 Normal equations
 --------------------
@@ -629,18 +723,20 @@ and covers the cycles of start and abort.
 An iteration must take fewer than 18,000 calibration cycles. The table below
 gives the budget in calibration cycles. Measure, normal equations and solver
 are the unit testbench counts of section 6. The other steps (snapshot 10,
-capture 560, commit 10) are planned.
+capture 560, commit 10) are planned. The last column is the whole iteration
+as the workload run measures it (iteration_cycles), at each ``ORDER`` (run 25).
 
-=========  =======  ======  ======  =====  ======
-``ORDER``  Measure  Normal  Solver  Other  Total
-=========  =======  ======  ======  =====  ======
-3            2,111     168   1,632    580   4,491
-4            3,154     440   2,736    580   6,910
-5            6,255     904   4,200    580  11,939
-6            7,816   1,608   6,000    580  16,004
-=========  =======  ======  ======  =====  ======
+=========  =======  ======  ======  =====  ======  ========
+``ORDER``  Measure  Normal  Solver  Other  Total   Measured
+=========  =======  ======  ======  =====  ======  ========
+3            6,229     168   1,632    580   8,609     8,492
+4            6,238     440   2,736    580   9,994     9,880
+5            6,255     904   4,200    580  11,939    11,822
+6            7,816   1,608   6,000    580  16,004    15,888
+=========  =======  ======  ======  =====  ======  ========
 
-The workload run measures the whole iteration (iteration_cycles).
+The capture takes 512 sample cycles, about 410 calibration cycles, so the
+planned 560 leaves about 117 cycles of margin in every measured iteration.
 
 
 8 Memories
@@ -1018,8 +1114,10 @@ cal_stop_req and cal_stop_ack are asynchronous levels.
    next step.
 
 A commit, snapshot or capture in progress therefore completes before the
-acknowledge. The worst-case time from request to acknowledge is one step,
-the longest being MEASURE (7,816 calibration cycles at ``ORDER`` = 6).
+acknowledge. The end of CAPTURE_END is never a stop point, because the
+synchronized cap_done is still 1 there. The worst-case time from request to
+acknowledge is therefore CAPTURE with MEASURE, about 560 + 6,229 calibration
+cycles at ``ORDER`` = 3 and 560 + 7,816 at ``ORDER`` = 6.
 A sample reset or clock stop during the pause is held by its flag and acted on
 at step 5. A calibration reset clears cal_stop_ack. It needs cal_clk running
 (section 10.3), and if cal_stop_req is still 1 after its release the

@@ -30,8 +30,16 @@ module hdc_goertzel_bank #(
   output logic [63:0]  bin_wr_data
 );
 
-  localparam int CYCLES   = (ORDER + 1) / 2;
-  localparam int LAST     = 514 * CYCLES + ORDER;
+  // Sharing by ORDER: two lanes to one slot at 3, one lane to one slot at 4,
+  // and one lane to two slots at 5 and 6, where one slot per lane would make
+  // the clock-stop run too long
+  localparam int LANES    = (ORDER == 3) ? 2 : 1;
+  localparam int SLOTS    = (ORDER >= 5) ? 2 : 1;
+  localparam int ENGINES  = 8 / LANES;
+  localparam int WORDS    = LANES * ORDER;
+  localparam int PRODUCTS = LANES * (ORDER - 1);
+  localparam int CYCLES   = (WORDS + SLOTS - 1) / SLOTS;
+  localparam int LAST     = 514 * CYCLES + WORDS;
   localparam int LAST_STEP  = LAST / CYCLES;
   localparam int LAST_PHASE = LAST % CYCLES;
 
@@ -49,14 +57,14 @@ module hdc_goertzel_bank #(
   logic [2:0] harmonic;
   logic       tail;
   logic [9:0] step;
-  logic [1:0] phase;
+  logic [2:0] phase;
   logic [8:0] angle;
   logic       pass_start;
   logic       pass_end;
   logic       unload_last;
 
-  assign pass_start = (state == PASS) && (step == 10'd0) && (phase == 2'd0);
-  assign pass_end   = (state == PASS) && (step == 10'(LAST_STEP)) && (phase == 2'(LAST_PHASE));
+  assign pass_start = (state == PASS) && (step == 10'd0) && (phase == 3'd0);
+  assign pass_end   = (state == PASS) && (step == 10'(LAST_STEP)) && (phase == 3'(LAST_PHASE));
 
   // The CORDIC result of the first harmonic is awaited once; later ones are
   // ready long before their pass starts.
@@ -66,7 +74,7 @@ module hdc_goertzel_bank #(
       harmonic     <= 3'd2;
       tail         <= 1'b0;
       step         <= 10'd0;
-      phase        <= 2'd0;
+      phase        <= 3'd0;
       angle        <= 9'd0;
       cordic_start <= 1'b0;
       cordic_angle <= 9'd0;
@@ -95,15 +103,15 @@ module hdc_goertzel_bank #(
             if (cordic_done) begin
               state <= PASS;
               step  <= 10'd0;
-              phase <= 2'd0;
+              phase <= 3'd0;
             end
           end
           default: begin
-            if (phase == 2'(CYCLES - 1)) begin
-              phase <= 2'd0;
+            if (phase == 3'(CYCLES - 1)) begin
+              phase <= 3'd0;
               step  <= step + 10'd1;
             end else begin
-              phase <= phase + 2'd1;
+              phase <= phase + 3'd1;
             end
             if (pass_start && !tail && harmonic != 3'(ORDER)) begin
               cordic_start <= 1'b1;
@@ -112,7 +120,7 @@ module hdc_goertzel_bank #(
             end
             if (pass_end) begin
               step     <= 10'd0;
-              phase    <= 2'd0;
+              phase    <= 3'd0;
               harmonic <= harmonic + 3'd1;
               tail     <= (harmonic == 3'(ORDER));
             end
@@ -135,43 +143,43 @@ module hdc_goertzel_bank #(
   // with n = 512 for the cosine and n = 513 for the sine product. The
   // schedule registers are one cycle behind the step and phase counters.
   logic             running;
-  logic             slot1_valid;
-  logic [ORDER-1:0] phase_select;
-  logic [ORDER-1:0] slot_phase_select;
-  logic [1:0]       first_next;
-  logic [1:0]       cos_next;
-  logic [1:0]       sin_next;
+  logic [WORDS-1:0] phase_select;
+  logic [WORDS-1:0] slot_phase_select;
+  logic [SLOTS-1:0] first_next;
+  logic [SLOTS-1:0] cos_next;
+  logic [SLOTS-1:0] sin_next;
   logic             coef_load;
   logic [17:0]      k_next;
 
-  assign running     = (state == PASS) && !tail && !abort;
-  assign slot1_valid = (32'(phase) + CYCLES < ORDER);
+  assign running = (state == PASS) && !tail && !abort;
 
   always_comb begin
-    slot_phase_select = '0;
-    for (int r = 0; r < ORDER; r++) begin
-      if (r < CYCLES) begin
-        slot_phase_select[r] = (32'(phase) == r);
-      end else begin
-        slot_phase_select[r] = (32'(phase) == r - CYCLES);
-      end
+    for (int w = 0; w < WORDS; w++) begin
+      slot_phase_select[w] = (32'(phase) == w % CYCLES);
     end
     phase_select = running ? slot_phase_select : '0;
   end
 
+  // Slot 1 runs one step behind slot 0, and only in the phases that it has
   assign first_next[0] = running && (step == 10'd1);
   assign cos_next[0]   = running && (step == 10'd513);
   assign sin_next[0]   = running && (step == 10'd514);
-  assign first_next[1] = running && slot1_valid && (step == 10'd2);
-  assign cos_next[1]   = running && slot1_valid && (step == 10'd514);
-  assign sin_next[1]   = running && slot1_valid && (step == 10'd515);
+
+  if (SLOTS == 2) begin : g_slot1_schedule
+    logic slot1_valid;
+
+    assign slot1_valid   = (32'(phase) + CYCLES < WORDS);
+    assign first_next[1] = running && slot1_valid && (step == 10'd2);
+    assign cos_next[1]   = running && slot1_valid && (step == 10'd514);
+    assign sin_next[1]   = running && slot1_valid && (step == 10'd515);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cap_rd_enable <= 1'b0;
       cap_rd_addr   <= 9'd0;
     end else begin
-      cap_rd_enable <= running && (phase == 2'd0) && (step < 10'd512);
+      cap_rd_enable <= running && (phase == 3'd0) && (step < 10'd512);
       cap_rd_addr   <= step[8:0];
     end
   end
@@ -242,23 +250,23 @@ module hdc_goertzel_bank #(
   // Engines
   // --------------------------------------------------------------------------
 
-  logic [63:0] bin_chain [9];
+  logic [63:0] bin_chain [ENGINES+1];
 
-  assign bin_chain[8] = '0;
+  assign bin_chain[ENGINES] = '0;
   assign bin_wr_data  = bin_chain[0];
 
   // Each engine keeps its own copy of the schedule and pass coefficients, so
   // that no register drives multipliers across the whole band.
-  for (genvar l = 0; l < 8; l++) begin : g_engine
-    logic [1:0]       read_delay;
-    logic [ORDER:2]   power_load;
-    logic [1:0]       stage_a_first;
-    logic [1:0]       stage_a_cos;
-    logic [1:0]       stage_a_sin;
-    logic [1:0]       stage_b_cos;
-    logic [1:0]       stage_b_sin;
-    logic [ORDER-1:0] stage_a_select;
-    logic [ORDER-1:0] stage_b_select;
+  for (genvar e = 0; e < ENGINES; e++) begin : g_engine
+    logic [1:0]          read_delay;
+    logic [PRODUCTS-1:0] power_load;
+    logic [SLOTS-1:0]    stage_a_first;
+    logic [SLOTS-1:0]    stage_a_cos;
+    logic [SLOTS-1:0]    stage_a_sin;
+    logic [SLOTS-1:0]    stage_b_cos;
+    logic [SLOTS-1:0]    stage_b_sin;
+    logic [WORDS-1:0]    stage_a_select;
+    logic [WORDS-1:0]    stage_b_select;
     logic             bin_shift;
     logic [17:0]      coef_k;
     logic [17:0]      coef_cos;
@@ -268,23 +276,23 @@ module hdc_goertzel_bank #(
       if (!rst_n) begin
         read_delay     <= 2'd0;
         power_load     <= '0;
-        stage_a_first  <= 2'b00;
-        stage_a_cos    <= 2'b00;
-        stage_a_sin    <= 2'b00;
+        stage_a_first  <= '0;
+        stage_a_cos    <= '0;
+        stage_a_sin    <= '0;
         stage_a_select <= '0;
-        stage_b_cos    <= 2'b00;
-        stage_b_sin    <= 2'b00;
+        stage_b_cos    <= '0;
+        stage_b_sin    <= '0;
         stage_b_select <= '0;
         bin_shift      <= 1'b0;
       end else begin
         read_delay     <= abort ? 2'd0 : {read_delay[0], cap_rd_enable};
-        power_load     <= abort ? '0 : {power_load[ORDER-1:2], read_delay[1]};
+        power_load     <= abort ? '0 : PRODUCTS'({power_load, read_delay[1]});
         stage_a_first  <= first_next;
         stage_a_cos    <= cos_next;
         stage_a_sin    <= sin_next;
         stage_a_select <= phase_select;
-        stage_b_cos    <= abort ? 2'b00 : stage_a_cos;
-        stage_b_sin    <= abort ? 2'b00 : stage_a_sin;
+        stage_b_cos    <= abort ? '0 : stage_a_cos;
+        stage_b_sin    <= abort ? '0 : stage_a_sin;
         stage_b_select <= abort ? '0 : stage_a_select;
         bin_shift      <= unload_next;
       end
@@ -299,11 +307,13 @@ module hdc_goertzel_bank #(
     end
 
     hdc_goertzel_engine #(
-      .ORDER (ORDER)
+      .ORDER (ORDER),
+      .LANES (LANES),
+      .SLOTS (SLOTS)
     ) u_engine (
       .clk            (clk),
-      .sample_raw     (cap_rd_raw[12*l +: 12]),
-      .sample_cor     (cap_rd_cor[16*l +: 16]),
+      .sample_raw     (cap_rd_raw[12*LANES*e +: 12*LANES]),
+      .sample_cor     (cap_rd_cor[16*LANES*e +: 16*LANES]),
       .sample_load    (read_delay[1]),
       .power_load     (power_load),
       .coef_k         (coef_k),
@@ -316,8 +326,8 @@ module hdc_goertzel_bank #(
       .stage_b_sin    (stage_b_sin),
       .stage_b_select (stage_b_select),
       .bin_shift      (bin_shift),
-      .bin_in         (bin_chain[l+1]),
-      .bin_out        (bin_chain[l])
+      .bin_in         (bin_chain[e+1]),
+      .bin_out        (bin_chain[e])
     );
   end
 

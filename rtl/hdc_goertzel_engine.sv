@@ -1,55 +1,65 @@
 // ============================================================================
-// hdc_goertzel_engine.sv  Goertzel recurrences and powers of one lane
+// hdc_goertzel_engine.sv  Goertzel recurrences and powers of its lanes
 // ============================================================================
 
 module hdc_goertzel_engine #(
-  parameter int ORDER = 5
+  parameter int ORDER = 5,
+  parameter int LANES = 1,
+  parameter int SLOTS = 2
 ) (
-  input  logic                  clk,
+  input  logic                      clk,
 
-  input  logic [11:0]           sample_raw,
-  input  logic [15:0]           sample_cor,
-  input  logic                  sample_load,
-  input  logic [ORDER:2]        power_load,
+  input  logic [12*LANES-1:0]       sample_raw,
+  input  logic [16*LANES-1:0]       sample_cor,
+  input  logic                      sample_load,
+  input  logic [LANES*(ORDER-1)-1:0] power_load,
 
-  input  logic [17:0]           coef_k,
-  input  logic [17:0]           coef_cos,
-  input  logic [17:0]           coef_sin,
+  input  logic [17:0]               coef_k,
+  input  logic [17:0]               coef_cos,
+  input  logic [17:0]               coef_sin,
 
-  input  logic [1:0]            stage_a_first,
-  input  logic [1:0]            stage_a_cos,
-  input  logic [1:0]            stage_a_sin,
-  input  logic [1:0]            stage_b_cos,
-  input  logic [1:0]            stage_b_sin,
-  input  logic [ORDER-1:0]      stage_b_select,
+  input  logic [SLOTS-1:0]          stage_a_first,
+  input  logic [SLOTS-1:0]          stage_a_cos,
+  input  logic [SLOTS-1:0]          stage_a_sin,
+  input  logic [SLOTS-1:0]          stage_b_cos,
+  input  logic [SLOTS-1:0]          stage_b_sin,
+  input  logic [LANES*ORDER-1:0]    stage_b_select,
 
-  input  logic                  bin_shift,
-  input  logic [63:0]           bin_in,
-  output logic [63:0]           bin_out
+  input  logic                      bin_shift,
+  input  logic [63:0]               bin_in,
+  output logic [63:0]               bin_out
 );
 
-  // Recurrences r < CYCLES run in slot 0, the others in slot 1
-  localparam int CYCLES = (ORDER + 1) / 2;
+  // Recurrences, as lane * ORDER + r, and the cycles of one step
+  localparam int WORDS    = LANES * ORDER;
+  localparam int PRODUCTS = LANES * (ORDER - 1);
+  localparam int CYCLES   = (WORDS + SLOTS - 1) / SLOTS;
 
   // --------------------------------------------------------------------------
   // Sample registers
   // --------------------------------------------------------------------------
 
-  logic signed [11:0] x;
-  logic signed [11:0] x_late;
-  logic signed [15:0] y;
+  logic signed [11:0] x      [LANES];
+  logic signed [15:0] y      [LANES];
+  logic signed [15:0] y_late [LANES];
 
   always_ff @(posedge clk) begin
     if (sample_load) begin
-      x <= sample_raw;
-      y <= sample_cor;
+      for (int lane = 0; lane < LANES; lane++) begin
+        x[lane] <= sample_raw[12*lane +: 12];
+        y[lane] <= sample_cor[16*lane +: 16];
+      end
     end
   end
 
-  // The late powers of a sample are formed after the next sample is loaded
+  // Lanes after the first use their corrected sample after the next sample
+  // loads, and the last sample of a pass has no next one, so the copy is
+  // taken with the last power
   always_ff @(posedge clk) begin
-    if (power_load[CYCLES+1]) begin
-      x_late <= x;
+    if (power_load[PRODUCTS-1]) begin
+      for (int lane = 1; lane < LANES; lane++) begin
+        y_late[lane] <= y[lane];
+      end
     end
   end
 
@@ -59,11 +69,7 @@ module hdc_goertzel_engine #(
 
   // p_2 is formed as rnd(16 x * x, 11), which equals rnd(x * x, 7), so one
   // rounding path serves every power.
-  logic signed [15:0] power [ORDER:2];
-  logic signed [15:0] early_operand;
-  logic signed [15:0] early_power;
-  logic signed [15:0] late_operand;
-  logic signed [15:0] late_power;
+  logic signed [15:0] power [LANES][ORDER:2];
 
   function automatic logic signed [15:0] scale_power(
     input logic signed [15:0] operand,
@@ -82,35 +88,103 @@ module hdc_goertzel_engine #(
     end
   endfunction
 
-  always_comb begin
-    early_operand = {x, 4'd0};
-    for (int k = 3; k <= ORDER && k <= CYCLES + 1; k++) begin
-      if (power_load[k]) begin
-        early_operand = power[k-1];
-      end
-    end
-  end
+  if (SLOTS == 1) begin : g_one_multiplier
 
-  always_comb begin
-    late_operand = '0;
-    for (int k = CYCLES + 2; k <= ORDER; k++) begin
-      if (power_load[k]) begin
-        late_operand = power[k-1];
-      end
-    end
-  end
+    // Every power of every lane in turn, p_2 of lane 0 first
+    logic signed [15:0] operand;
+    logic signed [11:0] sample;
+    logic signed [15:0] result;
 
-  assign early_power = scale_power(early_operand, x);
-  assign late_power  = scale_power(late_operand, x_late);
-
-  always_ff @(posedge clk) begin
-    for (int k = 2; k <= ORDER; k++) begin
-      if (power_load[k]) begin
-        if (k <= CYCLES + 1) begin
-          power[k] <= early_power;
-        end else begin
-          power[k] <= late_power;
+    always_comb begin
+      operand = {x[0], 4'd0};
+      sample  = x[0];
+      for (int j = 0; j < PRODUCTS; j++) begin
+        if (power_load[j]) begin
+          sample = x[j / (ORDER - 1)];
+          if (j % (ORDER - 1) == 0) begin
+            operand = {x[j / (ORDER - 1)], 4'd0};
+          end else begin
+            operand = power[j / (ORDER - 1)][j % (ORDER - 1) + 1];
+          end
         end
+      end
+    end
+
+    assign result = scale_power(operand, sample);
+
+    always_ff @(posedge clk) begin
+      for (int j = 0; j < PRODUCTS; j++) begin
+        if (power_load[j]) begin
+          power[j / (ORDER - 1)][j % (ORDER - 1) + 2] <= result;
+        end
+      end
+    end
+
+  end else begin : g_two_multipliers
+
+    // One lane. The late powers of a sample are formed after the next sample
+    // is loaded, from a copy of it.
+    logic signed [11:0] x_late;
+    logic signed [15:0] early_operand;
+    logic signed [15:0] early_power;
+    logic signed [15:0] late_operand;
+    logic signed [15:0] late_power;
+
+    always_ff @(posedge clk) begin
+      if (power_load[CYCLES-1]) begin
+        x_late <= x[0];
+      end
+    end
+
+    always_comb begin
+      early_operand = {x[0], 4'd0};
+      for (int k = 3; k <= ORDER && k <= CYCLES + 1; k++) begin
+        if (power_load[k-2]) begin
+          early_operand = power[0][k-1];
+        end
+      end
+    end
+
+    always_comb begin
+      late_operand = '0;
+      for (int k = CYCLES + 2; k <= ORDER; k++) begin
+        if (power_load[k-2]) begin
+          late_operand = power[0][k-1];
+        end
+      end
+    end
+
+    assign early_power = scale_power(early_operand, x[0]);
+    assign late_power  = scale_power(late_operand, x_late);
+
+    always_ff @(posedge clk) begin
+      for (int k = 2; k <= ORDER; k++) begin
+        if (power_load[k-2]) begin
+          if (k <= CYCLES + 1) begin
+            power[0][k] <= early_power;
+          end else begin
+            power[0][k] <= late_power;
+          end
+        end
+      end
+    end
+
+  end
+
+  // --------------------------------------------------------------------------
+  // Recurrence inputs
+  // --------------------------------------------------------------------------
+
+  logic signed [15:0] word_input [WORDS];
+
+  always_comb begin
+    for (int w = 0; w < WORDS; w++) begin
+      if (w % ORDER != 0) begin
+        word_input[w] = power[w / ORDER][w % ORDER + 1];
+      end else if (w == 0) begin
+        word_input[w] = y[0];
+      end else begin
+        word_input[w] = y_late[w / ORDER];
       end
     end
   end
@@ -119,9 +193,9 @@ module hdc_goertzel_engine #(
   // Recurrence slots
   // --------------------------------------------------------------------------
 
-  logic [63:0] slot_word [2];
+  logic [63:0] slot_word [SLOTS];
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
 
     logic signed [35:0] ring_s1 [1:CYCLES-1];
     logic signed [35:0] ring_s2 [1:CYCLES-1];
@@ -169,17 +243,13 @@ module hdc_goertzel_engine #(
     // The slot's last recurrence needs no select: the sum of a cycle with
     // no select is never kept, because the pass clears the states at its
     // first step and the bins come only from selected recurrences
-    localparam int LAST = ((ORDER < (slot + 1) * CYCLES) ? ORDER : (slot + 1) * CYCLES) - 1;
+    localparam int LAST = ((WORDS < (slot + 1) * CYCLES) ? WORDS : (slot + 1) * CYCLES) - 1;
 
     always_comb begin
-      v = power[LAST+1];
-      for (int r = slot * CYCLES; r < LAST; r++) begin
-        if (stage_b_select[r]) begin
-          if (r == 0) begin
-            v = y;
-          end else begin
-            v = power[r+1];
-          end
+      v = word_input[LAST];
+      for (int w = slot * CYCLES; w < LAST; w++) begin
+        if (stage_b_select[w]) begin
+          v = word_input[w];
         end
       end
     end
@@ -234,25 +304,27 @@ module hdc_goertzel_engine #(
   // Bin buffer
   // --------------------------------------------------------------------------
 
-  logic [63:0] bin_buffer [ORDER];
+  logic [63:0] bin_buffer [WORDS];
   logic [63:0] bin_next;
+  logic        bin_write;
 
   always_comb begin
-    if (stage_b_sin[0]) begin
-      bin_next = slot_word[0];
-    end else if (stage_b_sin[1]) begin
-      bin_next = slot_word[1];
-    end else begin
-      bin_next = bin_in;
+    bin_next  = bin_in;
+    bin_write = bin_shift;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (stage_b_sin[slot]) begin
+        bin_next  = slot_word[slot];
+        bin_write = 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (bin_shift | stage_b_sin[0] | stage_b_sin[1]) begin
-      for (int i = 0; i < ORDER - 1; i++) begin
+    if (bin_write) begin
+      for (int i = 0; i < WORDS - 1; i++) begin
         bin_buffer[i] <= bin_buffer[i+1];
       end
-      bin_buffer[ORDER-1] <= bin_next;
+      bin_buffer[WORDS-1] <= bin_next;
     end
   end
 

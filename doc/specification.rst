@@ -661,7 +661,13 @@ normalization, two multiply stages, three add stages). A new operation issues
 every three cycles, which keeps an accumulation chain in step, and waits while
 an older operation in the first five stages writes one of its sources. The
 reciprocal uses the restoring divider, one quotient bit a cycle, after the
-pipeline has drained. The update takes five cycles per coefficient. The
+pipeline has drained. Release 1.1 had a 32 x 16 multiplier in each multiply
+stage. Since issues are three cycles apart, the two stages never hold an
+operation at once, and release 2.0 lets them share one multiplier, which took
+the solver from 13,927 to 12,004 cells at synthesis with the same cycles. The
+term normalizer and the sum normalizer are not shared, because an operation
+in operand read and another in the last add stage can meet in one cycle when
+their issues are five cycles apart. The update takes five cycles per coefficient. The
 register file holds N(N+1)/2 values of L and D and N each of the reciprocals,
 the scratch vector and the solution. The cycles from start to done for eight
 phases with positive pivots, as measured in the unit testbench, are given in

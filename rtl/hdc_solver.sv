@@ -460,11 +460,21 @@ module hdc_solver #(
   logic          product_zero;
   logic [31:0]   multiplicand;
   logic [15:0]   partial_high;
+  logic [31:0]   multiply_a;
+  logic [15:0]   multiply_b;
+  logic [47:0]   multiply_result;
   logic [63:0]   full_product;
   logic [FW-1:0] product;
 
+  // Issues are at least three cycles apart, so M1 and M2 never hold an
+  // operation at once and take turns on one multiplier. partial is loaded
+  // in M2 as well, after full_product has used it.
+  assign multiply_a      = stage_valid[ST_M1+1] ? multiplicand : operand_p[31:0];
+  assign multiply_b      = stage_valid[ST_M1+1] ? partial_high : operand_q[15:0];
+  assign multiply_result = multiply_a * multiply_b;
+
   always_ff @(posedge clk) begin
-    partial          <= operand_p[31:0] * operand_q[15:0];
+    partial          <= multiply_result;
     multiplicand     <= operand_p[31:0];
     product_exponent <= operand_p[41:32] + operand_q[41:32] + 10'd31;
     product_zero     <= !operand_p[31] || !operand_q[31];
@@ -472,7 +482,7 @@ module hdc_solver #(
     partial_high     <= operand_q[31:16];
   end
 
-  assign full_product = {16'd0, partial} + ({16'd0, 48'(multiplicand) * 48'(partial_high)} << 16);
+  assign full_product = {16'd0, partial} + ({16'd0, multiply_result} << 16);
 
   always_ff @(posedge clk) begin
     if (product_zero) begin

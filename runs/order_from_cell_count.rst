@@ -48,3 +48,47 @@ at 130 nm. ``ORDER`` is now 3 by default in ``taimen_hdc`` and in the
 Makefile. The size overrun of the bank and the solver against the plan stays
 open; a smaller engine multiplier (for instance multiples of K shared by all
 engines in a pass) was not tried.
+
+Release 2.0
+===========
+
+After the Goertzel multipliers were shared (specification, section 6.3),
+the whole RTL was synthesized again at every legal ``ORDER``, with ``make
+synth ORDER=n`` (variant ``main`` at ``ORDER`` = 3, ``o4`` to ``o6`` elsewhere, THREADS
+2 to 4) at commit 1203a46. The counts by top-level instance are read from
+``cells_by_unit.csv`` as before. The iteration and the clock-stop run come
+from the workload and clock_stop runs of the top-level testbench, seed 1, on
+copies of the RTL with the default ``ORDER`` changed, in calibration and
+sample cycles (run 25).
+
+====================  ========  ========  ========  ========
+Unit                  ORDER 3   ORDER 4   ORDER 5   ORDER 6
+====================  ========  ========  ========  ========
+u_evaluator             30,063    40,831    51,393    62,229
+u_goertzel_bank         28,269    49,680    87,732    90,203
+u_solver                13,927    15,951    18,567    21,393
+u_normal_eq              6,229     6,247     6,276     6,312
+u_regs                   2,185     3,036     3,852     4,675
+u_coef_store             1,310     1,874     2,553     3,155
+u_cordic                 1,516     1,515     1,505     1,518
+u_capture_wr               807       816       814       809
+u_capture_rd               747       746       750       750
+u_cal_ctrl                 182       186       183       172
+others                     442       509       468       516
+total                   85,677   121,391   174,093   191,732
+registers               10,038    13,482    17,641    20,267
+Iteration                8,492     9,880    11,822    15,888
+Clock-stop run          38,975    43,128    49,211    65,030
+====================  ========  ========  ========  ========
+
+The bank shares two lanes to a slot at ``ORDER`` = 3, one lane to a slot at
+4, and keeps two slots per lane at 5 and 6, where its count is within 1% of
+the first synthesis. The bank at ``ORDER`` = 3 is 38% of release 1.1's, under
+the target of 37,000 cells, and the block is 64% of its size.
+
+``ORDER`` = 4 is now the legal value nearest the planned 115,000 cells
+(121,391, 6% over). ``ORDER`` stays 3 in release 2.0, because the release
+keeps the function of release 1.1 at every port. At ``ORDER`` = 6 the
+clock-stop run exceeds its 50,000-cycle limit, as the release 1.1 RTL does
+at that order (Taimen-HDC design review, finding G1), and the block is over
+the 150,000 cells that the sign-off fits on this machine at 130 nm.

@@ -375,7 +375,9 @@ module hdc_solver #(
   // --------------------------------------------------------------------------
 
   logic [FW-1:0] regs [REGS];
-  logic [FW-1:0] accumulator;
+  logic [FW-2:0] accumulator;
+  logic          accumulator_sign;
+  logic [FW-1:0] accumulator_word;
   logic [FW-1:0] read_p;
   logic [FW-1:0] read_q;
   logic [4:0]    read_p_addr;
@@ -444,7 +446,7 @@ module hdc_solver #(
   always_ff @(posedge clk) begin
     case (stage_p_source[ST_F3])
       SRC_TERM: operand_p <= term_float;
-      SRC_ACC:  operand_p <= accumulator;
+      SRC_ACC:  operand_p <= accumulator_word;
       default:  operand_p <= read_p;
     endcase
     operand_q <= (stage_q_source[ST_F3] == SRC_ONE) ? FLOAT_ONE : read_q;
@@ -526,8 +528,8 @@ module hdc_solver #(
     end
   end
 
-  assign larger   = product_larger ? product : accumulator;
-  assign smaller  = product_larger ? accumulator : product;
+  assign larger   = product_larger ? product : accumulator_word;
+  assign smaller  = product_larger ? accumulator_word : product;
   assign distance = 11'($signed(larger[41:32]) - $signed(smaller[41:32]));
   assign aligned  = (augend_zero || addend_zero || distance >= 11'd35) ? 35'd0 : ({smaller[31:0], 3'b000} >> distance);
 
@@ -568,9 +570,22 @@ module hdc_solver #(
 
   always_ff @(posedge clk) begin
     if (stage_valid[ST_A3]) begin
-      accumulator <= result;
+      accumulator <= result[FW-2:0];
     end
   end
+
+  // The first operation of a solve adds a zero addend with this sign. It is
+  // reset so that a gate-level simulation from an unknown start does not
+  // take the whole sum as unknown.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulator_sign <= 1'b0;
+    end else if (stage_valid[ST_A3]) begin
+      accumulator_sign <= result[FW-1];
+    end
+  end
+
+  assign accumulator_word = {accumulator_sign, accumulator};
 
   // --------------------------------------------------------------------------
   // Reciprocal divider

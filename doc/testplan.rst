@@ -695,3 +695,52 @@ of the ECO's configuration with four cores proved mutants 4 and 17 and gave
 8 cores the proof of mutant 4 did not finish beside the other checks, and
 the runs failed on 25 of 30 (Taimen-HDC run records, run 23).
 
+
+8 Release 2.0
+=============
+
+Release 2.0 shares the Goertzel and solver multipliers (Taimen-HDC
+specification, sections 6.3 and 6.5) and folds ECO 1's reset of the
+accumulator's sign into the RTL. The bench is the locked bench of release
+1.1, unchanged. At ``ORDER`` = 3 every run passes except the workload run,
+as given in the table below (Taimen-HDC run records, run 25).
+
+=============  ==========  ============================================
+Run            Result      Figures
+=============  ==========  ============================================
+workload       BENCH FAIL  cor_valid low in -1 of 21,250 cycles,
+                           samples_per_cycle 8.000, latency_cycles 6,
+                           iteration_cycles 8,492
+clock_stop     BENCH PASS  reapply_cycles 20, stop_run_cycles 38,975
+other seven    BENCH PASS
+internal top   BENCH PASS  clock_stop, calibration and scan
+=============  ==========  ============================================
+
+The workload run counts sample edges at each rising edge and valid words at
+each falling edge. Its window opens at a falling edge of the sample grid, in
+the same time step as the count of valid words, and closes at an instant of
+the register clock after the second ITER_DONE. Where that instant falls in
+the second half of a sample cycle, one more valid word than edges is
+counted, although cor_valid is 1 in every cycle. Which half it falls in
+follows the length of the iterations, so the release 1.1 RTL fails the same
+way at ``ORDER`` = 6. With the window opened and closed 1 ns after a falling
+edge of the grid, in a scratch copy of the bench, every seed tried passes
+on both releases. The run stands open in ``signoff/pending`` until the
+locked bench is mended, and the design's timing is not changed to avoid it.
+
+The sign-off's coverage and mutation checks refuse to run while a bench run
+fails. On the scratch copy with the mended window they gave 97.5% of lines
+and 96.6% of branches, and the draw on the release 2.0 RTL caught 28 of 30
+over all modules and 18 of 20 in control, with mutants 3, 17, 101 and 110
+proved equivalent. The nine runs at the ports caught 25 of 30, one below the
+release bar of 26. Mutants 11, 18 and 21 are caught by the internal top
+alone. The survivors are 6 (the divider count compared with 33 with bit 2
+stuck at 0, out of reach by ``make check-solver-count``), 10 (bit 8 of one
+engine's COS copy stuck at 1), and 96 and 102 in control. Mutant 10 changes
+COS only where its bit 8 is 0, which among the bench's tones happens only at
+the third harmonic of bin 111, whose runs use MU_SHIFT = 2 and round the
+change away. No test at the ports can be added for it while the tones and
+MU_SHIFT of every run are fixed in the locked bench.
+
+``make four-state``, ``make random-starts`` and ``make accumulator-start``
+pass on the release 2.0 RTL.

@@ -106,7 +106,8 @@ proc run_check {} {
     }
     lassign [box_um [$inst getBBox]] x1 y1 x2 y2
     set centre [expr {($x1 + $x2) / 2.0}]
-    set planned [expr {$die_width * ($capture_bits * $index + $capture_bits / 2.0) / $word_bits}]
+    set planned [expr {$die_width * ($capture_bits * $index + $capture_bits / 2.0) / $word_bits
+      + [lindex $capture_shift $index]}]
     if {abs($centre - $planned) > $tolerance} {
       fail position "$name centre at x $centre, plan $planned over its lanes"
     }
@@ -186,23 +187,32 @@ proc run_check {} {
   puts "scan flip-flops: $scan"
 
   # --------------------------------------------------------------------------
-  # Channel regions
+  # Channel and capture writer regions
   # --------------------------------------------------------------------------
 
   set regions [$block getRegions]
   set channels 0
+  set writers 0
   foreach region $regions {
     set name [$region getName]
-    if {![regexp {^channel_([0-9]+)_([0-9]+)$} $name -> left right]} {
+    if {[regexp {^channel_([0-9]+)_([0-9]+)$} $name -> left right]} {
+      incr channels
+      set band $capture_band
+    } elseif {$name eq "capture_writer"} {
+      incr writers
+      set band $south_band
+    } else {
       fail region "$name is not in the plan"
       continue
     }
-    incr channels
     set boxes [lmap rect [$region getBoundaries] {box_um $rect}]
     if {[$region getRegionType] ne "EXCLUSIVE"} {
       fail region "$name is [$region getRegionType], plan EXCLUSIVE"
     }
     foreach box $boxes {
+      if {[lindex $box 1] < [lindex $band 0] || [lindex $box 3] > [lindex $band 1]} {
+        fail region "$name spans y [lindex $box 1] to [lindex $box 3], outside its band $band"
+      }
       foreach halo $halos {
         if {[overlaps $box [lindex $halo 1]]} {
           fail region "$name overlaps the halo of [lindex $halo 0]"
@@ -247,6 +257,19 @@ proc run_check {} {
   }
   if {$channels != 6} {
     fail region "$channels channel regions, plan 6"
+  }
+  if {$writers != 1} {
+    fail region "$writers capture writer regions, plan 1"
+  }
+  set loose 0
+  foreach cell $cells {
+    set inst [lindex $cell 0]
+    if {[string match u_capture_wr.* [$inst getName]] && [$inst getGroup] eq "NULL"} {
+      incr loose
+    }
+  }
+  if {$loose} {
+    fail region "$loose cells of the capture writer belong to no region"
   }
 
   # --------------------------------------------------------------------------

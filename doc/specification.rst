@@ -1141,61 +1141,43 @@ fourth when the change meets the setup window of an edge).
 13.1 Outline
 ------------
 
-The outline is about 2,880 um x 1,800 um (1.6:1). It is derived from the
-estimated content at a starting utilization of 62%, and the final outline is
-set from the measured area at RTL freeze. The cell estimate counts each scan
-flip-flop at 63.5 um\ :sup:`2` and each other cell at 9 um\ :sup:`2`, as given
-per unit in the table below.
-
-===================  =======  ======  ===================  ========
-Unit                 Cells    Flops   Area (mm\ :sup:`2`)  Band
-===================  =======  ======  ===================  ========
-Evaluator             46,000   5,200  0.697                South
-Capture                3,000     500  0.054                Channels
-Goertzel bank         38,000   7,200  0.734                North
-CORDIC                 2,000     100  0.023                North
-Normal equations       6,000     500  0.081                North
-Solver                 7,000   1,100  0.123                North
-Calibration control    2,000     200  0.029                North
-Coefficient store      2,000     600  0.051                North
-Register file          5,000   1,200  0.110                North
-Clock and reset        1,000      50  0.012                South
-Total                112,000  16,650  1.915
-===================  =======  ======  ===================  ========
-
-The macros add 7 x 0.1507 + 0.1501 + 0.0708 = 1.276 mm\ :sup:`2`. The content
-is 1.915 + 1.276 = 3.191 mm\ :sup:`2`, and at 62% it needs 5.147
-mm\ :sup:`2`. At 1.6:1 this gives 2,870 um x 1,794 um, rounded up to
-2,880 um x 1,800 um (5.184 mm\ :sup:`2`, 61.6%). Band limits below are in
-die coordinates.
-
-The outline was set at RTL freeze from the measured areas of the frozen
-RTL at ``ORDER`` = 3, as given in the table below. The standard-cell area is
-that of the synthesized netlist with its scan flip-flops, before placement
-repair (the scan stage of run 15), which is the starting content of the core.
+The outline is 2,618.88 um x 1,648.08 um (1.6:1). It is derived from the
+measured content at a starting utilization of 62%, with the core margins of
+10.08 um and 11.34 um, which are whole sites and rows. The content is the
+synthesized netlist with its scan flip-flops, before placement repair (the
+scan stage), and the nine SRAMs. It was measured with ``make scan`` on the
+netlist of commit ``1203a46``, in which the Goertzel bank shares its
+multipliers (85,677 cells at synthesis), as given in the table below.
 
 =================================  =====================  ==============
 Item                               Area (um\ :sup:`2`)    Count
 =================================  =====================  ==============
-Standard cells                     1,865,999.7            133,484
+Standard cells                     1,340,649.3            85,668
 Macros                             1,275,503.3            9
-Content                            3,141,503.0
-Core at 62% utilization            5,066,940
+Content                            2,616,152.6
+Core at 62% utilization            4,219,601
 =================================  =====================  ==============
 
-At 1.6:1 the 62% core is 2,847.3 um x 1,779.6 um, and with the core
-margins of 10.08 um and 11.34 um the die is 2,867.5 um x 1,802.3 um. The
-outline of 2,880 um x 1,800 um (die area 5,184,000 um\ :sup:`2`, core
-2,859.84 um x 1,776.6 um, 5,080,792 um\ :sup:`2`) lies within 0.5% of it in
-each direction and gives 61.8% starting utilization, so it stands as the
-frozen outline. Placement repair, the clock trees, hold repair and the ECO
-raise the cell area to 63.4% of the core when placed and 65.1% when routed
-(run 15).
+At 1.6:1 the 62% core is 2,598.3 um x 1,624.0 um, and with the core margins
+the die is 2,618.5 um x 1,646.6 um (4,311,728 um\ :sup:`2`). The core is
+rounded up to 5,414 sites of 0.48 um and 430 rows of 3.78 um, which is
+2,598.72 um x 1,625.4 um (4,223,959 um\ :sup:`2`). This gives a die of
+2,618.88 um x 1,648.08 um (4,316,124 um\ :sup:`2`, within the limit of
+4,400,000 um\ :sup:`2`) and 61.9% starting utilization. The die edges fall
+on the 0.48 um and 0.42 um routing tracks.
 
-Finding C1 of the Taimen-HDC design review removed 32 select flip-flops
-after the freeze. The scan stage of run 18 holds 1,863,332.6 um\ :sup:`2` in
-133,437 standard cells, which gives 61.8% starting utilization in the same
-outline, 63.0% placed and 64.3% routed.
+Release 1.0 held 1,863,332.6 um\ :sup:`2` of standard cells in 133,437 cells
+on a die of 2,880 um x 1,800 um. Sharing the Goertzel multipliers takes the
+bank from 74,494 to 28,269 cells, and the die is 16.7% smaller.
+
+The shared solver multiplier and the reset of the solver accumulator's sign
+(commits ``9175994`` and ``c7f72c1``) came after the derivation. Their scan
+stage holds 1,320,279.0 um\ :sup:`2` in 83,710 standard cells, which gives
+61.5% starting utilization in the same outline. The outline derived from
+that content, 2,608.8 um x 1,640.52 um, lies within 0.5% of this one in each
+direction, so the outline stands. Placement repair, the clock trees, hold
+repair and the ECO raise the cell area to 63.0% of the core when placed and
+64.4% when routed.
 
 13.2 Bands
 ----------
@@ -1203,79 +1185,166 @@ outline, 63.0% placed and 64.3% routed.
 The die is divided into three bands that follow the data flow from the south
 pins upwards, as given in the table below.
 
-=======  ==============  =========================================================
-Band     y (um)          Contents
-=======  ==============  =========================================================
-South    0 to 430        Evaluator, lane l in the 360 um slice above its own pins,
-                         input and output registers within 50 um of their pins,
-                         sample reset synchronizer and clock entry at the centre
-Capture  470 to 1,160    Seven capture macros turned 90 degrees, channels between
-                         them
-North    1,200 to 1,800  Bins and terms macros on the north edge with pins facing
-                         south, Goertzel engines, CORDIC, normal equations,
-                         solver, calibration control, coefficient store, register
-                         file at the west end beside the AXI pins
-=======  ==============  =========================================================
+=======  =================  ========================================================
+Band     y (um)             Contents
+=======  =================  ========================================================
+South    0 to 250           Evaluator, lane l in the 327.36 um slice above its own
+                            pins, sample reset synchronizer and clock entry at the
+                            centre, the rest of the capture writer in the top two
+                            rows (section 13.3)
+Capture  290 to 980         Seven capture macros turned 90 degrees, channels between
+                            them
+North    1,020 to 1,648.08  Bins and terms macros on the north edge with pins facing
+                            south (x from 840 and 1,720), Goertzel engines, CORDIC,
+                            normal equations, solver, calibration control,
+                            coefficient store, register file at the west end beside
+                            the AXI pins
+=======  =================  ========================================================
 
 The band limits are derived as follows.
 
-* The lane slice is 2,880 / 8 = 360 um.
+* The lane slice is 2,618.88 / 8 = 327.36 um.
 * The capture band holds the turned macros, 685.49 um tall, in 690 um
-  (470 to 1,160). The 40 um gaps below and above it (430 to 470 and 1,160 to
-  1,200) are the macro halos.
-* The south band must hold 0.709 mm\ :sup:`2` (evaluator, clock and reset).
-  At 62% that is 397 um of height, and 430 um is what remains below the
-  capture band once the north band has 600 um. The south band is then 57%
-  full.
-* The north band is the rest, 600 um x 2,880 um = 1.728 mm\ :sup:`2`. The bins
-  and terms macros with their 40 um halos on three sides take 0.200 and 0.107
-  mm\ :sup:`2`, which leaves 1.421 mm\ :sup:`2` for 1.152 mm\ :sup:`2` of
-  cells. The north band is therefore 81% full at the estimate.
+  (290 to 980). The 40 um gaps below and above it (250 to 290 and 980 to
+  1,020) are the macro halos.
+* The rows outside the capture band and its halos are 855.4 um tall. They
+  hold the logic of the south and north bands and the bins and terms macros
+  with their 40 um halos on three sides, 307,400 um\ :sup:`2`. The logic of
+  each band, from the scan stage of section 13.1, is given in the table
+  below.
+* Shared so that both bands are equally full, these rows are
+  (415,412 + 884,291) / (2,598.72 x 855.4 - 307,400) = 67.9% full. The south
+  band then needs 235.6 um of rows, and its top is set at 250 um, which
+  leaves 238.7 um of rows at 67.0%. The north band is the rest, 616.7 um of
+  rows at 68.3% with the macros.
 
-The capture channels carry almost no cells, so the two logic bands average 70%
-where the whole die is at 62%. The capture band height is fixed by the macros,
-so if the measured north content at RTL freeze is near this estimate, the
-outline will grow in height to bring the north band to about 62% (752 um of
-band height at the estimate).
+================  ===========================================  =====================
+Band              Units                                        Area (um\ :sup:`2`)
+================  ===========================================  =====================
+South             Evaluator, clock and reset, top-level cells  415,412.3
+Capture channels  Capture writer and reader, macro wrappers    40,945.5
+North             Every other unit                             884,291.1
+================  ===========================================  =====================
 
-The first unit syntheses at ``ORDER`` = 5 gave 83,136 cells and 7,581
-registers for the Goertzel bank (estimate 38,000 and 7,200) and 17,813 cells
-and 2,331 registers for the solver (estimate 7,000 and 1,100). By the same
-area rule they take 1.161 and 0.287 mm\ :sup:`2` instead of 0.734 and 0.123
-mm\ :sup:`2`, which brings the north band content to 1.743 mm\ :sup:`2`,
-more than its 1.421 mm\ :sup:`2` of placeable area, and the block to about
-168,000 cells. Either these units shrink or the outline grows before RTL
-freeze.
+The capture channels carry about 15% of their rows, so the two logic bands
+average 68% where the whole die is at 62%. On the netlist of commit
+``c7f72c1`` the placed bands are 68.7% (south), 15.1% (capture) and 70.5%
+(north) full.
+
+Each lane is held to its pins by only 28 nets, and the placer put whole
+lanes in one another's slices, differently with each seed. After the first
+global placement every lane is therefore moved sideways by the distance from
+its median cell to the middle of its slice, and placement goes on from
+there. In the placed layout the median cell of every lane lies within 40 um
+of the middle of its slice. The sample reset synchronizer is fixed one row
+above the smp root mux. Left free, it followed its flag inputs into the
+north band, away from most of its reset pins.
+
+Between the two logic bands every wire climbs through a channel or an edge
+corridor. The rows at the channel mouths and in the corridors carry no cells,
+except a strip 20 um wide along the west edge of the core, which is kept for
+the clock root muxes, the scan clock feed and the buffers of the west pins.
+A soft blockage keeps logic out of that strip during global placement. Left
+open, it took about 600 cells of lane 0 in one file, whose wires overflowed
+Metal2 along the edge.
 
 13.3 Capture macros and channels
 --------------------------------
 
 The macros have all their signal pins on one long edge. Turned by 90 degrees
 they are 219.77 um wide, with the pin edge running the whole 685.49 um height
-and facing a channel. Each macro takes a slot of 40 um back halo, 219.77 um
-macro and a 150 um channel (its 40 um pin-side halo included), 409.77 um in
-all. Seven slots take 2,868 um of the 2,880 um width, at a pitch of 2,880 / 7 =
-411.4 um. Macro i holds bits [32 i +: 32] of the capture word, that is part of
-lanes i and i + 1, and is placed above them.
+and facing a channel. Macro i holds bits [32 i +: 32] of the capture word,
+that is part of lanes i and i + 1, and is placed above them. Its centre is
+at the middle of those bits counted over the die width, 2,618.88 (32 i + 16)
+/ 224 um, which gives a pitch of 374.13 um, moved by the offset given in the
+table below to widen channel 3_4 (section 13.3.1). All macros are at
+y = 292 um. With their halos they leave 37.3 um at the west edge of the die
+and 27.3 um at the east edge.
 
-The 110 um of each channel outside the halo holds only the capture write
-registers, the read registers and the hold delay cells of that macro, about
-74 flip-flops or 6% of its 75,900 um\ :sup:`2`. They are spread along the whole
-macro height, because write and read pins alternate along the pin edge. The
-width is set by the wiring. 110 um gives 458 vertical tracks on Metal2 and
-Metal4 (0.48 um pitch), against about 160 wires that cross a channel (its
-share of the 576 coefficient wires from the store to the lanes, and the
-macro's write and read buses). The channel logic is held in placement regions,
-and other logic is kept out of the channels.
+=====  ========  ===========  ===========  =============
+Macro  x (um)    Offset (um)  Orientation  Pins face
+=====  ========  ===========  ===========  =============
+0      77.28     0            R90          channel 0_1
+1      441.12    -10          R90          channel 1_2
+2      805.44    -20          R90          channel 2_3
+3      1,169.76  -30          R90          channel 3_4
+4      1,603.68  +30          R270         channel 3_4
+5      1,968.00  +20          R270         channel 4_5
+6      2,331.84  +10          R270         channel 5_6
+=====  ========  ===========  ===========  =============
+
+Each channel outside the halos holds only the capture write registers, the
+read registers and the hold delay cells of its macro. At the scan stage
+these are 165 cells of about 4,900 um\ :sup:`2` in a channel 64.5 um wide
+(44,500 um\ :sup:`2`), and twice that in channel 3_4, 134.2 um wide, which
+serves macros 3 and 4. They are spread along the whole macro height,
+because write and read pins alternate along the pin edge. The channel logic
+is held in placement regions, and other logic is kept out of the channels.
+
+The capture writer's enable multiplexers, write address and state, which are
+not on a macro's pins, are held by a region in the top two rows of the south
+band (y 241.92 to 249.48, 575 cells of about 5,600 um\ :sup:`2`), so that
+its address and data climb the channels from below. The region takes no
+repair buffers, which would draw other nets along its rows.
+
+13.3.1 Channel widths
+~~~~~~~~~~~~~~~~~~~~~
+
+The width is set by the wiring. With every macro centred over its bits, the
+gap between two macros is 154.36 um, 321 tracks a layer on Metal2 and Metal4
+(0.48 um pitch). At the layer adjustments of placement Metal2 keeps 112 of
+them and Metal4 273, 385 in all. In the first layouts of release 2.0 the
+capture writer was placed freely. It went to the north band and brought the
+write buses down through the channel mouths, so that up to 315 global
+routes crossed the top of a channel and 452 that of channel 3_4, where
+global routing overflowed by 35 tracks on 29 gcell edges. With the writer in
+the south band, channel 3_4, which holds twice the cells of the others,
+still overflowed at its top by one track on 1 to 5 gcell edges, depending on
+the placement.
+
+Macros 1 to 3 therefore move west by 10, 20 and 30 um and macros 4 to 6
+east by 30, 20 and 10 um, so that channel 3_4 gains 60 um and every other
+channel gives up 10 um, as given in the table below. The figures
+are from the final layout, with the route guides counted where they cross
+the top of each channel, at placement and once the clock trees and scan
+chains stand.
+
+=========  =========  ===========  ==================  ==================
+Channel    Gap (um)   Tracks a     Routes at the top,  Routes at the top,
+                      layer        placement           routing
+=========  =========  ===========  ==================  ==================
+0_1        144.07     300          132 of 360          199 of 450
+1_2        144.55     301          187 of 361          279 of 452
+2_3        144.55     301          246 of 361          279 of 452
+3_4        214.15     446          254 of 535          354 of 669
+4_5        144.55     301          157 of 361          202 of 452
+5_6        144.07     300          91 of 360           146 of 450
+=========  =========  ===========  ==================  ==================
+
+The capacity is that of Metal2 and Metal4 across the gap after the layer
+adjustments, 0.65 and 0.15 held back at placement and 0.35 and 0.15 at
+routing. The busiest channel is at 68% at placement and 62% at routing.
 
 13.4 Pins
 ---------
 
-The converter input, the corrected output, smp_clk and smp_clk_valid and
-cor_valid are on the south edge, 227 pins at a mean pitch of 12.7 um, in the
-neighbouring blocks' lane and bit order. Every other port, 149 in all, is on
-the west edge. The exact order is given in the Taimen-HDC interface
-document.
+The converter input, the corrected output, smp_clk, smp_clk_valid and
+cor_valid are on the south edge on Metal2, 227 pins in the neighbouring
+blocks' lane and bit order. The 28 pins of each lane are at 11.04 um pitch,
+centred in the lane's 327.36 um slice, and the three sample clock pins sit at
+the centre of the edge (x 1,298.4 to 1,320.48 um), so the mean pitch is
+11.5 um. Every other port, 149 in all, is on the west edge on Metal3 at
+4.2 um pitch, in the groups given in the table below. The exact order is
+given in the Taimen-HDC interface document.
+
+========================================================  ====  ====================
+Group, north to south                                     Pins  y (um)
+========================================================  ====  ====================
+Register interface, from reg_clk                          109   1,608.18 to 1,154.58
+cal_stop_req, cal_rst_n, cal_clk, scan_clk, cal_stop_ack  5     732.06 to 715.26
+scan_mode, scan_en, scan_in, scan_out                     34    519.96 to 381.36
+smp_rst_n                                                 1     220.08
+========================================================  ====  ====================
 
 13.5 Power grid and routing layers
 ----------------------------------

@@ -63,7 +63,12 @@ proc open_stage {previous} {
 # belongs to that channel. Cells with any connection outside stay where the
 # placer put them: pulled into a channel, the engines' cells broke cal_clk.
 # Ungrouped buffers count for neither side, so that a chain of hold
-# buffers joins one cell at a time
+# buffers joins one cell at a time. The capture writer's region takes no
+# new cells: it drew in the repeaters of the sample reset, which then ran
+# along its rows and crossed the capture band twice. Locked and fixed cells
+# join nothing, since they cannot move into the region: in the ECO, where
+# every old cell is locked, an antenna diode of the router's joined a
+# channel from outside it and the legalization failed.
 proc buffer_like {inst} {
   set inputs 0
   set outputs 0
@@ -95,7 +100,7 @@ proc gather_channel_cells {} {
           dict set channel_of $name channel_[expr {$index - 1}]_${index}
         }
       }
-    } elseif {[$inst getGroup] ne "NULL"} {
+    } elseif {[$inst getGroup] ne "NULL" && [string match channel_* [[$inst getGroup] getName]]} {
       dict set channel_of $name [[$inst getGroup] getName]
     }
   }
@@ -113,7 +118,8 @@ proc gather_channel_cells {} {
         }
         foreach other [$net getITerms] {
           set cell [$other getInst]
-          if {![dict exists $channel_of [$cell getName]] && ![[$cell getMaster] isBlock]} {
+          if {![dict exists $channel_of [$cell getName]] && ![[$cell getMaster] isBlock] &&
+              [$cell getPlacementStatus] eq "PLACED"} {
             dict set candidates [$cell getName] $cell
           }
         }

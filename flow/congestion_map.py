@@ -20,7 +20,6 @@ import zlib
 
 GCELL_UM = 7.2
 TILE_UM = 3 * GCELL_UM
-DIE_UM = (2880.0, 1800.0)
 PITCH_UM = {"Metal2": 0.48, "Metal3": 0.42, "Metal4": 0.48, "Metal5": 0.42}
 VERTICAL = {"Metal2", "Metal4"}
 DBU = 1000
@@ -33,6 +32,17 @@ def adjustments(settings):
         sys.exit("congestion_map: no layer_adjustments in " + settings)
     words = found.group(1).split()
     return {words[i]: float(words[i + 1]) for i in range(0, len(words), 2)}
+
+
+def die_size(settings):
+    text = open(settings).read()
+    size = []
+    for name in ("die_width", "die_height"):
+        found = re.search(r"^set\s+" + name + r"\s+([0-9.]+)", text, re.M)
+        if not found:
+            sys.exit("congestion_map: no " + name + " in " + settings)
+        size.append(float(found.group(1)))
+    return size
 
 
 def read_guides(path, columns, rows):
@@ -98,8 +108,9 @@ def main():
     guides, settings, png, csv = sys.argv[1:]
     adjust = adjustments(settings)
     capacity = sum(3 * TILE_UM / pitch * (1 - adjust.get(layer, 0.0)) for layer, pitch in PITCH_UM.items())
-    columns = int(-(-DIE_UM[0] // TILE_UM))
-    rows = int(-(-DIE_UM[1] // TILE_UM))
+    width, height = die_size(settings)
+    columns = int(-(-width // TILE_UM))
+    rows = int(-(-height // TILE_UM))
     use = read_guides(guides, columns, rows)
 
     scale = 4

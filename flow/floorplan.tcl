@@ -67,7 +67,8 @@ dict for {index inst} $capture_insts {
   set master [$inst getMaster]
   set width  [expr {[$master getHeight] / double($dbu)}]
   set height [expr {[$master getWidth] / double($dbu)}]
-  set centre [expr {$die_width * ($capture_bits * $index + $capture_bits / 2.0) / $word_bits}]
+  set centre [expr {$die_width * ($capture_bits * $index + $capture_bits / 2.0) / $word_bits
+    + [lindex $capture_shift $index]}]
   set x [expr {round(($centre - $width / 2.0) / $track_x_pitch) * $track_x_pitch}]
   set orient [lindex $capture_orient $index]
   place_macro -macro_name [$inst getName] -location [list $x $capture_y] -orientation $orient -exact
@@ -187,6 +188,36 @@ dict for {channel cells} $channel_cells {
 }
 
 # ----------------------------------------------------------------------------
+# Capture writer
+# ----------------------------------------------------------------------------
+
+# The rest of the capture writer (its enable muxes, address counter and
+# state) is fenced into the top rows of the south band, so that its address
+# and data climb the channels from below. Left free, the placer put it in
+# the north band, and its buses came down through the channel mouths, which
+# overflowed.
+set row_height [expr {[[[lindex [$block getRows] 0] getBBox] dy] / double($dbu)}]
+set writer_top [expr {$core_margin_y + floor(([lindex $south_band 1] - $core_margin_y) / $row_height) * $row_height}]
+set writer_bottom [expr {$writer_top - $writer_rows * $row_height}]
+
+set writer_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_capture_wr.* [$inst getName]] && [$inst getGroup] eq "NULL"} {
+    lappend writer_cells $inst
+  }
+}
+set region [odb::dbRegion_create $block capture_writer]
+odb::dbBox_create $region \
+  [expr {round($core_margin_x * $dbu)}] [expr {round($writer_bottom * $dbu)}] \
+  [expr {round(($die_width - $core_margin_x) * $dbu)}] [expr {round($writer_top * $dbu)}]
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region capture_writer]
+foreach cell $writer_cells {
+  $group addInst $cell
+}
+puts "floorplan: capture_writer holds [llength $writer_cells] cells, y $writer_bottom to $writer_top"
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 
@@ -246,16 +277,16 @@ set register_pins [concat reg_clk reg_rst_n reg_irq \
   [bus s_axi_bresp 2] s_axi_bvalid s_axi_bready \
   [bus s_axi_araddr 12] s_axi_arvalid s_axi_arready \
   [bus s_axi_rdata 32] [bus s_axi_rresp 2] s_axi_rvalid s_axi_rready]
-west_group $register_pins 1760.0
+west_group $register_pins $west_register_top
 
 # scan_clk enters beside cal_clk, whose tree is the longest of the three
 # that it feeds in shift
-west_group {cal_stop_req cal_rst_n cal_clk scan_clk cal_stop_ack} 912.0
+west_group {cal_stop_req cal_rst_n cal_clk scan_clk cal_stop_ack} $west_clock_top
 
 set scan_pins [concat scan_mode scan_en [bus scan_in 16] [bus scan_out 16]]
-west_group $scan_pins 700.0
+west_group $scan_pins $west_scan_top
 
-west_group {smp_rst_n} 380.0
+west_group {smp_rst_n} $west_reset_top
 
 # Every port must have been placed above
 foreach bterm [$block getBTerms] {

@@ -24,5 +24,5 @@ save_image -resolution 2.0 $build/image/$stage.png
 save_image -resolution 4.0 $build/image/${stage}_small.png
 
 # One capture macro's pin edge and channel
-save_image -area {280 860 520 1180} -resolution 0.3 $build/image/${stage}_channel.png
+save_image -area {260 680 500 1000} -resolution 0.3 $build/image/${stage}_channel.png
 

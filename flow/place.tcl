@@ -41,6 +41,15 @@ foreach box $keep_free {
     [expr {round($x2 * $dbu)}] [expr {round(($y2 - $mouth_clearance) * $dbu)}]
 }
 
+# The strip itself is a soft blockage: the global placer keeps logic out,
+# and the port buffers may still be legalized into it. Left open, it took
+# about 600 cells of lane 0 in a file 20 um wide, and their wires overflowed
+# Metal2 along the west edge.
+set strip [odb::dbBlockage_create $block [expr {round($core_margin_x * $dbu)}] \
+  [expr {round(($south_top + $mouth_clearance) * $dbu)}] [expr {round($clock_strip * $dbu)}] \
+  [expr {round(($north_bottom - $mouth_clearance) * $dbu)}]]
+$strip setSoft
+
 # ----------------------------------------------------------------------------
 # Clock roots
 # ----------------------------------------------------------------------------
@@ -102,6 +111,19 @@ foreach port {smp_clk cal_clk reg_clk} {
   dict set root_muxes $port $mux
   place_fixed $mux {*}[inside_pin $bterm]
   puts "place: root mux [$mux getName] fixed at [inside_pin $bterm]"
+}
+
+# The sample reset synchronizer sits at the clock entry, one row above the
+# smp root mux. Left free, it followed its flag inputs into the north band,
+# away from most of its reset pins.
+lassign [inside_pin [$block findBTerm smp_clk]] sync_x sync_y
+set sync_y [expr {$sync_y + [[[lindex [$block getRows] 0] getBBox] dy] / double($dbu)}]
+foreach inst [$block getInsts] {
+  if {[string match u_clk_rst.u_smp_reset_sync.* [$inst getName]]} {
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    place_fixed $inst [expr {$sync_x + $width / 2.0}] $sync_y
+    set sync_x [expr {$sync_x + $width + 1.0}]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -196,6 +218,32 @@ foreach cell $feed_cells {
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# Each lane feels its pins only through 28 nets, and the placer can put
+# whole lanes in each other's slices (lanes 0 to 2 in turn, differently with
+# each seed). Every lane is moved sideways by the distance from its median
+# cell to the middle of its slice, and placement goes on from there.
+set lane_width [expr {$die_width / $lane_count}]
+set lane_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" &&
+      [regexp {^u_evaluator\.g_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> lane]} {
+    dict lappend lane_cells $lane $inst
+  }
+}
+set core_box [$block getCoreArea]
+dict for {lane cells} $lane_cells {
+  set xs [lsort -integer [lmap inst $cells {[$inst getBBox] xMin}]]
+  set median [lindex $xs [expr {[llength $xs] / 2}]]
+  set shift [expr {round(($lane + 0.5) * $lane_width * $dbu) - $median}]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set x [expr {min(max([$box xMin] + $shift, [$core_box xMin]), [$core_box xMax] - [$box dx])}]
+    $inst setLocation $x [$box yMin]
+  }
+  puts [format "place: lane %d moved %.0f um" $lane [expr {$shift / double($dbu)}]]
+}
+global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
 # ----------------------------------------------------------------------------
 # Port buffers

@@ -92,6 +92,9 @@ foreach {band range} [list south $south_band capture $capture_band north $north_
 # Global route
 # ----------------------------------------------------------------------------
 
+# The router writes no report when there is no overflow, and would leave
+# the last run's standing
+file delete $out/congestion.rpt
 global_route -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
 write_guides $out/route.guide
 estimate_parasitics -global_routing

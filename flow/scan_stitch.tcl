@@ -332,4 +332,10 @@ if {$enable_loads > 8} {
   error "scan_stitch: scan_en has no buffer tree ($enable_loads loads)"
 }
 
+# The tree's first buffer is kept. Repair after the clock trees took it out
+# and left the pin on four flip-flops and two inverters 600 um away.
+foreach iterm [$enable_net getITerms] {
+  [$iterm getInst] setDoNotTouch 1
+}
+
 save_stage scan_stitch

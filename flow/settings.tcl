@@ -39,41 +39,57 @@ set dont_use      {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_lgcp_1 s
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Die and core in um; the core margins are whole sites and rows
-set die_width      2880.0
-set die_height     1800.0
+# Die and core in um; the core is 5,414 sites by 430 rows, and the core
+# margins are whole sites and rows
+set die_width      2618.88
+set die_height     1648.08
 set core_margin_x  10.08
 set core_margin_y  11.34
 
 # Bands in die coordinates
-set south_band     {0.0    430.0}
-set capture_band   {470.0  1160.0}
-set north_band     {1200.0 1800.0}
+set south_band     {0.0    250.0}
+set capture_band   {290.0  980.0}
+set north_band     {1020.0 1648.08}
 
 set macro_halo     40.0
 
 # Capture macros turned a quarter, pins east (R90) or west (R270). Macro i
 # sits over the lanes that hold its bits, so its centre is at the middle of
 # bits 32i..32i+31 of the 224-bit word, counted over the die width.
-set capture_y      472.0
+set capture_y      292.0
 set capture_orient {R90 R90 R90 R90 R270 R270 R270}
 set lane_count     8
 set lane_bits      28
 set capture_bits   32
 
+# Offsets from those centres. Channel 3_4 takes the pins of macros 3 and 4,
+# so the macros move away from it and every other channel gives up 10 um.
+set capture_shift  {0.0 -10.0 -20.0 -30.0 30.0 20.0 10.0}
+
 # Bins and terms macros on the north edge, pins south
-set bins_x         1000.0
-set terms_x        1880.0
+set bins_x         840.0
+set terms_x        1720.0
 set north_orient   R0
 
 # Channel regions: the cells on a capture macro's own pins
 set channel_depth  3
+
+# Rows at the top of the south band fenced for the rest of the capture
+# writer, about 5,600 um2 of cells at the scan stage
+set writer_rows    2
 
 # Signal pins: Metal2 on the south edge, Metal3 on the west edge
 set pin_layer_south Metal2
 set pin_layer_west  Metal3
 set south_pin_span  300.0
 set west_pin_pitch  4.2
+
+# Tops of the west pin groups, north to south: register interface,
+# calibration and scan clocks, scan pins, sample reset
+set west_register_top 1608.0
+set west_clock_top    732.0
+set west_scan_top     520.0
+set west_reset_top    220.0
 
 # Tracks: 0.48 um across vertical layers, 0.42 um across horizontal ones
 set track_x_pitch   0.48
@@ -161,8 +177,11 @@ set cts_max_skew       0.35
 set cts_ndr            root_only
 
 # Delay cells at the root of the reg tree. Without them the reg tree ended
-# at 1.57 ns at slow, against 2.01 to 2.41 ns for the cal tree (run 17).
-set reg_root_delay_cells {sg13g2_dlygate4sd3_1}
+# at 1.57 ns at slow, against 2.01 to 2.41 ns for the cal tree (run 17). On
+# the 2.0 outline the cal tree ends at 1.86 to 2.10 ns. The larger
+# sg13g2_dlygate4sd3_1 took the reg tree to 2.25 ns, and the scan clock
+# feed, balanced to it, ended at 2.93 ns against the 2.7 ns limit.
+set reg_root_delay_cells {sg13g2_dlygate4sd2_1}
 
 # Delay cells for the scan clock feed, largest first, with their delay at
 # the slow corner into a small load from Liberty

@@ -33,7 +33,6 @@ include checks/phase_tolerance.mk
 include tools/four_state_netlist.mk
 include checks/four_state_netlist.mk
 include checks/unknown_start.mk
-include eco/eco1.mk
 
 .PHONY: all synth floorplan scan pdn place report image check-floorplan \
         check-floorplan-bad four-state four-state-bad early ci clean-flow FORCE \
@@ -134,9 +133,7 @@ HANDOFF_MODES   := func shift
 READBACK        := $(BUILD)/handoff_readback
 READBACK_RUNS   := library $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode):,$(HANDOFF_CORNERS)))
 
-# The views of the released layout, which is that of ECO 1 (eco/eco1.mk)
-handoff: eco1-gds
-	$(ECO1_CHECK) handoff-views
+handoff: handoff-views
 
 handoff-views: $(BUILD)/final/$(TOP).gds
 	@mkdir -p $(HANDOFF)
@@ -357,21 +354,18 @@ ci:
 	$(MAKE) early
 	$(MAKE) eco check-routed check-clock-tree
 	$(MAKE) equivalence equivalence-bad
-	$(MAKE) eco1-source
-	signoff run signoff/taimen_hdc_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1
-	$(MAKE) eco1 eco1-equivalence eco1-equivalence-bad
 	$(MAKE) four-state-netlist four-state-netlist-bad
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# From a clean checkout to GDS, release 1.0 and then ECO 1 with the hand-off
-# views, each through the sign-off command and every own check. Each runs
-# even when one before it failed.
+# From a clean checkout to GDS and the hand-off views, through the sign-off
+# command and every own check. Each runs even when one before it failed.
 OWN_CHECKS := check-routed check-floorplan check-clock-tree check-utilization \
               check-reset-release check-latency scan-shift four-state equivalence \
-              random-starts accumulator-start check-solver-count phase-tolerance
+              random-starts accumulator-start check-solver-count phase-tolerance \
+              four-state-netlist handoff
 
 signoff: $(BUILD)/final/$(TOP).gds
 	failed=""; \
@@ -379,9 +373,8 @@ signoff: $(BUILD)/final/$(TOP).gds
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
-	$(MAKE) eco1-signoff || failed="$$failed eco1"; \
 	if [ -n "$$failed" ]; then echo "not signed off: $$failed"; exit 1; fi; \
-	echo "sign-off command and own checks passed for release 1.0 and ECO 1"
+	echo "sign-off command and own checks passed"
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -101,6 +101,30 @@ def plant_fault(statements, prefix):
 
 
 # ----------------------------------------------------------------------------
+# Register reset tied off
+# ----------------------------------------------------------------------------
+
+# The one flip-flop whose instance name starts with the prefix gets its
+# RESET_B pin tied high, as a register without reset.
+def tie_reset(statements, prefix):
+    cell = re.compile(r'\s*(sg13g2_\S+)\s+\\?(\S+)\s*\(')
+    pin = re.compile(PIN.format(pin='RESET_B'))
+    found = []
+    for index, statement in enumerate(statements):
+        match = cell.match(statement)
+        if not match or not match.group(2).startswith(prefix):
+            continue
+        net = pin.search(statement)
+        if not net:
+            fail(f'{match.group(2)} has no RESET_B pin')
+        statements[index] = statement[:net.start(1)] + "1'b1" + statement[net.end(1):]
+        found.append(f'{match.group(1)} {match.group(2)}: RESET_B moved from {net.group(1).strip()} to 1\'b1')
+    if len(found) != 1:
+        fail(f'{len(found)} flip-flops start with {prefix}, 1 expected')
+    return found[0]
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -110,6 +134,7 @@ def main():
     parser.add_argument('output')
     parser.add_argument('--drop-output', action='append', default=[])
     parser.add_argument('--plant-fault', metavar='NET_PREFIX')
+    parser.add_argument('--tie-reset', metavar='INSTANCE_PREFIX')
     arguments = parser.parse_args()
 
     statements = read_statements(arguments.netlist)
@@ -126,6 +151,10 @@ def main():
         fault = plant_fault(statements, arguments.plant_fault)
         notes.append('planted fault: ' + fault)
         print(fault)
+    if arguments.tie_reset:
+        tied = tie_reset(statements, arguments.tie_reset)
+        notes.append('reset tied off: ' + tied)
+        print(tied)
 
     with open(arguments.output, 'w') as output:
         output.write('// generated-by: checks/prepare_netlist.py\n')

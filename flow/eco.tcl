@@ -77,6 +77,58 @@ foreach net [$block getNets] {
 }
 puts "eco: $sized drivers of nets over $eco_long_wire um sized up"
 
+# Diodes at SRAM inputs. The router's own check passed a net that reached
+# B_ADDR[3] of a capture macro through a Metal1 jog at the end of 288 um of
+# Metal2, which the sign-off read as a ratio of 288 against 200 (run 26).
+# Every SRAM input of a net that this stage routes again gets a diode beside
+# its pin when its driver lies farther away than the Metal2 that the pin's
+# own gate and inner metal allow.
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diodes {}
+set seen [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach other [$net getITerms] {
+      if {![[[$other getInst] getMaster] isBlock] || ![$other isInputSignal]} {
+        continue
+      }
+      lassign [$other getAvgXY] found pin_x pin_y
+      set distance [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double([$block getDefUnits])}]
+      if {$distance <= $eco_macro_antenna_distance} {
+        continue
+      }
+      set diode [odb::dbInst_create $block $diode_master eco_antenna_[llength $diodes]]
+      $diode setLocation $pin_x $pin_y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      lappend diodes $diode
+      puts "eco: diode at [[$other getInst] getName]/[[$other getMTerm] getName], driver [format %.0f $distance] um away"
+    }
+  }
+}
+puts "eco: [llength $diodes] diodes at SRAM inputs"
+
 # Only new and resized cells may move while the result is legalized
 set changed {}
 foreach inst [$block getInsts] {

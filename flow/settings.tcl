@@ -223,3 +223,7 @@ set eco_slew_margin    10
 # The nets that missed the slew limit at sign-off were 2.2 to 3.2 mm long
 set eco_long_wire      1500
 
+# An SRAM input gate of 0.20 um2 with 13.1 um2 of Metal2 inside the macro
+# leaves about 27 um2, some 135 um of Metal2 at the ratio of 200
+set eco_macro_antenna_distance 100
+

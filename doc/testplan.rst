@@ -744,3 +744,12 @@ MU_SHIFT of every run are fixed in the locked bench.
 
 ``make four-state``, ``make random-starts`` and ``make accumulator-start``
 pass on the release 2.0 RTL.
+
+ECO 1's reset of the accumulator's sign is part of the RTL of release 2.0,
+so ``make four-state-netlist`` runs on the routed netlist of main with no
+ECO, with the bench's own ``+min_resets``, at seeds 1, 2 and 3. On the
+layout of run 26 all nine runs passed (clock_stop, calibration and resets at
+each seed). ``make four-state-netlist-bad`` ties the RESET_B pin of that one
+register high in a copy of the same netlist (``checks/prepare_netlist.py
+--tie-reset``), and clock_stop and calibration then fail at every seed on an
+unknown cal_stop_ack, about 70 us into the run, while resets passes.

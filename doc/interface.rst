@@ -82,7 +82,8 @@ order. From west to east it runs as follows.
    edge.
 3. Lanes 4 to 7, each as in step 1.
 
-The 28 pins of lane l lie under that lane's 360 um slice of the evaluator.
+The 28 pins of lane l lie under that lane's slice of the evaluator, one
+eighth of the south edge.
 Every other port (149 pins) is on the west edge. The register interface
 (reg_clk, reg_rst_n, s_axi_* and reg_irq) is in the northern part beside the
 register file. At the middle of the edge cal_stop_req, cal_rst_n, cal_clk,

@@ -2,8 +2,60 @@
 Taimen-HDC release notes
 ========================
 
-1 Release 1.1
+1 Release 2.0
 =============
+
+Release 2.0 recovers area in the Goertzel bank with the function unchanged
+at every port. At ``ORDER`` = 3 each of four Goertzel engines serves two lanes
+with one 18 x 36 and one 16 x 12 multiplier, where release 1.1 had eight
+engines with two of each (Taimen-HDC specification, section 6.3). The
+solver's two multiply stages share one 32 x 16 multiplier (section 6.5).
+ECO 1's reset of the solver accumulator's sign is part of the RTL, so main
+builds one layout and no ECO patch. The block is laid out again on the
+outline that 62% starting utilization gives at 1.6:1 (section 13.1). The
+changes are given in the table below, against release 1.1 (Taimen-HDC run
+records, runs 25 to 27).
+
+================================================  ==========================  ==========================
+Figure                                            2.0                         1.1
+================================================  ==========================  ==========================
+Cells at synthesis, Goertzel bank                 28,244                      74,494
+Cells at synthesis, solver                        12,004                      14,092
+Cells at synthesis, block                         83,710                      133,437
+Standard-cell area, routed                        1,442,860 um2               1,990,600 um2
+Die                                               2,618.88 um x 1,648.08 um   2,880 um x 1,800 um
+Die area                                          4,316,124 um2               5,184,000 um2
+Utilization at start, placed, routed              61.45, 62.97, 64.36%        61.8, 63.0, 64.3%
+Wire length                                       4,922,191 um                6,947,600 um
+Worst setup, slow / worst hold                    +0.895 / +0.051 ns          +0.496 / +0.065 ns
+Calibration iteration                             8,492 cycles                4,376 cycles
+Clock-stop run                                    38,975 sample cycles        18,396 sample cycles
+Power, workload run, typical corner               69.9 mW (scratch bench)     79.1 mW
+Clock insertion, slow: smp, cal, reg, scan        1.341, 2.025, 1.518,        1.508, 2.456, 2.101,
+                                                  2.245 ns                    2.602 ns
+Clock skew, slow: smp, cal, reg, scan             0.272, 0.267, 0.035,        0.197, 0.315, 0.103,
+                                                  0.309 ns                    0.373 ns
+================================================  ==========================  ==========================
+
+The chip floorplan changes with the outline. The ports, the pin order along
+each edge, the pin layers and shapes, the modes, the clocks and the register
+map are those of release 1.1. The pins move with the shorter edges, as given
+in the Taimen-HDC integration notes, section 2.
+
+Release 2.0 is not signed off. The workload run of the locked testbench
+fails on a counting race of the bench (Taimen-HDC top-level test plan,
+section 8), and the sign-off's coverage, mutants, power and IR checks
+refuse to run behind it. Every check of the layout passes. On a scratch copy
+of the bench with the race mended, the mutants caught at the ports are 25 of
+30, one under the release bar. ``ORDER`` = 6 is not legal, as in release
+1.1, because its clock-stop run takes 65,030 sample cycles (Taimen-HDC
+design review, finding G1).
+
+2 Release 1.1
+=============
+
+The files named in this section are those of commit ``618b2a0``. Main holds
+the change in its RTL (section 1).
 
 Release 1.1 is release 1.0 with ECO 1, a metal-only change of the routed 1.0
 database that gives the sign bit of the solver's accumulator a reset on the
@@ -56,10 +108,10 @@ release run of 1.1 is therefore made with four cores, in about 70 minutes.
 flags to the sign-off command and adds the ECO's own checks; it has not been
 run in that form.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 1.0 is commit ``4fba3df``, tagged ``v1.0``, whose ``make signoff``
@@ -83,7 +135,7 @@ following.
 * The Taimen-HDC integration notes, with the outline, pins, supplies, clocks,
   resets, clock stop, scan, port budgets and views.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The main figures of the release layout are given in the table below, from
@@ -107,7 +159,7 @@ Synthesized cells                                 133,446                     23
 Mutants caught, all modules / control             29 of 30 / 18 of 20         26 / 14
 ================================================  ==========================  ==================
 
-2.3 Open items
+3.3 Open items
 --------------
 
 The items below are open or unchecked in 1.0.

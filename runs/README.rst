@@ -11,7 +11,9 @@ check-floorplan`` from a clean ``build/flow/VARIANT`` folder, at 8 threads.
 Runs 17 and 18 were made with ``make eco``, run 17 at 4 threads. Run 21
 is ECO 1 on the routed database of run 18 (``make eco1``), whose stage
 column reads ``eco1``. Runs 22 and 23 are sign-off runs of that layout from a
-clean checkout, and repeat its figures.
+clean checkout, and repeat its figures. Run 25 changed the RTL and has no row. Runs 26
+and 27 are the layout of release 2.0 on its new outline, made with ``make
+gds`` at 8 threads (``26_new_outline.rst``).
 The RTL column says what was synthesised: the real RTL, a trial in which a
 unit not yet written stood as a black box and was left out of the layout, or
 a stand-in top with the real ports and macros. The trial and stand-in
@@ -54,6 +56,8 @@ control as a black box, which is about 170 cells.
 ==================
 
 ``signoff.csv`` is written by the sign-off command (``signoff run ...
---record``) and holds the main figures of the whole run on run 18
-(``18_signoff.rst``). Later runs of the command are held within 2% of it by
-its ``record`` check. It is replaced only by another recording run.
+--record``) and holds the main figures of the whole run on run 27
+(``26_new_outline.rst``), which replaced those of run 18. The figures of
+the workload run are missing from it, because that run fails on the locked
+bench (``25_shared_bank.rst``). Later runs of the command are held within 2%
+of it by its ``record`` check. It is replaced only by another recording run.

@@ -198,8 +198,11 @@ proc check_library {} {
     error "the test top has no instance u_block"
   }
   set box [$inst getBBox]
-  set placed [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($units)}}]
-  set expected [list {*}$origin [expr {$die_width + $core_margin_x}] [expr {$die_height + $core_margin_y}]]
+  # Compared in database units, since the sums in um carry rounding
+  set placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set expected [lmap value [list {*}$origin [expr {$die_width + $core_margin_x}] [expr {$die_height + $core_margin_y}]] {
+    expr {round($value * $units)}
+  }]
   if {$placed ne $expected} {
     fail floorplan "u_block covers {$placed}, {$expected} expected"
   }

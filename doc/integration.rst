@@ -14,34 +14,93 @@ is on the west edge. The block is timed in two modes, ``func`` and
 ``shift``. Its ports and registers are given in the Taimen-HDC interface
 document and its behaviour in the Taimen-HDC specification.
 
-The released layout is that of ECO 1 (release 1.1, run 21), a metal-only
-change of the routed layout of release 1.0 (run 18) that gives the sign bit
-of the solver's accumulator a reset (Taimen-HDC design review, finding E1).
-One RESET_B pin moves from the constant tree to the solver's reset tree, and
-no cell is added, removed or moved. Measured figures are those of run 18
-and of the whole sign-off on it, unless a table names run 21. The ECO's
-sign-off (run 21) gave SIGNOFF PASS, with figures that section 9.3 compares
-with those of release 1.0. Release 1.0 (run 19) is ``make signoff`` from a clean checkout
-of commit ``4fba3df``, which gave SIGNOFF PASS with every own check passing.
-The items still open are given in section 10.
+These notes describe release 2.0. Its Goertzel bank and solver share their
+multipliers, the reset of the solver accumulator's sign is part of the RTL,
+and the block is laid out again on the smaller outline of the Taimen-HDC
+specification, section 13.1. The ports, modes, clocks and register map are
+those of release 1.1. Measured figures are those of run 28, ``make signoff
+THREADS=8`` from a clean checkout of commit ``42ce370``, unless a table
+names another run. The routed DEF and netlist of run 28 are identical to
+those of run 27 (Taimen-HDC run records, runs 26 and 27), which was made
+with the same layout scripts and RTL. Release 1.1 (commit ``618b2a0``) was
+ECO 1 on the layout of release 1.0, and it is rebuilt by ``make signoff``
+from that commit.
+
+Release 2.0 is not signed off. The workload run of the locked testbench
+fails on a counting race of the bench itself (Taimen-HDC top-level test
+plan, section 8), so the sign-off's coverage, mutants, power and IR checks
+do not run on it. Every check of the sign-off command that judges the layout
+passed in run 28. The items still open are given in section 10.
 
 
 2 Outline and pins
 ==================
 
-2.1 Outline
+2.1 Changes against release 1.1
+-------------------------------
+
+The chip floorplan must be changed for release 2.0, because the outline is
+smaller and the pins move with its shorter edges. The changes against
+release 1.1 are given in the table below. Pin positions are the centres of
+the pin shapes. The release 2.0 column is read from the DEF and the hand-off
+LEF of run 28. No layout or LEF of release 1.1 was read. Its column is taken
+from the integration notes of that release and from the floorplan script of
+commit ``618b2a0``, which gives exactly the measured positions of release
+2.0 when it is run with the die of release 2.0.
+
+==================================  ================================  ================================
+Item                                Release 2.0 (run 28)              Release 1.1
+==================================  ================================  ================================
+Die                                 2,618.88 um x 1,648.08 um         2,880 um x 1,800 um
+Core, x                             10.08 um to 2,608.8 um            10.08 um to 2,869.92 um
+Core, y                             11.34 um to 1,636.74 um           11.34 um to 1,787.94 um
+LEF class and SIZE                  BLOCK, 2618.88 BY 1648.08         BLOCK, 2880 BY 1800
+LEF pins                            378 (376 signal, VDD, VSS)        378 (376 signal, VDD, VSS)
+South, lane 0, x                    14.88 um to 312.96 um             31.2 um to 329.28 um
+South, lane 1, x                    342.24 um to 640.32 um            391.2 um to 689.28 um
+South, lane 2, x                    669.6 um to 967.68 um             751.2 um to 1,049.28 um
+South, lane 3, x                    996.96 um to 1,295.04 um          1,111.2 um to 1,409.28 um
+South, smp_clk to cor_valid, x      1,298.4 um to 1,320.48 um         1,428.96 um to 1,451.04 um
+South, lane 4, x                    1,324.32 um to 1,622.4 um         1,471.2 um to 1,769.28 um
+South, lane 5, x                    1,651.68 um to 1,949.76 um        1,831.2 um to 2,129.28 um
+South, lane 6, x                    1,979.04 um to 2,277.12 um        2,191.2 um to 2,489.28 um
+South, lane 7, x                    2,306.4 um to 2,604.48 um         2,551.2 um to 2,849.28 um
+West, register interface, y         1,608.18 um to 1,154.58 um        1,759.8 um to 1,306.2 um
+West, cal_stop_req to               732.06 um to 715.26 um            911.82 um to 895.02 um
+cal_stop_ack, y
+West, scan pins, y                  519.96 um to 381.36 um            700.14 um to 561.54 um
+West, smp_rst_n, y                  220.08 um                         380.1 um
+Supply straps on each of the west   VDD 21, VSS 22                    VDD 23, VSS 24
+and east edges
+Pin order along each edge           Unchanged                         Taimen-HDC interface document,
+                                                                      section 3
+Pin layers                          Unchanged                         Metal2 south, Metal3 west,
+                                                                      TopMetal2 supply
+Signal pin shape                    Unchanged                         0.2 um x 0.72 um on the die edge
+==================================  ================================  ================================
+
+The pitch within each group is unchanged, 11.04 um on the south edge and
+4.2 um on the west edge. Each lane group is centred in its lane's slice,
+which is 327.36 um wide in release 2.0 against 360 um. The sample clock
+group now lies 3.36 um east of the last pin of lane 3 and 3.84 um west of
+the first pin of lane 4, where release 1.1 left about 20 um on each side.
+
+2.2 Outline
 -----------
 
-The outline of run 18, from its layout, is given in the table below. The
-core margins are whole sites and rows, and the rows set where the core ends
-at the north. The abstract row is that of the hand-off LEF of run 19.
+The outline of run 28, from its layout, is given in the table below. The
+core is 5,414 sites of 0.48 um by 430 rows of 3.78 um, and its margins are
+whole sites and rows. The north margin is now 11.34 um, equal to the south
+margin, where release 1.1 had 12.06 um. The abstract row is that of the
+hand-off LEF of run 28.
 
 ===========  ======================================================
 Item         Value
 ===========  ======================================================
-Die          2,880 um x 1,800 um, origin at the south-west corner
-Core         x 10.08 um to 2,869.92 um, y 11.34 um to 1,787.94 um
-             (2,859.84 um x 1,776.6 um)
+Die          2,618.88 um x 1,648.08 um (4,316,124 um\ :sup:`2`),
+             origin at the south-west corner
+Core         x 10.08 um to 2,608.8 um, y 11.34 um to 1,636.74 um
+             (2,598.72 um x 1,625.4 um)
 Abstract     LEF class BLOCK, no symmetry declared
 ===========  ======================================================
 
@@ -49,19 +108,19 @@ The block is placed in R0, with its south edge facing the converter and the
 down-converter. The south pins follow those blocks' lane and bit order from
 west to east, so a mirrored placement would reverse it.
 
-2.2 Pin sides
+2.3 Pin sides
 -------------
 
-The signal pins of run 18 lie on two edges, as given in the table below.
+The signal pins of run 28 lie on two edges, as given in the table below.
 The order along each edge is given in the Taimen-HDC interface document,
-section 3. In the layout of run 18 every signal pin is a 0.2 um x 0.72 um
-shape on the die edge.
+section 3, and the positions in section 2.1. Every signal pin is a
+0.2 um x 0.72 um shape on the die edge.
 
 =====  ======  ====  ===========================================================
 Edge   Layer   Pins  Arrangement
 =====  ======  ====  ===========================================================
 South  Metal2  227   Eight lane groups of 28 pins at 11.04 um pitch, each
-                     centred in its lane's 360 um slice, and smp_clk,
+                     centred in its lane's 327.36 um slice, and smp_clk,
                      smp_clk_valid and cor_valid at the centre of the edge
 West   Metal3  149   Four groups, each at 4.2 um pitch, north to south: the
                      register interface (109 pins) at the north end,
@@ -72,11 +131,11 @@ North                No pins
 East                 No signal pins, only the supply strap ends
 =====  ======  ====  ===========================================================
 
-2.3 Keep-outs
+2.4 Keep-outs
 -------------
 
-What the layout leaves at each edge, from the floorplan and power-grid
-scripts, is given in the table below. The margins hold no cells.
+What the layout of run 28 leaves at each edge is given in the table below.
+The margins hold no cells.
 
 =====  ========  ===========================================================
 Edge   Margin    What reaches the edge
@@ -84,16 +143,17 @@ Edge   Margin    What reaches the edge
 West   10.08 um  Signal pins on Metal3, TopMetal2 supply straps
 East   10.08 um  TopMetal2 supply straps
 South  11.34 um  Signal pins on Metal2
-North  12.06 um  Nothing. The bins and terms macros reach the top row.
+North  11.34 um  Nothing. The bins and terms macros reach the top row.
 =====  ========  ===========================================================
 
 Over its whole outline the block uses every metal layer. Signals route on
 Metal1 to Metal5, Metal1 also carries the cell rails, TopMetal1 the vertical
 straps and TopMetal2 the horizontal straps across the full die width. The
-chip must keep its cells and wires out of the outline on every layer from
-Metal1 to TopMetal2, and meets the block only at the signal pins and at the
-strap ends on the west and east edges. The flow places no halo outside the
-die, and none is assumed.
+obstructions of the hand-off LEF cover Metal1 to TopMetal2. The chip must
+keep its cells and wires out of the outline on every layer from Metal1 to
+TopMetal2, and meets the block only at the signal pins and at the strap ends
+on the west and east edges. The flow places no halo outside the die, and
+none is assumed.
 
 
 3 Supply
@@ -103,19 +163,19 @@ die, and none is assumed.
 --------------------------
 
 The block has one supply pair, VDD and VSS. Its supply pins in the layout
-of run 18 are given in the table below. Each strap runs the full die width
+of run 28 are given in the table below. Each strap runs the full die width
 and is a pin at both ends, and the VDD and VSS straps alternate every
 37.8 um.
 
 ====  =========  ======  ======================  ======================  ======  =======
 Net   Layer      Straps  Lowest strap, y (um)    Highest strap, y (um)   Width   Pitch
 ====  =========  ======  ======================  ======================  ======  =======
-VDD   TopMetal2  23      61.64 to 63.84          1,724.84 to 1,727.04    2.2 um  75.6 um
-VSS   TopMetal2  24      23.84 to 26.04          1,762.64 to 1,764.84    2.2 um  75.6 um
+VDD   TopMetal2  21      61.64 to 63.84          1,573.64 to 1,575.84    2.2 um  75.6 um
+VSS   TopMetal2  22      23.84 to 26.04          1,611.44 to 1,613.64    2.2 um  75.6 um
 ====  =========  ======  ======================  ======================  ======  =======
 
 The grid inside the block, as the flow settings build it, is given in the
-table below.
+table below. It is unchanged from release 1.1.
 
 =========  ==============================================  ==========  ==========
 Layer      Use                                             Width (um)  Pitch (um)
@@ -146,18 +206,24 @@ included, and feeding both ends comes closest to that condition.
 
 The specification's static IR-drop limit is 3% per rail, 36 mV of the 1.2 V
 supply. In a hierarchy the drops of the levels add, so this limit is shared
-between the block and the chip. The block's own static drop in the sign-off
-of run 18 and the share that remains for the chip are given in the table
-below. The drop was computed at the 79.1 mW of the workload run (typical
-corner), with every TopMetal2 pin shape held at the supply. The chip's share
-is rounded down.
+between the block and the chip. The sign-off's power and IR checks did not
+run in run 28, because they take their activity from the workload run of
+the locked testbench, which fails (section 10). The figures below come from
+the same checks run with a scratch copy of the testbench in which the
+workload window is mended, on the layout of run 27, whose DEF and netlist
+are identical to those of run 28. The power was 69.9 mW on the workload run
+at the typical corner (release 1.1, 79.1 mW). The drop was computed at that
+power with every TopMetal2 pin shape held at the supply. The block's own
+static drop and the share that remains for the chip are given in the table
+below. The chip's share is rounded down.
 
-====  ======================  ============  ======================
-Net   Block, run 18           Limit         Left for the chip
-====  ======================  ============  ======================
-VDD   0.12% (1.42 mV)         3% (36 mV)    2.88% (34.5 mV)
-VSS   0.13% (1.50 mV)         3% (36 mV)    2.87% (34.4 mV)
-====  ======================  ============  ======================
+====  =======================  ============  ======================
+Net   Block, run 27, scratch   Limit         Left for the chip
+      testbench
+====  =======================  ============  ======================
+VDD   0.127% (1.52 mV)         3% (36 mV)    2.87% (34.4 mV)
+VSS   0.117% (1.40 mV)         3% (36 mV)    2.88% (34.5 mV)
+====  =======================  ============  ======================
 
 The chip's share covers its own grid up to the strap ends and the drop
 along the block's TopMetal2 straps, which the block figure leaves out. The
@@ -192,7 +258,7 @@ scan_clk  40.0 ns  W     Shift mode only                                        
 -------------------
 
 The insertion delay of each tree, counted from its clock pin, is given in
-the table below for run 18, from the clock-tree check (``make
+the table below for run 28, from the clock-tree check (``make
 check-clock-tree``). The arrivals are late arrivals of the rising edge on
 extracted wires, with the 5% derates. The sinks are all clock pins of the
 tree, with the macro clock pins among them in parentheses. The limits are
@@ -202,25 +268,27 @@ others. The check does not run at the typical corner.
 ========  ======  ======  ============  =============  ===========  =========
 Clock     Mode    Corner  Sinks         Earliest (ns)  Latest (ns)  Skew (ns)
 ========  ======  ======  ============  =============  ===========  =========
-smp_clk   func    slow    2,606 (7)     1.310          1.508        0.197
-smp_clk   func    fast    2,606 (7)     0.581          0.665        0.084
-cal_clk   func    slow    7,957 (9)     2.141          2.456        0.315
-cal_clk   func    fast    7,957 (9)     0.927          1.051        0.123
-reg_clk   func    slow    722           1.998          2.101        0.103
-reg_clk   func    fast    722           0.904          0.938        0.034
-scan_clk  shift   slow    11,285 (16)   2.229          2.602        0.373
-scan_clk  shift   fast    11,285 (16)   0.966          1.161        0.196
+smp_clk   func    slow    2,606 (7)     1.069          1.341        0.272
+smp_clk   func    fast    2,606 (7)     0.474          0.578        0.104
+cal_clk   func    slow    6,726 (9)     1.758          2.025        0.267
+cal_clk   func    fast    6,726 (9)     0.782          0.897        0.114
+reg_clk   func    slow    722           1.483          1.518        0.035
+reg_clk   func    fast    722           0.649          0.668        0.019
+scan_clk  shift   slow    10,054 (16)   1.936          2.245        0.309
+scan_clk  shift   fast    10,054 (16)   0.866          0.985        0.119
 ========  ======  ======  ============  =============  ===========  =========
 
 Every tree meets both limits at both corners. Each root mux is placed
 beside the pin of its functional clock. scan_clk enters beside cal_clk and
 drives the cal root mux directly, and a buffered feed from its pin reaches
 the reg and smp root muxes, balanced with delay cells on the routed layout.
-The reg tree starts with a delay cell at its root, which brings its
-insertion close to that of the cal tree.
+The reg tree starts with an sg13g2_dlygate4sd2_1 at its root. The
+sg13g2_dlygate4sd3_1 of release 1.1 took the scan_clk feed, which is
+balanced to the reg tree, to 2.931 ns on this outline against the 2.7 ns
+limit (Taimen-HDC run records, run 26).
 
 The mean clock arrival at the registers, from which the port budgets of
-section 5 count, is given in the table below for run 18 at all three
+section 5 count, is given in the table below for run 28 at all three
 corners, as the sign-off clocks check reports it. It is computed apart from
 the table above, which takes the late arrival, so the two do not compare
 exactly.
@@ -228,11 +296,23 @@ exactly.
 ========  ======  ===============  =============  ===============
 Clock     Mode    Slow (ns)        Typical (ns)   Fast (ns)
 ========  ======  ===============  =============  ===============
-smp_clk   func    1.476            0.944          0.647
-cal_clk   func    2.314            1.461          0.972
-reg_clk   func    2.056            1.332          0.920
-scan_clk  shift   2.441            1.545          1.042
+smp_clk   func    1.289            0.813          0.549
+cal_clk   func    1.943            1.251          0.850
+reg_clk   func    1.492            0.955          0.651
+scan_clk  shift   2.138            1.367          0.931
 ========  ======  ===============  =============  ===============
+
+The largest difference between the clock arrival at a port register and
+that mean, from the same check of run 28, is given in the table below in
+ns. No port register exceeds its limit.
+
+========  ======  ==============  =====  =======  =====  =====
+Clock     Mode    Port registers  Slow   Typical  Fast   Limit
+========  ======  ==============  =====  =======  =====  =====
+smp_clk   func    225             0.037  0.022    0.013  0.5
+reg_clk   func    390             0.028  0.022    0.017  0.6
+scan_clk  shift   647             0.070  0.042    0.035  1.2
+========  ======  ==============  =====  =======  =====  =====
 
 4.3 Phase of reg_clk against cal_clk
 ------------------------------------
@@ -249,11 +329,10 @@ The constraints therefore assume no phase offset between the two pins. They
 define no allowance of their own for a phase error, and the Taimen-HDC
 specification gives none. The only allowance that the constraints carry on
 the paths between the two clocks is each clock's uncertainty (section 4.1),
-which the specification
-sets as 3% of the period for setup and 50 ps for hold without assigning any
-of it to the phase error. The difference between the two trees inside the
-block is already timed, so the alignment is needed at the pins, not at the
-registers.
+which the specification sets as 3% of the period for setup and 50 ps for
+hold without assigning any of it to the phase error. The difference between
+the two trees inside the block is already timed, so the alignment is needed
+at the pins, not at the registers.
 
 The phase error that the block tolerates was measured with the timer on the
 routed layout, with the functional SDC as it stands and its uncertainty
@@ -264,26 +343,23 @@ smallest slack that the offset takes away. Each limit was confirmed by
 timing the layout with the offset applied as a source latency of reg_clk,
 5 ps inside it (every path met) and 5 ps beyond it (a path failed). Port
 paths are left out, because the AXI budgets count from reg_clk and move with
-it. The limits are given in the table below. They are the same on the
-layouts of release 1.0 (run 18) and ECO 1 (run 21).
+it. The limits of run 28 are given in the table below.
 
 ======  ==========  ===========  ===============================================
 Corner  reg_clk     reg_clk      Binding check
         late (ns)   early (ns)
 ======  ==========  ===========  ===============================================
-slow    1.125       0.477        hold, cal_clk to reg_clk (late) and reg_clk to
+slow    1.122       0.552        hold, cal_clk to reg_clk (late) and reg_clk to
                                  cal_clk (early)
-fast    0.372       0.201        hold, as at slow
+fast    0.404       0.184        hold, as at slow
 ======  ==========  ===========  ===============================================
 
-reg_clk may therefore reach its pin up to 0.37 ns after cal_clk or up to
-0.20 ns before it. The binding paths are u_solver.staging to
-u_coef_store.store (late) and u_regs.tone_bin to u_cal_ctrl.tone_bin
-(early). The check reads the PDK's Liberty, while sign-off reads the
-platform's copy and its own extraction. Timed with sign-off's views in a
-scratch copy of the check, the limits were 0.406 ns late and 0.222 ns
-early, and at nominal RC 0.397 ns and 0.192 ns, so 0.19 ns early is the
-smallest figure seen.
+reg_clk may therefore reach its pin up to 0.40 ns after cal_clk or up to
+0.18 ns before it. At the fast corner the binding paths are
+u_solver.staging to u_coef_store.store (late) and u_coef_store.store to
+u_solver.staging (early). The check reads the PDK's Liberty, while sign-off
+reads the platform's copy and its own extraction. On release 2.0 the limits
+were not timed again with sign-off's views.
 
 
 5 Port timing
@@ -383,7 +459,7 @@ interface document, section 4).
 5.3 Timing results
 ------------------
 
-The worst slack of run 18 in each mode and corner, from the sign-off slack
+The worst slack of run 28 in each mode and corner, from the sign-off slack
 check on its own extraction with 5% derates, is given in the table below in
 ns. Output setup and hold are the paths to the output pins. In shift the
 resets are held inactive, and no recovery or removal path is timed.
@@ -391,13 +467,17 @@ resets are held inactive, and no recovery or removal path is timed.
 ======  ===============  ========  =======  ============  ===========  ========  =======
 Mode    Corner           Setup     Hold     Output setup  Output hold  Recovery  Removal
 ======  ===============  ========  =======  ============  ===========  ========  =======
-func    slow_1p08V_125C  +0.496    +0.289   +2.331        +0.746       +0.883    +0.973
-func    typ_1p20V_25C    +1.903    +0.135   +3.000        +0.417       +2.108    +0.564
-func    fast_1p32V_m40C  +2.607    +0.065   +3.380        +0.243       +2.775    +0.344
-shift   slow_1p08V_125C  +19.575   +0.316   +23.533       +0.729
-shift   typ_1p20V_25C    +22.598   +0.190   +24.896       +0.432
-shift   fast_1p32V_m40C  +24.216   +0.113   +25.621       +0.255
+func    slow_1p08V_125C  +0.895    +0.270   +2.622        +0.751       +2.377    +0.614
+func    typ_1p20V_25C    +2.051    +0.134   +3.178        +0.435       +3.007    +0.351
+func    fast_1p32V_m40C  +2.707    +0.051   +3.490        +0.262       +3.356    +0.212
+shift   slow_1p08V_125C  +20.038   +0.391   +24.917       +0.789
+shift   typ_1p20V_25C    +22.894   +0.233   +25.703       +0.464
+shift   fast_1p32V_m40C  +24.416   +0.122   +26.139       +0.282
 ======  ===============  ========  =======  ============  ===========  ========  =======
+
+The sign-off timed 42,009 endpoints, of which 1,314 fall under the 20
+exceptions of section 5.2. Its electrical check found no pin over its slew,
+capacitance or fanout limit at any corner in either mode.
 
 
 6 Resets
@@ -458,7 +538,7 @@ reg_clk edge and the AXI readies are 1 from the next edge.
 ------------------
 
 The release must reach every reset flip-flop of its domain within one
-cycle. The release of each domain in run 18 is given in the table below,
+cycle. The release of each domain in run 28 is given in the table below,
 from the reset release check (``make check-reset-release``) at the slow
 corner on extracted wires. Latest is the latest arrival of the release at a
 reset pin of the domain.
@@ -466,9 +546,9 @@ reset pin of the domain.
 ============================  ========  ======  ==========  ===========  ============
 Synchronizer                  Clock     Period  Reset pins  Latest (ns)  Recovery (ns)
 ============================  ========  ======  ==========  ===========  ============
-u_clk_rst.u_smp_reset_sync    smp_clk   8.0     33          2.771        +6.125
-u_clk_rst.u_cal_reset_sync    cal_clk   10.0    344         8.803        +2.846
-u_clk_rst.u_reg_reset_sync    reg_clk   20.0    646         7.780        +13.326
+u_clk_rst.u_smp_reset_sync    smp_clk   8.0     33          4.818        +3.820
+u_clk_rst.u_cal_reset_sync    cal_clk   10.0    298         8.525        +2.708
+u_clk_rst.u_reg_reset_sync    reg_clk   20.0    646         8.115        +12.486
 ============================  ========  ======  ==========  ===========  ============
 
 The sign-off recovery and removal slack at every corner is given in section
@@ -513,9 +593,10 @@ comes from a cal_clk register, and the power manager must synchronize it.
 In idle with the capture writer idle, cal_stop_ack rises at the third
 cal_clk edge after cal_stop_req rises, and it always falls at the third edge
 after cal_stop_req falls (the fourth when the change meets the setup window
-of an edge). The worst case from request to acknowledge is one step of
-calibration. At ``ORDER`` = 3 the longest step is the measurement, 2,111
-calibration cycles (Taimen-HDC specification, sections 6.3 and 12).
+of an edge). The worst case from request to acknowledge is a capture with
+the measurement that follows it, because the end of a capture is not a stop
+point. At ``ORDER`` = 3 this is about 560 + 6,229 calibration cycles
+(Taimen-HDC specification, sections 6.3 and 12).
 
 7.3 Reapply and stop-and-restart results
 ----------------------------------------
@@ -526,20 +607,27 @@ the limit is 64 sample cycles. The clock_stop run stops and restarts both
 stoppable clocks and resets each domain alone, mid-capture and mid-solve.
 The sign-off runs every bench run on the RTL, and again on the synthesized
 and on the routed netlist from four start states each (all ones and three
-random). The results of run 18 are given in the table below, where the last
+random). The results of run 28 are given in the table below, where the last
 column counts the nine bench runs. The netlist runs are zero-delay
 simulations, and timing is covered by section 5.3.
 
 ===================  ============  ============  ==============  ===============  ==========
 Build                clock_stop    Start states  reapply_cycles  stop_run_cycles  Bench runs
 ===================  ============  ============  ==============  ===============  ==========
-RTL                  BENCH PASS    one           19              18,396           9 of 9
-Synthesized netlist  BENCH PASS    four          19              18,396           9 of 9
-Routed netlist       BENCH PASS    four          19              18,396           9 of 9
+RTL                  BENCH PASS    one           20              38,975           8 of 9
+Synthesized netlist  BENCH PASS    four          20              38,975           8 of 9
+Routed netlist       BENCH PASS    four          20              38,975           8 of 9
 ===================  ============  ============  ==============  ===============  ==========
 
 stop_run_cycles is the length of the clock_stop run in sample cycles, and
-its limit is 50,000.
+its limit is 50,000. The run that fails in every build and from every start
+state is the workload run, on the window count of the locked testbench
+(section 10).
+
+From an all-unknown start in the four-state simulator, with every reset at
+its minimum length, the routed netlist of run 28 passed the clock_stop,
+calibration and resets runs at seeds 1, 2 and 3 (``make
+four-state-netlist``).
 
 
 8 Scan
@@ -564,41 +652,40 @@ scan_clk   not used  25 MHz    Shift clock, 40 ns
 ----------
 
 The flow stitches 16 chains, each within one clock domain. Chain i runs
-from scan_in[i] to scan_out[i], and no chain inverts. The chains of run 18,
+from scan_in[i] to scan_out[i], and no chain inverts. The chains of run 28,
 from the scan stitching stage, are given in the table below. The scan shift
-check (``make scan-shift``) traced the same 16 chains on the routed netlist
-of run 19.
+check (``make scan-shift``) traced the same 16 chains on the routed netlist.
 
 =====  ======  =======  ===========  ============
 Chain  Domain  Length   Input        Output
 =====  ======  =======  ===========  ============
-0      cal     721      scan_in[0]   scan_out[0]
-1      cal     721      scan_in[1]   scan_out[1]
-2      cal     734      scan_in[2]   scan_out[2]
-3      cal     722      scan_in[3]   scan_out[3]
-4      cal     721      scan_in[4]   scan_out[4]
-5      cal     722      scan_in[5]   scan_out[5]
-6      cal     721      scan_in[6]   scan_out[6]
-7      cal     721      scan_in[7]   scan_out[7]
-8      cal     722      scan_in[8]   scan_out[8]
-9      cal     721      scan_in[9]   scan_out[9]
-10     cal     722      scan_in[10]  scan_out[10]
+0      cal     612      scan_in[0]   scan_out[0]
+1      cal     616      scan_in[1]   scan_out[1]
+2      cal     611      scan_in[2]   scan_out[2]
+3      cal     611      scan_in[3]   scan_out[3]
+4      cal     610      scan_in[4]   scan_out[4]
+5      cal     609      scan_in[5]   scan_out[5]
+6      cal     610      scan_in[6]   scan_out[6]
+7      cal     609      scan_in[7]   scan_out[7]
+8      cal     610      scan_in[8]   scan_out[8]
+9      cal     609      scan_in[9]   scan_out[9]
+10     cal     610      scan_in[10]  scan_out[10]
 11     reg     722      scan_in[11]  scan_out[11]
-12     smp     648      scan_in[12]  scan_out[12]
+12     smp     649      scan_in[12]  scan_out[12]
 13     smp     649      scan_in[13]  scan_out[13]
-14     smp     653      scan_in[14]  scan_out[14]
-15     smp     649      scan_in[15]  scan_out[15]
-Total          11,269
+14     smp     648      scan_in[14]  scan_out[14]
+15     smp     653      scan_in[15]  scan_out[15]
+Total          10,038
 =====  ======  =======  ===========  ============
 
 The shift results in the table below come from the scan shift simulation
-of the routed netlist of run 19, the layout of run 18, with seed 1.
+of the routed netlist of run 28, with seed 1.
 
 ===============  =======  ===================
 Case             Shifts   Result
 ===============  =======  ===================
-Resets released  1,468    every chain matched
-Resets asserted  1,468    every chain matched
+Resets released  1,444    every chain matched
+Resets asserted  1,444    every chain matched
 ===============  =======  ===================
 
 Shift timing is given in section 5.3. Capture (scan_mode 1, scan_en 0) is
@@ -649,7 +736,8 @@ one register clock pin of its clock (``-reference_pin``), the pin whose
 arrival is nearest the mean clock arrival, so they hold for this netlist
 only. They are generated in a timer session that loads the three corners,
 and the same session times the written file against the project's SDC and
-finds every endpoint's and every input port's worst slack equal.
+finds every endpoint's and every input port's worst slack equal. In run 28
+both stand-alone SDCs were found to time as the project's SDCs do.
 
 9.2 Read-back
 -------------
@@ -671,44 +759,75 @@ handoff-readback-bad`` plants a constraint that names a port the block does
 not have, the project's own SDC, the slow model in place of the fast one
 and a folder without views, and passes only if each is refused.
 
-9.3 ECO 1 against release 1.0
------------------------------
+The six timing read-backs of run 28 passed, with the worst slack given in
+the table below in ns.
 
-Since release 1.1 the views are built from the layout of ECO 1. It differs
-from the layout of release 1.0 only in the wires of two nets: RESET_B of
-``u_solver.accumulator[42]`` (the register ``accumulator_sign`` of the
-patched RTL) leaves the constant tree for a leaf of the solver's reset
-tree, which adds one recovery and removal endpoint. The sign-off of run 21
-kept the ports, pins, pin order, outline, clock tree, placement and base
-layers of release 1.0. The figures that move are given in the table below,
-from the release run on 1.0 (run 20) and the sign-off of run 21. Every slack,
-clock arrival and port skew moves by under 0.1 ps, so the figures of
-sections 2 to 8 hold for both layouts.
+======  ===============  ========  =======
+Mode    Corner           Setup     Hold
+======  ===============  ========  =======
+func    slow_1p08V_125C  +0.740    +0.194
+func    typ_1p20V_25C    +2.084    +0.116
+func    fast_1p32V_m40C  +2.705    +0.080
+shift   slow_1p08V_125C  +20.401   +0.348
+shift   typ_1p20V_25C    +22.830   +0.205
+shift   fast_1p32V_m40C  +24.185   +0.114
+======  ===============  ========  =======
 
-============================  ==============  ==============
-Figure                        1.0 (run 20)    ECO 1 (run 21)
-============================  ==============  ==============
-Timed endpoints               46,978          46,979
-Wire length                   6,947,559 um    6,947,836 um
-Vias                          1,093,682       1,093,694
-Wire capacitance, slow        1,195.79 pF     1,195.82 pF
-============================  ==============  ==============
+In run 28 the read-back of the abstract and the timing models failed on
+one item, so ``make handoff``, and with it ``make signoff``, ended in an
+error. The test top placed the block at x 10.08 um to 2,628.96 um and
+y 11.34 um to 1,659.42 um, as intended, but the check compared that box as
+text with an expected box summed in um, whose top edge came out as
+1,659.4199999999998 um. Every other item of that read-back passed, and clock
+to cor_valid grew from 1.044 ns (fast) to 1.555 ns (typical) and 2.457 ns
+(slow). The check now compares the box in database units (commit
+``8665252``). With that change the read-back of the views of run 28 passed
+in every step, and ``make handoff-readback-bad`` refused each of its planted
+inputs.
 
 
 10 Open and unchecked items
 ===========================
 
-The released layout is that of ECO 1 (run 21). Its ordinary sign-off gave
-SIGNOFF PASS (runs 21 and 22), and so did the release run of its
-configuration with four cores (run 23). A release is signed off when
-``make signoff`` from a clean checkout of the release commit gives SIGNOFF
-PASS for release 1.0 and for ECO 1, with every own check passing, and the
-release run of the ECO's configuration gives SIGNOFF PASS. The items that are open or
-unchecked are given in the table below.
+A release is signed off when ``make signoff`` from a clean checkout of the
+release commit gives SIGNOFF PASS with every own check passing, and the
+sign-off command with its release bars gives SIGNOFF PASS. Release 2.0 does
+not meet this. In run 28 the sign-off command gave SIGNOFF FAIL with 22
+checks passed. The bench, coverage, mutants, gatesim, power and IR checks
+stand open behind the workload run. The goals check failed on the three
+goals that only the workload run measures (samples per cycle, iteration
+length and latency margin), and the sign-off configuration now lists them
+as open with it. The record
+check failed because the recorded figures were still those of release 1.1.
+They have since been replaced by those of run 27 (Taimen-HDC layout run
+table, section 4). Every own check of run 28 passed except the hand-off
+read-back, which passed once the check was corrected (section 9.2). No
+``make signoff`` from a clean checkout with these corrections is reported
+here. The items that are open or unchecked are given in the table below.
 
 ============================  ===================================  ============================================
-Item                          Runs 18 and 21                       Note
+Item                          Run 28                               Note
 ============================  ===================================  ============================================
+Workload run of the locked    BENCH FAIL, cor_valid low in -1 of   The testbench counts sample edges at the
+testbench                     21,250 cycles                        rising edge and valid words at the falling
+                                                                   edge, and with the iteration of release 2.0
+                                                                   its window closes in the second half of a
+                                                                   sample cycle (Taimen-HDC top-level test
+                                                                   plan, section 8). The run also fails on the
+                                                                   synthesized and routed netlists. The
+                                                                   testbench is locked, and the design's timing
+                                                                   is not changed to avoid the race.
+Coverage                      Not run                              97.5% of lines and 96.6% of branches on the
+                                                                   scratch copy of the testbench (run 25).
+Mutants at the release bar    Not run                              25 of 30 at the ports on the scratch copy
+                                                                   (run 25), one under the bar of 26. Mutant 6
+                                                                   is out of reach (``make
+                                                                   check-solver-count``) but not proved within
+                                                                   the sign-off's bound, and mutant 10 cannot be
+                                                                   seen with the tones and MU_SHIFT fixed in the
+                                                                   locked testbench.
+Power and IR drop             Not run                              Measured on the scratch copy only, on the
+                                                                   layout of run 27 (section 3.3).
 Extra DRC rules of the kit    Not run                              Left out (``[decks] extra_rules = false``),
                                                                    as at a release of this size. The main,
                                                                    back-end and well rules passed.
@@ -717,18 +836,14 @@ SRAMs in DRC and LVS          Black boxes                          The kit's SRA
                                                                    inside.
 IR drop along the straps      Not measured                         The block figure holds every pin shape at
                                                                    the supply (section 3.3).
-Mutants at the release bar    26 of 30 on ECO 1, exactly the bar   Met only where the proof of mutant 4
-                                                                   (equivalent) ends within its bound: with
-                                                                   four cores (run 23). With 15 or 8 the
-                                                                   release run failed on 25 of 30. The nine
-                                                                   runs at the ports miss 8 (proved out of
-                                                                   reach) and 12, 18 and 22, which change
-                                                                   nothing at the ports.
 Parasitics at each corner     One nominal SPEF                     The kit's extraction rules hold one model
                                                                    (section 9.1).
 Stand-alone SDCs              For this netlist only                Port delays are given against one register
                                                                    clock pin of each clock (section 9.1).
-Size                          ``ORDER`` = 3                        The Goertzel bank and the solver are about
-                                                                   twice their planned size, so ``ORDER`` is 3
-                                                                   and not the planned 5.
+Size                          ``ORDER`` = 3                        ``ORDER`` stays 3 so that release 2.0 keeps
+                                                                   the function of release 1.1 at every port.
+                                                                   ``ORDER`` = 6 is not legal, because its
+                                                                   clock-stop run takes 65,030 sample cycles
+                                                                   against 50,000 (Taimen-HDC design review,
+                                                                   finding G1).
 ============================  ===================================  ============================================

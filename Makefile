@@ -25,10 +25,12 @@ export FLOW_THREADS := $(THREADS)
 include tools/tools.mk
 include tools/scan_shift.mk
 include tools/random_starts.mk
+include tools/coef_copies.mk
 include checks/targets.mk
 include checks/scan_shift.mk
 include checks/equivalence.mk
 include checks/random_starts.mk
+include checks/coef_copies.mk
 include checks/phase_tolerance.mk
 include tools/four_state_netlist.mk
 include checks/four_state_netlist.mk
@@ -348,6 +350,7 @@ ci:
 	$(MAKE) check-floorplan-bad check-utilization-bad check-reset-release-bad check-latency-bad
 	$(MAKE) four-state four-state-bad
 	$(MAKE) random-starts random-starts-bad
+	$(MAKE) coef-copies coef-copies-bad
 	$(MAKE) accumulator-start accumulator-start-bad
 	$(MAKE) check-solver-count check-solver-count-bad
 	$(MAKE) report image check-floorplan
@@ -365,7 +368,7 @@ ci:
 OWN_CHECKS := check-routed check-floorplan check-clock-tree check-utilization \
               check-reset-release check-latency scan-shift four-state equivalence \
               random-starts accumulator-start check-solver-count phase-tolerance \
-              four-state-netlist handoff
+              four-state-netlist coef-copies handoff
 
 signoff: $(BUILD)/final/$(TOP).gds
 	failed=""; \

@@ -30,15 +30,6 @@ top      = "taimen_hdc_internal_tb"
 files    = ["tb/taimen_hdc_tb.sv", "tb/taimen_hdc_internal_tb.sv"]
 plusargs = ["+test=clock_stop +seed=1", "+test=calibration +seed=1", "+test=scan +seed=1"]
 
-# The same bench with the Goertzel engines' copies of K, COS and SIN compared
-# at every bank clock edge. A copy with a wrong bit differs only where the
-# true bit differs, which among the bench's tones happens in the calibration
-# run's bin 111 iterations.
-[[extra_bench]]
-top      = "taimen_hdc_coef_tb"
-files    = ["tb/taimen_hdc_tb.sv", "tb/taimen_hdc_coef_tb.sv"]
-plusargs = ["+test=calibration +seed=1"]
-
 # ----------------------------------------------------------------------------
 # Outline of release 2.0
 # ----------------------------------------------------------------------------

@@ -34,6 +34,13 @@ module taimen_hdc_coef_tb;
       $error("this top is written for ORDER 3, the design has ORDER %0d", bench.dut.ORDER);
   end
 
+  // With +coef_fault, bit 8 of engine 3's COS copy is held at 1, so that the
+  // check is seen to fail
+  initial begin
+    if ($test$plusargs("coef_fault"))
+      force bench.dut.u_goertzel_bank.g_engine[3].coef_cos[8] = 1'b1;
+  end
+
   // Every engine takes the same CORDIC result at the start of a pass, so once
   // the first pass has loaded them the copies are equal at every edge
   bit      loaded = 1'b0;

@@ -740,7 +740,15 @@ engine's COS copy stuck at 1), and 96 and 102 in control. Mutant 10 changes
 COS only where its bit 8 is 0, which among the bench's tones happens only at
 the third harmonic of bin 111, whose runs use MU_SHIFT = 2 and round the
 change away. No test at the ports can be added for it while the tones and
-MU_SHIFT of every run are fixed in the locked bench.
+MU_SHIFT of every run are fixed in the locked bench. ``make coef-copies``
+runs the calibration run in a top of its own (``taimen_hdc_coef_tb``) that
+compares the four engines' copies of K, COS and SIN at every bank clock edge
+after the first load. It passed on the RTL (22 loads, 68,509 edges
+compared), and ``make coef-copies-bad``, which holds bit 8 of engine 3's COS
+copy at 1 as mutant 10 does, fails at 633,930 ns in the bin 111 iterations.
+The sign-off cannot run this top as an extra bench, because its mutation
+check builds benches on the flat RTL that Yosys writes, where the copies
+have no hierarchical names, so mutant 10 still counts as a survivor there.
 
 ``make four-state``, ``make random-starts`` and ``make accumulator-start``
 pass on the release 2.0 RTL.

@@ -108,8 +108,9 @@ Open:
 - The mutants' release bar at the ports, 26 of 30, is missed on the scratch
   copy: 25 of 30. Mutant 6 is out of reach (`make check-solver-count`) but
   not proved within the sign-off's bound, and mutant 10 (one engine's COS
-  copy, bit 8) cannot be seen with the tones and MU_SHIFT fixed in the
-  locked bench.
+  copy, bit 8) cannot be seen at the ports with the tones and MU_SHIFT fixed
+  in the locked bench. An own top, `make coef-copies`, catches it on the RTL,
+  but the sign-off cannot run it.
 - `ORDER` = 6 is not legal: its clock-stop run takes 65,030 sample cycles
   against 50,000, as with the release 1.1 RTL (design review, G1), and it is
   over the 150,000 cells that the sign-off fits.

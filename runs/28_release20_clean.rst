@@ -61,3 +61,33 @@ the flow's SPEF scaled by 1.12, gives +0.545 ns of setup and +0.259 ns of
 hold at slow, where the sign-off gives +0.895 ns and +0.270 ns. The two now
 agree in sign. In release 1.1 the check gave -0.058 ns on three paths of the
 Goertzel engines, which no longer exist in that form.
+
+2 Run 29
+========
+
+``make signoff THREADS=8`` from a clean checkout of commit 8665252 ended
+with exit 0 after 1,580 seconds (26 minutes), on 15 cores with the sign-off
+command at its default core count, and printed "sign-off command and own
+checks passed". The final DEF is again run 27's byte for byte (sha256
+``10563c6cfd590b8e...``). The sign-off command ended::
+
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF OPEN taimen_hdc (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, power, ir, goals; not applicable: frozen, rebuilt, levels, faults
+
+Every open item is listed in ``signoff/pending`` and follows from the
+workload run of the locked bench (run 25). Every own check of run 28's table
+passed again, and the hand-off views were built and read back in every mode
+and corner. Release 2.0 is not signed off, because only SIGNOFF PASS is.
+``make coef-copies`` was added after this commit and is not part of run 29.
+
+3 Release run
+=============
+
+``signoff run signoff/taimen_hdc.toml --release --out build/signoff/release``
+in the checkout of run 29, after it, on 15 cores at the command's default
+core count, took 1,072 seconds and ended::
+
+  SIGNOFF FAIL taimen_hdc (not signed off): 23 passed; failed: bench, coverage, mutants, gatesim, power, ir, goals; not applicable: frozen, rebuilt, levels, faults
+
+At a release nothing may be open, so the seven items that stand in
+``signoff/pending`` fail. The 23 checks that pass are those of run 29.

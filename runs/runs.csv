@@ -24,3 +24,5 @@ run,rtl,order,stage,setup_wns_smp_ns,setup_wns_cal_ns,setup_wns_reg_ns,setup_tns
 24,real (ECO 1 patch),3,eco1,0.524,0.170,3.508,0.000,0.193,0.073,,,0 (router),133446,1923520,,,,24_release11_clean.rst
 26,real,3,eco,1.010,0.740,4.015,0.000,0.194,0.080,0,0,0 (router),83719,1384324,68.7,15.1,70.5,26_new_outline.rst
 27,real,3,eco,1.010,0.740,4.015,0.000,0.194,0.080,0,0,0 (router),83719,1384324,68.7,15.1,70.5,26_new_outline.rst
+28,real,3,eco,1.010,0.740,4.015,0.000,0.194,0.080,0,0,0 (router),83719,1384324,68.7,15.1,70.5,28_release20_clean.rst
+29,real,3,eco,1.010,0.740,4.015,0.000,0.194,0.080,0,0,0 (router),83719,1384324,68.7,15.1,70.5,28_release20_clean.rst

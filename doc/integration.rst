@@ -783,7 +783,9 @@ to cor_valid grew from 1.044 ns (fast) to 1.555 ns (typical) and 2.457 ns
 (slow). The check now compares the box in database units (commit
 ``8665252``). With that change the read-back of the views of run 28 passed
 in every step, and ``make handoff-readback-bad`` refused each of its planted
-inputs.
+inputs. In run 29, ``make signoff`` from a clean checkout of that commit,
+the views were built from the same layout and read back in every step
+(Taimen-HDC run records, runs 28 and 29).
 
 
 10 Open and unchecked items
@@ -801,9 +803,16 @@ as open with it. The record
 check failed because the recorded figures were still those of release 1.1.
 They have since been replaced by those of run 27 (Taimen-HDC layout run
 table, section 4). Every own check of run 28 passed except the hand-off
-read-back, which passed once the check was corrected (section 9.2). No
-``make signoff`` from a clean checkout with these corrections is reported
-here. The items that are open or unchecked are given in the table below.
+read-back, which passed once the check was corrected (section 9.2).
+
+Run 29, ``make signoff`` from a clean checkout of commit ``8665252``, which
+holds these corrections, rebuilt the same layout, ended with exit 0 and gave
+SIGNOFF OPEN with 23 checks passed and every own check passing. The open
+items are bench, coverage, mutants, gatesim, power, IR and the three goals
+of the workload run, each listed in the sign-off configuration's pending
+list. The release run of the sign-off command in the same checkout gave
+SIGNOFF FAIL on those seven items, because a release allows nothing open.
+The items that are open or unchecked are given in the table below.
 
 ============================  ===================================  ============================================
 Item                          Run 28                               Note

@@ -38,7 +38,9 @@ fails on a counting race of the bench itself (below).
 The figures of release 2.0 come from run 27 (`runs/26_new_outline.rst`, the
 layout scripts of commit `0f5ef18`), from the sign-off run on it and from the
 bench runs of run 25 (`runs/25_shared_bank.rst`), unless the source names
-another run. Timing is the sign-off command's, on its own extraction, at
+another run. Runs 28 and 29, `make signoff` from clean checkouts of commits
+`42ce370` and `8665252` (`runs/28_release20_clean.rst`), rebuilt the same
+layout byte for byte and repeat its figures. Timing is the sign-off command's, on its own extraction, at
 every corner in both modes.
 
 | Target | Limit | Release 2.0 | Release 1.1 | Source |
@@ -86,14 +88,23 @@ Closed in release 2.0:
 - The outline derived again at 62% and 1.6:1 (section 13.1), the floorplan
   designed again for it, and the whole flow to GDS with no global-route
   overflow, no router or antenna violation, and every mode and corner met.
-- Every own check of the layout: floorplan, routed layout, clock trees,
-  utilization, reset release, latency, scan shift, equivalence, four-state
-  on the RTL and on the netlist, random starts, accumulator start, the
-  divider count proof, phase tolerance, each seen to fail on its planted
-  input.
+- Every own check: floorplan, routed layout, clock trees, utilization,
+  reset release, latency, scan shift, equivalence, four-state on the RTL and
+  on the netlist, random starts, accumulator start, the divider count proof,
+  phase tolerance, the hand-off read-back and the coefficient copies, each
+  seen to fail on its planted input.
+- `make signoff` from a clean checkout of `8665252` (run 29) rebuilt the
+  layout, built and read back the hand-off views, and ended with exit 0:
+  SIGNOFF OPEN with 23 checks passed, every open item listed in
+  `signoff/pending`, and every own check passing. `make ci` from a fresh
+  clone of `b98bf74` with an empty HOME passed in 768 s.
 
 Open:
 
+- **Release 2.0 is not signed off.** The release run of the sign-off
+  command (`--release`, run 29's checkout) gave SIGNOFF FAIL on the seven
+  items that stand in `signoff/pending`, all of which follow from the next
+  item.
 - **The workload run of the locked bench fails** with "cor_valid low in -1
   of 21250 cycles", one valid word more than sample edges. The bench counts
   edges at the rising edge and valid words at the falling edge, opens its

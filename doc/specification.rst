@@ -20,9 +20,10 @@ SG13G2. Its only parameter is ``ORDER``, the highest power corrected (legal
 c\ :sub:`ORDER`. The delivered block is built at ``ORDER`` = 3, the value
 whose synthesized size was nearest the planned 115,000 cells before the
 Goertzel bank shared its multipliers. Since then ``ORDER`` = 4 is nearer
-(121,391 cells against 83,710), and ``ORDER`` stays 3 so that the block
-keeps its function at every port. ``ORDER`` = 6 is not legal at present,
-because its clock-stop run is too long (section 6.3.1).
+(121,391 cells against 85,677 at synthesis, Taimen-HDC run records, setting
+ORDER from cell count), and ``ORDER`` stays 3 so that the block keeps its
+function at every port. ``ORDER`` = 6 is not legal at present, because its
+clock-stop run is too long (section 6.3.1).
 Figures in this document are for the planned ``ORDER`` = 5 unless a formula
 or a table by ``ORDER`` is given.
 

@@ -1,6 +1,6 @@
-===========================================================
-Runs 28 and 29: make signoff from clean checkouts of main
-===========================================================
+============================================================
+Runs 28 to 30: make signoff from clean checkouts of main
+============================================================
 
 1 Run 28
 ========
@@ -91,3 +91,15 @@ core count, took 1,072 seconds and ended::
 
 At a release nothing may be open, so the seven items that stand in
 ``signoff/pending`` fail. The 23 checks that pass are those of run 29.
+
+4 Run 30
+========
+
+``make signoff THREADS=8`` from a clean checkout of commit 1ea2de0, the last
+change of code or checks, took 1,556 seconds on 15 cores with the sign-off
+command at its default core count, and ended with exit 0 and "sign-off
+command and own checks passed". The final DEF is run 27's byte for byte
+(sha256 ``10563c6cfd590b8e...``), the sign-off command gave the SIGNOFF OPEN
+of run 29 with 23 checks passed, and every own check passed, ``make
+coef-copies`` (22 loads, 68,509 edges compared) and the hand-off read-back
+included.

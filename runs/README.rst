@@ -13,7 +13,7 @@ is ECO 1 on the routed database of run 18 (``make eco1``), whose stage
 column reads ``eco1``. Runs 22 and 23 are sign-off runs of that layout from a
 clean checkout, and repeat its figures. Run 25 changed the RTL and has no row. Runs 26
 and 27 are the layout of release 2.0 on its new outline, made with ``make
-gds`` at 8 threads (``26_new_outline.rst``). Runs 28 and 29 are ``make signoff`` of that layout
+gds`` at 8 threads (``26_new_outline.rst``). Runs 28 to 30 are ``make signoff`` of that layout
 from clean checkouts, and repeat its figures (``28_release20_clean.rst``).
 The RTL column says what was synthesised: the real RTL, a trial in which a
 unit not yet written stood as a black box and was left out of the layout, or

@@ -38,9 +38,9 @@ fails on a counting race of the bench itself (below).
 The figures of release 2.0 come from run 27 (`runs/26_new_outline.rst`, the
 layout scripts of commit `0f5ef18`), from the sign-off run on it and from the
 bench runs of run 25 (`runs/25_shared_bank.rst`), unless the source names
-another run. Runs 28 and 29, `make signoff` from clean checkouts of commits
-`42ce370` and `8665252` (`runs/28_release20_clean.rst`), rebuilt the same
-layout byte for byte and repeat its figures. Timing is the sign-off command's, on its own extraction, at
+another run. Runs 28 to 30, `make signoff` from clean checkouts of commits
+`42ce370`, `8665252` and `1ea2de0` (`runs/28_release20_clean.rst`), rebuilt
+the same layout byte for byte and repeat its figures. Timing is the sign-off command's, on its own extraction, at
 every corner in both modes.
 
 | Target | Limit | Release 2.0 | Release 1.1 | Source |
@@ -93,9 +93,10 @@ Closed in release 2.0:
   on the netlist, random starts, accumulator start, the divider count proof,
   phase tolerance, the hand-off read-back and the coefficient copies, each
   seen to fail on its planted input.
-- `make signoff` from a clean checkout of `8665252` (run 29) rebuilt the
-  layout, built and read back the hand-off views, and ended with exit 0:
-  SIGNOFF OPEN with 23 checks passed, every open item listed in
+- `make signoff` from clean checkouts of `8665252` (run 29) and of
+  `1ea2de0`, the last change of code or checks (run 30), rebuilt the
+  layout byte for byte, built and read back the hand-off views, and ended
+  with exit 0: SIGNOFF OPEN with 23 checks passed, every open item listed in
   `signoff/pending`, and every own check passing. `make ci` from a fresh
   clone of `b98bf74` with an empty HOME passed in 768 s.
 

@@ -4,9 +4,10 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-# The size check allows 1.5 times this planned figure, which puts the
-# ceiling at 230,000 cells, twice the estimate of about 115,000
-cells = 153333
+# The size check allows 1.5 times this figure, which puts the ceiling at
+# 153,333 cells: twice the estimate of about 76,700 at ORDER 3, a third
+# off the 115,000 planned at ORDER 5
+cells = 102222
 
 [limits]
 ir_drop_pct = 3
@@ -103,10 +104,10 @@ figure = "bench_stop_run_cycles"
 max    = 50000
 
 # --------------------------------------------------------------------------
-# Outline, fixed at RTL freeze
+# Outline, derived again for the shared Goertzel bank
 # --------------------------------------------------------------------------
 
-# 2,880 um x 1,800 um die, 62% starting utilization at 1.6:1
+# 2,618.88 um x 1,648.08 um die, 62% starting utilization at 1.6:1
 [[goal]]
 figure = "die_area_um2"
-max    = 5184000
+max    = 4316124

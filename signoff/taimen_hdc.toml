@@ -29,13 +29,3 @@ gds   = "build/flow/$flow/final/taimen_hdc.gds"
 top      = "taimen_hdc_internal_tb"
 files    = ["tb/taimen_hdc_tb.sv", "tb/taimen_hdc_internal_tb.sv"]
 plusargs = ["+test=clock_stop +seed=1", "+test=calibration +seed=1", "+test=scan +seed=1"]
-
-# ----------------------------------------------------------------------------
-# Outline of release 2.0
-# ----------------------------------------------------------------------------
-
-# 2,618.88 um x 1,648.08 um, derived at 62% starting utilization and 1.6:1
-# from the shared-bank netlist (specification, section 13.1)
-[[goal]]
-figure = "die_area_um2"
-max    = 4316124

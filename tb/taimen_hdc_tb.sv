@@ -1333,7 +1333,12 @@ module taimen_hdc_tb;
       else if (marker_latency != latency)
         fail($sformatf("latency %0d cycles, specified %0d", marker_latency, latency));
 
-      // Sustained stream while calibration iterates
+      // Sustained stream while calibration iterates. The window opens and
+      // closes just after a falling edge of the grid, once that edge's valid
+      // word is counted, so it holds whole sample cycles whatever the
+      // register-clock instant at which the iterations end.
+      @(negedge smp_grid);
+      #1;
       window_start = smp_edges;
       window_valid = valid_words;
       reg_write(ADDR_CTRL, 32'h1);
@@ -1355,6 +1360,8 @@ module taimen_hdc_tb;
       if (cal_abort_count != 0 || cal_drop_count != 0)
         fail("CAL_ABORT or CAL_DROP during an undisturbed workload");
 
+      @(negedge smp_grid);
+      #1;
       per_cycle = 8.0 * real'(valid_words - window_valid) / real'(smp_edges - window_start);
       if (valid_words - window_valid != smp_edges - window_start)
         fail($sformatf("cor_valid low in %0d of %0d cycles", smp_edges - window_start

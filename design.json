@@ -82,7 +82,8 @@
       "+test=commit_resets +seed=1",
       "+test=axi +seed=1",
       "+test=cases +seed=1",
-      "+test=scan +seed=1"
+      "+test=scan +seed=1",
+      "+test=bin175 +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

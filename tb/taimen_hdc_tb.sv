@@ -47,6 +47,7 @@ module taimen_hdc_tb;
   // about half of the offsets, so one round is not enough.
   localparam int DAMPED_ROUNDS = 3;
   localparam int BIN111_ROUNDS = 4;
+  localparam int BIN175_ROUNDS = 3;
 
   // Case 6 drops smp_clk_valid half a cycle after the calibration edge that
   // lies this many cycles before the solve-to-commit boundary. The two-stage
@@ -1890,6 +1891,49 @@ module taimen_hdc_tb;
     endtask
 
     // ==========================================================================
+    // Run: bin175
+    // ==========================================================================
+
+    // Harmonic 3 of bin 175 lands on bin 13, close to DC, where the recurrence
+    // builds up the DC part of the powers. s2 is then large at the COS product,
+    // so an error in a low COS bit of any engine moves its lanes' first commit
+    // at every capture offset. MU_SHIFT stays 0 so no change is rounded away.
+    static task automatic run_bin175();
+      string prefix;
+
+      power_up();
+      prefix = $sformatf("tests/cases/cal_o%0d", order);
+      if (!file_present({prefix, "_tone.hex"}) || !file_present({prefix, "_bin175_first.hex"}))
+        return;
+      $readmemh({prefix, "_tone.hex"}, file_tone);
+
+      tone_origin = smp_edges + 1;
+      source      = SRC_FILE_TONE;
+      open_sets   = 1'b1;
+      start_services();
+      reg_write(ADDR_CAL_CFG, {7'd0, 9'd175, 12'd0, 4'd0});
+      check_read(ADDR_CAL_CFG, {7'd0, 9'd175, 12'd0, 4'd0}, "CAL_CFG bin 175");
+      reg_write(ADDR_IRQ_ENABLE, 32'hB);
+
+      // Rounds from the identity set, a third of the tone period apart
+      for (int round = 0; round < BIN175_ROUNDS; round++) begin
+        if (round > 0) begin
+          write_shadow(identity_set(), 1'b1);
+          software_commit();
+          wait_load_idle("identity commit");
+          expect_store(identity_set(), "identity commit");
+          wait_tone_phase(round * 512 / BIN175_ROUNDS);
+        end
+        single_iteration("bin 175 iteration");
+        match_first({prefix, "_bin175_first.hex"}, "TONE_BIN 175, MU_SHIFT 0");
+      end
+
+      if (cal_abort_count != 0 || cal_drop_count != 0)
+        fail($sformatf("%0d CAL_ABORT and %0d CAL_DROP in the bin 175 run, expected none",
+                       cal_abort_count, cal_drop_count));
+    endtask
+
+    // ==========================================================================
     // Run: resets
     // ==========================================================================
 
@@ -3042,6 +3086,7 @@ module taimen_hdc_tb;
       "axi":           limit_ns = 800_000.0;
       "cases":         limit_ns = 1_500_000.0;
       "scan":          limit_ns = 300_000.0;
+      "bin175":        limit_ns = 1_000_000.0;
       default: begin
         bench::fail($sformatf("unknown test %s", test_name));
         bench::finish_bench();
@@ -3066,6 +3111,7 @@ module taimen_hdc_tb;
       "axi":           bench::run_axi();
       "cases":         bench::run_cases();
       "scan":          bench::run_scan();
+      "bin175":        bench::run_bin175();
       default:         ;
     endcase
 

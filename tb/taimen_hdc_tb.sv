@@ -1896,8 +1896,8 @@ module taimen_hdc_tb;
 
     // Harmonic 3 of bin 175 lands on bin 13, close to DC, where the recurrence
     // builds up the DC part of the powers. s2 is then large at the COS product,
-    // so an error in a low COS bit of any engine moves its lanes' first commit
-    // at every capture offset. MU_SHIFT stays 0 so no change is rounded away.
+    // so an error in a low bit of an engine's COS copy moves the first commit
+    // of its lanes. MU_SHIFT stays 0 so that no change is rounded away.
     static task automatic run_bin175();
       string prefix;
 

@@ -106,7 +106,7 @@ violation stops the run with $error.
 2 Runs
 ======
 
-The bench has nine runs, selected by ``+test=NAME`` with an optional
+The bench has ten runs, selected by ``+test=NAME`` with an optional
 ``+seed=N``. They are listed in the table below with their simulated length.
 The wall-clock time of each run in Verilator is given in section 4.
 
@@ -122,6 +122,7 @@ commit_resets  reset sweeps across calibration commits (R5)        36 iterations
 axi            register map, AXI channels, interrupts              1 iteration
 cases          directed cases of the second plan review            6 iterations
 scan           capture mode, every domain on scan_clk               about 20 us
+bin175         exact first commits at TONE_BIN 175, MU_SHIFT 0     3 iterations
 =============  ==================================================  ===================
 
 2.1 workload
@@ -349,6 +350,26 @@ The cases of the second review of the plan are checked as follows.
    update cycle with seeds 1, 2, 3, 7 and 11, and in the fifth and third with
    the stop one cycle later and one cycle earlier.
 
+2.9 bin175
+----------
+
+The stimulus is ``cal_o{ORDER}_tone.hex``, repeated as in the calibration
+run, and CAL_CFG is set to TONE_BIN = 175 and MU_SHIFT = 0. Three single
+iterations run from the identity set. The first starts after power-up, and
+each of the other two follows a software commit of zeros and starts at tone
+phase 170 or 341, so that the three capture at different offsets. Every
+commit must equal one entry of ``cal_o{ORDER}_bin175_first.hex`` bit for
+bit, ITER_COUNT must count the commits, and no CAL_ABORT or CAL_DROP may
+occur. A missing case file fails the run.
+
+The third harmonic of bin 175 is bin 13 (525 mod 512), close to DC. There K
+is close to 2, so the recurrence builds up the DC part of the powers, and s2
+is large when re = s1 - rnd(COS s2, 16) is formed. An error in a low bit of
+an engine's COS copy therefore moves re of its lanes by many LSB, and with
+MU_SHIFT = 0 the update rounds none of it away. In the bench's other tables
+bit 8 of COS is 1 at every harmonic except the third of bin 111 (bin 333),
+which lies far from DC.
+
 3 Four-state check
 ==================
 
@@ -400,6 +421,19 @@ run (calibration commit accepted after a software commit, ITER_COUNT counting
 a dropped commit). The four-state bench passed and failed with each of the
 three reset ports left floating, as section 3 describes.
 
+The bin175 run was added at release 2.0. On that RTL (``ORDER`` = 3) it
+passed with seeds 1, 2 and 3, run alone from the sign-off's bench build, as
+given in the table below. In the sign-off's bench check its run took 0.24 s,
+and all ten runs took 6.3 s together, one core each.
+
+=====  ==========  =======  ============================================
+Seed   Result      Seconds  First commits exact at offsets
+=====  ==========  =======  ============================================
+1      BENCH PASS  0.41     47, 195 and 366
+2      BENCH PASS  0.41     47, 196 and 367
+3      BENCH PASS  0.42     47, 195 and 366
+=====  ==========  =======  ============================================
+
 5 Not covered
 =============
 
@@ -426,6 +460,8 @@ The following cases are not covered by the bench yet.
 * The exact tables were run at ``ORDER`` = 3 only. At ``ORDER`` = 6 the bin
   259 table leaves 1,543 of 4,096 phases without an update (zero pivot), so
   the check is weaker there.
+* The bin 175 table leaves 2 of 4,096 phases without an update at
+  ``ORDER`` = 3, 101 at 4, 97 at 5 and 1,509 at 6.
 * The RTL defaults to ``ORDER`` = 3. A scratch copy with ``ORDER`` = 5 was
   run with seed 1 and passed every run. There the solve step took 4,204
   calibration cycles against the planned 1,500 (iteration 11,822 cycles
@@ -624,6 +660,96 @@ slot's last recurrence therefore served no function, which is finding C1 of
 the Taimen-HDC design review. The slot now takes the input of its last
 recurrence by default, and the mutant's code is gone.
 
+6.2 Release 2.0 mutants
+-----------------------
+
+The draw on the release 2.0 RTL left mutant 10 as the only survivor that a
+port test can reach. It holds bit 8 of the COS copy of Goertzel engine 3 at
+1 (``rtl/hdc_goertzel_bank.sv``, line 302), and at ``ORDER`` = 3 that engine
+serves lanes 6 and 7. The bin175 run of section 2.9 was added for it, as
+given in the table below. The failing run was repeated alone with the
+check's command file and failed in the same way, and the same binary passed
+with no mutant on.
+
+=================================  ===  ==================================  ==============================================
+Addition                           No.  Failing run                         Failing check
+=================================  ===  ==================================  ==============================================
+bin175 run, with the tables        10   test=bin175,seed=1                  at 88,450 ns: "TONE_BIN 175, MU_SHIFT 0: first
+``cal_o{ORDER}_bin175_first.hex``       (``mutants/runs/10.log.cmd``)       commit equals the model at no capture offset
+                                                                            (nearest offset 47, 4 coefficients differ)",
+                                                                            and the same in the other two rounds
+=================================  ===  ==================================  ==============================================
+
+A scratch copy of the model with that bit forced to 1 in lanes 6 and 7
+chose the bin. At bin 175 with MU_SHIFT = 0 the first commit changes at all
+512 capture offsets, and the changed set equals no entry of the table. The
+third harmonic does the work: with the bit forced in the second harmonic's
+pass alone, 145 offsets change. At bin 111 the fault changes 49 of the 512
+offsets with MU_SHIFT = 2 and 47 with MU_SHIFT = 0, so the damping is not
+what hides it there (section 8). None of those offsets is one at which the
+calibration run captures with seed 1 (483, 154, 283 and 409).
+
+The survivors at the ports for which no port test was added are given in
+the table below with the reason for each, checked against the release 2.0
+RTL. Mutants 11, 18 and 21 are caught by the internal top.
+
+====  ============================================  ======================================================
+No.   Mutant                                        Reason
+====  ============================================  ======================================================
+6     solver divide_count bit 2 stuck at 0 in the   out of reach at any ORDER, as mutant 8 of section 6.1
+      reciprocal write enable                       (``make check-solver-count``)
+11    normal-equation clock gate enable stuck at 1  with its gate open outside its steps the unit stays
+                                                    idle, because its own read, write and pipeline
+                                                    controls are 0 and the bins write enable and the
+                                                    term read enable are 0 when the Goertzel and solver
+                                                    gates close, so neither macro is enabled
+18    terms macro clocked on the falling edge       the macro's inputs come from rising-edge registers
+                                                    and it takes the same values half a cycle later.
+                                                    Solver term reads are one-cycle pulses at least
+                                                    three cycles apart and the read data hold until
+                                                    the next read, so the registered term is the same
+21    solver term read enable stuck at 1            the extra reads go to the address of the solver's
+                                                    last term read, which loads only when a term
+                                                    operation issues, and normal-equation writes take
+                                                    the port first. Every term operation reads its own
+                                                    address at the same edge as before, so the solver
+                                                    takes the same data
+96    hazard compare 'op_p_source == SRC_REG'       an operation that takes P from a term or from the
+      stuck at 1 (control)                          accumulator carries P address 0. Register 0 is D_0,
+                                                    written only by the single operation of pivot 0,
+                                                    after which the sequencer waits for an empty
+                                                    pipeline, so no extra stall ever occurs
+102   CORDIC finish inverted as the load            cos_out loads in every cycle except the finish
+      condition of cos_out (control)                edge. x, y and the quadrant hold from the last
+                                                    rotation step until the next start, so the edge
+                                                    after finish loads the final value, one edge before
+                                                    the bank takes COS for the second harmonic and long
+                                                    before it takes it for the others
+====  ============================================  ======================================================
+
+The mutation check was run twice on the bench change at commit ``2599641``,
+each time with ``--only lock,design,bench,mutants`` and ``-j 6``, as given in
+the table below. Both runs caught mutant 10 in the bin175 run. In the first,
+the proof of mutant 3 (the first_im load condition, equivalent for the
+reason given for mutant 4 in section 6) reached its bound of 20 s of
+processor time, so the mutant counted as a survivor. In the second it was
+proved, and mutant 31 (a solver register read address compare stuck at 0),
+which the bin175 run catches, took its place.
+
+==========  ========  ========  ========  ==============  ==================  ==================
+Run         Time (s)  All       Control   All, ten runs   Control, ten runs   Proved equivalent
+==========  ========  ========  ========  ==============  ==================  ==================
+first       240       28 of 30  18 of 20  25 of 30        18 of 20            17, 101, 110
+second      211       29 of 30  18 of 20  26 of 30        18 of 20            3, 17, 101, 110
+==========  ========  ========  ========  ==============  ==================  ==================
+
+The second run meets the release bar of 26 of 30 at the ports and 14 of 20
+in control. Whether a run does depends on the proof of mutant 3 finishing
+within its bound beside the other checks, as it did for mutant 4 in the
+runs of ECO 1 (section 7). Only the RTL at ``ORDER`` = 3 was checked. The bin175 run
+is not part of the internal top, was not run on a netlist or in the
+four-state simulator, and the coverage check was not run.
+
 7 Unknown start of the netlist
 ==============================
 
@@ -749,6 +875,9 @@ copy at 1 as mutant 10 does, fails at 633,930 ns in the bin 111 iterations.
 The sign-off cannot run this top as an extra bench, because its mutation
 check builds benches on the flat RTL that Yosys writes, where the copies
 have no hierarchical names, so mutant 10 still counts as a survivor there.
+The bin175 run of section 2.9 has since caught mutant 10 at the ports, and a
+scratch copy of the model shows that at bin 111 the capture offsets of the
+calibration run, not MU_SHIFT = 2, hide it (section 6.2).
 
 ``make four-state``, ``make random-starts`` and ``make accumulator-start``
 pass on the release 2.0 RTL.

@@ -727,28 +727,43 @@ No.   Mutant                                        Reason
                                                     before it takes it for the others
 ====  ============================================  ======================================================
 
-The mutation check was run twice on the bench change at commit ``2599641``,
-each time with ``--only lock,design,bench,mutants`` and ``-j 6``, as given in
-the table below. Both runs caught mutant 10 in the bin175 run. In the first,
-the proof of mutant 3 (the first_im load condition, equivalent for the
-reason given for mutant 4 in section 6) reached its bound of 20 s of
-processor time, so the mutant counted as a survivor. In the second it was
-proved, and mutant 31 (a solver register read address compare stuck at 0),
-which the bin175 run catches, took its place.
+The mutation check was run five times on the release 2.0 RTL, as given in
+the table below. Run 31 is the whole sign-off of commit ``d72d4cc``, before
+the bin175 run, at the command's default of 15 cores. The other four ran
+``--only lock,design,bench,mutants`` on the bench change: two at commit
+``2599641`` with ``-j 6`` (the first while run 31 used the same machine) and
+two at commit ``e6a5554`` with ``-j 15`` and ``-j 4`` on an otherwise idle
+machine. The machine has 15 cores. Every run with the bin175 run caught
+mutant 10 there.
 
-==========  ========  ========  ========  ==============  ==================  ==================
-Run         Time (s)  All       Control   All, ten runs   Control, ten runs   Proved equivalent
-==========  ========  ========  ========  ==============  ==================  ==================
-first       240       28 of 30  18 of 20  25 of 30        18 of 20            17, 101, 110
-second      211       29 of 30  18 of 20  26 of 30        18 of 20            3, 17, 101, 110
-==========  ========  ========  ========  ==============  ==================  ==================
+=========  ===  =====  ========  ========  ==============  ==============  ==================
+Run        -j   Time   All       Control   All, main       Control, main   Proved equivalent
+                (s)                        bench alone     bench alone
+=========  ===  =====  ========  ========  ==============  ==============  ==================
+run 31     15   496    28 of 30  18 of 20  25 of 30        18 of 20        3, 17, 101, 110
+2599641    6    240    28 of 30  18 of 20  25 of 30        18 of 20        17, 101, 110
+2599641    6    211    29 of 30  18 of 20  26 of 30        18 of 20        3, 17, 101, 110
+e6a5554    15   155    28 of 30  18 of 20  25 of 30        18 of 20        17, 101, 110
+e6a5554    4    325    28 of 30  18 of 20  25 of 30        18 of 20        17, 101, 110
+=========  ===  =====  ========  ========  ==============  ==============  ==================
 
-The second run meets the release bar of 26 of 30 at the ports and 14 of 20
-in control. Whether a run does depends on the proof of mutant 3 finishing
-within its bound beside the other checks, as it did for mutant 4 in the
-runs of ECO 1 (section 7). Only the RTL at ``ORDER`` = 3 was checked. The bin175 run
-is not part of the internal top, was not run on a netlist or in the
-four-state simulator, and the coverage check was not run.
+Mutant 3 (the first_im load condition, equivalent for the reason given for
+mutant 4 in section 6) decides the release bar. Where its proof ends, the
+mutant is replaced by mutant 31 (a solver register read address compare
+stuck at 0), which the bin175 run catches, and the main bench catches 26 of
+30, the bar. Where it does not, mutant 3 counts as a survivor and the main
+bench catches 25. The proof's logs show a property-directed reachability
+run bounded at 17 s of processor time. It proved the property in 13.1 s
+(run 31) and 9.5 s, and in the other three runs it was still running at
+15 s, after which the last attempt, bounded at 20 s, ended without output.
+The logs of that proof differ from their first line on between runs of
+the same RTL, and so does its time. It did not follow the job count: the proof failed at 4 jobs on an idle
+machine and passed beside a whole sign-off. No job count was found at which
+the bar holds with margin.
+
+Only the RTL at ``ORDER`` = 3 was checked. The bin175 run is not part of
+the internal top and was not run in the four-state simulator. On the
+netlists it runs in the sign-off's gatesim check.
 
 7 Unknown start of the netlist
 ==============================

@@ -18,19 +18,29 @@ These notes describe release 2.0. Its Goertzel bank and solver share their
 multipliers, the reset of the solver accumulator's sign is part of the RTL,
 and the block is laid out again on the smaller outline of the Taimen-HDC
 specification, section 13.1. The ports, modes, clocks and register map are
-those of release 1.1. Measured figures are those of run 28, ``make signoff
-THREADS=8`` from a clean checkout of commit ``42ce370``, unless a table
-names another run. The routed DEF and netlist of run 28 are identical to
-those of run 27 (Taimen-HDC run records, runs 26 and 27), which was made
-with the same layout scripts and RTL. Release 1.1 (commit ``618b2a0``) was
-ECO 1 on the layout of release 1.0, and it is rebuilt by ``make signoff``
-from that commit.
+those of release 1.1. Release 1.1 (commit ``618b2a0``) was ECO 1 on the
+layout of release 1.0, and it is rebuilt by ``make signoff`` from that
+commit.
 
-Release 2.0 is not signed off. The workload run of the locked testbench
-fails on a counting race of the bench itself (Taimen-HDC top-level test
-plan, section 8), so the sign-off's coverage, mutants, power and IR checks
-do not run on it. Every check of the sign-off command that judges the layout
-passed in run 28. The items still open are given in section 10.
+The figures of release 2.0 come from two runs from a clean checkout of
+commit ``2d75f0a`` (Taimen-HDC run records, runs 32 and 33). Run 32, ``make
+signoff THREADS=8``, gives the layout, the own checks and the hand-off
+views. Run 33, the release run of the sign-off command in the same
+checkout, gives the sign-off figures: slack, clock arrival, power, IR drop,
+bench, coverage and mutants. The final DEF, netlist and SPEF of run 32 are
+those of run 31 byte for byte, and the DEF is also that of run 27
+(Taimen-HDC run records, runs 26, 27 and 31).
+
+Release 2.0 is signed off. Both runs were made on a machine with 15 cores,
+with the sign-off command at its default core count. Run 32 ended with exit
+0 after 1,392 s, with SIGNOFF PASS from the sign-off command and every own
+check passing. Run 33 started after it and ended with exit 0 after 974 s,
+with SIGNOFF PASS under the release bars. The verdict lines and the items
+that remain open or unchecked are given in section 10. Earlier runs of
+release 2.0 stood open because the workload run of the locked testbench
+failed on a counting race of the bench itself, which is now mended by
+opening and closing its window one nanosecond after a falling edge of the
+sample grid (Taimen-HDC top-level test plan, section 8).
 
 
 2 Outline and pins
@@ -43,13 +53,13 @@ The chip floorplan must be changed for release 2.0, because the outline is
 smaller and the pins move with its shorter edges. The changes against
 release 1.1 are given in the table below. Pin positions are the centres of
 the pin shapes. The release 2.0 column is read from the DEF and the hand-off
-LEF of run 28. No layout or LEF of release 1.1 was read. Its column is taken
+LEF of run 32. No layout or LEF of release 1.1 was read. Its column is taken
 from the integration notes of that release and from the floorplan script of
 commit ``618b2a0``, which gives exactly the measured positions of release
 2.0 when it is run with the die of release 2.0.
 
 ==================================  ================================  ================================
-Item                                Release 2.0 (run 28)              Release 1.1
+Item                                Release 2.0 (run 32)              Release 1.1
 ==================================  ================================  ================================
 Die                                 2,618.88 um x 1,648.08 um         2,880 um x 1,800 um
 Core, x                             10.08 um to 2,608.8 um            10.08 um to 2,869.92 um
@@ -88,11 +98,11 @@ the first pin of lane 4, where release 1.1 left about 20 um on each side.
 2.2 Outline
 -----------
 
-The outline of run 28, from its layout, is given in the table below. The
+The outline of run 32, from its layout, is given in the table below. The
 core is 5,414 sites of 0.48 um by 430 rows of 3.78 um, and its margins are
 whole sites and rows. The north margin is now 11.34 um, equal to the south
 margin, where release 1.1 had 12.06 um. The abstract row is that of the
-hand-off LEF of run 28.
+hand-off LEF of run 32.
 
 ===========  ======================================================
 Item         Value
@@ -111,7 +121,7 @@ west to east, so a mirrored placement would reverse it.
 2.3 Pin sides
 -------------
 
-The signal pins of run 28 lie on two edges, as given in the table below.
+The signal pins of run 32 lie on two edges, as given in the table below.
 The order along each edge is given in the Taimen-HDC interface document,
 section 3, and the positions in section 2.1. Every signal pin is a
 0.2 um x 0.72 um shape on the die edge.
@@ -134,7 +144,7 @@ East                 No signal pins, only the supply strap ends
 2.4 Keep-outs
 -------------
 
-What the layout of run 28 leaves at each edge is given in the table below.
+What the layout of run 32 leaves at each edge is given in the table below.
 The margins hold no cells.
 
 =====  ========  ===========================================================
@@ -163,7 +173,7 @@ none is assumed.
 --------------------------
 
 The block has one supply pair, VDD and VSS. Its supply pins in the layout
-of run 28 are given in the table below. Each strap runs the full die width
+of run 32 are given in the table below. Each strap runs the full die width
 and is a pin at both ends, and the VDD and VSS straps alternate every
 37.8 um.
 
@@ -206,22 +216,18 @@ included, and feeding both ends comes closest to that condition.
 
 The specification's static IR-drop limit is 3% per rail, 36 mV of the 1.2 V
 supply. In a hierarchy the drops of the levels add, so this limit is shared
-between the block and the chip. The sign-off's power and IR checks did not
-run in run 28, because they take their activity from the workload run of
-the locked testbench, which fails (section 10). The figures below come from
-the same checks run with a scratch copy of the testbench in which the
-workload window is mended, on the layout of run 27, whose DEF and netlist
-are identical to those of run 28. The power was 69.9 mW on the workload run
-at the typical corner (release 1.1, 79.1 mW). The drop was computed at that
-power with every TopMetal2 pin shape held at the supply. The block's own
-static drop and the share that remains for the chip are given in the table
-below. The chip's share is rounded down.
+between the block and the chip. The block's figures come from the power and
+IR checks of the release run, run 33, which take their activity from the
+workload run of the testbench. The power was 69.92 mW on that run at the
+typical corner (release 1.1, 79.1 mW). The drop was computed at that power
+with every TopMetal2 pin shape held at the supply. The block's own static
+drop and the share that remains for the chip are given in the table below.
+The chip's share is rounded down.
 
 ====  =======================  ============  ======================
-Net   Block, run 27, scratch   Limit         Left for the chip
-      testbench
+Net   Block, run 33            Limit         Left for the chip
 ====  =======================  ============  ======================
-VDD   0.127% (1.52 mV)         3% (36 mV)    2.87% (34.4 mV)
+VDD   0.1265% (1.52 mV)        3% (36 mV)    2.87% (34.4 mV)
 VSS   0.117% (1.40 mV)         3% (36 mV)    2.88% (34.5 mV)
 ====  =======================  ============  ======================
 
@@ -258,7 +264,7 @@ scan_clk  40.0 ns  W     Shift mode only                                        
 -------------------
 
 The insertion delay of each tree, counted from its clock pin, is given in
-the table below for run 28, from the clock-tree check (``make
+the table below for run 32, from the clock-tree check (``make
 check-clock-tree``). The arrivals are late arrivals of the rising edge on
 extracted wires, with the 5% derates. The sinks are all clock pins of the
 tree, with the macro clock pins among them in parentheses. The limits are
@@ -288,7 +294,7 @@ balanced to the reg tree, to 2.931 ns on this outline against the 2.7 ns
 limit (Taimen-HDC run records, run 26).
 
 The mean clock arrival at the registers, from which the port budgets of
-section 5 count, is given in the table below for run 28 at all three
+section 5 count, is given in the table below for run 33 at all three
 corners, as the sign-off clocks check reports it. It is computed apart from
 the table above, which takes the late arrival, so the two do not compare
 exactly.
@@ -303,7 +309,7 @@ scan_clk  shift   2.138            1.367          0.931
 ========  ======  ===============  =============  ===============
 
 The largest difference between the clock arrival at a port register and
-that mean, from the same check of run 28, is given in the table below in
+that mean, from the same check of run 33, is given in the table below in
 ns. No port register exceeds its limit.
 
 ========  ======  ==============  =====  =======  =====  =====
@@ -343,7 +349,7 @@ smallest slack that the offset takes away. Each limit was confirmed by
 timing the layout with the offset applied as a source latency of reg_clk,
 5 ps inside it (every path met) and 5 ps beyond it (a path failed). Port
 paths are left out, because the AXI budgets count from reg_clk and move with
-it. The limits of run 28 are given in the table below.
+it. The limits of run 32 are given in the table below.
 
 ======  ==========  ===========  ===============================================
 Corner  reg_clk     reg_clk      Binding check
@@ -459,7 +465,7 @@ interface document, section 4).
 5.3 Timing results
 ------------------
 
-The worst slack of run 28 in each mode and corner, from the sign-off slack
+The worst slack of run 33 in each mode and corner, from the sign-off slack
 check on its own extraction with 5% derates, is given in the table below in
 ns. Output setup and hold are the paths to the output pins. In shift the
 resets are held inactive, and no recovery or removal path is timed.
@@ -538,7 +544,7 @@ reg_clk edge and the AXI readies are 1 from the next edge.
 ------------------
 
 The release must reach every reset flip-flop of its domain within one
-cycle. The release of each domain in run 28 is given in the table below,
+cycle. The release of each domain in run 32 is given in the table below,
 from the reset release check (``make check-reset-release``) at the slow
 corner on extracted wires. Latest is the latest arrival of the release at a
 reset pin of the domain.
@@ -607,25 +613,24 @@ the limit is 64 sample cycles. The clock_stop run stops and restarts both
 stoppable clocks and resets each domain alone, mid-capture and mid-solve.
 The sign-off runs every bench run on the RTL, and again on the synthesized
 and on the routed netlist from four start states each (all ones and three
-random). The results of run 28 are given in the table below, where the last
-column counts the nine bench runs. The netlist runs are zero-delay
-simulations, and timing is covered by section 5.3.
+random). The results of run 33 are given in the table below, where the last
+column counts the ten bench runs, the bin175 run included. The netlist runs
+are zero-delay simulations, and timing is covered by section 5.3.
 
 ===================  ============  ============  ==============  ===============  ==========
 Build                clock_stop    Start states  reapply_cycles  stop_run_cycles  Bench runs
 ===================  ============  ============  ==============  ===============  ==========
-RTL                  BENCH PASS    one           20              38,975           8 of 9
-Synthesized netlist  BENCH PASS    four          20              38,975           8 of 9
-Routed netlist       BENCH PASS    four          20              38,975           8 of 9
+RTL                  BENCH PASS    one           20              38,975           10 of 10
+Synthesized netlist  BENCH PASS    four          20              38,975           10 of 10
+Routed netlist       BENCH PASS    four          20              38,975           10 of 10
 ===================  ============  ============  ==============  ===============  ==========
 
 stop_run_cycles is the length of the clock_stop run in sample cycles, and
-its limit is 50,000. The run that fails in every build and from every start
-state is the workload run, on the window count of the locked testbench
-(section 10).
+its limit is 50,000. Every run passed in every build and from every start
+state, the workload run included.
 
 From an all-unknown start in the four-state simulator, with every reset at
-its minimum length, the routed netlist of run 28 passed the clock_stop,
+its minimum length, the routed netlist of run 32 passed the clock_stop,
 calibration and resets runs at seeds 1, 2 and 3 (``make
 four-state-netlist``).
 
@@ -652,7 +657,7 @@ scan_clk   not used  25 MHz    Shift clock, 40 ns
 ----------
 
 The flow stitches 16 chains, each within one clock domain. Chain i runs
-from scan_in[i] to scan_out[i], and no chain inverts. The chains of run 28,
+from scan_in[i] to scan_out[i], and no chain inverts. The chains of run 32,
 from the scan stitching stage, are given in the table below. The scan shift
 check (``make scan-shift``) traced the same 16 chains on the routed netlist.
 
@@ -679,7 +684,7 @@ Total          10,038
 =====  ======  =======  ===========  ============
 
 The shift results in the table below come from the scan shift simulation
-of the routed netlist of run 28, with seed 1.
+of the routed netlist of run 32, with seed 1.
 
 ===============  =======  ===================
 Case             Shifts   Result
@@ -736,7 +741,7 @@ one register clock pin of its clock (``-reference_pin``), the pin whose
 arrival is nearest the mean clock arrival, so they hold for this netlist
 only. They are generated in a timer session that loads the three corners,
 and the same session times the written file against the project's SDC and
-finds every endpoint's and every input port's worst slack equal. In run 28
+finds every endpoint's and every input port's worst slack equal. In run 32
 both stand-alone SDCs were found to time as the project's SDCs do.
 
 9.2 Read-back
@@ -759,8 +764,10 @@ handoff-readback-bad`` plants a constraint that names a port the block does
 not have, the project's own SDC, the slow model in place of the fast one
 and a folder without views, and passes only if each is refused.
 
-The six timing read-backs of run 28 passed, with the worst slack given in
-the table below in ns.
+In run 32 the read-back of the abstract and the timing models passed, and
+clock to cor_valid grew from 1.044 ns (fast) to 1.555 ns (typical) and
+2.457 ns (slow). The six timing read-backs passed, with the worst slack
+given in the table below in ns.
 
 ======  ===============  ========  =======
 Mode    Corner           Setup     Hold
@@ -773,19 +780,10 @@ shift   typ_1p20V_25C    +22.830   +0.205
 shift   fast_1p32V_m40C  +24.185   +0.114
 ======  ===============  ========  =======
 
-In run 28 the read-back of the abstract and the timing models failed on
-one item, so ``make handoff``, and with it ``make signoff``, ended in an
-error. The test top placed the block at x 10.08 um to 2,628.96 um and
-y 11.34 um to 1,659.42 um, as intended, but the check compared that box as
-text with an expected box summed in um, whose top edge came out as
-1,659.4199999999998 um. Every other item of that read-back passed, and clock
-to cor_valid grew from 1.044 ns (fast) to 1.555 ns (typical) and 2.457 ns
-(slow). The check now compares the box in database units (commit
-``8665252``). With that change the read-back of the views of run 28 passed
-in every step, and ``make handoff-readback-bad`` refused each of its planted
-inputs. In run 29, ``make signoff`` from a clean checkout of that commit,
-the views were built from the same layout and read back in every step
-(Taimen-HDC run records, runs 28 and 29).
+The check compares the block's place in the test top in database units.
+In run 28 it compared the box as text in um and failed on a rounding of
+the top edge, although the block was placed as intended (Taimen-HDC run
+records, runs 28 and 29).
 
 
 10 Open and unchecked items
@@ -793,53 +791,66 @@ the views were built from the same layout and read back in every step
 
 A release is signed off when ``make signoff`` from a clean checkout of the
 release commit gives SIGNOFF PASS with every own check passing, and the
-sign-off command with its release bars gives SIGNOFF PASS. Release 2.0 does
-not meet this. In run 28 the sign-off command gave SIGNOFF FAIL with 22
-checks passed. The bench, coverage, mutants, gatesim, power and IR checks
-stand open behind the workload run. The goals check failed on the three
-goals that only the workload run measures (samples per cycle, iteration
-length and latency margin), and the sign-off configuration now lists them
-as open with it. The record
-check failed because the recorded figures were still those of release 1.1.
-They have since been replaced by those of run 27 (Taimen-HDC layout run
-table, section 4). Every own check of run 28 passed except the hand-off
-read-back, which passed once the check was corrected (section 9.2).
+sign-off command with its release bars gives SIGNOFF PASS. Release 2.0
+meets this in runs 32 and 33, from a clean checkout of commit ``2d75f0a`` on
+a machine with 15 cores. The layout stages ran at ``THREADS=8`` and the
+sign-off command at its default core count. The two runs are given in the
+table below, with the last line of each log and the time from start to end.
 
-Run 29, ``make signoff`` from a clean checkout of commit ``8665252``, which
-holds these corrections, rebuilt the same layout, ended with exit 0 and gave
-SIGNOFF OPEN with 23 checks passed and every own check passing. The open
-items are bench, coverage, mutants, gatesim, power, IR and the three goals
-of the workload run, each listed in the sign-off configuration's pending
-list. The release run of the sign-off command in the same checkout gave
-SIGNOFF FAIL on those seven items, because a release allows nothing open.
+===  ==================================  ==========================================  ====  =======
+Run  Command                             Last line of the log                        Exit  Time
+===  ==================================  ==========================================  ====  =======
+32   ``make signoff THREADS=8``          sign-off command and own checks passed      0     1,392 s
+33   ``signoff run                       SIGNOFF PASS taimen_hdc: 30 passed; not     0     974 s
+     signoff/taimen_hdc.toml --release   applicable: frozen, rebuilt, levels,
+     --out build/signoff/release``       faults
+===  ==================================  ==========================================  ====  =======
+
+In run 32 the sign-off command ended with the same SIGNOFF PASS line, and
+each of the 16 own checks passed, the hand-off views and their read-back
+included. Run 33 started after run 32 had ended. The checks that stood open
+behind the workload run until the testbench was mended gave the figures in
+the table below in run 33.
+
+========  ======================================================================
+Check     Run 33
+========  ======================================================================
+bench     10 of 10 runs, samples_per_cycle 8, iteration_cycles 8,494,
+          latency_cycles 6, reapply_cycles 20, stop_run_cycles 38,975
+gatesim   20 of 20, the ten runs on the synthesized and on the routed netlist, each
+          from four start states
+coverage  97.5% of lines (1,291 of 1,324), 96.6% of branches (577 of 597)
+mutants   26 of 30 at the ports and 18 of 20 in control, by the main bench alone.
+          Proved equivalent 3, 17, 101 and 110. Survivors 6, 11, 18 and 21 at
+          the ports, 96 and 102 in control
+power     69.92 mW at the typical corner on the workload run
+ir        VDD 0.1265%, VSS 0.117% (section 3.3)
+goals     all six, latency margin 2 cycles
+========  ======================================================================
+
+Mutants 11, 18 and 21 are caught by the internal top alone, and mutant 6 is
+out of reach (``make check-solver-count``). Mutant 10 is caught by the bin175
+run (Taimen-HDC top-level test plan, section 6.2).
+
 The items that are open or unchecked are given in the table below.
 
 ============================  ===================================  ============================================
-Item                          Run 28                               Note
+Item                          Runs 32 and 33                       Note
 ============================  ===================================  ============================================
-Workload run of the locked    BENCH FAIL, cor_valid low in -1 of   The testbench counts sample edges at the
-testbench                     21,250 cycles                        rising edge and valid words at the falling
-                                                                   edge, and with the iteration of release 2.0
-                                                                   its window closes in the second half of a
-                                                                   sample cycle (Taimen-HDC top-level test
-                                                                   plan, section 8). The run also fails on the
-                                                                   synthesized and routed netlists. The
-                                                                   testbench is locked, and the design's timing
-                                                                   is not changed to avoid the race.
-Coverage                      Not run                              97.5% of lines and 96.6% of branches on the
-                                                                   scratch copy of the testbench (run 25).
-Mutants at the release bar    Not run                              25 of 30 at the ports on the scratch copy
-                                                                   (run 25), one under the bar of 26. Mutant 6
-                                                                   is out of reach (``make
-                                                                   check-solver-count``) but not proved within
-                                                                   the sign-off's bound, and mutant 10 cannot be
-                                                                   seen with the tones and MU_SHIFT fixed in the
-                                                                   locked testbench.
-Power and IR drop             Not run                              Measured on the scratch copy only, on the
-                                                                   layout of run 27 (section 3.3).
+Mutants at the release bar    26 of 30 at the ports, equal to      The bar holds only where the sign-off proves
+                              the bar of 26                        mutant 3 equivalent within its bound of 17 s
+                                                                   of processor time, so that mutant 31, which
+                                                                   the bin175 run catches, takes its place.
+                                                                   Four of seven runs of the same RTL did
+                                                                   (Taimen-HDC top-level test plan, section
+                                                                   6.2). Runs 32 and 33 proved it, in 10.6 s
+                                                                   and 8.7 s. Where the proof does not end,
+                                                                   the main bench catches 25 of 30 and the
+                                                                   release run fails.
 Extra DRC rules of the kit    Not run                              Left out (``[decks] extra_rules = false``),
-                                                                   as at a release of this size. The main,
-                                                                   back-end and well rules passed.
+                                                                   as the sign-off command does at a release
+                                                                   of over 10,000 cells. The main, back-end
+                                                                   and well rules passed (590 rules).
 DRC density rules             Not checked
 SRAMs in DRC and LVS          Black boxes                          The kit's SRAM layouts are not checked
                                                                    inside.

@@ -13,8 +13,9 @@ solver's two multiply stages share one 32 x 16 multiplier (section 6.5).
 ECO 1's reset of the solver accumulator's sign is part of the RTL, so main
 builds one layout and no ECO patch. The block is laid out again on the
 outline that 62% starting utilization gives at 1.6:1 (section 13.1). The
-changes are given in the table below, against release 1.1 (Taimen-HDC run
-records, runs 25 to 27).
+changes are given in the table below, against release 1.1, from the release
+run of release 2.0 and ``make signoff`` in the same checkout (Taimen-HDC run
+records, runs 32 and 33).
 
 ================================================  ==========================  ==========================
 Figure                                            2.0                         1.1
@@ -22,19 +23,22 @@ Figure                                            2.0                         1.
 Cells at synthesis, Goertzel bank                 28,244                      74,494
 Cells at synthesis, solver                        12,004                      14,092
 Cells at synthesis, block                         83,710                      133,437
-Standard-cell area, routed                        1,442,860 um2               1,990,600 um2
+Standard-cell area, routed                        1,442,947 um2               1,990,640 um2
 Die                                               2,618.88 um x 1,648.08 um   2,880 um x 1,800 um
 Die area                                          4,316,124 um2               5,184,000 um2
 Utilization at start, placed, routed              61.45, 62.97, 64.36%        61.8, 63.0, 64.3%
-Wire length                                       4,922,191 um                6,947,600 um
+Wire length                                       4,922,191 um                6,947,840 um
 Worst setup, slow / worst hold                    +0.895 / +0.051 ns          +0.496 / +0.065 ns
-Calibration iteration                             8,492 cycles                4,376 cycles
+Calibration iteration                             8,494 cycles                4,376 cycles
 Clock-stop run                                    38,975 sample cycles        18,396 sample cycles
-Power, workload run, typical corner               69.9 mW (scratch bench)     79.1 mW
+Power, workload run, typical corner               69.92 mW                    79.1 mW
+Static IR drop, VDD / VSS                         0.127 / 0.117%              0.119 / 0.125%
 Clock insertion, slow: smp, cal, reg, scan        1.341, 2.025, 1.518,        1.508, 2.456, 2.101,
                                                   2.245 ns                    2.602 ns
 Clock skew, slow: smp, cal, reg, scan             0.272, 0.267, 0.035,        0.197, 0.315, 0.103,
                                                   0.309 ns                    0.373 ns
+Lines / branches covered                          97.5 / 96.6%                97.8 / 96.9%
+Mutants at the ports, release bar 26              26 of 30 (run 33)           26 of 30 (run 23)
 ================================================  ==========================  ==========================
 
 The chip floorplan changes with the outline. The ports, the pin order along
@@ -42,14 +46,32 @@ each edge, the pin layers and shapes, the modes, the clocks and the register
 map are those of release 1.1. The pins move with the shorter edges, as given
 in the Taimen-HDC integration notes, section 2.
 
-Release 2.0 is not signed off. The workload run of the locked testbench
-fails on a counting race of the bench (Taimen-HDC top-level test plan,
-section 8), and the sign-off's coverage, mutants, power and IR checks
-refuse to run behind it. Every check of the layout passes. On a scratch copy
-of the bench with the race mended, the mutants caught at the ports are 25 of
-30, one under the release bar. ``ORDER`` = 6 is not legal, as in release
-1.1, because its clock-stop run takes 65,030 sample cycles (Taimen-HDC
-design review, finding G1).
+The testbench's workload run now opens and closes its window one nanosecond
+after a falling edge of the sample grid. Before, it opened the window in the
+same time step as the falling-edge count of valid words and closed it at a
+register-clock instant, and with release 2.0's iteration it counted one
+valid word more than sample edges (Taimen-HDC top-level test plan, section
+8). With that bench the release 1.1 RTL and release 2.0 pass every run. The
+bench gained one run, bin175, with exact first commits at TONE_BIN 175 and
+MU_SHIFT 0, which catches a fault in one Goertzel engine's COS copy at the
+ports (test plan, section 6.2).
+
+Release 2.0 is commit ``2d75f0a``. ``make signoff THREADS=8`` from a clean
+checkout of that commit gave SIGNOFF PASS with every own check passing, the
+hand-off views included, in 1,392 s, and the release run of the sign-off
+command in the same checkout, ``signoff run signoff/taimen_hdc.toml
+--release``, gave SIGNOFF PASS in 974 s (Taimen-HDC run records, runs 32
+and 33). Both ran on 15 cores with the sign-off command at its default core
+count, and rebuilt the layout of run 27 byte for byte.
+
+The mutants bar at the ports is met exactly, with 26 of 30, and only where
+the sign-off proves mutant 3 equivalent within its bound of 17 s of
+processor time. The proof ended in time in four of seven runs of the same
+RTL, at no consistent core count, and where it does not end the release run
+fails on 25 of 30 (Taimen-HDC top-level test plan, section 6.2).
+
+``ORDER`` = 6 is not legal, as in release 1.1, because its clock-stop run
+takes 65,030 sample cycles (Taimen-HDC design review, finding G1).
 
 2 Release 1.1
 =============
@@ -114,7 +136,7 @@ run in that form.
 3.1 Contents
 ------------
 
-Release 1.0 is commit ``4fba3df``, tagged ``v1.0``, whose ``make signoff``
+Release 1.0 is commit ``4fba3df``, whose ``make signoff``
 from a clean checkout gave SIGNOFF PASS with every own check passing (run
 19). It is the hardened block ``taimen_hdc`` at ``ORDER`` = 3 in IHP
 SG13G2, a die of 2,880 um x 1,800 um with nine SRAMs. It contains the

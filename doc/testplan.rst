@@ -733,7 +733,9 @@ the bin175 run, at the command's default of 15 cores. The other four ran
 ``--only lock,design,bench,mutants`` on the bench change: two at commit
 ``2599641`` with ``-j 6`` (the first while run 31 used the same machine) and
 two at commit ``e6a5554`` with ``-j 15`` and ``-j 4`` on an otherwise idle
-machine. The machine has 15 cores. Every run with the bin175 run caught
+machine. Runs 32 and 33 are the whole sign-off and the release run of commit
+``2d75f0a`` at the default core count, and a release run counts the main
+bench alone in both columns. The machine has 15 cores. Every run with the bin175 run caught
 mutant 10 there.
 
 =========  ===  =====  ========  ========  ==============  ==============  ==================
@@ -745,6 +747,8 @@ run 31     15   496    28 of 30  18 of 20  25 of 30        18 of 20        3, 17
 2599641    6    211    29 of 30  18 of 20  26 of 30        18 of 20        3, 17, 101, 110
 e6a5554    15   155    28 of 30  18 of 20  25 of 30        18 of 20        17, 101, 110
 e6a5554    4    325    28 of 30  18 of 20  25 of 30        18 of 20        17, 101, 110
+run 32     15   298    29 of 30  18 of 20  26 of 30        18 of 20        3, 17, 101, 110
+run 33     15   270    26 of 30  18 of 20  26 of 30        18 of 20        3, 17, 101, 110
 =========  ===  =====  ========  ========  ==============  ==============  ==================
 
 Mutant 3 (the first_im load condition, equivalent for the reason given for
@@ -754,8 +758,9 @@ stuck at 0), which the bin175 run catches, and the main bench catches 26 of
 30, the bar. Where it does not, mutant 3 counts as a survivor and the main
 bench catches 25. The proof's logs show a property-directed reachability
 run bounded at 17 s of processor time. It proved the property in 13.1 s
-(run 31) and 9.5 s, and in the other three runs it was still running at
-15 s, after which the last attempt, bounded at 20 s, ended without output.
+(run 31), 9.5 s, 10.6 s (run 32) and 8.7 s (run 33), and in the other
+three runs it was still running at 15 s, after which the last attempt,
+bounded at 20 s, ended without output.
 The logs of that proof differ from their first line on between runs of
 the same RTL, and so does its time. It did not follow the job count: the proof failed at 4 jobs on an idle
 machine and passed beside a whole sign-off. No job count was found at which

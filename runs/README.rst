@@ -15,6 +15,10 @@ clean checkout, and repeat its figures. Run 25 changed the RTL and has no row. R
 and 27 are the layout of release 2.0 on its new outline, made with ``make
 gds`` at 8 threads (``26_new_outline.rst``). Runs 28 to 30 are ``make signoff`` of that layout
 from clean checkouts, and repeat its figures (``28_release20_clean.rst``).
+Run 31 is ``make signoff`` of the same layout with the mended workload
+window of the testbench (``31_mended_bench.rst``), and runs 32 and 33 are
+``make signoff`` and the release run of the sign-off command from a clean
+checkout of the release candidate (``32_release20.rst``).
 The RTL column says what was synthesised: the real RTL, a trial in which a
 unit not yet written stood as a black box and was left out of the layout, or
 a stand-in top with the real ports and macros. The trial and stand-in
@@ -57,8 +61,8 @@ control as a black box, which is about 170 cells.
 ==================
 
 ``signoff.csv`` is written by the sign-off command (``signoff run ...
---record``) and holds the main figures of the whole run on run 27
-(``26_new_outline.rst``), which replaced those of run 18. The figures of
-the workload run are missing from it, because that run fails on the locked
-bench (``25_shared_bank.rst``). Later runs of the command are held within 2%
-of it by its ``record`` check. It is replaced only by another recording run.
+--record``) and holds the main figures of the whole run on the layout of
+release 2.0, from run 31 (``31_mended_bench.rst``), which replaced those of
+run 27. The rows named ``taimen_hdc_eco1`` are release 1.1's, from run 21.
+Later runs of the command are held within 2% of it by its ``record`` check.
+It is replaced only by another recording run.

@@ -28,3 +28,5 @@ run,rtl,order,stage,setup_wns_smp_ns,setup_wns_cal_ns,setup_wns_reg_ns,setup_tns
 29,real,3,eco,1.010,0.740,4.015,0.000,0.194,0.080,0,0,0 (router),83719,1384324,68.7,15.1,70.5,28_release20_clean.rst
 30,real,3,eco,1.010,0.740,4.015,0.000,0.194,0.080,0,0,0 (router),83719,1384324,68.7,15.1,70.5,28_release20_clean.rst
 31,real,3,eco,1.010,0.740,4.015,0.000,0.194,0.080,0,0,0 (router),83719,1384324,68.7,15.1,70.5,31_mended_bench.rst
+32,real,3,eco,1.010,0.740,4.015,0.000,0.194,0.080,0,0,0 (router),83719,1384324,68.7,15.1,70.5,32_release20.rst
+33,real,3,eco,1.010,0.740,4.015,0.000,0.194,0.080,0,0,0 (router),83719,1384324,68.7,15.1,70.5,32_release20.rst

@@ -23,22 +23,27 @@ and terms macros in the north band.
 |---|---|---|---|
 | 1.0 | `4fba3df` | signed off (runs 19 and 20) | `make signoff` in a checkout of that commit |
 | 1.1 | `618b2a0` | signed off: ECO 1 on the 1.0 layout (runs 21 to 24) | `make signoff` in a checkout of that commit, which builds 1.0 and then ECO 1 |
-| 2.0 | main | SIGNOFF PASS in run 31; release run not yet made | `make signoff`, then the release run below |
+| 2.0 | `2d75f0a` | signed off: `make signoff` and the release run, SIGNOFF PASS (runs 32 and 33) | `make signoff` in a checkout of that commit, then the release run below |
 
-Release 1.1 (commit `618b2a0`) is the signed-off release until release 2.0
-passes its release run. Main holds release 2.0: the Goertzel bank and the
-solver share their multipliers (`doc/specification.rst` sections 6.3 and
-6.5), ECO 1's reset is part of the RTL, and the block is laid out again on
-a die 16.7% smaller. The workload run of the testbench now takes its window
-one nanosecond after a falling edge of the sample grid, and with that bench
-`make signoff` from a clean checkout of `d72d4cc` gave SIGNOFF PASS with
-every own check passing (run 31, `runs/31_mended_bench.rst`).
+Release 2.0 (commit `2d75f0a`) is the signed-off release. The Goertzel
+bank and the solver share their multipliers (`doc/specification.rst`
+sections 6.3 and 6.5), ECO 1's reset is part of the RTL, and the block is
+laid out again on a die 16.7% smaller. From a clean checkout of that commit,
+`make signoff THREADS=8` ended with SIGNOFF PASS and every own check passing
+in 1,392 s (run 32), and the release run of the sign-off command in the same
+checkout gave SIGNOFF PASS in 974 s (run 33), both on 15 cores with the
+sign-off command at its default core count (`runs/32_release20.rst`). Later
+commits change only documents and records. The workload run of the
+testbench takes its window one nanosecond after a falling edge of the
+sample grid, which mended a counting race of the bench (run 31,
+`runs/31_mended_bench.rst`).
 
 ## Targets and measured results
 
-The figures of release 2.0 in the table below come from run 31, `make
-signoff` from a clean checkout of `d72d4cc` (`runs/31_mended_bench.rst`),
-unless the source names another run. Its layout is that of run 27
+The figures of release 2.0 in the table below come from the release run
+(run 33) where the sign-off command measures them, and from `make signoff`
+in the same checkout (run 32) for the project's own checks
+(`runs/32_release20.rst`). The layout is that of run 27
 (`runs/26_new_outline.rst`) byte for byte. Timing is the sign-off
 command's, on its own extraction, at every corner in both modes.
 
@@ -49,7 +54,7 @@ command's, on its own extraction, at every corner in both modes.
 | Calibration iteration | at most 18,000 cycles | 8,494 cycles | 4,376 cycles | bench, workload run |
 | Reapply after a restart | at most 64 sample cycles | 20 cycles | 19 cycles | bench, clock_stop run |
 | Clock-stop run length | under 50,000 sample cycles | 38,975 cycles | 18,396 cycles | bench, clock_stop run |
-| Stop-and-restart run on the routed netlist | pass | pass, with the other 17 netlist runs | pass | sign-off gatesim |
+| Stop-and-restart run on the routed netlist | pass | pass, with the other 19 netlist runs | pass | sign-off gatesim |
 | Setup and hold, func and shift, slow, typical and fast | 0 | worst setup +0.895 ns (slow), worst hold +0.051 ns (fast) | +0.496 / +0.065 ns | sign-off slack, 36 of 36 |
 | Recovery and removal on every reset flop | 0 | met | met | sign-off slack |
 | Reset release across its domain | one cycle | smp 4.82 ns of 8, cal 8.53 of 10, reg 8.12 of 20 | smp 2.77, cal 8.80, reg 7.78 | `make check-reset-release` |
@@ -61,8 +66,8 @@ command's, on its own extraction, at every corner in both modes.
 | Router violations, antennas, DRC (main, back-end and well rules), LVS | 0 | 0, 0, pass, pass | 0, pass, pass | sign-off routing, antenna, drc, lvs |
 | Scan chains | 16, one domain each | 16 of 609 to 722 flip-flops, shift simulated on the routed netlist | 16 of 648 to 734 | `flow/scan_stitch.tcl`; `make scan-shift` |
 | Routed netlist against the RTL | equal | proved | proved | `make equivalence` |
-| Mutants caught, all modules / control | 85% / 70% | 28 or 29 of 30 / 18 of 20 | 28 / 18 | sign-off mutants, runs 31 and the runs of `doc/testplan.rst` section 6.2 |
-| Mutants caught at the ports (release bar) | 26 of 30 | 26 of 30 when mutant 3 is proved equivalent, else 25 (below) | 26 | the same |
+| Mutants caught, all modules / control | 85% / 70% | 29 of 30 / 18 of 20 (run 32) | 28 / 18 | sign-off mutants |
+| Mutants caught at the ports (release bar) | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20, where mutant 3 is proved equivalent (below) | 26 | sign-off mutants, release run |
 | No control output unknown after reset, four-state, netlist | pass | pass, seeds 1, 2 and 3, no ECO | pass (ECO 1), seed 1 | `make four-state-netlist` |
 | reg_clk phase against cal_clk at the pins | (not specified) | 0.404 ns late, 0.184 ns early (fast binds) | 0.372 / 0.201 ns | `make phase-tolerance` |
 | Lines and branches covered | 90% | 97.5% / 96.6% | 97.8% / 96.9% | sign-off coverage |
@@ -94,6 +99,11 @@ Closed in release 2.0:
   same bench at `ORDER` = 3.
 - Mutant 10, bit 8 of one Goertzel engine's COS copy, is caught at the ports
   by the bench's tenth run, `bin175` (`doc/testplan.rst` sections 2.9 and 6.2).
+- `make signoff` from a clean checkout of `2d75f0a` and the release run of
+  the sign-off command in that checkout both gave SIGNOFF PASS (runs 32 and
+  33), on the layout of run 27 byte for byte, with the hand-off views built
+  and read back. `make ci` from a fresh clone of `4475b79`, whose code and
+  checks are those of `2d75f0a`, passed with an empty HOME in 824 s.
 - Every own check: floorplan, routed layout, clock trees, utilization,
   reset release, latency, scan shift, equivalence, four-state on the RTL and
   on the netlist, random starts, accumulator start, the divider count proof,
@@ -102,16 +112,16 @@ Closed in release 2.0:
 
 Open:
 
-- **The release bar for mutants at the ports holds only when the sign-off
-  proves mutant 3 equivalent.** Mutant 3 (the normal-equation first_im load
-  condition) changes no output, and the ports then catch 26 of 30, exactly
-  the bar. The check bounds that proof at 17 s of processor time, and on the
-  same RTL it ended in time in two of five runs, at 6 jobs and in the whole
-  sign-off at its default of 15, and ran out at 4, 6 and 15 jobs (`doc/testplan.rst` section
-  6.2). Where it runs out, the mutant counts as a survivor and the ports
-  catch 25 of 30. No job count was seen to hold the bar with margin. The
-  survivors 6, 11, 18 and 21 change nothing at the ports, for the reasons
-  given there.
+- **The release bar for mutants at the ports has no margin.** It holds
+  only where the sign-off proves mutant 3 (the normal-equation first_im load
+  condition, which changes no output) equivalent, and the ports then catch
+  26 of 30, exactly the bar. The check bounds that proof at 17 s of
+  processor time. On the same RTL it ended in time in four of seven runs,
+  runs 32 and 33 included, and ran out at 4, 6 and 15 jobs, so no job count
+  holds the bar with margin and the release command is given at the
+  default (`doc/testplan.rst` section 6.2). Where the proof runs out, the
+  ports catch 25 of 30 and a release run fails. The survivors 6, 11, 18 and
+  21 change nothing at the ports, for the reasons given there.
 - `ORDER` = 6 is not legal: its clock-stop run takes 65,030 sample cycles
   against 50,000, as with the release 1.1 RTL (design review, G1), and it is
   over the cells that the sign-off fits.
@@ -138,7 +148,8 @@ netlist and the four-state netlist runs. `make signoff` builds from a clean
 checkout to GDS and the hand-off views, and runs the whole sign-off command
 and every own check. `signoff run signoff/taimen_hdc.toml --release --out
 build/signoff/release`, in the same checkout after `make signoff`, applies
-the release bars (see the open items for its mutants bar). `THREADS` sets the thread
+the release bars at the command's default core count (see the open items
+for its mutants bar). `THREADS` sets the thread
 count (8 by default), `ORDER` the size and `VARIANT` the build folder.
 
 The project needs the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD, KLayout,

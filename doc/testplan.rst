@@ -848,7 +848,7 @@ the runs failed on 25 of 30 (Taimen-HDC run records, run 23).
 Release 2.0 shares the Goertzel and solver multipliers (Taimen-HDC
 specification, sections 6.3 and 6.5) and folds ECO 1's reset of the
 accumulator's sign into the RTL. The bench is the locked bench of release
-1.1, unchanged. At ``ORDER`` = 3 every run passes except the workload run,
+1.1, unchanged. At ``ORDER`` = 3 every run passed except the workload run,
 as given in the table below (Taimen-HDC run records, run 25).
 
 =============  ==========  ============================================
@@ -871,11 +871,14 @@ counted, although cor_valid is 1 in every cycle. Which half it falls in
 follows the length of the iterations, so the release 1.1 RTL fails the same
 way at ``ORDER`` = 6. With the window opened and closed 1 ns after a falling
 edge of the grid, in a scratch copy of the bench, every seed tried passes
-on both releases. The run stands open in ``signoff/pending`` until the
-locked bench is mended, and the design's timing is not changed to avoid it.
+on both releases. The design's timing was not changed to avoid the race.
+The bench now opens and closes the window in that way, with no other
+change, and with it every run passes on the release 2.0 RTL and on both
+netlists, the workload run passes at seeds 1 to 6, and the release 1.1 RTL
+passes every run at ``ORDER`` = 3 (Taimen-HDC run records, run 31).
 
 The sign-off's coverage and mutation checks refuse to run while a bench run
-fails. On the scratch copy with the mended window they gave 97.5% of lines
+fails. Before the bench was mended, on the scratch copy with the mended window they gave 97.5% of lines
 and 96.6% of branches, and the draw on the release 2.0 RTL caught 28 of 30
 over all modules and 18 of 20 in control, with mutants 3, 17, 101 and 110
 proved equivalent. The nine runs at the ports caught 25 of 30, one below the
@@ -884,9 +887,9 @@ alone. The survivors are 6 (the divider count compared with 33 with bit 2
 stuck at 0, out of reach by ``make check-solver-count``), 10 (bit 8 of one
 engine's COS copy stuck at 1), and 96 and 102 in control. Mutant 10 changes
 COS only where its bit 8 is 0, which among the bench's tones happens only at
-the third harmonic of bin 111, whose runs use MU_SHIFT = 2 and round the
-change away. No test at the ports can be added for it while the tones and
-MU_SHIFT of every run are fixed in the locked bench. ``make coef-copies``
+the third harmonic of bin 111, where it changes the first commit at only 49
+of the 512 capture offsets, none of them an offset at which the calibration
+run captures (section 6.2). ``make coef-copies``
 runs the calibration run in a top of its own (``taimen_hdc_coef_tb``) that
 compares the four engines' copies of K, COS and SIN at every bank clock edge
 after the first load. It passed on the RTL (22 loads, 68,509 edges
@@ -895,9 +898,7 @@ copy at 1 as mutant 10 does, fails at 633,930 ns in the bin 111 iterations.
 The sign-off cannot run this top as an extra bench, because its mutation
 check builds benches on the flat RTL that Yosys writes, where the copies
 have no hierarchical names, so mutant 10 still counts as a survivor there.
-The bin175 run of section 2.9 has since caught mutant 10 at the ports, and a
-scratch copy of the model shows that at bin 111 the capture offsets of the
-calibration run, not MU_SHIFT = 2, hide it (section 6.2).
+The bin175 run of section 2.9 has since caught mutant 10 at the ports.
 
 ``make four-state``, ``make random-starts`` and ``make accumulator-start``
 pass on the release 2.0 RTL.

@@ -4,7 +4,7 @@
 
 SHELL   := /bin/bash
 TOP     := taimen_hdc
-ORDER   ?= 3
+ORDER   ?= 4
 THREADS ?= 8
 VARIANT ?= main
 PYTHON  ?= python3

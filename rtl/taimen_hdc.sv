@@ -3,7 +3,7 @@
 // ============================================================================
 
 module taimen_hdc #(
-  parameter int ORDER = 3
+  parameter int ORDER = 4
 ) (
   input  logic         smp_clk,
   input  logic         smp_clk_valid,

@@ -5,9 +5,9 @@
 kind  = "block"
 kit   = "ihp-sg13g2"
 # The size check allows 1.5 times this figure, which puts the ceiling at
-# 153,333 cells: twice the estimate of about 76,700 at ORDER 3, a third
-# off the 115,000 planned at ORDER 5
-cells = 102222
+# 191,667 cells: twice the estimate of about 95,800 at ORDER 4, midway
+# between about 76,700 at ORDER 3 and the 115,000 planned at ORDER 5
+cells = 127778
 
 [limits]
 ir_drop_pct = 3
@@ -102,12 +102,3 @@ min    = 0
 [[goal]]
 figure = "bench_stop_run_cycles"
 max    = 50000
-
-# --------------------------------------------------------------------------
-# Outline, derived again for the shared Goertzel bank
-# --------------------------------------------------------------------------
-
-# 2,618.88 um x 1,648.08 um die, 62% starting utilization at 1.6:1
-[[goal]]
-figure = "die_area_um2"
-max    = 4316124

@@ -7,8 +7,8 @@ module taimen_hdc_coef_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  // Engines of the bank at ORDER 3, two lanes each
-  localparam int ENGINES = 4;
+  // Engines of the bank at ORDER 4, one lane each
+  localparam int ENGINES = 8;
 
   taimen_hdc_tb bench ();
 
@@ -30,8 +30,8 @@ module taimen_hdc_coef_tb;
   end
 
   initial begin
-    if (bench.dut.ORDER != 3)
-      $error("this top is written for ORDER 3, the design has ORDER %0d", bench.dut.ORDER);
+    if (bench.dut.ORDER != 4)
+      $error("this top is written for ORDER 4, the design has ORDER %0d", bench.dut.ORDER);
   end
 
   // With +coef_fault, bit 8 of engine 3's COS copy is held at 1, so that the

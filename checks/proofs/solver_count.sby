@@ -14,8 +14,8 @@ depth 3
 smtbmc yices
 
 [script]
-good: read_slang -G ORDER=3 -DSOLVER_COUNT_LAST=33 --top hdc_solver hdc_solver.sv solver_count.sv
-bad:  read_slang -G ORDER=3 -DSOLVER_COUNT_LAST=32 --top hdc_solver hdc_solver.sv solver_count.sv
+good: read_slang -G ORDER=4 -DSOLVER_COUNT_LAST=33 --top hdc_solver hdc_solver.sv solver_count.sv
+bad:  read_slang -G ORDER=4 -DSOLVER_COUNT_LAST=32 --top hdc_solver hdc_solver.sv solver_count.sv
 prep -top hdc_solver
 
 [files]

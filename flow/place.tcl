@@ -219,6 +219,39 @@ foreach cell $feed_cells {
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# Units back to their bands. At ORDER 4 the first placement put about 5,000
+# cells of the register file, coefficient store and solver in the south
+# band behind the coefficient wires, and lanes 5 and 6 spilled 5,900 cells
+# into the north band in exchange. Such cells are moved into their own
+# band, keeping their order in height, before placement goes on.
+set row_height  [expr {[[[lindex [$block getRows] 0] getBBox] dy] / double($dbu)}]
+set south_low   $core_margin_y
+set south_high  [expr {$south_top - ($writer_rows + 1) * $row_height}]
+set north_high  [expr {$die_height - $core_margin_y - $row_height}]
+set band_moves  [dict create south 0 north 0]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set name [$inst getName]
+  set box  [$inst getBBox]
+  set y    [expr {[$box yMin] / double($dbu)}]
+  if {[string match u_evaluator.* $name] && $y > $south_high} {
+    set fraction [expr {min(1.0, max(0.0, ($y - $north_bottom) / ($north_high - $north_bottom)))}]
+    set y [expr {$south_low + $fraction * ($south_high - $south_low)}]
+    dict incr band_moves south
+  } elseif {[regexp {^u_(regs|coef_store|solver|goertzel_bank|normal_eq|cordic|cal_ctrl)\.} $name] &&
+            $y < $north_bottom} {
+    set fraction [expr {min(1.0, max(0.0, ($y - $south_low) / ($south_high - $south_low)))}]
+    set y [expr {$north_bottom + $fraction * ($north_high - $north_bottom)}]
+    dict incr band_moves north
+  } else {
+    continue
+  }
+  $inst setLocation [$box xMin] [expr {round($y * $dbu)}]
+}
+puts "place: [dict get $band_moves south] cells moved to the south band, [dict get $band_moves north] to the north band"
+
 # Each lane feels its pins only through 28 nets, and the placer can put
 # whole lanes in each other's slices (lanes 0 to 2 in turn, differently with
 # each seed). Every lane is moved sideways by the distance from its median

@@ -39,24 +39,24 @@ set dont_use      {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_lgcp_1 s
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Die and core in um; the core is 5,414 sites by 430 rows, and the core
+# Die and core in um; the core is 5,911 sites by 470 rows, and the core
 # margins are whole sites and rows
-set die_width      2618.88
-set die_height     1648.08
+set die_width      2857.44
+set die_height     1799.28
 set core_margin_x  10.08
 set core_margin_y  11.34
 
 # Bands in die coordinates
-set south_band     {0.0    250.0}
-set capture_band   {290.0  980.0}
-set north_band     {1020.0 1648.08}
+set south_band     {0.0    305.0}
+set capture_band   {345.0  1035.0}
+set north_band     {1075.0 1799.28}
 
 set macro_halo     40.0
 
 # Capture macros turned a quarter, pins east (R90) or west (R270). Macro i
 # sits over the lanes that hold its bits, so its centre is at the middle of
 # bits 32i..32i+31 of the 224-bit word, counted over the die width.
-set capture_y      292.0
+set capture_y      347.0
 set capture_orient {R90 R90 R90 R90 R270 R270 R270}
 set lane_count     8
 set lane_bits      28
@@ -67,8 +67,8 @@ set capture_bits   32
 set capture_shift  {0.0 -10.0 -20.0 -30.0 30.0 20.0 10.0}
 
 # Bins and terms macros on the north edge, pins south
-set bins_x         840.0
-set terms_x        1720.0
+set bins_x         916.8
+set terms_x        1877.28
 set north_orient   R0
 
 # Channel regions: the cells on a capture macro's own pins
@@ -86,10 +86,10 @@ set west_pin_pitch  4.2
 
 # Tops of the west pin groups, north to south: register interface,
 # calibration and scan clocks, scan pins, sample reset
-set west_register_top 1608.0
-set west_clock_top    732.0
-set west_scan_top     520.0
-set west_reset_top    220.0
+set west_register_top 1755.0
+set west_clock_top    799.0
+set west_scan_top     568.0
+set west_reset_top    240.0
 
 # Tracks: 0.48 um across vertical layers, 0.42 um across horizontal ones
 set track_x_pitch   0.48

@@ -83,7 +83,8 @@
       "+test=axi +seed=1",
       "+test=cases +seed=1",
       "+test=scan +seed=1",
-      "+test=bin175 +seed=1"
+      "+test=bin175 +seed=1",
+      "+test=large_start +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -48,6 +48,11 @@ module taimen_hdc_tb;
   localparam int DAMPED_ROUNDS = 3;
   localparam int BIN111_ROUNDS = 4;
   localparam int BIN175_ROUNDS = 3;
+  localparam int LARGE_ROUNDS  = 2;
+
+  // Start set of the large_start run, as in model/gen_start_cases.py
+  localparam int LARGE_C2 = 131071;
+  localparam int LARGE_C4 = 65536;
 
   // Case 6 drops smp_clk_valid half a cycle after the calibration edge that
   // lies this many cycles before the solve-to-commit boundary. The two-stage
@@ -1899,11 +1904,39 @@ module taimen_hdc_tb;
     // so an error in a low bit of an engine's COS copy moves the first commit
     // of its lanes. MU_SHIFT stays 0 so that no change is rounded away.
     static task automatic run_bin175();
+      first_commit_rounds("bin175", 175, identity_set(), BIN175_ROUNDS, "bin 175", "TONE_BIN 175, MU_SHIFT 0");
+    endtask
+
+    // ==========================================================================
+    // Run: large_start
+    // ==========================================================================
+
+    // A committed set with c2 near 1.0 and c4 at 0.5 puts a second harmonic
+    // near full scale on the corrected tone. The right-hand side b_0 then
+    // reaches 2^31, so the solver works with non-negative exponents, which
+    // the small sets of the other runs never give.
+    static task automatic run_large_start();
+      coef_set_t start = identity_set();
+      for (int lane = 0; lane < LANES; lane++) begin
+        start = put_coef(start, lane, 2, LARGE_C2);
+        if (order >= 4)
+          start = put_coef(start, lane, 4, LARGE_C4);
+      end
+      first_commit_rounds("large", 37, start, LARGE_ROUNDS, "large start",
+                          "large start set, TONE_BIN 37, MU_SHIFT 0");
+    endtask
+
+    // Single iterations on the file tone with MU_SHIFT 0, each from the start
+    // set and matched against cal_o{ORDER}_{case_name}_first.hex. The rounds start
+    // at tone phases evenly spread, so that they capture at different offsets.
+    static task automatic first_commit_rounds(input string case_name, input int tone_bin, input coef_set_t start,
+                                              input int rounds, input string run, input string what);
       string prefix;
+      string commit_name = (start == identity_set()) ? "identity commit" : {run, " commit"};
 
       power_up();
       prefix = $sformatf("tests/cases/cal_o%0d", order);
-      if (!file_present({prefix, "_tone.hex"}) || !file_present({prefix, "_bin175_first.hex"}))
+      if (!file_present({prefix, "_tone.hex"}) || !file_present({prefix, "_", case_name, "_first.hex"}))
         return;
       $readmemh({prefix, "_tone.hex"}, file_tone);
 
@@ -1911,26 +1944,27 @@ module taimen_hdc_tb;
       source      = SRC_FILE_TONE;
       open_sets   = 1'b1;
       start_services();
-      reg_write(ADDR_CAL_CFG, {7'd0, 9'd175, 12'd0, 4'd0});
-      check_read(ADDR_CAL_CFG, {7'd0, 9'd175, 12'd0, 4'd0}, "CAL_CFG bin 175");
+      reg_write(ADDR_CAL_CFG, {7'd0, 9'(tone_bin), 12'd0, 4'd0});
+      check_read(ADDR_CAL_CFG, {7'd0, 9'(tone_bin), 12'd0, 4'd0}, $sformatf("CAL_CFG bin %0d", tone_bin));
       reg_write(ADDR_IRQ_ENABLE, 32'hB);
 
-      // Rounds from the identity set, a third of the tone period apart
-      for (int round = 0; round < BIN175_ROUNDS; round++) begin
-        if (round > 0) begin
-          write_shadow(identity_set(), 1'b1);
+      // Power-up leaves the identity set, so a first round from it commits nothing
+      for (int round = 0; round < rounds; round++) begin
+        if (round > 0 || start != identity_set()) begin
+          write_shadow(start, 1'b1);
           software_commit();
-          wait_load_idle("identity commit");
-          expect_store(identity_set(), "identity commit");
-          wait_tone_phase(round * 512 / BIN175_ROUNDS);
+          wait_load_idle(commit_name);
+          expect_store(start, commit_name);
         end
-        single_iteration("bin 175 iteration");
-        match_first({prefix, "_bin175_first.hex"}, "TONE_BIN 175, MU_SHIFT 0");
+        if (round > 0)
+          wait_tone_phase(round * 512 / rounds);
+        single_iteration({run, " iteration"});
+        match_first({prefix, "_", case_name, "_first.hex"}, what);
       end
 
       if (cal_abort_count != 0 || cal_drop_count != 0)
-        fail($sformatf("%0d CAL_ABORT and %0d CAL_DROP in the bin 175 run, expected none",
-                       cal_abort_count, cal_drop_count));
+        fail($sformatf("%0d CAL_ABORT and %0d CAL_DROP in the %s run, expected none",
+                       cal_abort_count, cal_drop_count, run));
     endtask
 
     // ==========================================================================
@@ -3087,6 +3121,7 @@ module taimen_hdc_tb;
       "cases":         limit_ns = 1_500_000.0;
       "scan":          limit_ns = 300_000.0;
       "bin175":        limit_ns = 1_000_000.0;
+      "large_start":   limit_ns = 800_000.0;
       default: begin
         bench::fail($sformatf("unknown test %s", test_name));
         bench::finish_bench();
@@ -3112,6 +3147,7 @@ module taimen_hdc_tb;
       "cases":         bench::run_cases();
       "scan":          bench::run_scan();
       "bin175":        bench::run_bin175();
+      "large_start":   bench::run_large_start();
       default:         ;
     endcase
 

@@ -106,7 +106,7 @@ violation stops the run with $error.
 2 Runs
 ======
 
-The bench has ten runs, selected by ``+test=NAME`` with an optional
+The bench has eleven runs, selected by ``+test=NAME`` with an optional
 ``+seed=N``. They are listed in the table below with their simulated length.
 The wall-clock time of each run in Verilator is given in section 4.
 
@@ -123,6 +123,7 @@ axi            register map, AXI channels, interrupts              1 iteration
 cases          directed cases of the second plan review            6 iterations
 scan           capture mode, every domain on scan_clk               about 20 us
 bin175         exact first commits at TONE_BIN 175, MU_SHIFT 0     3 iterations
+large_start    exact first commits from a large committed set      2 iterations
 =============  ==================================================  ===================
 
 2.1 workload
@@ -370,6 +371,28 @@ MU_SHIFT = 0 the update rounds none of it away. In the bench's other tables
 bit 8 of COS is 1 at every harmonic except the third of bin 111 (bin 333),
 which lies far from DC.
 
+2.10 large_start
+----------------
+
+The stimulus is ``cal_o{ORDER}_tone.hex``, repeated as in the calibration
+run, and CAL_CFG is set to TONE_BIN = 37 and MU_SHIFT = 0. Before each of
+two single iterations, software commits the start set of c\ :sub:`2` =
+131,071 and c\ :sub:`4` = 65,536 in every lane (c\ :sub:`4` only from
+``ORDER`` = 4 on, every other coefficient 0), and COEF_ACTIVE must read it
+back. The second iteration starts at tone phase 256, so that the two
+capture at different offsets. Every commit must equal one entry of
+``cal_o{ORDER}_large_first.hex`` bit for bit, and no CAL_ABORT or CAL_DROP
+may occur. A missing case file fails the run.
+
+The tables are written by ``model/gen_start_cases.py``. With c\ :sub:`2`
+near 1.0 the corrected tone carries a second harmonic near full scale, and
+the right-hand side b\ :sub:`0` of every phase reaches 2\ :sup:`31` from
+``ORDER`` = 4 on (31 bits at ``ORDER`` = 3). The solver then works with
+values whose exponent is 0 or above, which no run from the identity set or
+from the small random sets gives. The run shares its round loop with
+bin175, whose first round starts from the power-up set instead of a
+software commit.
+
 3 Four-state check
 ==================
 
@@ -433,6 +456,37 @@ Seed   Result      Seconds  First commits exact at offsets
 2      BENCH PASS  0.41     47, 196 and 367
 3      BENCH PASS  0.42     47, 195 and 366
 =====  ==========  =======  ============================================
+
+At ``ORDER`` = 4 (commit ``3a1f807`` and the large_start run added to it),
+the sign-off's bench check (``--only lock,design,bench``, 6 cores) passed
+all eleven runs of the bench and the three runs of the internal top, as
+given in the table below for the bench. The seconds are the simulator's
+wall-clock time of each run in that check, 6.8 s for the eleven together,
+against the limit of 16 s per run. The large_start and bin175 runs were
+also repeated with seeds 2 and 7 from the same build and passed, with first
+commits at offsets 465 and 279 (large_start) and 45, 193 and 364 (bin175)
+with seed 2, and at the same offsets as seed 1 with seed 7.
+
+=============  ==========  =======  ============================================
+Run            Result      Seconds  Figures
+=============  ==========  =======  ============================================
+workload       BENCH PASS  0.30     samples_per_cycle 8, latency_cycles 8,
+                                    iteration_cycles 9,880, order 4
+evaluator      BENCH PASS  0.09     4,096 vectors compared
+calibration    BENCH PASS  0.93     first commits exact at offsets 45, 436,
+                                    311, 187, 394, 152, 280 and 408, within
+                                    13 LSB after two iterations (tolerance 54)
+clock_stop     BENCH PASS  0.44     reapply_cycles 21, stop_run_cycles 43,134
+resets         BENCH PASS  0.55
+commit_resets  BENCH PASS  3.22
+axi            BENCH PASS  0.20
+cases          BENCH PASS  0.60     case 4 within 4 LSB, case 6 commit exact
+                                    at offset 226
+scan           BENCH PASS  0.01     248 output words compared
+bin175         BENCH PASS  0.29     first commits exact at offsets 45, 195 and
+                                    365
+large_start    BENCH PASS  0.19     first commits exact at offsets 465 and 281
+=============  ==========  =======  ============================================
 
 5 Not covered
 =============
@@ -769,6 +823,141 @@ the bar holds with margin.
 Only the RTL at ``ORDER`` = 3 was checked. The bin175 run is not part of
 the internal top and was not run in the four-state simulator. On the
 netlists it runs in the sign-off's gatesim check.
+
+6.3 ORDER 4 mutants
+-------------------
+
+At ``ORDER`` = 4 (commit ``3a1f807``) the check draws again, 30 mutants over
+all modules and 20 in control logic. Mutants 5, 17 and 101 are proved
+equivalent and replaced. On that commit the ten runs of the bench caught 24
+of 30 over all modules, two below the release bar of 26. The survivors
+were 2, 22 and 29 over all modules and 96, 97 and 102 in control, and
+mutants 13, 18 and 23 were caught by the internal top alone.
+
+The large_start run of section 2.10 was added for mutant 2, as given in the
+table below. The run was designed from the number formats of the solver
+(section 6.5 of the Taimen-HDC specification) and the reference model: a
+scratch copy of the model with the mutant's change showed that it alters
+the first commit only where the right-hand side b\ :sub:`0` reaches
+2\ :sup:`31`, which none of the bench's tables from the identity set
+does. With the start set of the run, the change alters the first commit
+at all 16 capture offsets tried (every 32nd). The failing run was repeated alone with
+the check's command file and failed in the same way, and the run passed with
+no mutant on.
+
+=================================  ===  ===================================  ==============================================
+Addition                           No.  Failing run                          Failing check
+=================================  ===  ===================================  ==============================================
+large_start run, with the tables   2    test=large_start,seed=1              at 106,430 ns: "large start set, TONE_BIN 37,
+``cal_o{ORDER}_large_first.hex``        (``mutants/runs/2.log.cmd``)         MU_SHIFT 0: first commit equals the model at
+                                                                             no capture offset (nearest offset 465, 4
+                                                                             coefficients differ)", and the same in the
+                                                                             second round (offset 281)
+=================================  ===  ===================================  ==============================================
+
+Mutant 2 holds exponent bit 8 of register 12 at 1 where the P port reads
+it. At ``ORDER`` = 4 that register is y\ :sub:`0`, and after the forward
+substitution it holds -b\ :sub:`0`, which the back-substitution step of
+row 0 reads through the P port. Only an exponent of 0 or above has bit 8 at 0,
+so only a term of 2\ :sup:`31` or more shows the fault.
+
+No port test can reach the other survivors and the internal-only mutants.
+The reason for each is given in the table below. These reasons were
+checked against the RTL, which was read for this purpose only.
+
+====  ============================================  ======================================================
+No.   Mutant                                        Reason
+====  ============================================  ======================================================
+13    normal-equation clock gate enable stuck at 1  as mutant 11 of section 6.2. The unit waits for its
+                                                    start, the bins write enable falls with the last
+                                                    unload word and at an abort, and the term read
+                                                    enable is 0 outside SOLVE, so neither macro is
+                                                    enabled while the gate is open outside its steps
+18    terms macro clocked on the falling edge       as mutant 18 of section 6.2. Its inputs come from
+                                                    rising-edge registers, so it takes the same values
+                                                    half a cycle earlier, and the term data are
+                                                    registered two rising edges after the enable
+23    solver term read enable stuck at 1            as mutant 21 of section 6.2. The extra reads go to
+                                                    the last term address, the normal-equation writes
+                                                    take the port first, and every term operation
+                                                    still reads its own address at the same edge
+22    solver divide_count bit 2 stuck at 0 in the   the compare also holds at a count of 37, and only
+      reciprocal write enable                       in S_RECIP_RUN, where the count stays at 33 or
+                                                    below. ``make check-solver-count`` proves the bound
+                                                    at ``ORDER`` = 4 in 1.8 s, and the false bound of
+                                                    ``make check-solver-count-bad`` fails, as it must
+29    bit 3 of the destination stuck at 1 in the    issues are at least three cycles apart, so the
+      P-source hazard compare                       compare matters only against the operation issued
+                                                    just before. Registers 0 to 7 (L, D) are written by
+                                                    the last operation of a pivot, after which the
+                                                    sequencer waits for an empty pipeline, and by the
+                                                    last operation of a column. That one is followed
+                                                    by a term read or by the first scratch operation
+                                                    of the next pivot, which reads L\ :sub:`j+1,0`.
+                                                    This is the register just written only for N = 2,
+                                                    so at ``ORDER`` = 4 no stall is lost or added
+96    hazard compare 'op_p_source == SRC_REG'       as in section 6.2. Register 0 is D\ :sub:`0`, written
+      stuck at 1 (control)                          only by the single operation of pivot 0, after which
+                                                    the sequencer waits for an empty pipeline, so no
+                                                    extra stall occurs
+97    Goertzel abort not clearing the power chain   the bits left in the chain shift on when the bank's
+      of engine 6 (control)                         gate opens at the next MEASURE, during the wait for
+                                                    the first CORDIC result, and only load engine 6's
+                                                    power registers. The read delay and the sample load
+                                                    are still cleared, and every pass forms every power
+                                                    of a sample again before its recurrence reads it
+102   CORDIC finish inverted as the load            as in section 6.2. The final value is loaded at the
+      condition of cos_out (control)                edge at which done rises, and the bank takes COS at
+                                                    the pass start one edge later. A rotation cut off by
+                                                    an abort is restarted by the next start, whose own
+                                                    done the bank awaits
+====  ============================================  ======================================================
+
+Mutants 29 and 96 could only add or remove solver stall cycles. The
+specification gives the solver's cycle count as a measurement (section 6.5)
+and bounds the iteration at 18,000 calibration cycles, but it does not fix
+the schedule cycle by cycle, so a port check of the iteration length would
+not follow from it. In any case neither mutant changes it at ``ORDER`` = 4.
+With either one on, as with mutants 2, 22, 97 and 102, the workload run
+printed iteration_cycles 9,880, the value without a mutant.
+
+The mutation check was run three times at ``ORDER`` = 4, as given in the
+table below, with ``--only lock,design,bench,mutants``. The first run is on
+commit ``3a1f807`` and the other two include the large_start run. Other
+work used the same machine at the time, with a load average of about 8 on
+its 15 cores when it was read. Time is that of the mutants check. The proof
+times are the processor time that each proof's log reports, and each proof
+is bounded at 20 s of processor time, its preparation included.
+
+=========  ===  =====  ========  ========  ==============  ==============  ===================
+Commit     -j   Time   All       Control   All, main       Control, main   Proved equivalent
+                (s)                        bench alone     bench alone     (proof time, s)
+=========  ===  =====  ========  ========  ==============  ==============  ===================
+3a1f807    6    310    27 of 30  17 of 20  24 of 30        17 of 20        5 (17.2), 17 (7.0),
+                                                                           101 (0.03)
+33c8ab5    6    317    28 of 30  17 of 20  25 of 30        17 of 20        5 (15.9), 17 (6.6),
+                                                                           101 (0.03)
+33c8ab5    4    421    28 of 30  17 of 20  25 of 30        17 of 20        5 (16.4), 17 (7.2),
+                                                                           101 (0.03)
+=========  ===  =====  ========  ========  ==============  ==============  ===================
+
+The three proofs finished in every run, but the proof of mutant 5 took 18.3
+to 19.9 s of wall-clock time against its bound of 20 s. Where it does not
+finish, mutant 5 counts as a survivor and mutant 31, which the calibration
+run catches, leaves the draw, so the main bench would catch 24 of 30. The
+proofs of the survivors ran to their bound without a verdict.
+
+With the large_start run the bench catches 25 of 30 at the ports, one below
+the release bar of 26, and the bar does not hold at ``ORDER`` = 4. The five
+mutants it misses are the two survivors 22 and 29 and the three mutants
+caught only by the internal top, and none of them can be reached from the
+ports. In control the bench catches 17 of 20 against a bar of 14. The
+internal top still catches mutants 13, 18 and 23, but it does not count at
+a release.
+
+Only the RTL at ``ORDER`` = 4 was checked. The large_start run was not run
+on the netlists or in the four-state simulator, and it is not part of the
+internal top.
 
 7 Unknown start of the netlist
 ==============================

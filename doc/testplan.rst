@@ -935,9 +935,9 @@ Commit     -j   Time   All       Control   All, main       Control, main   Prove
 =========  ===  =====  ========  ========  ==============  ==============  ===================
 3a1f807    6    310    27 of 30  17 of 20  24 of 30        17 of 20        5 (17.2), 17 (7.0),
                                                                            101 (0.03)
-33c8ab5    6    317    28 of 30  17 of 20  25 of 30        17 of 20        5 (15.9), 17 (6.6),
+135cccc    6    317    28 of 30  17 of 20  25 of 30        17 of 20        5 (15.9), 17 (6.6),
                                                                            101 (0.03)
-33c8ab5    4    421    28 of 30  17 of 20  25 of 30        17 of 20        5 (16.4), 17 (7.2),
+135cccc    4    421    28 of 30  17 of 20  25 of 30        17 of 20        5 (16.4), 17 (7.2),
                                                                            101 (0.03)
 =========  ===  =====  ========  ========  ==============  ==============  ===================
 

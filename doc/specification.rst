@@ -17,13 +17,13 @@ set to all lanes at one sample edge.
 The block is one hardened level, ``taimen_hdc``, implemented flat in IHP
 SG13G2. Its only parameter is ``ORDER``, the highest power corrected (legal
 3 to 6). Every lane has N = ``ORDER`` - 1 coefficients, c\ :sub:`2` to
-c\ :sub:`ORDER`. The delivered block is built at ``ORDER`` = 3, the value
-whose synthesized size was nearest the planned 115,000 cells before the
-Goertzel bank shared its multipliers. Since then ``ORDER`` = 4 is nearer
-(121,391 cells against 85,677 at synthesis, Taimen-HDC run records, setting
-ORDER from cell count), and ``ORDER`` stays 3 so that the block keeps its
-function at every port. ``ORDER`` = 6 is not legal at present, because its
-clock-stop run is too long (section 6.3.1).
+c\ :sub:`ORDER`. The delivered block is built at ``ORDER`` = 4, the legal
+value whose synthesized size is nearest the planned 115,000 cells. It has
+119,484 cells at synthesis, against 174,093 at ``ORDER`` = 5 (Taimen-HDC run
+records, setting ORDER from cell count). Release 2.0 was built at
+``ORDER`` = 3 and kept the function of release 1.1 at every port.
+``ORDER`` = 6 is not legal at present, because its clock-stop run is too
+long (section 6.3.1).
 Figures in this document are for the planned ``ORDER`` = 5 unless a formula
 or a table by ``ORDER`` is given.
 
@@ -455,8 +455,8 @@ given in the table below.
 6          1      2      8        3   16                      16
 =========  =====  =====  =======  ==  ======================  =====================
 
-The target at ``ORDER`` = 3 is at most 37,000 cells, half of the release 1.1
-bank. The options that were weighed are listed in the table below, with the
+For release 2.0, built at ``ORDER`` = 3, the target was at most 37,000
+cells, half of the release 1.1 bank. The options that were weighed are listed in the table below, with the
 cells of hdc_goertzel_bank at synthesis (``make synth``, release 2.0 RTL,
 option B from a copy built with L = 1) and the measurement in calibration
 cycles.
@@ -474,7 +474,10 @@ D       as A, with multiples of K formed once per      not built   2,111
 Option D keeps 16 multipliers and removes only about a third of each one's
 partial products, so it cannot reach half of option A. Option B misses the
 target. Option C meets it and keeps the iteration and the clock-stop run
-within their limits, as given in the table below.
+within their limits, as given in the table below. At the delivered
+``ORDER`` = 4 every engine serves one lane with one slot, the structure of
+option B, and hdc_goertzel_bank has 49,672 cells at synthesis (commit
+``3a1f807``).
 
 At ``ORDER`` = 5 and 6 one slot per lane would make the measurement 4,112
 and 7,710 cycles longer. At ``ORDER`` = 5 the clock-stop run already takes
@@ -492,6 +495,10 @@ clock_stop runs of the top-level testbench on copies of the RTL built at each
 5          11,822      49,211       11,822           49,198
 6          15,888      65,030       15,888           65,030
 =========  ==========  ===========  ===============  ===============
+
+On the delivered RTL at ``ORDER`` = 4 the sign-off testbench measures an
+iteration of 9,880 calibration cycles and a clock-stop run of 43,134 sample
+cycles (Taimen-HDC run records, run 35).
 
 The limits are 18,000 calibration cycles and 50,000 sample cycles. At
 ``ORDER`` = 6 the clock-stop run exceeds its limit by 30%, with the bank
@@ -1127,8 +1134,8 @@ cal_stop_req and cal_stop_ack are asynchronous levels.
 A commit, snapshot or capture in progress therefore completes before the
 acknowledge. The end of CAPTURE_END is never a stop point, because the
 synchronized cap_done is still 1 there. The worst-case time from request to
-acknowledge is therefore CAPTURE with MEASURE, about 560 + 6,229 calibration
-cycles at ``ORDER`` = 3 and 560 + 7,816 at ``ORDER`` = 6.
+acknowledge is therefore CAPTURE with MEASURE, about 560 + 6,238 calibration
+cycles at the delivered ``ORDER`` = 4 and 560 + 7,816 at ``ORDER`` = 6.
 A sample reset or clock stop during the pause is held by its flag and acted on
 at step 5. A calibration reset clears cal_stop_ack. It needs cal_clk running
 (section 10.3), and if cal_stop_req is still 1 after its release the

@@ -1153,43 +1153,41 @@ fourth when the change meets the setup window of an edge).
 13.1 Outline
 ------------
 
-The outline is 2,618.88 um x 1,648.08 um (1.6:1). It is derived from the
+The outline is 2,857.44 um x 1,799.28 um (1.6:1). It is derived from the
 measured content at a starting utilization of 62%, with the core margins of
 10.08 um and 11.34 um, which are whole sites and rows. The content is the
 synthesized netlist with its scan flip-flops, before placement repair (the
 scan stage), and the nine SRAMs. It was measured with ``make scan`` on the
-netlist of commit ``1203a46``, in which the Goertzel bank shares its
-multipliers (85,677 cells at synthesis), as given in the table below.
+netlist of commit ``3a1f807``, the first at ``ORDER`` = 4 (119,484 cells at
+synthesis), as given in the table below.
 
 =================================  =====================  ==============
 Item                               Area (um\ :sup:`2`)    Count
 =================================  =====================  ==============
-Standard cells                     1,340,649.3            85,668
+Standard cells                     1,842,975.0            119,475
 Macros                             1,275,503.3            9
-Content                            2,616,152.6
-Core at 62% utilization            4,219,601
+Content                            3,118,478.2
+Core at 62% utilization            5,029,803
 =================================  =====================  ==============
 
-At 1.6:1 the 62% core is 2,598.3 um x 1,624.0 um, and with the core margins
-the die is 2,618.5 um x 1,646.6 um (4,311,728 um\ :sup:`2`). The core is
-rounded up to 5,414 sites of 0.48 um and 430 rows of 3.78 um, which is
-2,598.72 um x 1,625.4 um (4,223,959 um\ :sup:`2`). This gives a die of
-2,618.88 um x 1,648.08 um (4,316,124 um\ :sup:`2`, within the limit of
-4,400,000 um\ :sup:`2`) and 61.9% starting utilization. The die edges fall
-on the 0.48 um and 0.42 um routing tracks.
+At 1.6:1 the 62% core is 2,836.8 um x 1,773.0 um. It is rounded up to 5,911
+sites of 0.48 um and 470 rows of 3.78 um, which is 2,837.28 um x 1,776.6 um
+(5,040,712 um\ :sup:`2`). With the core margins the die is 2,857.44 um x
+1,799.28 um (5,141,334.6 um\ :sup:`2`), which the sign-off configuration
+carries as its die-area goal of 5,141,335 um\ :sup:`2`. The starting
+utilization is 61.87%. The die edges fall on the 0.48 um and 0.42 um routing
+tracks.
 
-Release 1.0 held 1,863,332.6 um\ :sup:`2` of standard cells in 133,437 cells
-on a die of 2,880 um x 1,800 um. Sharing the Goertzel multipliers takes the
-bank from 74,494 to 28,269 cells, and the die is 16.7% smaller.
+Release 2.0, at ``ORDER`` = 3, was derived in the same way from
+1,340,649.3 um\ :sup:`2` of standard cells in 85,668 cells and laid out on
+2,618.88 um x 1,648.08 um (4,316,124 um\ :sup:`2`). The die at ``ORDER`` = 4
+is 19.1% larger than that, and 0.8% smaller than the 2,880 um x 1,800 um of
+release 1.0, which held ``ORDER`` = 3 with the bank unshared.
 
-The shared solver multiplier and the reset of the solver accumulator's sign
-(commits ``9175994`` and ``c7f72c1``) came after the derivation. Their scan
-stage holds 1,320,279.0 um\ :sup:`2` in 83,710 standard cells, which gives
-61.5% starting utilization in the same outline. The outline derived from
-that content, 2,608.8 um x 1,640.52 um, lies within 0.5% of this one in each
-direction, so the outline stands. Placement repair, the clock trees, hold
-repair and the ECO raise the cell area to 63.0% of the core when placed and
-64.4% when routed.
+Placement repair, the clock trees, hold repair and the ECO raise the cell
+area to 63.21% of the core when placed and 64.56% when routed, as measured
+by ``make check-utilization`` on the layout of run 35 (Taimen-HDC run
+records, run 35).
 
 13.2 Bands
 ----------
@@ -1200,57 +1198,74 @@ pins upwards, as given in the table below.
 =======  =================  ========================================================
 Band     y (um)             Contents
 =======  =================  ========================================================
-South    0 to 250           Evaluator, lane l in the 327.36 um slice above its own
+South    0 to 305           Evaluator, lane l in the 357.18 um slice above its own
                             pins, sample reset synchronizer and clock entry at the
                             centre, the rest of the capture writer in the top two
                             rows (section 13.3)
-Capture  290 to 980         Seven capture macros turned 90 degrees, channels between
+Capture  345 to 1,035       Seven capture macros turned 90 degrees, channels between
                             them
-North    1,020 to 1,648.08  Bins and terms macros on the north edge with pins facing
-                            south (x from 840 and 1,720), Goertzel engines, CORDIC,
-                            normal equations, solver, calibration control,
+North    1,075 to 1,799.28  Bins and terms macros on the north edge with pins facing
+                            south (x from 916.8 and 1,877.28), Goertzel engines,
+                            CORDIC, normal equations, solver, calibration control,
                             coefficient store, register file at the west end beside
                             the AXI pins
 =======  =================  ========================================================
 
 The band limits are derived as follows.
 
-* The lane slice is 2,618.88 / 8 = 327.36 um.
+* The lane slice is 2,857.44 / 8 = 357.18 um.
 * The capture band holds the turned macros, 685.49 um tall, in 690 um
-  (290 to 980). The 40 um gaps below and above it (250 to 290 and 980 to
-  1,020) are the macro halos.
-* The rows outside the capture band and its halos are 855.4 um tall. They
-  hold the logic of the south and north bands and the bins and terms macros
-  with their 40 um halos on three sides, 307,400 um\ :sup:`2`. The logic of
-  each band, from the scan stage of section 13.1, is given in the table
-  below.
+  (345 to 1,035). The 40 um gaps below and above it (305 to 345 and 1,035 to
+  1,075) are the macro halos.
+* The rows outside the capture band and its halos are 1,776.6 - 690 - 80 =
+  1,006.6 um tall. They hold the logic of the south and north bands and the
+  bins and terms macros with their 40 um halos on three sides,
+  307,400 um\ :sup:`2`. The logic of each band, from the scan stage of
+  section 13.1, is given in the table below.
 * Shared so that both bands are equally full, these rows are
-  (415,412 + 884,291) / (2,598.72 x 855.4 - 307,400) = 67.9% full. The south
-  band then needs 235.6 um of rows, and its top is set at 250 um, which
-  leaves 238.7 um of rows at 67.0%. The north band is the rest, 616.7 um of
-  rows at 68.3% with the macros.
+  (583,565.5 + 1,218,411.3) / (2,837.28 x 1,006.6 - 307,400) = 70.7% full.
+  The south band then needs 290.9 um of rows. Its top is set at 305 um, which
+  leaves 77 rows (291.06 um) at 70.7%. The north band is the rest, 712.94 um
+  of rows at 71.0% with the macros.
+* The bins and terms macros keep their release 2.0 positions scaled with the
+  die width, from x = 840 and 1,720 um to 916.8 and 1,877.28 um.
 
 ================  ===========================================  =====================
 Band              Units                                        Area (um\ :sup:`2`)
 ================  ===========================================  =====================
-South             Evaluator, clock and reset, top-level cells  415,412.3
-Capture channels  Capture writer and reader, macro wrappers    40,945.5
-North             Every other unit                             884,291.1
+South             Evaluator, clock and reset, top-level cells  583,565.5
+Capture channels  Capture writer and reader, macro wrappers    40,998.2
+North             Every other unit                             1,218,411.3
 ================  ===========================================  =====================
 
-The capture channels carry about 15% of their rows, so the two logic bands
-average 68% where the whole die is at 62%. On the netlist of commit
-``c7f72c1`` the placed bands are 68.7% (south), 15.1% (capture) and 70.5%
-(north) full.
+The capture channels use about 10% of their rows, so the two logic bands
+average 71% where the whole die is at 62%. In the placed layout of run 35
+the bands are 71.8% (south), 10.4% (capture) and 73.3% (north) full.
+
+The placer does not keep the units in their bands by itself. In the first
+layout at ``ORDER`` = 4 (run 34) it put 4,960 cells of the register file
+(1,833), the coefficient store (1,410) and the solver (1,717) in the south
+band, and 5,865 evaluator cells of lanes 5 and 6 in the north band. Placed setup slack was +0.148 ns on smp_clk
+and +0.470 ns on cal_clk, and global routing at the routing stage overflowed
+two gcell edges by one track each below channel 3_4 (x 1,570 um, y 223 to
+280 um). After the first global placement every evaluator cell above the
+south band is therefore moved into it, and every cell of the register file,
+coefficient store, solver, Goertzel bank, normal equations, CORDIC and
+calibration control below the north band is moved into that band. Each cell
+keeps its order in height, scaled to the rows of its new band. The lane
+move below and incremental placement follow. In run 35 this moved 6,376
+cells south and 5,139 north. Placed setup slack rose to +1.102 ns (smp),
++1.200 ns (cal) and +4.059 ns (reg), global routing had no overflow and
+detailed routing left no violation.
 
 Each lane is held to its pins by only 28 nets, and the placer put whole
-lanes in one another's slices, differently with each seed. After the first
-global placement every lane is therefore moved sideways by the distance from
-its median cell to the middle of its slice, and placement goes on from
-there. In the placed layout the median cell of every lane lies within 40 um
-of the middle of its slice. The sample reset synchronizer is fixed one row
-above the smp root mux. Left free, it followed its flag inputs into the
-north band, away from most of its reset pins.
+lanes in one another's slices, differently with each seed. After the band
+move every lane is therefore moved sideways by the distance from its median
+cell to the middle of its slice, and placement goes on from there. In the
+placed layout of run 35 the median cell of every lane lies within 40 um of
+the middle of its slice (39.3 um at lane 5, the furthest). The sample reset
+synchronizer is fixed one row above the smp root mux. Left free, it followed
+its flag inputs into the north band, away from most of its reset pins.
 
 Between the two logic bands every wire climbs through a channel or an edge
 corridor. The rows at the channel mouths and in the corridors carry no cells,

@@ -1282,45 +1282,46 @@ The macros have all their signal pins on one long edge. Turned by 90 degrees
 they are 219.77 um wide, with the pin edge running the whole 685.49 um height
 and facing a channel. Macro i holds bits [32 i +: 32] of the capture word,
 that is part of lanes i and i + 1, and is placed above them. Its centre is
-at the middle of those bits counted over the die width, 2,618.88 (32 i + 16)
-/ 224 um, which gives a pitch of 374.13 um, moved by the offset given in the
+at the middle of those bits counted over the die width, 2,857.44 (32 i + 16)
+/ 224 um, which gives a pitch of 408.21 um, moved by the offset given in the
 table below to widen channel 3_4 (section 13.3.1). All macros are at
-y = 292 um. With their halos they leave 37.3 um at the west edge of the die
-and 27.3 um at the east edge.
+y = 347 um. With their halos they leave 54.1 um at the west edge of the die
+and 44.1 um at the east edge.
 
 =====  ========  ===========  ===========  =============
 Macro  x (um)    Offset (um)  Orientation  Pins face
 =====  ========  ===========  ===========  =============
-0      77.28     0            R90          channel 0_1
-1      441.12    -10          R90          channel 1_2
-2      805.44    -20          R90          channel 2_3
-3      1,169.76  -30          R90          channel 3_4
-4      1,603.68  +30          R270         channel 3_4
-5      1,968.00  +20          R270         channel 4_5
-6      2,331.84  +10          R270         channel 5_6
+0      94.08     0            R90          channel 0_1
+1      492.48    -10          R90          channel 1_2
+2      890.40    -20          R90          channel 2_3
+3      1,288.80  -30          R90          channel 3_4
+4      1,757.28  +30          R270         channel 3_4
+5      2,155.20  +20          R270         channel 4_5
+6      2,553.60  +10          R270         channel 5_6
 =====  ========  ===========  ===========  =============
 
 Each channel outside the halos holds only the capture write registers, the
 read registers and the hold delay cells of its macro. At the scan stage
-these are 165 cells of about 4,900 um\ :sup:`2` in a channel 64.5 um wide
-(44,500 um\ :sup:`2`), and twice that in channel 3_4, 134.2 um wide, which
-serves macros 3 and 4. They are spread along the whole macro height,
-because write and read pins alternate along the pin edge. The channel logic
-is held in placement regions, and other logic is kept out of the channels.
+these are 164 to 166 cells of about 4,860 um\ :sup:`2` in a channel 98.2 to
+98.6 um wide (about 68,000 um\ :sup:`2`), and 330 cells in channel 3_4,
+168.7 um wide, which serves macros 3 and 4. They are spread along the whole
+macro height, because write and read pins alternate along the pin edge. The
+channel logic is held in placement regions, and other logic is kept out of
+the channels.
 
 The capture writer's enable multiplexers, write address and state, which are
 not on a macro's pins, are held by a region in the top two rows of the south
-band (y 241.92 to 249.48, 575 cells of about 5,600 um\ :sup:`2`), so that
-its address and data climb the channels from below. The region takes no
-repair buffers, which would draw other nets along its rows.
+band (y 294.84 to 302.40, 583 cells of about 6,070 um\ :sup:`2` at the scan
+stage), so that its address and data climb the channels from below. The
+region takes no repair buffers, which would draw other nets along its rows.
 
 13.3.1 Channel widths
 ~~~~~~~~~~~~~~~~~~~~~
 
 The width is set by the wiring. With every macro centred over its bits, the
-gap between two macros is 154.36 um, 321 tracks a layer on Metal2 and Metal4
-(0.48 um pitch). At the layer adjustments of placement Metal2 keeps 112 of
-them and Metal4 273, 385 in all. In the first layouts of release 2.0 the
+gap between two macros is 188.44 um, 392 tracks a layer on Metal2 and Metal4
+(0.48 um pitch). At the layer adjustments of placement Metal2 keeps 137 of
+them and Metal4 333, 470 in all. In the first layouts of release 2.0 the
 capture writer was placed freely. It went to the north band and brought the
 write buses down through the channel mouths, so that up to 315 global
 routes crossed the top of a channel and 452 that of channel 3_4, where
@@ -1331,26 +1332,28 @@ the placement.
 
 Macros 1 to 3 therefore move west by 10, 20 and 30 um and macros 4 to 6
 east by 30, 20 and 10 um, so that channel 3_4 gains 60 um and every other
-channel gives up 10 um, as given in the table below. The figures
-are from the final layout, with the route guides counted where they cross
-the top of each channel, at placement and once the clock trees and scan
-chains stand.
+channel gives up 10 um, as given in the table below. The routes are
+counted on the layout of run 35, at placement and once the clock trees and
+scan chains stand. They are the Metal2 and Metal4 route guides that cross
+the gcell edge at y = 1,036.8 um, just above the capture band, in the gcell
+columns of each gap.
 
 =========  =========  ===========  ==================  ==================
 Channel    Gap (um)   Tracks a     Routes at the top,  Routes at the top,
                       layer        placement           routing
 =========  =========  ===========  ==================  ==================
-0_1        144.07     300          132 of 360          199 of 450
-1_2        144.55     301          187 of 361          279 of 452
-2_3        144.55     301          246 of 361          279 of 452
-3_4        214.15     446          254 of 535          354 of 669
-4_5        144.55     301          157 of 361          202 of 452
-5_6        144.07     300          91 of 360           146 of 450
+0_1        178.63     372          142 of 446          169 of 558
+1_2        178.15     371          132 of 445          130 of 556
+2_3        178.63     372          185 of 446          193 of 558
+3_4        248.71     518          266 of 621          239 of 777
+4_5        178.15     371          200 of 445          190 of 556
+5_6        178.63     372          172 of 446          168 of 558
 =========  =========  ===========  ==================  ==================
 
 The capacity is that of Metal2 and Metal4 across the gap after the layer
 adjustments, 0.65 and 0.15 held back at placement and 0.35 and 0.15 at
-routing. The busiest channel is at 68% at placement and 62% at routing.
+routing. The busiest channel is at 45% at placement (4_5) and 35% at
+routing (2_3).
 
 13.4 Pins
 ---------
@@ -1358,19 +1361,19 @@ routing. The busiest channel is at 68% at placement and 62% at routing.
 The converter input, the corrected output, smp_clk, smp_clk_valid and
 cor_valid are on the south edge on Metal2, 227 pins in the neighbouring
 blocks' lane and bit order. The 28 pins of each lane are at 11.04 um pitch,
-centred in the lane's 327.36 um slice, and the three sample clock pins sit at
-the centre of the edge (x 1,298.4 to 1,320.48 um), so the mean pitch is
-11.5 um. Every other port, 149 in all, is on the west edge on Metal3 at
+centred in the lane's 357.18 um slice, and the three sample clock pins sit at
+the centre of the edge (x 1,417.92 to 1,440.0 um), so the mean pitch is
+12.6 um. Every other port, 149 in all, is on the west edge on Metal3 at
 4.2 um pitch, in the groups given in the table below. The exact order is
 given in the Taimen-HDC interface document.
 
 ========================================================  ====  ====================
 Group, north to south                                     Pins  y (um)
 ========================================================  ====  ====================
-Register interface, from reg_clk                          109   1,608.18 to 1,154.58
-cal_stop_req, cal_rst_n, cal_clk, scan_clk, cal_stop_ack  5     732.06 to 715.26
-scan_mode, scan_en, scan_in, scan_out                     34    519.96 to 381.36
-smp_rst_n                                                 1     220.08
+Register interface, from reg_clk                          109   1,755.18 to 1,301.58
+cal_stop_req, cal_rst_n, cal_clk, scan_clk, cal_stop_ack  5     798.84 to 782.04
+scan_mode, scan_en, scan_in, scan_out                     34    567.84 to 429.24
+smp_rst_n                                                 1     239.82
 ========================================================  ====  ====================
 
 13.5 Power grid and routing layers

@@ -885,6 +885,18 @@ included. The setup uncertainty is 3% of each period and the hold uncertainty
 edge and is planned on Metal5 with a wide rule, because its insertion delay is
 estimated at 2.3 to 2.8 ns against the 2.7 ns limit.
 
+On the routed layout at ``ORDER`` = 4 the trees measure at the slow corner
+as given in the table below (``make check-clock-tree``, run 35).
+
+========  ================  =========
+Clock     Insertion (ns)    Skew (ns)
+========  ================  =========
+smp_clk   1.468             0.261
+cal_clk   2.190             0.230
+reg_clk   1.638             0.053
+scan_clk  2.318             0.279
+========  ================  =========
+
 9.2 Clock-domain crossings
 --------------------------
 
@@ -978,7 +990,10 @@ The sample control reset doubles as the run flag. A synchronizer clocked by
 smp_clk cannot see a clock stop, because smp_clk_valid may fall and rise
 inside the gap, so smp_clk_valid low clears the sample domain through the
 reset-synchronizer cell instead. Release must reach every reset flip-flop of
-its domain within one cycle. The sample reset synchronizer is placed at the
+its domain within one cycle. On the routed layout at ``ORDER`` = 4 it takes at
+most 3.744 ns of the 8 ns sample period, 8.866 ns of the 10 ns calibration
+period and 10.007 ns of the 20 ns register period at the slow corner
+(run 35). The sample reset synchronizer is placed at the
 centre of the evaluator and its output drives a balanced tree.
 
 10.2 Cross-domain flags

@@ -92,3 +92,45 @@ keeps the function of release 1.1 at every port. At ``ORDER`` = 6 the
 clock-stop run exceeds its 50,000-cycle limit, as the release 1.1 RTL does
 at that order (Taimen-HDC design review, finding G1), and the block is over
 the 150,000 cells that the sign-off fits on this machine at 130 nm.
+
+Release 3.0
+===========
+
+Release 3.0 is built at ``ORDER`` = 4. The whole RTL was synthesized at that
+order with ``make synth`` (variant ``main``, 8 threads) at commit 3a1f807,
+which changed the default, and the counts by top-level instance are read
+from ``cells_by_unit.csv`` as before. They are given in the table below
+beside run 25's column for ``ORDER`` = 4.
+
+====================  ========  ===========  ========
+Unit                  Run 25    Release 3.0  Change
+====================  ========  ===========  ========
+u_evaluator             40,831       40,785       -46
+u_goertzel_bank         49,680       49,672        -8
+u_solver                15,951       14,120    -1,831
+u_normal_eq              6,247        6,242        -5
+u_regs                   3,036        3,025       -11
+u_coef_store             1,874        1,919       +45
+u_cordic                 1,515        1,509        -6
+u_capture_wr               816          807        -9
+u_capture_rd               746          748        +2
+u_cal_ctrl                 186          189        +3
+others                     509          468       -41
+total                  121,391      119,484    -1,907
+registers               13,482       13,482         0
+====================  ========  ===========  ========
+
+Run 25 synthesized copies of the RTL from before the solver shared its
+32 x 16 multiplier (commit 9175994), which now saves 1,831 cells at this
+order. Every other unit is within 50 cells of run 25.
+
+``ORDER`` = 4 is the legal value nearest the planned 115,000 cells (119,484,
+4% over). Release 2.0 at ``ORDER`` = 3 had 83,710 cells at sign-off, 27%
+under, and ``ORDER`` = 5 stays at 174,093 (run 25), over the 150,000 cells
+that the sign-off fits on this machine. ``ORDER`` = 6 remains illegal
+because of its clock-stop run. ``ORDER`` is now 4 by default in
+``taimen_hdc`` and in the Makefile. At this order the sign-off testbench
+measures a latency of 8 cycles (limit 10), an iteration of 9,880
+calibration cycles (limit 18,000) and a clock-stop run of 43,134 sample
+cycles (limit 50,000). The layout of run 35 signed off with +0.229 ns of
+setup slack and +0.051 ns of hold slack.

@@ -68,7 +68,7 @@ R6    Serious   With every event aborting and one     Two multiply-adds per engi
                                                       At ORDER 5 the measured solver (4,200
                                                       cycles) would bring the run to about
                                                       52,000 sample cycles. At the delivered
-                                                      ORDER 3 an iteration is 4,376 cycles.
+                                                      ORDER 4 an iteration is 9,880 cycles.
 
 R7    Serious   The Goertzel engines do not fit the   The engines are placed in the north       The flow run, with utilization by
                 capture channels (90 to 104% full),   band. The channels hold only the capture  band after the first placement and
@@ -78,8 +78,8 @@ R7    Serious   The Goertzel engines do not fit the   The engines are placed in 
                                                       first synthesis of the Goertzel bank
                                                       gave 83,136 cells against 38,000, which
                                                       overfills the north band at ORDER 5.
-                                                      At the delivered ORDER 3 both logic
-                                                      bands are 70% full.
+                                                      At the delivered ORDER 4 the logic
+                                                      bands are 72 and 73% full when placed.
 
 R8    Minor     SRAM figures misquoted. The read      6.9 ns is used. Every read bus is         The flow run, with the first
                 access is up to 6.86 ns at the slow   registered beside its macro, and every    routed timing at the fast corner.

@@ -75,7 +75,7 @@ set north_orient   R0
 set channel_depth  3
 
 # Rows at the top of the south band fenced for the rest of the capture
-# writer, about 5,600 um2 of cells at the scan stage
+# writer, about 6,100 um2 of cells at the scan stage
 set writer_rows    2
 
 # Signal pins: Metal2 on the south edge, Metal3 on the west edge

@@ -18,7 +18,10 @@ from clean checkouts, and repeat its figures (``28_release20_clean.rst``).
 Run 31 is ``make signoff`` of the same layout with the mended workload
 window of the testbench (``31_mended_bench.rst``), and runs 32 and 33 are
 ``make signoff`` and the release run of the sign-off command from a clean
-checkout of the release candidate (``32_release20.rst``).
+checkout of the release candidate (``32_release20.rst``). Runs 34 to 36
+build the block at ``ORDER`` = 4 on its new outline with ``make gds`` at 8
+threads, and run 36 is the recorded sign-off of run 35's layout
+(``34_order4_layout.rst``).
 The RTL column says what was synthesised: the real RTL, a trial in which a
 unit not yet written stood as a black box and was left out of the layout, or
 a stand-in top with the real ports and macros. The trial and stand-in
@@ -54,7 +57,8 @@ record                          The run's record in this folder
 ===============
 
 ``synth_cells_by_unit.csv`` gives the cells of each top-level instance after
-synthesis at ``ORDER`` 3 to 6. The columns marked trial had the calibration
+synthesis at ``ORDER`` 3 to 6, and the column ``order4_3a1f807`` the first
+synthesis of release 3.0. The columns marked trial had the calibration
 control as a black box, which is about 170 cells.
 
 4 Sign-off figures
@@ -62,7 +66,7 @@ control as a black box, which is about 170 cells.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run ...
 --record``) and holds the main figures of the whole run on the layout of
-release 2.0, from run 31 (``31_mended_bench.rst``), which replaced those of
-run 27. The rows named ``taimen_hdc_eco1`` are release 1.1's, from run 21.
+release 3.0 at ``ORDER`` = 4, from run 36 (``34_order4_layout.rst``), which
+replaced release 2.0's of run 31. The rows named ``taimen_hdc_eco1`` are release 1.1's, from run 21.
 Later runs of the command are held within 2% of it by its ``record`` check.
 It is replaced only by another recording run.

@@ -30,3 +30,6 @@ run,rtl,order,stage,setup_wns_smp_ns,setup_wns_cal_ns,setup_wns_reg_ns,setup_tns
 31,real,3,eco,1.010,0.740,4.015,0.000,0.194,0.080,0,0,0 (router),83719,1384324,68.7,15.1,70.5,31_mended_bench.rst
 32,real,3,eco,1.010,0.740,4.015,0.000,0.194,0.080,0,0,0 (router),83719,1384324,68.7,15.1,70.5,32_release20.rst
 33,real,3,eco,1.010,0.740,4.015,0.000,0.194,0.080,0,0,0 (router),83719,1384324,68.7,15.1,70.5,32_release20.rst
+34,real,4,place,0.148,0.470,2.702,0.000,-0.596,-0.244,2,2,not routed,119484,1934581,74.9,10.3,73.2,34_order4_layout.rst
+35,real,4,eco,0.835,0.328,3.482,0.000,0.194,0.069,0,0,0 (router),119484,1910812,71.8,10.4,73.3,34_order4_layout.rst
+36,real,4,eco,0.835,0.328,3.482,0.000,0.194,0.069,0,0,0 (router),119484,1910812,71.8,10.4,73.3,34_order4_layout.rst

@@ -2,7 +2,76 @@
 Taimen-HDC release notes
 ========================
 
-1 Release 2.0
+1 Release 3.0
+=============
+
+Release 3.0 builds the block at ``ORDER`` = 4, the legal value nearest the
+planned size, so every lane corrects up to the fourth power with three
+coefficients, c\ :sub:`2` to c\ :sub:`4`, and each of eight Goertzel engines
+serves one lane (Taimen-HDC specification, sections 1 and 6.3). The RTL is
+release 2.0's with the default ``ORDER`` changed. The block is laid out on
+the outline that 62% starting utilization gives at 1.6:1 for that netlist,
+and the floorplan was designed again for the larger evaluator and bank
+(section 13). The changes are given in the table below, against release
+2.0, from the recorded sign-off run and the own checks of the release
+layout (Taimen-HDC run records, runs 35 and 36).
+
+================================================  ==========================  ==========================
+Figure                                            3.0                         2.0
+================================================  ==========================  ==========================
+``ORDER``, coefficients per lane                  4, three                    3, two
+Cells at synthesis, block                         119,484                     83,710
+Cells at synthesis, Goertzel bank / solver        49,672 / 14,120             28,244 / 12,004
+Die                                               2,857.44 um x 1,799.28 um   2,618.88 um x 1,648.08 um
+Die area                                          5,141,335 um2               4,316,124 um2
+Utilization at start, placed, routed              61.87, 63.21, 64.56%        61.45, 62.97, 64.36%
+Wire length                                       6,912,500 um                4,922,191 um
+Worst setup, slow / worst hold                    +0.229 / +0.051 ns          +0.895 / +0.051 ns
+Latency, converter port to output port            8 cycles (limit 10)         6 cycles (limit 8)
+Calibration iteration                             9,880 cycles                8,494 cycles
+Clock-stop run                                    43,134 sample cycles        38,975 sample cycles
+Power, workload run, typical corner               93.62 mW                    69.92 mW
+Static IR drop, VDD / VSS                         0.134 / 0.127%              0.127 / 0.117%
+Clock insertion, slow: smp, cal, reg, scan        1.468, 2.190, 1.638,        1.341, 2.025, 1.518,
+                                                  2.318 ns                    2.245 ns
+Clock skew, slow: smp, cal, reg, scan             0.261, 0.230, 0.053,        0.272, 0.267, 0.035,
+                                                  0.279 ns                    0.309 ns
+Reset release, slow: smp, cal, reg                3.74, 8.87, 10.01 ns        4.82, 8.53, 8.12 ns
+Lines / branches covered                          98.2 / 97.5%                97.5 / 96.6%
+Mutants at the ports, release bar 26              24 of 30 (run 36), 25       26 of 30 (run 33)
+                                                  where mutant 5 is proved
+================================================  ==========================  ==========================
+
+For the chip, the outline, every pin position and the supply straps
+change with the larger die, as given in the Taimen-HDC integration notes,
+section 2. The ports, the pin order along each edge, the pin layers and
+shapes, the modes and the clocks are those of release 2.0. The
+identification register reports ``ORDER`` = 4, and software sees three
+coefficients a lane (Taimen-HDC interface document).
+
+The worst setup path is now a read of capture macro 3 into its read
+register on cal_clk, at +0.229 ns, where the macro's read access takes 7.02
+ns of the 10 ns period. The cal tree and the cal reset release are longer
+on the larger die (2.190 ns against 2.7, and 8.866 ns against 10) and
+within their limits.
+
+The testbench gained the large_start run, which commits a large set and
+matches the first calibration commit exactly against the model. It catches
+a fault in an exponent bit of the solver that no other run reaches
+(Taimen-HDC top-level test plan, sections 2.10 and 6.3).
+
+@RELEASE30@
+
+The release bar for mutants at the ports is not met. At ``ORDER`` = 4 the
+check draws again, and the main bench catches 25 of 30 where the sign-off
+proves mutant 5 equivalent within its bound of 20 s of processor time, and
+24 of 30 where it does not, against 26. The other misses change no output
+or cannot be seen at the ports (test plan, section 6.3). The pending list
+holds the item as a fault of the proof bound, because mutant 22 is
+equivalent by the project's divider count proof. ``ORDER`` = 6 stays not
+legal (Taimen-HDC design review, finding G1).
+
+2 Release 2.0
 =============
 
 Release 2.0 recovers area in the Goertzel bank with the function unchanged
@@ -73,11 +142,11 @@ fails on 25 of 30 (Taimen-HDC top-level test plan, section 6.2).
 ``ORDER`` = 6 is not legal, as in release 1.1, because its clock-stop run
 takes 65,030 sample cycles (Taimen-HDC design review, finding G1).
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 The files named in this section are those of commit ``618b2a0``. Main holds
-the change in its RTL (section 1).
+the change in its RTL (section 2).
 
 Release 1.1 is release 1.0 with ECO 1, a metal-only change of the routed 1.0
 database that gives the sign bit of the solver's accumulator a reset on the
@@ -130,10 +199,10 @@ release run of 1.1 is therefore made with four cores, in about 70 minutes.
 flags to the sign-off command and adds the ECO's own checks; it has not been
 run in that form.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Contents
+4.1 Contents
 ------------
 
 Release 1.0 is commit ``4fba3df``, whose ``make signoff``
@@ -157,7 +226,7 @@ following.
 * The Taimen-HDC integration notes, with the outline, pins, supplies, clocks,
   resets, clock stop, scan, port budgets and views.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The main figures of the release layout are given in the table below, from
@@ -181,7 +250,7 @@ Synthesized cells                                 133,446                     23
 Mutants caught, all modules / control             29 of 30 / 18 of 20         26 / 14
 ================================================  ==========================  ==================
 
-3.3 Open items
+4.3 Open items
 --------------
 
 The items below are open or unchecked in 1.0.

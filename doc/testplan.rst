@@ -955,9 +955,17 @@ ports. In control the bench catches 17 of 20 against a bar of 14. The
 internal top still catches mutants 13, 18 and 23, but it does not count at
 a release.
 
-Only the RTL at ``ORDER`` = 4 was checked. The large_start run was not run
-on the netlists or in the four-state simulator, and it is not part of the
-internal top.
+The mutation check ran on the RTL at ``ORDER`` = 4 only. The sign-off's
+gate-level simulation of run 36 (Taimen-HDC run records) passed the
+large_start run on the synthesized and the routed netlists, with the other
+ten runs. The run was not run in the four-state simulator, and it is not
+part of the internal top.
+
+The recorded sign-off run (run 36, 8 cores, other work on the machine)
+proved mutants 17 and 101 equivalent, but the proof of mutant 5 ran out, so
+the main bench caught 24 of 30 and both tops together 27 of 30. In the
+first sign-off run of the same layout (run 35, before the large_start run)
+the proof of mutant 5 ran out as well.
 
 7 Unknown start of the netlist
 ==============================

@@ -7,40 +7,61 @@ Taimen-HDC integration notes
 
 Taimen-HDC corrects the harmonic distortion of a 1.0 GS/s converter. It is
 delivered as one flat hardened block, ``taimen_hdc``, in IHP SG13G2 at
-``ORDER`` = 3. The converter's eight 12-bit samples enter on the south edge
+``ORDER`` = 4. The converter's eight 12-bit samples enter on the south edge
 every 125 MHz sample cycle, and the eight 16-bit corrected samples leave on
 the same edge, beside smp_clk, smp_clk_valid and cor_valid. Every other port
 is on the west edge. The block is timed in two modes, ``func`` and
 ``shift``. Its ports and registers are given in the Taimen-HDC interface
 document and its behaviour in the Taimen-HDC specification.
 
-These notes describe release 2.0. Its Goertzel bank and solver share their
-multipliers, the reset of the solver accumulator's sign is part of the RTL,
-and the block is laid out again on the smaller outline of the Taimen-HDC
-specification, section 13.1. The ports, modes, clocks and register map are
-those of release 1.1. Release 1.1 (commit ``618b2a0``) was ECO 1 on the
-layout of release 1.0, and it is rebuilt by ``make signoff`` from that
-commit.
+These notes describe release 3.0. It corrects up to the fourth power, where
+release 2.0 (commit ``2d75f0a``) stopped at the third, and it is laid out
+on a larger outline of 2,857.44 um x 1,799.28 um (Taimen-HDC specification,
+sections 1 and 13.1). The ports, pin order, modes, clocks and port budgets
+are those of release 2.0. The register map keeps its offsets, but more of
+it is populated, and the data path is two sample cycles longer.
 
-The figures of release 2.0 come from two runs from a clean checkout of
-commit ``2d75f0a`` (Taimen-HDC run records, runs 32 and 33). Run 32, ``make
-signoff THREADS=8``, gives the layout, the own checks and the hand-off
-views. Run 33, the release run of the sign-off command in the same
-checkout, gives the sign-off figures: slack, clock arrival, power, IR drop,
-bench, coverage and mutants. The final DEF, netlist and SPEF of run 32 are
-those of run 31 byte for byte, and the DEF is also that of run 27
-(Taimen-HDC run records, runs 26, 27 and 31).
+1.1 What software and the chip see
+----------------------------------
 
-Release 2.0 is signed off. Both runs were made on a machine with 15 cores,
-with the sign-off command at its default core count. Run 32 ended with exit
-0 after 1,392 s, with SIGNOFF PASS from the sign-off command and every own
-check passing. Run 33 started after it and ended with exit 0 after 974 s,
-with SIGNOFF PASS under the release bars. The verdict lines and the items
-that remain open or unchecked are given in section 10. Earlier runs of
-release 2.0 stood open because the workload run of the locked testbench
-failed on a counting race of the bench itself, which is now mended by
-opening and closing its window one nanosecond after a falling edge of the
-sample grid (Taimen-HDC top-level test plan, section 8).
+Each lane has ``ORDER`` - 1 coefficients, c\ :sub:`2` to c\ :sub:`ORDER`, so
+a set holds 8 x 3 = 24 coefficients at release 3.0 against 8 x 2 = 16 at
+release 2.0. The differences that are visible at the ports are given in the
+table below, after the Taimen-HDC interface document, sections 6.1, 6.2
+and 8, and the Taimen-HDC specification, section 3.2.
+
+=============================  ==============================  ==============================
+Item                           Release 3.0, ``ORDER`` = 4      Release 2.0, ``ORDER`` = 3
+=============================  ==============================  ==============================
+ID register (0x000)            0x48440104, ORDER field 4       0x48440103, ORDER field 3
+Coefficients a lane            3, c\ :sub:`2` to c\ :sub:`4`   2, c\ :sub:`2` and c\ :sub:`3`
+Coefficients a set             24                              16
+COEF_SHADOW[l][k]              0x100 + 32 l + 0x0, 0x4, 0x8    0x100 + 32 l + 0x0, 0x4
+COEF_ACTIVE[l][k]              0x200 + 32 l + 0x0, 0x4, 0x8    0x200 + 32 l + 0x0, 0x4
+Unmapped in each lane's slot   0xC to 0x1C                     0x8 to 0x1C
+Input edge E to cor_data       after edge E + 7                after edge E + 5
+=============================  ==============================  ==============================
+
+Software must take the number of coefficients per lane from the ORDER field
+and write all of them before a software commit. A driver written for
+release 2.0 writes only c\ :sub:`2` and c\ :sub:`3`, so its commit applies
+whatever COEF_SHADOW holds for c\ :sub:`4` (0 after a register reset), and
+it cannot save or restore a calibrated c\ :sub:`4`. Unmapped offsets still
+read 0 and ignore writes. The workload run of run 36 measured a latency of
+8 sample cycles from driving adc_data to sampling cor_data, against 6 in
+release 2.0, within the limit of 2 ``ORDER`` + 2.
+
+1.2 Source of the figures
+-------------------------
+
+The figures of release 3.0 come from two runs (Taimen-HDC run records,
+runs 34 to 36). Run 35, ``make`` at 8 threads in ``build/flow/main``, gives
+the layout and the hand-off views, and every own check was run on its
+layout. Run 36, the sign-off
+command with ``--record`` on that layout at commit ``c7378d5``, gives the
+sign-off figures: slack, clock arrival, power, IR drop, bench, coverage and
+mutants. Neither run was made from a clean checkout of the release commit,
+and the state of the release is given in section 10.
 
 
 2 Outline and pins

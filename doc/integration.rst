@@ -67,41 +67,39 @@ and the state of the release is given in section 10.
 2 Outline and pins
 ==================
 
-2.1 Changes against release 1.1
+2.1 Changes against release 2.0
 -------------------------------
 
-The chip floorplan must be changed for release 2.0, because the outline is
-smaller and the pins move with its shorter edges. The changes against
-release 1.1 are given in the table below. Pin positions are the centres of
-the pin shapes. The release 2.0 column is read from the DEF and the hand-off
-LEF of run 32. No layout or LEF of release 1.1 was read. Its column is taken
-from the integration notes of that release and from the floorplan script of
-commit ``618b2a0``, which gives exactly the measured positions of release
-2.0 when it is run with the die of release 2.0.
+The chip floorplan must be changed for release 3.0, because the outline is
+larger and the pins move with its longer edges. The changes against
+release 2.0 are given in the table below. Pin positions are the centres of
+the pin shapes. The release 3.0 column is read from the DEF and the hand-off
+LEF of run 35. The release 2.0 column is that of the integration notes of
+release 2.0, which read it from the DEF and the hand-off LEF of run 32.
 
 ==================================  ================================  ================================
-Item                                Release 2.0 (run 32)              Release 1.1
+Item                                Release 3.0 (run 35)              Release 2.0 (run 32)
 ==================================  ================================  ================================
-Die                                 2,618.88 um x 1,648.08 um         2,880 um x 1,800 um
-Core, x                             10.08 um to 2,608.8 um            10.08 um to 2,869.92 um
-Core, y                             11.34 um to 1,636.74 um           11.34 um to 1,787.94 um
-LEF class and SIZE                  BLOCK, 2618.88 BY 1648.08         BLOCK, 2880 BY 1800
+Die                                 2,857.44 um x 1,799.28 um         2,618.88 um x 1,648.08 um
+Core, x                             10.08 um to 2,847.36 um           10.08 um to 2,608.8 um
+Core, y                             11.34 um to 1,787.94 um           11.34 um to 1,636.74 um
+LEF class and SIZE                  BLOCK, 2857.44 BY 1799.28         BLOCK, 2618.88 BY 1648.08
 LEF pins                            378 (376 signal, VDD, VSS)        378 (376 signal, VDD, VSS)
-South, lane 0, x                    14.88 um to 312.96 um             31.2 um to 329.28 um
-South, lane 1, x                    342.24 um to 640.32 um            391.2 um to 689.28 um
-South, lane 2, x                    669.6 um to 967.68 um             751.2 um to 1,049.28 um
-South, lane 3, x                    996.96 um to 1,295.04 um          1,111.2 um to 1,409.28 um
-South, smp_clk to cor_valid, x      1,298.4 um to 1,320.48 um         1,428.96 um to 1,451.04 um
-South, lane 4, x                    1,324.32 um to 1,622.4 um         1,471.2 um to 1,769.28 um
-South, lane 5, x                    1,651.68 um to 1,949.76 um        1,831.2 um to 2,129.28 um
-South, lane 6, x                    1,979.04 um to 2,277.12 um        2,191.2 um to 2,489.28 um
-South, lane 7, x                    2,306.4 um to 2,604.48 um         2,551.2 um to 2,849.28 um
-West, register interface, y         1,608.18 um to 1,154.58 um        1,759.8 um to 1,306.2 um
-West, cal_stop_req to               732.06 um to 715.26 um            911.82 um to 895.02 um
+South, lane 0, x                    29.76 um to 327.84 um             14.88 um to 312.96 um
+South, lane 1, x                    386.88 um to 684.96 um            342.24 um to 640.32 um
+South, lane 2, x                    744.0 um to 1,042.08 um           669.6 um to 967.68 um
+South, lane 3, x                    1,101.12 um to 1,399.2 um         996.96 um to 1,295.04 um
+South, smp_clk to cor_valid, x      1,417.92 um to 1,440.0 um         1,298.4 um to 1,320.48 um
+South, lane 4, x                    1,458.24 um to 1,756.32 um        1,324.32 um to 1,622.4 um
+South, lane 5, x                    1,815.36 um to 2,113.44 um        1,651.68 um to 1,949.76 um
+South, lane 6, x                    2,172.48 um to 2,470.56 um        1,979.04 um to 2,277.12 um
+South, lane 7, x                    2,529.6 um to 2,827.68 um         2,306.4 um to 2,604.48 um
+West, register interface, y         1,755.18 um to 1,301.58 um        1,608.18 um to 1,154.58 um
+West, cal_stop_req to               798.84 um to 782.04 um            732.06 um to 715.26 um
 cal_stop_ack, y
-West, scan pins, y                  519.96 um to 381.36 um            700.14 um to 561.54 um
-West, smp_rst_n, y                  220.08 um                         380.1 um
-Supply straps on each of the west   VDD 21, VSS 22                    VDD 23, VSS 24
+West, scan pins, y                  567.84 um to 429.24 um            519.96 um to 381.36 um
+West, smp_rst_n, y                  239.82 um                         220.08 um
+Supply straps on each of the west   VDD 23, VSS 24                    VDD 21, VSS 22
 and east edges
 Pin order along each edge           Unchanged                         Taimen-HDC interface document,
                                                                       section 3
@@ -111,27 +109,30 @@ Signal pin shape                    Unchanged                         0.2 um x 0
 ==================================  ================================  ================================
 
 The pitch within each group is unchanged, 11.04 um on the south edge and
-4.2 um on the west edge. Each lane group is centred in its lane's slice,
-which is 327.36 um wide in release 2.0 against 360 um. The sample clock
-group now lies 3.36 um east of the last pin of lane 3 and 3.84 um west of
-the first pin of lane 4, where release 1.1 left about 20 um on each side.
+4.2 um on the west edge. Each lane group is centred, to within 0.21 um, in
+its lane's slice, which is 357.18 um wide in release 3.0 against 327.36 um.
+Every south pin centre lies on the 0.48 um track grid. The sample clock
+group now lies 18.72 um east of the last pin of lane 3 and 18.24 um west of
+the first pin of lane 4, where release 2.0 left 3.36 um and 3.84 um. The
+west groups keep their order and move north with the die (Taimen-HDC
+specification, section 13.4).
 
 2.2 Outline
 -----------
 
-The outline of run 32, from its layout, is given in the table below. The
-core is 5,414 sites of 0.48 um by 430 rows of 3.78 um, and its margins are
-whole sites and rows. The north margin is now 11.34 um, equal to the south
-margin, where release 1.1 had 12.06 um. The abstract row is that of the
-hand-off LEF of run 32.
+The outline of run 35, from its layout, is given in the table below. The
+core is 5,911 sites of 0.48 um by 470 rows of 3.78 um, and its margins are
+whole sites and rows, 10.08 um at the west and east edges and 11.34 um at
+the south and north edges. The abstract row is that of the hand-off LEF of
+run 35.
 
 ===========  ======================================================
 Item         Value
 ===========  ======================================================
-Die          2,618.88 um x 1,648.08 um (4,316,124 um\ :sup:`2`),
+Die          2,857.44 um x 1,799.28 um (5,141,334.6 um\ :sup:`2`),
              origin at the south-west corner
-Core         x 10.08 um to 2,608.8 um, y 11.34 um to 1,636.74 um
-             (2,598.72 um x 1,625.4 um)
+Core         x 10.08 um to 2,847.36 um, y 11.34 um to 1,787.94 um
+             (2,837.28 um x 1,776.6 um)
 Abstract     LEF class BLOCK, no symmetry declared
 ===========  ======================================================
 
@@ -142,7 +143,7 @@ west to east, so a mirrored placement would reverse it.
 2.3 Pin sides
 -------------
 
-The signal pins of run 32 lie on two edges, as given in the table below.
+The signal pins of run 35 lie on two edges, as given in the table below.
 The order along each edge is given in the Taimen-HDC interface document,
 section 3, and the positions in section 2.1. Every signal pin is a
 0.2 um x 0.72 um shape on the die edge.
@@ -151,7 +152,7 @@ section 3, and the positions in section 2.1. Every signal pin is a
 Edge   Layer   Pins  Arrangement
 =====  ======  ====  ===========================================================
 South  Metal2  227   Eight lane groups of 28 pins at 11.04 um pitch, each
-                     centred in its lane's 327.36 um slice, and smp_clk,
+                     centred in its lane's 357.18 um slice, and smp_clk,
                      smp_clk_valid and cor_valid at the centre of the edge
 West   Metal3  149   Four groups, each at 4.2 um pitch, north to south: the
                      register interface (109 pins) at the north end,
@@ -165,7 +166,7 @@ East                 No signal pins, only the supply strap ends
 2.4 Keep-outs
 -------------
 
-What the layout of run 32 leaves at each edge is given in the table below.
+What the layout of run 35 leaves at each edge is given in the table below.
 The margins hold no cells.
 
 =====  ========  ===========================================================
@@ -193,20 +194,20 @@ none is assumed.
 3.1 Supply pins and straps
 --------------------------
 
-The block has one supply pair, VDD and VSS. Its supply pins in the layout
-of run 32 are given in the table below. Each strap runs the full die width
-and is a pin at both ends, and the VDD and VSS straps alternate every
-37.8 um.
+The block has one supply pair, VDD and VSS. Its supply pins in the hand-off
+LEF of run 35 are given in the table below. Each strap runs the full die
+width and is a pin at both ends, and the VDD and VSS straps alternate every
+37.8 um. The LEF holds 69 VDD and 72 VSS shapes, three to each strap.
 
 ====  =========  ======  ======================  ======================  ======  =======
 Net   Layer      Straps  Lowest strap, y (um)    Highest strap, y (um)   Width   Pitch
 ====  =========  ======  ======================  ======================  ======  =======
-VDD   TopMetal2  21      61.64 to 63.84          1,573.64 to 1,575.84    2.2 um  75.6 um
-VSS   TopMetal2  22      23.84 to 26.04          1,611.44 to 1,613.64    2.2 um  75.6 um
+VDD   TopMetal2  23      61.64 to 63.84          1,724.84 to 1,727.04    2.2 um  75.6 um
+VSS   TopMetal2  24      23.84 to 26.04          1,762.64 to 1,764.84    2.2 um  75.6 um
 ====  =========  ======  ======================  ======================  ======  =======
 
 The grid inside the block, as the flow settings build it, is given in the
-table below. It is unchanged from release 1.1.
+table below. It is unchanged from release 2.0.
 
 =========  ==============================================  ==========  ==========
 Layer      Use                                             Width (um)  Pitch (um)

@@ -239,18 +239,18 @@ included, and feeding both ends comes closest to that condition.
 The specification's static IR-drop limit is 3% per rail, 36 mV of the 1.2 V
 supply. In a hierarchy the drops of the levels add, so this limit is shared
 between the block and the chip. The block's figures come from the power and
-IR checks of the release run, run 33, which take their activity from the
-workload run of the testbench. The power was 69.92 mW on that run at the
-typical corner (release 1.1, 79.1 mW). The drop was computed at that power
-with every TopMetal2 pin shape held at the supply. The block's own static
-drop and the share that remains for the chip are given in the table below.
-The chip's share is rounded down.
+IR checks of run 36, which take their activity from the workload run of the
+testbench. The power was 93.62 mW on that run at the typical corner
+(release 2.0, 69.92 mW). The drop was computed at that power with every
+TopMetal2 pin shape held at the supply, 69 for VDD and 72 for VSS. The
+block's own static drop and the share that remains for the chip are given
+in the table below. The chip's share is rounded down.
 
 ====  =======================  ============  ======================
-Net   Block, run 33            Limit         Left for the chip
+Net   Block, run 36            Limit         Left for the chip
 ====  =======================  ============  ======================
-VDD   0.1265% (1.52 mV)        3% (36 mV)    2.87% (34.4 mV)
-VSS   0.117% (1.40 mV)         3% (36 mV)    2.88% (34.5 mV)
+VDD   0.134% (1.61 mV)         3% (36 mV)    2.86% (34.3 mV)
+VSS   0.127% (1.53 mV)         3% (36 mV)    2.87% (34.4 mV)
 ====  =======================  ============  ======================
 
 The chip's share covers its own grid up to the strap ends and the drop

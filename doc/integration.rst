@@ -286,7 +286,7 @@ scan_clk  40.0 ns  W     Shift mode only                                        
 -------------------
 
 The insertion delay of each tree, counted from its clock pin, is given in
-the table below for run 32, from the clock-tree check (``make
+the table below for run 35, from the clock-tree check (``make
 check-clock-tree``). The arrivals are late arrivals of the rising edge on
 extracted wires, with the 5% derates. The sinks are all clock pins of the
 tree, with the macro clock pins among them in parentheses. The limits are
@@ -296,27 +296,30 @@ others. The check does not run at the typical corner.
 ========  ======  ======  ============  =============  ===========  =========
 Clock     Mode    Corner  Sinks         Earliest (ns)  Latest (ns)  Skew (ns)
 ========  ======  ======  ============  =============  ===========  =========
-smp_clk   func    slow    2,606 (7)     1.069          1.341        0.272
-smp_clk   func    fast    2,606 (7)     0.474          0.578        0.104
-cal_clk   func    slow    6,726 (9)     1.758          2.025        0.267
-cal_clk   func    fast    6,726 (9)     0.782          0.897        0.114
-reg_clk   func    slow    722           1.483          1.518        0.035
-reg_clk   func    fast    722           0.649          0.668        0.019
-scan_clk  shift   slow    10,054 (16)   1.936          2.245        0.309
-scan_clk  shift   fast    10,054 (16)   0.866          0.985        0.119
+smp_clk   func    slow    3,792 (7)     1.207          1.468        0.261
+smp_clk   func    fast    3,792 (7)     0.522          0.634        0.112
+cal_clk   func    slow    8,696 (9)     1.960          2.190        0.230
+cal_clk   func    fast    8,696 (9)     0.881          0.984        0.104
+reg_clk   func    slow    1,010         1.585          1.638        0.053
+reg_clk   func    fast    1,010         0.720          0.741        0.021
+scan_clk  shift   slow    13,498 (16)   2.039          2.318        0.279
+scan_clk  shift   fast    13,498 (16)   0.906          1.041        0.135
 ========  ======  ======  ============  =============  ===========  =========
 
-Every tree meets both limits at both corners. Each root mux is placed
-beside the pin of its functional clock. scan_clk enters beside cal_clk and
-drives the cal root mux directly, and a buffered feed from its pin reaches
-the reg and smp root muxes, balanced with delay cells on the routed layout.
-The reg tree starts with an sg13g2_dlygate4sd2_1 at its root. The
-sg13g2_dlygate4sd3_1 of release 1.1 took the scan_clk feed, which is
-balanced to the reg tree, to 2.931 ns on this outline against the 2.7 ns
-limit (Taimen-HDC run records, run 26).
+Every tree meets both limits at both corners. The trees are longer than
+those of release 2.0 (2.025 ns at slow on cal_clk), because the die is 9%
+wider and 9% taller, and the longest, scan_clk at 2.318 ns, keeps 0.38 ns
+of the insertion limit. Each root mux is placed beside the pin of its
+functional clock. scan_clk enters beside cal_clk and drives the cal root
+mux directly, and a buffered feed from its pin reaches the reg and smp root
+muxes and is balanced to their trees on the routed layout, in run 35 by one
+sg13g2_buf_8 before the reg root mux. The reg tree starts with an
+sg13g2_dlygate4sd2_1 at its root. The sg13g2_dlygate4sd3_1 of release 1.1
+took the scan_clk feed to 2.931 ns on the outline of release 2.0, against
+the 2.7 ns limit (Taimen-HDC run records, run 26).
 
 The mean clock arrival at the registers, from which the port budgets of
-section 5 count, is given in the table below for run 33 at all three
+section 5 count, is given in the table below for run 36 at all three
 corners, as the sign-off clocks check reports it. It is computed apart from
 the table above, which takes the late arrival, so the two do not compare
 exactly.
@@ -324,22 +327,24 @@ exactly.
 ========  ======  ===============  =============  ===============
 Clock     Mode    Slow (ns)        Typical (ns)   Fast (ns)
 ========  ======  ===============  =============  ===============
-smp_clk   func    1.289            0.813          0.549
-cal_clk   func    1.943            1.251          0.850
-reg_clk   func    1.492            0.955          0.651
-scan_clk  shift   2.138            1.367          0.931
+smp_clk   func    1.422            0.900          0.604
+cal_clk   func    2.097            1.354          0.925
+reg_clk   func    1.601            1.037          0.712
+scan_clk  shift   2.201            1.412          0.965
 ========  ======  ===============  =============  ===============
 
 The largest difference between the clock arrival at a port register and
-that mean, from the same check of run 33, is given in the table below in
-ns. No port register exceeds its limit.
+that mean, from the same check of run 36, is given in the table below
+in ns. No port register exceeds its limit. reg_clk and scan_clk each have
+144 more port registers than in release 2.0. These are the shadow bits of
+the third coefficient of each lane, which take s_axi_wdata.
 
 ========  ======  ==============  =====  =======  =====  =====
 Clock     Mode    Port registers  Slow   Typical  Fast   Limit
 ========  ======  ==============  =====  =======  =====  =====
-smp_clk   func    225             0.037  0.022    0.013  0.5
-reg_clk   func    390             0.028  0.022    0.017  0.6
-scan_clk  shift   647             0.070  0.042    0.035  1.2
+smp_clk   func    225             0.045  0.022    0.021  0.5
+reg_clk   func    534             0.024  0.014    0.011  0.6
+scan_clk  shift   791             0.089  0.056    0.046  1.2
 ========  ======  ==============  =====  =======  =====  =====
 
 4.3 Phase of reg_clk against cal_clk
@@ -371,23 +376,24 @@ smallest slack that the offset takes away. Each limit was confirmed by
 timing the layout with the offset applied as a source latency of reg_clk,
 5 ps inside it (every path met) and 5 ps beyond it (a path failed). Port
 paths are left out, because the AXI budgets count from reg_clk and move with
-it. The limits of run 32 are given in the table below.
+it. The limits of run 35 are given in the table below.
 
 ======  ==========  ===========  ===============================================
 Corner  reg_clk     reg_clk      Binding check
         late (ns)   early (ns)
 ======  ==========  ===========  ===============================================
-slow    1.122       0.552        hold, cal_clk to reg_clk (late) and reg_clk to
+slow    1.253       0.555        hold, cal_clk to reg_clk (late) and reg_clk to
                                  cal_clk (early)
-fast    0.404       0.184        hold, as at slow
+fast    0.438       0.163        hold, as at slow
 ======  ==========  ===========  ===============================================
 
-reg_clk may therefore reach its pin up to 0.40 ns after cal_clk or up to
-0.18 ns before it. At the fast corner the binding paths are
-u_solver.staging to u_coef_store.store (late) and u_coef_store.store to
-u_solver.staging (early). The check reads the PDK's Liberty, while sign-off
-reads the platform's copy and its own extraction. On release 2.0 the limits
-were not timed again with sign-off's views.
+reg_clk may therefore reach its pin up to 0.43 ns after cal_clk or up to
+0.16 ns before it, against 0.40 ns and 0.18 ns in release 2.0. At the fast
+corner the binding paths are u_solver.staging[387] to
+u_coef_store.store[387] (late) and u_coef_store.store[91] to
+u_solver.staging[91] (early). The check reads the PDK's Liberty, while
+sign-off reads the platform's copy and its own extraction. On release 3.0
+the limits were not timed again with sign-off's views.
 
 
 5 Port timing

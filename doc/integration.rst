@@ -493,23 +493,30 @@ interface document, section 4).
 5.3 Timing results
 ------------------
 
-The worst slack of run 33 in each mode and corner, from the sign-off slack
-check on its own extraction with 5% derates, is given in the table below in
-ns. Output setup and hold are the paths to the output pins. In shift the
+The worst slack of run 36 in each mode and corner, from the slack reports
+of the sign-off on its own extraction with 5% derates, is given in the
+table below in ns. Output setup and hold are the paths to the output pins. In shift the
 resets are held inactive, and no recovery or removal path is timed.
 
 ======  ===============  ========  =======  ============  ===========  ========  =======
 Mode    Corner           Setup     Hold     Output setup  Output hold  Recovery  Removal
 ======  ===============  ========  =======  ============  ===========  ========  =======
-func    slow_1p08V_125C  +0.895    +0.270   +2.622        +0.751       +2.377    +0.614
-func    typ_1p20V_25C    +2.051    +0.134   +3.178        +0.435       +3.007    +0.351
-func    fast_1p32V_m40C  +2.707    +0.051   +3.490        +0.262       +3.356    +0.212
-shift   slow_1p08V_125C  +20.038   +0.391   +24.917       +0.789
-shift   typ_1p20V_25C    +22.894   +0.233   +25.703       +0.464
-shift   fast_1p32V_m40C  +24.416   +0.122   +26.139       +0.282
+func    slow_1p08V_125C  +0.229    +0.265   +2.458        +0.649       +1.186    +0.674
+func    typ_1p20V_25C    +1.845    +0.114   +3.083        +0.374       +2.308    +0.367
+func    fast_1p32V_m40C  +2.560    +0.051   +3.432        +0.225       +2.918    +0.213
+shift   slow_1p08V_125C  +19.472   +0.384   +24.286       +0.663
+shift   typ_1p20V_25C    +22.572   +0.232   +25.324       +0.384
+shift   fast_1p32V_m40C  +24.218   +0.123   +25.902       +0.231
 ======  ===============  ========  =======  ============  ===========  ========  =======
 
-The sign-off timed 42,009 endpoints, of which 1,314 fall under the 20
+The worst setup path at slow runs from B_DOUT[17] of capture macro 3 to
+u_capture_rd.rd_raw[49] and is limited by the macro's read access. At
+typical and fast the worst setup path is the cal_stop_req input. The worst
+recovery path at every corner runs from reg_rst_n to
+u_clk_rst.u_smp_reg_event.meta under the 4.0 ns bound of section 5.2, and
+it keeps 1.186 ns at slow against 2.377 ns in release 2.0.
+
+The sign-off timed 56,123 endpoints, of which 1,886 fall under the 20
 exceptions of section 5.2. Its electrical check found no pin over its slew,
 capacitance or fanout limit at any corner in either mode.
 
@@ -572,7 +579,7 @@ reg_clk edge and the AXI readies are 1 from the next edge.
 ------------------
 
 The release must reach every reset flip-flop of its domain within one
-cycle. The release of each domain in run 32 is given in the table below,
+cycle. The release of each domain in run 35 is given in the table below,
 from the reset release check (``make check-reset-release``) at the slow
 corner on extracted wires. Latest is the latest arrival of the release at a
 reset pin of the domain.
@@ -580,13 +587,15 @@ reset pin of the domain.
 ============================  ========  ======  ==========  ===========  ============
 Synchronizer                  Clock     Period  Reset pins  Latest (ns)  Recovery (ns)
 ============================  ========  ======  ==========  ===========  ============
-u_clk_rst.u_smp_reset_sync    smp_clk   8.0     33          4.818        +3.820
-u_clk_rst.u_cal_reset_sync    cal_clk   10.0    298         8.525        +2.708
-u_clk_rst.u_reg_reset_sync    reg_clk   20.0    646         8.115        +12.486
+u_clk_rst.u_smp_reset_sync    smp_clk   8.0     35          3.744        +4.976
+u_clk_rst.u_cal_reset_sync    cal_clk   10.0    346         8.866        +2.549
+u_clk_rst.u_reg_reset_sync    reg_clk   20.0    934         10.007       +10.601
 ============================  ========  ======  ==========  ===========  ============
 
-The sign-off recovery and removal slack at every corner is given in section
-5.3.
+The cal release comes closest to its period, at 8.866 ns of 10 ns against
+8.525 ns in release 2.0, because its tree and reset wires span the larger
+die. The sign-off recovery and removal slack at every corner is given in
+section 5.3.
 
 
 7 Clock stop

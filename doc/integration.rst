@@ -638,8 +638,9 @@ cal_clk edge after cal_stop_req rises, and it always falls at the third edge
 after cal_stop_req falls (the fourth when the change meets the setup window
 of an edge). The worst case from request to acknowledge is a capture with
 the measurement that follows it, because the end of a capture is not a stop
-point. At ``ORDER`` = 3 this is about 560 + 6,229 calibration cycles
-(Taimen-HDC specification, sections 6.3 and 12).
+point. At ``ORDER`` = 4 this is about 560 + 6,238 calibration cycles,
+against 560 + 6,229 at ``ORDER`` = 3 (Taimen-HDC specification, sections
+6.3 and 12).
 
 7.3 Reapply and stop-and-restart results
 ----------------------------------------
@@ -650,24 +651,27 @@ the limit is 64 sample cycles. The clock_stop run stops and restarts both
 stoppable clocks and resets each domain alone, mid-capture and mid-solve.
 The sign-off runs every bench run on the RTL, and again on the synthesized
 and on the routed netlist from four start states each (all ones and three
-random). The results of run 33 are given in the table below, where the last
-column counts the ten bench runs, the bin175 run included. The netlist runs
-are zero-delay simulations, and timing is covered by section 5.3.
+random). The results of run 36 are given in the table below, where the last
+column counts the eleven bench runs, the bin175 and large_start runs
+included. The netlist runs are zero-delay simulations, and timing is
+covered by section 5.3.
 
 ===================  ============  ============  ==============  ===============  ==========
 Build                clock_stop    Start states  reapply_cycles  stop_run_cycles  Bench runs
 ===================  ============  ============  ==============  ===============  ==========
-RTL                  BENCH PASS    one           20              38,975           10 of 10
-Synthesized netlist  BENCH PASS    four          20              38,975           10 of 10
-Routed netlist       BENCH PASS    four          20              38,975           10 of 10
+RTL                  BENCH PASS    one           21              43,134           11 of 11
+Synthesized netlist  BENCH PASS    four          21              43,134           11 of 11
+Routed netlist       BENCH PASS    four          21              43,134           11 of 11
 ===================  ============  ============  ==============  ===============  ==========
 
 stop_run_cycles is the length of the clock_stop run in sample cycles, and
-its limit is 50,000. Every run passed in every build and from every start
-state, the workload run included.
+its limit is 50,000. At ``ORDER`` = 4 the run is 43,134 cycles long, against
+38,975 in release 2.0, because every calibration iteration is longer, and
+the longest reapply is 21 cycles, against 20. Every run passed in every
+build and from every start state, the workload run included.
 
 From an all-unknown start in the four-state simulator, with every reset at
-its minimum length, the routed netlist of run 32 passed the clock_stop,
+its minimum length, the routed netlist of run 35 passed the clock_stop,
 calibration and resets runs at seeds 1, 2 and 3 (``make
 four-state-netlist``).
 
@@ -694,40 +698,44 @@ scan_clk   not used  25 MHz    Shift clock, 40 ns
 ----------
 
 The flow stitches 16 chains, each within one clock domain. Chain i runs
-from scan_in[i] to scan_out[i], and no chain inverts. The chains of run 32,
-from the scan stitching stage, are given in the table below. The scan shift
-check (``make scan-shift``) traced the same 16 chains on the routed netlist.
+from scan_in[i] to scan_out[i], and no chain inverts. The chains of run 35,
+from the scan stitching stage, are given in the table below. There are now
+ten cal chains (0 to 9), the reg chain 10 and five smp chains (11 to 15),
+where release 2.0 had eleven cal chains, the reg chain 11 and four smp
+chains. The scan shift check (``make scan-shift``) traced the same 16
+chains on the routed netlist, with all 13,482 scan flip-flops.
 
 =====  ======  =======  ===========  ============
 Chain  Domain  Length   Input        Output
 =====  ======  =======  ===========  ============
-0      cal     612      scan_in[0]   scan_out[0]
-1      cal     616      scan_in[1]   scan_out[1]
-2      cal     611      scan_in[2]   scan_out[2]
-3      cal     611      scan_in[3]   scan_out[3]
-4      cal     610      scan_in[4]   scan_out[4]
-5      cal     609      scan_in[5]   scan_out[5]
-6      cal     610      scan_in[6]   scan_out[6]
-7      cal     609      scan_in[7]   scan_out[7]
-8      cal     610      scan_in[8]   scan_out[8]
-9      cal     609      scan_in[9]   scan_out[9]
-10     cal     610      scan_in[10]  scan_out[10]
-11     reg     722      scan_in[11]  scan_out[11]
-12     smp     649      scan_in[12]  scan_out[12]
-13     smp     649      scan_in[13]  scan_out[13]
-14     smp     648      scan_in[14]  scan_out[14]
-15     smp     653      scan_in[15]  scan_out[15]
-Total          10,038
+0      cal     880      scan_in[0]   scan_out[0]
+1      cal     867      scan_in[1]   scan_out[1]
+2      cal     868      scan_in[2]   scan_out[2]
+3      cal     867      scan_in[3]   scan_out[3]
+4      cal     868      scan_in[4]   scan_out[4]
+5      cal     867      scan_in[5]   scan_out[5]
+6      cal     867      scan_in[6]   scan_out[6]
+7      cal     868      scan_in[7]   scan_out[7]
+8      cal     867      scan_in[8]   scan_out[8]
+9      cal     868      scan_in[9]   scan_out[9]
+10     reg     1,010    scan_in[10]  scan_out[10]
+11     smp     757      scan_in[11]  scan_out[11]
+12     smp     756      scan_in[12]  scan_out[12]
+13     smp     756      scan_in[13]  scan_out[13]
+14     smp     756      scan_in[14]  scan_out[14]
+15     smp     760      scan_in[15]  scan_out[15]
+Total          13,482
 =====  ======  =======  ===========  ============
 
 The shift results in the table below come from the scan shift simulation
-of the routed netlist of run 32, with seed 1.
+of the routed netlist of run 35, with seed 1. Each case shifts twice the
+longest chain.
 
 ===============  =======  ===================
 Case             Shifts   Result
 ===============  =======  ===================
-Resets released  1,444    every chain matched
-Resets asserted  1,444    every chain matched
+Resets released  2,020    every chain matched
+Resets asserted  2,020    every chain matched
 ===============  =======  ===================
 
 Shift timing is given in section 5.3. Capture (scan_mode 1, scan_en 0) is
@@ -778,7 +786,7 @@ one register clock pin of its clock (``-reference_pin``), the pin whose
 arrival is nearest the mean clock arrival, so they hold for this netlist
 only. They are generated in a timer session that loads the three corners,
 and the same session times the written file against the project's SDC and
-finds every endpoint's and every input port's worst slack equal. In run 32
+finds every endpoint's and every input port's worst slack equal. In run 35
 both stand-alone SDCs were found to time as the project's SDCs do.
 
 9.2 Read-back
@@ -801,20 +809,22 @@ handoff-readback-bad`` plants a constraint that names a port the block does
 not have, the project's own SDC, the slow model in place of the fast one
 and a folder without views, and passes only if each is refused.
 
-In run 32 the read-back of the abstract and the timing models passed, and
-clock to cor_valid grew from 1.044 ns (fast) to 1.555 ns (typical) and
-2.457 ns (slow). The six timing read-backs passed, with the worst slack
+In run 35 the read-back of the abstract and the timing models passed, and
+clock to cor_valid grew from 0.924 ns (fast) to 1.386 ns (typical) and
+2.172 ns (slow). The models hold 705 arcs, and 18 pins have none: the
+11 unread inputs, the four constant response outputs, scan_clk, scan_en
+and scan_mode. The six timing read-backs passed, with the worst slack
 given in the table below in ns.
 
 ======  ===============  ========  =======
 Mode    Corner           Setup     Hold
 ======  ===============  ========  =======
-func    slow_1p08V_125C  +0.740    +0.194
-func    typ_1p20V_25C    +2.084    +0.116
-func    fast_1p32V_m40C  +2.705    +0.080
-shift   slow_1p08V_125C  +20.401   +0.348
-shift   typ_1p20V_25C    +22.830   +0.205
-shift   fast_1p32V_m40C  +24.185   +0.114
+func    slow_1p08V_125C  +0.328    +0.194
+func    typ_1p20V_25C    +1.882    +0.106
+func    fast_1p32V_m40C  +2.562    +0.069
+shift   slow_1p08V_125C  +19.884   +0.331
+shift   typ_1p20V_25C    +22.503   +0.191
+shift   fast_1p32V_m40C  +23.962   +0.101
 ======  ===============  ========  =======
 
 The check compares the block's place in the test top in database units.

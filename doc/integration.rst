@@ -838,62 +838,64 @@ records, runs 28 and 29).
 
 A release is signed off when ``make signoff`` from a clean checkout of the
 release commit gives SIGNOFF PASS with every own check passing, and the
-sign-off command with its release bars gives SIGNOFF PASS. Release 2.0
-meets this in runs 32 and 33, from a clean checkout of commit ``2d75f0a`` on
-a machine with 15 cores. The layout stages ran at ``THREADS=8`` and the
-sign-off command at its default core count. The two runs are given in the
-table below, with the last line of each log and the time from start to end.
+sign-off command with its release bars gives SIGNOFF PASS. The figures of
+these notes come from runs 35 and 36, which were not made from a clean
+checkout and do not apply the release bars, so they do not sign off
+release 3.0. The release bar for mutants at the ports is not met at
+``ORDER`` = 4, as given below.
 
-===  ==================================  ==========================================  ====  =======
-Run  Command                             Last line of the log                        Exit  Time
-===  ==================================  ==========================================  ====  =======
-32   ``make signoff THREADS=8``          sign-off command and own checks passed      0     1,392 s
-33   ``signoff run                       SIGNOFF PASS taimen_hdc: 30 passed; not     0     974 s
-     signoff/taimen_hdc.toml --release   applicable: frozen, rebuilt, levels,
-     --out build/signoff/release``       faults
-===  ==================================  ==========================================  ====  =======
+Run 35 is ``make`` at 8 threads in ``build/flow/main``, and every own check
+passed on its layout, the hand-off views and their read-back included. The
+sign-off command on that layout without ``--record`` passed every check
+except the record, which still held the figures of release 2.0. Run 36 is
+the same command with ``--record`` at commit ``c7378d5``, at 8 cores, and
+its last line was as follows.
 
-In run 32 the sign-off command ended with the same SIGNOFF PASS line, and
-each of the 16 own checks passed, the hand-off views and their read-back
-included. Run 33 started after run 32 had ended. The checks that stood open
-behind the workload run until the testbench was mended gave the figures in
-the table below in run 33.
+  SIGNOFF PASS taimen_hdc: 29 passed; not applicable: frozen, rebuilt,
+  levels, faults, record
+
+The figures of the checks that bear on the release bars, from run 36, are
+given in the table below.
 
 ========  ======================================================================
-Check     Run 33
+Check     Run 36
 ========  ======================================================================
-bench     10 of 10 runs, samples_per_cycle 8, iteration_cycles 8,494,
-          latency_cycles 6, reapply_cycles 20, stop_run_cycles 38,975
-gatesim   20 of 20, the ten runs on the synthesized and on the routed netlist, each
-          from four start states
-coverage  97.5% of lines (1,291 of 1,324), 96.6% of branches (577 of 597)
-mutants   26 of 30 at the ports and 18 of 20 in control, by the main bench alone.
-          Proved equivalent 3, 17, 101 and 110. Survivors 6, 11, 18 and 21 at
-          the ports, 96 and 102 in control
-power     69.92 mW at the typical corner on the workload run
-ir        VDD 0.1265%, VSS 0.117% (section 3.3)
-goals     all six, latency margin 2 cycles
+bench     11 of 11 runs, samples_per_cycle 8, iteration_cycles 9,880,
+          latency_cycles 8, reapply_cycles 21, stop_run_cycles 43,134
+gatesim   22 of 22, the eleven runs on the synthesized and on the routed
+          netlist, each from four start states
+coverage  98.2% of lines (1,297 of 1,321), 97.5% of branches (581 of 596)
+mutants   27 of 30 at the ports and 17 of 20 in control over every bench, 24
+          of 30 and 17 of 20 by the main bench alone. Proved equivalent 17
+          and 101. Survivors 5, 22 and 29 at the ports, 96, 97 and 102 in
+          control
+power     93.62 mW at the typical corner on the workload run
+ir        VDD 0.134%, VSS 0.127% (section 3.3)
+goals     all six, latency margin 2 cycles, die area at its goal of
+          5,141,335 um\ :sup:`2`
 ========  ======================================================================
 
-Mutants 11, 18 and 21 are caught by the internal top alone, and mutant 6 is
-out of reach (``make check-solver-count``). Mutant 10 is caught by the bin175
-run (Taimen-HDC top-level test plan, section 6.2).
+Mutants 13, 18 and 23 are caught by the internal top alone, and mutants 22
+and 29 change no output at ``ORDER`` = 4 (Taimen-HDC top-level test plan,
+section 6.3). ``make check-solver-count`` proves the divider count bound
+that leaves mutant 22 without effect. Mutant 2 is caught by the large_start
+run. The proof of mutant 5 ran out of its 20 s bound in run 36, so mutant 5
+stayed in the draw as a survivor.
 
 The items that are open or unchecked are given in the table below.
 
 ============================  ===================================  ============================================
-Item                          Runs 32 and 33                       Note
+Item                          Runs 35 and 36                       Note
 ============================  ===================================  ============================================
-Mutants at the release bar    26 of 30 at the ports, equal to      The bar holds only where the sign-off proves
-                              the bar of 26                        mutant 3 equivalent within its bound of 17 s
-                                                                   of processor time, so that mutant 31, which
-                                                                   the bin175 run catches, takes its place.
-                                                                   Four of seven runs of the same RTL did
-                                                                   (Taimen-HDC top-level test plan, section
-                                                                   6.2). Runs 32 and 33 proved it, in 10.6 s
-                                                                   and 8.7 s. Where the proof does not end,
-                                                                   the main bench catches 25 of 30 and the
-                                                                   release run fails.
+Mutants at the release bar    24 of 30 at the ports by the main    Not met at ``ORDER`` = 4. The main bench
+                              bench in run 36, against the bar     catches 25 of 30 where the proof of mutant 5
+                              of 26                                ends within its bound, and 24 where it runs
+                                                                   out, as in runs 35 and 36. The five mutants
+                                                                   it then misses cannot be reached from the
+                                                                   ports (Taimen-HDC top-level test plan,
+                                                                   section 6.3). The sign-off pending list
+                                                                   holds this as a fault of the proof bound
+                                                                   (row taimen_hdc:mutants:all).
 Extra DRC rules of the kit    Not run                              Left out (``[decks] extra_rules = false``),
                                                                    as the sign-off command does at a release
                                                                    of over 10,000 cells. The main, back-end
@@ -907,10 +909,10 @@ Parasitics at each corner     One nominal SPEF                     The kit's ext
                                                                    (section 9.1).
 Stand-alone SDCs              For this netlist only                Port delays are given against one register
                                                                    clock pin of each clock (section 9.1).
-Size                          ``ORDER`` = 3                        ``ORDER`` stays 3 so that release 2.0 keeps
-                                                                   the function of release 1.1 at every port.
-                                                                   ``ORDER`` = 6 is not legal, because its
-                                                                   clock-stop run takes 65,030 sample cycles
-                                                                   against 50,000 (Taimen-HDC design review,
-                                                                   finding G1).
+Size                          ``ORDER`` = 4                        ``ORDER`` = 4 is the legal value whose
+                                                                   synthesized size, 119,484 cells, is nearest
+                                                                   the planned 115,000. ``ORDER`` = 6 is not
+                                                                   legal, because its clock-stop run takes
+                                                                   65,030 sample cycles against 50,000
+                                                                   (Taimen-HDC design review, finding G1).
 ============================  ===================================  ============================================

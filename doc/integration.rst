@@ -54,14 +54,14 @@ release 2.0, within the limit of 2 ``ORDER`` + 2.
 1.2 Source of the figures
 -------------------------
 
-The figures of release 3.0 come from two runs (Taimen-HDC run records,
-runs 34 to 36). Run 35, ``make`` at 8 threads in ``build/flow/main``, gives
-the layout and the hand-off views, and every own check was run on its
-layout. Run 36, the sign-off
-command with ``--record`` on that layout at commit ``c7378d5``, gives the
-sign-off figures: slack, clock arrival, power, IR drop, bench, coverage and
-mutants. Neither run was made from a clean checkout of the release commit,
-and the state of the release is given in section 10.
+The figures of release 3.0 come from two runs (Taimen-HDC run records, runs
+34 to 36). Run 35, ``make`` at 8 threads in ``build/flow/main``, gives the
+layout and the hand-off views, and every own check was run on its layout.
+Run 36, the sign-off command with ``--record`` on that layout at commit
+``c7378d5``, gives the sign-off figures: slack, clock arrival, power, IR
+drop, bench, coverage and mutants. Neither run was made from a clean
+checkout of the release commit, and the state of the release is given in
+section 10.
 
 
 2 Outline and pins

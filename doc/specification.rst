@@ -668,19 +668,26 @@ changes dc by less than a quarter of an LSB on these systems.
 
 The datapath has one 32 x 16 multiplier used for two cycles per product and a
 three-stage adder (align, add, normalize). Operations pass a nine-stage
-pipeline (term address, macro read, term magnitude, operand read and term
-normalization, two multiply stages, three add stages). A new operation issues
-every three cycles, which keeps an accumulation chain in step, and waits while
-an older operation in the first five stages writes one of its sources. The
-reciprocal uses the restoring divider, one quotient bit a cycle, after the
-pipeline has drained. Release 1.1 had a 32 x 16 multiplier in each multiply
+pipeline, F0 to F3 (term address, macro read, term magnitude, operand read
+and term normalization), M1 and M2 (multiply) and A1 to A3 (align, add,
+normalize and write). An operation enters F0 at the edge after the cycle in
+which it issues, reads its register operands in F3 and writes its result at
+the end of A3. A new operation issues every three cycles, which keeps an
+accumulation chain in step. It does not issue while an older operation that
+writes one of its sources is in F0 to M1, and an operation that reads the
+accumulator does not issue while any older operation is there. A writer
+issued in cycle 0 is in F0 to M1 in cycles 1 to 5, so a dependent operation
+issues in cycle 6 at the earliest and reaches F3 in cycle 10, after the
+write at the end of cycle 9.
+
+The reciprocal uses the restoring divider, one quotient bit a cycle, after
+the pipeline has drained. Release 1.1 had a 32 x 16 multiplier in each multiply
 stage. Since issues are three cycles apart, the two stages never hold an
 operation at once, and release 2.0 lets them share one multiplier, which took
 the solver from 13,927 to 12,004 cells at synthesis with the same cycles. The
-term normalizer and the sum normalizer are not shared, because an operation
-in operand read and another in the last add stage can meet in one cycle when
-their issues are five cycles apart. The update takes five cycles per coefficient. The
-register file holds N(N+1)/2 values of L and D and N each of the reciprocals,
+term normalizer and the sum normalizer are not shared, because operations in
+F3 and A3 can meet in one cycle when their issues are five cycles apart. The
+update takes five cycles per coefficient. The register file holds N(N+1)/2 values of L and D and N each of the reciprocals,
 the scratch vector and the solution. The cycles from start to done for eight
 phases with positive pivots, as measured in the unit testbench, are given in
 the table below.

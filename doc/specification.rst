@@ -881,9 +881,18 @@ mux and south and then east to the smp root mux. The feed is fixed in place
 and kept out of data repair. On the routed layout each branch gets delay
 cells at its mux until its latest sink lies within 0.08 ns of the latest
 sink of any domain, so that scan_clk meets the same limits as the
-functional clocks. The reg tree starts with a delay cell at its root, so
-that it ends within the spread of the cal tree and the hold repair of the
-synchronous paths between the two falls on the register side.
+functional clocks.
+
+The reg tree starts with one sg13g2_dlygate4sd2_1 at its root. This brings
+it closer to the cal tree but does not end it within the cal tree's spread.
+On the routed layout of run 35 the cal sinks are reached at 1.960 to
+2.190 ns at the slow corner and the reg sinks at 1.585 to 1.638 ns, so the
+reg tree is 0.32 to 0.61 ns early. Release 2.0 was early as well (cal 1.758
+to 2.025 ns, reg 1.483 to 1.518 ns). The larger sg13g2_dlygate4sd3_1 is not
+used, because on the release 2.0 layout it took the scan_clk feed, which is
+balanced to the reg tree, to 2.93 ns against the 2.7 ns limit. The paths
+between cal_clk and reg_clk are timed as synchronous with propagated clocks
+at every corner in both modes, and hold repair covers the early reg tree.
 
 The clock trees must meet an insertion delay of at most 2.7 ns and a skew of
 at most 0.5 ns on smp_clk and 0.7 ns on the others, macro clock pins

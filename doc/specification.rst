@@ -783,8 +783,11 @@ Normal-eq. terms   RM_IHPSG13_1P_256x48_c2_bm_bist  1      596.48 x 118.78   rea
 The macros' read access at the slow corner is up to 6.9 ns, so every read data
 bus is registered beside the macro and no macro is read on the 8 ns sample
 clock. Their input hold times are about 1.0 ns at the slow corner and 0.4 ns
-at the fast corner, so every write-port input has delay cells beside the
-macro. BIST inputs are tied inactive and A_DLY and B_DLY are tied to 1. In
+at the fast corner. Hold repair therefore puts delay cells on every macro
+input that needs them, on both ports. This includes B_ADDR, B_MEN and B_REN
+of the capture macros, which the reader drives from the gated clock that
+also drives B_CLK. The flow gathers these cells into the channel of their
+macro (section 13.3). BIST inputs are tied inactive and A_DLY and B_DLY are tied to 1. In
 shift mode the wrappers hold every macro enable low.
 
 The memory words are laid out as follows.

@@ -237,7 +237,9 @@ banks have no reset. bank_sel resets to 0.
 The store bus crosses to the sample domain as data qualified by this
 handshake. load_req rises one register cycle after the store changes and
 reaches the state machine three sample edges later, so the bus has been
-stable for at least two sample periods at the copy edge. A copy never
+stable for at least 36 ns at the copy edge. Its paths to the banks are
+bounded to one sample period (section 9.2), so the copied bus has settled
+well before that edge. A copy never
 overwrites a bank that samples in flight still read. The last coefficient
 read of a sample is at most seven edges after it entered, while a second load
 needs four synchronizer passes after a flip, never fewer than 16 sample
@@ -948,6 +950,12 @@ resets, smp_clk_valid   port to all  flags of section 10.2
 
 MU_SHIFT and TONE_BIN are changed by software only while CAL_RUN is 0 and
 calibration is idle (STATUS.CAL_ACTIVE = 0).
+
+Every path between smp_clk and the other two clocks, in either direction, is
+bounded by the functional constraints to 8.0 ns with clock latency ignored,
+and has no hold check. This holds the store bus and every wire into a
+synchronizer to one sample period, far inside the time for which the load
+handshake keeps the bus still (section 4.2).
 
 9.3 Modes
 ---------

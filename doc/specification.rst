@@ -24,8 +24,10 @@ records, setting ORDER from cell count). Release 2.0 was built at
 ``ORDER`` = 3 and kept the function of release 1.1 at every port.
 ``ORDER`` = 6 is not legal at present, because its clock-stop run is too
 long (section 6.3.1).
-Figures in this document are for the planned ``ORDER`` = 5 unless a formula
-or a table by ``ORDER`` is given.
+Figures that depend on ``ORDER`` are for the planned ``ORDER`` = 5 unless a
+formula or a table by ``ORDER`` is given, and the value at the delivered
+``ORDER`` = 4 is given beside them where a reader needs it. Figures of the
+layout are for the delivered block.
 
 The block contains the units in the table below. Each module is one file in
 ``rtl/`` of the same name.
@@ -115,7 +117,7 @@ exactly two sample cycles each, and an output register that rounds and
 saturates. The corrected sample for the input taken at sample edge E is on
 cor_data after edge E + 2 ``ORDER`` - 1. A testbench that drives at one edge
 and samples at a later edge sees it 2 ``ORDER`` edges after it was driven
-(10 at ``ORDER`` = 5). The limit is 2 ``ORDER`` + 2, so a step can never take a
+(10 at ``ORDER`` = 5, 8 at ``ORDER`` = 4). The limit is 2 ``ORDER`` + 2, so a step can never take a
 third cycle. X, X\ :sup:`2`, the valid bit and the bank select travel with the
 data, and every step reads its coefficient from the bank named by the bank
 bit of its own stage. Every output sample is thus computed with exactly one
@@ -178,7 +180,7 @@ The coefficient store in the register domain holds the committed set of
 staging bank of the solver and the software shadow registers share one bus
 packing. Coefficient k (2 to ``ORDER``) of lane l is at bits
 [((l N) + (k - 2)) 18 +: 18], for a width of 8 N 18 bits (576 at
-``ORDER`` = 5).
+``ORDER`` = 5, 432 at ``ORDER`` = 4).
 
 The store changes at exactly three events:
 
@@ -241,9 +243,9 @@ stable for at least 36 ns at the copy edge. Its paths to the banks are
 bounded to one sample period (section 9.2), so the copied bus has settled
 well before that edge. A copy never
 overwrites a bank that samples in flight still read. The last coefficient
-read of a sample is at most seven edges after it entered, while a second load
-needs four synchronizer passes after a flip, never fewer than 16 sample
-edges. A load takes about ten register cycles while the sample clock runs.
+read of a sample is 2 (``ORDER`` - 2) edges after it entered (4 at
+``ORDER`` = 4, 8 at ``ORDER`` = 6), while a second load needs four
+synchronizer passes after a flip, never fewer than 16 sample edges. A load takes about ten register cycles while the sample clock runs.
 
 The five edges between copy and flip cover the register-reset flag. A
 register reset that corrupts the copied set reaches smp_reg_reset_seen through
@@ -264,22 +266,27 @@ output is given in the table below, in sample cycles, for a restart with the
 request already raised (usual) and for one where the store first finishes a
 load it had open (worst case).
 
-=======================================  ==========  ==========
-Step                                     Usual       Worst case
-=======================================  ==========  ==========
-Reset release (hdc_reset_sync)           2           2
-Store finishes an open load              0           5
-Store sees need_load, raises request     0           10
-Request synchronized, copy               3           3
-Wait, flip                               5           5
-Flip to valid output (2 ``ORDER``)       10 to 12    10 to 12
-Total                                    20 to 22    35 to 37
-=======================================  ==========  ==========
+=======================================  ==========================  ==========================
+Step                                     Usual                       Worst case
+=======================================  ==========================  ==========================
+Reset release (hdc_reset_sync)           2                           2
+Store finishes an open load              0                           5
+Store sees need_load, raises request     0                           10
+Request synchronized, copy               3                           3
+Wait, flip                               5                           5
+Flip to valid output                     2 ``ORDER`` to              2 ``ORDER`` to
+                                         2 ``ORDER`` + 2             2 ``ORDER`` + 2
+Total                                    2 ``ORDER`` + 10 to         2 ``ORDER`` + 25 to
+                                         2 ``ORDER`` + 12            2 ``ORDER`` + 27
+=======================================  ==========================  ==========================
 
-The worst case is 37 sample cycles at ``ORDER`` = 6. A simulation of the top
-at ``ORDER`` = 5 gave 10 cycles to the flip and 20 to the first valid output
-after a stop with the request already raised. The clock-stop run measures the
-worst case over its restarts (reapply_cycles).
+At the delivered ``ORDER`` = 4 the usual case takes 18 to 20 sample cycles
+and the worst case 33 to 35. The longest worst case, 37 to 39 sample cycles
+at ``ORDER`` = 6, is within the limit. A simulation of the top at
+``ORDER`` = 5 gave 10 cycles to the flip and 20 to the first valid output
+after a stop with the request already raised. The clock-stop run measures
+the worst case over its restarts (reapply_cycles), 21 sample cycles at
+``ORDER`` = 4 (run 36).
 
 4.4 Snapshot and calibration commit
 -----------------------------------
@@ -589,7 +596,7 @@ i, j = 0 to N - 1. hdc_normal_eq forms::
 The sums over h = 2 to ``ORDER`` are exact and are rounded once. The term
 order t runs through the upper triangle of A row by row, (0,0), (0,1) to
 (0,N-1), (1,1) to (N-1,N-1), and then b\ :sub:`0` to b\ :sub:`N-1`, for
-T = N(N+1)/2 + N terms per phase (14 at ``ORDER`` = 5).
+T = N(N+1)/2 + N terms per phase (14 at ``ORDER`` = 5, 9 at ``ORDER`` = 4).
 
 For every phase, term and harmonic the unit reads the first bin of the term
 and then its second (P\ :sub:`j` for A, E for b), in term order. The bins
@@ -763,7 +770,8 @@ as the workload run measures it (iteration_cycles), at each ``ORDER`` (run 25).
 =========  =======  ======  ======  =====  ======  ========
 
 The capture takes 512 sample cycles, about 410 calibration cycles, so the
-planned 560 leaves about 117 cycles of margin in every measured iteration.
+planned 560 leaves 114 to 117 cycles of margin in the measured iterations,
+114 at the delivered ``ORDER`` = 4.
 
 
 8 Memories

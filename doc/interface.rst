@@ -179,7 +179,7 @@ Register    Bits   Field            Reset   Description
 ==========  =====  ===============  ======  ===============================================
 ID          31:16  IDENT            0x4844  fixed
 ID          15:8   REVISION         0x01    fixed
-ID          3:0    ORDER            ORDER   the parameter value (3 to 6)
+ID          3:0    ORDER            ORDER   the parameter value (3 to 5), 4 in release 3.0
 CTRL        0      CAL_RUN          0       calibration iterates while 1
 CAL_CFG     3:0    MU_SHIFT         1       damping d, mu = 2\ :sup:`-d`
 CAL_CFG     24:16  TONE_BIN         37      tone bin m of the 512-cycle capture, odd

@@ -15,15 +15,16 @@ harmonics of each phase, solves for a coefficient update and commits the new
 set to all lanes at one sample edge.
 
 The block is one hardened level, ``taimen_hdc``, implemented flat in IHP
-SG13G2. Its only parameter is ``ORDER``, the highest power corrected (legal
-3 to 6). Every lane has N = ``ORDER`` - 1 coefficients, c\ :sub:`2` to
+SG13G2. Its only parameter is ``ORDER``, the highest power corrected. The
+RTL supports 3 to 6 and does not check the value at elaboration. At
+``ORDER`` = 6 the clock-stop run takes 65,030 sample cycles against the limit
+of 50,000 (section 6.3.1), so a build is legal at ``ORDER`` = 3 to 5. Every
+lane has N = ``ORDER`` - 1 coefficients, c\ :sub:`2` to
 c\ :sub:`ORDER`. The delivered block is built at ``ORDER`` = 4, the legal
 value whose synthesized size is nearest the planned 115,000 cells. It has
 119,484 cells at synthesis, against 174,093 at ``ORDER`` = 5 (Taimen-HDC run
 records, setting ORDER from cell count). Release 2.0 was built at
 ``ORDER`` = 3 and kept the function of release 1.1 at every port.
-``ORDER`` = 6 is not legal at present, because its clock-stop run is too
-long (section 6.3.1).
 Figures that depend on ``ORDER`` are for the planned ``ORDER`` = 5 unless a
 formula or a table by ``ORDER`` is given, and the value at the delivered
 ``ORDER`` = 4 is given beside them where a reader needs it. Figures of the

@@ -11,7 +11,8 @@ polynomial. A calibration engine on its own clock updates the coefficients,
 and software controls it through an AXI4-Lite register interface. The design
 itself, its number formats and its reset behaviour are given in the
 Taimen-HDC specification. This document gives what is seen at the ports and
-registers. Figures are for ``ORDER`` = 5 where a formula is not given.
+registers. Figures that depend on ``ORDER`` are given by formula, with the
+value at the delivered ``ORDER`` = 4 beside them.
 
 Every output is driven from a flip-flop through one port buffer, every input
 meets one port buffer, and no input reaches an output through logic alone.
@@ -67,6 +68,13 @@ scan_out       out    16     scan_clk  W      Chain outputs, tied low in the RTL
 Samples and coefficients are two's complement. A lane sample x is
 X / 2\ :sup:`11` and a corrected sample y is Y / 2\ :sup:`15`. The AXI4-Lite
 interface has no AWPROT or ARPROT ports.
+
+The lanes have a fixed latency. The corrected sample for the adc_data word
+taken at sample edge E is on cor_data after edge E + 2 ``ORDER`` - 1
+(E + 7 at ``ORDER`` = 4), so a testbench that drives adc_data at one edge
+samples the result 2 ``ORDER`` sample cycles later, 8 at ``ORDER`` = 4. The
+limit is 2 ``ORDER`` + 2 cycles. Release 3.0 changes the latency from the
+6 cycles of release 2.0, which was built at ``ORDER`` = 3.
 
 
 3 Pin order

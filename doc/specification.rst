@@ -1430,7 +1430,30 @@ smp_rst_n                                                 1     239.82
 13.5 Power grid and routing layers
 ----------------------------------
 
-Signals route on Metal1 to Metal5. The standard-cell grid is Metal1 rails,
-TopMetal1 vertical straps and TopMetal2 horizontal straps. The turned macros
-carry their Metal4 supply pins horizontally, so the grid joins them from
-TopMetal1 with stacked vias or with Metal5 laid along them.
+Signals route on Metal1 to Metal5. The block has one supply pair, VDD and
+VSS, and its grid is built as given in the table below. The TopMetal2 straps
+run the full die width and are the block's supply pins, with VDD and VSS
+alternating every 37.8 um.
+
+=========  ==============================================  ==========  ==========
+Layer      Use                                             Width (um)  Pitch (um)
+=========  ==============================================  ==========  ==========
+Metal1     Rails along the rows                            0.44        row
+TopMetal1  Vertical straps over the core, the first        2.2         75.6
+           13.6 um from the core edge
+TopMetal2  Horizontal straps to the die edge               2.2         75.6
+TopMetal1  Straps over the capture macros                  2.2         20.0
+Metal5     Stripes across the bins and terms macros        2.2         20.0
+=========  ==============================================  ==========  ==========
+
+The turned capture macros carry their Metal4 supply pins horizontally, so
+the close TopMetal1 straps over them cross every pin and take it up by
+stacked vias. The upright bins and terms macros have vertical Metal4
+pins, which the Metal5 stripes cross and join to the TopMetal1 straps.
+
+The static IR-drop limit is 3% of the supply per rail, and it is shared
+between the block and the chip. On the routed layout at ``ORDER`` = 4 the
+sign-off IR check of run 36 gives 0.134% on VDD and 0.127% on VSS, with the
+power of the workload run at the typical corner (93.62 mW) and every
+TopMetal2 pin shape held at the supply. The share left for the chip is given
+in the Taimen-HDC integration notes, section 3.3.

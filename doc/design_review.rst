@@ -14,7 +14,10 @@ start. E1 is fixed in release 1.1 by ECO 1. G1 to G8 come from a review of
 the shared Goertzel bank of release 2.0 (specification, section 6.3), made
 against the requirements and the plan only. The shared bank replaces R6's fix: one
 multiply-add serves two lanes at ``ORDER`` = 3, and the clock-stop run
-measured 38,975 sample cycles.
+measured 38,975 sample cycles. H1 to H7 come from a review of the
+``ORDER`` = 4 plan of release 3.0, made against the requirements and the
+plan only. None of them changes the RTL or the flow, and their fixes are in
+the specification and the interface document.
 The table below gives each failing case, the rule the design now follows and
 the test or run that covers it. The covering column names what exercises the
 case, not a result, and a case marked open is not yet settled by the design.
@@ -213,6 +216,72 @@ G8    Minor     Placeholders in the option table,     Corrected in sections 1 an
                 eight engines listed where ORDER = 3
                 has four, undefined terms and wrong
                 cross references.
+
+H1    Minor     Section 6.5 could be read with the    None in the design, whose timing is       The solver unit testbench, bit for
+                stages counted from the issue cycle.  correct. Section 6.5 now says that an     bit against the model at ORDER 3
+                An operation issued five cycles       operation enters F0 at the edge after it  to 6, and the exact first commits
+                after its writer would then read its  issues, reads in F3 and writes at the     of the bench (bin175,
+                operand while the writer still        end of A3, the ninth stage. A writer      large_start).
+                normalizes, so waiting while a        issued in cycle 0 is in F0 to M1 in
+                writer is in the first five stages    cycles 1 to 5, so a dependent operation
+                would read a stale value.             issues in cycle 6 at the earliest and
+                                                      reads in cycle 10, after the write at
+                                                      the end of cycle 9.
+
+H2    Minor     Section 9.1 said that the reg tree's  Section 9.1 gives the measured arrivals.  Sign-off slack (run 36) and
+                root delay cell ends it within the    The flow is unchanged, because a larger   ``make phase-tolerance`` (run 35).
+                spread of the cal tree. On run 35     root delay cell took scan_clk, balanced
+                the cal sinks are at 1.960 to 2.190   to the reg tree, to 2.93 ns against the
+                ns and the reg sinks at 1.585 to      2.7 ns limit on the release 2.0 layout.
+                1.638 ns at slow, so the reg tree is  The paths between cal_clk and reg_clk
+                0.32 to 0.61 ns early. Release 2.0    are timed as synchronous with propagated
+                was early as well (cal 1.758 to       clocks at every corner in both modes,
+                2.025 ns, reg 1.483 to 1.518 ns).     and hold repair covers the early reg
+                                                      tree.
+
+H3    Minor     Section 8 planned delay cells only    Hold repair puts delay cells on every     Sign-off hold at every corner (run
+                at write-port inputs. The capture     macro input that needs them, on both      36), and the floorplan and
+                read inputs (B_ADDR, B_MEN, B_REN)    ports, and the flow gathers them into     routed-layout checks.
+                come from the reader on the gated     the channel of their macro. Section 8
+                clock that drives B_CLK and can miss  says so.
+                the macro's hold time of about 1.0
+                ns at slow.
+
+H4    Minor     The 432-bit store bus and load_req    The functional constraints bound every    Sign-off slack and constrained
+                cross from reg_clk to smp_clk with    path between smp_clk and the other two    checks (run 36).
+                no delay bound in the plan, so the    clocks to 8.0 ns with clock latency
+                assumption of section 4.2 that the    ignored and drop hold on them, which
+                bus has settled 36 ns before the      holds the store bus well inside 36 ns.
+                copy edge is not checked.             Sections 4.2 and 9.2 state this.
+
+H5    Minor     The interface gave no port latency,   The interface gives the latency by        The bench's evaluator model check
+                and release 3.0 changes it to         formula and at ORDER 4, and says that it  (exactly 2 ORDER cycles, ORDER
+                2 ORDER = 8 cycles (output register   changed from release 2.0, as the          read from the ID register), FIGURE
+                at E + 7), from 6 in release 2.0.     integration notes already do.             latency_cycles (run 36) and
+                The limit is 2 ORDER + 2 = 10.                                                  ``make check-latency`` (run 35).
+
+H6    Minor     Figures stayed at the ORDER 5 base,   Each figure was checked against the       Documentation, and the clock_stop
+                some of them wrong. The reapply       specification's own formulas and the      run's reapply_cycles (run 36).
+                table adds to 2 ORDER + 25 in the     wrong ones corrected. The reapply table
+                worst case, 37 to 39 cycles at        is given by formula, and 8 edges at
+                ORDER 6 (not 37) and 33 to 35 at      ORDER 6 stay within the 16-edge reload
+                ORDER 4. The last coefficient read    bound. The specification keeps ORDER 5
+                is 2 (ORDER - 2) edges after entry,   as its base with the ORDER 4 values
+                8 at ORDER 6, not at most seven. The  beside, and section 1 states the rule.
+                capture margin is 114 cycles at       The interface gives ORDER figures by
+                ORDER 4, not about 117. The store     formula with the ORDER 4 value.
+                bus has 432 bits and T = 9 at
+                ORDER 4.
+
+H7    Minor     Section 1 gave ORDER as legal from 3  Section 1 says once that the RTL          Documentation, and finding G1.
+                to 6 and then said that ORDER 6 is    supports 3 to 6 and that ORDER 6 misses
+                not legal, and the interface gave 3   the clock-stop limit (65,030 sample
+                to 6 for the ID.ORDER field.          cycles against 50,000, G1), so builds
+                                                      are legal at 3 to 5. ID.ORDER gives 3 to
+                                                      5. No elaboration check was added,
+                                                      because the RTL of release 3.0 is
+                                                      release 2.0's with only the default
+                                                      ORDER changed.
 ====  ========  ====================================  ========================================  ==================================
 
 2 Results

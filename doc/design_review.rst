@@ -315,6 +315,31 @@ was open while run 06 missed hold by 0.043 ns at the bins macro, and is
 settled by run 16, whose sign-off slack check passed in both modes at every
 corner.
 
+The figures of findings H2 to H6 and of the power grid (section 3) were
+taken on the release 3.0 layout at ``ORDER`` = 4 and are given in the table
+below. The tree arrivals, the phase tolerance and the register stages come
+from the project's own checks in run 35, and the rest from the recorded
+sign-off in run 36 (Taimen-HDC run records, runs 35 and 36). H1 and H7 have
+no figure.
+
+==========  ======================================  ====================  ===============
+Finding     Figure                                  Measured              Limit
+==========  ======================================  ====================  ===============
+H2          reg sinks ahead of cal sinks, slow      0.32 to 0.61 ns       none set
+H2          reg_clk phase tolerance, fast, late     0.438 ns              none set
+H2          reg_clk phase tolerance, fast, early    0.163 ns              none set
+H2, H4      sign-off slack, both modes              36 of 36 items        every item
+H3          worst hold, fast                        +0.051 ns             0
+H5          FIGURE latency_cycles                   8                     10
+H5          ``make check-latency``, stages          8 in every lane       2 ``ORDER`` = 8
+H6          FIGURE reapply_cycles                   21                    64
+Power grid  static IR drop, VDD / VSS               0.134 / 0.127%        3%
+==========  ======================================  ====================  ===============
+
+No limit is set for the phase of reg_clk at its pin or for the offset
+between the reg and cal trees inside the block. The tolerance is what the
+layout leaves, and the integration notes (section 4.3) pass it to the chip.
+
 3 Noted without a failing case
 ==============================
 

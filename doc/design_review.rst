@@ -348,3 +348,10 @@ The cal_clk tree from the middle of the west edge was estimated at 2.3 to
 check measured 2.435 ns from the cal_clk pin at slow_1p08V_125C on run 16,
 with the SRAM clock pins included, so the limit is met without the planned
 wide Metal5 trunk.
+
+The review of the ``ORDER`` = 4 plan noted that the plan derives no power
+grid, neither the strap widths and pitches nor an IR-drop estimate nor the
+share of the 3% limit between the block and the chip. The specification,
+section 13.5, now gives the grid as the flow builds it and the static drop
+of the release layout, which is given in section 2. The share left for the
+chip is given in the integration notes, section 3.3.

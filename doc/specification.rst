@@ -15,20 +15,19 @@ harmonics of each phase, solves for a coefficient update and commits the new
 set to all lanes at one sample edge.
 
 The block is one hardened level, ``taimen_hdc``, implemented flat in IHP
-SG13G2. Its only parameter is ``ORDER``, the highest power corrected. The
-RTL supports 3 to 6 and does not check the value at elaboration. At
-``ORDER`` = 6 the clock-stop run takes 65,030 sample cycles against the limit
-of 50,000 (section 6.3.1), so a build is legal at ``ORDER`` = 3 to 5. Every
-lane has N = ``ORDER`` - 1 coefficients, c\ :sub:`2` to
-c\ :sub:`ORDER`. The delivered block is built at ``ORDER`` = 4, the legal
-value whose synthesized size is nearest the planned 115,000 cells. It has
-119,484 cells at synthesis, against 174,093 at ``ORDER`` = 5 (Taimen-HDC run
-records, setting ORDER from cell count). Release 2.0 was built at
-``ORDER`` = 3 and kept the function of release 1.1 at every port.
-Figures that depend on ``ORDER`` are for the planned ``ORDER`` = 5 unless a
-formula or a table by ``ORDER`` is given, and the value at the delivered
-``ORDER`` = 4 is given beside them where a reader needs it. Figures of the
-layout are for the delivered block.
+SG13G2. Its only parameter is ``ORDER``, the highest power corrected. The RTL
+supports 3 to 6 and does not check the value at elaboration. At ``ORDER`` = 6
+the clock-stop run takes 65,030 sample cycles against the limit of 50,000
+(section 6.3.1), so a build is legal at ``ORDER`` = 3 to 5. Every lane has
+N = ``ORDER`` - 1 coefficients, c\ :sub:`2` to c\ :sub:`ORDER`. The delivered
+block is built at ``ORDER`` = 4, the legal value whose synthesized size is
+nearest the planned 115,000 cells. It has 119,484 cells at synthesis, against
+174,093 at ``ORDER`` = 5 (Taimen-HDC run records, setting ORDER from cell
+count). Release 2.0 was built at ``ORDER`` = 3 and kept the function of
+release 1.1 at every port. Figures that depend on ``ORDER`` are for the
+planned ``ORDER`` = 5 unless a formula or a table by ``ORDER`` is given, and
+the value at the delivered ``ORDER`` = 4 is given beside them where a reader
+needs it. Figures of the layout are for the delivered block.
 
 The block contains the units in the table below. Each module is one file in
 ``rtl/`` of the same name.
@@ -117,12 +116,13 @@ The lane pipeline has an input register, ``ORDER`` - 1 multiply-add steps of
 exactly two sample cycles each, and an output register that rounds and
 saturates. The corrected sample for the input taken at sample edge E is on
 cor_data after edge E + 2 ``ORDER`` - 1. A testbench that drives at one edge
-and samples at a later edge sees it 2 ``ORDER`` edges after it was driven
-(10 at ``ORDER`` = 5, 8 at ``ORDER`` = 4). The limit is 2 ``ORDER`` + 2, so a step can never take a
-third cycle. X, X\ :sup:`2`, the valid bit and the bank select travel with the
-data, and every step reads its coefficient from the bank named by the bank
-bit of its own stage. Every output sample is thus computed with exactly one
-coefficient set, and all eight lanes change set at the same input sample.
+and samples at a later edge sees it 2 ``ORDER`` edges after it was driven (10
+at ``ORDER`` = 5, 8 at ``ORDER`` = 4). The limit is 2 ``ORDER`` + 2, so a step
+can never take a third cycle. X, X\ :sup:`2`, the valid bit and the bank
+select travel with the data, and every step reads its coefficient from the
+bank named by the bank bit of its own stage. Every output sample is thus
+computed with exactly one coefficient set, and all eight lanes change set at
+the same input sample.
 
 In each step the first cycle forms the product and the second adds the
 coefficient, rounds and saturates. The rounding constant and the coefficient
@@ -239,14 +239,14 @@ banks have no reset. bank_sel resets to 0.
 
 The store bus crosses to the sample domain as data qualified by this
 handshake. load_req rises one register cycle after the store changes and
-reaches the state machine three sample edges later, so the bus has been
-stable for at least 36 ns at the copy edge. Its paths to the banks are
-bounded to one sample period (section 9.2), so the copied bus has settled
-well before that edge. A copy never
-overwrites a bank that samples in flight still read. The last coefficient
-read of a sample is 2 (``ORDER`` - 2) edges after it entered (4 at
-``ORDER`` = 4, 8 at ``ORDER`` = 6), while a second load needs four
-synchronizer passes after a flip, never fewer than 16 sample edges. A load takes about ten register cycles while the sample clock runs.
+reaches the state machine three sample edges later, so the bus has been stable
+for at least 36 ns at the copy edge. Its paths to the banks are bounded to one
+sample period (section 9.2), so the copied bus has settled well before that
+edge. A copy never overwrites a bank that samples in flight still read. The
+last coefficient read of a sample is 2 (``ORDER`` - 2) edges after it entered
+(4 at ``ORDER`` = 4, 8 at ``ORDER`` = 6), while a second load needs four
+synchronizer passes after a flip, never fewer than 16 sample edges. A load
+takes about ten register cycles while the sample clock runs.
 
 The five edges between copy and flip cover the register-reset flag. A
 register reset that corrupts the copied set reaches smp_reg_reset_seen through
@@ -690,17 +690,17 @@ issued in cycle 0 is in F0 to M1 in cycles 1 to 5, so a dependent operation
 issues in cycle 6 at the earliest and reaches F3 in cycle 10, after the
 write at the end of cycle 9.
 
-The reciprocal uses the restoring divider, one quotient bit a cycle, after
-the pipeline has drained. Release 1.1 had a 32 x 16 multiplier in each multiply
+The reciprocal uses the restoring divider, one quotient bit a cycle, after the
+pipeline has drained. Release 1.1 had a 32 x 16 multiplier in each multiply
 stage. Since issues are three cycles apart, the two stages never hold an
 operation at once, and release 2.0 lets them share one multiplier, which took
 the solver from 13,927 to 12,004 cells at synthesis with the same cycles. The
 term normalizer and the sum normalizer are not shared, because operations in
 F3 and A3 can meet in one cycle when their issues are five cycles apart. The
-update takes five cycles per coefficient. The register file holds N(N+1)/2 values of L and D and N each of the reciprocals,
-the scratch vector and the solution. The cycles from start to done for eight
-phases with positive pivots, as measured in the unit testbench, are given in
-the table below.
+update takes five cycles per coefficient. The register file holds N(N+1)/2
+values of L and D and N each of the reciprocals, the scratch vector and the
+solution. The cycles from start to done for eight phases with positive pivots,
+as measured in the unit testbench, are given in the table below.
 
 =========  ======
 ``ORDER``  Cycles
@@ -795,11 +795,11 @@ The macros' read access at the slow corner is up to 6.9 ns, so every read data
 bus is registered beside the macro and no macro is read on the 8 ns sample
 clock. Their input hold times are about 1.0 ns at the slow corner and 0.4 ns
 at the fast corner. Hold repair therefore puts delay cells on every macro
-input that needs them, on both ports. This includes B_ADDR, B_MEN and B_REN
-of the capture macros, which the reader drives from the gated clock that
-also drives B_CLK. The flow gathers these cells into the channel of their
-macro (section 13.3). BIST inputs are tied inactive and A_DLY and B_DLY are tied to 1. In
-shift mode the wrappers hold every macro enable low.
+input that needs them, on both ports. This includes B_ADDR, B_MEN and B_REN of
+the capture macros, which the reader drives from the gated clock that also
+drives B_CLK. The flow gathers these cells into the channel of their macro
+(section 13.3). BIST inputs are tied inactive and A_DLY and B_DLY are tied
+to 1. In shift mode the wrappers hold every macro enable low.
 
 The memory words are laid out as follows.
 

@@ -331,7 +331,7 @@ H2          reg_clk phase tolerance, fast, early    0.163 ns              none s
 H2, H4      sign-off slack, both modes              36 of 36 items        every item
 H3          worst hold, fast                        +0.051 ns             0
 H5          FIGURE latency_cycles                   8                     10
-H5          ``make check-latency``, stages          8 in every lane       2 ``ORDER`` = 8
+H5          ``make check-latency``, stages          8 in every lane       10
 H6          FIGURE reapply_cycles                   21                    64
 Power grid  static IR drop, VDD / VSS               0.134 / 0.127%        3%
 ==========  ======================================  ====================  ===============

@@ -839,10 +839,19 @@ records, runs 28 and 29).
 A release is signed off when ``make signoff`` from a clean checkout of the
 release commit gives SIGNOFF PASS with every own check passing, and the
 sign-off command with its release bars gives SIGNOFF PASS. The figures of
-these notes come from runs 35 and 36, which were not made from a clean
-checkout and do not apply the release bars, so they do not sign off
-release 3.0. The release bar for mutants at the ports is not met at
-``ORDER`` = 4, as given below.
+these notes come from runs 35 and 36. Runs 37 and 38 were made from a clean
+checkout of commit ``f2e516e`` on 15 cores (Taimen-HDC run records, runs 37
+and 38). Run 37, ``make signoff THREADS=8``, rebuilt run 35's layout byte
+for byte and ended with SIGNOFF PASS (30 passed, record included) and every
+own check passing, in 1,671 s. Run 38, the release run of the sign-off
+command in the same checkout, failed on the mutants bar alone, in 1,144 s::
+
+  FAIL  mutants      1 of 2 items passed
+        fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+  SIGNOFF FAIL taimen_hdc (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Release 3.0 is therefore not signed off, and release 2.0 stays the
+signed-off release.
 
 Run 35 is ``make`` at 8 threads in ``build/flow/main``, and every own check
 passed on its layout, the hand-off views and their read-back included. The
@@ -865,10 +874,10 @@ bench     11 of 11 runs, samples_per_cycle 8, iteration_cycles 9,880,
 gatesim   22 of 22, the eleven runs on the synthesized and on the routed
           netlist, each from four start states
 coverage  98.2% of lines (1,297 of 1,321), 97.5% of branches (581 of 596)
-mutants   27 of 30 at the ports and 17 of 20 in control over every bench, 24
-          of 30 and 17 of 20 by the main bench alone. Proved equivalent 17
-          and 101. Survivors 5, 22 and 29 at the ports, 96, 97 and 102 in
-          control
+mutants   27 of 30 over all modules and 17 of 20 in control with both
+          tops, 24 of 30 and 17 of 20 by the main bench alone. Proved
+          equivalent 17 and 101. Survivors 5, 22 and 29 over all modules,
+          96, 97 and 102 in control
 power     93.62 mW at the typical corner on the workload run
 ir        VDD 0.134%, VSS 0.127% (section 3.3)
 goals     all six, latency margin 2 cycles, die area at its goal of
@@ -887,12 +896,13 @@ The items that are open or unchecked are given in the table below.
 ============================  ===================================  ============================================
 Item                          Runs 35 and 36                       Note
 ============================  ===================================  ============================================
-Mutants at the release bar    24 of 30 at the ports by the main    Not met at ``ORDER`` = 4. The main bench
-                              bench in run 36, against the bar     catches 25 of 30 where the proof of mutant 5
-                              of 26                                ends within its bound, and 24 where it runs
-                                                                   out, as in runs 35 and 36. The five mutants
-                                                                   it then misses cannot be reached from the
-                                                                   ports (Taimen-HDC top-level test plan,
+Mutants at the release bar    25 of 30 at the ports by the main    Not met at ``ORDER`` = 4. The main bench
+                              bench in run 38, against the bar     catches 25 of 30 where the proof of mutant 5
+                              of 26                                ends within its bound (runs 37 and 38), and
+                                                                   24 where it runs out (runs 35 and 36). The
+                                                                   five mutants it then misses cannot be
+                                                                   reached from the ports (Taimen-HDC
+                                                                   top-level test plan,
                                                                    section 6.3). The sign-off pending list
                                                                    holds this as a fault of the proof bound
                                                                    (row taimen_hdc:mutants:all).

@@ -38,8 +38,8 @@ Clock skew, slow: smp, cal, reg, scan             0.261, 0.230, 0.053,        0.
                                                   0.279 ns                    0.309 ns
 Reset release, slow: smp, cal, reg                3.74, 8.87, 10.01 ns        4.82, 8.53, 8.12 ns
 Lines / branches covered                          98.2 / 97.5%                97.5 / 96.6%
-Mutants at the ports, release bar 26              24 of 30 (run 36), 25       26 of 30 (run 33)
-                                                  where mutant 5 is proved
+Mutants at the ports, release bar 26              25 of 30 (run 38), 24       26 of 30 (run 33)
+                                                  if mutant 5 is not proved
 ================================================  ==========================  ==========================
 
 For the chip, the outline, every pin position and the supply straps
@@ -60,10 +60,23 @@ matches the first calibration commit exactly against the model. It catches
 a fault in an exponent bit of the solver that no other run reaches
 (Taimen-HDC top-level test plan, sections 2.10 and 6.3).
 
-@RELEASE30@
+The power at the typical corner rose from 69.92 to 93.62 mW with the larger
+evaluator and bank: 119,484 cells against 83,710, and 13,482 registers
+against 10,038 at synthesis of the ``ORDER`` = 3 RTL (run 25). Sequential
+cells take 52.6 mW of it and the clock trees 17.3 mW (run 36).
+
+Release 3.0 is commit ``f2e516e``. ``make signoff THREADS=8`` from a clean
+checkout of that commit gave SIGNOFF PASS with every own check passing, the
+hand-off views included, in 1,671 s, and rebuilt the layout of run 35 byte
+for byte. The release run of the sign-off command in the same checkout,
+``signoff run signoff/taimen_hdc.toml --release``, failed in 1,144 s on the
+mutants bar alone, with every other check passing (Taimen-HDC run records,
+runs 37 and 38). Both ran on 15 cores with the sign-off command at its
+default core count. Release 3.0 is therefore not signed off, and release
+2.0 stays the signed-off release.
 
 The release bar for mutants at the ports is not met. At ``ORDER`` = 4 the
-check draws again, and the main bench catches 25 of 30 where the sign-off
+check draws again, and the main bench catches 25 of 30 (run 38) where the sign-off
 proves mutant 5 equivalent within its bound of 20 s of processor time, and
 24 of 30 where it does not, against 26. The other misses change no output
 or cannot be seen at the ports (test plan, section 6.3). The pending list

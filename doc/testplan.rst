@@ -967,6 +967,15 @@ the main bench caught 24 of 30 and both tops together 27 of 30. In the
 first sign-off run of the same layout (run 35, before the large_start run)
 the proof of mutant 5 ran out as well.
 
+From a clean checkout of ``f2e516e``, on 15 cores with nothing else
+running and the sign-off command at its default core count, ``make
+signoff`` (run 37) and the release run (run 38) both proved mutants 5, 17
+and 101 equivalent. The main bench caught 25 of 30 in each, and the
+release run failed on the bar of 26 with every other check passing. In
+runs 35 and 36 the log of mutant 5's proof was left empty when the proof
+reached its bound, so no proof time is recorded for it there. The mutants
+runs of this RTL are tabled in the Taimen-HDC run records, run 37.
+
 7 Unknown start of the netlist
 ==============================
 

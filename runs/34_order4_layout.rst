@@ -1,6 +1,6 @@
-===================================================
+====================================================
 Runs 34 to 36: the block at ORDER 4 on a new outline
-===================================================
+====================================================
 
 1 Outline
 =========
@@ -112,14 +112,14 @@ The worst setup path of each clock at the slow corner, from the sign-off's
 report, is given in the table below with what limits it.
 
 =======  ========  ==============================================  ===============================================
-Clock    Slack     Path                                            Limited by
+Clock    Slack ns  Path                                            Limited by
 =======  ========  ==============================================  ===============================================
-cal_clk  +0.229 ns capture macro 3 B_DOUT[17] to                   the macro's read access (7.02 ns from B_CLK)
+cal_clk  +0.229    capture macro 3 B_DOUT[17] to                   the macro's read access (7.02 ns from B_CLK)
                    u_capture_rd.rd_raw[49]                         and 1.3 ns of wire and buffers from the pin to
                                                                    the read register in channel 3_4
-smp_clk  +1.005 ns lane 7 term[2][2] to final_high[7]              logic depth of the last multiply-add step,
+smp_clk  +1.005    lane 7 term[2][2] to final_high[7]              logic depth of the last multiply-add step,
                                                                    X\ :sup:`2` T and the sum, 33 cells (6.0 ns)
-reg_clk  +3.068 ns s_axi_araddr[4] to s_axi_rdata[15]              the AXI input delay of 9 ns and the read
+reg_clk  +3.068    s_axi_araddr[4] to s_axi_rdata[15]              the AXI input delay of 9 ns and the read
                                                                    multiplexer
 =======  ========  ==============================================  ===============================================
 

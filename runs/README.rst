@@ -21,7 +21,9 @@ window of the testbench (``31_mended_bench.rst``), and runs 32 and 33 are
 checkout of the release candidate (``32_release20.rst``). Runs 34 to 36
 build the block at ``ORDER`` = 4 on its new outline with ``make gds`` at 8
 threads, and run 36 is the recorded sign-off of run 35's layout
-(``34_order4_layout.rst``).
+(``34_order4_layout.rst``). Runs 37 and 38 are ``make signoff`` and the
+release run of the sign-off command from a clean checkout of the release
+3.0 candidate, and repeat run 35's layout (``37_release30.rst``).
 The RTL column says what was synthesised: the real RTL, a trial in which a
 unit not yet written stood as a black box and was left out of the layout, or
 a stand-in top with the real ports and macros. The trial and stand-in

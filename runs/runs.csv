@@ -33,3 +33,5 @@ run,rtl,order,stage,setup_wns_smp_ns,setup_wns_cal_ns,setup_wns_reg_ns,setup_tns
 34,real,4,place,0.148,0.470,2.702,0.000,-0.596,-0.244,2,2,not routed,119484,1934581,74.9,10.3,73.2,34_order4_layout.rst
 35,real,4,eco,0.835,0.328,3.482,0.000,0.194,0.069,0,0,0 (router),119484,1910812,71.8,10.4,73.3,34_order4_layout.rst
 36,real,4,eco,0.835,0.328,3.482,0.000,0.194,0.069,0,0,0 (router),119484,1910812,71.8,10.4,73.3,34_order4_layout.rst
+37,real,4,eco,0.835,0.328,3.482,0.000,0.194,0.069,0,0,0 (router),119484,1910812,71.8,10.4,73.3,37_release30.rst
+38,real,4,eco,0.835,0.328,3.482,0.000,0.194,0.069,0,0,0 (router),119484,1910812,71.8,10.4,73.3,37_release30.rst

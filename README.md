@@ -8,11 +8,12 @@ eight 16-bit corrected samples. A calibration engine on its own clock captures
 harmonics with Goertzel filters, solves each phase's normal equations by
 LDL^T and commits a damped update to all lanes at one sample edge. The sample,
 calibration and register clocks are stopped and reset independently. The
-block is built at `ORDER` = 3 (see `runs/order_from_cell_count.rst`).
+block is built at `ORDER` = 4, the legal value nearest the planned size
+(see `runs/order_from_cell_count.rst`).
 
-![Routed layout, run 27](doc/images/routed_run27.png)
+![Routed layout, run 35](doc/images/routed_run35.png)
 
-Routed layout of run 27 on the 2,618.88 um x 1,648.08 um die of release 2.0:
+Routed layout of run 35 on the 2,857.44 um x 1,799.28 um die of release 3.0:
 the evaluator lanes along the south edge under their pins, the seven turned
 capture macros with their channels, and the calibration units with the bins
 and terms macros in the north band.
@@ -24,107 +25,98 @@ and terms macros in the north band.
 | 1.0 | `4fba3df` | signed off (runs 19 and 20) | `make signoff` in a checkout of that commit |
 | 1.1 | `618b2a0` | signed off: ECO 1 on the 1.0 layout (runs 21 to 24) | `make signoff` in a checkout of that commit, which builds 1.0 and then ECO 1 |
 | 2.0 | `2d75f0a` | signed off: `make signoff` and the release run, SIGNOFF PASS (runs 32 and 33) | `make signoff` in a checkout of that commit, then the release run below |
+| 3.0 | `f2e516e` | not signed off: `make signoff` gives SIGNOFF PASS (run 37); the release run fails on the mutants bar at the ports, 25 of 30 against 26 (run 38) | `make signoff` in a checkout of that commit, then the release run below |
 
-Release 2.0 (commit `2d75f0a`) is the signed-off release. The Goertzel
-bank and the solver share their multipliers (`doc/specification.rst`
-sections 6.3 and 6.5), ECO 1's reset is part of the RTL, and the block is
-laid out again on a die 16.7% smaller. From a clean checkout of that commit,
-`make signoff THREADS=8` ended with SIGNOFF PASS and every own check passing
-in 1,392 s (run 32), and the release run of the sign-off command in the same
-checkout gave SIGNOFF PASS in 974 s (run 33), both on 15 cores with the
-sign-off command at its default core count (`runs/32_release20.rst`). Later
-commits change only documents and records. The workload run of the
-testbench takes its window one nanosecond after a falling edge of the
-sample grid, which mended a counting race of the bench (run 31,
-`runs/31_mended_bench.rst`).
+Release 3.0 (commit `f2e516e`) builds the block at `ORDER` = 4 on a new
+outline of 2,857.44 um x 1,799.28 um. From a clean checkout of that commit,
+`make signoff THREADS=8` ended with SIGNOFF PASS and every own check
+passing in 1,671 s (run 37). The release run of the sign-off command in the
+same checkout failed on one check only: the main bench catches 25 of 30
+mutants at the ports against the release bar of 26 (run 38,
+`runs/37_release30.rst`). The item stays open (below). Release 2.0 remains
+the last release signed off under the release bars. Later commits change
+only documents and records.
 
 ## Targets and measured results
 
-The figures of release 2.0 in the table below come from the release run
-(run 33) where the sign-off command measures them, and from `make signoff`
-in the same checkout (run 32) for the project's own checks
-(`runs/32_release20.rst`). The layout is that of run 27
-(`runs/26_new_outline.rst`) byte for byte. Timing is the sign-off
-command's, on its own extraction, at every corner in both modes.
+The figures of release 3.0 in the table below come from the recorded run of
+the sign-off command (run 36) where the command measures them, and from the
+project's own checks on the same layout (run 35), both in
+`runs/34_order4_layout.rst`. Runs 37 and 38 rebuilt that layout byte for
+byte from a clean checkout of `f2e516e` and gave the same figures
+(`runs/37_release30.rst`). Timing is the sign-off command's, on its own
+extraction, at every corner in both modes.
 
-| Target | Limit | Release 2.0 | Release 1.1 | Source |
+| Target | Limit | Release 3.0 | Release 2.0 | Source |
 |---|---|---|---|---|
 | Samples per sample cycle | 8 | 8 | 8 | bench, workload run |
-| Latency, converter port to output port | 2 ORDER + 2 = 8 cycles | 6 cycles | 6 cycles | bench; `make check-latency` |
-| Calibration iteration | at most 18,000 cycles | 8,494 cycles | 4,376 cycles | bench, workload run |
-| Reapply after a restart | at most 64 sample cycles | 20 cycles | 19 cycles | bench, clock_stop run |
-| Clock-stop run length | under 50,000 sample cycles | 38,975 cycles | 18,396 cycles | bench, clock_stop run |
-| Stop-and-restart run on the routed netlist | pass | pass, with the other 19 netlist runs | pass | sign-off gatesim |
-| Setup and hold, func and shift, slow, typical and fast | 0 | worst setup +0.895 ns (slow), worst hold +0.051 ns (fast) | +0.496 / +0.065 ns | sign-off slack, 36 of 36 |
+| Latency, converter port to output port | 2 ORDER + 2 cycles (10 at 3.0, 8 at 2.0) | 8 cycles | 6 cycles | bench; `make check-latency` |
+| Calibration iteration | at most 18,000 cycles | 9,880 cycles | 8,494 cycles | bench, workload run |
+| Reapply after a restart | at most 64 sample cycles | 21 cycles | 20 cycles | bench, clock_stop run |
+| Clock-stop run length | under 50,000 sample cycles | 43,134 cycles | 38,975 cycles | bench, clock_stop run |
+| Stop-and-restart run on the routed netlist | pass | pass, with the other 21 netlist runs | pass | sign-off gatesim |
+| Setup and hold, func and shift, slow, typical and fast | 0 | worst setup +0.229 ns (slow, cal_clk), worst hold +0.051 ns (fast) | +0.895 / +0.051 ns | sign-off slack, 36 of 36 |
 | Recovery and removal on every reset flop | 0 | met | met | sign-off slack |
-| Reset release across its domain | one cycle | smp 4.82 ns of 8, cal 8.53 of 10, reg 8.12 of 20 | smp 2.77, cal 8.80, reg 7.78 | `make check-reset-release` |
-| Insertion delay, func trees, slow | 2.7 ns | smp 1.341, cal 2.025, reg 1.518 ns | 1.508, 2.456, 2.101 | `make check-clock-tree` |
-| Skew, func trees, slow, macros included | 0.5 smp / 0.7 ns | 0.272 / 0.267 / 0.035 ns | 0.197 / 0.315 / 0.103 | `make check-clock-tree` |
-| Insertion and skew, scan_clk, slow | 2.7 / 0.7 ns | 2.245 / 0.309 ns | 2.602 / 0.373 | `make check-clock-tree` |
-| Starting utilization | 62% | 61.45% (placed 62.97%, routed 64.36%) | 61.78% | `make check-utilization` |
-| Static IR drop | 3% per rail | VDD 0.127%, VSS 0.117% | 0.119 / 0.125% | sign-off ir |
-| Router violations, antennas, DRC (main, back-end and well rules), LVS | 0 | 0, 0, pass, pass | 0, pass, pass | sign-off routing, antenna, drc, lvs |
-| Scan chains | 16, one domain each | 16 of 609 to 722 flip-flops, shift simulated on the routed netlist | 16 of 648 to 734 | `flow/scan_stitch.tcl`; `make scan-shift` |
+| Reset release across its domain | one cycle | smp 3.744 ns of 8, cal 8.866 of 10, reg 10.007 of 20 | smp 4.82, cal 8.53, reg 8.12 | `make check-reset-release` |
+| Insertion delay, func trees, slow | 2.7 ns | smp 1.468, cal 2.190, reg 1.638 ns | 1.341, 2.025, 1.518 | `make check-clock-tree` |
+| Skew, func trees, slow, macros included | 0.5 smp / 0.7 ns | 0.261 / 0.230 / 0.053 ns | 0.272 / 0.267 / 0.035 | `make check-clock-tree` |
+| Insertion and skew, scan_clk, slow | 2.7 / 0.7 ns | 2.318 / 0.279 ns | 2.245 / 0.309 | `make check-clock-tree` |
+| Starting utilization | 62% | 61.87% (placed 63.21%, routed 64.56%) | 61.45% | `make check-utilization` |
+| Static IR drop | 3% per rail | VDD 0.134%, VSS 0.127% | 0.127 / 0.117% | sign-off ir |
+| Router violations, antennas, DRC (main, back-end and well rules), LVS | 0 | 0, 0, pass, pass | 0, 0, pass, pass | sign-off routing, antenna, drc, lvs |
+| Scan chains | 16, one domain each | 16 of 756 to 1,010 flip-flops, shift simulated on the routed netlist | 16 of 609 to 722 | `flow/scan_stitch.tcl`; `make scan-shift` |
 | Routed netlist against the RTL | equal | proved | proved | `make equivalence` |
-| Mutants caught, all modules / control | 85% / 70% | 29 of 30 / 18 of 20 (run 32) | 28 / 18 | sign-off mutants |
-| Mutants caught at the ports (release bar) | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20, where mutant 3 is proved equivalent (below) | 26 | sign-off mutants, release run |
-| No control output unknown after reset, four-state, netlist | pass | pass, seeds 1, 2 and 3, no ECO | pass (ECO 1), seed 1 | `make four-state-netlist` |
-| reg_clk phase against cal_clk at the pins | (not specified) | 0.404 ns late, 0.184 ns early (fast binds) | 0.372 / 0.201 ns | `make phase-tolerance` |
-| Lines and branches covered | 90% | 97.5% / 96.6% | 97.8% / 96.9% | sign-off coverage |
-| Cells at synthesis | at most 153,333 (1.5 x 102,222) | 83,710 (bank 28,244, solver 12,004) | 133,437 (bank 74,494, solver 14,092) | sign-off size; synthesis |
-| Die area | at most 4,316,124 um2 | 4,316,124 um2 | 5,184,000 um2 | sign-off goals |
-| Power, workload run, typical corner | | 69.92 mW | 79.1 mW | sign-off power |
+| Mutants caught, all modules / control | 85% / 70% | 28 of 30 / 17 of 20 (run 37) | 29 of 30 / 18 of 20 | sign-off mutants |
+| Mutants caught at the ports (release bar) | 26 of 30 / 14 of 20 | **25 of 30** (run 38; 24 where the proof of mutant 5 runs out) / 17 of 20: not met | 26 of 30 / 18 of 20 | sign-off mutants, release run |
+| No control output unknown after reset, four-state, netlist | pass | pass, seeds 1, 2 and 3 | pass, seeds 1, 2 and 3 | `make four-state-netlist` |
+| reg_clk phase against cal_clk at the pins | (not specified) | 0.438 ns late, 0.163 ns early (fast binds) | 0.404 / 0.184 ns | `make phase-tolerance` |
+| Lines and branches covered | 90% | 98.2% / 97.5% | 97.5% / 96.6% | sign-off coverage |
+| Cells at synthesis | at most 191,667 (1.5 x 127,778) | 119,484 (evaluator 40,785, bank 49,672, solver 14,120) | 83,710 | sign-off size; synthesis |
+| Die area | at most 5,141,335 um2 (the derived outline) | 5,141,334.6 um2 | 4,316,124 um2 | sign-off goals |
+| Power, workload run, typical corner | | 93.62 mW | 69.92 mW | sign-off power |
 
 ## What is closed and what is open
 
-Closed in release 2.0:
+Closed in release 3.0:
 
-- The shared Goertzel bank: 28,244 cells at synthesis against 74,494 and the
-  target of 37,000, bit for bit equal to the model in its unit testbench at
-  `ORDER` 3 to 6. The plan (`doc/specification.rst` section 6.3) was reviewed
-  against the requirements, and findings G1 to G8 are in
-  `doc/design_review.rst`.
-- The solver's two multiply stages share one 32 x 16 multiplier (14,092 to
-  12,004 cells) with the same cycles. Its normalizers stay apart, since two
-  operations can meet in them in one cycle.
-- ECO 1's reset of the solver accumulator's sign is in the RTL, and the
-  routed netlist of main passes the four-state runs from an all-unknown start
-  at seeds 1, 2 and 3 with no ECO.
-- The outline derived again at 62% and 1.6:1 (section 13.1), the floorplan
-  designed again for it, and the whole flow to GDS with no global-route
-  overflow, no router or antenna violation, and every mode and corner met.
-- Release 1.1's function at every port: the testbench with the mended
-  workload window passes its nine runs on the RTL and on both netlists (run
-  31), the workload run at seeds 1 to 6, and the release 1.1 RTL passes the
-  same bench at `ORDER` = 3.
-- Mutant 10, bit 8 of one Goertzel engine's COS copy, is caught at the ports
-  by the bench's tenth run, `bin175` (`doc/testplan.rst` sections 2.9 and 6.2).
-- `make signoff` from a clean checkout of `2d75f0a` and the release run of
-  the sign-off command in that checkout both gave SIGNOFF PASS (runs 32 and
-  33), on the layout of run 27 byte for byte, with the hand-off views built
-  and read back. `make ci` from a fresh clone of `4475b79`, whose code and
-  checks are those of `2d75f0a`, passed with an empty HOME in 824 s.
-- Every own check: floorplan, routed layout, clock trees, utilization,
-  reset release, latency, scan shift, equivalence, four-state on the RTL and
-  on the netlist, random starts, accumulator start, the divider count proof,
-  phase tolerance, the hand-off read-back and the coefficient copies, each
-  seen to fail on its planted input.
+- The block at `ORDER` = 4, the legal value nearest the planned 115,000
+  cells (119,484 at synthesis), with the fourth-power term in every lane,
+  eight Goertzel engines of one lane each, and no other RTL change.
+- The outline derived again at 62% and 1.6:1 from the scan stage
+  (specification, section 13.1), 2,857.44 um x 1,799.28 um, with its
+  area as a goal of the sign-off configuration, and the floorplan designed
+  again for it (sections 13.2 to 13.4). After the first global placement,
+  cells of the calibration and register units that fall into the south band,
+  and evaluator cells that fall into the north band, are moved back to their
+  bands (run 34 to run 35).
+- The whole flow to GDS with no global-route overflow at routing, no router
+  or antenna violation, and every mode and corner met. The sign-off command
+  gave SIGNOFF PASS on it with the record (run 36).
+- Every own check on that layout: floorplan, routed layout, clock trees,
+  utilization, reset release, latency, scan shift, equivalence, four-state
+  on the RTL and on the netlist at seeds 1 to 3, random starts, accumulator
+  start, the divider count proof, phase tolerance, the hand-off read-back
+  and the coefficient copies, each seen to fail on its planted input.
+- The bench gained the large_start run, which catches mutant 2 of the
+  `ORDER` = 4 draw at the ports (`doc/testplan.rst` sections 2.10 and 6.3).
 
 Open:
 
-- **The release bar for mutants at the ports has no margin.** It holds
-  only where the sign-off proves mutant 3 (the normal-equation first_im load
-  condition, which changes no output) equivalent, and the ports then catch
-  26 of 30, exactly the bar. The check bounds that proof at 17 s of
-  processor time. On the same RTL it ended in time in four of seven runs,
-  runs 32 and 33 included, and ran out at 4, 6 and 15 jobs, so no job count
-  holds the bar with margin and the release command is given at the
-  default (`doc/testplan.rst` section 6.2). Where the proof runs out, the
-  ports catch 25 of 30 and a release run fails. The survivors 6, 11, 18 and
-  21 change nothing at the ports, for the reasons given there.
+- **The release bar for mutants at the ports is not met, so release 3.0 is
+  not signed off.** The main bench catches 25 of 30 mutants where the
+  sign-off proves mutant 5 equivalent (runs 37 and 38), and 24 where that
+  proof runs out at its bound of 20 s of processor time (runs 35 and 36),
+  against 26. Survivors 22 and 29 change no output at
+  `ORDER` = 4, and mutants 13, 18 and 23, which only the internal top
+  catches, cannot be seen at the ports (`doc/testplan.rst` section 6.3).
+  The sign-off's bounded proofs end without a verdict on 22 and 29, while
+  `make check-solver-count` proves the bound that leaves mutant 22 without
+  effect. The item stands in `signoff/pending` as a fault of the proof
+  bound, so a release run of the sign-off command fails on it (run 38).
+  Three attempts were made at the count, listed in `runs/37_release30.rst`.
 - `ORDER` = 6 is not legal: its clock-stop run takes 65,030 sample cycles
-  against 50,000, as with the release 1.1 RTL (design review, G1), and it is
-  over the cells that the sign-off fits.
+  against 50,000 (design review, G1). `ORDER` = 5 takes 174,093 cells at
+  synthesis, further from the planned size than `ORDER` = 4.
 - The kit's extra DRC rules and the density rules were not run, and the
   kit's SRAMs are black boxes in DRC and LVS.
 - The IR drop along the block's own straps is not measured, because the

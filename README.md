@@ -91,12 +91,20 @@ Closed in release 3.0:
   bands (run 34 to run 35).
 - The whole flow to GDS with no global-route overflow at routing, no router
   or antenna violation, and every mode and corner met. The sign-off command
-  gave SIGNOFF PASS on it with the record (run 36).
+  gave SIGNOFF PASS on it with the record (run 36), and `make signoff`
+  from a clean checkout of `f2e516e` rebuilt it byte for byte with SIGNOFF
+  PASS and every own check passing (run 37).
+- The plan at `ORDER` = 4 was reviewed against the requirements. Its seven
+  minor findings, H1 to H7, and their fixes, all in the documents, are in
+  `doc/design_review.rst`.
 - Every own check on that layout: floorplan, routed layout, clock trees,
   utilization, reset release, latency, scan shift, equivalence, four-state
   on the RTL and on the netlist at seeds 1 to 3, random starts, accumulator
   start, the divider count proof, phase tolerance, the hand-off read-back
   and the coefficient copies, each seen to fail on its planted input.
+- `make ci` from a fresh clone of `e2572fb`, whose code and checks are
+  those of `f2e516e`, passed with an empty HOME in 837 s
+  (`runs/37_release30.rst`).
 - The bench gained the large_start run, which catches mutant 2 of the
   `ORDER` = 4 draw at the ports (`doc/testplan.rst` sections 2.10 and 6.3).
 

@@ -59,9 +59,12 @@ The figures of release 3.0 come from two runs (Taimen-HDC run records, runs
 layout and the hand-off views, and every own check was run on its layout.
 Run 36, the sign-off command with ``--record`` on that layout at commit
 ``c7378d5``, gives the sign-off figures: slack, clock arrival, power, IR
-drop, bench, coverage and mutants. Neither run was made from a clean
-checkout of the release commit, and the state of the release is given in
-section 10.
+drop, bench, coverage and mutants. From a clean checkout of the release
+commit ``f2e516e``, ``make signoff`` (run 37) rebuilt the layout of run 35
+byte for byte, and its own checks and hand-off views gave the same
+figures. The release run in that checkout (run 38) gave the same sign-off
+figures, and its record check held them to run 36's. The state of the
+release is given in section 10.
 
 
 2 Outline and pins

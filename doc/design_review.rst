@@ -17,7 +17,8 @@ multiply-add serves two lanes at ``ORDER`` = 3, and the clock-stop run
 measured 38,975 sample cycles. H1 to H7 come from a review of the
 ``ORDER`` = 4 plan of release 3.0, made against the requirements and the
 plan only. None of them changes the RTL or the flow, and their fixes are in
-the specification and the interface document.
+the specification and the interface document. H8 records why release 3.0
+is built at ``ORDER`` = 4.
 The table below gives each failing case, the rule the design now follows and
 the test or run that covers it. The covering column names what exercises the
 case, not a result, and a case marked open is not yet settled by the design.
@@ -282,6 +283,14 @@ H7    Minor     Section 1 gave ORDER as legal from 3  Section 1 says once that t
                                                       because the RTL of release 3.0 is
                                                       release 2.0's with only the default
                                                       ORDER changed.
+
+H8    Minor     Release 2.0 was built at ORDER 3,     Release 3.0 builds the block at ORDER 4,  The sign-off size check (119,484
+                83,710 cells at synthesis, 27% under  the legal value nearest the planned size  cells at synthesis, run 36) and
+                the planned 115,000, while ORDER 4    (119,484 cells at synthesis, 4% over),    the workload run's FIGURE order,
+                gave 121,391 cells in run 25, 6%      with a new outline and floorplan          read from the ID register (4).
+                over. The requirements set the order  (specification, sections 1 and 13).
+                from the size, so ORDER 3 was not     ORDER 5 (174,093 cells) is further from
+                the value nearest the planned size.   the planned size.
 ====  ========  ====================================  ========================================  ==================================
 
 2 Results

@@ -122,6 +122,10 @@ Open:
   effect. The item stands in `signoff/pending` as a fault of the proof
   bound, so a release run of the sign-off command fails on it (run 38).
   Three attempts were made at the count, listed in `runs/37_release30.rst`.
+- At placement, global routing with placement's tighter layer adjustments
+  leaves 24 gcell edges one track over in the north band, between the bins
+  and terms macros, all with free tracks (run 35). The route stage's global
+  route has no overflow, and detailed routing ends with no violation.
 - `ORDER` = 6 is not legal: its clock-stop run takes 65,030 sample cycles
   against 50,000 (design review, G1). `ORDER` = 5 takes 174,093 cells at
   synthesis, further from the planned size than `ORDER` = 4.

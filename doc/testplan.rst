@@ -516,7 +516,8 @@ The following cases are not covered by the bench yet.
   the check is weaker there.
 * The bin 175 table leaves 2 of 4,096 phases without an update at
   ``ORDER`` = 3, 101 at 4, 97 at 5 and 1,509 at 6.
-* The RTL defaults to ``ORDER`` = 3. A scratch copy with ``ORDER`` = 5 was
+* The RTL defaulted to ``ORDER`` = 3 until release 3.0, which builds it at
+  ``ORDER`` = 4 (section 6.3). A scratch copy with ``ORDER`` = 5 was
   run with seed 1 and passed every run. There the solve step took 4,204
   calibration cycles against the planned 1,500 (iteration 11,822 cycles
   against 9,380), and clock_stop took 49,198 sample cycles, within 2% of the
@@ -700,8 +701,9 @@ Mutant 8 makes the reciprocal write enable true at a divide_count of 33 or
 leaves that state when it reaches 33, so it never exceeds 33 in S_RECIP_RUN
 and 34 anywhere. The compare that the mutant changes is gated by
 S_RECIP_RUN, so no input sequence can expose it, at any ORDER. Both bounds
-are proved on hdc_solver at ``ORDER`` = 3 by k-induction from reset (``make
-check-solver-count``, SymbiYosys with Yices). ``make check-solver-count-bad``
+are proved on hdc_solver by k-induction from reset (``make
+check-solver-count``, SymbiYosys with Yices), at ``ORDER`` = 3 then and at
+``ORDER`` = 4 since release 3.0. ``make check-solver-count-bad``
 claims a bound of 32 in S_RECIP_RUN, which the proof must not accept. The
 compare itself serves the function, since it ends the division, so the RTL
 is unchanged.

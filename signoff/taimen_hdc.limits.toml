@@ -102,3 +102,19 @@ min    = 0
 [[goal]]
 figure = "bench_stop_run_cycles"
 max    = 50000
+
+# --------------------------------------------------------------------------
+# Outline and power
+# --------------------------------------------------------------------------
+
+# The outline derived at ORDER 4: 2,857.44 um x 1,799.28 um, 62% starting
+# utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max    = 5141335
+
+# Workload run at the typical corner: at most 80 mW, about 15% below the
+# 93.62 mW of the same outline with unit-level clock gates only
+[[goal]]
+figure = "power_mw"
+max    = 80

@@ -29,13 +29,3 @@ gds   = "build/flow/$flow/final/taimen_hdc.gds"
 top      = "taimen_hdc_internal_tb"
 files    = ["tb/taimen_hdc_tb.sv", "tb/taimen_hdc_internal_tb.sv"]
 plusargs = ["+test=clock_stop +seed=1", "+test=calibration +seed=1", "+test=scan +seed=1"]
-
-# ----------------------------------------------------------------------------
-# Outline at ORDER 4
-# ----------------------------------------------------------------------------
-
-# 2,857.44 um x 1,799.28 um die, 62% starting utilization at 1.6:1
-# (specification, section 13.1)
-[[goal]]
-figure = "die_area_um2"
-max    = 5141335

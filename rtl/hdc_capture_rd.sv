@@ -4,6 +4,9 @@
 
 module hdc_capture_rd (
   input  logic         clk,
+  input  logic         root_clk,
+  input  logic         unit_enable,
+  input  logic         test_enable,
   input  logic         rst_n,
   input  logic         rd_enable,
   input  logic [8:0]   rd_addr,
@@ -28,13 +31,33 @@ module hdc_capture_rd (
     end
   end
 
+  // --------------------------------------------------------------------------
   // Output registers beside the macros
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        rd_raw[12*lane +: 12] <= mem_rd_data[28*lane +: 12];
-        rd_cor[16*lane +: 16] <= mem_rd_data[28*lane + 12 +: 16];
-      end
+  // --------------------------------------------------------------------------
+
+  // Each macro's word has its own gate, off the root like the unit gate, so
+  // that the gate adds no stage to the tree
+  logic [223:0] rd_word;
+
+  for (genvar m = 0; m < 7; m++) begin : g_macro
+    logic word_clk;
+
+    hdc_clock_gate u_word_gate (
+      .clk         (root_clk),
+      .enable      (unit_enable & read_pending),
+      .test_enable (test_enable),
+      .gclk        (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      rd_word[32*m +: 32] <= mem_rd_data[32*m +: 32];
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      rd_raw[12*lane +: 12] = rd_word[28*lane +: 12];
+      rd_cor[16*lane +: 16] = rd_word[28*lane + 12 +: 16];
     end
   end
 

@@ -5,6 +5,7 @@
 module hdc_capture_wr (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         cap_req,
   input  logic [95:0]  cap_raw,
   input  logic [127:0] cap_cor,
@@ -102,11 +103,27 @@ module hdc_capture_wr (
   // Word packing
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (word_load) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        mem_wr_data[28*lane +: 28] <= {cap_cor[16*lane +: 16], cap_raw[12*lane +: 12]};
-      end
+  logic [223:0] packed_word;
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      packed_word[28*lane +: 28] = {cap_cor[16*lane +: 16], cap_raw[12*lane +: 12]};
+    end
+  end
+
+  // One gate beside each macro's write registers
+  for (genvar m = 0; m < 7; m++) begin : g_macro
+    logic word_clk;
+
+    hdc_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (word_load),
+      .test_enable (test_enable),
+      .gclk        (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      mem_wr_data[32*m +: 32] <= packed_word[32*m +: 32];
     end
   end
 

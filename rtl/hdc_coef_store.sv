@@ -7,6 +7,7 @@ module hdc_coef_store #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_enable,
   input  logic [8*(ORDER-1)*18-1:0] shadow,
   input  logic                      sw_commit,
   input  logic [8*(ORDER-1)*18-1:0] staging,
@@ -191,7 +192,17 @@ module hdc_coef_store #(
   // Store
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clocked only when a set is applied. The reset clears it without a clock.
+  logic store_clk;
+
+  hdc_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (store_change),
+    .test_enable (test_enable),
+    .gclk        (store_clk)
+  );
+
+  always_ff @(posedge store_clk or negedge rst_n) begin
     if (!rst_n) begin
       store <= '0;
     end else if (sw_apply) begin

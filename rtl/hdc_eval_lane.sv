@@ -6,6 +6,7 @@ module hdc_eval_lane #(
   parameter int ORDER = 5
 ) (
   input  logic                    clk,
+  input  logic                    test_enable,
   input  logic [11:0]             sample,
   input  logic                    bank_sel,
   input  logic                    load_bank0,
@@ -23,19 +24,32 @@ module hdc_eval_lane #(
   // Coefficient banks
   // --------------------------------------------------------------------------
 
+  // Each bank is clocked only by its own load
   logic [N*18-1:0] bank0;
   logic [N*18-1:0] bank1;
+  logic            bank0_clk;
+  logic            bank1_clk;
 
-  always_ff @(posedge clk) begin
-    if (load_bank0) begin
-      bank0 <= coef_in;
-    end
+  hdc_clock_gate u_bank0_gate (
+    .clk         (clk),
+    .enable      (load_bank0),
+    .test_enable (test_enable),
+    .gclk        (bank0_clk)
+  );
+
+  hdc_clock_gate u_bank1_gate (
+    .clk         (clk),
+    .enable      (load_bank1),
+    .test_enable (test_enable),
+    .gclk        (bank1_clk)
+  );
+
+  always_ff @(posedge bank0_clk) begin
+    bank0 <= coef_in;
   end
 
-  always_ff @(posedge clk) begin
-    if (load_bank1) begin
-      bank1 <= coef_in;
-    end
+  always_ff @(posedge bank1_clk) begin
+    bank1 <= coef_in;
   end
 
   // --------------------------------------------------------------------------

@@ -7,6 +7,7 @@ module hdc_evaluator #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_enable,
   input  logic [95:0]               adc_data,
   input  logic                      load_req,
   input  logic [8*(ORDER-1)*18-1:0] coef_store,
@@ -127,14 +128,15 @@ module hdc_evaluator #(
 
   for (genvar l = 0; l < 8; l++) begin : g_lane
     hdc_eval_lane #(.ORDER(ORDER)) u_lane (
-      .clk        (clk),
-      .sample     (adc_data[12*l +: 12]),
-      .bank_sel   (bank_sel),
-      .load_bank0 (load_bank0),
-      .load_bank1 (load_bank1),
-      .coef_in    (coef_store[LW*l +: LW]),
-      .result     (cor_data[16*l +: 16]),
-      .raw_out    (cap_raw[12*l +: 12])
+      .clk         (clk),
+      .test_enable (test_enable),
+      .sample      (adc_data[12*l +: 12]),
+      .bank_sel    (bank_sel),
+      .load_bank0  (load_bank0),
+      .load_bank1  (load_bank1),
+      .coef_in     (coef_store[LW*l +: LW]),
+      .result      (cor_data[16*l +: 16]),
+      .raw_out     (cap_raw[12*l +: 12])
     );
   end
 

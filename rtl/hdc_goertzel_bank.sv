@@ -6,6 +6,9 @@ module hdc_goertzel_bank #(
   parameter int ORDER = 5
 ) (
   input  logic         clk,
+  input  logic         root_clk,
+  input  logic         unit_enable,
+  input  logic         test_enable,
   input  logic         rst_n,
   input  logic         start,
   input  logic         abort,
@@ -298,12 +301,20 @@ module hdc_goertzel_bank #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (coef_load) begin
-        coef_k   <= k_next;
-        coef_cos <= cordic_cos;
-        coef_sin <= cordic_sin;
-      end
+    // Pass coefficients load once a pass
+    logic coef_clk;
+
+    hdc_clock_gate u_coef_gate (
+      .clk         (root_clk),
+      .enable      (unit_enable & coef_load),
+      .test_enable (test_enable),
+      .gclk        (coef_clk)
+    );
+
+    always_ff @(posedge coef_clk) begin
+      coef_k   <= k_next;
+      coef_cos <= cordic_cos;
+      coef_sin <= cordic_sin;
     end
 
     hdc_goertzel_engine #(
@@ -312,6 +323,9 @@ module hdc_goertzel_bank #(
       .SLOTS (SLOTS)
     ) u_engine (
       .clk            (clk),
+      .root_clk       (root_clk),
+      .unit_enable    (unit_enable),
+      .test_enable    (test_enable),
       .sample_raw     (cap_rd_raw[12*LANES*e +: 12*LANES]),
       .sample_cor     (cap_rd_cor[16*LANES*e +: 16*LANES]),
       .sample_load    (read_delay[1]),

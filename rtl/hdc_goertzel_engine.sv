@@ -8,6 +8,9 @@ module hdc_goertzel_engine #(
   parameter int SLOTS = 2
 ) (
   input  logic                      clk,
+  input  logic                      root_clk,
+  input  logic                      unit_enable,
+  input  logic                      test_enable,
 
   input  logic [12*LANES-1:0]       sample_raw,
   input  logic [16*LANES-1:0]       sample_cor,
@@ -36,6 +39,22 @@ module hdc_goertzel_engine #(
   localparam int CYCLES   = (WORDS + SLOTS - 1) / SLOTS;
 
   // --------------------------------------------------------------------------
+  // Operand clock
+  // --------------------------------------------------------------------------
+
+  // Samples and powers load only as a sample arrives and while its powers
+  // form. The gate hangs off the root and takes the unit enable, so that it
+  // adds no stage to the tree.
+  logic operand_clk;
+
+  hdc_clock_gate u_operand_gate (
+    .clk         (root_clk),
+    .enable      (unit_enable & (sample_load | (|power_load))),
+    .test_enable (test_enable),
+    .gclk        (operand_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Sample registers
   // --------------------------------------------------------------------------
 
@@ -43,7 +62,7 @@ module hdc_goertzel_engine #(
   logic signed [15:0] y      [LANES];
   logic signed [15:0] y_late [LANES];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     if (sample_load) begin
       for (int lane = 0; lane < LANES; lane++) begin
         x[lane] <= sample_raw[12*lane +: 12];
@@ -55,7 +74,7 @@ module hdc_goertzel_engine #(
   // Lanes after the first use their corrected sample after the next sample
   // loads, and the last sample of a pass has no next one, so the copy is
   // taken with the last power
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     if (power_load[PRODUCTS-1]) begin
       for (int lane = 1; lane < LANES; lane++) begin
         y_late[lane] <= y[lane];
@@ -112,7 +131,7 @@ module hdc_goertzel_engine #(
 
     assign result = scale_power(operand, sample);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge operand_clk) begin
       for (int j = 0; j < PRODUCTS; j++) begin
         if (power_load[j]) begin
           power[j / (ORDER - 1)][j % (ORDER - 1) + 2] <= result;
@@ -130,7 +149,7 @@ module hdc_goertzel_engine #(
     logic signed [15:0] late_operand;
     logic signed [15:0] late_power;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge operand_clk) begin
       if (power_load[CYCLES-1]) begin
         x_late <= x[0];
       end
@@ -157,7 +176,7 @@ module hdc_goertzel_engine #(
     assign early_power = scale_power(early_operand, x[0]);
     assign late_power  = scale_power(late_operand, x_late);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge operand_clk) begin
       for (int k = 2; k <= ORDER; k++) begin
         if (power_load[k-2]) begin
           if (k <= CYCLES + 1) begin
@@ -319,13 +338,21 @@ module hdc_goertzel_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (bin_write) begin
-      for (int i = 0; i < WORDS - 1; i++) begin
-        bin_buffer[i] <= bin_buffer[i+1];
-      end
-      bin_buffer[WORDS-1] <= bin_next;
+  // The buffer moves only as a bin enters or leaves it
+  logic bin_clk;
+
+  hdc_clock_gate u_bin_gate (
+    .clk         (root_clk),
+    .enable      (unit_enable & bin_write),
+    .test_enable (test_enable),
+    .gclk        (bin_clk)
+  );
+
+  always_ff @(posedge bin_clk) begin
+    for (int i = 0; i < WORDS - 1; i++) begin
+      bin_buffer[i] <= bin_buffer[i+1];
     end
+    bin_buffer[WORDS-1] <= bin_next;
   end
 
   assign bin_out = bin_buffer[0];

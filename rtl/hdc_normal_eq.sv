@@ -6,6 +6,9 @@ module hdc_normal_eq #(
   parameter int ORDER = 5
 ) (
   input  logic        clk,
+  input  logic        root_clk,
+  input  logic        unit_enable,
+  input  logic        test_enable,
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        start,
@@ -211,7 +214,18 @@ module hdc_normal_eq #(
   assign word_re = bin_word[31:0];
   assign word_im = bin_word[63:32];
 
-  always_ff @(posedge clk) begin
+  // The datapath from the bins word to the term runs only in the normal
+  // step, which busy spans from the first read to the last term
+  logic datapath_clk;
+
+  hdc_clock_gate u_datapath_gate (
+    .clk         (root_clk),
+    .enable      (unit_enable & busy),
+    .test_enable (test_enable),
+    .gclk        (datapath_clk)
+  );
+
+  always_ff @(posedge datapath_clk) begin
     bin_word <= bin_rd_data;
     held_re  <= word_re;
     held_im  <= word_im;
@@ -236,7 +250,7 @@ module hdc_normal_eq #(
   logic signed [71:0] sum;
   logic               sum_last;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     product <= operand_a * operand_b;
     if (product_valid) begin
       if (product_first) begin
@@ -279,7 +293,7 @@ module hdc_normal_eq #(
   assign sum_scaled = sum_round[71:16];
   assign term_last  = (term_lane == 3'd7) && (term_index == 5'(TERMS - 1));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (sum_last) begin
       if (sum_scaled > 56'sh00_7fff_ffff_ffff) begin
         term <= 48'sh7fff_ffff_ffff;
@@ -337,10 +351,17 @@ module hdc_normal_eq #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (term_read_pending) begin
-      term_rd_data <= term_mem_data;
-    end
+  logic term_clk;
+
+  hdc_clock_gate u_term_gate (
+    .clk         (root_clk),
+    .enable      (unit_enable & term_read_pending),
+    .test_enable (test_enable),
+    .gclk        (term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
+    term_rd_data <= term_mem_data;
   end
 
 endmodule

@@ -7,6 +7,7 @@ module hdc_regs #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_enable,
 
   input  logic [11:0]               s_axi_awaddr,
   input  logic                      s_axi_awvalid,
@@ -236,6 +237,16 @@ module hdc_regs #(
   // Coefficient shadow
   // --------------------------------------------------------------------------
 
+  // The shadow is clocked only by writes to its page
+  logic shadow_clk;
+
+  hdc_clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (write & (write_word[9:6] == PAGE_SHADOW)),
+    .test_enable (test_enable),
+    .gclk        (shadow_clk)
+  );
+
   for (genvar i = 0; i < WORDS; i++) begin : g_shadow
     localparam logic [2:0] LANE = 3'(i / N);
     localparam logic [2:0] SLOT = 3'(i % N);
@@ -244,7 +255,7 @@ module hdc_regs #(
 
     assign hit = write & (write_word == {PAGE_SHADOW, LANE, SLOT});
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge shadow_clk or negedge rst_n) begin
       if (!rst_n) begin
         shadow[18*i +: 18] <= 18'd0;
       end else if (hit) begin

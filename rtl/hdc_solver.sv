@@ -6,6 +6,9 @@ module hdc_solver #(
   parameter int ORDER = 5
 ) (
   input  logic                      clk,
+  input  logic                      root_clk,
+  input  logic                      unit_enable,
+  input  logic                      test_enable,
   input  logic                      rst_n,
   input  logic                      start,
   input  logic                      abort,
@@ -408,9 +411,18 @@ module hdc_solver #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic regs_clk;
+
+  hdc_clock_gate u_regs_gate (
+    .clk         (root_clk),
+    .enable      (unit_enable & write_enable),
+    .test_enable (test_enable),
+    .gclk        (regs_clk)
+  );
+
+  always_ff @(posedge regs_clk) begin
     for (int r = 0; r < REGS; r++) begin
-      if (write_enable && write_addr == 5'(r)) begin
+      if (write_addr == 5'(r)) begin
         regs[r] <= write_data;
       end
     end
@@ -703,12 +715,24 @@ module hdc_solver #(
     end
   end
 
-  // Staging bank
-  always_ff @(posedge clk) begin
+  // Staging bank, clocked by the snapshot and the update writes alone
+  logic update_write;
+  logic staging_clk;
+
+  assign update_write = (state == S_UPDATE) && (update_count == 3'd4);
+
+  hdc_clock_gate u_staging_gate (
+    .clk         (root_clk),
+    .enable      (unit_enable & (snap_load | update_write)),
+    .test_enable (test_enable),
+    .gclk        (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
     for (int c = 0; c < 8 * N; c++) begin
       if (snap_load) begin
         staging[c*18 +: 18] <= store_bus[c*18 +: 18];
-      end else if (state == S_UPDATE && update_count == 3'd4 && 6'(c) == update_coef) begin
+      end else if (update_write && 6'(c) == update_coef) begin
         staging[c*18 +: 18] <= coef_new;
       end
     end

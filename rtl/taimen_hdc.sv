@@ -159,6 +159,7 @@ module taimen_hdc #(
   hdc_evaluator #(.ORDER(ORDER)) u_evaluator (
     .clk            (smp_clk_root),
     .rst_n          (smp_ctl_rst_n),
+    .test_enable    (scan_en),
     .adc_data       (adc_data),
     .load_req       (load_req),
     .coef_store     (store),
@@ -193,6 +194,7 @@ module taimen_hdc #(
   hdc_capture_wr u_capture_wr (
     .clk           (smp_clk_root),
     .rst_n         (smp_ctl_rst_n),
+    .test_enable   (scan_en),
     .cap_req       (cap_req),
     .cap_raw       (cap_raw),
     .cap_cor       (cap_cor),
@@ -290,6 +292,9 @@ module taimen_hdc #(
 
   hdc_capture_rd u_capture_rd (
     .clk           (capture_rd_clk),
+    .root_clk      (cal_clk_root),
+    .unit_enable   (enable_capture_rd),
+    .test_enable   (scan_en),
     .rst_n         (cal_ctl_rst_n),
     .rd_enable     (cap_rd_enable),
     .rd_addr       (cap_rd_addr),
@@ -332,6 +337,9 @@ module taimen_hdc #(
 
   hdc_goertzel_bank #(.ORDER(ORDER)) u_goertzel_bank (
     .clk           (goertzel_clk),
+    .root_clk      (cal_clk_root),
+    .unit_enable   (enable_goertzel),
+    .test_enable   (scan_en),
     .rst_n         (cal_ctl_rst_n),
     .start         (measure_start),
     .abort         (unit_abort),
@@ -372,6 +380,9 @@ module taimen_hdc #(
 
   hdc_normal_eq #(.ORDER(ORDER)) u_normal_eq (
     .clk            (normal_clk),
+    .root_clk       (cal_clk_root),
+    .unit_enable    (enable_normal),
+    .test_enable    (scan_en),
     .rst_n          (cal_ctl_rst_n),
     .test_mode      (scan_mode),
     .start          (normal_start),
@@ -388,6 +399,9 @@ module taimen_hdc #(
 
   hdc_solver #(.ORDER(ORDER)) u_solver (
     .clk            (solver_clk),
+    .root_clk       (cal_clk_root),
+    .unit_enable    (enable_solver),
+    .test_enable    (scan_en),
     .rst_n          (cal_ctl_rst_n),
     .start          (solve_start),
     .abort          (unit_abort),
@@ -470,6 +484,7 @@ module taimen_hdc #(
   hdc_coef_store #(.ORDER(ORDER)) u_coef_store (
     .clk            (reg_clk_root),
     .rst_n          (reg_ctl_rst_n),
+    .test_enable    (scan_en),
     .shadow         (shadow),
     .sw_commit      (sw_commit),
     .staging        (staging),
@@ -490,6 +505,7 @@ module taimen_hdc #(
   hdc_regs #(.ORDER(ORDER)) u_regs (
     .clk              (reg_clk_root),
     .rst_n            (reg_ctl_rst_n),
+    .test_enable      (scan_en),
     .s_axi_awaddr     (s_axi_awaddr),
     .s_axi_awvalid    (s_axi_awvalid),
     .s_axi_awready    (s_axi_awready),

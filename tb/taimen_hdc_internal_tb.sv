@@ -16,8 +16,21 @@ package hdc_internal_check_pkg;
     GATE_CAPTURE_RD,
     GATE_NORMAL,
     GATE_SOLVER,
+    GATE_LANE_BANK,
+    GATE_CAPTURE_WR_WORD,
+    GATE_CAPTURE_RD_WORD,
+    GATE_COEF,
+    GATE_OPERAND,
+    GATE_BIN,
+    GATE_NORMAL_REGS,
+    GATE_SOLVER_REGS,
+    GATE_SHADOW,
+    GATE_STORE,
     GATE_COUNT
   } gate_t;
+
+  // Unit gates come first
+  localparam int UNITS = int'(GATE_LANE_BANK);
 
   typedef enum int {
     ROLE_CAPTURE_WRITE,
@@ -42,24 +55,81 @@ package hdc_internal_check_pkg;
   bit      stop_ack;
   bit      scan_mode;
   bit      cal_root;
+  logic    scan_enable;
   realtime smp_rise  = -1.0;
   realtime cal_rise  = -1.0;
   realtime scan_rise = -1.0;
 
   // GATE of every unit gate at the last falling edge of the calibration root
-  logic [GATE_COUNT-1:0] gate_open = '0;
-  int                    gates_found [GATE_COUNT];
-  int                    ports_found [ROLE_COUNT];
+  logic [UNITS-1:0] gate_open = '0;
+  int               gates_found [GATE_COUNT];
+  int               checkers_on [string];
+  int               ports_found [ROLE_COUNT];
 
-  function automatic bit contains(string text, string part);
+  function automatic int find(string text, string part);
     for (int i = 0; i + part.len() <= text.len(); i++)
       if (text.substr(i, i + part.len() - 1) == part)
-        return 1'b1;
-    return 1'b0;
+        return i;
+    return -1;
+  endfunction
+
+  // Path of a gate below dut, without generate indices
+  function automatic string gate_name(string path);
+    string name;
+    int    depth = 0;
+    for (int i = 0; i < path.len(); i++)
+      if (path[i] == "[")
+        depth++;
+      else if (path[i] == "]")
+        depth--;
+      else if (depth == 0)
+        name = {name, path.substr(i, i)};
+    return name.substr(find(name, ".dut.") + 5, find(name, ".u_cell.") - 1);
+  endfunction
+
+  function automatic int gate_kind(string name);
+    case (name)
+      "u_goertzel_gate":                                  return GATE_GOERTZEL;
+      "u_cordic_gate":                                    return GATE_CORDIC;
+      "u_capture_rd_gate":                                return GATE_CAPTURE_RD;
+      "u_normal_gate":                                    return GATE_NORMAL;
+      "u_solver_gate":                                    return GATE_SOLVER;
+      "u_evaluator.g_lane.u_lane.u_bank0_gate",
+      "u_evaluator.g_lane.u_lane.u_bank1_gate":           return GATE_LANE_BANK;
+      "u_capture_wr.g_macro.u_word_gate":                 return GATE_CAPTURE_WR_WORD;
+      "u_capture_rd.g_macro.u_word_gate":                 return GATE_CAPTURE_RD_WORD;
+      "u_goertzel_bank.g_engine.u_coef_gate":             return GATE_COEF;
+      "u_goertzel_bank.g_engine.u_engine.u_operand_gate": return GATE_OPERAND;
+      "u_goertzel_bank.g_engine.u_engine.u_bin_gate":     return GATE_BIN;
+      "u_normal_eq.u_datapath_gate",
+      "u_normal_eq.u_term_gate":                          return GATE_NORMAL_REGS;
+      "u_solver.u_regs_gate",
+      "u_solver.u_staging_gate":                          return GATE_SOLVER_REGS;
+      "u_regs.u_shadow_gate":                             return GATE_SHADOW;
+      "u_coef_store.u_store_gate":                        return GATE_STORE;
+      default:                                            return -1;
+    endcase
+  endfunction
+
+  // Unit gate of each calibration gate, -1 in the other domains
+  function automatic int unit_of(int kind);
+    case (kind)
+      GATE_GOERTZEL, GATE_COEF, GATE_OPERAND, GATE_BIN: return GATE_GOERTZEL;
+      GATE_CORDIC:                                      return GATE_CORDIC;
+      GATE_CAPTURE_RD, GATE_CAPTURE_RD_WORD:            return GATE_CAPTURE_RD;
+      GATE_NORMAL, GATE_NORMAL_REGS:                    return GATE_NORMAL;
+      GATE_SOLVER, GATE_SOLVER_REGS:                    return GATE_SOLVER;
+      default:                                          return -1;
+    endcase
+  endfunction
+
+  function automatic string kind_name(int kind);
+    gate_t value = gate_t'(kind);
+    return value.name();
   endfunction
 
   // Bits {solver, normal, capture_rd, cordic, goertzel}
-  function automatic step_t gate_step(logic [GATE_COUNT-1:0] open);
+  function automatic step_t gate_step(logic [UNITS-1:0] open);
     case (open)
       5'b00000: return STEP_NONE;
       5'b10000: return STEP_SNAP_LOAD;
@@ -100,7 +170,7 @@ package hdc_internal_check_pkg;
 endpackage
 
 // ============================================================================
-// Unit clock gate
+// Clock gate
 // ============================================================================
 
 module hdc_gate_check
@@ -115,36 +185,48 @@ module hdc_gate_check
   timeprecision 1ps;
 
   string path;
+  int    kind = -1;
   int    unit = -1;
+  logic  latched;
 
   initial begin
     path = $sformatf("%m");
-    if (contains(path, "u_goertzel_gate"))
-      unit = GATE_GOERTZEL;
-    else if (contains(path, "u_cordic_gate"))
-      unit = GATE_CORDIC;
-    else if (contains(path, "u_capture_rd_gate"))
-      unit = GATE_CAPTURE_RD;
-    else if (contains(path, "u_normal_gate"))
-      unit = GATE_NORMAL;
-    else if (contains(path, "u_solver_gate"))
-      unit = GATE_SOLVER;
-    if (unit < 0)
-      $error("%s: clock gate of no known unit", path);
+    kind = gate_kind(gate_name(path));
+    unit = unit_of(kind);
+    checkers_on[path.substr(0, find(path, ".u_cell.") + 6)]++;
+    if (kind < 0)
+      $error("%s: clock gate of no known unit or register group", path);
     else
-      gates_found[unit]++;
+      gates_found[kind]++;
   end
 
   // The latch takes GATE while clk is low
   always @(negedge clk)
-    if (unit >= 0)
-      gate_open[unit] = gate;
+    if (kind >= 0 && kind < UNITS)
+      gate_open[kind] = gate;
 
-  // Closed during the pause
+  // Calibration gates closed during the pause
   always @(gate, test_enable, stop_ack, armed) begin
     #(SETTLE);
-    if (armed && stop_ack && !test_enable && gate !== 1'b0)
+    if (armed && unit >= 0 && stop_ack && !test_enable && gate !== 1'b0)
       $error("%0.3f ns %s: GATE is %b while cal_stop_ack is 1", $realtime, path, gate);
+  end
+
+  // Group gates open inside their unit's cycles
+  always @(negedge clk) begin
+    latched = gate;
+    #(SETTLE);
+    if (armed && unit >= 0 && kind >= UNITS && latched === 1'b1 && gate_open[unit] !== 1'b1)
+      $error("%0.3f ns %s: GATE latched at 1 while %s is closed", $realtime, path,
+             kind_name(unit));
+  end
+
+  // Test enable from scan_en
+  always @(test_enable, scan_enable) begin
+    #(SETTLE);
+    if (test_enable !== scan_enable)
+      $error("%0.3f ns %s: SCE is %b while scan_en is %b", $realtime, path, test_enable,
+             scan_enable);
   end
 
 endmodule
@@ -243,13 +325,24 @@ module taimen_hdc_internal_tb;
   // Bench signals and root edges
   // --------------------------------------------------------------------------
 
-  always_comb stop_ack  = (bench.cal_stop_ack === 1'b1);
-  always_comb scan_mode = (bench.scan_mode === 1'b1);
-  always_comb cal_root  = scan_mode ? bench.scan_clk : bench.cal_clk;
+  always_comb stop_ack    = (bench.cal_stop_ack === 1'b1);
+  always_comb scan_mode   = (bench.scan_mode === 1'b1);
+  always_comb scan_enable = bench.scan_en;
+  always_comb cal_root    = scan_mode ? bench.scan_clk : bench.cal_clk;
 
   always @(posedge bench.smp_clk)  smp_rise  = $realtime;
   always @(posedge bench.cal_clk)  cal_rise  = $realtime;
   always @(posedge bench.scan_clk) scan_rise = $realtime;
+
+  // Pulse scan_en once while every clock is still low, because the bench
+  // holds it at 0 and a gate with SCE tied low would otherwise pass
+  initial begin
+    #(2 * SETTLE);
+    force bench.scan_en = 1'b1;
+    #(2 * SETTLE);
+    force bench.scan_en = 1'b0;
+    release bench.scan_en;
+  end
 
   // Armed once the power-up reset has held for two cal_clk cycles
   initial begin
@@ -304,12 +397,27 @@ module taimen_hdc_internal_tb;
     .read_enable  (A_REN)
   );
 
+  // Gates of each kind in the RTL
+  function automatic int gates_expected(int kind);
+    case (kind)
+      GATE_LANE_BANK:                             return 16;
+      GATE_CAPTURE_WR_WORD, GATE_CAPTURE_RD_WORD: return 7;
+      GATE_COEF, GATE_OPERAND, GATE_BIN:          return bench.dut.u_goertzel_bank.ENGINES;
+      GATE_NORMAL_REGS, GATE_SOLVER_REGS:         return 2;
+      default:                                    return 1;
+    endcase
+  endfunction
+
   // Every gate and port has its checker
   initial begin
     #1;
-    for (int unit = 0; unit < GATE_COUNT; unit++)
-      if (gates_found[unit] != 1)
-        $error("%0d checkers on unit gate %0d", gates_found[unit], unit);
+    for (int kind = 0; kind < GATE_COUNT; kind++)
+      if (gates_found[kind] != gates_expected(kind))
+        $error("%0d checkers on %s gates, not %0d", gates_found[kind], kind_name(kind),
+               gates_expected(kind));
+    foreach (checkers_on[name])
+      if (checkers_on[name] != 1)
+        $error("%0d checkers on %s", checkers_on[name], name);
     if (ports_found[ROLE_CAPTURE_WRITE] != 7 || ports_found[ROLE_CAPTURE_READ] != 7 ||
         ports_found[ROLE_BINS] != 1 || ports_found[ROLE_TERMS] != 1)
       $error("port checkers: capture A %0d, capture B %0d, bins %0d, terms %0d, not 7, 7, 1, 1",

@@ -975,13 +975,16 @@ enables low and scan_en opens the clock gates. The scan ports are in the RTL
 with the chains open, and the flow stitches 16 chains, each within one clock
 domain. scan_out is tied low in the RTL.
 
-9.4 Unit clock gates
---------------------
+9.4 Clock gates
+---------------
+
+Every clock gate is an hdc_clock_gate, whose latch takes the enable while its
+clock is low, so the registers behind it are clocked at the rising edge that
+ends a cycle in which the enable was 1. The test enable of every gate is
+scan_en, so in shift every gate is open whatever its enable.
 
 Calibration control opens the five unit clock gates from its state, as given
-in the table below. A gate's latch takes the enable while cal_clk_root is
-low, so the unit is clocked at the rising edge that ends a cycle in which its
-enable was 1.
+in the table below.
 
 =================  =======================================  ======================================
 Gate               Clocks                                   Open in
@@ -993,13 +996,48 @@ u_normal_gate      normal equations, bins and terms macros  MEASURE, NORMAL, SOL
 u_solver_gate      solver                                   SOLVE, and the cycle of snap_load
 =================  =======================================  ======================================
 
-Every gate is also open in the cycle in which abort is pulsed to the units,
-so that each unit sees the abort. In every other cycle (IDLE, SNAP outside
-the snap_load cycle, CAPTURE, COMMIT, the step boundaries and the pause) all
-five gates are closed. The set of open gates therefore shows the step.
+Every unit gate is also open in the cycle in which abort is pulsed to the
+units, so that each unit sees the abort. In every other cycle (IDLE, SNAP
+outside the snap_load cycle, CAPTURE, COMMIT, the step boundaries and the
+pause) all five gates are closed. The set of open unit gates therefore shows
+the step.
 
-While cal_stop_ack is 1 every calibration unit gate is closed. In shift
-scan_en opens every gate whatever its enable.
+Register groups that hold their value in most cycles have gates of their
+own, listed in the table below. A group gate in a calibration unit is driven
+from cal_clk_root, not from its unit gate, and its enable is the unit gate's
+enable ANDed with the group's load condition. It therefore opens only in a
+cycle in which its unit gate is open, and it adds no gate stage to the tree.
+A group gate replaces the load enable of its registers, so the registers
+take the same values at the same edges as with an enable.
+
+=======================================  =====  ======  ============  ==============================================
+Gate (instance under the top)            Count  Domain  Bits behind   Enable
+=======================================  =====  ======  ============  ==============================================
+u_evaluator.g_lane[l].u_lane.            16     smp     54 each       copy of the store into that bank (4.2)
+u_bank0_gate, u_bank1_gate
+u_capture_wr.g_macro[i].u_word_gate      7      smp     32 each       capture word load, bits [32 i +: 32]
+u_capture_rd.g_macro[i].u_word_gate      7      cal     32 each       unit enable and read_pending
+u_goertzel_bank.g_engine[e].             8      cal     54 each       unit enable and the pass coefficient load
+u_coef_gate
+u_goertzel_bank.g_engine[e].u_engine.    8      cal     76 each       unit enable and a sample load or any power
+u_operand_gate                                                        load
+u_goertzel_bank.g_engine[e].u_engine.    8      cal     256 each      unit enable and a bin write or shift
+u_bin_gate
+u_normal_eq.u_datapath_gate              1      cal     408           unit enable and busy (first bins read to last
+                                                                      term)
+u_normal_eq.u_term_gate                  1      cal     48            unit enable and a term read one cycle earlier
+u_solver.u_regs_gate                     1      cal     645           unit enable and a register-file write
+u_solver.u_staging_gate                  1      cal     432           unit enable and snap_load or an update write
+u_regs.u_shadow_gate                     1      reg     432           a write to the coefficient shadow page
+u_coef_store.u_store_gate                1      reg     432           a store change (software or calibration set)
+=======================================  =====  ======  ============  ==============================================
+
+The shadow and the store keep their asynchronous reset, which clears them
+without a clock edge. The datapath of the normal equations is clocked only
+while busy, so its registers hold their last values outside the NORMAL
+step. No output or software-visible register reads them there.
+
+While cal_stop_ack is 1 every calibration gate, unit and group, is closed.
 
 
 10 Resets

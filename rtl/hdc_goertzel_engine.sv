@@ -39,22 +39,6 @@ module hdc_goertzel_engine #(
   localparam int CYCLES   = (WORDS + SLOTS - 1) / SLOTS;
 
   // --------------------------------------------------------------------------
-  // Operand clock
-  // --------------------------------------------------------------------------
-
-  // Samples and powers load only as a sample arrives and while its powers
-  // form. The gate hangs off the root and takes the unit enable, so that it
-  // adds no stage to the tree.
-  logic operand_clk;
-
-  hdc_clock_gate u_operand_gate (
-    .clk         (root_clk),
-    .enable      (unit_enable & (sample_load | (|power_load))),
-    .test_enable (test_enable),
-    .gclk        (operand_clk)
-  );
-
-  // --------------------------------------------------------------------------
   // Sample registers
   // --------------------------------------------------------------------------
 
@@ -62,7 +46,7 @@ module hdc_goertzel_engine #(
   logic signed [15:0] y      [LANES];
   logic signed [15:0] y_late [LANES];
 
-  always_ff @(posedge operand_clk) begin
+  always_ff @(posedge clk) begin
     if (sample_load) begin
       for (int lane = 0; lane < LANES; lane++) begin
         x[lane] <= sample_raw[12*lane +: 12];
@@ -74,7 +58,7 @@ module hdc_goertzel_engine #(
   // Lanes after the first use their corrected sample after the next sample
   // loads, and the last sample of a pass has no next one, so the copy is
   // taken with the last power
-  always_ff @(posedge operand_clk) begin
+  always_ff @(posedge clk) begin
     if (power_load[PRODUCTS-1]) begin
       for (int lane = 1; lane < LANES; lane++) begin
         y_late[lane] <= y[lane];
@@ -131,7 +115,7 @@ module hdc_goertzel_engine #(
 
     assign result = scale_power(operand, sample);
 
-    always_ff @(posedge operand_clk) begin
+    always_ff @(posedge clk) begin
       for (int j = 0; j < PRODUCTS; j++) begin
         if (power_load[j]) begin
           power[j / (ORDER - 1)][j % (ORDER - 1) + 2] <= result;
@@ -149,7 +133,7 @@ module hdc_goertzel_engine #(
     logic signed [15:0] late_operand;
     logic signed [15:0] late_power;
 
-    always_ff @(posedge operand_clk) begin
+    always_ff @(posedge clk) begin
       if (power_load[CYCLES-1]) begin
         x_late <= x[0];
       end
@@ -176,7 +160,7 @@ module hdc_goertzel_engine #(
     assign early_power = scale_power(early_operand, x[0]);
     assign late_power  = scale_power(late_operand, x_late);
 
-    always_ff @(posedge operand_clk) begin
+    always_ff @(posedge clk) begin
       for (int k = 2; k <= ORDER; k++) begin
         if (power_load[k-2]) begin
           if (k <= CYCLES + 1) begin

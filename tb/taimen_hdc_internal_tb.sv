@@ -20,7 +20,6 @@ package hdc_internal_check_pkg;
     GATE_CAPTURE_WR_WORD,
     GATE_CAPTURE_RD_WORD,
     GATE_COEF,
-    GATE_OPERAND,
     GATE_BIN,
     GATE_NORMAL_REGS,
     GATE_SOLVER_REGS,
@@ -99,7 +98,6 @@ package hdc_internal_check_pkg;
       "u_capture_wr.g_macro.u_word_gate":                 return GATE_CAPTURE_WR_WORD;
       "u_capture_rd.g_macro.u_word_gate":                 return GATE_CAPTURE_RD_WORD;
       "u_goertzel_bank.g_engine.u_coef_gate":             return GATE_COEF;
-      "u_goertzel_bank.g_engine.u_engine.u_operand_gate": return GATE_OPERAND;
       "u_goertzel_bank.g_engine.u_engine.u_bin_gate":     return GATE_BIN;
       "u_normal_eq.u_datapath_gate",
       "u_normal_eq.u_term_gate":                          return GATE_NORMAL_REGS;
@@ -114,7 +112,7 @@ package hdc_internal_check_pkg;
   // Unit gate of each calibration gate, -1 in the other domains
   function automatic int unit_of(int kind);
     case (kind)
-      GATE_GOERTZEL, GATE_COEF, GATE_OPERAND, GATE_BIN: return GATE_GOERTZEL;
+      GATE_GOERTZEL, GATE_COEF, GATE_BIN:               return GATE_GOERTZEL;
       GATE_CORDIC:                                      return GATE_CORDIC;
       GATE_CAPTURE_RD, GATE_CAPTURE_RD_WORD:            return GATE_CAPTURE_RD;
       GATE_NORMAL, GATE_NORMAL_REGS:                    return GATE_NORMAL;
@@ -402,7 +400,7 @@ module taimen_hdc_internal_tb;
     case (kind)
       GATE_LANE_BANK:                             return 16;
       GATE_CAPTURE_WR_WORD, GATE_CAPTURE_RD_WORD: return 7;
-      GATE_COEF, GATE_OPERAND, GATE_BIN:          return bench.dut.u_goertzel_bank.ENGINES;
+      GATE_COEF, GATE_BIN:                        return bench.dut.u_goertzel_bank.ENGINES;
       GATE_NORMAL_REGS, GATE_SOLVER_REGS:         return 2;
       default:                                    return 1;
     endcase

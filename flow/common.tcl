@@ -326,14 +326,22 @@ proc balance_scan_feed {func_scene shift_scene} {
     }
   }
 
+  # A probe register must launch a path of its own clock's group, which a
+  # reset synchronizer does not
   set probes [dict create]
   set_mode func
   foreach clock {smp_clk cal_clk reg_clk} {
     foreach pin [all_registers -rise_clock $clock -clock_pins] {
-      if {[get_name $pin] eq "CLK" && ![string match *u_macro* [get_full_name $pin]]} {
+      if {[get_name $pin] ne "CLK" || [string match *u_macro* [get_full_name $pin]]} {
+        continue
+      }
+      if {[find_timing_paths -from $pin -scenes $func_scene -path_delay max -path_group $clock] ne ""} {
         dict set probes $clock $pin
         break
       }
+    }
+    if {![dict exists $probes $clock]} {
+      error "balance_scan_feed: no register of $clock launches a path of its group"
     }
   }
 

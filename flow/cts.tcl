@@ -22,12 +22,13 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
 # Register tree delay
 # ----------------------------------------------------------------------------
 
-# Paths between reg_clk and cal_clk are timed as synchronous, and the reg
-# tree is the shorter. Hold repair of the store-to-staging paths then put
-# delay cells on staging inputs that the solver's update shares, which cost
-# that path its setup slack. The reg tree therefore starts with delay cells
-# at its root, so that it ends within the spread of the cal tree and hold
-# repair falls on the register side, whose paths have twice the period.
+# Paths between reg_clk and cal_clk are timed as synchronous. Where the reg
+# tree is the shorter, hold repair of the store-to-staging paths puts delay
+# cells on staging inputs that the solver's update shares, which costs that
+# path its setup slack. The reg tree can therefore start with delay cells at
+# its root (settings.tcl), so that it ends within the spread of the cal tree
+# and hold repair falls on the register side, whose paths have twice the
+# period.
 set block [ord::get_db_block]
 foreach iterm [[[$block findBTerm reg_clk] getNet] getITerms] {
   if {[[$iterm getMTerm] getName] eq "A0"} {

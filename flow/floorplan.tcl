@@ -167,6 +167,21 @@ dict for {name indexes} $owners {
   }
 }
 
+# Each macro's write and read word gates join its channel, so that each
+# gated clock stays beside its 32 registers. Left out, the gates sat in the
+# capture writer's rows and above the channel mouths, up to 1,250 um from
+# their registers (run 40).
+set word_gates 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_capture_(wr|rd)\.g_macro\\?\[([0-9]+)\\?\]\.u_word_gate\.} [$inst getName] -> side index]} {
+    dict lappend channel_cells [channel_of $index] $inst
+    incr word_gates
+  }
+}
+if {$word_gates != 14} {
+  error "floorplan: $word_gates capture word gates found, not 14"
+}
+
 set band_low  [lindex $capture_band 0]
 set band_high [lindex $capture_band 1]
 dict for {channel cells} $channel_cells {

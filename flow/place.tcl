@@ -279,6 +279,174 @@ dict for {lane cells} $lane_cells {
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
 # ----------------------------------------------------------------------------
+# Capture read registers
+# ----------------------------------------------------------------------------
+
+# A capture read takes up to 7.0 ns from B_CLK to B_DOUT at the slow corner.
+# Left to the placer, the read registers followed their loads to the top of
+# the channels, and the wire and buffers back down to the pin took 1.3 ns
+# (run 36). Each register is put level with its own data pin, on the edge
+# of its channel region nearest the macro.
+set read_moves 0
+foreach inst [$block getInsts] {
+  if {![string match {u_capture_rd.rd_word*} [$inst getName]]} {
+    continue
+  }
+  # Timing-driven placement may have put a buffer on the way
+  set pin ""
+  set iterm [$inst findITerm D]
+  for {set hop 0} {$hop < 4 && $pin eq ""} {incr hop} {
+    set driver [driver_of $iterm]
+    if {[[$driver getMaster] isBlock]} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other getInst] eq $driver} {
+          set pin $other
+        }
+      }
+    } else {
+      set iterm [$driver findITerm A]
+    }
+  }
+  if {$pin eq ""} {
+    error "place: [$inst getName] has no macro pin on D"
+  }
+  set group [$inst getGroup]
+  if {$group eq "NULL"} {
+    error "place: [$inst getName] is in no channel region"
+  }
+  set pin_box    [$pin getBBox]
+  set region_box [lindex [[$block findRegion [$group getName]] getBoundaries] 0]
+  set box        [$inst getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set x [expr {min(max($pin_x, [$region_box xMin]), [$region_box xMax] - [$box dx])}]
+  set y [expr {min(max($pin_y - [$box dy] / 2, [$region_box yMin]), [$region_box yMax] - [$box dy])}]
+  $inst setLocation $x $y
+  incr read_moves
+}
+if {$read_moves != 224} {
+  error "place: $read_moves capture read registers found, not 224"
+}
+puts "place: $read_moves capture read registers put beside their pins"
+
+# ----------------------------------------------------------------------------
+# Reset synchronizers
+# ----------------------------------------------------------------------------
+
+# Reset pins behind a synchronizer, reached through buffers and one other
+# gate, its test-mode gate. Gives the pin count and centre, the test-mode
+# gate and the buffers, which timing-driven placement put in as a chain.
+proc reset_tree {sync_cells} {
+  global dbu
+  set front {}
+  foreach inst $sync_cells {
+    set out [$inst findITerm Q]
+    if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+      lappend front [list [$out getNet] 0]
+    }
+  }
+  set x 0.0
+  set y 0.0
+  set pins 0
+  set gates {}
+  set buffers {}
+  set seen [dict create]
+  for {set depth 0} {$depth < 40 && [llength $front]} {incr depth} {
+    set next {}
+    foreach item $front {
+      lassign $item net gated
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [lsearch -exact $sync_cells $inst] >= 0 ||
+            [dict exists $seen [$inst getName]]} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+          dict set seen [$inst getName] 1
+          set box [$inst getBBox]
+          set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+          set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+          incr pins
+          continue
+        }
+        if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        if {[string match sg13g2_buf_* $master]} {
+          lappend buffers [$inst getName]
+        } elseif {!$gated} {
+          lappend gates $inst
+          set gated 1
+        } else {
+          continue
+        }
+        dict set seen [$inst getName] 1
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [list [$out getNet] $gated]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  if {$pins == 0 || [llength $gates] != 1} {
+    error "reset_tree: [llength $gates] test-mode gates and $pins reset pins behind [[lindex $sync_cells 0] getName]"
+  }
+  dict create pins $pins x [expr {$x / $pins}] y [expr {$y / $pins}] gate [lindex $gates 0] buffers $buffers
+}
+
+proc cells_matching {pattern} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# Release must reach every cal reset pin within one 10 ns cycle. Placed by
+# its clock and flag inputs at the west end, the synchronizer fed its 346
+# pins through a chain of 30 buffers that timing-driven placement had put
+# in, and the last pin was reached 8.87 ns after the cal edge (run 36). It
+# is fixed at the centre of its reset pins instead, with its test-mode gate,
+# and the chain is taken out, so that the electrical repair below buffers
+# the net afresh from the middle of its loads.
+set sync_cells [cells_matching u_clk_rst.u_cal_reset_sync.*]
+set tree [reset_tree $sync_cells]
+if {[dict get $tree pins] < 300} {
+  error "place: only [dict get $tree pins] reset pins found behind u_cal_reset_sync"
+}
+set sync_x [dict get $tree x]
+foreach inst $sync_cells {
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  place_fixed $inst [expr {$sync_x + $width / 2.0}] [dict get $tree y]
+  set sync_x [expr {$sync_x + $width + 1.0}]
+}
+place_fixed [dict get $tree gate] [expr {$sync_x + 5.0}] [dict get $tree y]
+if {[llength [dict get $tree buffers]]} {
+  remove_buffers [get_cells [dict get $tree buffers]]
+}
+puts [format "place: cal reset synchronizer fixed at %.0f %.0f, the centre of %d reset pins, %d buffers taken out" \
+  [dict get $tree x] [dict get $tree y] [dict get $tree pins] [llength [dict get $tree buffers]]]
+
+# The sample synchronizer stays at the clock entry, but its test-mode gate
+# had been placed far from it, with chains on both sides, and the last pin
+# was reached 5.24 ns after the smp edge (run 39). The gate is fixed beside
+# the synchronizer and the chains are taken out.
+set sync_cells [cells_matching u_clk_rst.u_smp_reset_sync.*]
+set tree [reset_tree $sync_cells]
+set box [[lindex $sync_cells end] getBBox]
+place_fixed [dict get $tree gate] [expr {[$box xMax] / double($dbu) + 5.0}] \
+  [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+if {[llength [dict get $tree buffers]]} {
+  remove_buffers [get_cells [dict get $tree buffers]]
+}
+puts "place: smp reset net of [dict get $tree pins] reset pins, [llength [dict get $tree buffers]] buffers taken out"
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 

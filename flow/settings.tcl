@@ -176,12 +176,15 @@ set cts_cluster_size   8
 set cts_max_skew       0.35
 set cts_ndr            root_only
 
-# Delay cells at the root of the reg tree. Without them the reg tree ended
-# at 1.57 ns at slow, against 2.01 to 2.41 ns for the cal tree (run 17). On
-# the 2.0 outline the cal tree ends at 1.86 to 2.10 ns. The larger
-# sg13g2_dlygate4sd3_1 took the reg tree to 2.25 ns, and the scan clock
-# feed, balanced to it, ended at 2.93 ns against the 2.7 ns limit.
-set reg_root_delay_cells {sg13g2_dlygate4sd2_1}
+# Delay cells at the root of the reg tree. Up to release 3.0 the reg tree
+# was the shortest (1.57 ns at slow against 2.01 to 2.41 ns for the cal tree
+# in run 17) and began with one sg13g2_dlygate4sd2_1. Since the shadow and
+# the store have their own gates, 864 of its 1,010 registers lie behind a
+# gate, and with that cell it ended at 2.23 ns, later than the cal tree, and
+# took the scan clock feed to 2.81 ns against the 2.7 ns limit (run 40).
+# Without it the reg tree ends at 1.69 ns, 0.48 to 0.77 ns ahead of the cal
+# sinks as in release 3.0, which hold repair covers (run 42).
+set reg_root_delay_cells {}
 
 # Delay cells for the scan clock feed, largest first, with their delay at
 # the slow corner into a small load from Liberty

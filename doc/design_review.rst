@@ -18,7 +18,10 @@ measured 38,975 sample cycles. H1 to H7 come from a review of the
 ``ORDER`` = 4 plan of release 3.0, made against the requirements and the
 plan only. None of them changes the RTL or the flow, and their fixes are in
 the specification and the interface document. H8 records why release 3.0
-is built at ``ORDER`` = 4.
+is built at ``ORDER`` = 4. J1 to J5 come from a review of the clock gates
+of release 4.0 (specification, section 9.4), made against the requirements
+and the plan only. J2 and J4 changed the RTL and the flow, and the others
+the specification.
 The table below gives each failing case, the rule the design now follows and
 the test or run that covers it. The covering column names what exercises the
 case, not a result, and a case marked open is not yet settled by the design.
@@ -291,6 +294,42 @@ H8    Minor     Release 2.0 was built at ORDER 3,     Release 3.0 builds the blo
                 over. The requirements set the order  (specification, sections 1 and 13).
                 from the size, so ORDER 3 was not     ORDER 5 (174,093 cells) is further from
                 the value nearest the planned size.   the planned size.
+J1    Minor     Section 9.4 said that a group gate    Each register keeps its own select below  The axi run (single shadow words
+                replaces the load enable of its       the gate, and the gate opens in every     written and read back), the
+                registers. In the shadow, the solver  cycle in which any register of its group  calibration reference cases and
+                register file, the staging bank, the  loads. The table of section 9.4 names     the equivalence proof of the
+                bins and the normal-equation          the selects kept. The RTL was written     netlist against the RTL.
+                datapath the registers load at        that way.
+                different edges, so a gate as the
+                only enable would write one AXI word
+                into all 24 shadow words.
+
+J2    Minor     The operand gate of each Goertzel     The eight operand gates were removed      The gate count of the internal top
+                engine is open in nearly every cycle  (measured at 61.2 against 62.2 MHz of     (52 group gates) and the power
+                of a pass (6,144 of 6,238 cycles of   the unit clock in run 40). The operand    check of the workload run.
+                a measurement at ORDER 4), because    registers take the unit clock with their
+                one of its registers loads in every   load enables, as in release 3.0.
+                cycle.
+
+J3    Minor     Section 4.2 said that synthesis       Sections 1, 4.2 and 9.1 name the          Documentation, and the binding
+                turns the bank load enable into a     explicit bank gates and state that only   check of the internal top.
+                clock gate, sections 1 and 9.1 said   the five calibration units have unit
+                that every unit has its own gate,     gates and that every gate is driven from
+                and the table of section 9.4 gave     its domain root. The table is labelled
+                ORDER 4 widths without saying so.     ORDER 4 with its widths in N and W.
+
+J4    Minor     The channels may hold only the write  Each word gate joins its macro's channel  The floorplan check and the clock-
+                and read registers and hold cells of  region (flow/floorplan.tcl), and section  tree check with the macro clock
+                their macro, so the 14 word gates     13.3 lists it among the channel           pins included (run 42).
+                were left out of them and placed up   contents.
+                to 1,250 um from their registers
+                (run 40).
+
+J5    Minor     The macro clock pins are not gated    Not gated. The nine macros took 0.61 mW   The power check of the workload
+                while their ports are idle (capture   together in the workload run of release   run.
+                port A outside CAPTURE, bins in       3.0, clock pins included (run 36).
+                SOLVE, terms in MEASURE), against     Section 8.2 gives this reason.
+                clock gating throughout.
 ====  ========  ====================================  ========================================  ==================================
 
 2 Results

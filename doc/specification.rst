@@ -51,8 +51,10 @@ Clock and reset      hdc_clk_rst                         all    Root muxes, rese
 
 SRAMs, clock gates, clock muxes and synchronizers are used only through the
 wrappers hdc_sram_2p_512x32, hdc_sram_1p_512x64, hdc_sram_1p_256x48,
-hdc_clock_gate, hdc_clock_mux, hdc_sync_bit and hdc_reset_sync. Every unit has
-its own clock gate. The ports, the register map and the programming sequence
+hdc_clock_gate, hdc_clock_mux, hdc_sync_bit and hdc_reset_sync. The five
+calibration units that run only in some steps have unit clock gates, and
+register groups that hold their value in most cycles have group clock gates
+in every domain (section 9.4). The ports, the register map and the programming sequence
 are given in the Taimen-HDC interface document.
 
 Calibration is iterative. Every iteration measures the residual with the
@@ -252,8 +254,8 @@ The five edges between copy and flip cover the register-reset flag. A
 register reset that corrupts the copied set reaches smp_reg_reset_seen through
 its two synchronizers within three edges after the copy, and is still seen
 before E + 5 with one extra cycle of metastability. The banks have no reset
-and change only at a copy, through a load enable that synthesis turns into a
-clock gate.
+and change only at a copy. Each bank of each lane is clocked through its own
+clock gate (u_bank0_gate, u_bank1_gate, section 9.4), which the copy opens.
 
 4.3 Reapply after a restart
 ---------------------------
@@ -860,6 +862,14 @@ Bins             A_CLK    u_normal_gate on cal_clk_root       cal_clk
 Terms            A_CLK    u_normal_gate on cal_clk_root       cal_clk
 ===============  =======  ==================================  ==========
 
+The macro clock pins have no gates of their own. The nine macros took
+0.61 mW together in the workload run of release 3.0, clock pins included
+(Taimen-HDC run records, run 36), which bounds what such gates could save
+beside the tree branches to the pins. The read registers of each capture
+macro are clocked through that macro's own word gate
+(u_capture_rd.g_macro[i].u_word_gate), which opens in the cycle after a
+read, and they are placed level with their B_DOUT pins (section 13.3).
+
 
 9 Clocks
 ========
@@ -883,8 +893,8 @@ scan_clk  40.0 ns  25 MHz     W     shift mode only
 
 Every domain has a root, selected by an hdc_clock_mux between its functional
 clock and scan_clk under scan_mode (smp_clk_root, cal_clk_root,
-reg_clk_root). Every unit is clocked from its domain root through its own
-hdc_clock_gate, whose test enable is scan_en.
+reg_clk_root). Every clock gate is driven from its domain root, so no gate
+is behind another, and its test enable is scan_en (section 9.4).
 
 Each root mux is placed beside the pin of its functional clock, smp_clk on
 the south edge and cal_clk and reg_clk on the west edge, and each tree is
@@ -1003,34 +1013,44 @@ pause) all five gates are closed. The set of open unit gates therefore shows
 the step.
 
 Register groups that hold their value in most cycles have gates of their
-own, listed in the table below. A group gate in a calibration unit is driven
-from cal_clk_root, not from its unit gate, and its enable is the unit gate's
+own, listed in the table below for ``ORDER`` = 4, where N = ``ORDER`` - 1 and
+W = ``ORDER``. A group gate in a calibration unit is driven from
+cal_clk_root, not from its unit gate, and its enable is the unit gate's
 enable ANDed with the group's load condition. It therefore opens only in a
 cycle in which its unit gate is open, and it adds no gate stage to the tree.
-A group gate replaces the load enable of its registers, so the registers
-take the same values at the same edges as with an enable.
+A group gate is open in every cycle in which any register of its group
+loads. Where the registers of a group load at different edges, each keeps
+its own select below the gate, as given in the last column, so every
+register takes the same value at the same edge as with a load enable. The
+operand registers of a Goertzel engine (samples and powers) have no group
+gate, because one of them loads in nearly every cycle of a pass.
 
-=======================================  =====  ======  ============  ==============================================
-Gate (instance under the top)            Count  Domain  Bits behind   Enable
-=======================================  =====  ======  ============  ==============================================
-u_evaluator.g_lane[l].u_lane.            16     smp     54 each       copy of the store into that bank (4.2)
-u_bank0_gate, u_bank1_gate
-u_capture_wr.g_macro[i].u_word_gate      7      smp     32 each       capture word load, bits [32 i +: 32]
-u_capture_rd.g_macro[i].u_word_gate      7      cal     32 each       unit enable and read_pending
-u_goertzel_bank.g_engine[e].             8      cal     54 each       unit enable and the pass coefficient load
-u_coef_gate
-u_goertzel_bank.g_engine[e].u_engine.    8      cal     76 each       unit enable and a sample load or any power
-u_operand_gate                                                        load
-u_goertzel_bank.g_engine[e].u_engine.    8      cal     256 each      unit enable and a bin write or shift
-u_bin_gate
-u_normal_eq.u_datapath_gate              1      cal     408           unit enable and busy (first bins read to last
-                                                                      term)
-u_normal_eq.u_term_gate                  1      cal     48            unit enable and a term read one cycle earlier
-u_solver.u_regs_gate                     1      cal     645           unit enable and a register-file write
-u_solver.u_staging_gate                  1      cal     432           unit enable and snap_load or an update write
-u_regs.u_shadow_gate                     1      reg     432           a write to the coefficient shadow page
-u_coef_store.u_store_gate                1      reg     432           a store change (software or calibration set)
-=======================================  =====  ======  ============  ==============================================
+The table gives each group gate, its enable and the selects kept below it.
+
+=======================================  =====  ======  ===========  ==========================  ===========================
+Gate (instance under the top)            Count  Domain  Bits each    Enable                      Selects kept below the gate
+=======================================  =====  ======  ===========  ==========================  ===========================
+u_evaluator.g_lane[l].u_lane.            16     smp     18 N (54)    copy of the store into      none
+u_bank0_gate, u_bank1_gate                                           that bank (4.2)
+u_capture_wr.g_macro[i].u_word_gate      7      smp     32           capture word load           none
+u_capture_rd.g_macro[i].u_word_gate      7      cal     32           unit enable, read_pending   none
+u_goertzel_bank.g_engine[e].             8      cal     54           unit enable, pass           none
+u_coef_gate                                                          coefficient load
+u_goertzel_bank.g_engine[e].u_engine.    8      cal     64 W (256)   unit enable, bin write or   none (every word moves)
+u_bin_gate                                                           shift
+u_normal_eq.u_datapath_gate              1      cal     408          unit enable, busy (first    operand pairing, product
+                                                                     bins read to last term)     valid and first, sum last
+u_normal_eq.u_term_gate                  1      cal     48           unit enable, a term read    none
+                                                                     one cycle earlier
+u_solver.u_regs_gate                     1      cal     43 x 15      unit enable, register-file  write address
+                                                                     write
+u_solver.u_staging_gate                  1      cal     8 N 18       unit enable, snap_load or   snap_load, or the
+                                                        (432)        an update write             coefficient address
+u_regs.u_shadow_gate                     1      reg     8 N 18       AXI write to the shadow     word address and byte
+                                                        (432)        page                        strobes
+u_coef_store.u_store_gate                1      reg     8 N 18       store change (software or   software or calibration
+                                                        (432)        calibration set)            set
+=======================================  =====  ======  ===========  ==========================  ===========================
 
 The shadow and the store keep their asynchronous reset, which clears them
 without a clock edge. The datapath of the normal equations is clocked only
@@ -1390,7 +1410,10 @@ Macro  x (um)    Offset (um)  Orientation  Pins face
 =====  ========  ===========  ===========  =============
 
 Each channel outside the halos holds only the capture write registers, the
-read registers and the hold delay cells of its macro. At the scan stage
+read registers, their two word gates and the hold delay cells of its macro.
+Each read register is placed level with its own B_DOUT pin, on the channel
+edge nearest the macro, because the macro's read access takes up to 7.0 ns
+of the 10 ns cal_clk period. At the scan stage
 these are 164 to 166 cells of about 4,860 um\ :sup:`2` in a channel 98.2 to
 98.6 um wide (about 68,000 um\ :sup:`2`), and 330 cells in channel 3_4,
 168.7 um wide, which serves macros 3 and 4. They are spread along the whole

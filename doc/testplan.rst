@@ -74,16 +74,24 @@ A second top, ``tb/taimen_hdc_internal_tb.sv`` (module
 checkers into the clock-gate cell sg13g2_slgcp_1 and the three SRAM macros.
 These keep their module names in the RTL and in the flattened netlist of the
 mutation check, so the same checkers run on both. A gate checker finds its
-unit from its own instance path. The top runs clock_stop, calibration and
-scan with seed 1, and its checks are given in the table below with the
-section of the Taimen-HDC specification that each follows.
+kind (one of the five unit gates or one of the register-group gates of
+specification section 9.4) from its own instance path, with the generate
+indices dropped, and from the kind its unit. The top runs clock_stop,
+calibration and scan with seed 1, and its checks are given in the table
+below with the section of the Taimen-HDC specification that each follows.
 
 ============  =====================================================================  =======
 Check         Rule                                                                   Section
 ============  =====================================================================  =======
-Gate pause    GATE of every unit gate is 0 while cal_stop_ack is 1 and SCE is 0      9.4
-Gate set      at every falling edge of the calibration root the open gates form      9.4
-              one of the six sets of a step, of snap_load or of an abort
+Gate pause    GATE of every calibration gate, unit or group, is 0 while              9.4
+              cal_stop_ack is 1 and SCE is 0
+Gate set      at every falling edge of the calibration root the open unit gates      9.4
+              form one of the six sets of a step, of snap_load or of an abort
+Gate nesting  a calibration group gate latched open at a falling edge has its        9.4
+              unit gate latched open at the same edge
+Gate SCE      SCE of every gate equals scan_en, which is pulsed to 1 for 2 ps at     9.4
+              the start, while every clock is low, because the bench holds it
+              at 0
 Port pause    MEN, WEN and REN of every macro port are 0 while cal_stop_ack is 1     8.1
 Port step     at every falling edge of the calibration root an enabled write or      8.1
               read of capture port B, bins or terms lies in its own step, as the
@@ -91,8 +99,9 @@ Port step     at every falling edge of the calibration root an enabled write or 
 Port clock    every rising edge of a macro clock pin is at a rising edge of          8.2
               smp_clk (capture port A) or cal_clk (the others), or of scan_clk
               while scan_mode is 1
-Binding       one checker on each of the five gates, on both ports of the seven
-              capture macros and on the bins and terms macros
+Binding       one checker on each of the 65 gates, the count of each kind as in
+              section 9.4 (the Goertzel kinds follow ENGINES), one on both ports
+              of the seven capture macros and on the bins and terms macros
 ============  =====================================================================  =======
 
 The pause checks run 1 ps after every change of an enable or of
@@ -563,6 +572,13 @@ The following cases are not covered by the bench yet.
 * TONE_BIN writes with only byte 2 strobed and an even low byte are not
   tested, because the specification does not say whether such a write
   covers TONE_BIN.
+* The unit enable in the enable of each calibration group gate is not
+  tested. Scratch copies of the RTL in which it was left out of one group
+  gate at a time (bins, operands, pass coefficients, capture read words,
+  terms, normal-equation datapath, staging and solver registers) passed the
+  three runs of the internal top, because no group's own load condition is
+  1 outside its unit's cycles in these runs, the pause included. The gate
+  nesting check would fail on such a cycle.
 
 6 Mutation check
 ================

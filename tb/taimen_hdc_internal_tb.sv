@@ -395,12 +395,16 @@ module taimen_hdc_internal_tb;
     .read_enable  (A_REN)
   );
 
-  // Gates of each kind in the RTL
+  // Gates of each kind in the RTL. The mutation check builds this top on
+  // flattened RTL, where no parameter of the bank can be read, so the eight
+  // Goertzel engines of ORDER 4 to 6 are given as a number.
+  localparam int ENGINES = 8;
+
   function automatic int gates_expected(int kind);
     case (kind)
       GATE_LANE_BANK:                             return 16;
       GATE_CAPTURE_WR_WORD, GATE_CAPTURE_RD_WORD: return 7;
-      GATE_COEF, GATE_BIN:                        return bench.dut.u_goertzel_bank.ENGINES;
+      GATE_COEF, GATE_BIN:                        return ENGINES;
       GATE_NORMAL_REGS, GATE_SOLVER_REGS:         return 2;
       default:                                    return 1;
     endcase

@@ -22,5 +22,5 @@ prep -top hdc_solver
 [files]
 rtl/hdc_solver.sv
 rtl/hdc_clock_gate.sv
-checks/proofs/clock_gate_cell.sv
+tests/unit/clock_gate_cell.sv
 checks/proofs/solver_count.sv

@@ -17,6 +17,7 @@ for order in 3 4 5 6; do
        --top-module tb_evaluator -GORDER=$order -Mdir "$folder" \
        -I"$root/rtl" "$root/tests/unit/evaluator/tb_evaluator.sv" \
        "$root/rtl/hdc_evaluator.sv" "$root/rtl/hdc_eval_lane.sv" "$root/rtl/hdc_sync_bit.sv" \
+       "$root/rtl/hdc_clock_gate.sv" "$root/tests/unit/clock_gate_cell.sv" \
        > "$folder/build.log" 2>&1; then
     echo "ORDER $order: build failed, see $folder/build.log"
     failed=$((failed + 1))

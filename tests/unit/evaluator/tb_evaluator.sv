@@ -36,6 +36,8 @@ module tb_evaluator #(
   int passed = 0;
   int failed = 0;
 
+  logic test_enable = 1'b0;
+
   hdc_evaluator #(.ORDER(ORDER)) dut (.*);
 
   always #4 clk = ~clk;

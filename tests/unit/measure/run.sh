@@ -13,6 +13,8 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 sources=(
   "$root/rtl/hdc_sync_bit.sv"
+  "$root/rtl/hdc_clock_gate.sv"
+  "$root/tests/unit/clock_gate_cell.sv"
   "$root/rtl/hdc_sram_2p_512x32.sv"
   "$root/rtl/hdc_sram_1p_512x64.sv"
   "$root/rtl/hdc_sram_1p_256x48.sv"

@@ -52,6 +52,7 @@ module tb_measure;
 
   hdc_capture_wr u_capture_wr (
     .clk           (smp_clk),
+    .test_enable   (1'b0),
     .rst_n         (smp_rst_n),
     .cap_req       (cap_req),
     .cap_raw       (cap_raw),
@@ -108,6 +109,9 @@ module tb_measure;
 
   hdc_capture_rd u_capture_rd (
     .clk           (cal_clk),
+    .root_clk      (cal_clk),
+    .unit_enable   (1'b1),
+    .test_enable   (1'b0),
     .rst_n         (cal_rst_n),
     .rd_enable     (cap_rd_enable),
     .rd_addr       (cap_rd_addr),
@@ -133,6 +137,9 @@ module tb_measure;
     .ORDER (ORDER)
   ) u_goertzel_bank (
     .clk           (cal_clk),
+    .root_clk      (cal_clk),
+    .unit_enable   (1'b1),
+    .test_enable   (1'b0),
     .rst_n         (cal_rst_n),
     .start         (measure_start),
     .abort         (unit_abort),
@@ -158,6 +165,9 @@ module tb_measure;
     .ORDER (ORDER)
   ) u_normal_eq (
     .clk            (cal_clk),
+    .root_clk       (cal_clk),
+    .unit_enable    (1'b1),
+    .test_enable    (1'b0),
     .rst_n          (cal_rst_n),
     .test_mode      (1'b0),
     .start          (normal_start),

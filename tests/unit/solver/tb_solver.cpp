@@ -25,14 +25,18 @@ long cycles = 0;
 
 // Terms macro with its output register: data valid two cycles after enable
 void tick() {
+  // Inputs set since the last edge reach the gate latches while clk is low
+  dut->eval();
   const bool enable = dut->term_rd_enable;
   const unsigned addr = dut->term_rd_addr;
   const uint64_t macro_out = enable ? terms_memory[addr] : read_stage;
   dut->clk = 1;
+  dut->root_clk = 1;
   dut->eval();
   dut->term_rd_data = read_stage;
   read_stage = macro_out;
   dut->clk = 0;
+  dut->root_clk = 0;
   dut->eval();
   cycles++;
 }
@@ -97,7 +101,12 @@ int main(int argc, char** argv) {
 
   auto context = std::make_unique<VerilatedContext>();
   dut = new Vhdc_solver{context.get()};
+  // The solver stands alone, so its unit clock runs and the group gates
+  // take their own enables
   dut->clk = 0;
+  dut->root_clk = 0;
+  dut->unit_enable = 1;
+  dut->test_enable = 0;
   dut->rst_n = 0;
   dut->eval();
   tick();

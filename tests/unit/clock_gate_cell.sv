@@ -1,5 +1,5 @@
 // ============================================================================
-// clock_gate_cell.sv  Clock-gate cell model for the proofs
+// clock_gate_cell.sv  Clock-gate cell model for unit tests and proofs
 // ============================================================================
 
 // The PDK cell as its Liberty gives it: a latch that is open while CLK is

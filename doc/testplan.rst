@@ -994,6 +994,60 @@ runs 35 and 36 the log of mutant 5's proof was left empty when the proof
 reached its bound, so no proof time is recorded for it there. The mutants
 runs of this RTL are tabled in the Taimen-HDC run records, run 37.
 
+6.4 Release 4.0 mutants
+-----------------------
+
+The clock gates of release 4.0 changed the RTL, so the check draws again,
+30 mutants over all modules and 20 in control logic. The main bench is
+locked from this release on, so no run was added to it. Mutant 16 holds
+read_pending at 1 in the enable of a capture read word gate, which changes
+no output, and the check proved it equivalent, as it did control mutant
+103. The main bench catches 25 of 30 at the ports, one below the release
+bar of 26. It misses the two survivors 5 and 22 and the three mutants 14,
+18 and 23 that only the internal top catches. In control the main bench
+catches 17 of 20 against a bar of 14, with survivors 96, 97 and 104. No
+port test can reach any of these, for the reasons in the table below, which
+were checked against the RTL.
+
+====  ============================================  ======================================================
+No.   Mutant                                        Reason
+====  ============================================  ======================================================
+5     word_second stuck at 1 as the load            equivalent. first_im is read only as operand_a in the
+      condition of first_im                         cycle after word_second, and the mutant reloads it at
+                                                    that same edge, whose read takes the value of the
+                                                    edge before. The datapath gate opens for both edges
+                                                    while busy, so the gate does not change this
+22    solver divide_count bit 2 stuck at 0 in the   as mutant 22 of section 6.3, proved by ``make
+      reciprocal write enable                       check-solver-count``
+14    normal-equation unit gate enable stuck at 1   as mutant 13 of section 6.3
+18    terms macro clocked on the falling edge       as mutant 18 of section 6.3
+23    solver term read enable stuck at 1            as mutant 23 of section 6.3
+96    hazard compare 'op_p_source == SRC_REG'       as mutant 96 of section 6.3
+      stuck at 1 (control)
+97    Goertzel abort not clearing the power chain   as mutant 97 of section 6.3
+      of engine 6 (control)
+104   CORDIC finish inverted as the load            as mutant 102 of section 6.3
+      condition of cos_out (control)
+====  ============================================  ======================================================
+
+The mutants run of the release 4.0 RTL is given in the table below. It was
+run with ``--only mutants`` at 12 jobs, on the machine's 15 cores with
+nothing else of the project running. The proof times are those that each
+proof's log reports, and each proof is bounded at 20 s of processor time.
+
+=========  ===  =====  ========  ========  ==============  ==============  ===================
+Commit     -j   Time   All       Control   All, main       Control, main   Proved equivalent
+                (s)                        bench alone     bench alone     (proof time, s)
+=========  ===  =====  ========  ========  ==============  ==============  ===================
+69d3c3e    12   220    28 of 30  17 of 20  25 of 30        17 of 20        16 (4.3), 103 (0.03)
+=========  ===  =====  ========  ========  ==============  ==============  ===================
+
+The proofs of mutants 5 and 22 reached their bound without a verdict (the
+last lines of their logs read 15.4 s and 6.4 s before the bound stopped
+them). Mutant 5's change is the first_im load condition that was proved
+equivalent within the bound at release 3.0. The sign-off runs of the
+release are given in the Taimen-HDC run records, runs 44 to 46.
+
 7 Unknown start of the netlist
 ==============================
 

@@ -23,7 +23,17 @@ build the block at ``ORDER`` = 4 on its new outline with ``make gds`` at 8
 threads, and run 36 is the recorded sign-off of run 35's layout
 (``34_order4_layout.rst``). Runs 37 and 38 are ``make signoff`` and the
 release run of the sign-off command from a clean checkout of the release
-3.0 candidate, and repeat run 35's layout (``37_release30.rst``).
+3.0 candidate, and repeat run 35's layout (``37_release30.rst``). The
+power of run 36 is split by unit, clock domain and register group in
+``36_power_by_group.rst``, which is the reason for the clock gates of
+release 4.0. Runs 39 to 43 lay out release 4.0 with ``make gds`` (runs 39,
+40 and 43 at 8 threads, run 41 at 4 and run 42 at 6), run 40 also with a
+full sign-off run. Run 44 is the recorded sign-off of run 43's layout, and
+runs 45 and 46 are ``make signoff`` and the release run of the sign-off
+command from a clean checkout of the release 4.0 candidate
+(``39_clock_gates.rst``). ``make gds`` does not run the report stage, so
+the band columns of runs 39 to 46 are not measured, and the global-route
+logs of runs 39, 41 and 42 were not kept.
 The RTL column says what was synthesised: the real RTL, a trial in which a
 unit not yet written stood as a black box and was left out of the layout, or
 a stand-in top with the real ports and macros. The trial and stand-in

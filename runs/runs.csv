@@ -35,3 +35,11 @@ run,rtl,order,stage,setup_wns_smp_ns,setup_wns_cal_ns,setup_wns_reg_ns,setup_tns
 36,real,4,eco,0.835,0.328,3.482,0.000,0.194,0.069,0,0,0 (router),119484,1910812,71.8,10.4,73.3,34_order4_layout.rst
 37,real,4,eco,0.835,0.328,3.482,0.000,0.194,0.069,0,0,0 (router),119484,1910812,71.8,10.4,73.3,37_release30.rst
 38,real,4,eco,0.835,0.328,3.482,0.000,0.194,0.069,0,0,0 (router),119484,1910812,71.8,10.4,73.3,37_release30.rst
+39,real (2e60f80),4,eco,1.027,0.723,4.306,0.000,0.193,0.077,not kept,not kept,0 (router),110896,not measured,not measured,not measured,not measured,39_clock_gates.rst
+40,real (2e60f80),4,eco,0.649,0.849,2.887,0.000,0.142,0.086,0,0,0 (router),110896,1849111,not measured,not measured,not measured,39_clock_gates.rst
+41,real (2e60f80),4,eco,0.844,0.843,3.680,0.000,0.135,0.079,not kept,not kept,0 (router),110896,not measured,not measured,not measured,not measured,39_clock_gates.rst
+42,real (fc8090e),4,eco,0.959,0.465,3.739,0.000,0.152,0.081,not kept,not kept,0 (router),110875,not measured,not measured,not measured,not measured,39_clock_gates.rst
+43,real,4,eco,0.959,0.465,3.739,0.000,0.152,0.081,0,0,0 (router),110875,1845844,not measured,not measured,not measured,39_clock_gates.rst
+44,real,4,eco,0.959,0.465,3.739,0.000,0.152,0.081,0,0,0 (router),110875,1845844,not measured,not measured,not measured,39_clock_gates.rst
+45,real,4,eco,0.959,0.465,3.739,0.000,0.152,0.081,0,0,0 (router),110875,1845844,not measured,not measured,not measured,39_clock_gates.rst
+46,real,4,eco,0.959,0.465,3.739,0.000,0.152,0.081,0,0,0 (router),110875,1845844,not measured,not measured,not measured,39_clock_gates.rst

@@ -2,7 +2,86 @@
 Taimen-HDC release notes
 ========================
 
-1 Release 3.0
+1 Release 4.0
+=============
+
+Release 4.0 clocks the register groups that hold their value in most cycles
+through clock gates of their own, with the function at every port and every
+software-visible register unchanged (Taimen-HDC specification, section
+9.4). The 52 group gates stand beside the five unit gates of release 3.0:
+both banks of every evaluator lane, the write and read words of every
+capture macro, the pass coefficients and bin buffer of every Goertzel
+engine, the normal-equation datapath and term register, the solver's
+register file and staging bank, the shadow and the store. The groups were
+chosen from the split of the release 3.0 power by register group
+(Taimen-HDC run records, run 36). The block is laid out again on the outline
+of release 3.0, with the same bands, macro positions and pin order. The
+changes are given in the table below, against release 3.0, from the
+recorded sign-off run and the own checks of the release layout (runs 43 and
+44).
+
+================================================  ==========================  ==========================
+Figure                                            4.0                         3.0
+================================================  ==========================  ==========================
+Clock gates, unit / group                         5 / 52                      5 / 0
+Cells at synthesis                                110,866                     119,484
+Power, workload run, typical corner               72.99 mW                    93.62 mW
+Sequential / clock-tree power                     37.1 / 11.7 mW              52.6 / 17.3 mW
+Worst setup, slow / worst hold                    +0.363 / +0.048 ns          +0.229 / +0.051 ns
+Worst setup of cal_clk, slow                      +0.735 ns (Goertzel         +0.229 ns (capture macro
+                                                  multiply)                   3 read)
+Reset release, slow: smp, cal, reg                4.16, 6.90, 8.79 ns         3.74, 8.87, 10.01 ns
+Clock insertion, slow: smp, cal, reg, scan        1.640, 2.454, 1.686,        1.468, 2.190, 1.638,
+                                                  2.567 ns                    2.318 ns
+Clock skew, slow: smp, cal, reg, scan             0.367, 0.284, 0.092,        0.261, 0.230, 0.053,
+                                                  0.449 ns                    0.279 ns
+Utilization at start, placed, routed              60.42, 61.92, 63.74%        61.87, 63.21, 64.56%
+Static IR drop, VDD / VSS                         0.140 / 0.126%              0.134 / 0.127%
+Calibration iteration                             9,880 cycles                9,880 cycles
+Clock-stop run                                    43,134 sample cycles        43,134 sample cycles
+Latency, converter port to output port            8 cycles                    8 cycles
+Lines / branches covered                          98.2 / 97.3%                98.2 / 97.5%
+Mutants at the ports, release bar 26              25 of 30                    25 of 30
+================================================  ==========================  ==========================
+
+For the chip, the outline, the pins, the supply straps and the ports are
+those of release 3.0, and the identification register reads the same. The
+clock trees, the scan chains and the timing of the hand-off views change,
+so the views of release 4.0 replace those of release 3.0 (Taimen-HDC
+integration notes).
+
+Three layout changes came with the gates. The capture read registers are
+placed level with their macro pins, which took 1.3 ns of wire off the
+worst path of release 3.0. The cal reset synchronizer is fixed at the centre
+of its reset pins, and the buffer chains that timing-driven placement put
+on the reset nets are taken out, which brought the cal release from 8.87
+ns to 6.90 ns of the 10 ns period. The reg tree has no delay cell at its
+root any more, because with the shadow and store gates it had become the
+latest tree and took scan_clk over the insertion limit. The review of the
+gating plan (Taimen-HDC design review, J1 to J5) removed the operand gates
+of the Goertzel engines, which opened in nearly every cycle, and put the
+capture word gates into their channels.
+
+The starting utilization falls to 60.42%, under the 62% +/- 1 point of the
+floorplan target, because the outline of release 3.0 is kept and the gates
+took the load-enable multiplexers out of the netlist. The mutants check
+draws again for the new RTL, and the main bench catches 25 of 30 at the
+ports against the release bar of 26. No run can be added, because the main
+bench is locked, and none of the five misses can be reached from the ports
+(Taimen-HDC top-level test plan, section 6.4).
+
+Release 4.0 is commit ``27b3bdf``. ``make signoff THREADS=8`` from a clean
+checkout of that commit rebuilt the layout of run 43 byte for byte in
+2,279 s. The sign-off command gave SIGNOFF PASS with the power goal and the
+record included, and every own check passed except the starting
+utilization. The release run of the sign-off command in the same checkout,
+``signoff run signoff/taimen_hdc.toml --release``, failed in 1,473 s on the
+mutants bar alone, with every other check passing (Taimen-HDC run records,
+runs 45 and 46). Both ran on 15 cores with the sign-off command at its
+default core count. Release 4.0 is therefore not signed off, and release
+2.0 stays the signed-off release.
+
+2 Release 3.0
 =============
 
 Release 3.0 builds the block at ``ORDER`` = 4, the legal value nearest the
@@ -84,7 +163,7 @@ holds the item as a fault of the proof bound, because mutant 22 is
 equivalent by the project's divider count proof. ``ORDER`` = 6 stays not
 legal (Taimen-HDC design review, finding G1).
 
-2 Release 2.0
+3 Release 2.0
 =============
 
 Release 2.0 recovers area in the Goertzel bank with the function unchanged
@@ -155,7 +234,7 @@ fails on 25 of 30 (Taimen-HDC top-level test plan, section 6.2).
 ``ORDER`` = 6 is not legal, as in release 1.1, because its clock-stop run
 takes 65,030 sample cycles (Taimen-HDC design review, finding G1).
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 The files named in this section are those of commit ``618b2a0``. Main holds
@@ -212,7 +291,7 @@ release run of 1.1 is therefore made with four cores, in about 70 minutes.
 flags to the sign-off command and adds the ECO's own checks; it has not been
 run in that form.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 4.1 Contents

@@ -907,16 +907,17 @@ cells at its mux until its latest sink lies within 0.08 ns of the latest
 sink of any domain, so that scan_clk meets the same limits as the
 functional clocks.
 
-The reg tree starts with one sg13g2_dlygate4sd2_1 at its root. This brings
-it closer to the cal tree but does not end it within the cal tree's spread.
-On the routed layout of run 35 the cal sinks are reached at 1.960 to
-2.190 ns at the slow corner and the reg sinks at 1.585 to 1.638 ns, so the
-reg tree is 0.32 to 0.61 ns early. Release 2.0 was early as well (cal 1.758
-to 2.025 ns, reg 1.483 to 1.518 ns). The larger sg13g2_dlygate4sd3_1 is not
-used, because on the release 2.0 layout it took the scan_clk feed, which is
-balanced to the reg tree, to 2.93 ns against the 2.7 ns limit. The paths
-between cal_clk and reg_clk are timed as synchronous with propagated clocks
-at every corner in both modes, and hold repair covers the early reg tree.
+Up to release 3.0 the reg tree started with one sg13g2_dlygate4sd2_1 at
+its root, to bring it closer to the cal tree. Since release 4.0, 864 of its
+1,010 registers lie behind the shadow and store gates, and with that cell
+the reg tree ended after the cal tree and took the scan_clk feed, which is
+balanced to the latest tree, to 2.81 ns against the 2.7 ns limit (run 40).
+The reg tree therefore has no delay cell. On the routed layout of run 43
+the cal sinks are reached at 2.170 to 2.454 ns at the slow corner and the
+reg sinks at 1.594 to 1.686 ns, so the reg tree is 0.48 to 0.86 ns early,
+as it was at release 3.0 (0.32 to 0.61 ns). The paths between cal_clk and
+reg_clk are timed as synchronous with propagated clocks at every corner in
+both modes, and hold repair covers the early reg tree.
 
 The clock trees must meet an insertion delay of at most 2.7 ns and a skew of
 at most 0.5 ns on smp_clk and 0.7 ns on the others, macro clock pins
@@ -925,16 +926,18 @@ included. The setup uncertainty is 3% of each period and the hold uncertainty
 edge and is planned on Metal5 with a wide rule, because its insertion delay is
 estimated at 2.3 to 2.8 ns against the 2.7 ns limit.
 
-On the routed layout at ``ORDER`` = 4 the trees measure at the slow corner
-as given in the table below (``make check-clock-tree``, run 35).
+On the routed layout of release 4.0 the trees measure at the slow corner
+as given in the table below (``make check-clock-tree``, run 43). The setup
+and hold of every gate enable are met at slow and fast in both modes, by at
+least 3.804 ns and 0.470 ns (``make check-gate-enables``, run 43).
 
 ========  ================  =========
 Clock     Insertion (ns)    Skew (ns)
 ========  ================  =========
-smp_clk   1.468             0.261
-cal_clk   2.190             0.230
-reg_clk   1.638             0.053
-scan_clk  2.318             0.279
+smp_clk   1.640             0.367
+cal_clk   2.454             0.284
+reg_clk   1.686             0.092
+scan_clk  2.567             0.449
 ========  ================  =========
 
 9.2 Clock-domain crossings
@@ -1084,11 +1087,16 @@ The sample control reset doubles as the run flag. A synchronizer clocked by
 smp_clk cannot see a clock stop, because smp_clk_valid may fall and rise
 inside the gap, so smp_clk_valid low clears the sample domain through the
 reset-synchronizer cell instead. Release must reach every reset flip-flop of
-its domain within one cycle. On the routed layout at ``ORDER`` = 4 it takes at
-most 3.744 ns of the 8 ns sample period, 8.866 ns of the 10 ns calibration
-period and 10.007 ns of the 20 ns register period at the slow corner
-(run 35). The sample reset synchronizer is placed at the
-centre of the evaluator and its output drives a balanced tree.
+its domain within one cycle. On the routed layout of release 4.0 it takes at
+most 4.163 ns of the 8 ns sample period, 6.902 ns of the 10 ns calibration
+period and 8.793 ns of the 20 ns register period at the slow corner
+(run 43). The sample reset synchronizer is placed at the clock entry in the
+middle of the south edge, the centre of the evaluator, with its test-mode
+gate beside it. The calibration reset synchronizer and its test-mode gate
+are fixed at the centre of their 346 reset pins. Both nets are buffered by
+electrical repair from there, after the buffer chains that timing-driven
+placement puts on them are taken out (run 40). With the chain, the last cal
+reset pin was reached at 8.866 ns (run 36).
 
 10.2 Cross-domain flags
 -----------------------
@@ -1296,7 +1304,11 @@ release 1.0, which held ``ORDER`` = 3 with the bank unshared.
 Placement repair, the clock trees, hold repair and the ECO raise the cell
 area to 63.21% of the core when placed and 64.56% when routed, as measured
 by ``make check-utilization`` on the layout of run 35 (Taimen-HDC run
-records, run 35).
+records, run 35). Release 4.0 keeps this outline. Its clock gates took the
+load-enable multiplexers of the gated groups out of the netlist (110,875
+cells against 119,484), so its starting utilization is 60.42%, under the
+62% +/- 1 point of the floorplan target, and 61.92% placed and 63.74%
+routed (run 43).
 
 13.2 Bands
 ----------
@@ -1514,7 +1526,7 @@ pins, which the Metal5 stripes cross and join to the TopMetal1 straps.
 
 The static IR-drop limit is 3% of the supply per rail, and it is shared
 between the block and the chip. On the routed layout at ``ORDER`` = 4 the
-sign-off IR check of run 36 gives 0.134% on VDD and 0.127% on VSS, with the
-power of the workload run at the typical corner (93.62 mW) and every
+sign-off IR check of run 44 gives 0.140% on VDD and 0.126% on VSS, with the
+power of the workload run at the typical corner (72.99 mW) and every
 TopMetal2 pin shape held at the supply. The share left for the chip is given
 in the Taimen-HDC integration notes, section 3.3.

@@ -9,14 +9,15 @@ harmonics with Goertzel filters, solves each phase's normal equations by
 LDL^T and commits a damped update to all lanes at one sample edge. The sample,
 calibration and register clocks are stopped and reset independently. The
 block is built at `ORDER` = 4, the legal value nearest the planned size
-(see `runs/order_from_cell_count.rst`).
+(see `runs/order_from_cell_count.rst`). Register groups that hold their value
+in most cycles are clocked through clock gates of their own.
 
-![Routed layout, run 35](doc/images/routed_run35.png)
+![Routed layout, run 43](doc/images/routed_run43.png)
 
-Routed layout of run 35 on the 2,857.44 um x 1,799.28 um die of release 3.0:
-the evaluator lanes along the south edge under their pins, the seven turned
-capture macros with their channels, and the calibration units with the bins
-and terms macros in the north band.
+Routed layout of run 43, release 4.0, on the 2,857.44 um x 1,799.28 um die
+of release 3.0: the evaluator lanes along the south edge under their pins,
+the seven turned capture macros with their channels, and the calibration
+units with the bins and terms macros in the north band.
 
 ## Releases
 
@@ -26,109 +27,109 @@ and terms macros in the north band.
 | 1.1 | `618b2a0` | signed off: ECO 1 on the 1.0 layout (runs 21 to 24) | `make signoff` in a checkout of that commit, which builds 1.0 and then ECO 1 |
 | 2.0 | `2d75f0a` | signed off: `make signoff` and the release run, SIGNOFF PASS (runs 32 and 33) | `make signoff` in a checkout of that commit, then the release run below |
 | 3.0 | `f2e516e` | not signed off: `make signoff` gives SIGNOFF PASS (run 37); the release run fails on the mutants bar at the ports, 25 of 30 against 26 (run 38) | `make signoff` in a checkout of that commit, then the release run below |
+| 4.0 | `27b3bdf` | not signed off: `make signoff` gives SIGNOFF PASS, with every own check passing but the starting utilization (run 45); the release run fails on the mutants bar at the ports, 25 of 30 against 26 (run 46) | `make signoff` in a checkout of that commit, then the release run below |
 
-Release 3.0 (commit `f2e516e`) builds the block at `ORDER` = 4 on a new
-outline of 2,857.44 um x 1,799.28 um. From a clean checkout of that commit,
-`make signoff THREADS=8` ended with SIGNOFF PASS and every own check
-passing in 1,671 s (run 37). The release run of the sign-off command in the
-same checkout failed on one check only: the main bench catches 25 of 30
-mutants at the ports against the release bar of 26 (run 38,
-`runs/37_release30.rst`). The item stays open (below). Release 2.0 remains
-the last release signed off under the release bars. Later commits change
-only documents and records.
+Release 4.0 (commit `27b3bdf`) adds 52 register-group clock gates to the
+five unit gates of release 3.0, with the same function at every port, and
+lays the block out again on the 3.0 outline. The workload power at the
+typical corner falls from 93.62 mW to 72.99 mW against the goal of 80 mW.
+From a clean checkout of that commit, `make signoff THREADS=8` ended in
+2,279 s with SIGNOFF PASS from the sign-off command, its power goal and
+record included, and with every own check passing except the starting
+utilization, 60.42% against 62% +/- 1 point on the kept outline (run 45).
+The release run of the sign-off command in the same checkout failed on one
+check only, the mutants bar at the ports, 25 of 30 against 26 (run 46).
+Both items stay open (below), so release 4.0 is not signed off. Release
+2.0 remains the last release signed off under the release bars. Later
+commits change only documents and records.
 
 ## Targets and measured results
 
-The figures of release 3.0 in the table below come from the recorded run of
-the sign-off command (run 36) where the command measures them, and from the
-project's own checks on the same layout (run 35), both in
-`runs/34_order4_layout.rst`. Runs 37 and 38 rebuilt that layout byte for
-byte from a clean checkout of `f2e516e` and gave the same figures
-(`runs/37_release30.rst`). Timing is the sign-off command's, on its own
-extraction, at every corner in both modes.
+The figures of release 4.0 in the table below come from the recorded run of
+the sign-off command (run 44) where the command measures them, and from the
+project's own checks on the same layout (run 43), both in
+`runs/39_clock_gates.rst`. Runs 45 and 46 rebuilt that layout byte for byte from a clean checkout of `27b3bdf` and gave the same figures. Timing is the sign-off command's, on its
+own extraction, at every corner in both modes.
 
-| Target | Limit | Release 3.0 | Release 2.0 | Source |
+| Target | Limit | Release 4.0 | Release 3.0 | Source |
 |---|---|---|---|---|
 | Samples per sample cycle | 8 | 8 | 8 | bench, workload run |
-| Latency, converter port to output port | 2 ORDER + 2 cycles (10 at 3.0, 8 at 2.0) | 8 cycles | 6 cycles | bench; `make check-latency` |
-| Calibration iteration | at most 18,000 cycles | 9,880 cycles | 8,494 cycles | bench, workload run |
-| Reapply after a restart | at most 64 sample cycles | 21 cycles | 20 cycles | bench, clock_stop run |
-| Clock-stop run length | under 50,000 sample cycles | 43,134 cycles | 38,975 cycles | bench, clock_stop run |
+| Latency, converter port to output port | 2 ORDER + 2 cycles (10) | 8 cycles | 8 cycles | bench; `make check-latency` |
+| Calibration iteration | at most 18,000 cycles | 9,880 cycles | 9,880 cycles | bench, workload run |
+| Reapply after a restart | at most 64 sample cycles | 21 cycles | 21 cycles | bench, clock_stop run |
+| Clock-stop run length | under 50,000 sample cycles | 43,134 cycles | 43,134 cycles | bench, clock_stop run |
 | Stop-and-restart run on the routed netlist | pass | pass, with the other 21 netlist runs | pass | sign-off gatesim |
-| Setup and hold, func and shift, slow, typical and fast | 0 | worst setup +0.229 ns (slow, cal_clk), worst hold +0.051 ns (fast) | +0.895 / +0.051 ns | sign-off slack, 36 of 36 |
+| Power, workload run, typical corner | at most 80 mW | 72.99 mW (sequential 37.1, clock 11.7) | 93.62 mW (52.6, 17.3) | sign-off power, goal |
+| Setup and hold, func and shift, slow, typical and fast | 0 | worst setup +0.363 ns (slow, cal_stop_req input), worst hold +0.048 ns (fast) | +0.229 / +0.051 ns | sign-off slack, 36 of 36 |
+| Clock-gate enables, both modes, slow and fast | 0 | setup +3.804 ns, hold +0.470 ns | (5 gates, not measured apart) | `make check-gate-enables` |
 | Recovery and removal on every reset flop | 0 | met | met | sign-off slack |
-| Reset release across its domain | one cycle | smp 3.744 ns of 8, cal 8.866 of 10, reg 10.007 of 20 | smp 4.82, cal 8.53, reg 8.12 | `make check-reset-release` |
-| Insertion delay, func trees, slow | 2.7 ns | smp 1.468, cal 2.190, reg 1.638 ns | 1.341, 2.025, 1.518 | `make check-clock-tree` |
-| Skew, func trees, slow, macros included | 0.5 smp / 0.7 ns | 0.261 / 0.230 / 0.053 ns | 0.272 / 0.267 / 0.035 | `make check-clock-tree` |
-| Insertion and skew, scan_clk, slow | 2.7 / 0.7 ns | 2.318 / 0.279 ns | 2.245 / 0.309 | `make check-clock-tree` |
-| Starting utilization | 62% | 61.87% (placed 63.21%, routed 64.56%) | 61.45% | `make check-utilization` |
-| Static IR drop | 3% per rail | VDD 0.134%, VSS 0.127% | 0.127 / 0.117% | sign-off ir |
+| Reset release across its domain | one cycle | smp 4.163 ns of 8, cal 6.902 of 10, reg 8.793 of 20 | 3.744, 8.866, 10.007 | `make check-reset-release` |
+| Insertion delay, func trees, slow | 2.7 ns | smp 1.640, cal 2.454, reg 1.686 ns | 1.468, 2.190, 1.638 | `make check-clock-tree` |
+| Skew, func trees, slow, macros included | 0.5 smp / 0.7 ns | 0.367 / 0.284 / 0.092 ns | 0.261 / 0.230 / 0.053 | `make check-clock-tree` |
+| Insertion and skew, scan_clk, slow | 2.7 / 0.7 ns | 2.567 / 0.449 ns | 2.318 / 0.279 | `make check-clock-tree` |
+| Starting utilization | 62% | **60.42%** (placed 61.92%, routed 63.74%): not met, outline kept | 61.87% | `make check-utilization` |
+| Static IR drop | 3% per rail | VDD 0.140%, VSS 0.126% | 0.134 / 0.127% | sign-off ir |
 | Router violations, antennas, DRC (main, back-end and well rules), LVS | 0 | 0, 0, pass, pass | 0, 0, pass, pass | sign-off routing, antenna, drc, lvs |
-| Scan chains | 16, one domain each | 16 of 756 to 1,010 flip-flops, shift simulated on the routed netlist | 16 of 609 to 722 | `flow/scan_stitch.tcl`; `make scan-shift` |
+| Scan chains | 16, one domain each | 16, shift simulated on the routed netlist | 16 of 756 to 1,010 flip-flops | `flow/scan_stitch.tcl`; `make scan-shift` |
 | Routed netlist against the RTL | equal | proved | proved | `make equivalence` |
-| Mutants caught, all modules / control | 85% / 70% | 28 of 30 / 17 of 20 (run 37) | 29 of 30 / 18 of 20 | sign-off mutants |
-| Mutants caught at the ports (release bar) | 26 of 30 / 14 of 20 | **25 of 30** (run 38; 24 where the proof of mutant 5 runs out) / 17 of 20: not met | 26 of 30 / 18 of 20 | sign-off mutants, release run |
-| No control output unknown after reset, four-state, netlist | pass | pass, seeds 1, 2 and 3 | pass, seeds 1, 2 and 3 | `make four-state-netlist` |
-| reg_clk phase against cal_clk at the pins | (not specified) | 0.438 ns late, 0.163 ns early (fast binds) | 0.404 / 0.184 ns | `make phase-tolerance` |
-| Lines and branches covered | 90% | 98.2% / 97.5% | 97.5% / 96.6% | sign-off coverage |
-| Cells at synthesis | at most 191,667 (1.5 x 127,778) | 119,484 (evaluator 40,785, bank 49,672, solver 14,120) | 83,710 | sign-off size; synthesis |
-| Die area | at most 5,141,335 um2 (the derived outline) | 5,141,334.6 um2 | 4,316,124 um2 | sign-off goals |
-| Power, workload run, typical corner | | 93.62 mW | 69.92 mW | sign-off power |
+| Mutants caught, all modules / control | 85% / 70% | 28 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | sign-off mutants |
+| Mutants caught at the ports (release bar) | 26 of 30 / 14 of 20 | **25 of 30** / 17 of 20: not met | 25 of 30 / 17 of 20 | sign-off mutants, release run |
+| No control output unknown after reset, four-state, netlist | pass | pass, seeds 1, 2 and 3 | pass | `make four-state-netlist` |
+| reg_clk phase against cal_clk at the pins | (not specified) | 0.525 ns late, 0.226 ns early (fast binds) | 0.438 ns late, 0.163 ns early | `make phase-tolerance` |
+| Lines and branches covered | 90% | 98.2% / 97.3% | 98.2% / 97.5% | sign-off coverage |
+| Cells at synthesis | at most 191,667 (1.5 x 127,778) | 110,866 | 119,484 | sign-off size; synthesis |
+| Die area | at most 5,141,335 um2 | 5,141,334.6 um2 | 5,141,334.6 um2 | sign-off goals |
 
 ## What is closed and what is open
 
-Closed in release 3.0:
+Closed in release 4.0:
 
-- The block at `ORDER` = 4, the legal value nearest the planned 115,000
-  cells (119,484 at synthesis), with the fourth-power term in every lane,
-  eight Goertzel engines of one lane each, and no other RTL change.
-- The outline derived again at 62% and 1.6:1 from the scan stage
-  (specification, section 13.1), 2,857.44 um x 1,799.28 um, with its
-  area as a goal of the sign-off configuration, and the floorplan designed
-  again for it (sections 13.2 to 13.4). After the first global placement,
-  cells of the calibration and register units that fall into the south band,
-  and evaluator cells that fall into the north band, are moved back to their
-  bands (run 34 to run 35).
+- Clock gates at the register groups that hold their value in most cycles
+  (specification, section 9.4): both banks of every lane, the capture write
+  and read words of every macro, the pass coefficients and bin buffer of
+  every Goertzel engine, the normal-equation datapath and term register, the
+  solver's register file and staging bank, the shadow and the store. The
+  group gates of the calibration units take their unit's enable, so they
+  are closed while cal_stop_ack is 1. The reason for each is the split of
+  the 3.0 power by register group (`runs/36_power_by_group.rst`).
+- The power goal: 72.99 mW against 80 mW (run 44), from 93.62 mW.
+- The capture read registers stand level with their macro pins. The worst
+  capture read, +0.229 ns at sign-off in release 3.0, is +2.070 ns by the
+  flow's timer on run 43, and the worst cal_clk path at sign-off is now a
+  Goertzel multiply at +0.735 ns (run 44). The cal reset release fell from
+  8.866 ns to 6.902 ns of 10, with the synchronizer at the centre of its
+  pins and the reset nets buffered afresh.
 - The whole flow to GDS with no global-route overflow at routing, no router
-  or antenna violation, and every mode and corner met. The sign-off command
-  gave SIGNOFF PASS on it with the record (run 36), and `make signoff`
-  from a clean checkout of `f2e516e` rebuilt it byte for byte with SIGNOFF
-  PASS and every own check passing (run 37).
-- The plan at `ORDER` = 4 was reviewed against the requirements. Its seven
-  minor findings, H1 to H7, and their fixes, all in the documents, are in
-  `doc/design_review.rst`.
-- Every own check on that layout: floorplan, routed layout, clock trees,
-  utilization, reset release, latency, scan shift, equivalence, four-state
-  on the RTL and on the netlist at seeds 1 to 3, random starts, accumulator
-  start, the divider count proof, phase tolerance, the hand-off read-back
-  and the coefficient copies, each seen to fail on its planted input.
-- `make ci` from a fresh clone of `e2572fb`, whose code and checks are
-  those of `f2e516e`, passed with an empty HOME in 837 s
-  (`runs/37_release30.rst`).
-- The bench gained the large_start run, which catches mutant 2 of the
-  `ORDER` = 4 draw at the ports (`doc/testplan.rst` sections 2.10 and 6.3).
+  or antenna violation, every mode and corner met, and every gate enable
+  met in both modes. The sign-off command gave SIGNOFF PASS on it with the
+  record (run 44).
+- The gating plan was reviewed against the requirements: five minor
+  findings, J1 to J5 (`doc/design_review.rst`). J2 removed the eight
+  operand gates, which opened in nearly every cycle, and J4 put the capture
+  word gates into the channels.
+- The internal top checks every gate: its count, its pause, that a
+  calibration group gate opens only with its unit gate, and SCE.
+- Every own check on the layout, each seen to fail on its planted input,
+  except the starting utilization below.
 
 Open:
 
-- **The release bar for mutants at the ports is not met, so release 3.0 is
-  not signed off.** The main bench catches 25 of 30 mutants where the
-  sign-off proves mutant 5 equivalent (runs 37 and 38), and 24 where that
-  proof runs out at its bound of 20 s of processor time (runs 35 and 36),
-  against 26. Survivors 22 and 29 change no output at
-  `ORDER` = 4, and mutants 13, 18 and 23, which only the internal top
-  catches, cannot be seen at the ports (`doc/testplan.rst` section 6.3).
-  The sign-off's bounded proofs end without a verdict on 22 and 29, while
-  `make check-solver-count` proves the bound that leaves mutant 22 without
-  effect. The item stands in `signoff/pending` as a fault of the proof
-  bound, so a release run of the sign-off command fails on it (run 38).
-  Three attempts were made at the count, listed in `runs/37_release30.rst`.
-- At placement, global routing with placement's tighter layer adjustments
-  leaves 24 gcell edges one track over in the north band, between the bins
-  and terms macros, all with free tracks (run 35). The route stage's global
-  route has no overflow, and detailed routing ends with no violation.
+- **The starting utilization is 60.42%, under the 62% +/- 1 point of the
+  floorplan target.** Release 4.0 keeps the 3.0 outline, which 62% gave for
+  119,484 cells, and the clock gates took the load-enable multiplexers out
+  of the netlist (110,875 cells). The item stands in `signoff/pending`.
+- **The release bar for mutants at the ports is not met.** The main bench
+  catches 25 of 30 against 26 (test plan, section 6.4). Survivor 5 is
+  equivalent and survivor 22 is left without effect by the divider count
+  bound that `make check-solver-count` proves, but the command's bounded
+  proofs end on both without a verdict, and mutants 14, 18 and 23 reach only
+  the internal top. The main bench is locked, so no port run could be added.
+  The item stands in `signoff/pending` as a fault of the proof bound.
+- The unit enable in the enable of each calibration group gate is not
+  tested: no group's own load condition is 1 outside its unit's cycles in
+  the runs of the internal top (test plan, section 5).
 - `ORDER` = 6 is not legal: its clock-stop run takes 65,030 sample cycles
-  against 50,000 (design review, G1). `ORDER` = 5 takes 174,093 cells at
-  synthesis, further from the planned size than `ORDER` = 4.
+  against 50,000 (design review, G1).
 - The kit's extra DRC rules and the density rules were not run, and the
   kit's SRAMs are black boxes in DRC and LVS.
 - The IR drop along the block's own straps is not measured, because the
@@ -147,7 +148,7 @@ It runs the sign-off's lock, design, bench, mutants and coverage checks, the
 model and unit tests, the project's checks with their failing inputs, the
 random-start runs, the divider count proof, the flow at full size through
 detailed routing and the ECO, `signoff run --early` on the placed DEF, the
-routed-layout and clock-tree checks, the equivalence proof of the routed
+routed-layout, clock-tree and clock-gate enable checks, the equivalence proof of the routed
 netlist and the four-state netlist runs. `make signoff` builds from a clean
 checkout to GDS and the hand-off views, and runs the whole sign-off command
 and every own check. `signoff run signoff/taimen_hdc.toml --release --out

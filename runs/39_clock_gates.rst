@@ -301,6 +301,10 @@ The release run failed on the mutants bar alone::
 The main bench missed survivors 5 and 22 and mutants 14, 18 and 23, as in
 section 7, and every other check passed under the release bars.
 
+CI, ``.ci/run`` from a fresh clone of ``2322b83`` (whose code and checks are
+those of ``27b3bdf``) with an empty HOME, passed in 1,251 s, the new
+clock-gate enable check and its planted input included.
+
 9 Not checked
 =============
 

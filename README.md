@@ -111,6 +111,9 @@ Closed in release 4.0:
   calibration group gate opens only with its unit gate, and SCE.
 - Every own check on the layout, each seen to fail on its planted input,
   except the starting utilization below.
+- `.ci/run` from a fresh clone of `2322b83`, whose code and checks are
+  those of `27b3bdf`, passed with an empty HOME in 1,251 s
+  (`runs/39_clock_gates.rst`).
 
 Open:
 

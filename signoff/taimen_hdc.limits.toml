@@ -107,11 +107,12 @@ max    = 50000
 # Outline and power
 # --------------------------------------------------------------------------
 
-# The outline derived at ORDER 4: 2,857.44 um x 1,799.28 um, 62% starting
-# utilization at 1.6:1
+# The outline derived from the gated netlist at ORDER 4 (110,875 cells at
+# synthesis, about 3,045,600 um2 of cells and macros at the scan stage):
+# 62% starting utilization at 1.6:1 with the core margins
 [[goal]]
 figure = "die_area_um2"
-max    = 5141335
+max    = 5030000
 
 # Workload run at the typical corner: at most 80 mW, about 15% below the
 # 93.62 mW of the same outline with unit-level clock gates only

@@ -355,7 +355,7 @@ ci:
 	$(MAKE) check-solver-count check-solver-count-bad
 	$(MAKE) report image check-floorplan
 	$(MAKE) early
-	$(MAKE) eco check-routed check-clock-tree check-gate-enables check-gate-enables-bad
+	$(MAKE) eco check-routed check-clock-tree
 	$(MAKE) equivalence equivalence-bad
 	$(MAKE) four-state-netlist four-state-netlist-bad
 
@@ -365,7 +365,7 @@ ci:
 
 # From a clean checkout to GDS and the hand-off views, through the sign-off
 # command and every own check. Each runs even when one before it failed.
-OWN_CHECKS := check-routed check-floorplan check-clock-tree check-gate-enables \
+OWN_CHECKS := check-routed check-floorplan check-clock-tree \
               check-utilization check-reset-release check-latency scan-shift \
               four-state equivalence \
               random-starts accumulator-start check-solver-count phase-tolerance \

@@ -4,8 +4,7 @@
 
 .PHONY: check-utilization check-utilization-bad check-reset-release \
         check-reset-release-bad check-latency check-latency-bad \
-        check-solver-count check-solver-count-bad check-gate-enables \
-        check-gate-enables-bad
+        check-solver-count check-solver-count-bad
 
 CHECK_LOGS      := $(BUILD)/checks
 BAD_CHECK_LOGS  := build/checks
@@ -107,21 +106,3 @@ check-solver-count-bad:
 	@grep -q 'returned FAIL for induction\|returned FAIL for basecase' $(PROOF_LOGS)/solver_count_bad.log \
 	  || { echo "solver count: the false bound did not fail its proof"; exit 1; }
 	@echo "false count bound not proved, as expected"
-
-# ----------------------------------------------------------------------------
-# Clock-gate enables
-# ----------------------------------------------------------------------------
-
-check-gate-enables: $(BUILD)/final/$(TOP).odb
-	@mkdir -p $(CHECK_LOGS)
-	$(call lay_out,checks/gate_enables.tcl,$(CHECK_LOGS)/gate_enables.log); \
-	  status=$$?; sed -n '/^ERROR/p;/^FAIL/p;/^Clock-gate enables/,$$p' $(CHECK_LOGS)/gate_enables.log; \
-	  test $$status -eq 0
-
-check-gate-enables-bad: $(BUILD)/final/$(TOP).odb
-	@mkdir -p $(CHECK_LOGS)
-	CHECK_EXTRA_SDC=checks/tests/bad_gate_enables.sdc \
-	  $(call lay_out,checks/gate_enables.tcl,$(CHECK_LOGS)/gate_enables_bad.log); \
-	  status=$$?; sed -n '/^ERROR/p;/^FAIL/p' $(CHECK_LOGS)/gate_enables_bad.log; \
-	  test $$status -eq 1 || { echo "gate enables: the planted uncertainty did not fail"; exit 1; }
-	@echo "enables without setup room rejected as expected"

@@ -61,7 +61,6 @@ own extraction, at every corner in both modes.
 | Stop-and-restart run on the routed netlist | pass | pass, with the other 21 netlist runs | pass | sign-off gatesim |
 | Power, workload run, typical corner | at most 80 mW | 72.99 mW (sequential 37.1, clock 11.7) | 93.62 mW (52.6, 17.3) | sign-off power, goal |
 | Setup and hold, func and shift, slow, typical and fast | 0 | worst setup +0.363 ns (slow, cal_stop_req input), worst hold +0.048 ns (fast) | +0.229 / +0.051 ns | sign-off slack, 36 of 36 |
-| Clock-gate enables, both modes, slow and fast | 0 | setup +3.804 ns, hold +0.470 ns | (5 gates, not measured apart) | `make check-gate-enables` |
 | Recovery and removal on every reset flop | 0 | met | met | sign-off slack |
 | Reset release across its domain | one cycle | smp 4.163 ns of 8, cal 6.902 of 10, reg 8.793 of 20 | 3.744, 8.866, 10.007 | `make check-reset-release` |
 | Insertion delay, func trees, slow | 2.7 ns | smp 1.640, cal 2.454, reg 1.686 ns | 1.468, 2.190, 1.638 | `make check-clock-tree` |

@@ -1,5 +1,5 @@
 // ============================================================================
-// taimen_hdc_internal_tb.sv  Clock-gate and macro-port checks around the bench
+// taimen_hdc_internal_tb.sv  Clock-gate and macro-port checks, timed aborts
 // ============================================================================
 
 package hdc_internal_check_pkg;
@@ -64,6 +64,9 @@ package hdc_internal_check_pkg;
   int               gates_found [GATE_COUNT];
   int               checkers_on [string];
   int               ports_found [ROLE_COUNT];
+
+  // Read enable of each port kind
+  bit               port_read [ROLE_COUNT];
 
   function automatic int find(string text, string part);
     for (int i = 0; i + part.len() <= text.len(); i++)
@@ -254,6 +257,9 @@ module hdc_port_check
     ports_found[ROLE]++;
   end
 
+  always @(chip_enable, read_enable)
+    port_read[ROLE] = (chip_enable === 1'b1 && read_enable === 1'b1);
+
   // Idle during the pause
   always @(chip_enable, write_enable, read_enable, stop_ack, armed) begin
     #(SETTLE);
@@ -427,12 +433,158 @@ module taimen_hdc_internal_tb;
              ports_found[ROLE_BINS], ports_found[ROLE_TERMS]);
   end
 
-  // Open gates form a known step
+  // --------------------------------------------------------------------------
+  // Step at each falling edge of the calibration root
+  // --------------------------------------------------------------------------
+
+  step_t step  = STEP_NONE;
+  int    falls = 0;
+  event  fall_seen;
+
+  // Target of a timed abort, ROLE_COUNT when none is on its way
+  role_t abort_role = ROLE_COUNT;
+  int    abort_fall;
+  bit    abort_reached [ROLE_COUNT];
+
   always @(negedge cal_root) begin
     #(SETTLE);
-    if (armed && gate_step(gate_open) == STEP_UNKNOWN)
+    step = gate_step(gate_open);
+    falls++;
+    if (armed && step == STEP_UNKNOWN)
       $error("%0.3f ns: unit gates open {solver, normal, capture_rd, cordic, goertzel} = %b",
              $realtime, gate_open);
+    if (abort_role != ROLE_COUNT && falls == abort_fall) begin
+      if (step != STEP_ABORT || !port_read[abort_role])
+        $error("%0.3f ns: timed abort missed the %s read (step %s, read %b)", $realtime,
+               role_name(abort_role), step.name(), port_read[abort_role]);
+      else begin
+        abort_reached[abort_role] = 1'b1;
+        $display("[%0.1f ns] abort pulse with a %s read", $realtime, role_name(abort_role));
+      end
+      abort_role = ROLE_COUNT;
+    end
+    -> fall_seen;
   end
+
+  // --------------------------------------------------------------------------
+  // Timed aborts in the clock_stop run
+  // --------------------------------------------------------------------------
+
+  // An abort pulse in the cycle of a capture or term read leaves that port's
+  // read-pending flag at 1 behind the closed unit gate, where only the unit
+  // enable holds the word gate closed. Two extra sample-clock stops are timed
+  // on such reads, in iterations that the bench aborts anyway.
+
+  // smp_clk_valid falling in a cycle gives the abort pulse three cycles
+  // later, after two synchronizer stages and the registered abort
+  localparam int ABORT_LEAD      = 3;
+
+  // The first term read of a solve is at the macro in its third cycle
+  localparam int FIRST_TERM_READ = 2;
+
+  // smp_clk stops this many cycles before the end of the normal step
+  localparam int STOP_LEAD       = 8;
+
+  // Sample periods with smp_clk_valid low
+  localparam int GAP_PERIODS     = 8;
+
+  string test_name;
+
+  task automatic stop_sample_clock();
+    @(negedge bench.smp_grid);
+    bench.smp_enable = 1'b0;
+  endtask
+
+  // Called just after a falling edge of the calibration root
+  task automatic drop_clock_valid(input role_t role);
+    abort_role = role;
+    abort_fall = falls + ABORT_LEAD;
+    bench.drive_smp_clk_valid = 1'b0;
+    fork
+      begin
+        repeat (GAP_PERIODS) @(negedge bench.smp_grid);
+        #(bench.smp_period * 0.25);
+        bench.drive_smp_clk_valid = 1'b1;
+        bench.smp_enable          = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic wait_step(input step_t wanted);
+    do
+      @(fall_seen);
+    while (step != wanted);
+  endtask
+
+  // In the first iteration, which has no abort
+  task automatic measure_normal_step(output int length);
+    wait_step(STEP_NORMAL);
+    length = 0;
+    while (step == STEP_NORMAL) begin
+      length++;
+      @(fall_seen);
+    end
+  endtask
+
+  // The boundary after the normal step lasts one cycle when no stop is requested
+  task automatic abort_on_term_read(input int normal_length);
+    wait_step(STEP_NORMAL);
+    repeat (normal_length - STOP_LEAD - 1)
+      @(fall_seen);
+    fork
+      stop_sample_clock();
+    join_none
+    while (step == STEP_NORMAL)
+      @(fall_seen);
+    if (step != STEP_NONE || bench.cal_stop_req !== 1'b0)
+      $error("%0.3f ns: no plain boundary after the normal step (step %s)", $realtime, step.name());
+    repeat (1 + FIRST_TERM_READ - ABORT_LEAD)
+      @(fall_seen);
+    drop_clock_valid(ROLE_TERMS);
+  endtask
+
+  // Capture reads come once a step of the Goertzel pass, a period that
+  // follows ORDER, so the period is taken from two reads
+  task automatic abort_on_capture_read();
+    int first;
+    int period;
+    wait_step(STEP_MEASURE);
+    fork
+      stop_sample_clock();
+    join_none
+    do
+      @(fall_seen);
+    while (!port_read[ROLE_CAPTURE_READ]);
+    first = falls;
+    do
+      @(fall_seen);
+    while (!port_read[ROLE_CAPTURE_READ]);
+    period = falls - first;
+    if (period < ABORT_LEAD)
+      $error("capture reads %0d cycles apart, fewer than %0d", period, ABORT_LEAD);
+    repeat (period - ABORT_LEAD)
+      @(fall_seen);
+    drop_clock_valid(ROLE_CAPTURE_READ);
+  endtask
+
+  // Iteration 3 of clock_stop follows the first register reset, and the
+  // iteration after 8 the second
+  initial begin
+    int normal_length;
+    void'($value$plusargs("test=%s", test_name));
+    if (test_name == "clock_stop") begin
+      measure_normal_step(normal_length);
+      wait (bench.reg_reset_count == 1);
+      abort_on_term_read(normal_length);
+      wait (bench.reg_reset_count == 2);
+      abort_on_capture_read();
+    end
+  end
+
+  final
+    if (test_name == "clock_stop")
+      foreach (abort_reached[role])
+        if ((role == ROLE_TERMS || role == ROLE_CAPTURE_READ) && !abort_reached[role])
+          $error("no timed abort reached a %s read", role_name(role_t'(role)));
 
 endmodule

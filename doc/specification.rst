@@ -1061,6 +1061,13 @@ while busy, so its registers hold their last values outside the NORMAL
 step. No output or software-visible register reads them there.
 
 While cal_stop_ack is 1 every calibration gate, unit and group, is closed.
+The load conditions of the group gates are decoded from registers behind the
+unit gate, which keep their value while it is closed. An abort pulse that
+meets a capture or term read leaves the read-pending flag of that port at 1,
+and the unit enable then holds the capture read word gates or the term gate
+closed. In the other groups every closing of the unit gate leaves the
+condition at 0, and the unit enable keeps the gate closed from any start
+state.
 
 
 10 Resets

@@ -102,6 +102,8 @@ Port clock    every rising edge of a macro clock pin is at a rising edge of     
 Binding       one checker on each of the 65 gates, the count of each kind as in
               section 9.4 (the Goertzel kinds follow ENGINES), one on both ports
               of the seven capture macros and on the bins and terms macros
+Abort timing  in clock_stop each timed abort of section 1.3 pulses abort in the      9.4
+              cycle of its macro read, and both have happened when the run ends
 ============  =====================================================================  =======
 
 The pause checks run 1 ps after every change of an enable or of
@@ -111,6 +113,40 @@ scan_clk, and the port clock check compares it with the macro edge 1 ps after
 that edge, so it does not depend on event order. Every check starts once the
 power-up calibration reset has been asserted for two cal_clk cycles, and a
 violation stops the run with $error.
+
+1.3 Timed aborts
+----------------
+
+A unit takes the abort at the end of the cycle in which abort is pulsed, and
+its gate closes after that cycle. The read-pending flags of the capture reader
+(read_pending) and of the terms port (term_read_pending) are loaded in the
+same cycle from the read enable of another unit, which has not yet taken the
+abort. If a read was issued in the cycle before the pulse, the flag is left
+at 1 behind the closed unit gate, and only the unit enable in the enable of
+the capture read word gates or of the term gate holds them closed until the
+next measure or solve step.
+
+In the clock_stop run the internal top adds two sample-clock stops of its
+own that reach this cycle, as listed in the table below. smp_clk is stopped
+first, and smp_clk_valid falls 1 ps after a falling edge of cal_clk, which
+gives the abort pulse exactly three cycles later (two synchronizer stages and
+the registered abort). smp_clk_valid rises again after eight sample periods,
+as in section 1.1. The top takes the length of the normal step from the first
+iteration and the period of the capture reads (one Goertzel step, 4 cycles
+at ``ORDER`` = 4) from two reads, so the timing follows ``ORDER``.
+
+=====================  ============================================  ===============================
+Iteration (2.4)        smp_clk_valid falls                           Abort pulse with
+=====================  ============================================  ===============================
+3                      in the one-cycle boundary after the normal    the first term read of the
+                       step, smp_clk stopped 8 cycles before it      solve, in its third cycle
+9, started after the   one cycle after a capture read, smp_clk       the next capture read of the
+reset of iteration 8   stopped at the start of the measure step      first pass
+=====================  ============================================  ===============================
+
+Both iterations end in an abort in the bench anyway. The bench's own
+sample-clock stop of iteration 3 then falls in the capture of the next
+iteration, which it also aborts, so every check of the bench still holds.
 
 2 Runs
 ======
@@ -497,6 +533,44 @@ bin175         BENCH PASS  0.29     first commits exact at offsets 45, 195 and
 large_start    BENCH PASS  0.19     first commits exact at offsets 465 and 281
 =============  ==========  =======  ============================================
 
+The timed aborts of section 1.3 were added at ``ORDER`` = 4. The internal
+top was built with the simulator from the RTL, the two benches and the PDK's
+cell and SRAM models, and its three runs passed with seeds 1, 2 and 7. In
+clock_stop the abort pulse with the terms read fell at 244,415 ns, and the
+one with the capture read at 333,145 ns with seed 1 and at 333,105 ns with
+seeds 2 and 7. stop_run_cycles was 43,126 to 43,130, against 43,134 before.
+
+Scratch copies of the RTL, each with the unit enable left out of the enable
+of one kind of calibration group gate, were run in the same way. With the
+earlier internal top, the capture read word and term copies had passed all
+eleven runs of the bench with seed 1. The results with the timed aborts are
+given in the table below.
+
+==================================  ===============  ===================================================
+Gate without the unit enable        Runs failed      Check, time at seed 1 (seeds 2 and 7)
+==================================  ===============  ===================================================
+u_capture_rd.g_macro[i].            clock_stop at    gate nesting, the word gate of macro 0 latched at
+u_word_gate                         1, 2 and 7       1 with u_capture_rd_gate closed, at 333,155 ns
+                                                     (333,115 ns), one cycle after the abort pulse
+u_normal_eq.u_term_gate             clock_stop at    gate nesting, the term gate latched at 1 with
+                                    1, 2 and 7       u_normal_gate closed, at 244,425 ns (the same),
+                                                     one cycle after the abort pulse
+u_coef_gate, u_bin_gate,            none             every run passed
+u_datapath_gate, u_regs_gate,
+u_staging_gate
+==================================  ===============  ===================================================
+
+The abort timing check was seen to fail on two scratch copies of the
+internal top. With the first term read placed one cycle later, clock_stop
+stopped at 244,425 ns on "timed abort missed the terms port read", and with
+the capture abort never started it ended on "no timed abort reached a
+capture port B read".
+
+The sign-off's coverage check and a mutants-only run (``-j 4``, 433 s) built
+the internal top on the RTL and on the flattened RTL and passed. Both timed
+aborts reached their reads there, the terms one at 244,495 ns. The mutants
+run gave 28 of 30 and 17 of 20, with the survivors of section 6.4.
+
 5 Not covered
 =============
 
@@ -572,13 +646,39 @@ The following cases are not covered by the bench yet.
 * TONE_BIN writes with only byte 2 strobed and an even low byte are not
   tested, because the specification does not say whether such a write
   covers TONE_BIN.
-* The unit enable in the enable of each calibration group gate is not
-  tested. Scratch copies of the RTL in which it was left out of one group
-  gate at a time (bins, operands, pass coefficients, capture read words,
-  terms, normal-equation datapath, staging and solver registers) passed the
-  three runs of the internal top, because no group's own load condition is
-  1 outside its unit's cycles in these runs, the pause included. The gate
-  nesting check would fail on such a cycle.
+* The unit enable in the enable of five calibration group gates is not
+  tested, because no cycle exists in which their load condition is 1 while
+  the unit gate is closed. Apart from snap_load, each condition is decoded
+  from registers of its own unit, clocked through the unit gate, so it keeps
+  the value of the last edge that the gate let through. A unit gate closes after the last cycle of
+  its step, after the cycle in which abort is pulsed (smp_clk_valid low, a
+  register reset, or a sample reset before the capture is taken), after the
+  snap_load cycle (solver), or at once when cal_ctl_rst_n is asserted, which
+  also clears the units' control registers. A stop request adds no case,
+  because the pause is entered only from IDLE or a boundary with every unit
+  idle. The table below gives, for each group, why that last edge leaves the
+  condition at 0. Scratch copies of the RTL without the unit enable in one of
+  these gates passed the three runs of the internal top with seeds 1, 2 and
+  7.
+
+  ========================  ============================  ==========================================
+  Group gate                Load condition                At the last edge of the unit gate
+  ========================  ============================  ==========================================
+  u_coef_gate               pass start (PASS, step 0,     the bank is IDLE when done is given, and
+                            phase 0, not the tail)        the abort pulse and the reset put it there
+  u_bin_gate                bin shift, or a SIN product   both are 0 from the last unload on, and
+                            in stage B                    the abort pulse clears bin_shift and the
+                                                          stage registers
+  u_datapath_gate           busy                          cleared with done, by the abort pulse and
+                                                          by the reset, and normal_start never
+                                                          comes with the abort pulse
+  u_regs_gate               write at A3, or the           the pipeline is empty and the solver IDLE
+                            reciprocal write              at done and in the snap_load cycle, and
+                                                          the abort pulse empties the pipeline
+  u_staging_gate            snap_load or an update write  snap_load opens the unit gate itself, and
+                                                          update writes are made only in S_UPDATE,
+                                                          which done, the abort and the reset leave
+  ========================  ============================  ==========================================
 
 6 Mutation check
 ================

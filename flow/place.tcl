@@ -217,40 +217,56 @@ foreach cell $feed_cells {
 # Global placement
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# Bands held by fences in the first global placement: the evaluator, the
+# clock and reset cells and the top-level cells below the capture writer's
+# rows, the calibration and register units with the unit clock gates above
+# the capture band. The placer closes a fence to every cell outside its
+# group, and its timing-driven buffers belong to no group, so this pass is
+# not timing-driven and the fences are taken away after it.
+set row_height [expr {[[[lindex [$block getRows] 0] getBBox] dy] / double($dbu)}]
+set writer_low [expr {$core_margin_y + (floor(($south_top - $core_margin_y) / $row_height) - $writer_rows) * $row_height}]
+set core_box   [$block getCoreArea]
+set core_top   [expr {[$core_box yMax] / double($dbu)}]
+set south_units {^u_(evaluator|clk_rst)\.|^[^.]*$}
+set north_units {^u_(regs|coef_store|solver|goertzel_bank|normal_eq|cordic|cal_ctrl|capture_rd)\.|^u_[a-z_]+_gate\.}
 
-# Units back to their bands. At ORDER 4 the first placement put about 5,000
-# cells of the register file, coefficient store and solver in the south
-# band behind the coefficient wires, and lanes 5 and 6 spilled 5,900 cells
-# into the north band in exchange. Such cells are moved into their own
-# band, keeping their order in height, before placement goes on.
-set row_height  [expr {[[[lindex [$block getRows] 0] getBBox] dy] / double($dbu)}]
-set south_low   $core_margin_y
-set south_high  [expr {$south_top - ($writer_rows + 1) * $row_height}]
-set north_high  [expr {$die_height - $core_margin_y - $row_height}]
-set band_moves  [dict create south 0 north 0]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} {
-    continue
+foreach {name y_low y_high pattern} [list south_band $core_margin_y $writer_low $south_units \
+                                           north_band $north_bottom $core_top $north_units] {
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [$core_box xMin] [expr {round($y_low * $dbu)}] \
+    [$core_box xMax] [expr {round($y_high * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] eq "NULL" && [$inst getPlacementStatus] ni {FIRM LOCKED} &&
+        [regexp $pattern [$inst getName]]} {
+      $group addInst $inst
+    }
   }
-  set name [$inst getName]
-  set box  [$inst getBBox]
-  set y    [expr {[$box yMin] / double($dbu)}]
-  if {[string match u_evaluator.* $name] && $y > $south_high} {
-    set fraction [expr {min(1.0, max(0.0, ($y - $north_bottom) / ($north_high - $north_bottom)))}]
-    set y [expr {$south_low + $fraction * ($south_high - $south_low)}]
-    dict incr band_moves south
-  } elseif {[regexp {^u_(regs|coef_store|solver|goertzel_bank|normal_eq|cordic|cal_ctrl)\.} $name] &&
-            $y < $north_bottom} {
-    set fraction [expr {min(1.0, max(0.0, ($y - $south_low) / ($south_high - $south_low)))}]
-    set y [expr {$north_bottom + $fraction * ($north_high - $north_bottom)}]
-    dict incr band_moves north
-  } else {
-    continue
-  }
-  $inst setLocation [$box xMin] [expr {round($y * $dbu)}]
+  puts [format "place: %s fence holds %d cells, y %.2f to %.2f" $name [llength [$group getInsts]] $y_low $y_high]
 }
-puts "place: [dict get $band_moves south] cells moved to the south band, [dict get $band_moves north] to the north band"
+
+set loose {}
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] eq "NULL" && [$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    lappend loose [$inst getName]
+  }
+}
+if {[llength $loose]} {
+  error "place: [llength $loose] movable cells in no fence, such as [lrange $loose 0 4]"
+}
+
+global_placement -density $place_density -random_seed $place_seed
+
+foreach name {south_band north_band} {
+  set region [$block findRegion $name]
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 
 # Each lane feels its pins only through 28 nets, and the placer can put
 # whole lanes in each other's slices (lanes 0 to 2 in turn, differently with
@@ -264,7 +280,6 @@ foreach inst [$block getInsts] {
     dict lappend lane_cells $lane $inst
   }
 }
-set core_box [$block getCoreArea]
 dict for {lane cells} $lane_cells {
   set xs [lsort -integer [lmap inst $cells {[$inst getBBox] xMin}]]
   set median [lindex $xs [expr {[llength $xs] / 2}]]
@@ -276,7 +291,33 @@ dict for {lane cells} $lane_cells {
   }
   puts [format "place: lane %d moved %.0f um" $lane [expr {$shift / double($dbu)}]]
 }
+
+# Constant nets into the macros stay with their tie cells. Timing-driven
+# placement split the shared tie net of the terms macro's BIST inputs with
+# inverters, which repair then no longer took for a tie, and one inv_1
+# drove 762 um to three pins (1.08 ns of slew at sign-off against 0.595 ns).
+set tied_nets {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        lappend tied_nets [$net getName]
+        break
+      }
+    }
+  }
+}
+set_dont_touch [get_nets $tied_nets]
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+unset_dont_touch [get_nets $tied_nets]
+puts "place: [llength $tied_nets] tie nets into macros kept whole"
 
 # ----------------------------------------------------------------------------
 # Capture read registers

@@ -39,24 +39,27 @@ set dont_use      {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_lgcp_1 s
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Die and core in um; the core is 5,911 sites by 470 rows, and the core
+# Die and core in um; the core is 5,841 sites by 464 rows, and the core
 # margins are whole sites and rows
-set die_width      2857.44
-set die_height     1799.28
+set die_width      2823.84
+set die_height     1776.60
 set core_margin_x  10.08
 set core_margin_y  11.34
 
 # Bands in die coordinates
-set south_band     {0.0    305.0}
-set capture_band   {345.0  1035.0}
-set north_band     {1075.0 1799.28}
+set south_band     {0.0    300.0}
+set capture_band   {340.0  1030.0}
+set north_band     {1070.0 1776.60}
 
 set macro_halo     40.0
 
 # Capture macros turned a quarter, pins east (R90) or west (R270). Macro i
 # sits over the lanes that hold its bits, so its centre is at the middle of
 # bits 32i..32i+31 of the 224-bit word, counted over the die width.
-set capture_y      347.0
+# capture_y keeps the macros 0.08 um above a 0.42 um track, as at y 347 um
+# where every pin was reached. At y 342 two pins of macro 0, B_ADDR[2] and
+# B_BIST_ADDR[3], 0.51 um apart, left a Metal2 spacing fault.
+set capture_y      341.96
 set capture_orient {R90 R90 R90 R90 R270 R270 R270}
 set lane_count     8
 set lane_bits      28
@@ -67,8 +70,8 @@ set capture_bits   32
 set capture_shift  {0.0 -10.0 -20.0 -30.0 30.0 20.0 10.0}
 
 # Bins and terms macros on the north edge, pins south
-set bins_x         916.8
-set terms_x        1877.28
+set bins_x         905.76
+set terms_x        1854.72
 set north_orient   R0
 
 # Channel regions: the cells on a capture macro's own pins
@@ -86,7 +89,7 @@ set west_pin_pitch  4.2
 
 # Tops of the west pin groups, north to south: register interface,
 # calibration and scan clocks, scan pins, sample reset
-set west_register_top 1755.0
+set west_register_top 1732.5
 set west_clock_top    799.0
 set west_scan_top     568.0
 set west_reset_top    240.0
@@ -117,7 +120,11 @@ set route_adjustments {Metal2 0.35 Metal3 0.35}
 set rail_width     0.44
 set strap_width    2.2
 set strap_pitch    75.6
-set strap_offset   13.6
+
+# Centre of the first strap from the core edge, so that the 74 TopMetal1
+# and 47 TopMetal2 straps lie symmetrically in the core
+set strap_offset_x 22.14
+set strap_offset_y 7.56
 set macro_strap_width 2.2
 set macro_strap_pitch 20.0
 

@@ -80,14 +80,17 @@ puts "eco: $sized drivers of nets over $eco_long_wire um sized up"
 # Diodes at SRAM inputs. The router's own check passed a net that reached
 # B_ADDR[3] of a capture macro through a Metal1 jog at the end of 288 um of
 # Metal2, which the sign-off read as a ratio of 288 against 200 (run 26).
-# Every SRAM input of a net that this stage routes again gets a diode beside
-# its pin when its driver lies farther away than the Metal2 that the pin's
-# own gate and inner metal allow.
+# Every SRAM input gets a diode beside its pin when its driver lies farther
+# away than the Metal2 that the pin's own gate and inner metal allow. Given
+# only to the nets that this stage routes again, it left A_ADDR[3] of capture
+# macro 5 at a ratio of 204.5 against 200 at sign-off, on a net of the
+# routing stage that the router's own check had passed (run 51).
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set diodes {}
 set seen [dict create]
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [[$inst getMaster] getName]} {
+  if {![[$inst getMaster] isBlock] && [dict exists $before [$inst getName]] &&
+      [dict get $before [$inst getName]] eq [[$inst getMaster] getName]} {
     continue
   }
   foreach iterm [$inst getITerms] {

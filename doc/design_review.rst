@@ -21,7 +21,11 @@ the specification and the interface document. H8 records why release 3.0
 is built at ``ORDER`` = 4. J1 to J5 come from a review of the clock gates
 of release 4.0 (specification, section 9.4), made against the requirements
 and the plan only. J2 and J4 changed the RTL and the flow, and the others
-the specification.
+the specification. K1 to K5 come from a review of the
+floorplan plan of release 5.0 (specification, section 13), made against the
+requirements, the plan and the release 4.0 layout, with trial layouts of the
+plan, and K6 from the first layout of that plan. K1, K2, K4 and K6 changed
+the flow, and K3 and K5 the specification.
 The table below gives each failing case, the rule the design now follows and
 the test or run that covers it. The covering column names what exercises the
 case, not a result, and a case marked open is not yet settled by the design.
@@ -330,6 +334,61 @@ J5    Minor     The macro clock pins are not gated    Not gated. The nine macros
                 port A outside CAPTURE, bins in       3.0, clock pins included (run 36).
                 SOLVE, terms in MEASURE), against     Section 8.2 gives this reason.
                 clock gating throughout.
+
+K1    Serious   The plan shares the rows between the  The bands are held by fences in the       The route-stage global route and
+                south and north bands by their scan-  first global placement (K2). With them    the band use of run 52 (71.9%
+                stage logic (70.3% and 71.5%), but    the route-stage global route had no       south, 74.0% north at placement),
+                placement repair adds about 4% in     overflow (run 52). Two rows more for the  and the floorplan check.
+                the north band and 1% in the south.   north band, which the review proposed,
+                In a trial with the band move of      were laid out in run 49 and left the cal
+                release 4.0 they placed at 72.1% and  tree at 2.493 ns and the flow's cal_clk
+                74.4%, and the route-stage global     setup at -0.098 ns, so the split of the
+                route left one gcell edge over (22    plan is kept.
+                routes on 21 Metal3 tracks at x
+                1,310 um, y 1,418 um), so the flow
+                stopped before detailed routing.
+
+K2    Minor     The plan proposed fences in place of  Both bands are fenced in a first global   Run 52, with the fence counts in
+                the band move. The placer closes a    placement that is not timing-driven,      the placement log, and the
+                fence to every cell outside its       with every movable cell in one of them.   floorplan check.
+                group, whatever its type, and the     The fences are then removed and timing-
+                buffers of timing-driven placement,   driven placement goes on from there
+                repair and the trees belong to no     (specification, section 13.2).
+                group. With both bands fenced,
+                global placement found no free rows
+                for them and stopped (trials of the
+                review and run 47), and with one
+                band fenced the other overflowed or
+                lost 1.8 ns of cal_clk setup.
+
+K3    Minor     The plan quoted the route counts at   Section 13.3.1 gives the counts of        runs/channel_routes.py on the
+                the channel tops from run 35, on the  release 4.0 and run 52 at the new         route guides of run 52.
+                release 3.0 netlist. The gated        channel widths. The busiest channel is
+                netlist crosses more at some          at 40.6% at placement and 38.2% at
+                channels (261 at routing in channel   routing.
+                3_4).
+
+K4    Minor     One strap offset serves both layers.  Separate offsets, 22.14 um across and     The power grid check of the pdn
+                At 21.04 um the TopMetal1 straps lie  7.56 um up, give 74 TopMetal1 straps and  stage and the sign-off grid and IR
+                21.04 um from one core edge and       47 TopMetal2 straps, each set symmetric   checks (run 53).
+                23.24 um from the other, and the      in the core.
+                TopMetal2 supply pins number 46,
+                31.88 um short of the top core edge.
+
+K5    Minor     Two pin figures of the plan were off  Section 13.4 gives the placed positions.  The floorplan check (pin sides and
+                the grid. The sample clock pins lie                                             order).
+                at x 1,401.12, 1,412.16 and 1,423.20
+                um, and the register group starts
+                44.10 um below the die top.
+
+K6    Minor     With the capture row at y 342 um two  The row is at y 341.96 um, 0.08 um above  The routed-layout check and the
+                pins of capture macro 0, B_ADDR[2]    a 0.42 um track as at y 347 um in         sign-off routing and DRC checks
+                and B_BIST_ADDR[3], 0.51 um apart,    release 4.0, where every pin was          (runs 52 and 53).
+                left a Metal2 spacing fault that      reached.
+                detailed routing did not clear, and
+                352 nets broke an antenna rule after
+                it (run 47). The review's trial met
+                the same at macro 2.
 ====  ========  ====================================  ========================================  ==================================
 
 2 Results
@@ -403,3 +462,14 @@ share of the 3% limit between the block and the chip. The specification,
 section 13.5, now gives the grid as the flow builds it and the static drop
 of the release layout, which is given in section 2. The share left for the
 chip is given in the integration notes, section 3.3.
+
+The review of the release 5.0 floorplan plan recomputed the following and
+found no fault. The channels are 93.35 to 93.83 um wide between the halos,
+and 163.91 um for channel 3_4. The edge corridors carried 2 to 32 routes in
+its trial layout. The south lane groups keep 11.04 um pitch with 54.90 um
+between groups, and the sample clock pins lie 16.3 um and 16.8 um from the
+nearest lane pins. The scan clock feed runs 931 um to the reg root mux and
+2,147 um to the smp root mux. In its trial the trees stayed under 2.7 ns
+(cal 2.485 ns, scan 2.563 ns), and the worst hold at an SRAM input was
++0.103 ns by the flow's timer. The strap widths and pitches are unchanged,
+so the static drop was not expected to move from its 0.14% of release 4.0.

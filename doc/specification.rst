@@ -912,12 +912,15 @@ its root, to bring it closer to the cal tree. Since release 4.0, 864 of its
 1,010 registers lie behind the shadow and store gates, and with that cell
 the reg tree ended after the cal tree and took the scan_clk feed, which is
 balanced to the latest tree, to 2.81 ns against the 2.7 ns limit (run 40).
-The reg tree therefore has no delay cell. On the routed layout of run 43
-the cal sinks are reached at 2.170 to 2.454 ns at the slow corner and the
-reg sinks at 1.594 to 1.686 ns, so the reg tree is 0.48 to 0.86 ns early,
-as it was at release 3.0 (0.32 to 0.61 ns). The paths between cal_clk and
-reg_clk are timed as synchronous with propagated clocks at every corner in
-both modes, and hold repair covers the early reg tree.
+The reg tree therefore has no delay cell. On the routed layout of run 52
+the cal sinks are reached at 2.017 to 2.308 ns at the slow corner and the
+reg sinks at 1.596 to 1.668 ns, so the reg tree is 0.35 to 0.71 ns early,
+as it was at releases 3.0 (0.32 to 0.61 ns) and 4.0 (0.48 to 0.86 ns). The
+paths between cal_clk and reg_clk are timed as synchronous with propagated
+clocks at every corner in both modes, and hold repair covers the early reg
+tree. Its delay cells on the paths from the store into the staging bank
+also lie on the solver's update paths into that bank, which are the worst
+cal_clk setup paths of release 5.0 (Taimen-HDC run records, run 52).
 
 The clock trees must meet an insertion delay of at most 2.7 ns and a skew of
 at most 0.5 ns on smp_clk and 0.7 ns on the others, macro clock pins
@@ -926,19 +929,22 @@ included. The setup uncertainty is 3% of each period and the hold uncertainty
 edge and is planned on Metal5 with a wide rule, because its insertion delay is
 estimated at 2.3 to 2.8 ns against the 2.7 ns limit.
 
-On the routed layout of release 4.0 the trees measure at the slow corner
-as given in the table below (``make check-clock-tree``, run 43). The setup
-and hold of every gate enable are met at slow and fast in both modes, by at
-least 3.804 ns and 0.470 ns (``make check-gate-enables``, run 43).
+On the routed layout of release 5.0 the trees measure at the slow corner
+as given in the table below (``make check-clock-tree``, run 52), beside
+those of release 4.0 (run 43). The sign-off slack check times the enable of
+every clock gate at every corner in both modes. On run 53 the worst enable
+setup is +3.102 ns (slow, the write word gate of capture macro 6) and the
+worst enable hold +0.481 ns (fast, the term gate).
 
-========  ================  =========
-Clock     Insertion (ns)    Skew (ns)
-========  ================  =========
-smp_clk   1.640             0.367
-cal_clk   2.454             0.284
-reg_clk   1.686             0.092
-scan_clk  2.567             0.449
-========  ================  =========
+========  ================  =========  ================  =========
+Clock     Insertion (ns)    Skew (ns)  Insertion (ns),   Skew (ns),
+                                       release 4.0       release 4.0
+========  ================  =========  ================  =========
+smp_clk   1.560             0.255      1.640             0.367
+cal_clk   2.308             0.291      2.454             0.284
+reg_clk   1.668             0.072      1.686             0.092
+scan_clk  2.406             0.310      2.567             0.449
+========  ================  =========  ================  =========
 
 9.2 Clock-domain crossings
 --------------------------
@@ -1094,11 +1100,12 @@ The sample control reset doubles as the run flag. A synchronizer clocked by
 smp_clk cannot see a clock stop, because smp_clk_valid may fall and rise
 inside the gap, so smp_clk_valid low clears the sample domain through the
 reset-synchronizer cell instead. Release must reach every reset flip-flop of
-its domain within one cycle. On the routed layout of release 4.0 it takes at
-most 4.163 ns of the 8 ns sample period, 6.902 ns of the 10 ns calibration
-period and 8.793 ns of the 20 ns register period at the slow corner
-(run 43). The sample reset synchronizer is placed at the clock entry in the
-middle of the south edge, the centre of the evaluator, with its test-mode
+its domain within one cycle. On the routed layout of release 5.0 it takes at
+most 3.061 ns of the 8 ns sample period, 6.359 ns of the 10 ns calibration
+period and 7.170 ns of the 20 ns register period at the slow corner
+(run 52), against 4.163, 6.902 and 8.793 ns in release 4.0 (run 43). The
+sample reset synchronizer is placed at the clock entry in the middle of the
+south edge, the centre of the evaluator, with its test-mode
 gate beside it. The calibration reset synchronizer and its test-mode gate
 are fixed at the centre of their 346 reset pins. Both nets are buffered by
 electrical repair from there, after the buffer chains that timing-driven
@@ -1277,45 +1284,45 @@ fourth when the change meets the setup window of an edge).
 13.1 Outline
 ------------
 
-The outline is 2,857.44 um x 1,799.28 um (1.6:1). It is derived from the
+The outline is 2,823.84 um x 1,776.60 um (1.59:1). It is derived from the
 measured content at a starting utilization of 62%, with the core margins of
 10.08 um and 11.34 um, which are whole sites and rows. The content is the
 synthesized netlist with its scan flip-flops, before placement repair (the
-scan stage), and the nine SRAMs. It was measured with ``make scan`` on the
-netlist of commit ``3a1f807``, the first at ``ORDER`` = 4 (119,484 cells at
-synthesis), as given in the table below.
+scan stage), and the nine SRAMs. It was measured with ``make
+check-utilization`` on the scan stage of release 4.0 (commit ``27b3bdf``,
+110,875 cells at synthesis), whose RTL release 5.0 keeps, as given in the
+table below.
 
 =================================  =====================  ==============
 Item                               Area (um\ :sup:`2`)    Count
 =================================  =====================  ==============
-Standard cells                     1,842,975.0            119,475
+Standard cells                     1,770,270.2            110,856
 Macros                             1,275,503.3            9
-Content                            3,118,478.2
-Core at 62% utilization            5,029,803
+Content                            3,045,773.5
+Core at 62% utilization            4,912,538
 =================================  =====================  ==============
 
-At 1.6:1 the 62% core is 2,836.8 um x 1,773.0 um. It is rounded up to 5,911
-sites of 0.48 um and 470 rows of 3.78 um, which is 2,837.28 um x 1,776.6 um
-(5,040,712 um\ :sup:`2`). With the core margins the die is 2,857.44 um x
-1,799.28 um (5,141,334.6 um\ :sup:`2`), which the sign-off configuration
-carries as its die-area goal of 5,141,335 um\ :sup:`2`. The starting
-utilization is 61.87%. The die edges fall on the 0.48 um and 0.42 um routing
-tracks.
+At 1.6:1 the 62% core is 2,803.58 um x 1,752.24 um. It is rounded up to
+5,841 sites of 0.48 um and 464 rows of 3.78 um, which is 2,803.68 um x
+1,753.92 um (4,917,430 um\ :sup:`2`). With the core margins the die is
+2,823.84 um x 1,776.60 um (5,016,834.1 um\ :sup:`2`), 13,166 um\ :sup:`2`
+under the die-area goal of 5,030,000 um\ :sup:`2` that the sign-off
+configuration carries. The starting utilization is 61.94%. The die edges fall
+on the 0.48 um and 0.42 um routing tracks (5,883 and 4,230 tracks).
 
-Release 2.0, at ``ORDER`` = 3, was derived in the same way from
-1,340,649.3 um\ :sup:`2` of standard cells in 85,668 cells and laid out on
-2,618.88 um x 1,648.08 um (4,316,124 um\ :sup:`2`). The die at ``ORDER`` = 4
-is 19.1% larger than that, and 0.8% smaller than the 2,880 um x 1,800 um of
-release 1.0, which held ``ORDER`` = 3 with the bank unshared.
+Releases 3.0 and 4.0 used 2,857.44 um x 1,799.28 um (5,141,334.6
+um\ :sup:`2`), derived in the same way for the 119,484 cells of the first
+netlist at ``ORDER`` = 4. The clock gates of release 4.0 took the
+load-enable multiplexers of the gated groups out of the netlist, so its
+starting utilization fell to 60.42%, under the 62% +/- 1 point of the
+floorplan target. The die of release 5.0 is 2.4% smaller. Release 2.0, at
+``ORDER`` = 3, was laid out on 2,618.88 um x 1,648.08 um (4,316,124
+um\ :sup:`2`).
 
 Placement repair, the clock trees, hold repair and the ECO raise the cell
-area to 63.21% of the core when placed and 64.56% when routed, as measured
-by ``make check-utilization`` on the layout of run 35 (Taimen-HDC run
-records, run 35). Release 4.0 keeps this outline. Its clock gates took the
-load-enable multiplexers of the gated groups out of the netlist (110,875
-cells against 119,484), so its starting utilization is 60.42%, under the
-62% +/- 1 point of the floorplan target, and 61.92% placed and 63.74%
-routed (run 43).
+area to 63.31% of the core when placed and 64.61% when
+routed, as measured by ``make check-utilization`` on the layout of run
+52 (Taimen-HDC run records, run 52).
 
 13.2 Bands
 ----------
@@ -1326,14 +1333,14 @@ pins upwards, as given in the table below.
 =======  =================  ========================================================
 Band     y (um)             Contents
 =======  =================  ========================================================
-South    0 to 305           Evaluator, lane l in the 357.18 um slice above its own
+South    0 to 300           Evaluator, lane l in the 352.98 um slice above its own
                             pins, sample reset synchronizer and clock entry at the
                             centre, the rest of the capture writer in the top two
                             rows (section 13.3)
-Capture  345 to 1,035       Seven capture macros turned 90 degrees, channels between
+Capture  340 to 1,030       Seven capture macros turned 90 degrees, channels between
                             them
-North    1,075 to 1,799.28  Bins and terms macros on the north edge with pins facing
-                            south (x from 916.8 and 1,877.28), Goertzel engines,
+North    1,070 to 1,776.60  Bins and terms macros on the north edge with pins facing
+                            south (x from 905.76 and 1,854.72), Goertzel engines,
                             CORDIC, normal equations, solver, calibration control,
                             coefficient store, register file at the west end beside
                             the AXI pins
@@ -1341,59 +1348,75 @@ North    1,075 to 1,799.28  Bins and terms macros on the north edge with pins fa
 
 The band limits are derived as follows.
 
-* The lane slice is 2,857.44 / 8 = 357.18 um.
+* The lane slice is 2,823.84 / 8 = 352.98 um.
 * The capture band holds the turned macros, 685.49 um tall, in 690 um
-  (345 to 1,035). The 40 um gaps below and above it (305 to 345 and 1,035 to
-  1,075) are the macro halos.
-* The rows outside the capture band and its halos are 1,776.6 - 690 - 80 =
-  1,006.6 um tall. They hold the logic of the south and north bands and the
+  (340 to 1,030). The 40 um gaps below and above it (300 to 340 and 1,030 to
+  1,070) are the macro halos.
+* The rows outside the capture band and its halos are 1,753.92 - 690 - 80 =
+  983.92 um tall. They hold the logic of the south and north bands and the
   bins and terms macros with their 40 um halos on three sides,
   307,400 um\ :sup:`2`. The logic of each band, from the scan stage of
   section 13.1, is given in the table below.
 * Shared so that both bands are equally full, these rows are
-  (583,565.5 + 1,218,411.3) / (2,837.28 x 1,006.6 - 307,400) = 70.7% full.
-  The south band then needs 290.9 um of rows. Its top is set at 305 um, which
-  leaves 77 rows (291.06 um) at 70.7%. The north band is the rest, 712.94 um
-  of rows at 71.0% with the macros.
+  (565,882.4 + 1,174,025.5) / (2,803.68 x 983.92 - 307,400) = 71.0% full.
+  The south band then needs 284.3 um of rows. Its top is set at 300 um, which
+  leaves 76 rows (287.28 um) at 70.3%. The north band is the rest, rows from
+  1,069.74 um to 1,765.26 um (695.52 um) at 71.5% with the macros.
 * The bins and terms macros keep their release 2.0 positions scaled with the
-  die width, from x = 840 and 1,720 um to 916.8 and 1,877.28 um.
+  die width, from x = 840 and 1,720 um to 905.76 and 1,854.72 um.
 
 ================  ===========================================  =====================
 Band              Units                                        Area (um\ :sup:`2`)
 ================  ===========================================  =====================
-South             Evaluator, clock and reset, top-level cells  583,565.5
-Capture channels  Capture writer and reader, macro wrappers    40,998.2
-North             Every other unit                             1,218,411.3
+South             Evaluator, clock and reset, top-level cells  565,882.4
+Capture channels  Capture writer and reader                    30,362.1
+North             Every other unit, unit clock gates           1,174,025.5
 ================  ===========================================  =====================
 
-The capture channels use about 10% of their rows, so the two logic bands
-average 71% where the whole die is at 62%. In the placed layout of run 35
-the bands are 71.8% (south), 10.4% (capture) and 73.3% (north) full.
+In the placed layout of run 52 the bands are 71.9% (south),
+9.8% (capture) and 74.0% (north) full. Placement repair
+adds more in the north band, whose Goertzel loops are sized and buffered for
+setup, than in the south. Two rows more for the north band were tried in run
+49 and gave a longer cal tree and less cal_clk setup, so the split above is
+kept (Taimen-HDC design review, finding K1).
 
 The placer does not keep the units in their bands by itself. In the first
-layout at ``ORDER`` = 4 (run 34) it put 4,960 cells of the register file
-(1,833), the coefficient store (1,410) and the solver (1,717) in the south
-band, and 5,865 evaluator cells of lanes 5 and 6 in the north band. Placed setup slack was +0.148 ns on smp_clk
-and +0.470 ns on cal_clk, and global routing at the routing stage overflowed
-two gcell edges by one track each below channel 3_4 (x 1,570 um, y 223 to
-280 um). After the first global placement every evaluator cell above the
-south band is therefore moved into it, and every cell of the register file,
-coefficient store, solver, Goertzel bank, normal equations, CORDIC and
-calibration control below the north band is moved into that band. Each cell
-keeps its order in height, scaled to the rows of its new band. The lane
-move below and incremental placement follow. In run 35 this moved 6,376
-cells south and 5,139 north. Placed setup slack rose to +1.102 ns (smp),
-+1.200 ns (cal) and +4.059 ns (reg), global routing had no overflow and
-detailed routing left no violation.
+layout at ``ORDER`` = 4 (run 34) it put 4,960 cells of the register file,
+the coefficient store and the solver in the south band, and 5,865 evaluator
+cells of lanes 5 and 6 in the north band, and global routing overflowed below
+channel 3_4. The first global placement therefore runs with two placement
+fences over the whole core width. The south fence covers the rows below the
+capture writer's rows and holds the evaluator, the clock and reset cells and
+the top-level cells (38,811 cells). The north fence covers the north band and
+holds the register file, coefficient store, solver, Goertzel bank, normal
+equations, CORDIC, calibration control, the capture reader's cells outside
+the channels and the unit clock gates (71,255 cells). Every movable cell is
+in a fence or in a channel or writer region. The placer closes a fence to
+every cell outside it, whatever its type, and the buffers that timing-driven
+placement inserts belong to none, so this placement is not timing-driven.
+The fences are then removed, so that the buffers of repair, the trees and the
+ECO can go into either band, and timing-driven placement goes on from the
+fenced placement. In the placed layout of run 52 every evaluator cell
+lies in the rows of the south band and every cell of the north units but
+one in the rows of the north band. That one, a gate of calibration control
+that combines two flag synchronizers of the clock and reset unit, lies in
+the south band beside them.
+Releases 3.0 and 4.0 moved the cells into their bands after a timing-driven
+first placement instead (6,376 cells south and 5,139 north in run 35).
 
 Each lane is held to its pins by only 28 nets, and the placer put whole
-lanes in one another's slices, differently with each seed. After the band
-move every lane is therefore moved sideways by the distance from its median
-cell to the middle of its slice, and placement goes on from there. In the
-placed layout of run 35 the median cell of every lane lies within 40 um of
-the middle of its slice (39.3 um at lane 5, the furthest). The sample reset
-synchronizer is fixed one row above the smp root mux. Left free, it followed
-its flag inputs into the north band, away from most of its reset pins.
+lanes in one another's slices, differently with each seed. After the first
+placement every lane is therefore moved sideways by the distance from its
+median cell to the middle of its slice, and placement goes on from there. In
+run 52 the lanes moved by 1 to 29 um. The sample reset synchronizer
+is fixed one row above the smp root mux. Left free, it followed its flag
+inputs into the north band, away from most of its reset pins.
+
+The constant nets into the macros keep their tie cells through timing-driven
+placement. In run 48 that placement split the shared tie net of the terms
+macro's BIST inputs with inverters, which repair no longer took for a tie,
+and one inverter drove 762 um of wire to three pins, with 1.08 ns of slew at
+sign-off against the macro's limit of 0.595 ns.
 
 Between the two logic bands every wire climbs through a channel or an edge
 corridor. The rows at the channel mouths and in the corridors carry no cells,
@@ -1410,81 +1433,83 @@ The macros have all their signal pins on one long edge. Turned by 90 degrees
 they are 219.77 um wide, with the pin edge running the whole 685.49 um height
 and facing a channel. Macro i holds bits [32 i +: 32] of the capture word,
 that is part of lanes i and i + 1, and is placed above them. Its centre is
-at the middle of those bits counted over the die width, 2,857.44 (32 i + 16)
-/ 224 um, which gives a pitch of 408.21 um, moved by the offset given in the
+at the middle of those bits counted over the die width, 2,823.84 (32 i + 16)
+/ 224 um, which gives a pitch of 403.41 um, moved by the offset given in the
 table below to widen channel 3_4 (section 13.3.1). All macros are at
-y = 347 um. With their halos they leave 54.1 um at the west edge of the die
-and 44.1 um at the east edge.
+y = 341.96 um, 0.08 um above a 0.42 um routing track, as at y = 347 um in
+release 4.0. At y = 342 um two pins of macro 0, 0.51 um apart, left a
+Metal2 spacing fault that detailed routing did not clear (run 47). With
+their halos the macros leave 51.68 um at the west edge of the die and
+41.67 um at the east edge.
 
 =====  ========  ===========  ===========  =============
 Macro  x (um)    Offset (um)  Orientation  Pins face
 =====  ========  ===========  ===========  =============
-0      94.08     0            R90          channel 0_1
-1      492.48    -10          R90          channel 1_2
-2      890.40    -20          R90          channel 2_3
-3      1,288.80  -30          R90          channel 3_4
-4      1,757.28  +30          R270         channel 3_4
-5      2,155.20  +20          R270         channel 4_5
-6      2,553.60  +10          R270         channel 5_6
+0      91.68     0            R90          channel 0_1
+1      485.28    -10          R90          channel 1_2
+2      878.40    -20          R90          channel 2_3
+3      1,272.00  -30          R90          channel 3_4
+4      1,735.68  +30          R270         channel 3_4
+5      2,128.80  +20          R270         channel 4_5
+6      2,522.40  +10          R270         channel 5_6
 =====  ========  ===========  ===========  =============
 
 Each channel outside the halos holds only the capture write registers, the
 read registers, their two word gates and the hold delay cells of its macro.
 Each read register is placed level with its own B_DOUT pin, on the channel
 edge nearest the macro, because the macro's read access takes up to 7.0 ns
-of the 10 ns cal_clk period. At the scan stage
-these are 164 to 166 cells of about 4,860 um\ :sup:`2` in a channel 98.2 to
-98.6 um wide (about 68,000 um\ :sup:`2`), and 330 cells in channel 3_4,
-168.7 um wide, which serves macros 3 and 4. They are spread along the whole
-macro height, because write and read pins alternate along the pin edge. The
-channel logic is held in placement regions, and other logic is kept out of
-the channels.
+of the 10 ns cal_clk period. At the scan stage these are 164 to 166 cells
+of about 4,860 um\ :sup:`2` in a channel 93.35 to 93.83 um wide (about
+64,500 um\ :sup:`2`), and 330 cells in channel 3_4, 163.91 um wide, which
+serves macros 3 and 4. They are spread along the whole macro height, because
+write and read pins alternate along the pin edge. The channel logic is held
+in placement regions, and other logic is kept out of the channels.
 
 The capture writer's enable multiplexers, write address and state, which are
 not on a macro's pins, are held by a region in the top two rows of the south
-band (y 294.84 to 302.40, 583 cells of about 6,070 um\ :sup:`2` at the scan
-stage), so that its address and data climb the channels from below. The
-region takes no repair buffers, which would draw other nets along its rows.
+band (y 291.06 to 298.62), so that its address and data climb the channels
+from below. The region takes no repair buffers, which would draw other nets
+along its rows.
 
 13.3.1 Channel widths
 ~~~~~~~~~~~~~~~~~~~~~
 
 The width is set by the wiring. With every macro centred over its bits, the
-gap between two macros is 188.44 um, 392 tracks a layer on Metal2 and Metal4
-(0.48 um pitch). At the layer adjustments of placement Metal2 keeps 137 of
-them and Metal4 333, 470 in all. In the first layouts of release 2.0 the
+gap between two macros is 183.64 um. In the first layouts of release 2.0 the
 capture writer was placed freely. It went to the north band and brought the
-write buses down through the channel mouths, so that up to 315 global
-routes crossed the top of a channel and 452 that of channel 3_4, where
-global routing overflowed by 35 tracks on 29 gcell edges. With the writer in
-the south band, channel 3_4, which holds twice the cells of the others,
-still overflowed at its top by one track on 1 to 5 gcell edges, depending on
-the placement.
+write buses down through the channel mouths, so that up to 315 global routes
+crossed the top of a channel and 452 that of channel 3_4, where global
+routing overflowed by 35 tracks on 29 gcell edges. With the writer in the
+south band, channel 3_4, which holds twice the cells of the others, still
+overflowed at its top by one track on 1 to 5 gcell edges, depending on the
+placement.
 
 Macros 1 to 3 therefore move west by 10, 20 and 30 um and macros 4 to 6
 east by 30, 20 and 10 um, so that channel 3_4 gains 60 um and every other
-channel gives up 10 um, as given in the table below. The routes are
-counted on the layout of run 35, at placement and once the clock trees and
-scan chains stand. They are the Metal2 and Metal4 route guides that cross
-the gcell edge at y = 1,036.8 um, just above the capture band, in the gcell
-columns of each gap.
+channel gives up 10 um, as given in the table below. The routes are the
+Metal2 and Metal4 route guides that cross the gcell edge just above the
+capture band (y = 1,036.8 um in release 4.0 and 1,029.6 um in release 5.0)
+in the gcell columns of each gap, counted by ``runs/channel_routes.py`` on
+the layouts of runs 43 and 52.
 
-=========  =========  ===========  ==================  ==================
-Channel    Gap (um)   Tracks a     Routes at the top,  Routes at the top,
-                      layer        placement           routing
-=========  =========  ===========  ==================  ==================
-0_1        178.63     372          142 of 446          169 of 558
-1_2        178.15     371          132 of 445          130 of 556
-2_3        178.63     372          185 of 446          193 of 558
-3_4        248.71     518          266 of 621          239 of 777
-4_5        178.15     371          200 of 445          190 of 556
-5_6        178.63     372          172 of 446          168 of 558
-=========  =========  ===========  ==================  ==================
+=======  =========  ======  ===============  ===============  ===============
+Channel  Gap (um)   Tracks  Release 4.0,     Run 52,          Run 52,
+                    a       routing          placement        routing
+                    layer
+=======  =========  ======  ===============  ===============  ===============
+0_1      173.83     362     150 of 558       101 of 435       119 of 543
+1_2      173.35     361     193 of 556       176 of 433       207 of 542
+2_3      173.83     362     234 of 558       174 of 435       185 of 543
+3_4      243.91     508     261 of 777       173 of 610       191 of 762
+4_5      173.35     361     179 of 556       79 of 433        105 of 542
+5_6      173.83     362     157 of 558       88 of 435        117 of 543
+=======  =========  ======  ===============  ===============  ===============
 
 The capacity is that of Metal2 and Metal4 across the gap after the layer
 adjustments, 0.65 and 0.15 held back at placement and 0.35 and 0.15 at
-routing. The busiest channel is at 45% at placement (4_5) and 35% at
-routing (2_3).
+routing. The release 4.0 figures are counted over its own gaps, 4.8 um
+wider. The busiest channel is at 40.6% at placement and 38.2% at routing
+(1_2).
 
 13.4 Pins
 ---------
@@ -1492,20 +1517,23 @@ routing (2_3).
 The converter input, the corrected output, smp_clk, smp_clk_valid and
 cor_valid are on the south edge on Metal2, 227 pins in the neighbouring
 blocks' lane and bit order. The 28 pins of each lane are at 11.04 um pitch,
-centred in the lane's 357.18 um slice, and the three sample clock pins sit at
-the centre of the edge (x 1,417.92 to 1,440.0 um), so the mean pitch is
-12.6 um. Every other port, 149 in all, is on the west edge on Metal3 at
-4.2 um pitch, in the groups given in the table below. The exact order is
-given in the Taimen-HDC interface document.
+centred in the lane's 352.98 um slice, with 54.90 um between lane groups,
+and the three sample clock pins sit at the centre of the edge (x 1,401.12 to
+1,423.20 um), so the mean pitch is 12.44 um. Every other port, 149 in all,
+is on the west edge on Metal3 at 4.2 um pitch, in the groups given in the
+table below. The exact order is given in the Taimen-HDC interface document.
 
 ========================================================  ====  ====================
 Group, north to south                                     Pins  y (um)
 ========================================================  ====  ====================
-Register interface, from reg_clk                          109   1,755.18 to 1,301.58
+Register interface, from reg_clk                          109   1,732.50 to 1,278.90
 cal_stop_req, cal_rst_n, cal_clk, scan_clk, cal_stop_ack  5     798.84 to 782.04
 scan_mode, scan_en, scan_in, scan_out                     34    567.84 to 429.24
 smp_rst_n                                                 1     239.82
 ========================================================  ====  ====================
+
+The register group starts 44.10 um below the die top, beside the register
+file at the west end of the north band.
 
 13.5 Power grid and routing layers
 ----------------------------------
@@ -1513,15 +1541,18 @@ smp_rst_n                                                 1     239.82
 Signals route on Metal1 to Metal5. The block has one supply pair, VDD and
 VSS, and its grid is built as given in the table below. The TopMetal2 straps
 run the full die width and are the block's supply pins, with VDD and VSS
-alternating every 37.8 um.
+alternating every 37.8 um. The first strap of each direction is centred
+22.14 um (TopMetal1) and 7.56 um (TopMetal2) from the core edge, so that the
+74 vertical and 47 horizontal straps lie symmetrically in the core.
 
 =========  ==============================================  ==========  ==========
 Layer      Use                                             Width (um)  Pitch (um)
 =========  ==============================================  ==========  ==========
 Metal1     Rails along the rows                            0.44        row
 TopMetal1  Vertical straps over the core, the first        2.2         75.6
-           13.6 um from the core edge
-TopMetal2  Horizontal straps to the die edge               2.2         75.6
+           22.14 um from the core edge
+TopMetal2  Horizontal straps to the die edge, the first    2.2         75.6
+           7.56 um from the core edge
 TopMetal1  Straps over the capture macros                  2.2         20.0
 Metal5     Stripes across the bins and terms macros        2.2         20.0
 =========  ==============================================  ==========  ==========
@@ -1532,8 +1563,8 @@ stacked vias. The upright bins and terms macros have vertical Metal4
 pins, which the Metal5 stripes cross and join to the TopMetal1 straps.
 
 The static IR-drop limit is 3% of the supply per rail, and it is shared
-between the block and the chip. On the routed layout at ``ORDER`` = 4 the
-sign-off IR check of run 44 gives 0.140% on VDD and 0.126% on VSS, with the
-power of the workload run at the typical corner (72.99 mW) and every
-TopMetal2 pin shape held at the supply. The share left for the chip is given
-in the Taimen-HDC integration notes, section 3.3.
+between the block and the chip. On the routed layout of release 5.0 the
+sign-off IR check of run 53 gives 0.135% on VDD and 0.118% on
+VSS, with the power of the workload run at the typical corner (71.94 mW)
+and every TopMetal2 pin shape held at the supply. The share left for the
+chip is given in the Taimen-HDC integration notes, section 3.3.

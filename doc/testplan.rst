@@ -1148,6 +1148,28 @@ them). Mutant 5's change is the first_im load condition that was proved
 equivalent within the bound at release 3.0. The sign-off runs of the
 release are given in the Taimen-HDC run records, runs 44 to 46.
 
+6.5 Release 5.0 mutants
+-----------------------
+
+Release 5.0 keeps the RTL of release 4.0, and the internal top gained the
+timed aborts of section 1.3. The check drew the same 30 and 20 mutants, and
+the results are those of section 6.4, as given in the table below for the
+recorded sign-off run of the release layout (Taimen-HDC run records, run
+53). That run had all its checks in parallel at 8 jobs on the machine's 15
+cores, so the time is that of the mutants check among them. The proof times
+are those that each proof's log reports.
+
+=========  ===  =====  ========  ========  ==============  ==============  ===================
+Commit     -j   Time   All       Control   All, main       Control, main   Proved equivalent
+                (s)                        bench alone     bench alone     (proof time, s)
+=========  ===  =====  ========  ========  ==============  ==============  ===================
+6d1c19f    8    1,538  28 of 30  17 of 20  25 of 30        17 of 20        16 (3.1), 103 (0.03)
+=========  ===  =====  ========  ========  ==============  ==============  ===================
+
+The survivors are 5 and 22, and 96, 97 and 104 in control, as in section
+6.4. The proofs of mutants 5 and 22 again reached their bound without a
+verdict (the last lines of their logs read 16.4 s and 5.6 s).
+
 7 Unknown start of the netlist
 ==============================
 

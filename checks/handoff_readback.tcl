@@ -94,9 +94,12 @@ proc check_library {} {
   if {![$master isBlock]} {
     fail lef "$top is of class [$master getType], not BLOCK"
   }
-  set size [list [expr {[$master getWidth] / double($units)}] [expr {[$master getHeight] / double($units)}]]
-  if {$size ne [list $die_width $die_height]} {
-    fail lef "$top is [join $size { by }] um, the die [join [list $die_width $die_height] { by }]"
+  # In database units, since the settings may write a trailing zero
+  set size [list [$master getWidth] [$master getHeight]]
+  set die [lmap value [list $die_width $die_height] {expr {round($value * $units)}}]
+  if {$size ne $die} {
+    set size_um [lmap value $size {expr {$value / double($units)}}]
+    fail lef "$top is [join $size_um { by }] um, the die [join [list $die_width $die_height] { by }]"
   }
 
   set lef_pins [dict create]

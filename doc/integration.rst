@@ -14,35 +14,34 @@ is on the west edge. The block is timed in two modes, ``func`` and
 ``shift``. Its ports and registers are given in the Taimen-HDC interface
 document and its behaviour in the Taimen-HDC specification.
 
-These notes describe release 4.0. It is built at ``ORDER`` = 4 on the
-outline of release 3.0 (commit ``f2e516e``), 2,857.44 um x 1,799.28 um, and
-keeps its bands, macro positions, pins, supply straps, ports, modes, clocks
-and port budgets. The function at every port is that of release 3.0.
-Release 4.0 adds clock gates at the register groups that hold their value in
-most cycles, 52 group gates beside the five unit gates of release 3.0
-(Taimen-HDC specification, section 9.4). The layout was built again around
-them. Each capture read register is placed level with its macro pin, the
-reset nets are rebuilt with the cal reset synchronizer at the centre of its
-reset pins, and the reg tree no longer starts with a delay cell.
+These notes describe release 5.0. It has the RTL, the synthesized netlist,
+the ports, the register map, the modes, the clocks and the port budgets of
+release 4.0 (commit ``27b3bdf``), and the function at every port is that of
+release 4.0. The block is laid out again on an outline derived from the
+gated netlist, 2,823.84 um x 1,776.60 um against the 2,857.44 um x
+1,799.28 um that release 4.0 kept from release 3.0, and the floorplan is
+redesigned for that die (Taimen-HDC specification, section 13). The bands,
+the capture macro row, the bins and terms macros and the register pins
+follow the new die, and the supply straps lie symmetrically in the core.
 
-For the chip the outline, the pins, the supply straps and the ports are
-unchanged. The power is lower, and the clock trees, the scan chains and the
-timing of the hand-off views have changed, so the views of release 3.0 must
-be replaced by those of release 4.0.
+For the chip the outline, the pin positions and the supply straps change,
+while the ports, their edges, layers and order do not. The chip floorplan
+must therefore change, and every view of release 4.0 must be replaced by
+the views of release 5.0.
 
 1.1 What software and the chip see
 ----------------------------------
 
 Each lane has ``ORDER`` - 1 coefficients, c\ :sub:`2` to c\ :sub:`ORDER`, so
 a set holds 8 x 3 = 24 coefficients. Software sees no difference between
-releases 3.0 and 4.0. The register map is unchanged and REVISION stays 0x01,
+releases 4.0 and 5.0. The register map is unchanged and REVISION stays 0x01,
 so the ID register reads the same value in both releases and software cannot
 tell them apart. The items that software and the ports see are given in the
 table below, after the Taimen-HDC interface document, sections 6.1, 6.2
-and 8, with the bench figures of runs 44 and 36.
+and 8, with the bench figures of runs 53 and 44.
 
 =============================  ==============================  ==============================
-Item                           Release 4.0                     Release 3.0
+Item                           Release 5.0                     Release 4.0
 =============================  ==============================  ==============================
 ID register (0x000)            0x48440104, ORDER field 4       0x48440104, ORDER field 4
 Coefficients a lane            3, c\ :sub:`2` to c\ :sub:`4`   3, c\ :sub:`2` to c\ :sub:`4`
@@ -51,7 +50,7 @@ COEF_SHADOW[l][k]              0x100 + 32 l + 0x0, 0x4, 0x8    0x100 + 32 l + 0x
 COEF_ACTIVE[l][k]              0x200 + 32 l + 0x0, 0x4, 0x8    0x200 + 32 l + 0x0, 0x4, 0x8
 Unmapped in each lane's slot   0xC to 0x1C                     0xC to 0x1C
 Input edge E to cor_data       after edge E + 7                after edge E + 7
-Latency on the bench           8 sample cycles (run 44)        8 sample cycles (run 36)
+Latency on the bench           8 sample cycles (run 53)        8 sample cycles (run 44)
 Calibration iteration          9,880 calibration cycles        9,880 calibration cycles
 Clock-stop run                 43,134 sample cycles            43,134 sample cycles
 Longest reapply                21 sample cycles                21 sample cycles
@@ -68,92 +67,109 @@ sampling cor_data, is within the limit of 2 ``ORDER`` + 2.
 1.2 Source of the figures
 -------------------------
 
-The figures of release 4.0 come from two runs (Taimen-HDC run records, runs
-43 and 44). Run 43, ``make gds`` at 8 threads in ``build/flow/main``, gives
-the layout and the hand-off views, and every own check was run on its
-layout. Run 44, the sign-off command with ``--record`` on that layout, gives
-the sign-off figures: slack, clock arrival, power, IR drop, bench, coverage
-and mutants. From a clean checkout of the release commit, ``make signoff``
-(run 45) and the release run of the sign-off command (run 46) rebuilt the
-layout of run 43 and signed it off with the figures of run 44. The release
-3.0 figures given for comparison come from runs 35 and 36, the layout and
-the recorded sign-off of release 3.0. The state of the release is given in
-section 10.
+The figures of release 5.0 come from two runs (Taimen-HDC run records, runs
+52 and 53). Run 52, ``make eco gds`` at 8 threads in ``build/flow/main``,
+gives the layout, and the own checks of section 10 were run on it. The
+hand-off views, their read-back, the phase tolerance and the scan shift
+check were made afterwards from the layout of run 52, which was not rebuilt,
+with ``make handoff-views``, ``make handoff-readback``, ``make
+phase-tolerance`` and ``make scan-shift`` at 4 threads. Run 53, the sign-off
+command with ``--record`` on the layout of run 52, gives the sign-off
+figures: slack, clock arrival, power, IR drop, bench, coverage and mutants.
+Runs 54 and 55, ``make signoff`` and the release run of the sign-off command
+from a clean checkout of the release commit, are given in section 10. The
+release 4.0 figures given for comparison come from runs 43 and 44, the
+layout and the recorded sign-off of release 4.0.
 
 
 2 Outline and pins
 ==================
 
-2.1 Changes against release 3.0
+2.1 Changes against release 4.0
 -------------------------------
 
-The chip floorplan needs no change for release 4.0. The die area, the rows
-and every pin of the DEF of run 43 were compared with those of run 37,
-which rebuilt the layout of run 35 byte for byte, and all are equal. The
-hand-off LEF of run 43 has the class, size and symmetry of release 3.0, and
-its pins have the same names, directions, layers and shapes. Only their
-antenna figures differ, because they follow the wiring inside the block, so
-the chip's antenna check must read the LEF of release 4.0. The outline and
-pins of both releases are given in the table below. Pin positions are the
-centres of the pin shapes.
+The chip floorplan must change for release 5.0. The die is 33.60 um narrower
+and 22.68 um lower than that of release 4.0, and the pins and the supply
+straps have moved with it. The pins keep their names, directions, edges,
+layers and shapes, and their order along each edge (Taimen-HDC interface
+document, section 3). The south lane groups are centred in slices of
+352.98 um, an eighth of the new width, so they lie between 2.40 um (lane 0)
+and 31.20 um (lane 7) further west, and the sample clock pins move 16.80 um
+west. On the west edge the register interface moves 22.68 um south with the
+north edge, and the other three groups keep their y positions. The west and
+east edges carry as many TopMetal2 strap ends as before, but every strap
+lies 6.04 um lower (section 3.1).
 
-==================================  ================================  ================================
-Item                                Release 4.0 (run 43)              Release 3.0 (run 35)
-==================================  ================================  ================================
-Die                                 2,857.44 um x 1,799.28 um         2,857.44 um x 1,799.28 um
-Core, x                             10.08 um to 2,847.36 um           10.08 um to 2,847.36 um
-Core, y                             11.34 um to 1,787.94 um           11.34 um to 1,787.94 um
-LEF class and SIZE                  BLOCK, 2857.44 BY 1799.28         BLOCK, 2857.44 BY 1799.28
-LEF pins                            378 (376 signal, VDD, VSS)        378 (376 signal, VDD, VSS)
-South, lane 0, x                    29.76 um to 327.84 um             29.76 um to 327.84 um
-South, lane 1, x                    386.88 um to 684.96 um            386.88 um to 684.96 um
-South, lane 2, x                    744.0 um to 1,042.08 um           744.0 um to 1,042.08 um
-South, lane 3, x                    1,101.12 um to 1,399.2 um         1,101.12 um to 1,399.2 um
-South, smp_clk to cor_valid, x      1,417.92 um to 1,440.0 um         1,417.92 um to 1,440.0 um
-South, lane 4, x                    1,458.24 um to 1,756.32 um        1,458.24 um to 1,756.32 um
-South, lane 5, x                    1,815.36 um to 2,113.44 um        1,815.36 um to 2,113.44 um
-South, lane 6, x                    2,172.48 um to 2,470.56 um        2,172.48 um to 2,470.56 um
-South, lane 7, x                    2,529.6 um to 2,827.68 um         2,529.6 um to 2,827.68 um
-West, register interface, y         1,755.18 um to 1,301.58 um        1,755.18 um to 1,301.58 um
-West, cal_stop_req to               798.84 um to 782.04 um            798.84 um to 782.04 um
-cal_stop_ack, y
-West, scan pins, y                  567.84 um to 429.24 um            567.84 um to 429.24 um
-West, smp_rst_n, y                  239.82 um                         239.82 um
-Supply straps on each of the west   VDD 23, VSS 24                    VDD 23, VSS 24
-and east edges
-Pin order along each edge           Taimen-HDC interface document,    Taimen-HDC interface document,
-                                    section 3                         section 3
-Pin layers                          Metal2 south, Metal3 west,        Metal2 south, Metal3 west,
-                                    TopMetal2 supply                  TopMetal2 supply
-Signal pin shape                    0.2 um x 0.72 um on the die edge  0.2 um x 0.72 um on the die edge
-Antenna figures of the LEF pins     From the wiring of run 43         From the wiring of run 35
-==================================  ================================  ================================
+The hand-off LEF of release 5.0 has the class and symmetry of release 4.0,
+and its pins have the names, directions and layers of release 4.0. Their
+antenna figures follow the new wiring, so the chip's antenna check must read
+the LEF of release 5.0. The outline and pins of both releases are given in
+the table below, those of release 5.0 from the DEF of run 52 and the
+hand-off LEF made from it. Pin positions are the centres of the pin shapes.
+
+======================================  ================================  ================================
+Item                                    Release 5.0 (run 52)              Release 4.0 (run 43)
+======================================  ================================  ================================
+Die                                     2,823.84 um x 1,776.60 um         2,857.44 um x 1,799.28 um
+Core, x                                 10.08 um to 2,813.76 um           10.08 um to 2,847.36 um
+Core, y                                 11.34 um to 1,765.26 um           11.34 um to 1,787.94 um
+LEF class and SIZE                      BLOCK, 2823.84 BY 1776.6          BLOCK, 2857.44 BY 1799.28
+LEF pins                                378 (376 signal, VDD, VSS)        378 (376 signal, VDD, VSS)
+South, lane 0, x                        27.36 um to 325.44 um             29.76 um to 327.84 um
+South, lane 1, x                        380.64 um to 678.72 um            386.88 um to 684.96 um
+South, lane 2, x                        733.44 um to 1,031.52 um          744.0 um to 1,042.08 um
+South, lane 3, x                        1,086.24 um to 1,384.32 um        1,101.12 um to 1,399.2 um
+South, smp_clk to cor_valid, x          1,401.12 um to 1,423.20 um        1,417.92 um to 1,440.0 um
+South, lane 4, x                        1,439.52 um to 1,737.60 um        1,458.24 um to 1,756.32 um
+South, lane 5, x                        1,792.32 um to 2,090.40 um        1,815.36 um to 2,113.44 um
+South, lane 6, x                        2,145.12 um to 2,443.20 um        2,172.48 um to 2,470.56 um
+South, lane 7, x                        2,498.40 um to 2,796.48 um        2,529.6 um to 2,827.68 um
+West, register interface, y             1,732.50 um to 1,278.90 um        1,755.18 um to 1,301.58 um
+West, cal_stop_req to cal_stop_ack, y   798.84 um to 782.04 um            798.84 um to 782.04 um
+West, scan pins, y                      567.84 um to 429.24 um            567.84 um to 429.24 um
+West, smp_rst_n, y                      239.82 um                         239.82 um
+Strap ends on each of west and east     VDD 23, VSS 24                    VDD 23, VSS 24
+Lowest strap, y                         VSS, 17.80 um to 20.00 um         VSS, 23.84 um to 26.04 um
+Highest strap, y                        VSS, 1,756.60 um to 1,758.80 um   VSS, 1,762.64 um to 1,764.84 um
+Pin order along each edge               Taimen-HDC interface document,    Taimen-HDC interface document,
+                                        section 3                         section 3
+Pin layers                              Metal2 south, Metal3 west,        Metal2 south, Metal3 west,
+                                        TopMetal2 supply                  TopMetal2 supply
+Signal pin shape                        0.2 um x 0.72 um on the die edge  0.2 um x 0.72 um on the die edge
+Antenna figures of the LEF pins         From the wiring of run 52         From the wiring of run 43
+======================================  ================================  ================================
 
 The pitch within each group is 11.04 um on the south edge and 4.2 um on the
 west edge. Each lane group is centred, to within 0.21 um, in its lane's
-357.18 um slice, and every south pin centre lies on the 0.48 um track grid.
-The sample clock group lies 18.72 um east of the last pin of lane 3 and
-18.24 um west of the first pin of lane 4 (Taimen-HDC specification,
-section 13.4).
+352.98 um slice, every south pin centre lies on the 0.48 um track grid and
+every west pin centre on the 0.42 um grid. The sample clock group lies
+16.80 um east of the last pin of lane 3 and 16.32 um west of the first pin
+of lane 4, against 18.72 um and 18.24 um in release 4.0 (Taimen-HDC
+specification, section 13.4).
 
 2.2 Outline
 -----------
 
-The outline of run 43, from its layout, is given in the table below. The
-core is 5,911 sites of 0.48 um by 470 rows of 3.78 um, and its margins are
+The outline of run 52, from its layout, is given in the table below. The
+core is 5,841 sites of 0.48 um by 464 rows of 3.78 um, and its margins are
 whole sites and rows, 10.08 um at the west and east edges and 11.34 um at
-the south and north edges. The abstract row is that of the hand-off LEF of
-run 43.
+the south and north edges, as in release 4.0. The abstract row is that of
+the hand-off LEF made from the layout of run 52.
 
 ===========  ======================================================
 Item         Value
 ===========  ======================================================
-Die          2,857.44 um x 1,799.28 um (5,141,334.6 um\ :sup:`2`),
+Die          2,823.84 um x 1,776.60 um (5,016,834.1 um\ :sup:`2`),
              origin at the south-west corner
-Core         x 10.08 um to 2,847.36 um, y 11.34 um to 1,787.94 um
-             (2,837.28 um x 1,776.6 um)
+Core         x 10.08 um to 2,813.76 um, y 11.34 um to 1,765.26 um
+             (2,803.68 um x 1,753.92 um)
 Abstract     LEF class BLOCK, no symmetry declared
 ===========  ======================================================
+
+The die area is 2.4% below the 5,141,334.6 um\ :sup:`2` of release 4.0. On
+this outline the starting utilization is 61.94%, within the 62% +/- 1 point
+of the floorplan target, where release 4.0 had 60.42% (``make
+check-utilization``, run 52).
 
 The block is placed in R0, with its south edge facing the converter and the
 down-converter. The south pins follow those blocks' lane and bit order from
@@ -162,7 +178,7 @@ west to east, so a mirrored placement would reverse it.
 2.3 Pin sides
 -------------
 
-The signal pins of run 43 lie on two edges, as given in the table below.
+The signal pins of run 52 lie on two edges, as given in the table below.
 The order along each edge is given in the Taimen-HDC interface document,
 section 3, and the positions in section 2.1. Every signal pin is a
 0.2 um x 0.72 um shape on the die edge.
@@ -171,7 +187,7 @@ section 3, and the positions in section 2.1. Every signal pin is a
 Edge   Layer   Pins  Arrangement
 =====  ======  ====  ===========================================================
 South  Metal2  227   Eight lane groups of 28 pins at 11.04 um pitch, each
-                     centred in its lane's 357.18 um slice, and smp_clk,
+                     centred in its lane's 352.98 um slice, and smp_clk,
                      smp_clk_valid and cor_valid at the centre of the edge
 West   Metal3  149   Four groups, each at 4.2 um pitch, north to south: the
                      register interface (109 pins) at the north end,
@@ -185,7 +201,7 @@ East                 No signal pins, only the supply strap ends
 2.4 Keep-outs
 -------------
 
-What the layout of run 43 leaves at each edge is given in the table below.
+What the layout of run 52 leaves at each edge is given in the table below.
 The margins hold no cells.
 
 =====  ========  ===========================================================
@@ -214,28 +230,34 @@ none is assumed.
 --------------------------
 
 The block has one supply pair, VDD and VSS. Its supply pins in the hand-off
-LEF of run 43 are given in the table below. Each strap runs the full die
-width and is a pin at both ends, and the VDD and VSS straps alternate every
-37.8 um. The LEF holds 69 VDD and 72 VSS shapes, three to each strap.
+LEF made from the layout of run 52 are given in the table below. Each strap
+runs the full die width and is a pin at both ends, and the VDD and VSS
+straps alternate every 37.8 um. The LEF holds 69 VDD and 72 VSS shapes,
+three to each strap. There are as many straps as in release 4.0, and each
+lies 6.04 um lower, so the chip's straps must be moved to meet them.
 
 ====  =========  ======  ======================  ======================  ======  =======
 Net   Layer      Straps  Lowest strap, y (um)    Highest strap, y (um)   Width   Pitch
 ====  =========  ======  ======================  ======================  ======  =======
-VDD   TopMetal2  23      61.64 to 63.84          1,724.84 to 1,727.04    2.2 um  75.6 um
-VSS   TopMetal2  24      23.84 to 26.04          1,762.64 to 1,764.84    2.2 um  75.6 um
+VDD   TopMetal2  23      55.60 to 57.80          1,718.80 to 1,721.00    2.2 um  75.6 um
+VSS   TopMetal2  24      17.80 to 20.00          1,756.60 to 1,758.80    2.2 um  75.6 um
 ====  =========  ======  ======================  ======================  ======  =======
 
 The grid inside the block, as the flow settings build it, is given in the
-table below. It is unchanged from release 3.0.
+table below. Widths and pitches are those of release 4.0, but the straps now
+lie symmetrically in the core, where release 4.0 placed the first of each
+layer 13.6 um from the core edge. In the DEF of run 52 the outermost of the
+74 TopMetal1 straps have their centres 22.14 um inside the west and east
+core edges, and the outermost of the 47 TopMetal2 straps 7.56 um inside the
+south and north core edges.
 
 =========  ==============================================  ==========  ==========
 Layer      Use                                             Width (um)  Pitch (um)
 =========  ==============================================  ==========  ==========
 Metal1     Rails along the rows                            0.44        row
-TopMetal1  Vertical straps over the core, the first        2.2         75.6
-           13.6 um from the core edge
+TopMetal1  Vertical straps over the core, 74               2.2         75.6
 TopMetal2  Horizontal straps to the die edge, the supply   2.2         75.6
-           pins
+           pins, 47
 TopMetal1  Straps over the seven capture macros, down to   2.2         20.0
            their Metal4 pins by stacked vias
 Metal5     Stripes across the bins and terms macros,       2.2         20.0
@@ -258,34 +280,34 @@ included, and feeding both ends comes closest to that condition.
 The specification's static IR-drop limit is 3% per rail, 36 mV of the 1.2 V
 supply. In a hierarchy the drops of the levels add, so this limit is shared
 between the block and the chip. The block's figures come from the power and
-IR checks of run 44, which take their activity from the workload run of the
-testbench. The power was 72.99 mW on that run at the typical corner, 22%
-below the 93.62 mW of release 3.0 (run 36) and within the sign-off goal of
+IR checks of run 53, which take their activity from the workload run of the
+testbench. The power was 71.94 mW on that run at the typical corner, 1.4%
+below the 72.99 mW of release 4.0 (run 44) and within the sign-off goal of
 80 mW. The power of each kind of cell, as the power check reports it, is
 given in the table below.
 
 =====================  ====================  ====================
-Cells                  Release 4.0 (run 44)  Release 3.0 (run 36)
+Cells                  Release 5.0 (run 53)  Release 4.0 (run 44)
 =====================  ====================  ====================
-Clock network          11.72 mW              17.27 mW
-Sequential             37.13 mW              52.62 mW
-Combinational          23.53 mW              23.12 mW
+Clock network          11.61 mW              11.72 mW
+Sequential             37.05 mW              37.13 mW
+Combinational          22.68 mW              23.53 mW
 Macros                 0.61 mW               0.61 mW
-Total                  72.99 mW              93.62 mW
+Total                  71.94 mW              72.99 mW
 =====================  ====================  ====================
 
-The drop was computed at the power of run 44 with every TopMetal2 pin shape
+The drop was computed at the power of run 53 with every TopMetal2 pin shape
 held at the supply, 69 for VDD and 72 for VSS. The block's own static drop
 and the share that remains for the chip are given in the table below. The
-chip's share is rounded down. The block's drop is close to that of release
-3.0 (0.134% on VDD and 0.127% on VSS in run 36), and the chip's share is
-the same.
+chip's share is rounded down. The block's drop is below that of release 4.0
+(0.140% on VDD and 0.126% on VSS in run 44), so the chip's share is the same
+on VDD and 0.01 point larger on VSS.
 
 ====  =======================  ============  ======================
-Net   Block, run 44            Limit         Left for the chip
+Net   Block, run 53            Limit         Left for the chip
 ====  =======================  ============  ======================
-VDD   0.140% (1.67 mV)         3% (36 mV)    2.86% (34.3 mV)
-VSS   0.126% (1.51 mV)         3% (36 mV)    2.87% (34.4 mV)
+VDD   0.135% (1.61 mV)         3% (36 mV)    2.86% (34.3 mV)
+VSS   0.118% (1.41 mV)         3% (36 mV)    2.88% (34.5 mV)
 ====  =======================  ============  ======================
 
 The chip's share covers its own grid up to the strap ends and the drop
@@ -321,7 +343,7 @@ scan_clk  40.0 ns  W     Shift mode only                                        
 -------------------
 
 The insertion delay of each tree, counted from its clock pin, is given in
-the table below for run 43, from the clock-tree check (``make
+the table below for run 52, from the clock-tree check (``make
 check-clock-tree``). The arrivals are late arrivals of the rising edge on
 extracted wires, with the 5% derates. The sinks are all clock pins of the
 tree, with the macro clock pins among them in parentheses. The limits are
@@ -331,37 +353,38 @@ others. The check does not run at the typical corner.
 ========  ======  ======  ============  =============  ===========  =========
 Clock     Mode    Corner  Sinks         Earliest (ns)  Latest (ns)  Skew (ns)
 ========  ======  ======  ============  =============  ===========  =========
-smp_clk   func    slow    3,792 (7)     1.272          1.640        0.367
-smp_clk   func    fast    3,792 (7)     0.555          0.707        0.152
-cal_clk   func    slow    8,696 (9)     2.170          2.454        0.284
-cal_clk   func    fast    8,696 (9)     0.944          1.063        0.119
-reg_clk   func    slow    1,010         1.594          1.686        0.092
-reg_clk   func    fast    1,010         0.710          0.741        0.031
-scan_clk  shift   slow    13,498 (16)   2.117          2.567        0.449
-scan_clk  shift   fast    13,498 (16)   0.940          1.128        0.188
+smp_clk   func    slow    3,792 (7)     1.306          1.560        0.255
+smp_clk   func    fast    3,792 (7)     0.569          0.667        0.098
+cal_clk   func    slow    8,696 (9)     2.017          2.308        0.291
+cal_clk   func    fast    8,696 (9)     0.876          1.005        0.130
+reg_clk   func    slow    1,010         1.597          1.668        0.072
+reg_clk   func    fast    1,010         0.686          0.718        0.032
+scan_clk  shift   slow    13,498 (16)   2.096          2.406        0.310
+scan_clk  shift   fast    13,498 (16)   0.910          1.052        0.141
 ========  ======  ======  ============  =============  ===========  =========
 
 Every tree meets both limits at both corners. The sinks are those of
-release 3.0, but every tree is longer at slow than in run 35, where smp_clk
-ended at 1.468 ns, cal_clk at 2.190 ns, reg_clk at 1.638 ns and scan_clk at
-2.318 ns. The longest, scan_clk at 2.567 ns, keeps 0.13 ns of the insertion
-limit against 0.38 ns in release 3.0. The skew of smp_clk, 0.367 ns against
-0.261 ns, comes closest to its limit.
+release 4.0, and every tree is shorter at slow than in run 43, where smp_clk
+ended at 1.640 ns, cal_clk at 2.454 ns, reg_clk at 1.686 ns and scan_clk at
+2.567 ns. The longest, scan_clk at 2.406 ns, keeps 0.29 ns of the insertion
+limit against 0.13 ns in release 4.0. The skew of smp_clk falls from
+0.367 ns to 0.255 ns and that of scan_clk from 0.449 ns to 0.310 ns. The
+skew of cal_clk is larger than in release 4.0, 0.291 ns against 0.284 ns at
+slow and 0.130 ns against 0.119 ns at fast, and so is that of reg_clk at
+fast, 0.032 ns against 0.031 ns. The skew of smp_clk, at half its limit,
+still comes closest.
 
 Each root mux is placed beside the pin of its functional clock. scan_clk
 enters beside cal_clk and drives the cal root mux directly, and a buffered
 feed from its pin reaches the reg and smp root muxes and is balanced to
-their trees on the routed layout, in run 43 by one sg13g2_dlygate4sd2_1
-before the reg root mux. The reg tree no longer starts with the
-sg13g2_dlygate4sd2_1 of release 3.0. With 864 of its 1,010 registers behind
-the shadow and store gates, that cell made the reg tree end after the cal
-tree, and the scan_clk feed balanced to it reached 2.81 ns against the
-2.7 ns limit (run 40). Without it the reg tree ends 0.77 ns before the cal
-tree at slow, against 0.55 ns in release 3.0, and the timing of the paths
+their trees on the routed layout, in run 52 by one sg13g2_buf_8 before the
+reg root mux. As in release 4.0 the reg tree starts with no delay cell
+(Taimen-HDC specification, section 9.1). It ends 0.64 ns before the cal
+tree at slow, against 0.77 ns in release 4.0, and the timing of the paths
 between the two clocks includes that offset (section 4.3).
 
 The mean clock arrival at the registers, from which the port budgets of
-section 5 count, is given in the table below for run 44 at all three
+section 5 count, is given in the table below for run 53 at all three
 corners, as the sign-off clocks check reports it. It is computed apart from
 the table above, which takes the late arrival, so the two do not compare
 exactly.
@@ -369,26 +392,26 @@ exactly.
 ========  ======  ===============  =============  ===============
 Clock     Mode    Slow (ns)        Typical (ns)   Fast (ns)
 ========  ======  ===============  =============  ===============
-smp_clk   func    1.546            0.975          0.654
-cal_clk   func    2.357            1.490          0.990
-reg_clk   func    1.661            1.058          0.714
-scan_clk  shift   2.423            1.533          1.029
+smp_clk   func    1.475            0.934          0.631
+cal_clk   func    2.210            1.403          0.941
+reg_clk   func    1.611            1.013          0.674
+scan_clk  shift   2.289            1.451          0.981
 ========  ======  ===============  =============  ===============
 
-Every mean arrival is later than in release 3.0 (run 36) at every corner,
-at slow by 0.12 ns on smp_clk, 0.26 ns on cal_clk, 0.06 ns on reg_clk and
-0.22 ns on scan_clk. The largest difference between the clock arrival at a
-port register and that mean, from the same check of run 44, is given in the
-table below in ns. No port register exceeds its limit. smp_clk and reg_clk
-have as many port registers as in release 3.0, and scan_clk has 793
-against 791.
+Every mean arrival is earlier than in release 4.0 (run 44) at every corner,
+at slow by 0.07 ns on smp_clk, 0.15 ns on cal_clk, 0.05 ns on reg_clk and
+0.13 ns on scan_clk. The largest difference between the clock arrival at a
+port register and that mean, from the same check of run 53, is given in the
+table below in ns. No port register exceeds its limit, and every difference
+is smaller than in release 4.0. smp_clk and reg_clk have as many port
+registers as in release 4.0, and scan_clk has 791 against 793.
 
 ========  ======  ==============  =====  =======  =====  =====
 Clock     Mode    Port registers  Slow   Typical  Fast   Limit
 ========  ======  ==============  =====  =======  =====  =====
-smp_clk   func    225             0.093  0.052    0.028  0.5
-reg_clk   func    534             0.062  0.041    0.028  0.6
-scan_clk  shift   793             0.131  0.076    0.070  1.2
+smp_clk   func    225             0.056  0.030    0.016  0.5
+reg_clk   func    534             0.026  0.023    0.022  0.6
+scan_clk  shift   791             0.056  0.041    0.040  1.2
 ========  ======  ==============  =====  =======  =====  =====
 
 4.3 Phase of reg_clk against cal_clk
@@ -420,23 +443,26 @@ smallest slack that the offset takes away. Each limit was confirmed by
 timing the layout with the offset applied as a source latency of reg_clk,
 5 ps inside it (every path met) and 5 ps beyond it (a path failed). Port
 paths are left out, because the AXI budgets count from reg_clk and move with
-it. The limits of run 43 are given in the table below.
+it. The limits on the layout of run 52 are given in the table below.
 
 ======  ==========  ===========  ===============================================
 Corner  reg_clk     reg_clk      Binding check
         late (ns)   early (ns)
 ======  ==========  ===========  ===============================================
-slow    1.453       0.559        hold, cal_clk to reg_clk (late) and reg_clk to
+slow    1.097       0.587        hold, cal_clk to reg_clk (late) and reg_clk to
                                  cal_clk (early)
-fast    0.525       0.226        hold, as at slow
+fast    0.412       0.184        hold, as at slow
 ======  ==========  ===========  ===============================================
 
-reg_clk may therefore reach its pin up to 0.52 ns after cal_clk or up to
-0.22 ns before it, against 0.43 ns and 0.16 ns in release 3.0 (run 35). At
-the fast corner the binding paths are u_solver.staging[1] to
-u_coef_store.store[1] (late) and u_regs.tone_bin[8] to
-u_cal_ctrl.tone_bin[8] (early). The check reads the PDK's Liberty, while
-sign-off reads the platform's copy and its own extraction. On release 4.0
+reg_clk may therefore reach its pin up to 0.41 ns after cal_clk or up to
+0.18 ns before it. This is less than in release 4.0 on both sides, where
+the limits were 0.52 ns and 0.22 ns (run 43), so the chip must align the two
+clocks more closely. At the fast corner the binding paths are
+u_cal_ctrl.cal_abort_event to u_regs.u_cal_abort_sync.meta (late) and
+u_coef_store.store[279] to u_solver.staging[279] (early). The first ends in
+a synchronizer, but because the two clocks are timed as synchronous, its
+hold check binds all the same. The check reads the PDK's Liberty, while
+sign-off reads the platform's copy and its own extraction. On release 5.0
 the limits were not timed again with sign-off's views.
 
 
@@ -537,7 +563,7 @@ interface document, section 4).
 5.3 Timing results
 ------------------
 
-The worst slack of run 44 in each mode and corner, from the slack reports
+The worst slack of run 53 in each mode and corner, from the slack reports
 of the sign-off on its own extraction with 5% derates, is given in the
 table below in ns. Output setup and hold are the paths to the output pins.
 In shift the resets are held inactive, and no recovery or removal path is
@@ -546,23 +572,34 @@ timed.
 ======  ===============  ========  =======  ============  ===========  ========  =======
 Mode    Corner           Setup     Hold     Output setup  Output hold  Recovery  Removal
 ======  ===============  ========  =======  ============  ===========  ========  =======
-func    slow_1p08V_125C  +0.363    +0.211   +2.234        +0.910       +1.288    +0.982
-func    typ_1p20V_25C    +1.737    +0.121   +2.990        +0.529       +2.373    +0.534
-func    fast_1p32V_m40C  +2.516    +0.048   +3.373        +0.322       +2.964    +0.300
-shift   slow_1p08V_125C  +19.882   +0.356   +24.144       +0.701
-shift   typ_1p20V_25C    +22.747   +0.217   +25.232       +0.413
-shift   fast_1p32V_m40C  +24.324   +0.118   +25.837       +0.239
+func    slow_1p08V_125C  +0.410    +0.299   +1.923        +0.847       +0.641    +1.050
+func    typ_1p20V_25C    +1.907    +0.142   +2.770        +0.477       +1.929    +0.609
+func    fast_1p32V_m40C  +2.617    +0.042   +3.250        +0.281       +2.621    +0.382
+shift   slow_1p08V_125C  +20.188   +0.377   +24.720       +0.827
+shift   typ_1p20V_25C    +22.894   +0.220   +25.573       +0.496
+shift   fast_1p32V_m40C  +24.391   +0.124   +26.055       +0.294
 ======  ===============  ========  =======  ============  ===========  ========  =======
 
-At every corner the worst setup path is the cal_stop_req input to its
-synchronizer, u_cal_ctrl.u_sync_stop.meta. The capture reads, which limited
-release 3.0 at slow with +0.229 ns from B_DOUT[17] of capture macro 3, keep
-at least +2.092 ns at slow now that each read register is placed level with
-its pin (B_DOUT[0] of capture macro 2 to u_capture_rd.rd_word[64]). The
-worst recovery path runs from reg_rst_n to u_clk_rst.u_cal_reg_event.held
-at slow and typical and to u_clk_rst.u_smp_reg_event.held at fast, under
-the 4.0 ns bound of section 5.2. It keeps 1.288 ns at slow against 1.186 ns
-in release 3.0.
+At slow the worst setup path now lies inside the solver, from
+u_solver.update_coef[1] to u_solver.staging[138], and the cal_stop_req input
+to its synchronizer, u_cal_ctrl.u_sync_stop.meta, which limited every corner
+in release 4.0, keeps +0.653 ns. At typical and fast that input is still the
+worst path. The capture reads keep at least +2.190 ns at slow (B_DOUT[0] of
+capture macro 6 to u_capture_rd.rd_word[192]), against +2.092 ns in release
+4.0.
+
+Setup in func, hold at slow and typical, removal and every slack in shift
+improve on release 4.0 (run 44). Recovery, output setup and output hold are
+worse at every corner, and so is hold at fast. The worst recovery path runs
+from reg_rst_n to u_clk_rst.u_cal_reg_event.held at every corner, under the
+4.0 ns bound of section 5.2, and keeps +0.641 ns at slow against +1.288 ns.
+The reset enters at the north end of the west edge and crosses the die
+through 22 buffers and a gate to the event synchronizers beside the sample
+clock entry, where it arrives at 3.149 ns. At slow, output setup
+(cal_stop_ack) keeps +1.923 ns against +2.234 ns, and output hold
+(cor_data) keeps +0.847 ns against +0.910 ns. The hold slack at fast falls
+from +0.048 ns to +0.042 ns, on the path from
+u_capture_wr.mem_wr_data[161] to A_DIN[1] of capture macro 5.
 
 The sign-off timed 56,227 endpoints, of which 1,886 fall under the 20
 exceptions of section 5.2. Its electrical check found no pin over its slew,
@@ -627,7 +664,7 @@ reg_clk edge and the AXI readies are 1 from the next edge.
 ------------------
 
 The release must reach every reset flip-flop of its domain within one
-cycle. The release of each domain in run 43 is given in the table below,
+cycle. The release of each domain in run 52 is given in the table below,
 from the reset release check (``make check-reset-release``) at the slow
 corner on extracted wires. Latest is the latest arrival of the release at a
 reset pin of the domain.
@@ -635,18 +672,18 @@ reset pin of the domain.
 ============================  ========  ======  ==========  ===========  ============
 Synchronizer                  Clock     Period  Reset pins  Latest (ns)  Recovery (ns)
 ============================  ========  ======  ==========  ===========  ============
-u_clk_rst.u_smp_reset_sync    smp_clk   8.0     35          4.163        +4.717
-u_clk_rst.u_cal_reset_sync    cal_clk   10.0    346         6.902        +4.704
-u_clk_rst.u_reg_reset_sync    reg_clk   20.0    934         8.793        +11.839
+u_clk_rst.u_smp_reset_sync    smp_clk   8.0     35          3.061        +5.879
+u_clk_rst.u_cal_reset_sync    cal_clk   10.0    346         6.359        +5.165
+u_clk_rst.u_reg_reset_sync    reg_clk   20.0    934         7.170        +13.431
 ============================  ========  ======  ==========  ===========  ============
 
-The cal release still comes closest to its period, but at 6.902 ns of
-10 ns against 8.866 ns in release 3.0 (run 35). Its synchronizer and
-test-mode gate are now fixed at the centre of their 346 reset pins, and the
-reset nets are buffered afresh by electrical repair. The smp release
-arrives at 4.163 ns against 3.744 ns, and the reg release at 8.793 ns
-against 10.007 ns. The sign-off recovery and removal slack at every corner
-is given in section 5.3.
+Every release arrives earlier than in release 4.0 (run 43), the smp release
+at 3.061 ns against 4.163 ns, the cal release at 6.359 ns against 6.902 ns
+and the reg release at 7.170 ns against 8.793 ns. The cal release still
+comes closest to its period. As in release 4.0, the cal synchronizer and its
+test-mode gate are fixed at the centre of their 346 reset pins, and the
+reset nets are buffered afresh by electrical repair. The sign-off recovery
+and removal slack at every corner is given in section 5.3.
 
 
 7 Clock stop
@@ -702,7 +739,7 @@ the limit is 64 sample cycles. The clock_stop run stops and restarts both
 stoppable clocks and resets each domain alone, mid-capture and mid-solve.
 The sign-off runs every bench run on the RTL, and again on the synthesized
 and on the routed netlist from four start states each (all ones and three
-random). The results of run 44 are given in the table below, where the last
+random). The results of run 53 are given in the table below, where the last
 column counts the eleven bench runs, the bin175 and large_start runs
 included. The netlist runs are zero-delay simulations, and timing is
 covered by section 5.3.
@@ -717,13 +754,15 @@ Routed netlist       BENCH PASS    four          21              43,134         
 
 stop_run_cycles is the length of the clock_stop run in sample cycles, and
 its limit is 50,000. The run is 43,134 cycles long and the longest reapply
-is 21 cycles, as in release 3.0. Every run passed in every build and from
+is 21 cycles, as in release 4.0. Every run passed in every build and from
 every start state, the workload run included.
 
-From an all-unknown start in the four-state simulator, with every reset at
-its minimum length, the routed netlist of run 43 passed the clock_stop,
-calibration and resets runs at seeds 1, 2 and 3 (``make
-four-state-netlist``).
+The four-state runs of the routed netlist (``make four-state-netlist``),
+which start from all unknowns with every reset at its minimum length, were
+not run on the layout of run 52. In release 4.0 the routed netlist of run 43
+passed the clock_stop, calibration and resets runs at seeds 1, 2 and 3.
+``make signoff`` runs them on the layout of release 5.0 (run 54,
+@RELEASE@).
 
 
 8 Scan
@@ -748,21 +787,21 @@ scan_clk   not used  25 MHz    Shift clock, 40 ns
 ----------
 
 The flow stitches 16 chains, each within one clock domain. Chain i runs
-from scan_in[i] to scan_out[i], and no chain inverts. The chains of run 43,
+from scan_in[i] to scan_out[i], and no chain inverts. The chains of run 52,
 from the scan stitching stage, are given in the table below beside the
-lengths of release 3.0 (run 35). As in release 3.0 there are ten cal
-chains (0 to 9), the reg chain 10 and five smp chains (11 to 15). Chains 0,
-1, 12 and 15 have new lengths, and every chain holds its flip-flops in
-another order, so scan patterns made for release 3.0 do not apply to
-release 4.0. The scan shift check (``make scan-shift``) traced the same 16
-chains on the routed netlist, with all 13,482 scan flip-flops.
+lengths of release 4.0 (run 43). As in release 4.0 there are ten cal
+chains (0 to 9), the reg chain 10 and five smp chains (11 to 15). The
+chains are stitched by location on the new layout, and chains 0, 1, 2, 12
+and 15 have new lengths, so scan patterns made for release 4.0 do not apply
+to release 5.0. The scan shift check (``make scan-shift``) traced the same
+16 chains on the routed netlist of run 52, with all 13,482 scan flip-flops.
 
 =====  ======  =======  ============  ===========  ============
-Chain  Domain  Length   Length (3.0)  Input        Output
+Chain  Domain  Length   Length (4.0)  Input        Output
 =====  ======  =======  ============  ===========  ============
-0      cal     876      880           scan_in[0]   scan_out[0]
-1      cal     871      867           scan_in[1]   scan_out[1]
-2      cal     868      868           scan_in[2]   scan_out[2]
+0      cal     877      876           scan_in[0]   scan_out[0]
+1      cal     869      871           scan_in[1]   scan_out[1]
+2      cal     869      868           scan_in[2]   scan_out[2]
 3      cal     867      867           scan_in[3]   scan_out[3]
 4      cal     868      868           scan_in[4]   scan_out[4]
 5      cal     867      867           scan_in[5]   scan_out[5]
@@ -772,15 +811,15 @@ Chain  Domain  Length   Length (3.0)  Input        Output
 9      cal     868      868           scan_in[9]   scan_out[9]
 10     reg     1,010    1,010         scan_in[10]  scan_out[10]
 11     smp     757      757           scan_in[11]  scan_out[11]
-12     smp     757      756           scan_in[12]  scan_out[12]
+12     smp     756      757           scan_in[12]  scan_out[12]
 13     smp     756      756           scan_in[13]  scan_out[13]
 14     smp     756      756           scan_in[14]  scan_out[14]
-15     smp     759      760           scan_in[15]  scan_out[15]
+15     smp     760      759           scan_in[15]  scan_out[15]
 Total          13,482   13,482
 =====  ======  =======  ============  ===========  ============
 
 The shift results in the table below come from the scan shift simulation
-of the routed netlist of run 43, with seed 1. Each case shifts twice the
+of the routed netlist of run 52, with seed 1. Each case shifts twice the
 longest chain.
 
 ===============  =======  ===================
@@ -838,52 +877,63 @@ one register clock pin of its clock (``-reference_pin``), the pin whose
 arrival is nearest the mean clock arrival, so they hold for this netlist
 only. They are generated in a timer session that loads the three corners,
 and the same session times the written file against the project's SDC and
-finds every endpoint's and every input port's worst slack equal. In run 43
-both stand-alone SDCs were found to time as the project's SDCs do.
+finds every endpoint's and every input port's worst slack equal. For the
+views made from the layout of run 52 both stand-alone SDCs were found to
+time as the project's SDCs do.
 
 9.2 Read-back
 -------------
 
 At the end of ``make handoff`` the views are read back. The block LEF and
 the three timing models are read into the placer with the kit's technology
-and cell LEFs, and the block is placed in a generated test top. Each model
-is checked against the LEF for pins and directions and against its corner's
-voltage and temperature, and must have the same arcs as the slow one. Clock
-to output must grow from fast to typical to slow. The netlist, SPEF and
-stand-alone SDC are then timed at slow, typical and fast in func and shift,
-one session each. A read-back fails on any warning or error while reading,
-an SDC that sources another file, a loaded net without parasitics, a
-constraint gap or an unconstrained endpoint. The 11 input ports that no
-register reads are excepted. Slack is reported, not judged, because the
-wires are nominal. The GDS, the DEF and the netlist with supply pins are not
-read back, and the timing models cover func mode only. ``make
-handoff-readback-bad`` plants a constraint that names a port the block does
-not have, the project's own SDC, the slow model in place of the fast one
-and a folder without views, and passes only if each is refused.
+and cell LEFs, and the block is placed in a generated test top. The LEF must
+declare a block of the die's size. Each model is checked against the LEF for
+pins and directions and against its corner's voltage and temperature, and
+must have the same arcs as the slow one. Clock to output must grow from fast
+to typical to slow. The netlist, SPEF and stand-alone SDC are then timed at
+slow, typical and fast in func and shift, one session each. A read-back
+fails on any warning or error while reading, an SDC that sources another
+file, a loaded net without parasitics, a constraint gap or an unconstrained
+endpoint. The 11 input ports that no register reads are excepted. Slack is
+reported, not judged, because the wires are nominal. The GDS, the DEF and
+the netlist with supply pins are not read back, and the timing models cover
+func mode only. ``make handoff-readback-bad`` plants a constraint that names
+a port the block does not have, the project's own SDC, the slow model in
+place of the fast one and a folder without views, and passes only if each
+is refused.
 
-In run 43 the read-back of the abstract and the timing models passed, and
-clock to cor_valid grew from 1.161 ns (fast) to 1.763 ns (typical) and
-2.818 ns (slow), against 0.924 ns, 1.386 ns and 2.172 ns in release 3.0
-(run 35). The models hold 705 arcs, and 18 pins have none: the 11 unread
-inputs, the four constant response outputs, scan_clk, scan_en and
-scan_mode. The six timing read-backs passed, with the worst slack given in
-the table below in ns.
+For the views made from the layout of run 52 the read-back of the abstract
+and the timing models passed, and clock to cor_valid grew from 1.001 ns
+(fast) to 1.508 ns (typical) and 2.393 ns (slow), against 1.161 ns,
+1.763 ns and 2.818 ns in release 4.0 (run 43). The models hold 705 arcs,
+and 18 pins have none: the 11 unread inputs, the four constant response
+outputs, scan_clk, scan_en and scan_mode. The six timing read-backs passed,
+with the worst slack given in the table below in ns.
 
 ======  ===============  ========  =======
 Mode    Corner           Setup     Hold
 ======  ===============  ========  =======
-func    slow_1p08V_125C  +0.465    +0.152
-func    typ_1p20V_25C    +1.760    +0.116
-func    fast_1p32V_m40C  +2.492    +0.081
-shift   slow_1p08V_125C  +20.155   +0.332
-shift   typ_1p20V_25C    +22.641   +0.198
-shift   fast_1p32V_m40C  +24.067   +0.116
+func    slow_1p08V_125C  +0.277    +0.245
+func    typ_1p20V_25C    +1.944    +0.151
+func    fast_1p32V_m40C  +2.613    +0.078
+shift   slow_1p08V_125C  +20.461   +0.354
+shift   typ_1p20V_25C    +22.842   +0.203
+shift   fast_1p32V_m40C  +24.185   +0.117
 ======  ===============  ========  =======
 
-The check compares the block's place in the test top in database units.
-In run 28 it compared the box as text in um and failed on a rounding of
-the top edge, although the block was placed as intended (Taimen-HDC run
-records, runs 28 and 29).
+Two figures are worse than in release 4.0 (run 43). Setup in func at slow
+is +0.277 ns against +0.465 ns, and hold in func at fast is +0.078 ns
+against +0.081 ns. On its own extraction the sign-off gives these checks
+a slack of +0.410 ns and +0.042 ns (section 5.3). ``make
+handoff-readback-bad`` refused each planted fault.
+
+The check compares the block's place in the test top, and the LEF size with
+the die, in database units. In run 28 it compared the place as text in um
+and failed on a rounding of the top edge, although the block was placed as
+intended (Taimen-HDC run records, runs 28 and 29). The size was compared as
+text until release 5.0, whose flow settings give the height as 1776.60 um
+where the LEF gives 1776.6, and that comparison failed on the views of run
+52 although the LEF size equals the die.
 
 
 10 Open and unchecked items
@@ -892,34 +942,45 @@ records, runs 28 and 29).
 A release is signed off when ``make signoff`` from a clean checkout of the
 release commit gives SIGNOFF PASS with every own check passing, and the
 sign-off command with its release bars gives SIGNOFF PASS. The figures of
-these notes come from runs 43 and 44. Runs 45 and 46, ``make signoff`` and
-the release run of the sign-off command from a clean checkout of the
-release commit, rebuilt the layout of run 43 and signed it off with the
-figures of run 44 (Taimen-HDC run records, runs 45 and 46). At the release
-bar the main bench catches 25 of 30 mutants at the ports, one short of 26,
-as in release 3.0 (first row of the last table below).
+these notes come from runs 52 and 53. Runs 54 and 55 are ``make signoff``
+and the release run of the sign-off command from a clean checkout of the
+release commit (Taimen-HDC run records, runs 54 and 55), and their results
+are given in the table below.
 
-Run 43 is ``make gds`` at 8 threads in ``build/flow/main``. Every own check
-on its layout passed, the hand-off views and their read-back included,
-except ``make check-utilization`` and ``make check-solver-count``. The
-first failed on the starting utilization, 60.42% against 62% +/- 1 point,
-because release 4.0 keeps the outline that 62% gave for the 119,484 cells
-of release 3.0, and the clock gates took out the load-enable multiplexers
-of the gated groups (110,875 cells at synthesis). The second failed to
-elaborate, because the proof read the solver without the clock gates that
-it now holds. Commit ``e16ee69`` gives the proof the gate wrapper and a
-model of the PDK cell, and the proof passes at commit ``adc2467``. Run 44
-is the sign-off command with ``--record`` on the layout of run 43, and its
-last line was as follows.
+===  =======================================  ===========  ===========  ===========
+Run  Command                                  Time         Peak memory  Verdict
+===  =======================================  ===========  ===========  ===========
+54   ``make signoff``                         @RELEASE@    @RELEASE@    @RELEASE@
+55   Sign-off command, release run            @RELEASE@    @RELEASE@    @RELEASE@
+===  =======================================  ===========  ===========  ===========
+
+In run 53 the main bench alone catches 25 of 30 mutants at the ports, one
+short of the release bar of 26, as in release 4.0 (first row of the last
+table below).
+
+Run 52 is ``make eco gds`` at 8 threads in ``build/flow/main``. Every own
+check that was run on its layout passed: the routed layout, floorplan,
+clock tree, utilization, reset release and latency checks, the scan shift,
+the phase tolerance and the hand-off views with their read-back. The
+utilization check, which failed at release 4.0, passes with a starting
+utilization of 61.94% against 62% +/- 1 point, and the placed and routed
+layouts are at 63.31% and 64.61%. The hand-off read-back passed once the
+LEF size was compared with the die in database units (section 9.2). ``make
+equivalence`` and ``make four-state-netlist`` were not run on this layout,
+nor were the own checks that read only the RTL (four-state, random starts,
+accumulator start, solver count and coefficient copies). ``make signoff``
+runs them all in run 54. Run 53 is the sign-off command
+with ``--record`` on the layout of run 52, at 8 jobs, and its last line was
+as follows.
 
   SIGNOFF PASS taimen_hdc: 29 passed; not applicable: frozen, rebuilt,
   levels, faults, record
 
-The figures of the checks that bear on the release bars, from run 44, are
+The figures of the checks that bear on the release bars, from run 53, are
 given in the table below.
 
 ========  ======================================================================
-Check     Run 44
+Check     Run 53
 ========  ======================================================================
 bench     11 of 11 runs, samples_per_cycle 8, iteration_cycles 9,880,
           latency_cycles 8, reapply_cycles 21, stop_run_cycles 43,134
@@ -930,34 +991,37 @@ mutants   28 of 30 over all modules and 17 of 20 in control with both
           tops, 25 of 30 and 17 of 20 by the main bench alone. Proved
           equivalent 16 and 103. Survivors 5 and 22 over all modules,
           96, 97 and 104 in control
-power     72.99 mW at the typical corner on the workload run
-ir        VDD 0.140%, VSS 0.126% (section 3.3)
-goals     all seven, latency margin 2 cycles, die area at its goal of
-          5,141,335 um\ :sup:`2`, power 72.99 mW against the goal of 80 mW
+power     71.94 mW at the typical corner on the workload run
+ir        VDD 0.135%, VSS 0.118% (section 3.3)
+goals     all seven, latency margin 2 cycles, die area 5,016,834 um\ :sup:`2`
+          against the goal of 5,030,000 um\ :sup:`2`, power 71.94 mW
+          against the goal of 80 mW
 ========  ======================================================================
 
-Mutants 14, 18 and 23 are caught by the internal top alone. Survivor 5
-holds word_second at 1 in the load condition of first_im. It changes no
-output, because first_im is read only in the cycle after the edge that
-loads it. Survivor 22 is left without effect by the divider count bound
-that ``make check-solver-count`` proves. The command's bounded proofs ended
-on both without a verdict, so both stay in the draw as survivors.
+Every figure of the table is that of release 4.0 (run 44) but the power,
+which falls from 72.99 mW, the IR drop, which falls from 0.140% and 0.126%,
+and the die area. Mutants 14, 18 and 23 are caught by the internal top
+alone. Survivor 5 holds word_second at 1 in the load condition of first_im.
+It changes no output, because first_im is read only in the cycle after the
+edge that loads it. Survivor 22 is left without effect by the divider count
+bound that ``make check-solver-count`` proves. The command's bounded proofs
+ended on both without a verdict, so both stay in the draw as survivors.
 
 The items that are open or unchecked are given in the table below.
 
 ============================  ===================================  ============================================
-Item                          Runs 43 and 44                       Note
+Item                          Runs 52 and 53                       Note
 ============================  ===================================  ============================================
 Mutants at the release bar    25 of 30 at the ports by the main    Not met at ``ORDER`` = 4. The main bench
-                              bench in run 44, against the bar     misses survivors 5 and 22, which change no
+                              bench in run 53, against the bar     misses survivors 5 and 22, which change no
                               of 26                                output, and mutants 14, 18 and 23, which
                                                                    change no port. The sign-off pending list
                                                                    holds this as a fault of the proof bound
                                                                    (row taimen_hdc:mutants:all).
-Starting utilization          60.42% against 62% +/- 1 point       The outline of release 3.0 is kept. The
-                                                                   sign-off pending list holds this (row
-                                                                   utilization). The placed layout is at
-                                                                   61.92% and the routed one at 63.74%.
+Equivalence with the RTL      11,993 of 13,484 registers' next     The other 1,491 rest on 64 random runs of
+                              states proved in run 53              20,000 cycles, which found no difference.
+                                                                   The routed netlist is proved equal to the
+                                                                   synthesized one at every register.
 Extra DRC rules of the kit    Not run                              Left out (``[decks] extra_rules = false``),
                                                                    as the sign-off command does at a release
                                                                    of over 10,000 cells. The main, back-end
@@ -976,9 +1040,9 @@ Stand-alone SDCs              For this netlist only                Port delays a
 Size                          ``ORDER`` = 4                        Kept from release 3.0, where it was the
                                                                    legal value whose synthesized size,
                                                                    119,484 cells, was nearest the planned
-                                                                   115,000. Release 4.0 has 110,875 cells at
-                                                                   synthesis. ``ORDER`` = 6 is not legal,
-                                                                   because its clock-stop run takes 65,030
-                                                                   sample cycles against 50,000 (Taimen-HDC
-                                                                   design review, finding G1).
+                                                                   115,000. Releases 4.0 and 5.0 have 110,875
+                                                                   cells at synthesis. ``ORDER`` = 6 is not
+                                                                   legal, because its clock-stop run takes
+                                                                   65,030 sample cycles against 50,000
+                                                                   (Taimen-HDC design review, finding G1).
 ============================  ===================================  ============================================

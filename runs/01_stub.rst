@@ -1,6 +1,6 @@
-==========================
+=============================
 Run 01: stand-in top, ORDER 5
-==========================
+=============================
 
 1 Purpose
 =========

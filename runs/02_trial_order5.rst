@@ -1,6 +1,6 @@
-================================
+===================================
 Run 02: trial at full size, ORDER 5
-================================
+===================================
 
 1 Purpose
 =========

@@ -1,6 +1,6 @@
-===================================
+====================================
 Run 06: scan chains, trees and route
-===================================
+====================================
 
 1 Flow
 ======

@@ -52,9 +52,9 @@ ir            PASS     fed over the TopMetal2 pin shapes
 routing       PASS     6 of 6 items
 lvs           PASS     12 of 12 items, the kit's SRAMs as black boxes
 rtl           PASS     1,495 of 36,763 points rest on 20,000 random cycles
-drc           not finished: the front-end, back-end, well and extra
-                       rule parts 1 to 5 reported no marker, and extra
-                       rule part 0 was still running after 90 minutes
+drc           stopped  not finished: the front-end, back-end, well and
+                       extra rule parts 1 to 5 reported no marker, and
+                       extra rule part 0 was still running after 90 minutes
 ============  =======  ===================================================
 
 Excerpts of the report::

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run 20: release bars on the 1.0 layout (``--release``)
-=====================================================
+======================================================
 
 1 Run
 =====

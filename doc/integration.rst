@@ -762,7 +762,7 @@ which start from all unknowns with every reset at its minimum length, were
 not run on the layout of run 52. In release 4.0 the routed netlist of run 43
 passed the clock_stop, calibration and resets runs at seeds 1, 2 and 3.
 ``make signoff`` runs them on the layout of release 5.0 (run 54,
-@RELEASE@).
+which passed them at seeds 1, 2 and 3).
 
 
 8 Scan
@@ -944,15 +944,21 @@ release commit gives SIGNOFF PASS with every own check passing, and the
 sign-off command with its release bars gives SIGNOFF PASS. The figures of
 these notes come from runs 52 and 53. Runs 54 and 55 are ``make signoff``
 and the release run of the sign-off command from a clean checkout of the
-release commit (Taimen-HDC run records, runs 54 and 55), and their results
-are given in the table below.
+release commit ``630f8b7`` (Taimen-HDC run records, runs 54 and 55), and
+their results are given in the table below.
 
 ===  =======================================  ===========  ===========  ===========
 Run  Command                                  Time         Peak memory  Verdict
 ===  =======================================  ===========  ===========  ===========
-54   ``make signoff``                         @RELEASE@    @RELEASE@    @RELEASE@
-55   Sign-off command, release run            @RELEASE@    @RELEASE@    @RELEASE@
+54   ``make signoff``                         2,068 s      13.9 GB      SIGNOFF PASS
+55   Sign-off command, release run            1,321 s      14.1 GB      FAIL, mutants
 ===  =======================================  ===========  ===========  ===========
+
+Run 54 rebuilt the layout of run 52 byte for byte, so the figures of these
+notes hold for the release, and every own check passed in it, the starting
+utilization included. Run 55 failed on the mutants bar at the ports alone,
+with the other 29 checks passing, so release 5.0 is not signed off under the
+release bars.
 
 In run 53 the main bench alone catches 25 of 30 mutants at the ports, one
 short of the release bar of 26, as in release 4.0 (first row of the last

@@ -2,7 +2,98 @@
 Taimen-HDC release notes
 ========================
 
-1 Release 4.0
+1 Release 5.0
+=============
+
+Release 5.0 lays the block of release 4.0 out again on an outline derived
+from its own netlist, with the RTL, the function at every port, the
+registers, the modes and the port budgets unchanged. Release 4.0 had kept
+the outline of release 3.0, which 62% starting utilization gave for the
+119,484 cells of the ungated netlist, so the gated netlist started at
+60.42%. The new die is 2,823.84 um x 1,776.60 um, 2.4% smaller, and the
+bands, the capture macro row, the bins and terms macros, the south and west
+pins and the supply straps are placed again for it (Taimen-HDC
+specification, section 13). The changes are given in the table below,
+against release 4.0, from the layout and own checks of run 52 and the
+recorded sign-off run 53 (Taimen-HDC run records, runs 47 to 55).
+
+================================================  ==========================  ==========================
+Figure                                            5.0                         4.0
+================================================  ==========================  ==========================
+Die                                               2,823.84 um x 1,776.60 um   2,857.44 um x 1,799.28 um
+Die area                                          5,016,834.1 um\ :sup:`2`    5,141,334.6 um\ :sup:`2`
+Utilization at start, placed, routed              61.94, 63.31, 64.61%        60.42, 61.92, 63.74%
+Cells at synthesis                                110,866                     110,866
+Power, workload run, typical corner               71.94 mW                    72.99 mW
+Sequential / clock-tree power                     37.05 / 11.61 mW            37.1 / 11.7 mW
+Worst setup, slow / worst hold                    +0.410 / +0.042 ns          +0.363 / +0.048 ns
+Worst setup of cal_clk, slow                      +0.410 ns (solver update    +0.735 ns (Goertzel
+                                                  into the staging bank)      multiply)
+Worst setup of smp_clk, slow                      +0.829 ns (lane 7           +1.119 ns
+                                                  multiply-add)
+Worst setup of reg_clk, slow                      +3.870 ns (AXI read data)   +3.471 ns
+cal_stop_req input, slow                          +0.653 ns                   +0.363 ns
+Reset release, slow: smp, cal, reg                3.06, 6.36, 7.17 ns         4.16, 6.90, 8.79 ns
+Clock insertion, slow: smp, cal, reg, scan        1.560, 2.308, 1.668,        1.640, 2.454, 1.686,
+                                                  2.406 ns                    2.567 ns
+Clock skew, slow: smp, cal, reg, scan             0.255, 0.291, 0.072,        0.367, 0.284, 0.092,
+                                                  0.310 ns                    0.449 ns
+Static IR drop, VDD / VSS                         0.135 / 0.118%              0.140 / 0.126%
+Mutants at the ports, release bar 26              25 of 30                    25 of 30
+================================================  ==========================  ==========================
+
+Four figures are worse than in release 4.0, for the causes below.
+
+* The worst cal_clk setup falls from +0.735 ns to +0.410 ns. The worst path
+  is now the solver's update into the staging bank, which shares its last
+  gates with the paths from the store into that bank. Those paths go from
+  reg_clk, whose tree ends 0.35 to 0.71 ns before the cal tree, so hold
+  repair puts about 1 ns of delay cells on them, at the staging inputs
+  (specification, section 9.1).
+* The worst smp_clk setup falls from +1.119 ns to +0.829 ns, on a Horner
+  multiply-add of lane 7 whose x\ :sup:`2` register drives its partial
+  products through four weak fan-out buffers. The lane slices are 352.98 um
+  wide instead of 357.18 um, and the south band is fuller at placement
+  (71.9% against 69.1% on the layout of run 43).
+* The worst hold falls from +0.048 ns to +0.042 ns, at capture macro 5
+  A_DIN[1] at the fast corner. The capture write inputs need about 0.4 ns of
+  hold at that corner, and the flow's hold repair aims at its own
+  extraction with a margin of 0.06 ns.
+* The cal_clk skew grows from 0.284 ns to 0.291 ns, within its 0.7 ns limit.
+
+For the chip, the outline, the position of every signal pin on the south
+edge and of the register interface on the west edge, and the supply straps
+change, so the chip floorplan and the hand-off views of release 4.0 must be
+replaced (Taimen-HDC integration notes). The ports, the pin order, the
+modes, the port budgets and the identification register are unchanged.
+
+The flow changed in four places besides the numbers of the floorplan. The
+bands are held by placement fences in a first global placement that is not
+timing-driven, in place of moving cells after a timing-driven one
+(Taimen-HDC design review, K2). The capture macro row keeps its offset
+against the routing tracks, because two macro pins were not reached at
+y = 342 um (K6). The tie nets into the macros are kept whole through
+timing-driven placement, which had left 1.08 ns of slew on the terms
+macro's BIST inputs (run 48). Every SRAM input with a driver more than
+100 um away gets a diode beside its pin, because one such net of the
+routing stage broke the sign-off antenna rule (run 51). The own clock-gate
+enable check was removed, because the sign-off slack check times every
+gate enable at every corner in both modes. On run 53 the worst enable
+setup is +3.102 ns and the worst enable hold +0.481 ns.
+
+Release 5.0 is commit ``630f8b7``. ``make signoff THREADS=8`` from a clean
+checkout of that commit rebuilt the layout of run 52 byte for byte in
+2,068 s, at most 13.9 GB. The sign-off command gave SIGNOFF PASS with the
+die-area and power goals and the record included, and every own check
+passed, the starting utilization included. The release run of the sign-off
+command in the same checkout, ``signoff run signoff/taimen_hdc.toml
+--release``, failed in 1,321 s, at most 14.1 GB, on the mutants bar alone,
+with the other 29 checks passing (Taimen-HDC run records, runs 54 and 55).
+Both ran on 15 cores with the sign-off command at its default job count.
+The mutants bar stays open, so release 5.0 is not signed off under the
+release bars.
+
+2 Release 4.0
 =============
 
 Release 4.0 clocks the register groups that hold their value in most cycles
@@ -81,7 +172,7 @@ runs 45 and 46). Both ran on 15 cores with the sign-off command at its
 default core count. Release 4.0 is therefore not signed off, and release
 2.0 stays the signed-off release.
 
-2 Release 3.0
+3 Release 3.0
 =============
 
 Release 3.0 builds the block at ``ORDER`` = 4, the legal value nearest the
@@ -163,7 +254,7 @@ holds the item as a fault of the proof bound, because mutant 22 is
 equivalent by the project's divider count proof. ``ORDER`` = 6 stays not
 legal (Taimen-HDC design review, finding G1).
 
-3 Release 2.0
+4 Release 2.0
 =============
 
 Release 2.0 recovers area in the Goertzel bank with the function unchanged
@@ -234,7 +325,7 @@ fails on 25 of 30 (Taimen-HDC top-level test plan, section 6.2).
 ``ORDER`` = 6 is not legal, as in release 1.1, because its clock-stop run
 takes 65,030 sample cycles (Taimen-HDC design review, finding G1).
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 The files named in this section are those of commit ``618b2a0``. Main holds
@@ -291,7 +382,7 @@ release run of 1.1 is therefore made with four cores, in about 70 minutes.
 flags to the sign-off command and adds the ECO's own checks; it has not been
 run in that form.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 4.1 Contents

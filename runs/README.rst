@@ -31,7 +31,13 @@ release 4.0. Runs 39 to 43 lay out release 4.0 with ``make gds`` (runs 39,
 full sign-off run. Run 44 is the recorded sign-off of run 43's layout, and
 runs 45 and 46 are ``make signoff`` and the release run of the sign-off
 command from a clean checkout of the release 4.0 candidate
-(``39_clock_gates.rst``). ``make gds`` does not run the report stage, so
+(``39_clock_gates.rst``). Runs 47 to 53 lay out release 5.0 on its own
+outline with ``make eco gds`` at 8 threads, and runs 51 and 53 are recorded
+sign-off runs of the layouts of runs 50 and 52. Runs 54 and 55 are ``make
+signoff`` and the release run of the sign-off command from a clean checkout
+of the release 5.0 candidate (``47_outline50.rst``). The placement figures
+of runs 47 and 50 to 53 come from ``make report`` on run 47's and run 50's
+placement, which runs 51 to 53 share. ``make gds`` does not run the report stage, so
 the band columns of runs 39 to 46 are not measured, and the global-route
 logs of runs 39, 41 and 42 were not kept.
 The RTL column says what was synthesised: the real RTL, a trial in which a

@@ -43,3 +43,12 @@ run,rtl,order,stage,setup_wns_smp_ns,setup_wns_cal_ns,setup_wns_reg_ns,setup_tns
 44,real,4,eco,0.959,0.465,3.739,0.000,0.152,0.081,0,0,0 (router),110875,1845844,not measured,not measured,not measured,39_clock_gates.rst
 45,real,4,eco,0.959,0.465,3.739,0.000,0.152,0.081,0,0,0 (router),110875,1845844,not measured,not measured,not measured,39_clock_gates.rst
 46,real,4,eco,0.959,0.465,3.739,0.000,0.152,0.081,0,0,0 (router),110875,1845844,not measured,not measured,not measured,39_clock_gates.rst
+47,real,4,route,not kept,not kept,not kept,not kept,not kept,not kept,0,0,1 (router),110875,1839934,72.0,9.5,74.2,47_outline50.rst
+48,real,4,eco,0.868,0.148,4.242,0.000,0.216,0.077,0,0,0 (router),110875,not measured,not measured,not measured,not measured,47_outline50.rst
+49,real,4,eco,0.880,-0.098,4.823,-0.358,0.195,0.085,0,0,0 (router),110875,not measured,not measured,not measured,not measured,47_outline50.rst
+50,real,4,eco,0.633,0.278,4.114,0.000,0.270,0.087,0,0,0 (router),110875,1837896,71.9,9.8,74.0,47_outline50.rst
+51,real,4,eco,0.633,0.278,4.114,0.000,0.270,0.087,0,0,0 (router),110875,1837896,71.9,9.8,74.0,47_outline50.rst
+52,real,4,eco,0.633,0.277,4.114,0.000,0.245,0.078,0,0,0 (router),110875,1837896,71.9,9.8,74.0,47_outline50.rst
+53,real,4,eco,0.633,0.277,4.114,0.000,0.245,0.078,0,0,0 (router),110875,1837896,71.9,9.8,74.0,47_outline50.rst
+54,real,4,eco,0.633,0.277,4.114,0.000,0.245,0.078,0,0,0 (router),110875,1837896,71.9,9.8,74.0,47_outline50.rst
+55,real,4,eco,0.633,0.277,4.114,0.000,0.245,0.078,0,0,0 (router),110875,1837896,71.9,9.8,74.0,47_outline50.rst

@@ -256,6 +256,11 @@ catches 25 of 30, with survivors 5 and 22 and mutants 14, 18 and 23 that
 only the internal top catches, so the pending row of the ports' bar keeps
 its text.
 
+``.ci/run`` from a fresh clone of ``0f1a09a``, whose code and checks are
+those of ``630f8b7``, with an empty HOME and nothing else of the project
+running, passed in 1,173 s. Every planted input of the own checks was
+rejected as expected.
+
 5 Not checked
 =============
 

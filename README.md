@@ -57,7 +57,8 @@ bar at the ports (run 46).
 The figures of release 5.0 in the table below come from the recorded run of
 the sign-off command (run 53) where the command measures them, and from the
 project's own checks on the same layout (run 52), both in
-`runs/47_outline50.rst`. Runs 54 and 55 rebuilt that layout byte for byte from a clean checkout of `630f8b7` and gave the same figures. Timing is the sign-off command's, on its
+`runs/47_outline50.rst`. Run 54 rebuilt that layout byte for byte from a
+clean checkout of `630f8b7`, and runs 54 and 55 gave the same figures. Timing is the sign-off command's, on its
 own extraction, at every corner in both modes. The release 4.0 column is
 from runs 43 and 44.
 
@@ -108,21 +109,25 @@ Closed in release 5.0:
   fences are removed before timing-driven placement.
 - Three flow faults found on the new die and mended: the capture macro row
   against the routing tracks (K6), the tie net of the terms macro's BIST
-  inputs (slew), and the diodes at SRAM inputs (antenna).
+  inputs (slew) and the diodes at SRAM inputs (antenna). The hand-off
+  read-back now compares the LEF size with the die in database units, since
+  it failed on 1776.6 against 1776.60 um.
 - Every insertion delay, three of the four skews, the reset release of every
-  domain, the IR drop and the power
-  are better than at release 4.0. The margins that fell, with their causes,
-  are in `runs/47_outline50.rst`, section 3.
+  domain, the IR drop and the power are better than at release 4.0. The
+  margins that fell, with their causes, are in `runs/47_outline50.rst`,
+  section 3.
 - The unit enable in the group-gate enables: the internal top's clock_stop
   run now times aborts onto a capture read and a terms read, and fails with
-  the unit enable taken out of those gates; for the five other kinds the test
-  plan (section 5) shows from the RTL that the case cannot arise.
-- The own clock-gate enable check was removed; the sign-off slack check
+  the unit enable taken out of those gates. For the five other kinds the
+  test plan (section 5) shows from the RTL that the case cannot arise.
+- The own clock-gate enable check was removed. The sign-off slack check
   times every gate enable, and run 53's report is quoted above.
 - The sign-off command gave SIGNOFF PASS with the die-area and power goals
-  and the record (run 53). `make signoff` from a clean checkout of the release commit passed,
-  sign-off command and every own check, each own check still seen to fail
-  on its planted input in CI (run 54).
+  and the record (run 53), and `make signoff` from a clean checkout of the
+  release commit passed, sign-off command and every own check (run 54).
+- `.ci/run` from a fresh clone of `0f1a09a`, whose code and checks are
+  those of `630f8b7`, passed with an empty HOME in 1,173 s, each own check
+  failing on its planted input as it should (`runs/47_outline50.rst`).
 
 Open:
 

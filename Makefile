@@ -38,9 +38,10 @@ include checks/unknown_start.mk
 
 .PHONY: all synth floorplan scan pdn place report image check-floorplan \
         check-floorplan-bad four-state four-state-bad early ci clean-flow FORCE \
-        scan_stitch cts route eco gds handoff check-clock-tree check-clock-tree-bad \
+        spares scan_stitch cts route eco gds handoff check-clock-tree check-clock-tree-bad \
         check-routed check-routed-bad signoff handoff-readback handoff-readback-bad \
-        random-starts random-starts-bad handoff-views
+        random-starts random-starts-bad handoff-views \
+        spare-list spare-list-bad
 
 all: report image check-floorplan
 
@@ -89,7 +90,8 @@ endef
 $(eval $(call stage,floorplan,$(BUILD)/synth/$(TOP).v))
 $(eval $(call stage,scan,$(BUILD)/floorplan/$(TOP).odb))
 $(eval $(call stage,pdn,$(BUILD)/scan/$(TOP).odb))
-$(eval $(call stage,place,$(BUILD)/pdn/$(TOP).odb))
+$(eval $(call stage,spares,$(BUILD)/pdn/$(TOP).odb))
+$(eval $(call stage,place,$(BUILD)/spares/$(TOP).odb))
 $(eval $(call stage,scan_stitch,$(BUILD)/place/$(TOP).odb))
 $(eval $(call stage,cts,$(BUILD)/scan_stitch/$(TOP).odb))
 
@@ -154,8 +156,44 @@ handoff-views: $(BUILD)/final/$(TOP).gds
 # can be made. Sign-off scales that capacitance by 1.12 for max RC and by
 # 0.88 for min RC.
 	cp $(BUILD)/final/$(TOP).spef $(HANDOFF)/
+	$(call spare_list,$(HANDOFF)/$(TOP)_spares.csv)
 	$(read_back)
 	@ls -l $(HANDOFF)
+
+# Spare list of the final layout, with the distance from every register to
+# its nearest cluster held to the specification's figures
+SPARE_DISTANCE         := 190
+SPARE_CHANNEL_DISTANCE := 500
+
+define spare_list
+$(PYTHON) flow/spare_list.py $(BUILD)/final/$(TOP).def $(1) --source "$(BUILD)/final/$(TOP).def" \
+  --max-distance $(SPARE_DISTANCE) --channel-distance $(SPARE_CHANNEL_DISTANCE)
+endef
+
+spare-list: $(BUILD)/final/$(TOP).odb
+	@mkdir -p $(HANDOFF)
+	$(call spare_list,$(HANDOFF)/$(TOP)_spares.csv)
+
+# A layout whose cluster lacks its cal flip-flop, one with a net named like a
+# cell, and registers held to 100 um
+SPARE_BAD := $(HANDOFF)/spares_bad
+
+spare-list-bad: $(BUILD)/final/$(TOP).odb
+	@mkdir -p $(SPARE_BAD)
+	sed 's/spare_r3c07_flop_cal /spare_r3c07_held /' $(BUILD)/final/$(TOP).def > $(SPARE_BAD)/missing_flop.def
+	$(PYTHON) flow/spare_list.py $(SPARE_BAD)/missing_flop.def $(SPARE_BAD)/missing_flop.csv \
+	  > $(SPARE_BAD)/missing_flop.log 2>&1; status=$$?; cat $(SPARE_BAD)/missing_flop.log; \
+	  test $$status -ne 0 && grep -q 'cluster r3c07 has no flip-flop of cal' $(SPARE_BAD)/missing_flop.log \
+	  || { echo "spare list: the cluster without its cal flip-flop was not refused"; exit 1; }
+	sed 's/^    - spare_r3c07_low_0 /    - spare_r3c07_tie_0 /' $(BUILD)/final/$(TOP).def > $(SPARE_BAD)/clash.def
+	$(PYTHON) flow/spare_list.py $(SPARE_BAD)/clash.def $(SPARE_BAD)/clash.csv \
+	  > $(SPARE_BAD)/clash.log 2>&1; status=$$?; cat $(SPARE_BAD)/clash.log; \
+	  test $$status -ne 0 && grep -q '1 nets have the name of a cell' $(SPARE_BAD)/clash.log \
+	  || { echo "spare list: a net named like a cell was not refused"; exit 1; }
+	$(PYTHON) flow/spare_list.py $(BUILD)/final/$(TOP).def $(SPARE_BAD)/near.csv --max-distance 100 \
+	  > $(SPARE_BAD)/near.log 2>&1; status=$$?; cat $(SPARE_BAD)/near.log; \
+	  test $$status -eq 1 && grep -q '^FAIL registers in the south band' $(SPARE_BAD)/near.log \
+	  || { echo "spare list: registers beyond 100 um were not refused"; exit 1; }
 
 # Read-back: the LEF and the three models into a test top, then the netlist,
 # SPEF and stand-alone SDC in the timer at each corner and mode
@@ -355,7 +393,7 @@ ci:
 	$(MAKE) check-solver-count check-solver-count-bad
 	$(MAKE) report image check-floorplan
 	$(MAKE) early
-	$(MAKE) eco check-routed check-clock-tree
+	$(MAKE) eco check-routed check-clock-tree spare-list spare-list-bad
 	$(MAKE) equivalence equivalence-bad
 	$(MAKE) four-state-netlist four-state-netlist-bad
 

@@ -141,6 +141,7 @@ proc run_check {} {
   set in_halo 0
   set plain 0
   set scan 0
+  set spare_flops [dict create]
   set cells {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -148,7 +149,9 @@ proc run_check {} {
       continue
     }
     set master_name [$master getName]
-    if {[dict exists $scan_map $master_name]} {
+    if {[regexp {^spare_(r[0-9]+c[0-9]+)_flop_(smp|cal|reg)$} [$inst getName] -> cluster domain]} {
+      dict lappend spare_flops $cluster $domain
+    } elseif {[dict exists $scan_map $master_name]} {
       incr plain
       if {$plain <= 5} {
         fail "scan flop" "[$inst getName] is still $master_name"
@@ -177,6 +180,13 @@ proc run_check {} {
   }
   if {$plain > 5} {
     fail "scan flop" "$plain plain flip-flops in all"
+  }
+
+  # Spare flip-flops stay off the chains, one of each domain a cluster
+  dict for {cluster domains} $spare_flops {
+    if {[lsort $domains] ne {cal reg smp}} {
+      fail spare "cluster $cluster holds spare flip-flops of [join $domains {, }]"
+    }
   }
   if {$in_halo > 5} {
     fail halo "$in_halo cells in halos in all"

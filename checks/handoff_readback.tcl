@@ -277,6 +277,20 @@ proc check_library {} {
 # Netlist, SPEF and stand-alone SDC in the timer
 # ----------------------------------------------------------------------------
 
+# A pin whose net a tie cell drives
+proc tie_driven {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    if {[string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc unread_input {name} {
   set port [get_ports -quiet $name]
   if {$port eq "" || [get_property $port direction] ne "input"} {
@@ -397,6 +411,22 @@ proc check_timing {mode corner} {
     }
   }
   dict for {heading items} $gaps {
+    # Spare flip-flops hold their clock pins on tie cells (specification,
+    # section 13.6). Any other pin without a clock fails.
+    if {[regexp {unclocked register/latch pin} $heading]} {
+      set tied {}
+      set items [lmap item $items {
+        if {[tie_driven $item]} {
+          lappend tied $item
+          continue
+        }
+        set item
+      }]
+      puts "note: [llength $tied] register clock pins held by tie cells"
+      if {![llength $items]} {
+        continue
+      }
+    }
     if {![regexp {unconstrained endpoint} $heading]} {
       fail setup "$heading [lrange $items 0 9]"
       continue

@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 
-open_stage pdn
+open_stage spares
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]

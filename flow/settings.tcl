@@ -142,6 +142,51 @@ set scan_enable_port scan_en
 set clock_gate_master sg13g2_slgcp_1
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One cluster at the centre of each cell of a grid: two columns to a lane
+# slice, two rows over the south band and four over the north band. A grid
+# point whose cluster would meet a macro halo is dropped.
+set spare_columns     16
+set spare_south_rows  2
+set spare_north_rows  4
+
+# Two rows a cluster, listed west to east. The tie cells of a row hold its
+# inputs low, seven pins each, so that a fix can tie one more pin within
+# the fanout limit of 8.
+set spare_lower_row {
+  flop_smp sg13g2_dfrbpq_1
+  flop_cal sg13g2_dfrbpq_1
+  flop_reg sg13g2_dfrbpq_1
+}
+set spare_upper_row {
+  nand_0   sg13g2_nand2_1
+  nand_1   sg13g2_nand2_1
+  nor_0    sg13g2_nor2_1
+  nor_1    sg13g2_nor2_1
+  inv_0    sg13g2_inv_1
+  inv_1    sg13g2_inv_1
+  andor    sg13g2_a21o_1
+  mux      sg13g2_mux2_1
+  xor      sg13g2_xor2_1
+  buf      sg13g2_buf_2
+}
+set spare_tie         sg13g2_tielo
+set spare_tie_fanout  7
+
+# Every wire between the bands fans out of a channel mouth, so no cluster
+# stands over the gap between two capture macros within this distance of
+# their halos. Run 56 put one in the mouth of channel 2_3, and global routing
+# ended one Metal3 track over beside it.
+set spare_mouth_depth 100.0
+
+# How far a cluster may move from its grid point, across and along the rows,
+# to clear the mouths and fixed cells
+set spare_search_x    90.0
+set spare_search_y    40.0
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 

@@ -374,12 +374,13 @@ puts "place: $read_moves capture read registers put beside their pins"
 # Reset synchronizers
 # ----------------------------------------------------------------------------
 
-# Reset pins behind a synchronizer, reached through buffers and one other
-# gate, its test-mode gate. Gives the pin count and centre, the test-mode
-# gate and the buffers, which timing-driven placement put in as a chain.
-proc reset_tree {sync_cells} {
+# Reset pins behind a synchronizer, or behind a reset port's net, reached
+# through buffers and one other gate, its test-mode gate. Gives the pin
+# count and centre, the test-mode gate and the buffers, which timing-driven
+# placement put in as a chain.
+proc reset_tree {sync_cells {start_nets {}}} {
   global dbu
-  set front {}
+  set front [lmap net $start_nets {list $net 0}]
   foreach inst $sync_cells {
     set out [$inst findITerm Q]
     if {$out ne "NULL" && [$out getNet] ne "NULL"} {
@@ -472,6 +473,42 @@ if {[llength [dict get $tree buffers]]} {
 }
 puts [format "place: cal reset synchronizer fixed at %.0f %.0f, the centre of %d reset pins, %d buffers taken out" \
   [dict get $tree x] [dict get $tree y] [dict get $tree pins] [llength [dict get $tree buffers]]]
+
+# Register-reset flags
+# reg_rst_n sets a flag in the cal and smp domains through a reset-sync cell
+# and a bit synchronizer each. In the south fence they sat at the middle of
+# the south band, so the reset crossed the die from its west pin through 22
+# buffers (3.149 ns of its 4.0 ns bound, recovery +0.641 ns in run 53). The
+# cal pair is fixed beside the pin, and the smp pair at the west end of the
+# south band, the nearest point to the pin that its readers' band has.
+lassign [inside_pin [$block findBTerm reg_rst_n]] reset_x reset_y
+set flag_places [list \
+  cal [expr {$clock_strip + 10.0}] $reset_y \
+  smp [expr {$clock_strip + 10.0}] [expr {$writer_low - 2.0 * $row_height}]]
+foreach {domain flag_x flag_y} $flag_places {
+  set flag_cells [concat [cells_matching u_clk_rst.u_${domain}_reg_event.*] \
+                         [cells_matching u_clk_rst.u_${domain}_reg_sync.*]]
+  if {[llength $flag_cells] < 4} {
+    error "place: [llength $flag_cells] cells in the $domain register-reset flag"
+  }
+  foreach inst $flag_cells {
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    place_fixed $inst [expr {$flag_x + $width / 2.0}] $flag_y
+    set flag_x [expr {$flag_x + $width + 1.0}]
+  }
+  puts [format "place: %s register-reset flag, %d cells, fixed from x %.0f at y %.0f" \
+    $domain [llength $flag_cells] [expr {$clock_strip + 10.0}] $flag_y]
+}
+
+# Buffers that timing-driven placement put on reg_rst_n followed the old
+# places. They are taken out with the test-mode gate fixed beside the pin,
+# and the electrical repair below buffers the net afresh.
+set tree [reset_tree {} [list [[$block findBTerm reg_rst_n] getNet]]]
+place_fixed [dict get $tree gate] [expr {$clock_strip + 10.0}] [expr {$reset_y - $row_height}]
+if {[llength [dict get $tree buffers]]} {
+  remove_buffers [get_cells [dict get $tree buffers]]
+}
+puts "place: reg_rst_n test-mode gate fixed beside its pin, [llength [dict get $tree buffers]] buffers taken out"
 
 # The sample synchronizer stays at the clock entry, but its test-mode gate
 # had been placed far from it, with chains on both sides, and the last pin

@@ -182,8 +182,45 @@ proc fill_and_route {out} {
     -droute_stop_file $out/stop \
     -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
 
+  # A violation the router leaves stops its antenna cure too. Run 56 left one
+  # Metal2 spacing fault between two pins of capture macro 3, 0.5 um apart,
+  # whose nets had been routed late. Those nets are drawn again, first.
+  for {set round 1} {$round <= 3} {incr round} {
+    set nets [violation_nets $out/drc.rpt]
+    if {![llength $nets]} {
+      break
+    }
+    puts "route: round $round draws again [llength $nets] nets with violations: [join $nets]"
+    foreach name $nets {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $out/drc.rpt -droute_time_limit $route_time_limit \
+      -droute_stop_file $out/stop -first_nets $nets \
+      -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+  }
+
   check_antennas -report_file $out/antenna.rpt
   check_wiring
+}
+
+# Nets named in a router violation report
+proc violation_nets {report} {
+  set nets {}
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        if {$name ni $nets} {
+          lappend nets $name
+        }
+      }
+    }
+    close $file
+  }
+  return $nets
 }
 
 # ----------------------------------------------------------------------------

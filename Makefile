@@ -40,7 +40,7 @@ include checks/unknown_start.mk
         check-floorplan-bad four-state four-state-bad early ci clean-flow FORCE \
         spares scan_stitch cts route eco gds handoff check-clock-tree check-clock-tree-bad \
         check-routed check-routed-bad signoff handoff-readback handoff-readback-bad \
-        random-starts random-starts-bad handoff-views \
+        random-starts random-starts-bad handoff-views hold-margin \
         spare-list spare-list-bad
 
 all: report image check-floorplan
@@ -328,6 +328,23 @@ $(BUILD)/image/done: $(BUILD)/image/inputs.sha
 	@touch $@
 
 image: $(BUILD)/image/done
+
+# ----------------------------------------------------------------------------
+# Hold margin of the ECO
+# ----------------------------------------------------------------------------
+
+# Flow against sign-off hold slack at the worst sign-off endpoints, on the
+# final layout in HOLD_FLOW and the sign-off output in HOLD_SIGNOFF
+HOLD_FLOW    ?= $(BUILD)
+HOLD_SIGNOFF ?= build/signoff/taimen_hdc
+HOLD_OUT     := build/hold_margin
+
+hold-margin:
+	@mkdir -p $(HOLD_OUT)
+	FLOW_BUILD=$(HOLD_FLOW) HOLD_MARGIN_OUT=$(HOLD_OUT)/flow_hold.tsv \
+	  $(call lay_out,runs/hold_margin.tcl,$(HOLD_OUT)/hold_margin.log) || { tail -20 $(HOLD_OUT)/hold_margin.log; exit 1; }
+	$(PYTHON) runs/hold_margin.py $(HOLD_SIGNOFF) $(HOLD_OUT)/flow_hold.tsv runs/hold_margin.csv \
+	  > $(HOLD_OUT)/summary.txt && cat $(HOLD_OUT)/summary.txt
 
 # ----------------------------------------------------------------------------
 # Floorplan check

@@ -45,7 +45,10 @@ balance_scan_feed slow shift_slow
 # whole channel length into an SRAM pin, and only the extracted wire shows
 # its slew. Slew first, then hold, each with a margin for the corners.
 repair_design -slew_margin $eco_slew_margin
+set sram_clock_pins [get_pins {*u_macro/A_CLK *u_macro/B_CLK}]
+set_clock_uncertainty -hold $eco_sram_hold_uncertainty $sram_clock_pins
 repair_timing -hold -hold_margin $eco_hold_margin
+unset_clock_uncertainty -hold $sram_clock_pins
 
 # The timer here reads the slew at the far end of a long routed wire far
 # below the sign-off's figure (0.36 ns against 3.05 ns at the end of 3.2 mm

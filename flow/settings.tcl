@@ -273,6 +273,13 @@ set extraction_rules   $platform_dir/rcx_patterns.rules
 # Extraction puts each corner's wires about 11% from the nominal ones that
 # the ECO reads, so its repairs keep that much of a short net's delay as margin
 set eco_hold_margin    0.06
+
+# On the 100 worst hold endpoints of release 5.0 at the fast corner the
+# sign-off read up to 0.042 ns less slack than the ECO at SRAM data inputs,
+# and at most 0.004 ns less elsewhere (runs/hold_margin.csv). The SRAM clock
+# pins therefore get that gap, rounded up to 0.05 ns, as hold uncertainty on
+# top of the SDC's 0.05 ns during the ECO's hold repair.
+set eco_sram_hold_uncertainty 0.10
 set eco_slew_margin    10
 
 # The nets that missed the slew limit at sign-off were 2.2 to 3.2 mm long

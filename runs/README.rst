@@ -88,3 +88,18 @@ release 3.0 at ``ORDER`` = 4, from run 36 (``34_order4_layout.rst``), which
 replaced release 2.0's of run 31. The rows named ``taimen_hdc_eco1`` are release 1.1's, from run 21.
 Later runs of the command are held within 2% of it by its ``record`` check.
 It is replaced only by another recording run.
+
+5 Hold margin
+=============
+
+``hold_margin.csv`` is written by ``runs/hold_margin.py`` from ``make
+hold-margin``, which times the final layout in ``HOLD_FLOW`` with
+``runs/hold_margin.tcl`` and joins it to the sign-off output in
+``HOLD_SIGNOFF``. It holds, for the 100 worst hold endpoints of the
+sign-off in each mode at the fast and slow corners, the sign-off's slack,
+the flow's slack in the scene of the same mode and corner, and their
+difference (sign-off minus flow). The committed file is release 5.0's,
+made with the command below. ::
+
+  make hold-margin THREADS=4 HOLD_FLOW=/var/cache/rel50/flow/main \
+    HOLD_SIGNOFF=/var/cache/rel50/signoff/taimen_hdc

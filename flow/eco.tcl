@@ -50,6 +50,11 @@ set_clock_uncertainty -hold $eco_sram_hold_uncertainty $sram_clock_pins
 repair_timing -hold -hold_margin $eco_hold_margin
 unset_clock_uncertainty -hold $sram_clock_pins
 
+# A hold buffer can land far from its SRAM pin too. In run 60 a buf_1 drove
+# 456 um of wire into B_ADDR[6] of capture macro 0 (0.64 ns of slew against
+# 0.60 ns), so slew is repaired once more after hold.
+repair_design -slew_margin $eco_slew_margin
+
 # The timer here reads the slew at the far end of a long routed wire far
 # below the sign-off's figure (0.36 ns against 3.05 ns at the end of 3.2 mm
 # from a sg13g2_buf_1), so repair never sees those nets. A weak driver of a

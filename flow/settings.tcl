@@ -238,6 +238,21 @@ set cts_ndr            root_only
 # sinks as in release 3.0, which hold repair covers (run 42).
 set reg_root_delay_cells {}
 
+# Delay cells for the store's branch into each staging mux, smallest first,
+# with their delay at the fast corner into a small load from Liberty
+set store_hold_cells {
+  {sg13g2_buf_1         0.05}
+  {sg13g2_dlygate4sd1_1 0.10}
+  {sg13g2_dlygate4sd2_1 0.14}
+  {sg13g2_dlygate4sd3_1 0.26}
+}
+set store_hold_rounds 3
+
+# Placement wires read these paths better than routed ones: in release 5.0
+# the routing stage still added 282 cells behind the staging muxes after the
+# tree's repair. The store branch is sized to this much above the hold margin.
+set store_hold_margin 0.10
+
 # Delay cells for the scan clock feed, largest first, with their delay at
 # the slow corner into a small load from Liberty
 set scan_feed_delay_cells {

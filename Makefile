@@ -437,3 +437,6 @@ signoff: $(BUILD)/final/$(TOP).gds
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Metal-only trial on the spare cells
+include eco/spare_trial.mk

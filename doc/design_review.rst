@@ -25,7 +25,11 @@ the specification. K1 to K5 come from a review of the
 floorplan plan of release 5.0 (specification, section 13), made against the
 requirements, the plan and the release 4.0 layout, with trial layouts of the
 plan, and K6 from the first layout of that plan. K1, K2, K4 and K6 changed
-the flow, and K3 and K5 the specification.
+the flow, and K3 and K5 the specification. L1 to L8 come from a review of
+the spare-cell plan of release 6.0 (specification, section 13.6), made
+against the requirements, the plan, the release 5.0 layout and the trial
+layouts of runs 56 to 59. L1 to L5 changed the flow or the project's
+checks, and L6 to L8 the specification.
 The table below gives each failing case, the rule the design now follows and
 the test or run that covers it. The covering column names what exercises the
 case, not a result, and a case marked open is not yet settled by the design.
@@ -389,6 +393,60 @@ K6    Minor     With the capture row at y 342 um two  The row is at y 341.96 um,
                 352 nets broke an antenna rule after
                 it (run 47). The review's trial met
                 the same at macro 2.
+
+L1    Serious   The spare flip-flops are              Spare flip-flops, named                   ``make check-floorplan`` on run 59
+                sg13g2_dfrbpq_1, a master that the    ``spare_*_flop_*``, are counted apart,    (pass), and the plain flip-flop of
+                floorplan check takes for a flop not  and each cluster must hold one of each    ``make check-floorplan-bad``
+                yet swapped for scan. On the trial    domain. Any other plain flip-flop fails   (refused).
+                layout it failed with "267 plain      as before.
+                flip-flops in all".
+
+L2    Serious   Each tie cell of a cluster and its    Tie nets are named ``spare_*_low_<n>``.   ``make spare-list-bad``, whose
+                net had the same name (445 pairs in   ``flow/spare_list.py`` refuses a layout   planted net named like a cell is
+                runs 56 to 58). Yosys, Verilator and  in which a net is named like a cell.      refused, and the sign-off netlist,
+                Icarus refuse such a netlist, and                                               structure and gate-level checks.
+                the sign-off reads its netlist with
+                Yosys for most of its checks.
+
+L3    Serious   The hand-off read-back fails on any   Clock pins whose net a tie cell drives    ``make handoff-readback`` on the
+                register pin without a clock, and     are noted and left out. Any other pin     release layout. No planted
+                the 267 spare clock pins are tied     without a clock still fails.              unclocked register was added to
+                low.                                                                            ``make handoff-readback-bad``.
+
+L4    Serious   Run 57 ended routing with one Metal2  The nets named in the router's report     The routed-layout check and the
+                spacing fault between two pins of     are drawn again, first, for up to three   sign-off routing and antenna
+                capture macro 3 (B_BIST_ADDR[6] and   rounds. Run 58 closed in one round at     checks (runs 58 and 59).
+                B_ADDR[7], 0.5 um apart) and 22       the route stage and two at the ECO.
+                antenna nets, since the router
+                cures antennas only on a clean
+                route.
+
+L5    Minor     A cluster stood in the mouth of       No cluster stands over the gap between    The route-stage global route of
+                channel 2_3 (r2c06, x 1,126 to 1,169  two capture macros within 100 um of       runs 57 to 59 (no overflow).
+                um, y 1,149 to 1,164 um), and the     their halos (specification, section
+                route-stage global route of run 56    13.6).
+                ended one Metal3 track over beside
+                it.
+
+L6    Minor     The plan's distances (160.4 and       The specification gives the distances     ``make spare-list`` in ``make
+                175.2 um) leave out the moves and     measured on the final layout by band      handoff``, which fails beyond 190
+                the cells' extent. Measured on the    (175.7, 488.0 and 182.2 um in run 59),    um in the bands and 500 um in the
+                trial, registers lay up to 184.6 um   and the moves along and across the rows   channels.
+                from a cluster, and the text had the  as the flow makes them.
+                moves along and across the rows
+                swapped.
+
+L7    Minor     The plan's fix procedure fails: the   A metal-only change clears the mark on    The trial of a metal-only change
+                layout tool refuses to disconnect a   the cells and nets that it uses first     (run records, the spare trial).
+                pin of a do-not-touch cell            (specification, section 13.6).
+                (ODB-0370).
+
+L8    Minor     The starting utilization of 61.94%    The specification gives both: 61.94% at   ``make check-utilization``.
+                is measured before the spares         the scan stage as defined at release
+                exist. With them the layout starts    5.0, and 62.44% with the spares, with
+                at 62.44%, and places and routes at   the placed and routed figures of the
+                higher figures than section 13.1      spare layout.
+                gave.
 ====  ========  ====================================  ========================================  ==================================
 
 2 Results
@@ -473,3 +531,16 @@ nearest lane pins. The scan clock feed runs 931 um to the reg root mux and
 (cal 2.485 ns, scan 2.563 ns), and the worst hold at an SRAM input was
 +0.103 ns by the flow's timer. The strap widths and pitches are unchanged,
 so the static drop was not expected to move from its 0.14% of release 4.0.
+
+The review of the spare-cell plan recomputed the following and found no
+fault. Four clusters to a lane slice add 1,110 um\ :sup:`2`, 1.09 points,
+which takes the placed slices of release 5.0 from 71.2 to 72.8% to at most
+73.9% (lane 4), and the trial placed them at 71.8 to 73.2%. No cluster
+reaches the capture writer's rows or a channel mouth after the moves. The
+trees keep 3,792, 8,696 and 1,010 sinks, since the spare clock pins are
+tied. The sign-off's structure check judges constant outputs and unread
+inputs at the ports only, and its equivalence checks list the spare
+registers without a partner and do not fail on them. The tie nets carry 7,
+2, 7, 7 and 5 loads against the fanout limit of 8. In a four-state
+simulation the spare flip-flop's Q is 0 and the spare NAND's output 1 from
+the first step.

@@ -918,9 +918,17 @@ reg sinks at 1.596 to 1.668 ns, so the reg tree is 0.35 to 0.71 ns early,
 as it was at releases 3.0 (0.32 to 0.61 ns) and 4.0 (0.48 to 0.86 ns). The
 paths between cal_clk and reg_clk are timed as synchronous with propagated
 clocks at every corner in both modes, and hold repair covers the early reg
-tree. Its delay cells on the paths from the store into the staging bank
-also lie on the solver's update paths into that bank, which are the worst
-cal_clk setup paths of release 5.0 (Taimen-HDC run records, run 52).
+tree. In release 5.0 hold repair put 667 delay cells and buffers between the
+staging multiplexers and their D pins for the paths from the store. They
+also lay on the solver's update paths into the staging bank, which were the
+worst cal_clk setup paths at +0.410 ns (Taimen-HDC run records, run 52).
+Since release 6.0 the tree stage first measures every store-to-staging path
+at the four scenes, puts a delay cell on the store's own input to the
+multiplexer wherever one is short of hold, and closes the nets from the
+multiplexer to D to later repairs. In run 61 that took 55 cells, 10 cells
+were left behind the multiplexers, and the worst update path into staging
+has +1.185 ns. The reg tree of run 61 ends at 1.944 to 2.011 ns, within the
+spread of the cal tree.
 
 The clock trees must meet an insertion delay of at most 2.7 ns and a skew of
 at most 0.5 ns on smp_clk and 0.7 ns on the others, macro clock pins
@@ -929,21 +937,23 @@ included. The setup uncertainty is 3% of each period and the hold uncertainty
 edge and is planned on Metal5 with a wide rule, because its insertion delay is
 estimated at 2.3 to 2.8 ns against the 2.7 ns limit.
 
-On the routed layout of release 5.0 the trees measure at the slow corner
-as given in the table below (``make check-clock-tree``, run 52), beside
-those of release 4.0 (run 43). The sign-off slack check times the enable of
-every clock gate at every corner in both modes. On run 53 the worst enable
-setup is +3.102 ns (slow, the write word gate of capture macro 6) and the
-worst enable hold +0.481 ns (fast, the term gate).
+On the routed layout of release 6.0 the trees measure at the slow corner
+as given in the table below (``make check-clock-tree``, run 61), beside
+those of release 5.0 (run 52). The spare flip-flops of section 13.6 are no
+sinks, since their clock pins are tied low. The sign-off slack check times
+the enable of every clock gate at every corner in both modes. On run 62 the
+worst enable setup is +3.227 ns (slow, the read word gate of capture macro
+6) and the worst enable hold +0.470 ns (fast, the bin gate of Goertzel
+engine 5).
 
 ========  ================  =========  ================  =========
 Clock     Insertion (ns)    Skew (ns)  Insertion (ns),   Skew (ns),
-                                       release 4.0       release 4.0
+                                       release 5.0       release 5.0
 ========  ================  =========  ================  =========
-smp_clk   1.560             0.255      1.640             0.367
-cal_clk   2.308             0.291      2.454             0.284
-reg_clk   1.668             0.072      1.686             0.092
-scan_clk  2.406             0.310      2.567             0.449
+smp_clk   1.471             0.285      1.560             0.255
+cal_clk   2.166             0.308      2.308             0.291
+reg_clk   2.011             0.067      1.668             0.072
+scan_clk  2.611             0.376      2.406             0.310
 ========  ================  =========  ================  =========
 
 9.2 Clock-domain crossings
@@ -1319,10 +1329,13 @@ floorplan target. The die of release 5.0 is 2.4% smaller. Release 2.0, at
 ``ORDER`` = 3, was laid out on 2,618.88 um x 1,648.08 um (4,316,124
 um\ :sup:`2`).
 
-Placement repair, the clock trees, hold repair and the ECO raise the cell
-area to 63.31% of the core when placed and 64.61% when
-routed, as measured by ``make check-utilization`` on the layout of run
-52 (Taimen-HDC run records, run 52).
+The spare cells of section 13.6 are added after the scan stage and are not
+counted in the starting utilization, which stays defined as above. With
+their 24,706.7 um\ :sup:`2` the layout starts at 62.44%. Placement repair,
+the clock trees, hold repair and the ECO raise the cell area, spares
+included, to 63.82% of the core when placed and 65.24% when routed, as
+measured by ``make check-utilization`` on the layout of run 61 (Taimen-HDC
+run records, run 61). Release 5.0, without spares, gave 63.31% and 64.61%.
 
 13.2 Bands
 ----------
@@ -1374,7 +1387,8 @@ North             Every other unit, unit clock gates           1,174,025.5
 ================  ===========================================  =====================
 
 In the placed layout of run 52 the bands are 71.9% (south),
-9.8% (capture) and 74.0% (north) full. Placement repair
+9.8% (capture) and 74.0% (north) full, and with the spare cells of section
+13.6 in run 61 72.7%, 9.9% and 75.1%. Placement repair
 adds more in the north band, whose Goertzel loops are sized and buffered for
 setup, than in the south. Two rows more for the north band were tried in run
 49 and gave a longer cal tree and less cal_clk setup, so the split above is
@@ -1568,3 +1582,127 @@ sign-off IR check of run 53 gives 0.135% on VDD and 0.118% on
 VSS, with the power of the workload run at the typical corner (71.94 mW)
 and every TopMetal2 pin shape held at the supply. The share left for the
 chip is given in the Taimen-HDC integration notes, section 3.3.
+
+13.6 Spare cells
+----------------
+
+The layout carries clusters of unused cells, so that a fault found after
+tape-out can be mended by a change to the metal and via layers alone. The
+clusters are placed by the flow after the power grid and before placement
+(``flow/spares.tcl``), and they are never counted as logic. The synthesized
+netlist keeps its 110,866 cells.
+
+The changes that such a fix most likely needs were derived from the units
+that hold the control logic, as given in the table below.
+
+======================================  ======  ==========================================
+Likely fix                              Domain  Cells it needs
+======================================  ======  ==========================================
+Solver sequence and abort conditions    cal     a term added to a condition (NAND, NOR,
+                                                AND-OR), an inverted sense, a state held
+                                                one cycle longer (flip-flop)
+Register file decode and read data      reg     a decode term, a read-multiplexer bit,
+                                                a new status bit (flip-flop)
+Capture and clock-stop handshakes       smp,    a qualifying term, one more synchronizer
+                                        cal     stage (flip-flop of either domain)
+Reset and clock-valid flags             all     a term with scan_mode or a flag, a
+                                                stretched flag (flip-flop of each domain)
+A lane's datapath bit                   smp     an inverted or swapped bit (XOR,
+                                                multiplexer), a re-driven long net (buffer)
+======================================  ======  ==========================================
+
+Every cluster therefore holds the cells given in the table below. The
+flip-flop is the kit's D flip-flop with reset and a Q output, one for each
+of the three functional domains, so that the nearest cluster serves a fix
+in any domain. Areas are the cell outlines of the kit's LEF.
+
+==========  ================  =====  =====================
+Cell name   Master            Count  Area (um\ :sup:`2`)
+==========  ================  =====  =====================
+nand_0, 1   sg13g2_nand2_1    2      14.52
+nor_0, 1    sg13g2_nor2_1     2      14.52
+inv_0, 1    sg13g2_inv_1      2      10.89
+andor       sg13g2_a21o_1     1      12.70
+mux         sg13g2_mux2_1     1      18.14
+xor         sg13g2_xor2_1     1      14.52
+buf         sg13g2_buf_2      1      9.07
+flop_smp,   sg13g2_dfrbpq_1   3      146.97
+flop_cal,
+flop_reg
+tie_0 to 4  sg13g2_tielo      5      36.29
+Cluster                       18     277.60
+==========  ================  =====  =====================
+
+The clusters stand on a grid whose cells are 176.49 um wide, two to each
+lane slice, so that a fix in a lane's datapath finds its cells within that
+lane's slice. The south band has two rows of grid cells, 144.33 um tall, and
+the north band four, 173.81 um tall. A cluster stands at the centre of each
+grid cell, so every point of a grid cell lies within (176.49 + 144.33) / 2 =
+160.4 um in the south band and (176.49 + 173.81) / 2 = 175.2 um in the north
+band of a cluster, counted as Manhattan distance. The grid stays clear of
+the capture band and its halos, where the channels hold only the capture
+logic. Every wire between the bands fans out of a channel mouth, so no
+cluster stands over the gap between two capture macros within 100 um of
+their halos. A cluster whose grid point falls there, or on a fixed cell, is
+moved to the nearest free place within 90 um along the rows and 40 um
+across them. The seven grid points of the top row that fall on the bins and
+terms macros or their halos are dropped. The lowest clusters stand at
+y = 79.38 um, above the input and output registers that lie within 50 um of
+the south pins, and the westmost start at x = 66.72 um, east of the strip
+kept for the clock roots and the west pins' buffers. In run 61 the clusters
+in the rows next to the capture band moved 31.3 um away from it, and the two
+beside the terms macro 55 um and 81 um along their row.
+
+This gives 89 clusters, 1,602 cells and 24,706.7 um\ :sup:`2`, which is
+1.40% of the standard-cell area at the scan stage (section 13.1). The moves
+and the cells' own extent take the distances past the grid's figures. Those
+of the final layout are measured by ``flow/spare_list.py`` from the placed
+cells and given in the table below. ``make handoff`` holds every register in
+either band to 190 um of a cluster and every register in the channels to
+500 um, and fails beyond.
+
+==========================  =====  ============================  =======
+Registers                   Count  Furthest from a cluster (um)  Limit
+==========================  =====  ============================  =======
+South band                  3,569  175.7                         190
+Capture channels            448    488.0                         500
+North band                  9,465  182.2                         190
+==========================  =====  ============================  =======
+
+The channel registers lie up to 488 um from a cluster, at the middle of the
+channel height, so a fix to the capture writer or reader uses a cluster at a
+channel mouth and the wire through the channel.
+
+The inputs of each cluster row are tied low, seven pins to a tie cell, which
+is one under the kit's fanout limit of 8, so that a fix can tie one more pin
+to it. A fix cuts the wire from a tie net to the pin that it uses and wires
+the pin to its new net. The outputs are left open. The clock and reset pins
+of the spare flip-flops are tied low as well, so that each flip-flop is held
+in reset with Q at 0. It never switches, its output is known from reset in a
+four-state simulation, and it adds no sink to a clock tree, so the trees and
+the clock power are those of the logic alone. A spare behind a clock gate
+held closed was not chosen, because it would have put 261 gates and their
+flip-flops on the trees and added their clock pins' switching. A fix that
+uses a spare flip-flop wires its clock pin to a leaf net of its domain's
+tree near the cluster and its reset pin to the domain's reset net, which
+adds one sink to that leaf.
+
+The spare flip-flops are not on the scan chains. A chain is stitched by
+location within one domain before the trees are built, and a tied-off clock
+can not shift. A fix that puts a spare flip-flop into use leaves it outside
+the chains, and its faults are then not tested by scan.
+
+Every spare cell is named ``spare_r<row>c<column>_<cell>``. The rows are
+numbered 0 to 5 from the south edge, 0 and 1 in the south band and 2 to 5 in
+the north band, and the columns 00 to 15 from the west. The cell names are
+those of the table above, so that an ECO script finds, for example, every
+calibration flip-flop by ``spare_*_flop_cal`` and the cells of one cluster
+by ``spare_r3c07_*``. The net of tie cell ``tie_<n>`` is
+``spare_r<row>c<column>_low_<n>``, since a net named like a cell stops the
+Verilog readers of the hand-off netlist. The spare cells and their tie nets
+are marked do-not-touch, so that no repair splits a tie net or resizes a
+spare. A metal-only change clears that mark on the cells and nets that it
+uses before it rewires them, since the layout tool refuses to disconnect a
+pin of a do-not-touch cell.
+The spare list of the final layout, with name, master, domain and place, is
+written by ``flow/spare_list.py`` and is part of the hand-off views.

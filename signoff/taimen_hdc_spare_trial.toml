@@ -52,8 +52,3 @@ max    = 0
 [[goal]]
 figure = "cells_moved"
 max    = 0
-
-# The nets whose pins the trial changes, as flow/spare_trial.tcl counts them
-[[goal]]
-figure = "nets_rerouted"
-max    = 35

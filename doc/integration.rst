@@ -14,34 +14,46 @@ is on the west edge. The block is timed in two modes, ``func`` and
 ``shift``. Its ports and registers are given in the Taimen-HDC interface
 document and its behaviour in the Taimen-HDC specification.
 
-These notes describe release 5.0. It has the RTL, the synthesized netlist,
+These notes describe release 6.0. It has the RTL, the synthesized netlist,
 the ports, the register map, the modes, the clocks and the port budgets of
-release 4.0 (commit ``27b3bdf``), and the function at every port is that of
-release 4.0. The block is laid out again on an outline derived from the
-gated netlist, 2,823.84 um x 1,776.60 um against the 2,857.44 um x
-1,799.28 um that release 4.0 kept from release 3.0, and the floorplan is
-redesigned for that die (Taimen-HDC specification, section 13). The bands,
-the capture macro row, the bins and terms macros and the register pins
-follow the new die, and the supply straps lie symmetrically in the core.
+release 5.0 (commit ``630f8b7``), and the function at every port is that of
+release 5.0. It also keeps the outline of release 5.0, 2,823.84 um x
+1,776.60 um, every pin, the macro positions and the supply straps. The
+block is laid out again with the following changes.
 
-For the chip the outline, the pin positions and the supply straps change,
-while the ports, their edges, layers and order do not. The chip floorplan
-must therefore change, and every view of release 4.0 must be replaced by
-the views of release 5.0.
+* 89 clusters of spare cells are placed over the south and north bands, so
+  that a fault found after tape-out can be mended by a change to the metal
+  and via layers alone (section 10, and Taimen-HDC specification, section
+  13.6).
+* The flags that reg_rst_n sets in the cal and smp domains are fixed
+  beside its pin and at the west end of the south band, which raises the
+  recovery slack of reg_rst_n (section 5.3).
+* The hold delay of the paths from the coefficient store into the staging
+  bank is placed on the store's own branch, ahead of the staging
+  multiplexers, so that the solver's update paths into that bank no longer
+  carry it (Taimen-HDC specification, section 9.1).
+* The hold repair on the routed layout keeps an extra margin at the SRAM
+  clock pins (section 5.3).
+
+For the chip the outline, the pin positions and the supply straps stay as
+in release 5.0, so the chip floorplan of release 5.0 holds. The placement,
+the wiring and the netlist change, and the spare list is a new view, so
+every view of release 5.0 must be replaced by the views of release 6.0.
 
 1.1 What software and the chip see
 ----------------------------------
 
 Each lane has ``ORDER`` - 1 coefficients, c\ :sub:`2` to c\ :sub:`ORDER`, so
 a set holds 8 x 3 = 24 coefficients. Software sees no difference between
-releases 4.0 and 5.0. The register map is unchanged and REVISION stays 0x01,
+releases 5.0 and 6.0. The register map is unchanged and REVISION stays 0x01,
 so the ID register reads the same value in both releases and software cannot
 tell them apart. The items that software and the ports see are given in the
 table below, after the Taimen-HDC interface document, sections 6.1, 6.2
-and 8, with the bench figures of runs 53 and 44.
+and 8. The bench figures of release 6.0 come from run 62 and those of
+release 5.0 from run 53.
 
 =============================  ==============================  ==============================
-Item                           Release 5.0                     Release 4.0
+Item                           Release 6.0                     Release 5.0
 =============================  ==============================  ==============================
 ID register (0x000)            0x48440104, ORDER field 4       0x48440104, ORDER field 4
 Coefficients a lane            3, c\ :sub:`2` to c\ :sub:`4`   3, c\ :sub:`2` to c\ :sub:`4`
@@ -50,7 +62,7 @@ COEF_SHADOW[l][k]              0x100 + 32 l + 0x0, 0x4, 0x8    0x100 + 32 l + 0x
 COEF_ACTIVE[l][k]              0x200 + 32 l + 0x0, 0x4, 0x8    0x200 + 32 l + 0x0, 0x4, 0x8
 Unmapped in each lane's slot   0xC to 0x1C                     0xC to 0x1C
 Input edge E to cor_data       after edge E + 7                after edge E + 7
-Latency on the bench           8 sample cycles (run 53)        8 sample cycles (run 44)
+Latency on the bench           8 sample cycles (run 62)        8 sample cycles (run 53)
 Calibration iteration          9,880 calibration cycles        9,880 calibration cycles
 Clock-stop run                 43,134 sample cycles            43,134 sample cycles
 Longest reapply                21 sample cycles                21 sample cycles
@@ -62,81 +74,85 @@ release 2.0 writes only c\ :sub:`2` and c\ :sub:`3`, so its commit applies
 whatever COEF_SHADOW holds for c\ :sub:`4` (0 after a register reset), and
 it cannot save or restore a calibrated c\ :sub:`4`. Unmapped offsets read 0
 and ignore writes. The latency of 8 sample cycles, from driving adc_data to
-sampling cor_data, is within the limit of 2 ``ORDER`` + 2.
+sampling cor_data, is within the limit of 2 ``ORDER`` + 2. The latency
+check of run 61 counts 8 register stages in every lane against that limit
+of 10.
 
 1.2 Source of the figures
 -------------------------
 
-The figures of release 5.0 come from two runs (Taimen-HDC run records, runs
-52 and 53). Run 52, ``make eco gds`` at 8 threads in ``build/flow/main``,
-gives the layout, and the own checks of section 10 were run on it. The
-hand-off views, their read-back, the phase tolerance and the scan shift
-check were made afterwards from the layout of run 52, which was not rebuilt,
-with ``make handoff-views``, ``make handoff-readback``, ``make
-phase-tolerance`` and ``make scan-shift`` at 4 threads. Run 53, the sign-off
-command with ``--record`` on the layout of run 52, gives the sign-off
-figures: slack, clock arrival, power, IR drop, bench, coverage and mutants.
-Runs 54 and 55, ``make signoff`` and the release run of the sign-off command
-from a clean checkout of the release commit, are given in section 10. The
-release 4.0 figures given for comparison come from runs 43 and 44, the
-layout and the recorded sign-off of release 4.0.
+The figures of release 6.0 come from three runs (Taimen-HDC run records,
+runs 61 to 63). Run 61, ``make eco gds`` at 8 threads in
+``build/flow/main``, gives the layout. It was made with the flow of commit
+``3d08d6c``, whose flow files are those of the release commit ``9651f53``.
+The clock tree, reset release, utilization and latency checks, the
+placement report, the hand-off views, the spare list and the trial of a
+metal-only change were run on its layout. Run 62, the sign-off command with
+``--record`` on the layout of run 61, gives the sign-off figures: slack,
+clock arrival, power, IR drop, wiring, bench results, coverage and mutants.
+Run 63, ``make signoff`` from a clean checkout of the release commit,
+rebuilt the layout of run 61 byte for byte. It gives the figures of the
+checks that only ``make signoff`` runs: the phase tolerance, the scan shift
+check, the four-state runs of the routed netlist, the equivalence check and
+the read-back of the hand-off views. The hold margin analysis of section 5.3
+was made on the build of release 5.0. Runs 63 and 64, ``make signoff`` and
+the release run of the sign-off command, are given in section 11.
+
+The release 5.0 figures given for comparison come from runs 52 and 53, the
+layout and the recorded sign-off of release 5.0.
 
 
 2 Outline and pins
 ==================
 
-2.1 Changes against release 4.0
+2.1 Changes against release 5.0
 -------------------------------
 
-The chip floorplan must change for release 5.0. The die is 33.60 um narrower
-and 22.68 um lower than that of release 4.0, and the pins and the supply
-straps have moved with it. The pins keep their names, directions, edges,
-layers and shapes, and their order along each edge (Taimen-HDC interface
-document, section 3). The south lane groups are centred in slices of
-352.98 um, an eighth of the new width, so they lie between 2.40 um (lane 0)
-and 31.20 um (lane 7) further west, and the sample clock pins move 16.80 um
-west. On the west edge the register interface moves 22.68 um south with the
-north edge, and the other three groups keep their y positions. The west and
-east edges carry as many TopMetal2 strap ends as before, but every strap
-lies 6.04 um lower (section 3.1).
+The chip floorplan of release 5.0 holds for release 6.0. The die, the core,
+the macro positions, the pins and the supply straps are those of release
+5.0, and the floorplan check (``make check-floorplan``) proves the die, the
+macro positions and the pins against the plan on the layout of run 61. The
+pins keep their names, directions, edges, layers, shapes and positions, and
+their order along each edge (Taimen-HDC interface document, section 3).
 
-The hand-off LEF of release 5.0 has the class and symmetry of release 4.0,
-and its pins have the names, directions and layers of release 4.0. Their
-antenna figures follow the new wiring, so the chip's antenna check must read
-the LEF of release 5.0. The outline and pins of both releases are given in
-the table below, those of release 5.0 from the DEF of run 52 and the
-hand-off LEF made from it. Pin positions are the centres of the pin shapes.
+The antenna figures of the LEF pins follow the wiring, which is drawn again
+in release 6.0, so the chip's antenna check must read the LEF of release
+6.0. The outline and pins of both releases are given in the table below,
+each from the DEF of its layout (runs 61 and 52) and the hand-off LEF made
+from it. Pin positions are the centres of the pin shapes. The pin shapes,
+layers and directions of the LEF of run 61 are those of the LEF of release
+5.0, and only the antenna figures differ.
 
 ======================================  ================================  ================================
-Item                                    Release 5.0 (run 52)              Release 4.0 (run 43)
+Item                                    Release 6.0 (run 61)              Release 5.0 (run 52)
 ======================================  ================================  ================================
-Die                                     2,823.84 um x 1,776.60 um         2,857.44 um x 1,799.28 um
-Core, x                                 10.08 um to 2,813.76 um           10.08 um to 2,847.36 um
-Core, y                                 11.34 um to 1,765.26 um           11.34 um to 1,787.94 um
-LEF class and SIZE                      BLOCK, 2823.84 BY 1776.6          BLOCK, 2857.44 BY 1799.28
+Die                                     2,823.84 um x 1,776.60 um         2,823.84 um x 1,776.60 um
+Core, x                                 10.08 um to 2,813.76 um           10.08 um to 2,813.76 um
+Core, y                                 11.34 um to 1,765.26 um           11.34 um to 1,765.26 um
+LEF class and SIZE                      BLOCK, 2823.84 BY 1776.6          BLOCK, 2823.84 BY 1776.6
 LEF pins                                378 (376 signal, VDD, VSS)        378 (376 signal, VDD, VSS)
-South, lane 0, x                        27.36 um to 325.44 um             29.76 um to 327.84 um
-South, lane 1, x                        380.64 um to 678.72 um            386.88 um to 684.96 um
-South, lane 2, x                        733.44 um to 1,031.52 um          744.0 um to 1,042.08 um
-South, lane 3, x                        1,086.24 um to 1,384.32 um        1,101.12 um to 1,399.2 um
-South, smp_clk to cor_valid, x          1,401.12 um to 1,423.20 um        1,417.92 um to 1,440.0 um
-South, lane 4, x                        1,439.52 um to 1,737.60 um        1,458.24 um to 1,756.32 um
-South, lane 5, x                        1,792.32 um to 2,090.40 um        1,815.36 um to 2,113.44 um
-South, lane 6, x                        2,145.12 um to 2,443.20 um        2,172.48 um to 2,470.56 um
-South, lane 7, x                        2,498.40 um to 2,796.48 um        2,529.6 um to 2,827.68 um
-West, register interface, y             1,732.50 um to 1,278.90 um        1,755.18 um to 1,301.58 um
+South, lane 0, x                        27.36 um to 325.44 um             27.36 um to 325.44 um
+South, lane 1, x                        380.64 um to 678.72 um            380.64 um to 678.72 um
+South, lane 2, x                        733.44 um to 1,031.52 um          733.44 um to 1,031.52 um
+South, lane 3, x                        1,086.24 um to 1,384.32 um        1,086.24 um to 1,384.32 um
+South, smp_clk to cor_valid, x          1,401.12 um to 1,423.20 um        1,401.12 um to 1,423.20 um
+South, lane 4, x                        1,439.52 um to 1,737.60 um        1,439.52 um to 1,737.60 um
+South, lane 5, x                        1,792.32 um to 2,090.40 um        1,792.32 um to 2,090.40 um
+South, lane 6, x                        2,145.12 um to 2,443.20 um        2,145.12 um to 2,443.20 um
+South, lane 7, x                        2,498.40 um to 2,796.48 um        2,498.40 um to 2,796.48 um
+West, register interface, y             1,732.50 um to 1,278.90 um        1,732.50 um to 1,278.90 um
 West, cal_stop_req to cal_stop_ack, y   798.84 um to 782.04 um            798.84 um to 782.04 um
 West, scan pins, y                      567.84 um to 429.24 um            567.84 um to 429.24 um
 West, smp_rst_n, y                      239.82 um                         239.82 um
 Strap ends on each of west and east     VDD 23, VSS 24                    VDD 23, VSS 24
-Lowest strap, y                         VSS, 17.80 um to 20.00 um         VSS, 23.84 um to 26.04 um
-Highest strap, y                        VSS, 1,756.60 um to 1,758.80 um   VSS, 1,762.64 um to 1,764.84 um
+Lowest strap, y                         VSS, 17.80 um to 20.00 um         VSS, 17.80 um to 20.00 um
+Highest strap, y                        VSS, 1,756.60 um to 1,758.80 um   VSS, 1,756.60 um to 1,758.80 um
 Pin order along each edge               Taimen-HDC interface document,    Taimen-HDC interface document,
                                         section 3                         section 3
 Pin layers                              Metal2 south, Metal3 west,        Metal2 south, Metal3 west,
                                         TopMetal2 supply                  TopMetal2 supply
 Signal pin shape                        0.2 um x 0.72 um on the die edge  0.2 um x 0.72 um on the die edge
-Antenna figures of the LEF pins         From the wiring of run 52         From the wiring of run 43
+Antenna figures of the LEF pins         From the wiring of run 61         From the wiring of run 52
 ======================================  ================================  ================================
 
 The pitch within each group is 11.04 um on the south edge and 4.2 um on the
@@ -144,17 +160,16 @@ west edge. Each lane group is centred, to within 0.21 um, in its lane's
 352.98 um slice, every south pin centre lies on the 0.48 um track grid and
 every west pin centre on the 0.42 um grid. The sample clock group lies
 16.80 um east of the last pin of lane 3 and 16.32 um west of the first pin
-of lane 4, against 18.72 um and 18.24 um in release 4.0 (Taimen-HDC
-specification, section 13.4).
+of lane 4 (Taimen-HDC specification, section 13.4).
 
 2.2 Outline
 -----------
 
-The outline of run 52, from its layout, is given in the table below. The
-core is 5,841 sites of 0.48 um by 464 rows of 3.78 um, and its margins are
-whole sites and rows, 10.08 um at the west and east edges and 11.34 um at
-the south and north edges, as in release 4.0. The abstract row is that of
-the hand-off LEF made from the layout of run 52.
+The outline of run 61 is given in the table below. The core is 5,841 sites
+of 0.48 um by 464 rows of 3.78 um, and its margins are whole sites and rows,
+10.08 um at the west and east edges and 11.34 um at the south and north
+edges, as in release 5.0. The abstract row is that of the hand-off LEF of
+run 61, and it is the same as in release 5.0.
 
 ===========  ======================================================
 Item         Value
@@ -166,10 +181,21 @@ Core         x 10.08 um to 2,813.76 um, y 11.34 um to 1,765.26 um
 Abstract     LEF class BLOCK, no symmetry declared
 ===========  ======================================================
 
-The die area is 2.4% below the 5,141,334.6 um\ :sup:`2` of release 4.0. On
-this outline the starting utilization is 61.94%, within the 62% +/- 1 point
-of the floorplan target, where release 4.0 had 60.42% (``make
-check-utilization``, run 52).
+The die area is that of release 5.0. The utilization of the core at each
+stage, from ``make check-utilization``, is given in the table below. The
+starting utilization is measured at the scan stage, before the spare cells
+are placed, as it was defined at release 5.0, and stays within the 62%
++/- 1 point of the floorplan target. The spare cells add 0.50 point to it
+(Taimen-HDC specification, section 13.1).
+
+=============================  ====================  ====================
+Stage                          Release 6.0 (run 61)  Release 5.0 (run 52)
+=============================  ====================  ====================
+Start, scan stage              61.94%                61.94%
+Start, with the spare cells    62.44%                No spare cells
+Placed                         63.82%                63.31%
+Routed                         65.24%                64.61%
+=============================  ====================  ====================
 
 The block is placed in R0, with its south edge facing the converter and the
 down-converter. The south pins follow those blocks' lane and bit order from
@@ -178,7 +204,7 @@ west to east, so a mirrored placement would reverse it.
 2.3 Pin sides
 -------------
 
-The signal pins of run 52 lie on two edges, as given in the table below.
+The signal pins of run 61 lie on two edges, as given in the table below.
 The order along each edge is given in the Taimen-HDC interface document,
 section 3, and the positions in section 2.1. Every signal pin is a
 0.2 um x 0.72 um shape on the die edge.
@@ -201,8 +227,8 @@ East                 No signal pins, only the supply strap ends
 2.4 Keep-outs
 -------------
 
-What the layout of run 52 leaves at each edge is given in the table below.
-The margins hold no cells.
+What the layout of run 61 leaves at each edge is given in the table below.
+The margins hold no cells, and no spare cell stands in them (section 10.1).
 
 =====  ========  ===========================================================
 Edge   Margin    What reaches the edge
@@ -229,12 +255,13 @@ none is assumed.
 3.1 Supply pins and straps
 --------------------------
 
-The block has one supply pair, VDD and VSS. Its supply pins in the hand-off
-LEF made from the layout of run 52 are given in the table below. Each strap
-runs the full die width and is a pin at both ends, and the VDD and VSS
-straps alternate every 37.8 um. The LEF holds 69 VDD and 72 VSS shapes,
-three to each strap. There are as many straps as in release 4.0, and each
-lies 6.04 um lower, so the chip's straps must be moved to meet them.
+The block has one supply pair, VDD and VSS. Release 6.0 keeps the supply
+straps of release 5.0, so the chip's straps of release 5.0 meet them as
+before. The supply pins in the hand-off LEF made from the layout of run 61
+are given in the table below, and they are those of run 52. Each strap runs
+the full die width and is a pin at both ends, and the VDD and VSS straps
+alternate every 37.8 um. The LEF of run 61 holds 69 VDD and 72 VSS shapes
+on TopMetal2, three to each strap, as did that of run 52.
 
 ====  =========  ======  ======================  ======================  ======  =======
 Net   Layer      Straps  Lowest strap, y (um)    Highest strap, y (um)   Width   Pitch
@@ -244,12 +271,11 @@ VSS   TopMetal2  24      17.80 to 20.00          1,756.60 to 1,758.80    2.2 um 
 ====  =========  ======  ======================  ======================  ======  =======
 
 The grid inside the block, as the flow settings build it, is given in the
-table below. Widths and pitches are those of release 4.0, but the straps now
-lie symmetrically in the core, where release 4.0 placed the first of each
-layer 13.6 um from the core edge. In the DEF of run 52 the outermost of the
-74 TopMetal1 straps have their centres 22.14 um inside the west and east
-core edges, and the outermost of the 47 TopMetal2 straps 7.56 um inside the
-south and north core edges.
+table below. It is that of release 5.0. The straps lie symmetrically in the
+core, with the outermost of the 74 TopMetal1 straps centred 22.14 um inside
+the west and east core edges and the outermost of the 47 TopMetal2 straps
+7.56 um inside the south and north core edges (Taimen-HDC specification,
+section 13.5).
 
 =========  ==============================================  ==========  ==========
 Layer      Use                                             Width (um)  Pitch (um)
@@ -280,34 +306,37 @@ included, and feeding both ends comes closest to that condition.
 The specification's static IR-drop limit is 3% per rail, 36 mV of the 1.2 V
 supply. In a hierarchy the drops of the levels add, so this limit is shared
 between the block and the chip. The block's figures come from the power and
-IR checks of run 53, which take their activity from the workload run of the
-testbench. The power was 71.94 mW on that run at the typical corner, 1.4%
-below the 72.99 mW of release 4.0 (run 44) and within the sign-off goal of
+IR checks of run 62, which take their activity from the workload run of the
+testbench. The power was 71.57 mW on that run at the typical corner, 0.5%
+below the 71.94 mW of release 5.0 (run 53) and within the sign-off goal of
 80 mW. The power of each kind of cell, as the power check reports it, is
-given in the table below.
+given in the table below. The leakage is 0.027 mW.
 
 =====================  ====================  ====================
-Cells                  Release 5.0 (run 53)  Release 4.0 (run 44)
+Cells                  Release 6.0 (run 62)  Release 5.0 (run 53)
 =====================  ====================  ====================
-Clock network          11.61 mW              11.72 mW
-Sequential             37.05 mW              37.13 mW
-Combinational          22.68 mW              23.53 mW
+Clock network          11.04 mW              11.61 mW
+Sequential             37.02 mW              37.05 mW
+Combinational          22.90 mW              22.68 mW
 Macros                 0.61 mW               0.61 mW
-Total                  71.94 mW              72.99 mW
+Total                  71.57 mW              71.94 mW
 =====================  ====================  ====================
 
-The drop was computed at the power of run 53 with every TopMetal2 pin shape
+The spare flip-flops have their clock pins tied low, so they add no sink
+to a clock tree and no clock power (section 10.1).
+
+The drop was computed at the power of run 62 with every TopMetal2 pin shape
 held at the supply, 69 for VDD and 72 for VSS. The block's own static drop
 and the share that remains for the chip are given in the table below. The
-chip's share is rounded down. The block's drop is below that of release 4.0
-(0.140% on VDD and 0.126% on VSS in run 44), so the chip's share is the same
-on VDD and 0.01 point larger on VSS.
+chip's share is rounded down. Against release 5.0 (0.135% on VDD and 0.118%
+on VSS in run 53) the chip's share is 0.01 point larger on VDD and the same
+on VSS.
 
 ====  =======================  ============  ======================
-Net   Block, run 53            Limit         Left for the chip
+Net   Block, run 62            Limit         Left for the chip
 ====  =======================  ============  ======================
-VDD   0.135% (1.61 mV)         3% (36 mV)    2.86% (34.3 mV)
-VSS   0.118% (1.41 mV)         3% (36 mV)    2.88% (34.5 mV)
+VDD   0.128% (1.54 mV)         3% (36 mV)    2.87% (34.4 mV)
+VSS   0.119% (1.42 mV)         3% (36 mV)    2.88% (34.5 mV)
 ====  =======================  ============  ======================
 
 The chip's share covers its own grid up to the strap ends and the drop
@@ -343,75 +372,84 @@ scan_clk  40.0 ns  W     Shift mode only                                        
 -------------------
 
 The insertion delay of each tree, counted from its clock pin, is given in
-the table below for run 52, from the clock-tree check (``make
+the table below for runs 61 and 52, from the clock-tree check (``make
 check-clock-tree``). The arrivals are late arrivals of the rising edge on
-extracted wires, with the 5% derates. The sinks are all clock pins of the
-tree, with the macro clock pins among them in parentheses. The limits are
-2.7 ns of insertion, and 0.5 ns of skew on smp_clk and 0.7 ns on the
-others. The check does not run at the typical corner.
+extracted wires, with the 5% derates. Latest is the latest sink of the
+tree, macro clock pins included. The limits are 2.7 ns of insertion, and
+0.5 ns of skew on smp_clk and 0.7 ns on the others. The check does not run
+at the typical corner.
 
-========  ======  ======  ============  =============  ===========  =========
-Clock     Mode    Corner  Sinks         Earliest (ns)  Latest (ns)  Skew (ns)
-========  ======  ======  ============  =============  ===========  =========
-smp_clk   func    slow    3,792 (7)     1.306          1.560        0.255
-smp_clk   func    fast    3,792 (7)     0.569          0.667        0.098
-cal_clk   func    slow    8,696 (9)     2.017          2.308        0.291
-cal_clk   func    fast    8,696 (9)     0.876          1.005        0.130
-reg_clk   func    slow    1,010         1.597          1.668        0.072
-reg_clk   func    fast    1,010         0.686          0.718        0.032
-scan_clk  shift   slow    13,498 (16)   2.096          2.406        0.310
-scan_clk  shift   fast    13,498 (16)   0.910          1.052        0.141
-========  ======  ======  ============  =============  ===========  =========
+========  ======  ======  ===========  =========  ===========  =========
+Clock     Mode    Corner  Latest (ns)  Skew (ns)  Latest (ns)  Skew (ns)
+                          6.0          6.0        5.0          5.0
+========  ======  ======  ===========  =========  ===========  =========
+smp_clk   func    slow    1.471        0.285      1.560        0.255
+smp_clk   func    fast    0.640        0.108      0.667        0.098
+cal_clk   func    slow    2.166        0.308      2.308        0.291
+cal_clk   func    fast    0.952        0.122      1.005        0.130
+reg_clk   func    slow    2.011        0.067      1.668        0.072
+reg_clk   func    fast    0.861        0.033      0.718        0.032
+scan_clk  shift   slow    2.611        0.376      2.406        0.310
+scan_clk  shift   fast    1.152        0.161      1.052        0.141
+========  ======  ======  ===========  =========  ===========  =========
 
-Every tree meets both limits at both corners. The sinks are those of
-release 4.0, and every tree is shorter at slow than in run 43, where smp_clk
-ended at 1.640 ns, cal_clk at 2.454 ns, reg_clk at 1.686 ns and scan_clk at
-2.567 ns. The longest, scan_clk at 2.406 ns, keeps 0.29 ns of the insertion
-limit against 0.13 ns in release 4.0. The skew of smp_clk falls from
-0.367 ns to 0.255 ns and that of scan_clk from 0.449 ns to 0.310 ns. The
-skew of cal_clk is larger than in release 4.0, 0.291 ns against 0.284 ns at
-slow and 0.130 ns against 0.119 ns at fast, and so is that of reg_clk at
-fast, 0.032 ns against 0.031 ns. The skew of smp_clk, at half its limit,
-still comes closest.
+In release 5.0 the trees had 3,792 sinks on smp_clk (7 of them macro clock
+pins), 8,696 on cal_clk (9), 1,010 on reg_clk and 13,498 on scan_clk (16).
+The spare flip-flops are no sinks, because their clock pins are tied low
+(Taimen-HDC specification, section 9.1).
+
+Every tree meets both limits at both corners. At slow the smp and cal trees
+end earlier than in release 5.0, and the reg and scan trees later. The
+longest, scan_clk at 2.611 ns, keeps 0.09 ns of the insertion limit against
+0.29 ns in release 5.0. The skew of
+smp_clk grows from 0.255 ns to 0.285 ns, that of cal_clk from 0.291 ns to
+0.308 ns and that of scan_clk from 0.310 ns to 0.376 ns. The skew of
+smp_clk, at 57% of its limit, still comes closest.
 
 Each root mux is placed beside the pin of its functional clock. scan_clk
-enters beside cal_clk and drives the cal root mux directly, and a buffered
-feed from its pin reaches the reg and smp root muxes and is balanced to
-their trees on the routed layout, in run 52 by one sg13g2_buf_8 before the
-reg root mux. As in release 4.0 the reg tree starts with no delay cell
-(Taimen-HDC specification, section 9.1). It ends 0.64 ns before the cal
-tree at slow, against 0.77 ns in release 4.0, and the timing of the paths
-between the two clocks includes that offset (section 4.3).
+enters beside cal_clk, next to the cal root mux, and a buffered feed from
+its pin reaches the reg and smp root muxes. The scan feeds are balanced to
+the trees on the routed layout. In run 52 this took one sg13g2_buf_8 before
+the reg root mux, and the cal root mux took scan_clk directly. In run 61 it
+took one sg13g2_dlygate4sd2_1 before the smp root mux and one between the
+scan_clk pin and the cal root mux, and none before the reg root mux. As in
+release 5.0 the reg tree starts with no delay cell. Its sinks are reached
+at 1.944 to 2.011 ns at slow, within the spread of the cal tree, and it
+ends 0.16 ns before the cal tree, against 0.64 ns in release 5.0
+(Taimen-HDC specification, section 9.1). The timing of the paths between
+the two clocks includes that offset (section 4.3).
 
 The mean clock arrival at the registers, from which the port budgets of
-section 5 count, is given in the table below for run 53 at all three
-corners, as the sign-off clocks check reports it. It is computed apart from
-the table above, which takes the late arrival, so the two do not compare
-exactly.
+section 5 count, is given in the table below in ns as the sign-off clocks
+check reports it at all three corners, for runs 62 and 53. The trees of
+release 6.0 differ (table above), so the chip must take the arrivals of
+release 6.0. The mean is computed apart from the table above, which takes
+the late arrival, so the two do not compare exactly.
 
-========  ======  ===============  =============  ===============
-Clock     Mode    Slow (ns)        Typical (ns)   Fast (ns)
-========  ======  ===============  =============  ===============
-smp_clk   func    1.475            0.934          0.631
-cal_clk   func    2.210            1.403          0.941
-reg_clk   func    1.611            1.013          0.674
-scan_clk  shift   2.289            1.451          0.981
-========  ======  ===============  =============  ===============
+========  ======  ======  ======  =======  =======  ======  ======
+Clock     Mode    Slow    Slow    Typical  Typical  Fast    Fast
+                  6.0     5.0     6.0      5.0      6.0     5.0
+========  ======  ======  ======  =======  =======  ======  ======
+smp_clk   func    1.377   1.475   0.878    0.934    0.596   0.631
+cal_clk   func    2.048   2.210   1.309    1.403    0.885   0.941
+reg_clk   func    1.970   1.611   1.224    1.013    0.805   0.674
+scan_clk  shift   2.437   2.289   1.551    1.451    1.053   0.981
+========  ======  ======  ======  =======  =======  ======  ======
 
-Every mean arrival is earlier than in release 4.0 (run 44) at every corner,
-at slow by 0.07 ns on smp_clk, 0.15 ns on cal_clk, 0.05 ns on reg_clk and
-0.13 ns on scan_clk. The largest difference between the clock arrival at a
-port register and that mean, from the same check of run 53, is given in the
-table below in ns. No port register exceeds its limit, and every difference
-is smaller than in release 4.0. smp_clk and reg_clk have as many port
-registers as in release 4.0, and scan_clk has 791 against 793.
+At every corner the mean arrivals of reg_clk and scan_clk are later than
+in release 5.0, that of reg_clk by 0.359 ns at slow, and those of smp_clk
+and cal_clk are earlier. The largest difference between the clock arrival
+at a port register and that mean, from the same check of run 62, is given
+in the table below in ns. No port register exceeds its limit. In run 53
+the largest difference was 0.056 ns, and the shift check counted 791 port
+registers on scan_clk, one fewer than in run 62.
 
 ========  ======  ==============  =====  =======  =====  =====
 Clock     Mode    Port registers  Slow   Typical  Fast   Limit
 ========  ======  ==============  =====  =======  =====  =====
-smp_clk   func    225             0.056  0.030    0.016  0.5
-reg_clk   func    534             0.026  0.023    0.022  0.6
-scan_clk  shift   791             0.056  0.041    0.040  1.2
+smp_clk   func    225             0.040  0.028    0.018  0.5
+reg_clk   func    534             0.030  0.024    0.017  0.6
+scan_clk  shift   792             0.100  0.064    0.057  1.2
 ========  ======  ==============  =====  =======  =====  =====
 
 4.3 Phase of reg_clk against cal_clk
@@ -443,27 +481,33 @@ smallest slack that the offset takes away. Each limit was confirmed by
 timing the layout with the offset applied as a source latency of reg_clk,
 5 ps inside it (every path met) and 5 ps beyond it (a path failed). Port
 paths are left out, because the AXI budgets count from reg_clk and move with
-it. The limits on the layout of run 52 are given in the table below.
+it. The limits of release 6.0, measured in run 63 on its rebuild of the
+layout of run 61, are given in the table below beside those of release 5.0
+on the layout of run 52. In both releases and at both corners the binding
+check is hold, from cal_clk to reg_clk for the late limit and from reg_clk
+to cal_clk for the early one.
 
-======  ==========  ===========  ===============================================
-Corner  reg_clk     reg_clk      Binding check
-        late (ns)   early (ns)
-======  ==========  ===========  ===============================================
-slow    1.097       0.587        hold, cal_clk to reg_clk (late) and reg_clk to
-                                 cal_clk (early)
-fast    0.412       0.184        hold, as at slow
-======  ==========  ===========  ===============================================
+======  ==========  ==========  ===========  ===========
+Corner  Late (ns)   Late (ns)   Early (ns)   Early (ns)
+        6.0         5.0         6.0          5.0
+======  ==========  ==========  ===========  ===========
+slow    1.002       1.097       0.579        0.587
+fast    0.396       0.412       0.184        0.184
+======  ==========  ==========  ===========  ===========
 
-reg_clk may therefore reach its pin up to 0.41 ns after cal_clk or up to
-0.18 ns before it. This is less than in release 4.0 on both sides, where
-the limits were 0.52 ns and 0.22 ns (run 43), so the chip must align the two
-clocks more closely. At the fast corner the binding paths are
-u_cal_ctrl.cal_abort_event to u_regs.u_cal_abort_sync.meta (late) and
-u_coef_store.store[279] to u_solver.staging[279] (early). The first ends in
-a synchronizer, but because the two clocks are timed as synchronous, its
-hold check binds all the same. The check reads the PDK's Liberty, while
-sign-off reads the platform's copy and its own extraction. On release 5.0
-the limits were not timed again with sign-off's views.
+The fast corner binds, so in release 6.0 reg_clk may reach its pin up to
+0.396 ns after cal_clk or up to 0.184 ns before it, against 0.412 ns and
+0.184 ns in release 5.0. The late limit is 16 ps smaller than in release
+5.0, although the reg tree now ends 0.16 ns before the cal tree instead of
+0.64 ns (section 4.2). At the fast corner of run 63 the binding paths are
+u_cal_ctrl.cal_active to u_regs.u_cal_active_sync.meta (late) and
+u_coef_store.store[143] to u_solver.staging[143] (early). In release 5.0
+they were u_cal_ctrl.cal_abort_event to u_regs.u_cal_abort_sync.meta and
+u_coef_store.store[279] to u_solver.staging[279]. The late path ends in a
+synchronizer, but because the two clocks are timed as synchronous, its hold
+check binds all the same. The check reads the PDK's Liberty, while sign-off
+reads the platform's copy and its own extraction, and the limits have not
+been timed with sign-off's views.
 
 
 5 Port timing
@@ -563,11 +607,110 @@ interface document, section 4).
 5.3 Timing results
 ------------------
 
-The worst slack of run 53 in each mode and corner, from the slack reports
-of the sign-off on its own extraction with 5% derates, is given in the
-table below in ns. Output setup and hold are the paths to the output pins.
-In shift the resets are held inactive, and no recovery or removal path is
-timed.
+The worst slack of run 62, from the slack reports of the sign-off on its
+own extraction with 5% derates, is given in the table below in ns beside
+that of run 53. Output setup and hold are the paths to the output pins.
+The corner is given where the run records give it.
+
+===================================  ==================================  ==================================
+Check                                Release 6.0 (run 62)                Release 5.0 (run 53)
+===================================  ==================================  ==================================
+Setup, worst                         +0.638, cal_stop_req to             +0.410 at slow,
+                                     u_cal_ctrl.u_sync_stop.meta         u_solver.update_coef[1] to
+                                                                         u_solver.staging[138]
+Setup, cal_stop_req input            +0.638                              +0.653 at slow
+Setup, cal_clk register to register  +0.726, Goertzel engine 5           +0.410, the solver's update
+                                     stage_a_sin to product_q[36]        into the staging bank
+Setup, solver update into staging    +1.185                              +0.410
+Setup, smp_clk                       +1.075, lane 2 term to              +0.829
+                                     final_high[19]
+Setup, reg_clk                       +4.329, s_axi_araddr[6] to          +3.870
+                                     s_axi_rdata[3]
+Hold, worst                          +0.086 at fast, A_DIN[4] of         +0.042 at fast, A_DIN[1] of
+                                     capture macro 6                     capture macro 5
+Recovery, worst                      +1.520, cal_rst_n to                +0.641 at slow, reg_rst_n to
+                                     u_clk_rst.u_cal_reset_sync          u_clk_rst.u_cal_reg_event.held
+Recovery, reg_rst_n                  +1.69, to                           +0.641 at slow
+                                     u_clk_rst.u_smp_reg_event
+Removal, worst                       +0.269 at fast                      +0.382 at fast
+Output setup, cal_stop_ack           +1.941                              +1.923 at slow
+Output hold, cor_data                +0.694 at slow, +0.234 at fast      +0.847 at slow
+Output hold, worst                   +0.226 at fast, s_axi_rdata[29]     +0.281 at fast
+Clock-gate enable, setup             +3.227 at slow, read word gate of   +3.102
+                                     capture macro 6
+Clock-gate enable, hold              +0.470 at fast, bin gate of         +0.481
+                                     Goertzel engine 5
+===================================  ==================================  ==================================
+
+The worst setup path is now the cal_stop_req input to its synchronizer,
+under the 4.0 ns bound of section 5.2, and it keeps +0.638 ns against
++0.653 ns in release 5.0. The solver's update paths into the staging bank
+no longer carry the hold delay of the store's paths, which now lies on the
+store's own branch ahead of the staging multiplexers, and they keep
++1.185 ns against +0.410 ns. The worst cal_clk path between registers is
+now in the Goertzel bank at +0.726 ns. At slow, output setup of cor_data
+keeps +2.840 ns.
+
+The flags that reg_rst_n sets in the cal and smp domains lay in the middle
+of the south band in release 5.0, so the reset crossed the die from its
+west pin through 22 buffers and reached the cal flag at 3.149 ns of its
+4.0 ns bound. In release 6.0 the cal flag is fixed beside the pin and the
+smp flag at the west end of the south band, with the test-mode gate of
+reg_rst_n beside the pin and the placer's buffers on that net removed. The
+recovery slack of reg_rst_n rises from +0.641 ns to +1.69 ns, and the worst
+recovery path is now that of cal_rst_n into its own synchronizer, at
++1.520 ns.
+
+The hold figures of the sign-off and of the flow's own timer differ, and
+hold repair on the routed layout sees only the latter. The difference on
+release 5.0, from ``make hold-margin`` over the 100 worst hold endpoints of
+the sign-off in each mode and corner, is given in the table below in ns as
+sign-off minus flow (Taimen-HDC run records, section 5).
+
+=====  ======  ======  ======  ===============
+Mode   Corner  Mean    Worst   95th percentile
+=====  ======  ======  ======  ===============
+func   fast    -0.004  -0.042  -0.037
+func   slow    +0.028  -0.005  +0.008
+shift  fast    +0.007  -0.003  +0.001
+shift  slow    +0.024  -0.005  +0.006
+=====  ======  ======  ======  ===============
+
+The gap lies at the SRAM data inputs at the fast corner, at most 0.042 ns,
+and elsewhere it is at most 0.004 ns. In release 6.0 the hold repair on
+the routed layout therefore gives the SRAM clock pins 0.10 ns of hold
+uncertainty, the SDC's 0.05 ns and 0.05 ns more, and keeps its margin of
+0.06 ns everywhere. The worst hold of run 62 is +0.086 ns, against
++0.042 ns in release 5.0.
+
+Removal and output hold are worse than in release 5.0. Removal falls from
++0.382 ns to +0.269 ns at fast. Output hold of cor_data falls from
++0.847 ns to +0.694 ns at slow, and the worst output hold at fast is
++0.226 ns, on s_axi_rdata[29], against +0.281 ns. The flow's own timer,
+at the end of the repair on the routed layout of run 61, gives a setup
+slack at slow of +0.863 ns on smp_clk, +0.445 ns on cal_clk and +4.512 ns
+on reg_clk, and a hold slack of +0.096 ns at fast, against +0.633 ns,
++0.277 ns, +4.114 ns and +0.078 ns in run 52.
+
+The worst slack of each mode and corner of run 62 is given in the table
+below in ns. In shift the resets are held inactive, and no recovery or
+removal path is timed.
+
+======  ===============  ========  =======  ============  ===========  ========  =======
+Mode    Corner           Setup     Hold     Output setup  Output hold  Recovery  Removal
+======  ===============  ========  =======  ============  ===========  ========  =======
+func    slow_1p08V_125C  +0.638    +0.348   +1.941        +0.653       +1.520    +0.772
+func    typ_1p20V_25C    +1.920    +0.175   +2.783        +0.382       +2.454    +0.441
+func    fast_1p32V_m40C  +2.642    +0.086   +3.258        +0.226       +2.957    +0.269
+shift   slow_1p08V_125C  +20.779   +0.385   +24.796       +0.580
+shift   typ_1p20V_25C    +23.240   +0.227   +25.616       +0.346
+shift   fast_1p32V_m40C  +24.568   +0.125   +26.081       +0.222
+======  ===============  ========  =======  ============  ===========  ========  =======
+
+At slow the worst output hold of run 62 is on s_axi_rvalid, and that of
+cor_data is +0.694 ns. The worst slack of release 5.0 (run 53) is given in
+the table below in ns for comparison. Against it, removal is smaller at
+every corner of run 62, and output hold at every corner in both modes.
 
 ======  ===============  ========  =======  ============  ===========  ========  =======
 Mode    Corner           Setup     Hold     Output setup  Output hold  Recovery  Removal
@@ -580,30 +723,10 @@ shift   typ_1p20V_25C    +22.894   +0.220   +25.573       +0.496
 shift   fast_1p32V_m40C  +24.391   +0.124   +26.055       +0.294
 ======  ===============  ========  =======  ============  ===========  ========  =======
 
-At slow the worst setup path now lies inside the solver, from
-u_solver.update_coef[1] to u_solver.staging[138], and the cal_stop_req input
-to its synchronizer, u_cal_ctrl.u_sync_stop.meta, which limited every corner
-in release 4.0, keeps +0.653 ns. At typical and fast that input is still the
-worst path. The capture reads keep at least +2.190 ns at slow (B_DOUT[0] of
-capture macro 6 to u_capture_rd.rd_word[192]), against +2.092 ns in release
-4.0.
-
-Setup in func, hold at slow and typical, removal and every slack in shift
-improve on release 4.0 (run 44). Recovery, output setup and output hold are
-worse at every corner, and so is hold at fast. The worst recovery path runs
-from reg_rst_n to u_clk_rst.u_cal_reg_event.held at every corner, under the
-4.0 ns bound of section 5.2, and keeps +0.641 ns at slow against +1.288 ns.
-The reset enters at the north end of the west edge and crosses the die
-through 22 buffers and a gate to the event synchronizers beside the sample
-clock entry, where it arrives at 3.149 ns. At slow, output setup
-(cal_stop_ack) keeps +1.923 ns against +2.234 ns, and output hold
-(cor_data) keeps +0.847 ns against +0.910 ns. The hold slack at fast falls
-from +0.048 ns to +0.042 ns, on the path from
-u_capture_wr.mem_wr_data[161] to A_DIN[1] of capture macro 5.
-
-The sign-off timed 56,227 endpoints, of which 1,886 fall under the 20
-exceptions of section 5.2. Its electrical check found no pin over its slew,
-capacitance or fanout limit at any corner in either mode.
+In run 62 the sign-off timed 56,227 endpoints, of which 1,886 fall under
+the 20 exceptions of section 5.2, and its electrical check found no pin
+over its slew, capacitance or fanout limit at any corner in either mode.
+Run 53 gave the same counts.
 
 
 6 Resets
@@ -664,26 +787,29 @@ reg_clk edge and the AXI readies are 1 from the next edge.
 ------------------
 
 The release must reach every reset flip-flop of its domain within one
-cycle. The release of each domain in run 52 is given in the table below,
-from the reset release check (``make check-reset-release``) at the slow
-corner on extracted wires. Latest is the latest arrival of the release at a
-reset pin of the domain.
+cycle. The release of each domain in runs 61 and 52 is given in the table
+below, from the reset release check (``make check-reset-release``) at the
+slow corner on extracted wires. Latest is the latest arrival of the release
+at a reset pin of the domain.
 
-============================  ========  ======  ==========  ===========  ============
-Synchronizer                  Clock     Period  Reset pins  Latest (ns)  Recovery (ns)
-============================  ========  ======  ==========  ===========  ============
-u_clk_rst.u_smp_reset_sync    smp_clk   8.0     35          3.061        +5.879
-u_clk_rst.u_cal_reset_sync    cal_clk   10.0    346         6.359        +5.165
-u_clk_rst.u_reg_reset_sync    reg_clk   20.0    934         7.170        +13.431
-============================  ========  ======  ==========  ===========  ============
+============================  ========  ======  ===========  ===========
+Synchronizer                  Clock     Period  Latest (ns)  Latest (ns)
+                                                6.0          5.0
+============================  ========  ======  ===========  ===========
+u_clk_rst.u_smp_reset_sync    smp_clk   8.0     3.855        3.061
+u_clk_rst.u_cal_reset_sync    cal_clk   10.0    6.850        6.359
+u_clk_rst.u_reg_reset_sync    reg_clk   20.0    5.876        7.170
+============================  ========  ======  ===========  ===========
 
-Every release arrives earlier than in release 4.0 (run 43), the smp release
-at 3.061 ns against 4.163 ns, the cal release at 6.359 ns against 6.902 ns
-and the reg release at 7.170 ns against 8.793 ns. The cal release still
-comes closest to its period. As in release 4.0, the cal synchronizer and its
-test-mode gate are fixed at the centre of their 346 reset pins, and the
-reset nets are buffered afresh by electrical repair. The sign-off recovery
-and removal slack at every corner is given in section 5.3.
+Every release arrives within its period. The smp release is 0.79 ns later
+and the cal release 0.49 ns later than in release 5.0, and the reg release
+1.29 ns earlier. The cal release still comes closest to its period. In
+release 5.0 the three synchronizers reached 35, 346 and 934 reset pins. The
+reset pins of the spare flip-flops are tied low and lie on no reset tree.
+As in release 5.0, the cal synchronizer and its test-mode gate are fixed at
+the centre of their reset pins, and the reset nets are buffered afresh by
+electrical repair. The sign-off recovery and removal slack is given in
+section 5.3.
 
 
 7 Clock stop
@@ -739,13 +865,15 @@ the limit is 64 sample cycles. The clock_stop run stops and restarts both
 stoppable clocks and resets each domain alone, mid-capture and mid-solve.
 The sign-off runs every bench run on the RTL, and again on the synthesized
 and on the routed netlist from four start states each (all ones and three
-random). The results of run 53 are given in the table below, where the last
-column counts the eleven bench runs, the bin175 and large_start runs
-included. The netlist runs are zero-delay simulations, and timing is
-covered by section 5.3.
+random). The netlist runs are zero-delay simulations, and timing is covered
+by section 5.3.
+
+The results of release 6.0 (run 62) are given in the table below. The
+last column counts the eleven bench runs, the bin175 and large_start runs
+included. The netlist figures are those of every start state.
 
 ===================  ============  ============  ==============  ===============  ==========
-Build                clock_stop    Start states  reapply_cycles  stop_run_cycles  Bench runs
+Build, release 6.0   clock_stop    Start states  reapply_cycles  stop_run_cycles  Bench runs
 ===================  ============  ============  ==============  ===============  ==========
 RTL                  BENCH PASS    one           21              43,134           11 of 11
 Synthesized netlist  BENCH PASS    four          21              43,134           11 of 11
@@ -753,16 +881,19 @@ Routed netlist       BENCH PASS    four          21              43,134         
 ===================  ============  ============  ==============  ===============  ==========
 
 stop_run_cycles is the length of the clock_stop run in sample cycles, and
-its limit is 50,000. The run is 43,134 cycles long and the longest reapply
-is 21 cycles, as in release 4.0. Every run passed in every build and from
-every start state, the workload run included.
+its limit is 50,000. In run 62 the run was 43,134 cycles long, the longest
+reapply was 21 cycles, and every run passed in every build and from every
+start state, the workload run included. Run 53 of release 5.0 gave the same
+results in every build.
 
-The four-state runs of the routed netlist (``make four-state-netlist``),
-which start from all unknowns with every reset at its minimum length, were
-not run on the layout of run 52. In release 4.0 the routed netlist of run 43
-passed the clock_stop, calibration and resets runs at seeds 1, 2 and 3.
-``make signoff`` runs them on the layout of release 5.0 (run 54,
-which passed them at seeds 1, 2 and 3).
+The four-state runs of the routed netlist (``make four-state-netlist``)
+start from all unknowns with every reset at its minimum length. On release
+5.0 ``make signoff`` ran them on the layout of run 52 (run 54) and passed
+the clock_stop, calibration and resets runs at seeds 1, 2 and 3. On
+release 6.0 ``make signoff`` ran them in run 63, on its rebuild of the
+layout of run 61, and passed the same runs at the same seeds. The spare
+flip-flops are held in reset, so their outputs are known from the first
+step.
 
 
 8 Scan
@@ -787,40 +918,45 @@ scan_clk   not used  25 MHz    Shift clock, 40 ns
 ----------
 
 The flow stitches 16 chains, each within one clock domain. Chain i runs
-from scan_in[i] to scan_out[i], and no chain inverts. The chains of run 52,
-from the scan stitching stage, are given in the table below beside the
-lengths of release 4.0 (run 43). As in release 4.0 there are ten cal
-chains (0 to 9), the reg chain 10 and five smp chains (11 to 15). The
-chains are stitched by location on the new layout, and chains 0, 1, 2, 12
-and 15 have new lengths, so scan patterns made for release 4.0 do not apply
-to release 5.0. The scan shift check (``make scan-shift``) traced the same
-16 chains on the routed netlist of run 52, with all 13,482 scan flip-flops.
+from scan_in[i] to scan_out[i], and no chain inverts. There are ten cal
+chains (0 to 9), the reg chain 10 and five smp chains (11 to 15), over the
+13,482 registers of the synthesized netlist. The spare flip-flops are not
+on the chains (section 10.1).
 
-=====  ======  =======  ============  ===========  ============
-Chain  Domain  Length   Length (4.0)  Input        Output
-=====  ======  =======  ============  ===========  ============
-0      cal     877      876           scan_in[0]   scan_out[0]
-1      cal     869      871           scan_in[1]   scan_out[1]
-2      cal     869      868           scan_in[2]   scan_out[2]
-3      cal     867      867           scan_in[3]   scan_out[3]
-4      cal     868      868           scan_in[4]   scan_out[4]
-5      cal     867      867           scan_in[5]   scan_out[5]
-6      cal     867      867           scan_in[6]   scan_out[6]
-7      cal     868      868           scan_in[7]   scan_out[7]
-8      cal     867      867           scan_in[8]   scan_out[8]
-9      cal     868      868           scan_in[9]   scan_out[9]
-10     reg     1,010    1,010         scan_in[10]  scan_out[10]
-11     smp     757      757           scan_in[11]  scan_out[11]
-12     smp     756      757           scan_in[12]  scan_out[12]
-13     smp     756      756           scan_in[13]  scan_out[13]
-14     smp     756      756           scan_in[14]  scan_out[14]
-15     smp     760      759           scan_in[15]  scan_out[15]
-Total          13,482   13,482
-=====  ======  =======  ============  ===========  ============
+The chains are stitched by location on each layout, so scan patterns must
+be made from the scan views of release 6.0 and not taken over from release
+5.0. The chain lengths of run 61, from its scan stitching stage, are given
+in the table below beside those of run 52. The scan shift check (``make
+scan-shift``) of run 63 traced the same 16 chains on the routed netlist of
+its rebuild of the layout of run 61, with all 13,482 scan flip-flops, as
+the check of release 5.0 did on the routed netlist of run 52.
 
-The shift results in the table below come from the scan shift simulation
-of the routed netlist of run 52, with seed 1. Each case shifts twice the
-longest chain.
+=====  ======  ============  ============  ===========  ============
+Chain  Domain  Length (6.0)  Length (5.0)  Input        Output
+=====  ======  ============  ============  ===========  ============
+0      cal     876           877           scan_in[0]   scan_out[0]
+1      cal     867           869           scan_in[1]   scan_out[1]
+2      cal     870           869           scan_in[2]   scan_out[2]
+3      cal     867           867           scan_in[3]   scan_out[3]
+4      cal     868           868           scan_in[4]   scan_out[4]
+5      cal     867           867           scan_in[5]   scan_out[5]
+6      cal     867           867           scan_in[6]   scan_out[6]
+7      cal     868           868           scan_in[7]   scan_out[7]
+8      cal     867           867           scan_in[8]   scan_out[8]
+9      cal     870           868           scan_in[9]   scan_out[9]
+10     reg     1,010         1,010         scan_in[10]  scan_out[10]
+11     smp     757           757           scan_in[11]  scan_out[11]
+12     smp     756           756           scan_in[12]  scan_out[12]
+13     smp     756           756           scan_in[13]  scan_out[13]
+14     smp     756           756           scan_in[14]  scan_out[14]
+15     smp     760           760           scan_in[15]  scan_out[15]
+Total          13,482        13,482
+=====  ======  ============  ============  ===========  ============
+
+The shift results of release 6.0 in the table below come from the scan
+shift simulation of the routed netlist in run 63, with seed 1. Each case
+shifts twice the longest chain. The simulation of the routed netlist of
+run 52 gave the same results for release 5.0.
 
 ===============  =======  ===================
 Case             Shifts   Result
@@ -851,7 +987,8 @@ GDS                     taimen_hdc.gds                Routed layout merged with 
 Abstract                taimen_hdc.lef                Outline, pins and obstructions for the placer
 Timing models           taimen_hdc_CORNER.lib         One model a corner, each written in a session
                                                       of its own
-Netlist                 taimen_hdc.v                  Routed netlist without supply pins
+Netlist                 taimen_hdc.v                  Routed netlist without supply pins, spare
+                                                      cells included
 Netlist with supplies   taimen_hdc_power.v            Routed netlist with VDD and VSS pins
 Parasitics              taimen_hdc.spef               The flow's extraction of the routed layout,
                                                       one nominal file for every corner
@@ -860,15 +997,20 @@ Constraints             taimen_hdc_func.sdc,          func and shift, standing a
                         taimen_hdc_shift.sdc          sign-off helper that the project's SDCs
                                                       source, generated from them on the final
                                                       layout
+Spare list              taimen_hdc_spares.csv         Name, master, cluster, domain, place and
+                                                      orientation of every spare cell
+                                                      (section 10.2)
 ======================  ============================  =============================================
 
 Each timing model is written in a session of its own, because with two
 corners loaded the fast model takes the slow corner's clock latency and
 clock-to-output, which would hide hold misses in the chip. The models are
 written without the SDC's input drivers, so that the chip's own drivers are
-counted once. ``make handoff`` ends by reading its views back, the abstract
-and the timing models into the placer, and the netlist, parasitics and
-constraints into the static timer at each corner and mode.
+counted once. ``make handoff`` writes the spare list and holds every
+register to its distance limit from a cluster (section 10.1), and ends by
+reading its views back, the abstract and the timing models into the placer,
+and the netlist, parasitics and constraints into the static timer at each
+corner and mode.
 
 The kit's extraction rules hold one nominal model, so one SPEF serves every
 corner. The sign-off scales its capacitance by 1.12 for maximum RC and by
@@ -877,9 +1019,9 @@ one register clock pin of its clock (``-reference_pin``), the pin whose
 arrival is nearest the mean clock arrival, so they hold for this netlist
 only. They are generated in a timer session that loads the three corners,
 and the same session times the written file against the project's SDC and
-finds every endpoint's and every input port's worst slack equal. For the
-views made from the layout of run 52 both stand-alone SDCs were found to
-time as the project's SDCs do.
+finds every endpoint's and every input port's worst slack equal. Both
+stand-alone SDCs of run 63 were found to time as the project's SDCs do, as
+were those made from the layout of run 52.
 
 9.2 Read-back
 -------------
@@ -894,151 +1036,403 @@ to typical to slow. The netlist, SPEF and stand-alone SDC are then timed at
 slow, typical and fast in func and shift, one session each. A read-back
 fails on any warning or error while reading, an SDC that sources another
 file, a loaded net without parasitics, a constraint gap or an unconstrained
-endpoint. The 11 input ports that no register reads are excepted. Slack is
-reported, not judged, because the wires are nominal. The GDS, the DEF and
-the netlist with supply pins are not read back, and the timing models cover
-func mode only. ``make handoff-readback-bad`` plants a constraint that names
-a port the block does not have, the project's own SDC, the slow model in
-place of the fast one and a folder without views, and passes only if each
-is refused.
+endpoint. The 11 input ports that no register reads are excepted, and so
+are the clock pins of the spare flip-flops, whose net a tie cell drives.
+These are noted in the log, and any other register pin without a clock
+still fails. Slack is reported, not judged, because the wires are nominal.
+The GDS, the DEF and the netlist with supply pins are not read back, and
+the timing models cover func mode only. ``make handoff-readback-bad``
+plants a constraint that names a port the block does not have, the
+project's own SDC, the slow model in place of the fast one and a folder
+without views, and passes only if each is refused.
 
-For the views made from the layout of run 52 the read-back of the abstract
-and the timing models passed, and clock to cor_valid grew from 1.001 ns
-(fast) to 1.508 ns (typical) and 2.393 ns (slow), against 1.161 ns,
-1.763 ns and 2.818 ns in release 4.0 (run 43). The models hold 705 arcs,
-and 18 pins have none: the 11 unread inputs, the four constant response
-outputs, scan_clk, scan_en and scan_mode. The six timing read-backs passed,
-with the worst slack given in the table below in ns.
+The views of release 6.0 were read back in run 63. The read-back of the
+abstract and the timing models passed, and clock to cor_valid grew from
+1.088 ns (fast) to 1.643 ns (typical) and 2.602 ns (slow), against
+1.001 ns, 1.508 ns and 2.393 ns for the views of run 52. As in release
+5.0, the models held 705 arcs, and 18 pins had none: the 11 unread inputs,
+the four constant response outputs, scan_clk, scan_en and scan_mode. The
+timing read-backs noted the 267 clock pins of the spare flip-flops as held
+by tie cells. All six passed, with the worst slack given in the table
+below in ns beside that of the views of run 52.
 
-======  ===============  ========  =======
-Mode    Corner           Setup     Hold
-======  ===============  ========  =======
-func    slow_1p08V_125C  +0.277    +0.245
-func    typ_1p20V_25C    +1.944    +0.151
-func    fast_1p32V_m40C  +2.613    +0.078
-shift   slow_1p08V_125C  +20.461   +0.354
-shift   typ_1p20V_25C    +22.842   +0.203
-shift   fast_1p32V_m40C  +24.185   +0.117
-======  ===============  ========  =======
+======  ===============  ========  =======  ========  =======
+Mode    Corner           Setup     Hold     Setup     Hold
+                         6.0       6.0      5.0       5.0
+======  ===============  ========  =======  ========  =======
+func    slow_1p08V_125C  +0.445    +0.263   +0.277    +0.245
+func    typ_1p20V_25C    +1.960    +0.156   +1.944    +0.151
+func    fast_1p32V_m40C  +2.635    +0.096   +2.613    +0.078
+shift   slow_1p08V_125C  +20.959   +0.262   +20.461   +0.354
+shift   typ_1p20V_25C    +23.166   +0.131   +22.842   +0.203
+shift   fast_1p32V_m40C  +24.400   +0.072   +24.185   +0.117
+======  ===============  ========  =======  ========  =======
 
-Two figures are worse than in release 4.0 (run 43). Setup in func at slow
-is +0.277 ns against +0.465 ns, and hold in func at fast is +0.078 ns
-against +0.081 ns. On its own extraction the sign-off gives these checks
-a slack of +0.410 ns and +0.042 ns (section 5.3). ``make
-handoff-readback-bad`` refused each planted fault.
+On its own extraction the sign-off gave setup in func at slow and hold in
+func at fast a slack of +0.638 ns and +0.086 ns in run 62, against
++0.410 ns and +0.042 ns in release 5.0. ``make handoff-readback-bad``
+refused each planted fault on the views of release 5.0. It is not part of
+``make signoff`` and was not run on those of release 6.0.
 
 The check compares the block's place in the test top, and the LEF size with
-the die, in database units. In run 28 it compared the place as text in um
-and failed on a rounding of the top edge, although the block was placed as
-intended (Taimen-HDC run records, runs 28 and 29). The size was compared as
-text until release 5.0, whose flow settings give the height as 1776.60 um
-where the LEF gives 1776.6, and that comparison failed on the views of run
-52 although the LEF size equals the die.
+the die, in database units. A comparison as text in um failed on a
+rounding of the top edge in run 28 (Taimen-HDC run records, runs 28 and
+29), and on the views of run 52, whose flow settings give the height as
+1776.60 um where the LEF gives 1776.6, although the LEF size equals the die.
 
 
-10 Open and unchecked items
+10 Spare cells and metal-only changes
+=====================================
+
+10.1 Spare cells
+----------------
+
+Release 6.0 carries 89 clusters of unused cells, so that a fault found
+after tape-out can be mended by a change to the metal and via layers alone
+(Taimen-HDC specification, section 13.6). The clusters are fixed by the
+flow after the power grid and before placement, and they are not counted
+as logic, so the synthesized netlist is unchanged. Each cluster holds the
+cells given in the table below, chosen for the fixes that the control
+units would most likely need. The flip-flop is the kit's D flip-flop with
+reset and a Q output, one for each of the three functional domains, so that
+the nearest cluster serves a fix in any domain.
+
+============================  ================  ==========  ========
+Cell name                     Master            In cluster  In block
+============================  ================  ==========  ========
+nand_0, nand_1                sg13g2_nand2_1    2           178
+nor_0, nor_1                  sg13g2_nor2_1     2           178
+inv_0, inv_1                  sg13g2_inv_1      2           178
+andor                         sg13g2_a21o_1     1           89
+mux                           sg13g2_mux2_1     1           89
+xor                           sg13g2_xor2_1     1           89
+buf                           sg13g2_buf_2      1           89
+flop_smp, flop_cal, flop_reg  sg13g2_dfrbpq_1   3           267
+tie_0 to tie_4                sg13g2_tielo      5           445
+Total                                           18          1,602
+============================  ================  ==========  ========
+
+The 1,602 spare cells cover 24,706.7 um\ :sup:`2`, 1.40% of the
+1,770,270.2 um\ :sup:`2` of standard cells at the scan stage. With them the
+bands of the placed layout of run 61 are 72.7% (south), 9.9% (capture
+channels) and 75.1% (north) full, against 71.9%, 9.8% and 74.0% in run 52.
+
+Every spare cell is named ``spare_r<row>c<column>_<cell>``, with the cell
+names of the table above. The rows are numbered 0 to 5 from the south edge,
+0 and 1 in the south band and 2 to 5 in the north band, and the columns 00
+to 15 from the west. A query for ``spare_*_flop_cal`` therefore finds every
+calibration flip-flop, and one for ``spare_r3c07_*`` the cells of one
+cluster. The net of tie cell ``tie_<n>`` is named
+``spare_r<row>c<column>_low_<n>``, since a net named like a cell stops the
+Verilog readers of the hand-off netlist.
+
+The clusters stand at the centres of a grid of 16 columns and 6 rows. Each
+column is 176.49 um wide, two to each lane slice, so that a fix in a lane's
+datapath finds its cells within that lane's slice. The rows are 144.33 um
+tall in the south band and 173.81 um in the north band. The grid stays
+clear of the capture band and its halos, and no cluster stands within
+100 um of a channel mouth beyond the macro halos. A cluster whose grid point
+falls there, or on a fixed cell, is moved up to 90 um along the rows and
+40 um across them. The seven grid points of the top row that fall on the
+bins and terms macros or their halos (r5c05 to r5c08 and r5c11 to r5c13)
+are dropped. The lowest clusters stand at y = 79.38 um and the westmost at
+x = 66.72 um.
+
+Every input of a cluster is tied low, seven pins to a tie cell, one under
+the kit's fanout limit of 8, so that a fix can tie one more pin to it. The
+outputs are left open. The clock and reset pins of the spare flip-flops are
+tied low as well, so each flip-flop is held in reset with Q at 0. It never
+switches, its output is known from reset in a four-state simulation, and it
+adds no sink to a clock tree. The spare flip-flops are not on the scan
+chains. The spare cells and their tie nets are marked do-not-touch, so that
+no repair splits a tie net or resizes a spare.
+
+The distance from every register to its nearest cluster on the layout of
+run 61, as Manhattan distance from the register's place to the mean place
+of the cluster's cells, is given in the table below. ``make handoff`` fails
+when a register lies beyond its limit.
+
+==========================  =====  ============================  ===========
+Registers                   Count  Furthest from a cluster (um)  Limit (um)
+==========================  =====  ============================  ===========
+South band                  3,569  175.7                         190
+Capture channels            448    488.0                         500
+North band                  9,465  182.2                         190
+==========================  =====  ============================  ===========
+
+No cluster stands in the capture channels, so a fix to the capture writer
+or reader uses a cluster at a channel mouth and the wire through the
+channel.
+
+10.2 Spare list
+---------------
+
+The spare list gives the place of every spare cell of the layout. ``make
+handoff`` writes it as ``build/flow/VARIANT/handoff/taimen_hdc_spares.csv``,
+and ``make spare-list`` writes it alone. The list of the release layout is
+also committed as ``doc/taimen_hdc_spares.csv``. It is a CSV file whose first
+two lines are comments starting with ``#``, followed by a header line and
+one line per spare cell, sorted by name. Its columns are given in the table
+below.
+
+===========  ==================================================================
+Column       Content
+===========  ==================================================================
+name         Instance name, ``spare_r<row>c<column>_<cell>``
+master       Cell master of the kit, for example sg13g2_nand2_1
+cluster      ``r<row>c<column>``
+domain       smp, cal or reg for a flip-flop, empty for every other cell
+x_um, y_um   Lower-left corner of the cell in um from the die origin, two
+             decimals
+orientation  DEF orientation of the cell
+===========  ==================================================================
+
+10.3 Metal-only change
+----------------------
+
+A metal-only change wires spare cells into the logic and leaves the cells,
+their places and the fill as they are. On this block it is made on a copy
+of the routed database of the release layout, with its parasitics, in the
+following steps.
+
+1. The spares are chosen in the cluster nearest the fault. A spare
+   flip-flop needs a leaf net of its own domain's clock tree near the
+   cluster that drives only clock pins of that domain and has fewer than 8
+   loads, so that one more stays under the fanout limit. A leaf behind a
+   clock gate only ticks while the gate is open, so an ungated leaf is
+   preferred.
+2. The router and antenna faults already in the start are counted, so that
+   the change can be judged against them.
+3. The do-not-touch mark is cleared on every spare cell and net that the
+   change uses, because the layout tool refuses to disconnect a pin of a
+   do-not-touch cell.
+4. Incremental global routing is started.
+5. Each spare input is disconnected from its tie net and connected to its
+   new net. A spare flip-flop's CLK goes to the leaf net of step 1, its
+   RESET_B to a net of its domain's reset tree with room under the fanout
+   limit, and its D to its data net. A cell put in series on a net takes
+   the driver on a new net to its input and drives the old loads from its
+   output.
+6. The do-not-touch mark is set again on the spare cells and their tie
+   nets.
+7. The wires of every touched net, the tie nets that lost a pin included,
+   are destroyed.
+8. Incremental global routing is ended, and the touched nets are routed in
+   detail. Nets that still carry a violation are drawn again first.
+9. Antennas are checked, and the router and antenna faults are compared
+   with those of step 2.
+10. The database, DEF and netlist are written, the layout is extracted and
+    timed at every scene, and the timing of the new endpoints and of the
+    chosen nets is reported.
+11. The scratch sign-off configuration
+    ``signoff/taimen_hdc_spare_trial.toml`` is run on the changed layout
+    with its frozen, routing and antenna checks (``make
+    spare-trial-signoff``). Its ``[frozen]`` table holds the base layers,
+    the placement, the pins, the pin order, the outline, the ports and the
+    clock tree to those of the start, with the spare flip-flops excepted as
+    new leaf sinks, and its goals allow no cell added, removed, resized or
+    moved. It shows that only metal and vias changed.
+
+The data net of a spare flip-flop is best taken from a register on the same
+leaf, so that the spare shares its hold. A net from elsewhere needs hold
+slack to spare, 0.3 ns in the trial, because the spare's clock may arrive
+later than its neighbours'. A fix that uses a spare flip-flop adds one
+clock sink to a leaf of its domain. The flip-flop stays outside the scan
+chains, because a chain is stitched by location before the trees are
+built, so its faults are not tested by scan.
+
+``make spare-trial`` makes such a change on a copy of the routed layout of
+run 61 in ``build/spare_trial`` (``flow/spare_trial.tcl``). It wires one
+spare of each kind into nets of its domain without changing the function,
+and is not released. The flip-flops that it connects are given in the table
+below. The clock wire is the growth of the leaf net's half perimeter.
+
+========================  =======  ======================================================
+Spare flip-flop           Pin      Net
+========================  =======  ======================================================
+``spare_r1c08_flop_smp``  CLK      ``clknet_leaf_1_u_evaluator_g_lane_4__u_lane__0001_``,
+                                   behind a clock gate
+``spare_r1c08_flop_smp``  RESET_B  ``net20545``
+``spare_r1c08_flop_smp``  D        ``net5904``
+``spare_r2c02_flop_cal``  CLK      ``clknet_leaf_25__2335_``, 17.8 um
+``spare_r2c02_flop_cal``  RESET_B  ``net16691``
+``spare_r2c02_flop_cal``  D        ``net7142``
+``spare_r3c02_flop_reg``  CLK      ``clknet_leaf_8__2333_``, 30.4 um
+``spare_r3c02_flop_reg``  RESET_B  ``net9386``
+``spare_r3c02_flop_reg``  D        ``u_regs._0980_``
+========================  =======  ======================================================
+
+The other spares of the trial and its result are given in the table below.
+
+============================  ==================================================================
+Item                          Result
+============================  ==================================================================
+Inputs on nets                nand_0, nor_0 and andor of r2c02 on cal nets, mux of r3c02 on
+                              reg nets, xor of r1c08 on nets of lane 4's banks
+In series                     buf of r1c08 into lane 4's ``bank0[21]``, inv_0 and inv_1
+                              of r2c02 into ``u_goertzel_bank._0855_``
+Nets routed again             35
+Incremental global route      3.0 s
+Detailed route                3.7 s
+Router violations             0 at the start, 0 after
+Antenna violations (nets)     0 at the start, 0 after
+Flow timing                   The same before and after the change, in both modes at
+                              both corners
+Sign-off frozen check         Pass, 8 of 8 items, no cell added, removed, resized or moved
+Sign-off routing and antenna  Pass, 6 of 6 and 1 of 1 items
+============================  ==================================================================
+
+The sign-off figures of the table come from the frozen, routing and antenna
+checks of the sign-off command on the trial layout of run 61 (``make
+spare-trial-signoff``). The frozen check found no change to the base
+layers, the placement, the pins and their order, the outline, the ports or
+the clock tree, whose exception allows three changes for the spare
+flip-flops. It counts 37 nets routed again against the 35 nets whose pins
+the trial changed, and the other two are not yet identified. The run gives
+SIGNOFF PARTIAL with three checks passed, as it runs no other check.
+
+
+11 Open and unchecked items
 ===========================
 
 A release is signed off when ``make signoff`` from a clean checkout of the
 release commit gives SIGNOFF PASS with every own check passing, and the
 sign-off command with its release bars gives SIGNOFF PASS. The figures of
-these notes come from runs 52 and 53. Runs 54 and 55 are ``make signoff``
+these notes come from runs 61 to 63. Runs 63 and 64 are ``make signoff``
 and the release run of the sign-off command from a clean checkout of the
-release commit ``630f8b7`` (Taimen-HDC run records, runs 54 and 55), and
-their results are given in the table below.
+release commit ``9651f53`` (Taimen-HDC run records, runs 63 and 64). Their
+results are given in the table below beside those of release 5.0.
 
 ===  =======================================  ===========  ===========  ===========
 Run  Command                                  Time         Peak memory  Verdict
 ===  =======================================  ===========  ===========  ===========
-54   ``make signoff``                         2,068 s      13.9 GB      SIGNOFF PASS
-55   Sign-off command, release run            1,321 s      14.1 GB      FAIL, mutants
+63   ``make signoff``, release 6.0            2,190 s      14.2 GB      SIGNOFF PASS
+64   Sign-off command, release run, 6.0       1,423 s      13.8 GB      FAIL, mutants
+54   ``make signoff``, release 5.0            2,068 s      13.9 GB      SIGNOFF PASS
+55   Sign-off command, release run, 5.0       1,321 s      14.1 GB      FAIL, mutants
 ===  =======================================  ===========  ===========  ===========
 
-Run 54 rebuilt the layout of run 52 byte for byte, so the figures of these
-notes hold for the release, and every own check passed in it, the starting
-utilization included. Run 55 failed on the mutants bar at the ports alone,
-with the other 29 checks passing, so release 5.0 is not signed off under the
-release bars.
+Release 5.0 was not signed off under the release bars, because run 55
+failed on the mutants bar at the ports alone, with the other 29 checks
+passing. Release 6.0 is not signed off under them either. Run 64 failed on
+the same bar alone, with the other 29 checks passing. At the ports the main
+bench alone caught 25 of 30 mutants over all modules, against the bar of 26
+(85%), and 17 of 20 in control, which meets its bar of 70%. Mutants 16 and
+103 were proved equivalent, and the survivors were 5, 14, 18, 22 and 23
+over all modules and 96, 97 and 104 in control, as in run 55.
 
-In run 53 the main bench alone catches 25 of 30 mutants at the ports, one
-short of the release bar of 26, as in release 4.0 (first row of the last
-table below).
+Run 61 is ``make eco gds`` at 8 threads in ``build/flow/main``. The clock
+tree, reset release, utilization and latency checks on its layout gave the
+figures of sections 4.2, 6.3, 2.2 and 1.1, and the spare list the distances
+of section 10.1. Every figure given there is within its limit. Run 62 is
+the sign-off command with ``--record`` on the layout of run 61, and it gave
+SIGNOFF PASS with 29 checks passed.
 
-Run 52 is ``make eco gds`` at 8 threads in ``build/flow/main``. Every own
-check that was run on its layout passed: the routed layout, floorplan,
-clock tree, utilization, reset release and latency checks, the scan shift,
-the phase tolerance and the hand-off views with their read-back. The
-utilization check, which failed at release 4.0, passes with a starting
-utilization of 61.94% against 62% +/- 1 point, and the placed and routed
-layouts are at 63.31% and 64.61%. The hand-off read-back passed once the
-LEF size was compared with the die in database units (section 9.2). ``make
-equivalence`` and ``make four-state-netlist`` were not run on this layout,
-nor were the own checks that read only the RTL (four-state, random starts,
-accumulator start, solver count and coefficient copies). ``make signoff``
-runs them all in run 54. Run 53 is the sign-off command
-with ``--record`` on the layout of run 52, at 8 jobs, and its last line was
-as follows.
+Run 63 ran at 8 threads on 15 cores. It rebuilt the layout of run 61, and
+its final DEF is byte for byte that of run 61. Its sign-off command gave
+SIGNOFF PASS with 30 checks passed, among them the goals (7 of 7) and the
+comparison with the recorded figures (22 of 22), and every own check
+passed. The own checks include ``make equivalence``, ``make
+four-state-netlist``, the scan shift, the phase tolerance, the hand-off
+views with their read-back and the checks that read only the RTL, and their
+figures are given in sections 4.3, 7.3, 8.2 and 9. The coefficient copies
+check compared 68,608 edges at 33 loads.
 
-  SIGNOFF PASS taimen_hdc: 29 passed; not applicable: frozen, rebuilt,
-  levels, faults, record
+The figures of the checks that bear on the release bars are given in the
+table below, those of release 6.0 from run 62.
 
-The figures of the checks that bear on the release bars, from run 53, are
-given in the table below.
+========  ===================================  ===================================
+Check     Release 6.0 (run 62)                 Release 5.0 (run 53)
+========  ===================================  ===================================
+bench     11 of 11 runs, samples_per_cycle 8,  11 of 11 runs, samples_per_cycle 8,
+          iteration_cycles 9,880,              iteration_cycles 9,880,
+          latency_cycles 8,                    latency_cycles 8, reapply_cycles 21,
+          reapply_cycles 21,                   stop_run_cycles 43,134
+          stop_run_cycles 43,134
+gatesim   22 of 22, the eleven runs on the     22 of 22, the eleven runs on the
+          synthesized and on the routed        synthesized and on the routed
+          netlist, each from four start        netlist, each from four start states
+          states
+coverage  98.18% of lines, 97.25% of branches  98.2% of lines (1,294 of 1,318),
+                                               97.3% of branches (566 of 582)
+mutants   28 of 30 over all modules and 17 of  28 of 30 over all modules and 17 of
+          20 in control with both tops, 25 of  20 in control with both tops, 25 of
+          30 and 17 of 20 by the main bench    30 and 17 of 20 by the main bench
+          alone. Proved equivalent 16 and      alone. Proved equivalent 16 and
+          103. Survivors 5 and 22 over all     103. Survivors 5 and 22 over all
+          modules, 96, 97 and 104 in control   modules, 96, 97 and 104 in control
+power     71.57 mW at the typical corner on    71.94 mW at the typical corner on
+          the workload run                     the workload run
+ir        VDD 0.128%, VSS 0.119%               VDD 0.135%, VSS 0.118%
+          (section 3.3)
+layout    DRC 0, LVS pass, router violations   Passed (SIGNOFF PASS)
+          0, antenna pass
+cells     110,866 at synthesis (106,655        110,866 at synthesis
+          logic, 13,482 registers), 128,407
+          placed, 1,934,879.8 um\ :sup:`2`,
+          65.29% of the core
+wiring    6,250,083 um (Metal1 113,035,        6,330,920 um
+          Metal2 1,515,607, Metal3
+          2,137,228, Metal4 1,520,775,
+          Metal5 963,438), 956,303 vias
+goals     All seven, latency margin 2 cycles,  all seven, latency margin 2 cycles,
+          die area 5,016,834 um\ :sup:`2`      die area 5,016,834 um\ :sup:`2`,
+          against the goal of                  power 71.94 mW against the goal of
+          5,030,000 um\ :sup:`2`, power        80 mW
+          71.57 mW against the goal of 80 mW
+========  ===================================  ===================================
 
-========  ======================================================================
-Check     Run 53
-========  ======================================================================
-bench     11 of 11 runs, samples_per_cycle 8, iteration_cycles 9,880,
-          latency_cycles 8, reapply_cycles 21, stop_run_cycles 43,134
-gatesim   22 of 22, the eleven runs on the synthesized and on the routed
-          netlist, each from four start states
-coverage  98.2% of lines (1,294 of 1,318), 97.3% of branches (566 of 582)
-mutants   28 of 30 over all modules and 17 of 20 in control with both
-          tops, 25 of 30 and 17 of 20 by the main bench alone. Proved
-          equivalent 16 and 103. Survivors 5 and 22 over all modules,
-          96, 97 and 104 in control
-power     71.94 mW at the typical corner on the workload run
-ir        VDD 0.135%, VSS 0.118% (section 3.3)
-goals     all seven, latency margin 2 cycles, die area 5,016,834 um\ :sup:`2`
-          against the goal of 5,030,000 um\ :sup:`2`, power 71.94 mW
-          against the goal of 80 mW
-========  ======================================================================
-
-Every figure of the table is that of release 4.0 (run 44) but the power,
-which falls from 72.99 mW, the IR drop, which falls from 0.140% and 0.126%,
-and the die area. Mutants 14, 18 and 23 are caught by the internal top
-alone. Survivor 5 holds word_second at 1 in the load condition of first_im.
-It changes no output, because first_im is read only in the cycle after the
-edge that loads it. Survivor 22 is left without effect by the divider count
-bound that ``make check-solver-count`` proves. The command's bounded proofs
-ended on both without a verdict, so both stay in the draw as survivors.
+In run 62, as in release 5.0, mutants 14, 18 and 23 were caught by the
+internal top alone. Survivor 5 holds word_second at 1 in the load condition
+of first_im. It changes no output, because first_im is read only in the
+cycle after the edge that loads it. Survivor 22 is left without effect by
+the divider count bound that ``make check-solver-count`` proves, and run 63
+proved that bound again. The command's bounded proofs ended on both without
+a verdict, so both stayed in the draw as survivors. The RTL and the bench
+are those of release 5.0.
 
 The items that are open or unchecked are given in the table below.
 
 ============================  ===================================  ============================================
-Item                          Runs 52 and 53                       Note
+Item                          Release 6.0                          Note
 ============================  ===================================  ============================================
-Mutants at the release bar    25 of 30 at the ports by the main    Not met at ``ORDER`` = 4. The main bench
-                              bench in run 53, against the bar     misses survivors 5 and 22, which change no
-                              of 26                                output, and mutants 14, 18 and 23, which
-                                                                   change no port. The sign-off pending list
-                                                                   holds this as a fault of the proof bound
-                                                                   (row taimen_hdc:mutants:all).
+Mutants at the release bar    Not met in run 64. The main bench    Not met at ``ORDER`` = 4 in releases 5.0
+                              caught 25 of 30 at the ports,        and 6.0. The main bench misses survivors 5
+                              against the bar of 26, as it did     and 22, which change no output, and
+                              in run 53 of release 5.0             mutants 14, 18 and 23, which change no
+                                                                   port. The sign-off pending list holds
+                                                                   this as a fault of the proof bound (row
+                                                                   taimen_hdc:mutants:all).
 Equivalence with the RTL      11,993 of 13,484 registers' next     The other 1,491 rest on 64 random runs of
-                              states proved in run 53              20,000 cycles, which found no difference.
-                                                                   The routed netlist is proved equal to the
-                                                                   synthesized one at every register.
+                              states proved by the sign-off in     20,000 cycles, which found no difference.
+                              run 62, as in release 5.0 (run 53).  The routed netlist is proved equal to the
+                              ``make equivalence`` proved the      synthesized one at every register. The
+                              netlist equal to the RTL in run 63   spare flip-flops are listed without a
+                                                                   partner and do not fail the check
+                                                                   (Taimen-HDC design review, section 2).
+                                                                   ``make equivalence`` proves the
+                                                                   synthesized netlist equal to the RTL with
+                                                                   scan_en at 0 and the registers not paired
+                                                                   one to one.
+Spare trial at sign-off       Frozen 8 of 8, routing 6 of 6 and    The frozen check of section 10.3, on the
+                              antenna 1 of 1 items passed on the   trial layout. It counts 37 nets routed
+                              trial layout of run 61               again, two more than the trial changed,
+                                                                   and the other two are not yet identified.
+                                                                   The trial itself routed 35 nets with no
+                                                                   router or antenna violation.
 Extra DRC rules of the kit    Not run                              Left out (``[decks] extra_rules = false``),
                                                                    as the sign-off command does at a release
                                                                    of over 10,000 cells. The main, back-end
-                                                                   and well rules passed (590 rules).
+                                                                   and well rules passed (590 rules in
+                                                                   run 62, as in release 5.0).
 DRC density rules             Not checked
 SRAMs in DRC and LVS          Black boxes                          The kit's SRAM layouts are not checked
                                                                    inside.
 IR drop along the straps      Not measured                         The block figure holds every pin shape at
                                                                    the supply (section 3.3).
-Phase tolerance at sign-off   Not timed                            The limits of section 4.3 come from the
-                                                                   PDK's Liberty and the flow's extraction.
+Phase tolerance               Measured in run 63, not at sign-off  The limits of section 4.3 come from the
+                                                                   PDK's Liberty and the flow's extraction,
+                                                                   and are not timed with sign-off's views.
 Parasitics at each corner     One nominal SPEF                     The kit's extraction rules hold one model
                                                                    (section 9.1).
 Stand-alone SDCs              For this netlist only                Port delays are given against one register
@@ -1046,8 +1440,9 @@ Stand-alone SDCs              For this netlist only                Port delays a
 Size                          ``ORDER`` = 4                        Kept from release 3.0, where it was the
                                                                    legal value whose synthesized size,
                                                                    119,484 cells, was nearest the planned
-                                                                   115,000. Releases 4.0 and 5.0 have 110,875
-                                                                   cells at synthesis. ``ORDER`` = 6 is not
+                                                                   115,000. Releases 5.0 and 6.0 have
+                                                                   110,866 cells at synthesis by the
+                                                                   sign-off's count. ``ORDER`` = 6 is not
                                                                    legal, because its clock-stop run takes
                                                                    65,030 sample cycles against 50,000
                                                                    (Taimen-HDC design review, finding G1).

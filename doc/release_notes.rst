@@ -2,7 +2,80 @@
 Taimen-HDC release notes
 ========================
 
-1 Release 5.0
+1 Release 6.0
+=============
+
+Release 6.0 places spare cells for metal-only changes into the block of
+release 5.0, with the outline, every pin, the macro positions, the supply
+straps, the RTL and the function at every port unchanged. 89 clusters of
+18 cells stand on a grid over the south and north bands, each with two
+NAND2, two NOR2, two inverters, an AND-OR, a multiplexer, an XOR, a buffer,
+one reset flip-flop of each functional domain and five tie cells
+(Taimen-HDC specification, section 13.6). The release also takes back the
+cal_clk setup, recovery and hold margins that release 5.0 gave up. The
+changes are given in the table below, against release 5.0, from the layout
+and own checks of run 61 and the recorded sign-off run 62 (Taimen-HDC run
+records, runs 56 to 64).
+
+================================================  ==========================  ==========================
+Figure                                            6.0                         5.0
+================================================  ==========================  ==========================
+Spare cells, count / area                         1,602 / 24,706.7            0
+                                                  um\ :sup:`2`
+Utilization at start, placed, routed              61.94 (62.44 with spares),  61.94, 63.31, 64.61%
+                                                  63.82, 65.24%
+Power, workload run, typical corner               71.57 mW                    71.94 mW
+Worst setup of cal_clk, slow                      +0.726 ns (Goertzel         +0.410 ns (solver update
+                                                  multiply)                   into the staging bank)
+Worst setup of smp_clk, slow                      +1.075 ns                   +0.829 ns
+Worst setup of reg_clk, slow                      +4.329 ns                   +3.870 ns
+cal_stop_req input / cal_stop_ack output, slow    +0.638 / +1.941 ns          +0.653 / +1.923 ns
+cor_data output hold, slow                        +0.694 ns                   +0.847 ns
+Worst hold, fast                                  +0.086 ns                   +0.042 ns
+Worst recovery                                    +1.520 ns (cal_rst_n)       +0.641 ns (reg_rst_n)
+Clock insertion, slow: smp, cal, reg, scan        1.471, 2.166, 2.011,        1.560, 2.308, 1.668,
+                                                  2.611 ns                    2.406 ns
+Clock skew, slow: smp, cal, reg, scan             0.285, 0.308, 0.067,        0.255, 0.291, 0.072,
+                                                  0.376 ns                    0.310 ns
+Reset release, slow: smp, cal, reg                3.86, 6.85, 5.88 ns         3.06, 6.36, 7.17 ns
+Static IR drop, VDD / VSS                         0.128 / 0.119%              0.135 / 0.118%
+Wire length                                       6,250,083 um                6,330,920 um
+Mutants at the ports, release bar 26              25 of 30                    25 of 30
+================================================  ==========================  ==========================
+
+The three margins were taken back at their causes. The store-to-staging
+hold delay now goes on the store's own input to each staging multiplexer,
+so the solver's update paths into staging no longer pass through it
+(+1.185 ns against +0.410 ns). The register-reset flags of the cal and smp
+domains are placed by reg_rst_n's pin and at the west end of the south
+band, so reg_rst_n no longer crosses the die through 22 buffers. The ECO's
+hold repair keeps 0.05 ns more at the SRAM clock pins, the gap measured
+between its timer and the sign-off on release 5.0's worst hold endpoints.
+
+Some figures are worse than in release 5.0, each within its limit. The
+scan_clk feed is balanced to the latest tree, which is now the smp tree at
+the capture writer, and reaches 2.611 ns of 2.7 ns. The reg tree ends 0.34 ns
+later than at release 5.0, within the spread of the cal tree. The sample
+and calibration reset releases are 0.79 ns and 0.49 ns later, and the
+cor_data output hold at slow is 0.153 ns less.
+
+For the chip, the outline, every pin, the supply straps and the ports are
+those of release 5.0, so the chip floorplan stays and only the views are
+replaced. The spare list is a new view, and the integration notes say how
+a metal-only change is made on this block (Taimen-HDC integration notes).
+
+Release 6.0 is commit ``9651f53``. ``make signoff THREADS=8`` from a clean
+checkout of that commit rebuilt the layout of run 61 byte for byte in
+2,190 s, at most 14.2 GB. The sign-off command gave SIGNOFF PASS with the
+die-area and power goals and the record included, and every own check
+passed. The release run of the sign-off command in the same checkout,
+``signoff run signoff/taimen_hdc.toml --release``, failed in 1,423 s, at
+most 13.8 GB, on the mutants bar alone, 25 of 30 mutants caught at the
+ports against 26, with the same draw and survivors as release 5.0. Release
+6.0 is therefore not signed off under the release bars. Both runs used a
+machine of 15 cores (Taimen-HDC run records, runs 63 and 64).
+
+2 Release 5.0
 =============
 
 Release 5.0 lays the block of release 4.0 out again on an outline derived
@@ -93,7 +166,7 @@ Both ran on 15 cores with the sign-off command at its default job count.
 The mutants bar stays open, so release 5.0 is not signed off under the
 release bars.
 
-2 Release 4.0
+3 Release 4.0
 =============
 
 Release 4.0 clocks the register groups that hold their value in most cycles
@@ -172,7 +245,7 @@ runs 45 and 46). Both ran on 15 cores with the sign-off command at its
 default core count. Release 4.0 is therefore not signed off, and release
 2.0 stays the signed-off release.
 
-3 Release 3.0
+4 Release 3.0
 =============
 
 Release 3.0 builds the block at ``ORDER`` = 4, the legal value nearest the
@@ -254,7 +327,7 @@ holds the item as a fault of the proof bound, because mutant 22 is
 equivalent by the project's divider count proof. ``ORDER`` = 6 stays not
 legal (Taimen-HDC design review, finding G1).
 
-4 Release 2.0
+5 Release 2.0
 =============
 
 Release 2.0 recovers area in the Goertzel bank with the function unchanged
@@ -325,7 +398,7 @@ fails on 25 of 30 (Taimen-HDC top-level test plan, section 6.2).
 ``ORDER`` = 6 is not legal, as in release 1.1, because its clock-stop run
 takes 65,030 sample cycles (Taimen-HDC design review, finding G1).
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 The files named in this section are those of commit ``618b2a0``. Main holds
@@ -382,7 +455,7 @@ release run of 1.1 is therefore made with four cores, in about 70 minutes.
 flags to the sign-off command and adds the ECO's own checks; it has not been
 run in that form.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 4.1 Contents

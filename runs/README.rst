@@ -39,7 +39,15 @@ of the release 5.0 candidate (``47_outline50.rst``). The placement figures
 of runs 47 and 50 to 53 come from ``make report`` on run 47's and run 50's
 placement, which runs 51 to 53 share. ``make gds`` does not run the report stage, so
 the band columns of runs 39 to 46 are not measured, and the global-route
-logs of runs 39, 41 and 42 were not kept.
+logs of runs 39, 41 and 42 were not kept. Runs 56 to 62 lay out release 6.0
+with spare cells on the outline of release 5.0 with ``make eco gds`` at 8
+threads, run 59 also with a full sign-off run, and run 62 is the recorded
+sign-off of run 61's layout. Runs 63 and 64 are ``make signoff`` and the
+release run of the sign-off command from a clean checkout of the release
+6.0 candidate (``56_spares.rst``). Run 56 stopped at the route-stage global
+route, so its timing columns are empty. The placement figures of runs 57
+to 62 come from ``make check-floorplan`` and ``make check-utilization`` on
+run 61's placement, which runs 57 to 62 share.
 The RTL column says what was synthesised: the real RTL, a trial in which a
 unit not yet written stood as a black box and was left out of the layout, or
 a stand-in top with the real ports and macros. The trial and stand-in
@@ -84,8 +92,8 @@ control as a black box, which is about 170 cells.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run ...
 --record``) and holds the main figures of the whole run on the layout of
-release 3.0 at ``ORDER`` = 4, from run 36 (``34_order4_layout.rst``), which
-replaced release 2.0's of run 31. The rows named ``taimen_hdc_eco1`` are release 1.1's, from run 21.
+release 6.0, from run 62 (``56_spares.rst``), which replaced release 5.0's of
+run 53. The rows named ``taimen_hdc_eco1`` are release 1.1's, from run 21.
 Later runs of the command are held within 2% of it by its ``record`` check.
 It is replaced only by another recording run.
 

@@ -52,3 +52,12 @@ run,rtl,order,stage,setup_wns_smp_ns,setup_wns_cal_ns,setup_wns_reg_ns,setup_tns
 53,real,4,eco,0.633,0.277,4.114,0.000,0.245,0.078,0,0,0 (router),110875,1837896,71.9,9.8,74.0,47_outline50.rst
 54,real,4,eco,0.633,0.277,4.114,0.000,0.245,0.078,0,0,0 (router),110875,1837896,71.9,9.8,74.0,47_outline50.rst
 55,real,4,eco,0.633,0.277,4.114,0.000,0.245,0.078,0,0,0 (router),110875,1837896,71.9,9.8,74.0,47_outline50.rst
+56,real,4,route,,,,,,,1,1,not routed,110875,,,,,56_spares.rst
+57,real,4,eco,0.849,0.427,4.558,0.000,0.325,0.110,0,0,1 (router) and 22 antenna nets,110875,1862605,72.7,9.9,75.1,56_spares.rst
+58,real,4,eco,0.849,0.428,4.559,0.000,0.310,0.110,0,0,0 (router),110875,1862605,72.7,9.9,75.1,56_spares.rst
+59,real,4,eco,0.849,0.428,4.559,0.000,0.310,0.110,0,0,0 (router),110875,1862605,72.7,9.9,75.1,56_spares.rst
+60,real,4,eco,0.863,0.445,4.512,0.000,0.264,0.096,0,0,0 (router) and 1 slew fault,110875,1862605,72.7,9.9,75.1,56_spares.rst
+61,real,4,eco,0.863,0.445,4.512,0.000,0.263,0.096,0,0,0 (router),110875,1862605,72.7,9.9,75.1,56_spares.rst
+62,real,4,eco,0.863,0.445,4.512,0.000,0.263,0.096,0,0,0 (router),110875,1862605,72.7,9.9,75.1,56_spares.rst
+63,real,4,eco,0.863,0.445,4.512,0.000,0.263,0.096,0,0,0 (router),110875,1862605,72.7,9.9,75.1,56_spares.rst
+64,real,4,eco,0.863,0.445,4.512,0.000,0.263,0.096,0,0,0 (router),110875,1862605,72.7,9.9,75.1,56_spares.rst

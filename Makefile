@@ -360,7 +360,7 @@ check-floorplan-bad:
 	CHECK_DEF=checks/tests/bad_floorplan.def $(call lay_out,checks/check_floorplan.tcl,build/flow/check_floorplan_bad.log); \
 	  status=$$?; cat build/flow/check_floorplan_bad.log; \
 	  test $$status -eq 1 || { echo "bad floorplan: expected exit 1, got $$status"; exit 1; }
-	@for fault in orientation halo "south order" "west edge" region "scan flop"; do \
+	@for fault in orientation halo "south order" "west edge" region "scan flop" spare; do \
 	  grep -q "FAIL.*$$fault" build/flow/check_floorplan_bad.log \
 	    || { echo "bad floorplan: fault '$$fault' was not reported"; exit 1; }; \
 	done

@@ -9,11 +9,13 @@ ROW ROW_67 CoreSite 10080 264600 FS DO 5414 BY 1 STEP 480 0 ;
 ROW ROW_156 CoreSite 10080 601020 N DO 5414 BY 1 STEP 480 0 ;
 ROW ROW_267 CoreSite 10080 1020600 FS DO 5414 BY 1 STEP 480 0 ;
 ROW ROW_429 CoreSite 10080 1632960 FS DO 5414 BY 1 STEP 480 0 ;
-COMPONENTS 4 ;
+COMPONENTS 6 ;
     - u_capture_mem_0.u_macro RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 77280 292000 ) N ;
     - u_regs.enable_reg sg13g2_dfrbpq_1 + PLACED ( 120000 264600 ) FS ;
     - u_capture_wr.data_reg sg13g2_sdfrbpq_1 + PLACED ( 1000000 601020 ) N ;
     - u_capture_wr.data_mux sg13g2_mux2_1 + PLACED ( 1200000 1020600 ) FS ;
+    - spare_r0c00_flop_smp sg13g2_dfrbpq_1 + FIXED ( 2000160 11340 ) N ;
+    - spare_r0c00_flop_cal sg13g2_dfrbpq_1 + FIXED ( 2013600 11340 ) N ;
 END COMPONENTS
 PINS 3 ;
     - adc_data[0] + NET adc_data[0] + DIRECTION INPUT + USE SIGNAL

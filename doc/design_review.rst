@@ -395,11 +395,11 @@ K6    Minor     With the capture row at y 342 um two  The row is at y 341.96 um,
                 the same at macro 2.
 
 L1    Serious   The spare flip-flops are              Spare flip-flops, named                   ``make check-floorplan`` on run 59
-                sg13g2_dfrbpq_1, a master that the    ``spare_*_flop_*``, are counted apart,    (pass), and the plain flip-flop of
-                floorplan check takes for a flop not  and each cluster must hold one of each    ``make check-floorplan-bad``
-                yet swapped for scan. On the trial    domain. Any other plain flip-flop fails   (refused).
-                layout it failed with "267 plain      as before.
-                flip-flops in all".
+                sg13g2_dfrbpq_1, a master that the    ``spare_*_flop_*``, are counted apart,    (pass), and the plain flip-flop and
+                floorplan check takes for a flop not  and each cluster must hold one of each    the cluster without its reg
+                yet swapped for scan. On the trial    domain. Any other plain flip-flop fails   flip-flop of ``make
+                layout it failed with "267 plain      as before.                                check-floorplan-bad`` (both
+                flip-flops in all".                                                             refused).
 
 L2    Serious   Each tie cell of a cluster and its    Tie nets are named ``spare_*_low_<n>``.   ``make spare-list-bad``, whose
                 net had the same name (445 pairs in   ``flow/spare_list.py`` refuses a layout   planted net named like a cell is

@@ -1070,9 +1070,9 @@ shift   fast_1p32V_m40C  +24.400   +0.072   +24.185   +0.117
 
 On its own extraction the sign-off gave setup in func at slow and hold in
 func at fast a slack of +0.638 ns and +0.086 ns in run 62, against
-+0.410 ns and +0.042 ns in release 5.0. ``make handoff-readback-bad``
-refused each planted fault on the views of release 5.0. It is not part of
-``make signoff`` and was not run on those of release 6.0.
++0.410 ns and +0.042 ns in release 5.0. ``make handoff-readback-bad``,
+which is not part of ``make signoff``, refused each planted fault on the
+views of release 6.0 in the build of run 63.
 
 The check compares the block's place in the test top, and the LEF size with
 the die, in database units. A comparison as text in um failed on a

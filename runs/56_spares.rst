@@ -108,7 +108,10 @@ byte (the DEF's SHA-256 begins ``851e06be2a7c``) in 2,190 s, at most
 
 Every own check passed, each of them as in run 61 where both ran, and the
 hand-off read-back passed for the library and for both modes at the slow,
-typical and fast corners, with the spare list among the views.
+typical and fast corners, with the spare list among the views. In the same
+build the five planted-input targets that CI does not run, ``make
+check-routed-bad``, ``check-clock-tree-bad``, ``handoff-readback-bad``,
+``phase-tolerance-bad`` and ``scan-shift-bad``, each refused its input.
 
 Run 64 is the release run of the sign-off command in the same checkout,
 ``signoff run signoff/taimen_hdc.toml --release``. It failed in 1,423 s, at
@@ -121,6 +124,14 @@ most 13.8 GB, on the mutants bar alone::
 The draw and its survivors (5, 14, 18, 22 and 23) are those of release 5.0,
 and mutants 16 and 103 were proved equivalent, so the ``tool:`` row of
 ``signoff/pending`` still holds of the draw and stays.
+
+2.5 CI
+------
+
+``.ci/run`` ran from a fresh clone of ``af989f5``, whose code and checks
+are those of ``9651f53`` with the planted cluster of the floorplan check
+added, with an empty HOME and nothing else of the project. It passed in
+1,198 s, at most 6.5 GB, on 15 cores, with every planted input refused.
 
 3 Results
 =========

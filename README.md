@@ -60,7 +60,9 @@ command in the same checkout failed on one check only, the mutants bar at
 the ports, 25 of 30 against 26, with the same draw and survivors as release
 5.0 (run 64). That item stays open (below), so release 6.0 is not signed off
 under the release bars. Release 2.0 remains the last release signed off
-under them. Later commits change only documents and records.
+under them. Later commits change documents and records, the trial's
+scratch configuration and a planted input of the floorplan check, none of
+which the release build reads.
 
 ## Targets and measured results
 
@@ -138,7 +140,13 @@ Closed in release 6.0:
   and the busiest tile.
 - The sign-off command gave SIGNOFF PASS with the die-area and power goals
   and the record (run 62), and `make signoff` from a clean checkout of the
-  release commit passed, sign-off command and every own check (run 63).
+  release commit passed, sign-off command and every own check (run 63). The
+  five planted-input targets outside CI each refused their input on that
+  build.
+- `.ci/run` from a fresh clone of `af989f5`, whose code and checks are
+  those of `9651f53` with one more planted case of the floorplan check,
+  passed with an empty HOME in 1,198 s, each own check failing on its
+  planted input as it should (`runs/56_spares.rst`).
 
 Open:
 

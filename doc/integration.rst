@@ -1138,8 +1138,9 @@ bins and terms macros or their halos (r5c05 to r5c08 and r5c11 to r5c13)
 are dropped. The lowest clusters stand at y = 79.38 um and the westmost at
 x = 66.72 um.
 
-Every input of a cluster is tied low, seven pins to a tie cell, one under
-the kit's fanout limit of 8, so that a fix can tie one more pin to it. The
+Every input of a cluster is tied low, at most seven pins to a tie cell, one
+under the kit's fanout limit of 8, so that a fix can tie one more pin to it.
+The
 outputs are left open. The clock and reset pins of the spare flip-flops are
 tied low as well, so each flip-flop is held in reset with Q at 0. It never
 switches, its output is known from reset in a four-state simulation, and it

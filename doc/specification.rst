@@ -1673,15 +1673,15 @@ The channel registers lie up to 488 um from a cluster, at the middle of the
 channel height, so a fix to the capture writer or reader uses a cluster at a
 channel mouth and the wire through the channel.
 
-The inputs of each cluster row are tied low, seven pins to a tie cell, which
-is one under the kit's fanout limit of 8, so that a fix can tie one more pin
-to it. A fix cuts the wire from a tie net to the pin that it uses and wires
+The inputs of each cluster row are tied low, at most seven pins to a tie
+cell, which is one under the kit's fanout limit of 8, so that a fix can tie
+one more pin to it. A fix cuts the wire from a tie net to the pin that it uses and wires
 the pin to its new net. The outputs are left open. The clock and reset pins
 of the spare flip-flops are tied low as well, so that each flip-flop is held
 in reset with Q at 0. It never switches, its output is known from reset in a
 four-state simulation, and it adds no sink to a clock tree, so the trees and
 the clock power are those of the logic alone. A spare behind a clock gate
-held closed was not chosen, because it would have put 261 gates and their
+held closed was not chosen, because it would have put 267 gates and their
 flip-flops on the trees and added their clock pins' switching. A fix that
 uses a spare flip-flop wires its clock pin to a leaf net of its domain's
 tree near the cluster and its reset pin to the domain's reset net, which

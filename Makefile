@@ -213,8 +213,9 @@ handoff-readback:
 
 # A planted SDC that names a port the block lacks and leaves cor_valid
 # without an output delay, the project's SDC, which sources the sign-off
-# helper, the slow model planted as the fast one, and a folder without
-# views must each be refused
+# helper, the slow model planted as the fast one, an SDC that stops reg_clk
+# at its root mux, whose registers then have no clock beside the spare
+# flip-flops' tied pins, and a folder without views must each be refused
 READBACK_BAD := $(READBACK)/bad
 
 handoff-readback-bad:
@@ -244,6 +245,14 @@ handoff-readback-bad:
 	  test $$status -eq 1 || { echo "read-back: expected exit 1 on the planted model, got $$status"; exit 1; }
 	@grep -q '^FAIL model: clock to cor_valid' $(READBACK_BAD)/slow_as_fast.log \
 	  || { echo "read-back: the slow delays in the fast model were not reported"; exit 1; }
+	{ cat $(HANDOFF)/$(TOP)_func.sdc; echo 'set_disable_timing [get_cells u_clk_rst.u_reg_clock_mux.u_cell]'; } \
+	  > $(READBACK_BAD)/unclocked.sdc
+	READBACK_RUN=func:slow READBACK_SDC=$(READBACK_BAD)/unclocked.sdc \
+	  $(call lay_out,checks/handoff_readback.tcl,$(READBACK_BAD)/unclocked.log); \
+	  status=$$?; grep -E '^(FAIL|ERROR)' $(READBACK_BAD)/unclocked.log | cut -c1-160; \
+	  test $$status -eq 1 || { echo "read-back: expected exit 1 on the unclocked registers, got $$status"; exit 1; }
+	@grep -q '^FAIL setup: .*unclocked register/latch pin' $(READBACK_BAD)/unclocked.log \
+	  || { echo "read-back: registers without their clock were not reported"; exit 1; }
 	READBACK_RUN=library READBACK_VIEWS=$(READBACK_BAD) \
 	  $(call lay_out,checks/handoff_readback.tcl,$(READBACK_BAD)/no_views.log); \
 	  status=$$?; grep -E '^(FAIL|ERROR)' $(READBACK_BAD)/no_views.log | cut -c1-160; \

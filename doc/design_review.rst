@@ -409,9 +409,10 @@ L2    Serious   Each tie cell of a cluster and its    Tie nets are named ``spare
                 Yosys for most of its checks.
 
 L3    Serious   The hand-off read-back fails on any   Clock pins whose net a tie cell drives    ``make handoff-readback`` on the
-                register pin without a clock, and     are noted and left out. Any other pin     release layout. No planted
-                the 267 spare clock pins are tied     without a clock still fails.              unclocked register was added to
-                low.                                                                            ``make handoff-readback-bad``.
+                register pin without a clock, and     are noted and left out. Any other pin     release layout (pass), and the
+                the 267 spare clock pins are tied     without a clock still fails.              planted SDC of ``make
+                low.                                                                            handoff-readback-bad`` that stops
+                                                                                                reg_clk at its root mux (refused).
 
 L4    Serious   Run 57 ended routing with one Metal2  The nets named in the router's report     The routed-layout check and the
                 spacing fault between two pins of     are drawn again, first, for up to three   sign-off routing and antenna

@@ -1043,8 +1043,10 @@ still fails. Slack is reported, not judged, because the wires are nominal.
 The GDS, the DEF and the netlist with supply pins are not read back, and
 the timing models cover func mode only. ``make handoff-readback-bad``
 plants a constraint that names a port the block does not have, the
-project's own SDC, the slow model in place of the fast one and a folder
-without views, and passes only if each is refused.
+project's own SDC, the slow model in place of the fast one, a constraint
+that stops reg_clk at its root mux, so that 1,010 registers lose their
+clock beside the tied spare pins, and a folder without views, and passes
+only if each is refused.
 
 The views of release 6.0 were read back in run 63. The read-back of the
 abstract and the timing models passed, and clock to cor_valid grew from

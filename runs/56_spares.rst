@@ -289,8 +289,9 @@ check passed (1 of 1).
 
 * The trial's layout was not put through the sign-off's timing, DRC, LVS
   or equivalence checks, nor through the project's own checks.
-* No planted unclocked register was added to the hand-off read-back's
-  planted inputs (finding L3).
+* The planted SDC of the hand-off read-back that stops reg_clk at its root
+  mux (finding L3) was added after run 63 and refused on run 61's views. It
+  was not run in run 63's build.
 * The 63 ps of cor_data output hold lost at release 5.0 were not split
   further, since release 4.0's layout was not kept.
 * The kit's extra DRC and density rules were not run, as at release 5.0.

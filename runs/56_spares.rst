@@ -131,7 +131,9 @@ and mutants 16 and 103 were proved equivalent, so the ``tool:`` row of
 ``.ci/run`` ran from a fresh clone of ``af989f5``, whose code and checks
 are those of ``9651f53`` with the planted cluster of the floorplan check
 added, with an empty HOME and nothing else of the project. It passed in
-1,198 s, at most 6.5 GB, on 15 cores, with every planted input refused.
+1,198 s, at most 6.5 GB, on 15 cores, with every planted input refused. It
+passed again from a fresh clone of ``fecb2d1``, which also holds the
+planted SDC of the hand-off read-back, in 1,141 s, at most 6.6 GB.
 
 3 Results
 =========

@@ -143,10 +143,11 @@ Closed in release 6.0:
   release commit passed, sign-off command and every own check (run 63). The
   five planted-input targets outside CI each refused their input on that
   build.
-- `.ci/run` from a fresh clone of `af989f5`, whose code and checks are
-  those of `9651f53` with one more planted case of the floorplan check,
-  passed with an empty HOME in 1,198 s, each own check failing on its
-  planted input as it should (`runs/56_spares.rst`).
+- `.ci/run` from fresh clones with an empty HOME passed at `af989f5` in
+  1,198 s and at `fecb2d1` in 1,141 s, whose code and checks are those of
+  `9651f53` with one more planted case each of the floorplan check and the
+  hand-off read-back, each own check failing on its planted input as it
+  should (`runs/56_spares.rst`).
 
 Open:
 

@@ -61,8 +61,9 @@ the ports, 25 of 30 against 26, with the same draw and survivors as release
 5.0 (run 64). That item stays open (below), so release 6.0 is not signed off
 under the release bars. Release 2.0 remains the last release signed off
 under them. Later commits change documents and records, the trial's
-scratch configuration and a planted input of the floorplan check, none of
-which the release build reads.
+scratch configuration, and two planted check inputs, the floorplan check's
+bad DEF and a planted SDC of `make handoff-readback-bad`, none of which
+`make signoff` runs.
 
 ## Targets and measured results
 

@@ -123,6 +123,8 @@ module hdc_cal_ctrl (
   logic units_quiet;
   logic stop_allowed;
   logic before_capture;
+  logic pause_event;
+  logic pause_abort;
   logic abort_now;
   logic start_allowed;
 
@@ -135,12 +137,28 @@ module hdc_cal_ctrl (
                           (state == S_CAPTURE_WAIT) || (state == S_CAPTURE) ||
                           (state == S_BOUNDARY && next_step == S_CAPTURE_WAIT);
 
+  // The flags may clear again before the pause ends, so an event seen in the
+  // pause is held and acted on in the state after it
+  assign pause_event = smp_stop_seen || reg_reset_seen ||
+                       (smp_reset_seen && next_step == S_CAPTURE_WAIT);
+
   assign abort_now = cal_active && state != S_PAUSE &&
-                     (smp_stop_seen || reg_reset_seen || (smp_reset_seen && before_capture));
+                     (smp_stop_seen || reg_reset_seen || (smp_reset_seen && before_capture) ||
+                      pause_abort);
 
   assign start_allowed = run_sync && !stop_sync && capture_quiet &&
                          !snap_ack_sync && !commit_ack_sync &&
                          !smp_stop_seen && !smp_reset_seen && !reg_reset_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pause_abort <= 1'b0;
+    end else if (state == S_PAUSE) begin
+      pause_abort <= pause_abort || pause_event;
+    end else begin
+      pause_abort <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -207,7 +225,7 @@ module hdc_cal_ctrl (
             end
           end
 
-          // Flags are checked again in the boundary after the pause
+          // Events held in the pause abort in the state after it
           S_PAUSE: begin
             if (!stop_sync) begin
               cal_stop_ack <= 1'b0;

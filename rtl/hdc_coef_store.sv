@@ -124,6 +124,7 @@ module hdc_coef_store #(
   cal_state_t cal_state;
   logic       sw_dirty;
   logic       quiet;
+  logic       sw_pending;
   logic       sw_apply;
   logic       snap_grant;
   logic       commit_take;
@@ -131,10 +132,14 @@ module hdc_coef_store #(
 
   // The store may change only with no load running or starting and no handshake open
   assign quiet        = (load_state == LOAD_IDLE) & ~load_start & (cal_state == CAL_IDLE);
+
+  // A software commit is pending from the cycle of its write pulse, so no
+  // calibration commit or snapshot is granted in that cycle
+  assign sw_pending   = commit_pending | sw_commit;
   assign sw_apply     = quiet & commit_pending;
-  assign commit_take  = quiet & ~commit_pending & commit_seen;
+  assign commit_take  = quiet & ~sw_pending & commit_seen;
   assign cal_apply    = commit_take & ~sw_dirty;
-  assign snap_grant   = quiet & ~commit_pending & ~commit_seen & snap_seen;
+  assign snap_grant   = quiet & ~sw_pending & ~commit_seen & snap_seen;
   assign store_change = sw_apply | cal_apply;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -843,18 +843,24 @@ cal_stop_ack levels, as follows.
    or in idle, once no unit is busy and no capture runs.
 3. The power manager may stop cal_clk while cal_stop_ack is 1.
 4. It restarts cal_clk and then lowers cal_stop_req.
-5. cal_stop_ack falls, and calibration resumes or aborts.
+5. cal_stop_ack falls, and calibration resumes or aborts. A sample-clock
+   stop or a register reset during the pause, or a sample reset during a
+   pause before the capture, aborts the iteration.
 
 A new request may be raised only after cal_stop_ack has fallen. cal_stop_ack
 comes from a cal_clk register, and the power manager must synchronize it.
 In idle with the capture writer idle, cal_stop_ack rises at the third
 cal_clk edge after cal_stop_req rises, and it always falls at the third edge
 after cal_stop_req falls (the fourth when the change meets the setup window
-of an edge). The worst case from request to acknowledge is a capture with
-the measurement that follows it, because the end of a capture is not a stop
-point. At ``ORDER`` = 4 this is about 560 + 6,238 calibration cycles
-(Taimen-HDC specification, sections 6.3 and 12). Every calibration clock
-gate is closed while cal_stop_ack is 1.
+of an edge). After a capture the boundary waits until the synchronized
+cap_done has fallen, and a request is honoured there. The worst case from
+request to acknowledge is therefore a measurement, about 6,240 calibration
+cycles at ``ORDER`` = 4 (Taimen-HDC specification, sections 6.3 and 12).
+Every calibration clock gate is closed while cal_stop_ack is 1.
+
+The block does not ask for cal_clk. The power manager restarts cal_clk and
+lowers cal_stop_req before software starts calibration, and a CAL_RUN written
+during a pause takes effect at the resume.
 
 7.3 Reapply and stop-and-restart results
 ----------------------------------------

@@ -190,7 +190,11 @@ ID          15:8   REVISION         0x01    fixed
 ID          3:0    ORDER            ORDER   the parameter value (3 to 5), 4 in release 3.0
 CTRL        0      CAL_RUN          0       calibration iterates while 1
 CAL_CFG     3:0    MU_SHIFT         1       damping d, mu = 2\ :sup:`-d`
-CAL_CFG     24:16  TONE_BIN         37      tone bin m of the 512-cycle capture, odd
+CAL_CFG     24:16  TONE_BIN         37      tone bin m of the 512-cycle capture, odd.
+                                            Calibration reduces the harmonics when
+                                            every bin h m mod 512 (h = 2 to ORDER)
+                                            lies at least seven bins from DC
+                                            (specification, section 6.1)
 STATUS      0      CAL_ACTIVE       0       calibration is in an iteration (synchronized)
 STATUS      1      COMMIT_PENDING   0       a software commit is not yet applied
 STATUS      2      LOAD_BUSY                a load into the evaluator is in progress
@@ -257,14 +261,17 @@ either register by one reg_clk cycle. Each IRQ_STATUS bit is set by its event an
 1 to it. An event in the cycle of a write that clears the same bit leaves
 the bit set. The events are:
 
-* ITER_DONE, when the store accepts a calibration commit (ITER_COUNT counts
-  it at the same edge),
+* ITER_DONE, when the store accepts a calibration commit, and ITER_COUNT
+  counts it at the same edge,
 * CAL_ABORT, when calibration reports an aborted iteration (section 11 of
   the Taimen-HDC specification, which also gives when a reset of the
   calibration or register domain raises it),
 * BIN_ERR, when a write to CAL_CFG carries an even TONE_BIN,
 * CAL_DROP, when the store drops a calibration commit computed against a set
   that software or a register reset has since replaced.
+
+ITER_DONE, ITER_COUNT and CAL_DROP change at the register edge after the
+store takes or drops the set.
 
 
 7 Concurrent requests
@@ -285,7 +292,10 @@ snapshot or calibration commit      calibration commit copies the staging bank, 
 COMMIT during a load or snapshot    Deferred until the handshake has ended. COMMIT_PENDING is 1
                                     meanwhile.
 Software and calibration commit     The software commit is applied first, and the calibration
-pending together                    commit is then dropped (CAL_DROP).
+pending together                    commit is then dropped (CAL_DROP). The software commit is
+                                    pending from the edge of the COMMIT write. A calibration
+                                    commit that the store takes at that same edge stands, and
+                                    the software set is applied after it.
 COEF_SHADOW write while             The write is included in the pending commit, because the
 COMMIT_PENDING is 1                 shadow is copied when the commit is applied. Software must
                                     not do this.
@@ -335,13 +345,17 @@ The normal sequence from reset is as follows.
 1. Identify. Read ID and check IDENT = 0x4844 and REVISION = 0x01. ORDER
    gives the number of coefficients per lane, ``ORDER`` - 1.
 2. Configure. With CAL_RUN at 0 and STATUS.CAL_ACTIVE at 0, write CAL_CFG
-   with MU_SHIFT and an odd TONE_BIN, and IRQ_ENABLE with the wanted events.
+   with MU_SHIFT and an odd TONE_BIN whose harmonic bins lie at least seven
+   bins from DC (Taimen-HDC specification, section 6.1), and IRQ_ENABLE with
+   the wanted events.
    Read IRQ_STATUS.BIN_ERR to check that the bin was taken.
 3. Start calibration. Write CTRL.CAL_RUN = 1. Each accepted iteration raises
    ITER_DONE and counts in ITER_COUNT. The tone must be present at the
    converter input while calibration runs.
 4. Stop calibration. Write CTRL.CAL_RUN = 0. The iteration in progress
-   completes and commits, and STATUS.CAL_ACTIVE then falls.
+   completes and commits, and STATUS.CAL_ACTIVE then falls. An iteration
+   that starts at the first two cal_clk edges after the write also completes
+   and commits.
 5. Software commit. Write the new set into COEF_SHADOW, write COMMIT with bit
    0 = 1, and poll STATUS until COMMIT_PENDING and LOAD_BUSY are both 0. The
    set is then applied in every lane, and COEF_ACTIVE reads it back. If
@@ -350,4 +364,5 @@ The normal sequence from reset is as follows.
 
 The power manager stops cal_clk by raising cal_stop_req and waiting for
 cal_stop_ack. It restarts cal_clk before it lowers cal_stop_req, and may raise
-a new request only after cal_stop_ack has fallen.
+a new request only after cal_stop_ack has fallen. It may lower cal_stop_req
+before cal_stop_ack has risen, and calibration then goes on.

@@ -305,16 +305,18 @@ side's level with hdc_sync_bit.
   copies the store into its staging bank at one calibration edge and drops
   snap_req.
 * Commit. Calibration raises commit_req with the staging bank held. When the
-  store is idle and sees the synchronized commit_req, it copies the staging
-  bank into the store at one register edge if sw_dirty is 0, counts the
-  iteration (ITER_COUNT + 1) and raises ITER_DONE. If sw_dirty is 1 the commit
-  is dropped and CAL_DROP is raised. In both cases commit_ack is held until
-  commit_req falls.
+  store is idle, sees the synchronized commit_req and has no software commit
+  pending, it copies the staging bank into the store at one register edge if
+  sw_dirty is 0. If sw_dirty is 1 the commit is dropped. At the next register
+  edge ITER_DONE is raised and ITER_COUNT counts, or CAL_DROP is raised. In
+  both cases commit_ack is held until commit_req falls.
 
 sw_dirty is a register-domain bit with reset value 1. It is set by a software
 commit and by a register reset and cleared at a snapshot. A calibration result
 computed against a set that software or a reset has since replaced is thus
-never committed.
+never committed. A software commit is pending from the register edge of the
+COMMIT write, so a calibration commit or snapshot is granted only at a later
+edge, after the software set has been applied.
 
 The store and staging buses cross between the calibration and register
 domains as data, timed as synchronous paths. Each is held by its handshake
@@ -384,6 +386,13 @@ onto DC. For harmonic h = 2 to ``ORDER`` the bin index is
 a\ :sub:`h` = (h m) mod 512 and the angle is w\ :sub:`h` =
 2 pi a\ :sub:`h` / 512. The arithmetic of every calibration unit is bit exact
 with the reference model.
+
+Calibration is designed to reduce the harmonics when every harmonic bin
+a\ :sub:`h` lies at least seven bins from DC. Nearer, the DC part of the
+powers leaks into that bin through the rounding of K (section 6.2), and at
+TONE_BIN = 1, 255, 257 and 511 the harmonics do not fall. The requirements
+set no tone frequency. The reference case at TONE_BIN = 259 (section 6.6)
+remains a check of the arithmetic.
 
 6.2 CORDIC
 ----------
@@ -637,7 +646,8 @@ Convert     48-bit term t: m is abs(t) shifted so that bit 31 holds the leading
 Multiply    p = m\ :sub:`a` m\ :sub:`b` (64 bits). If p[63] is 1, m = p[63:32]
             and e = e\ :sub:`a` + e\ :sub:`b` + 32, otherwise m = p[62:31] and
             e = e\ :sub:`a` + e\ :sub:`b` + 31
-Add         Operands ordered by (e, m). The smaller magnitude, extended by 3
+Add         A zero operand gives the other operand unchanged. Otherwise the
+            operands are ordered by (e, m). The smaller magnitude, extended by 3
             guard bits, is shifted right by the exponent difference (to zero
             beyond 35) and added or subtracted. The sum is normalized to 32
             bits by truncation, e = e\ :sub:`large` + bitlength(sum) - 35
@@ -649,7 +659,7 @@ To dc       dc = rnd(+-m, -(e + 17)) saturated to 24 bits, 0 when
 ==========  ====================================================================
 
 A multiply-accumulate step acc = acc - P Q is normalized by truncation after
-the multiply and after the add. The steps follow the reference model in order:
+the multiply and after the add. The steps are done in the order below.
 
 1. left-looking LDL\ :sup:`T`, with scratch v\ :sub:`k` =
    L\ :sub:`jk` D\ :sub:`k`, pivot D\ :sub:`j`, reciprocal R\ :sub:`j` =
@@ -661,6 +671,10 @@ the multiply and after the add. The steps follow the reference model in order:
 4. the residual r = -b - A y, from the original terms read again from the
    terms memory,
 5. the same substitutions on r, giving z, and y = y + z.
+
+Every sum runs over its index from low to high. That is k ascending in the
+factorization and the forward substitution, k = i + 1 upward in the back
+substitution and j ascending in the residual.
 
 A pivot that is zero or negative ends the phase without an update, so its
 coefficients are unchanged. The update of coefficient k of phase l is damped
@@ -757,7 +771,8 @@ pulses and busy is a level. An abort returns the unit to idle with
 its SRAM enables low. Each unit's clock-gate enable comes from hdc_cal_ctrl
 and covers the cycles of start and abort.
 
-An iteration must take fewer than 18,000 calibration cycles. The table below
+An iteration must take fewer than 18,000 calibration cycles. Cycles spent
+paused (section 12) are not counted. The table below
 gives the budget in calibration cycles. Measure, normal equations and solver
 are the unit testbench counts of section 6. The other steps (snapshot 10,
 capture 560, commit 10) are planned. The last column is the whole iteration
@@ -1268,24 +1283,36 @@ cal_stop_req and cal_stop_ack are asynchronous levels.
 3. The power manager may stop cal_clk while cal_stop_ack is 1. Nothing
    advances while the block is paused.
 4. The power manager restarts cal_clk and then lowers cal_stop_req.
-5. When the synchronized request falls, cal_stop_ack falls, the flags are
-   checked and the iteration either aborts (section 11) or resumes with the
-   next step.
+5. When the synchronized request falls, cal_stop_ack falls, and the
+   iteration either aborts (section 11) or resumes with the next step.
 
 A commit, snapshot or capture in progress therefore completes before the
-acknowledge. The end of CAPTURE_END is never a stop point, because the
-synchronized cap_done is still 1 there. The worst-case time from request to
-acknowledge is therefore CAPTURE with MEASURE, about 560 + 6,238 calibration
-cycles at the delivered ``ORDER`` = 4 and 560 + 7,816 at ``ORDER`` = 6.
-A sample reset or clock stop during the pause is held by its flag and acted on
-at step 5. A calibration reset clears cal_stop_ack. It needs cal_clk running
-(section 10.3), and if cal_stop_req is still 1 after its release the
-acknowledge rises again at IDLE once the writer is idle.
+acknowledge. After CAPTURE_END the boundary waits until the synchronized
+cap_done has fallen, and a request is honoured there. The worst-case time
+from request to acknowledge is therefore MEASURE, about 6,240 calibration
+cycles at the delivered ``ORDER`` = 4 and 7,820 at ``ORDER`` = 6.
+
+A flag of section 10.2 can rise and clear again within a pause, because
+with cal_clk stopped it shows only for two cycles after the restart. An
+event that would abort the iteration at the paused boundary (section 11: a
+sample-clock stop or a register reset at any boundary, and a sample reset at
+the boundary before CAPTURE) is therefore held in the register pause_abort
+while the block is paused. pause_abort is read in the state after the pause,
+and the iteration aborts at the cal_clk edge after cal_stop_ack falls.
+pause_abort is cleared outside the pause. A pause in IDLE holds nothing,
+because no iteration is running.
+
+A calibration reset clears cal_stop_ack. It needs cal_clk running (section
+10.3). If cal_stop_req is still 1 after the release, the acknowledge rises
+again at IDLE at the third cal_clk edge after the release (the fifth after
+cal_rst_n rises), or later while the synchronized writer busy or done is 1.
 
 The request passes one hdc_sync_bit. In IDLE with the writer idle,
 cal_stop_ack therefore rises at the third cal_clk edge after cal_stop_req
 rises, and it always falls at the third edge after cal_stop_req falls (the
-fourth when the change meets the setup window of an edge).
+fourth when the change meets the setup window of an edge). It can still rise
+at the first or second edge after cal_stop_req falls, and it then falls at
+the third.
 
 
 13 Floorplan

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 # ============================================================================
-# scan_chains.py  Scan chains traced through a gate-level netlist
+# scan_chains.py  Scan chains and their clock roots in a netlist
 # ============================================================================
 
-# Exit 1 on a chain fault and 2 when the netlist cannot be read
+# Exit 1 on a chain or clock fault and 2 when the netlist cannot be read
 
 import argparse
 import re
@@ -22,12 +22,31 @@ PASS_CELLS = [
     (re.compile(r"^sg13g2_inv_\d+$"), "A", "Y", 1),
 ]
 
+# Functional clock ports, the mode port of the root muxes, and the cells a
+# clock may pass between a root mux and a flip-flop: input pin, output pin
+CLOCK_PORTS = ("smp_clk", "cal_clk", "reg_clk")
+MODE_PORT = "scan_mode"
+ROOT_MUX = re.compile(r"^sg13g2_mux2_\d+$")
+CLOCK_CELLS = [
+    (re.compile(r"^sg13g2_(buf|dlygate4sd\d)_\d+$"), "A", "X"),
+    (re.compile(r"^sg13g2_inv_\d+$"), "A", "Y"),
+    (re.compile(r"^sg13g2_slgcp_\d+$"), "CLK", "GCLK"),
+]
+
+# Output pins of the kit's standard cells, by which a net's driver is found
+OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO")
+CLOCK_DEPTH = 64
+
 
 class NetlistError(Exception):
     pass
 
 
 class ChainError(Exception):
+    pass
+
+
+class ClockError(Exception):
     pass
 
 
@@ -300,8 +319,161 @@ class Tracer:
 
 
 # ----------------------------------------------------------------------------
-# Broken copy
+# Clock roots
 # ----------------------------------------------------------------------------
+
+class Clocks:
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.drivers = {}          # net -> (instance, output pin)
+        for instance, connections in netlist.pins.items():
+            for pin in OUTPUT_PINS:
+                net = connections.get(pin)
+                if not isinstance(net, str) or net.startswith("const:"):
+                    continue
+                if net in self.drivers:
+                    raise NetlistError(f"net {net} has two drivers")
+                self.drivers[net] = (instance, pin)
+        self.aliases = {left: right for left, right in netlist.aliases}
+        self.roots = {}            # net -> clock port or ClockError
+
+    def is_port(self, net):
+        return net.split("[")[0] in self.netlist.ports
+
+    # Select of a root mux back to scan_mode, which picks the functional
+    # input with scan_mode at 0
+    def functional_input(self, mux):
+        net = self.netlist.pins[mux].get("S")
+        inversion = 0
+        for _ in range(CLOCK_DEPTH):
+            if net == MODE_PORT:
+                return "A1" if inversion else "A0"
+            if not isinstance(net, str):
+                break
+            if net in self.aliases:
+                net = self.aliases[net]
+                continue
+            if net not in self.drivers:
+                break
+            instance, pin = self.drivers[net]
+            passing = pass_cell(self.netlist.cells[instance])
+            if passing is None or pin != passing[1]:
+                break
+            net = self.netlist.pins[instance].get(passing[0])
+            inversion ^= passing[2]
+        raise ClockError(f"the select of mux {mux} does not come from {MODE_PORT}")
+
+    def step(self, net):
+        if net in self.aliases:
+            return self.aliases[net]
+        if self.is_port(net):
+            raise ClockError(f"reaches port {net}, which is no functional clock")
+        if net not in self.drivers:
+            raise ClockError(f"net {net} has no driver")
+        instance, pin = self.drivers[net]
+        cell = self.netlist.cells[instance]
+        connections = self.netlist.pins[instance]
+        if ROOT_MUX.match(cell):
+            following = connections.get(self.functional_input(instance))
+        else:
+            for pattern, input_pin, output_pin in CLOCK_CELLS:
+                if pattern.match(cell) and pin == output_pin:
+                    following = connections.get(input_pin)
+                    break
+            else:
+                raise ClockError(f"net {net} is driven by {cell} {instance}, not a clock cell")
+        if not isinstance(following, str):
+            raise ClockError(f"{cell} {instance} has its clock input open")
+        return following
+
+    def root(self, net):
+        """Functional clock port behind net, or the ClockError that stops the walk."""
+        path = []
+        result = ClockError(f"no clock port within {CLOCK_DEPTH} cells of {net}")
+        for _ in range(CLOCK_DEPTH):
+            if net in self.roots:
+                result = self.roots[net]
+                break
+            path.append(net)
+            if net in CLOCK_PORTS:
+                result = net
+                break
+            try:
+                net = self.step(net)
+            except ClockError as error:
+                result = error
+                break
+        for visited in path:
+            self.roots[visited] = result
+        return result
+
+
+def chain_clocks(netlist, chains):
+    """Root of each chain, and the faults: chains of two roots, flops of none."""
+    clocks = Clocks(netlist)
+    roots = []
+    faults = []
+    lost = []
+    for index, (members, _) in enumerate(chains):
+        counts = {}
+        first = {}
+        for flop in members:
+            clock = netlist.pins[flop].get("CLK")
+            if isinstance(clock, str) and not clock.startswith("const:"):
+                root = clocks.root(clock)
+            else:
+                root = ClockError("its CLK pin is open or tied")
+            if isinstance(root, ClockError):
+                lost.append((flop, root))
+                continue
+            counts[root] = counts.get(root, 0) + 1
+            first.setdefault(root, flop)
+        ranked = sorted(counts, key=lambda root: -counts[root])
+        roots.append(ranked[0] if ranked else None)
+        if len(ranked) > 1:
+            others = ", ".join(f"{counts[root]} on {root} (first {first[root]})"
+                               for root in ranked[1:])
+            faults.append(f"chain {index} mixes clock roots: {counts[ranked[0]]} flip-flops"
+                          f" on {ranked[0]}, {others}")
+    if lost:
+        faults.append(f"{len(lost)} scan flip-flops without a functional clock root")
+        causes = {}
+        for flop, error in lost:
+            causes.setdefault(str(error), []).append(flop)
+        for cause, flops in list(causes.items())[:4]:
+            faults.append(f"  {len(flops)} flip-flops, first {flops[0]}: {cause}")
+    return roots, faults
+
+
+# ----------------------------------------------------------------------------
+# Planted copies
+# ----------------------------------------------------------------------------
+
+def write_copy(netlist, changes, notes, path):
+    """Copy of the netlist with the SCD of each flip-flop in changes moved."""
+    edits = []
+    for victim, source in changes.items():
+        start, end = netlist.spans[victim]
+        statement = netlist.text[start:end]
+        old = netlist.pins[victim]["SCD"]
+        pattern = re.compile(r"\.SCD\(\s*" + re.escape(old) + r"\s*\)")
+        replacement = ".SCD(" + (source + " " if source.startswith("\\") else source) + ")"
+        changed, count = pattern.subn(lambda _: replacement, statement)
+        if count != 1:
+            raise ChainError(f"SCD of {victim} not found in its statement")
+        edits.append((start, end, changed))
+    edits.sort()
+    with open(path, "w") as handle:
+        handle.write(f"// Written by checks/scan_chains.py from {netlist.path}\n")
+        for note in notes:
+            handle.write(f"// {note}\n")
+        position = 0
+        for start, end, changed in edits:
+            handle.write(netlist.text[position:start])
+            handle.write(changed)
+            position = end
+        handle.write(netlist.text[position:])
+
 
 # The middle flip-flop of the chain takes its SCD from two places back, so the
 # one between them drops out and the chain shifts one bit short
@@ -312,22 +484,31 @@ def write_broken(netlist, chains, index, path):
     middle = len(members) // 2
     victim = members[middle]
     source = netlist.pins[members[middle - 2]]["Q"]
-    start, end = netlist.spans[victim]
-    statement = netlist.text[start:end]
-    old = netlist.pins[victim]["SCD"]
-    pattern = re.compile(r"\.SCD\(\s*" + re.escape(old) + r"\s*\)")
-    replacement = ".SCD(" + (source + " " if source.startswith("\\") else source) + ")"
-    changed, count = pattern.subn(lambda _: replacement, statement)
-    if count != 1:
-        raise ChainError(f"SCD of {victim} not found in its statement")
-    with open(path, "w") as handle:
-        handle.write(f"// Written by checks/scan_chains.py from {netlist.path}\n")
-        handle.write(f"// Chain {index} broken: SCD of {victim} (position {middle + 1})"
-                     f" takes {source}, the Q of position {middle - 1}\n")
-        handle.write(netlist.text[:start])
-        handle.write(changed)
-        handle.write(netlist.text[end:])
+    write_copy(netlist, {victim: source},
+               [f"Chain {index} broken: SCD of {victim} (position {middle + 1})"
+                f" takes {source}, the Q of position {middle - 1}"], path)
     return victim
+
+
+# The middle flip-flops of two chains trade places, so both chains stay
+# whole and each holds one flip-flop of the other's clock
+def write_swapped(netlist, chains, roots, first, second, path):
+    if roots[first] == roots[second]:
+        raise ChainError(f"chains {first} and {second} are both on {roots[first]}")
+    picked = []
+    for index in (first, second):
+        members, _ = chains[index]
+        if len(members) < 3:
+            raise ChainError(f"chain {index} is too short to swap")
+        middle = len(members) // 2
+        picked.append((members[middle], members[middle + 1]))
+    (one, one_next), (two, two_next) = picked
+    scd = {flop: netlist.pins[flop]["SCD"] for flop in (one, one_next, two, two_next)}
+    changes = {one: scd[two], two: scd[one], one_next: scd[two_next], two_next: scd[one_next]}
+    write_copy(netlist, changes,
+               [f"Chains {first} and {second} swapped: {one} ({roots[first]})"
+                f" and {two} ({roots[second]}) trade places"], path)
+    return one, two
 
 
 # ----------------------------------------------------------------------------
@@ -340,9 +521,14 @@ def main(arguments):
     parser.add_argument("table", help="chain table written for the testbench")
     parser.add_argument("--break-chain", type=int, metavar="CHAIN")
     parser.add_argument("--broken", metavar="NETLIST", help="copy with CHAIN broken")
+    parser.add_argument("--swap-chains", type=int, nargs=2, metavar=("CHAIN", "CHAIN"))
+    parser.add_argument("--swapped", metavar="NETLIST",
+                        help="copy in which the two chains trade a flip-flop")
     options = parser.parse_args(arguments)
     if (options.break_chain is None) != (options.broken is None):
         parser.error("--break-chain and --broken go together")
+    if (options.swap_chains is None) != (options.swapped is None):
+        parser.error("--swap-chains and --swapped go together")
 
     try:
         netlist = Netlist(options.netlist)
@@ -357,23 +543,44 @@ def main(arguments):
         print(f"FAIL scan chains: {error}")
         return 1
 
+    try:
+        roots, faults = chain_clocks(netlist, chains)
+    except NetlistError as error:
+        print(f"FAIL scan chains: {options.netlist}: {error}")
+        return 2
+    for fault in faults:
+        print(f"FAIL scan clocks: {fault}")
+    if faults:
+        return 1
+
     lengths = [len(members) for members, _ in chains]
     with open(options.table, "w") as table:
         table.write(f"# Written by checks/scan_chains.py from {options.netlist}\n")
-        table.write("# chain length inverted first_flop last_flop\n")
+        table.write("# chain length inverted first_flop last_flop clock\n")
         for index, (members, inversion) in enumerate(chains):
-            table.write(f"{index} {len(members)} {inversion} {members[0]} {members[-1]}\n")
+            table.write(f"{index} {len(members)} {inversion} {members[0]} {members[-1]}"
+                        f" {roots[index]}\n")
     print(f"scan chains: {len(chains)} chains, {sum(lengths)} of {len(tracer.flops)}"
           f" scan flip-flops, lengths {' '.join(map(str, lengths))}")
+    for root in CLOCK_PORTS:
+        held = [index for index, chain_root in enumerate(roots) if chain_root == root]
+        flops = sum(lengths[index] for index in held)
+        print(f"scan clocks: {root} roots chains {' '.join(map(str, held)) or 'none'},"
+              f" {flops} flip-flops")
 
-    if options.broken is not None:
-        try:
+    try:
+        if options.broken is not None:
             victim = write_broken(netlist, chains, options.break_chain, options.broken)
-        except (ChainError, OSError, IndexError) as error:
-            print(f"FAIL scan chains: {error}")
-            return 2
-        print(f"scan chains: wrote {options.broken} with chain {options.break_chain}"
-              f" broken at {victim}")
+            print(f"scan chains: wrote {options.broken} with chain {options.break_chain}"
+                  f" broken at {victim}")
+        if options.swapped is not None:
+            first, second = options.swap_chains
+            one, two = write_swapped(netlist, chains, roots, first, second, options.swapped)
+            print(f"scan chains: wrote {options.swapped} with {one} of chain {first}"
+                  f" and {two} of chain {second} swapped")
+    except (ChainError, OSError, IndexError) as error:
+        print(f"FAIL scan chains: {error}")
+        return 2
     return 0
 
 

@@ -1,12 +1,59 @@
 # ============================================================================
-# scan_shift.mk  Scan shift through every chain of the routed netlist
+# scan_shift.mk  Scan chains, their clock roots and the shift
 # ============================================================================
 
-NETLIST    ?= $(BUILD)/final/$(TOP).v
-SCAN_SHIFT := build/scan_shift
-BROKEN     := 5
+NETLIST     ?= $(BUILD)/final/$(TOP).v
+SCAN_SHIFT  := build/scan_shift
+SCAN_CHAINS := $(BUILD)/checks/scan_chains
+BROKEN      := 5
+SWAPPED     := 4 12
 
-.PHONY: scan-shift scan-shift-bad
+.PHONY: scan-shift scan-shift-bad check-scan-chains check-scan-chains-bad
+
+# ----------------------------------------------------------------------------
+# Chains and clock roots
+# ----------------------------------------------------------------------------
+
+# 16 chains from scan_in to scan_out over every scan flip-flop, each chain on
+# one functional clock port
+check-scan-chains: $(NETLIST)
+	@mkdir -p $(SCAN_CHAINS)
+	$(PYTHON) checks/scan_chains.py $(NETLIST) $(SCAN_CHAINS)/chains.txt \
+	  > $(SCAN_CHAINS)/chains.log 2>&1; status=$$?; cat $(SCAN_CHAINS)/chains.log; \
+	  test $$status -eq 0
+
+# $(call chains_refused,CASE,NETLIST,EXIT,FAILURE)
+define chains_refused
+$(PYTHON) checks/scan_chains.py $(2) $(SCAN_CHAINS)/bad/$(1).txt > $(SCAN_CHAINS)/bad/$(1).log 2>&1; \
+  status=$$?; cat $(SCAN_CHAINS)/bad/$(1).log; \
+  test $$status -eq $(3) || { echo "scan chains: $(1) expected exit $(3), got $$status"; exit 1; }
+@grep -q '^FAIL $(4)' $(SCAN_CHAINS)/bad/$(1).log || { echo "scan chains: $(1) not reported"; exit 1; }
+endef
+
+# Copies of the netlist in which the middle flip-flops of cal chain 4 and smp
+# chain 12 trade places, chain $(BROKEN) loses a flip-flop, the first clock gate
+# becomes sg13g2_lgcp_1, which the tracer does not take for a clock cell, and
+# a line cannot be read, then a netlist that does not exist
+check-scan-chains-bad: $(NETLIST)
+	@mkdir -p $(SCAN_CHAINS)/bad
+	$(PYTHON) checks/scan_chains.py $(NETLIST) $(SCAN_CHAINS)/bad/chains.txt \
+	  --swap-chains $(SWAPPED) --swapped $(SCAN_CHAINS)/bad/swapped.v \
+	  --break-chain $(BROKEN) --broken $(SCAN_CHAINS)/bad/broken.v
+	$(call chains_refused,swapped,$(SCAN_CHAINS)/bad/swapped.v,1,scan clocks: chain $(word 1,$(SWAPPED)) mixes)
+	@grep -q '^FAIL scan clocks: chain $(word 2,$(SWAPPED)) mixes' $(SCAN_CHAINS)/bad/swapped.log \
+	  || { echo "scan chains: chain $(word 2,$(SWAPPED)) not reported"; exit 1; }
+	$(call chains_refused,broken,$(SCAN_CHAINS)/bad/broken.v,1,scan chains: chain $(BROKEN): )
+	{ echo "// Written by checks/scan_shift.mk from $(NETLIST), first clock gate renamed"; \
+	  sed '0,/^ sg13g2_slgcp_1 /s// sg13g2_lgcp_1 /' $(NETLIST); } > $(SCAN_CHAINS)/bad/unknown_gate.v
+	$(call chains_refused,unknown_gate,$(SCAN_CHAINS)/bad/unknown_gate.v,1,scan clocks: .* without a functional clock root)
+	@grep -q 'driven by sg13g2_lgcp_1 .*, not a clock cell' $(SCAN_CHAINS)/bad/unknown_gate.log \
+	  || { echo "scan chains: the unknown gate was not named"; exit 1; }
+	{ echo "// Written by checks/scan_shift.mk from $(NETLIST), one line not read"; \
+	  sed 's/^endmodule/ initial begin end\nendmodule/' $(NETLIST); } > $(SCAN_CHAINS)/bad/unread.v
+	$(call chains_refused,unread,$(SCAN_CHAINS)/bad/unread.v,2,scan chains: .*expected)
+	rm -f $(SCAN_CHAINS)/bad/missing.v
+	$(call chains_refused,missing,$(SCAN_CHAINS)/bad/missing.v,2,scan chains: .*No such file)
+	@echo "mixed, broken and untraceable chains rejected as expected"
 
 # ----------------------------------------------------------------------------
 # Routed netlist

@@ -405,8 +405,9 @@ early: $(BUILD)/scan_stitch/$(TOP).odb
 # CI
 # ----------------------------------------------------------------------------
 
-# The flow runs at full size through detailed routing and the ECO, and the
-# routed netlist is then proved equal to the RTL
+# The flow runs at full size through detailed routing and the ECO. The
+# starting utilization, the chains and the equivalence with the RTL are
+# then checked on what it built.
 ci:
 	signoff run signoff/taimen_hdc.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py' -t .
@@ -419,7 +420,8 @@ ci:
 	$(MAKE) check-solver-count check-solver-count-bad
 	$(MAKE) report image check-floorplan
 	$(MAKE) early
-	$(MAKE) eco check-routed check-clock-tree spare-list spare-list-bad
+	$(MAKE) eco check-routed check-clock-tree check-utilization spare-list spare-list-bad
+	$(MAKE) check-scan-chains check-scan-chains-bad
 	$(MAKE) equivalence equivalence-bad
 	$(MAKE) four-state-netlist four-state-netlist-bad
 

@@ -30,15 +30,21 @@ check-utilization: $(BUILD)/scan/$(TOP).odb
 	  done; \
 	  test $$status -eq 0
 
+# A sparse layout must fail and a missing one must stop the check
 check-utilization-bad:
 	@mkdir -p $(BAD_CHECK_LOGS)
+	rm -f $(BAD_CHECK_LOGS)/missing.def
 	CHECK_DEF=checks/tests/bad_utilization.def CHECK_STAGE=start \
 	  $(call lay_out,checks/utilization.tcl,$(BAD_CHECK_LOGS)/utilization_bad.log); \
 	  status=$$?; sed -n '/^ERROR/p;/^Utilization/,$$p' $(BAD_CHECK_LOGS)/utilization_bad.log; \
 	  test $$status -eq 1 || { echo "utilization: expected exit 1, got $$status"; exit 1; }
 	@grep -q '^FAIL utilization: starting utilization' $(BAD_CHECK_LOGS)/utilization_bad.log \
 	  || { echo "utilization: no failure line"; exit 1; }
-	@echo "sparse layout rejected as expected"
+	CHECK_DEF=$(BAD_CHECK_LOGS)/missing.def CHECK_STAGE=start \
+	  $(call lay_out,checks/utilization.tcl,$(BAD_CHECK_LOGS)/utilization_missing.log); \
+	  status=$$?; grep '^ERROR' $(BAD_CHECK_LOGS)/utilization_missing.log; \
+	  test $$status -eq 2 || { echo "utilization: expected exit 2 without a DEF, got $$status"; exit 1; }
+	@echo "sparse and missing layouts rejected as expected"
 
 # ----------------------------------------------------------------------------
 # Reset release, slow corner, functional mode

@@ -186,9 +186,11 @@ It runs the sign-off's lock, design, bench, mutants and coverage checks, the
 model and unit tests, the project's checks with their failing inputs, the
 random-start runs, the divider count proof, the flow at full size through
 detailed routing and the ECO, `signoff run --early` on the placed DEF, the
-routed-layout and clock-tree checks, the spare list with its planted
-inputs, the equivalence proof of the routed netlist and the four-state
-netlist runs. `make spare-trial` and `make spare-trial-signoff` run the
+routed-layout and clock-tree checks, the starting utilization of the
+scan-stage layout, the spare list with its planted inputs, the scan chains
+of the routed netlist and their clock roots with planted mixed, broken and
+untraceable chains, the equivalence proof of the routed netlist and the
+four-state netlist runs. `make spare-trial` and `make spare-trial-signoff` run the
 trial of a metal-only change on a copy of the routed layout, outside CI. `make signoff` builds from a clean
 checkout to GDS and the hand-off views, and runs the whole sign-off command
 and every own check. `signoff run signoff/taimen_hdc.toml --release --out

@@ -1311,3 +1311,144 @@ each seed). ``make four-state-netlist-bad`` ties the RESET_B pin of that one
 register high in a copy of the same netlist (``checks/prepare_netlist.py
 --tie-reset``), and clock_stop and calibration then fail at every seed on an
 unknown cal_stop_ack, about 70 us into the run, while resets passes.
+
+
+9 Unit testbenches
+==================
+
+Two unit testbenches check calibration control and the coefficient store at
+the cycles where their handshakes meet domain events and software. Both are
+SystemVerilog, built by Verilator (``--binary --timing``) through
+``tests/unit/run_bench.sh``, and run by ``make ci`` with the other unit tests.
+Each prints one PASS or FAIL line per case and a summary line, and its
+``run.sh`` exits non-zero on any failed case or a failed build. With
+``RTL_DIR`` set, the RTL files found in that folder replace those in
+``rtl/``.
+
+9.1 cal_pause
+-------------
+
+``tests/unit/cal_pause/tb_cal_pause.sv`` runs ``hdc_cal_ctrl`` behind the
+real ``hdc_clk_rst``, so that the flags come from the design's own reset and
+bit synchronizers (Taimen-HDC specification, section 10.2), and with the real
+capture writer on the sample control reset. The clock mux cell is a one-line
+model in ``tests/unit/clock_mux_cell.sv``. The measure, normal-equation and
+solve units are counters in the bench, busy for 300, 40 and 120 cycles, and
+each store acknowledge follows its request through one hdc_sync_bit on
+reg_clk. smp_clk runs at 8 ns, cal_clk at 10 ns and reg_clk at 20 ns, rising
+with every second cal_clk edge.
+
+Each case starts from all three resets and runs one iteration, with CAL_RUN
+lowered as soon as snap_req rises. cal_stop_req is raised in the step before
+the chosen boundary. While cal_stop_ack is 1 the bench waits 2 to 20 reg_clk
+cycles, stops cal_clk (or leaves it running), applies the event, waits 1 to
+100 reg_clk cycles, restarts cal_clk, and lowers cal_stop_req 1, 8, 40 or 200
+calibration cycles later. The events are listed in the table below.
+
+==================  ==========================================================
+Event               Applied as
+==================  ==========================================================
+sample-clock stop   smp_clk held low, smp_clk_valid low for 1 ns to 2 us
+sample reset        smp_rst_n low for 16 ns with smp_clk running
+register reset      reg_rst_n low for 40 ns
+none                reference case
+==================  ==========================================================
+
+The 96 cases take every event at three boundaries, with cal_clk stopped and
+running, at each of the four delays. The expected outcome follows sections
+10.4, 10.6, 11 and 12 of the specification and is given in the table below.
+
+==================  ===============  ====================================
+Event               SNAP to CAPTURE  MEASURE to NORMAL, SOLVE to COMMIT
+==================  ===============  ====================================
+sample-clock stop   abort            abort
+sample reset        abort            commit
+register reset      abort            abort
+none                commit           commit
+==================  ===============  ====================================
+
+Every case checks the following.
+
+* cal_stop_ack rises at the chosen boundary. While it is 1 no step starts, no
+  request rises and no abort is reported, and it falls at the third cal_clk
+  edge after cal_stop_req falls.
+* The event raises its own flag once and no other flag.
+* An abort raises cal_abort_event once, within four calibration cycles after
+  cal_stop_ack falls, with one unit abort pulse and no commit_req.
+* A case without an abort gives one commit_req, one commit and no abort.
+* Calibration then returns to IDLE. cal_active and every request are 0, and a
+  new cal_stop_req is acknowledged at the third edge.
+
+9.2 commit_race
+---------------
+
+``tests/unit/commit_race/tb_commit_race.sv`` runs ``hdc_coef_store`` and
+``hdc_regs`` at ``ORDER`` = 4 and writes COMMIT through the AXI port. The bench
+drives snap_req and commit_req as calibration control does, from a cal_clk
+edge that falls between two reg_clk edges, and answers each load six sample
+edges after it sees load_req.
+
+Each case starts from a register reset, commits an old set, writes a new set
+into COEF_SHADOW and, before a commit_req, takes a snapshot so that sw_dirty
+is 0. The request is then raised so that the store's synchronized copy rises
+at edge R, and COMMIT = 1 is written at one edge from R - 4 to R + 4, or not
+at all. The old, software and calibration sets differ in every word, so the
+order in which the store takes them is read from its output. The 20 cases
+expect the outcomes in the table below (specification, sections 4.1 and 4.4,
+and interface document, sections 6.2 and 7).
+
+==========  ==============  =====================================================
+Request     COMMIT written  Expected
+==========  ==============  =====================================================
+commit_req  R - 4 to R      software set applied, calibration commit dropped
+                            after it (CAL_DROP), no ITER_DONE, ITER_COUNT 0
+commit_req  R + 1 to R + 4  calibration set taken at R + 1 (ITER_DONE,
+                            ITER_COUNT 1), software set applied after it
+commit_req  not written     calibration set taken at R + 1
+snap_req    R - 4 to R      snapshot granted only after the software set has
+                            been applied and loaded
+snap_req    R + 1 to R + 4  snapshot granted at R + 1 on the old set, software
+                            set applied after the snapshot ends
+snap_req    not written     snapshot granted at R + 1
+==========  ==============  =====================================================
+
+With the write at R, the write pulse and the synchronized request meet in one
+cycle, and the software commit must win. With the write at R + 1 the store
+takes the request at the write's own edge, before the commit is pending.
+Every case also checks that a STATUS read captured at the edge after the write
+returns COMMIT_PENDING = 1, that a read after the write response returns
+COMMIT_PENDING or LOAD_BUSY, that IRQ_STATUS and ITER_COUNT agree with the
+store's ITER_DONE and CAL_DROP pulses, and that COEF_ACTIVE reads the final
+set.
+
+9.3 Results
+-----------
+
+Both testbenches were run on the RTL of f309905 and on its parent, with the
+parent's ``hdc_cal_ctrl.sv`` and ``hdc_coef_store.sv`` copied into a scratch
+folder under ``build/`` and given by ``RTL_DIR``. The results are given in the
+table below. The times are wall-clock for a clean build and the run, with
+four threads. The simulation itself takes under 0.4 s of each.
+
+===========  ===========  ======================  =======
+Testbench    RTL          Result                  Seconds
+===========  ===========  ======================  =======
+cal_pause    f309905      96 passed, 0 failed     6.3
+cal_pause    f309905^     40 passed, 56 failed    6.4
+commit_race  f309905      20 passed, 0 failed     9.2
+commit_race  f309905^     18 passed, 2 failed     9.8
+===========  ===========  ======================  =======
+
+On the parent every cal_pause case that expects an abort fails, also when
+cal_stop_req falls one cycle after the restart, because the flag has cleared
+before calibration leaves the pause. The iteration runs on and commits, as in
+the case below::
+
+   FAIL   8  sample-clock stop  SNAP to CAPTURE    cal_clk stopped  lowered after   1  abort     (wait 20, restart 27, gap 90 ns): 0 abort reports; 0 unit aborts; commit after the abort (1 requests, 1 taken);
+
+commit_race fails on the parent only with the write at R. The store takes the
+calibration set at R + 1 and applies the software set 12 edges later, and it
+grants a snapshot at R + 1 on the old set::
+
+   FAIL  5  commit_req  COMMIT write at R    software first  sets C at R+1, S at R+13: wrong sets or order; 1 ITER_DONE, 0 CAL_DROP, ITER_COUNT 1, IRQ_STATUS 0001;
+   FAIL 15  snap_req    COMMIT write at R    software first  sets S at R+6: snapshot granted at R+1 on set O, LOAD_BUSY 0;

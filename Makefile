@@ -109,7 +109,7 @@ route: $(BUILD)/route/$(TOP).odb
 
 # The routed database, DEF, netlist and SPEF go to final/, beside the GDS
 $(BUILD)/eco/inputs.sha: FORCE $(BUILD)/route/$(TOP).odb
-	$(call stamp,$(BUILD)/route/$(TOP).odb flow/eco.tcl $(FLOW_COMMON) $(SDC) constraints/taimen_hdc_shift.sdc)
+	$(call stamp,$(BUILD)/route/$(TOP).odb flow/eco.tcl flow/antenna_check.tcl $(FLOW_COMMON) $(SDC) constraints/taimen_hdc_shift.sdc)
 
 $(BUILD)/final/$(TOP).odb: $(BUILD)/eco/inputs.sha
 	@mkdir -p $(BUILD)/final

@@ -189,6 +189,95 @@ global_route -end_incremental
 
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 fill_and_route $out
+
+# ----------------------------------------------------------------------------
+# Antennas as OpenROAD reads them
+# ----------------------------------------------------------------------------
+
+# The router's own check passed a Metal2 trunk that reached A_ADDR[3] of
+# capture macro 5 through a Metal1 jog, while the pin's diode joined it only
+# on Metal3, and the sign-off read a ratio of 270 against 200 (run 66).
+# OpenROAD reads the DEF here as the sign-off does. Each gate pin over the
+# rule gets a buffer beside it, so that the pin sees only the buffer's short
+# wire and the trunk ends on a cell input, whose antenna the router repairs.
+set antenna_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+set antenna_rounds 3
+
+# Gate pins over the rule, as {instance pin} pairs
+proc open_antenna_pins {out name} {
+  global top
+  write_def $out/$name.def
+  if {[catch {exec env ANTENNA_DEF=$out/$name.def ANTENNA_REPORT=$out/$name.rpt \
+        openroad -no_init -exit flow/antenna_check.tcl > $out/$name.log 2>@1}]} {
+    error "antenna check did not run, see $out/$name.log"
+  }
+  if {![file exists $out/$name.rpt]} {
+    error "antenna check wrote no report, see $out/$name.log"
+  }
+  set report [open $out/$name.rpt]
+  set pins {}
+  set pin ""
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)/([^/\s]+)\s} $line -> inst_name pin_name]} {
+      set pin [list $inst_name $pin_name]
+    } elseif {[string match "*(VIOLATED)*" $line] && $pin ne "" && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  close $report
+  file delete $out/$name.def
+  return $pins
+}
+
+for {set round 1} {1} {incr round} {
+  set pins [open_antenna_pins $out antenna_round_$round]
+  puts "eco: antenna round $round, [llength $pins] gate pins over the rule"
+  if {![llength $pins]} {
+    break
+  }
+  if {$round > $antenna_rounds} {
+    error "eco: gate pins still over the antenna rule after $antenna_rounds rounds: $pins"
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
+  }
+  foreach pin $pins {
+    lassign $pin inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set index [llength [$block getInsts]]
+    set buffer [odb::dbInst_create $block $antenna_buffer eco_antenna_buffer_$index]
+    set pin_net [odb::dbNet_create $block eco_antenna_net_$index]
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $pin_net
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts "eco: buffer [$buffer getName] at $inst_name/$pin_name"
+  }
+  gather_channel_cells
+  detailed_placement
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -end_incremental
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  fill_and_route $out
+}
+
 save_stage final
 write_verilog -remove_cells $filler_masters $build/final/$top.v
 

@@ -14,46 +14,50 @@ is on the west edge. The block is timed in two modes, ``func`` and
 ``shift``. Its ports and registers are given in the Taimen-HDC interface
 document and its behaviour in the Taimen-HDC specification.
 
-These notes describe release 6.0. It has the RTL, the synthesized netlist,
-the ports, the register map, the modes, the clocks and the port budgets of
-release 5.0 (commit ``630f8b7``), and the function at every port is that of
-release 5.0. It also keeps the outline of release 5.0, 2,823.84 um x
-1,776.60 um, every pin, the macro positions and the supply straps. The
-block is laid out again with the following changes.
+These notes describe release 7.0. It keeps the ports, the register map, the
+modes, the clocks and the port budgets of release 6.0 (commit ``9651f53``),
+and its outline of 2,823.84 um x 1,776.60 um, every pin, the macro
+positions, the supply straps and the 89 clusters of spare cells. The RTL
+differs from release 6.0 in calibration control and the coefficient store,
+and the block is synthesized and laid out again with the flow of release
+6.0, apart from the ECO stage. The changes are as follows.
 
-* 89 clusters of spare cells are placed over the south and north bands, so
-  that a fault found after tape-out can be mended by a change to the metal
-  and via layers alone (section 10, and Taimen-HDC specification, section
-  13.6).
-* The flags that reg_rst_n sets in the cal and smp domains are fixed
-  beside its pin and at the west end of the south band, which raises the
-  recovery slack of reg_rst_n (section 5.3).
-* The hold delay of the paths from the coefficient store into the staging
-  bank is placed on the store's own branch, ahead of the staging
-  multiplexers, so that the solver's update paths into that bank no longer
-  carry it (Taimen-HDC specification, section 9.1).
-* The hold repair on the routed layout keeps an extra margin at the SRAM
-  clock pins (section 5.3).
+* An event that aborts a calibration iteration and is seen while calibration
+  is paused for a cal_clk stop (a sample-clock stop, a register reset, or a
+  sample reset before the capture) is held in the register pause_abort, and
+  the iteration aborts when the pause ends (section 7.2, and Taimen-HDC
+  specification, section 12). The block has 13,483 scan flip-flops, one
+  more than release 6.0.
+* The coefficient store counts a software commit as pending from the
+  register edge of its COMMIT write, so a calibration commit or snapshot is
+  granted only at a later edge (Taimen-HDC specification, section 4.4, and
+  Taimen-HDC interface document, section 7).
+* The ECO stage checks the antenna rules on the routed DEF, apart from the
+  router's own check, and places a buffer (sg13g2_buf_2,
+  ``eco_antenna_buffer_*``) beside each gate pin over the rule. In run 67 it
+  placed one, at pin A_ADDR[3] of capture macro 5, whose Metal2 ratio was
+  270 against the rule's 200.
 
 For the chip the outline, the pin positions and the supply straps stay as
-in release 5.0, so the chip floorplan of release 5.0 holds. The placement,
-the wiring and the netlist change, and the spare list is a new view, so
-every view of release 5.0 must be replaced by the views of release 6.0.
+in release 6.0, so the chip floorplan of release 6.0 holds. The netlist, the
+placement and the wiring change, so every view of release 6.0 must be
+replaced by the views of release 7.0. The spare list alone is unchanged
+(section 10.2).
 
 1.1 What software and the chip see
 ----------------------------------
 
 Each lane has ``ORDER`` - 1 coefficients, c\ :sub:`2` to c\ :sub:`ORDER`, so
-a set holds 8 x 3 = 24 coefficients. Software sees no difference between
-releases 5.0 and 6.0. The register map is unchanged and REVISION stays 0x01,
-so the ID register reads the same value in both releases and software cannot
-tell them apart. The items that software and the ports see are given in the
-table below, after the Taimen-HDC interface document, sections 6.1, 6.2
-and 8. The bench figures of release 6.0 come from run 62 and those of
-release 5.0 from run 53.
+a set holds 8 x 3 = 24 coefficients. The register map is unchanged and
+REVISION stays 0x01, so the ID register reads the same value in releases 6.0
+and 7.0 and software cannot tell them apart. The items that software and the
+ports see are given in the table below, after the Taimen-HDC interface
+document, sections 6.1, 6.2, 7 and 8. The two releases differ only in the
+last two rows. The bench figures of release 7.0 come from run 68 and those
+of release 6.0 from run 62.
 
 =============================  ==============================  ==============================
-Item                           Release 6.0                     Release 5.0
+Item                           Release 7.0                     Release 6.0
 =============================  ==============================  ==============================
 ID register (0x000)            0x48440104, ORDER field 4       0x48440104, ORDER field 4
 Coefficients a lane            3, c\ :sub:`2` to c\ :sub:`4`   3, c\ :sub:`2` to c\ :sub:`4`
@@ -62,10 +66,15 @@ COEF_SHADOW[l][k]              0x100 + 32 l + 0x0, 0x4, 0x8    0x100 + 32 l + 0x
 COEF_ACTIVE[l][k]              0x200 + 32 l + 0x0, 0x4, 0x8    0x200 + 32 l + 0x0, 0x4, 0x8
 Unmapped in each lane's slot   0xC to 0x1C                     0xC to 0x1C
 Input edge E to cor_data       after edge E + 7                after edge E + 7
-Latency on the bench           8 sample cycles (run 62)        8 sample cycles (run 53)
+Latency on the bench           8 sample cycles (run 68)        8 sample cycles (run 62)
 Calibration iteration          9,880 calibration cycles        9,880 calibration cycles
 Clock-stop run                 43,134 sample cycles            43,134 sample cycles
 Longest reapply                21 sample cycles                21 sample cycles
+Software commit                Pending from the register edge  A calibration commit requested
+                               of the COMMIT write             at the edge of the write was
+                                                               taken over it
+Abort event in a cal_clk       Held in pause_abort, and the    Lost if it cleared before the
+pause                          iteration aborts at the resume  pause ended
 =============================  ==============================  ==============================
 
 Software must take the number of coefficients per lane from the ORDER field
@@ -75,56 +84,60 @@ whatever COEF_SHADOW holds for c\ :sub:`4` (0 after a register reset), and
 it cannot save or restore a calibrated c\ :sub:`4`. Unmapped offsets read 0
 and ignore writes. The latency of 8 sample cycles, from driving adc_data to
 sampling cor_data, is within the limit of 2 ``ORDER`` + 2. The latency
-check of run 61 counts 8 register stages in every lane against that limit
+check of run 67 counts 8 register stages in every lane against that limit
 of 10.
 
 1.2 Source of the figures
 -------------------------
 
-The figures of release 6.0 come from three runs (Taimen-HDC run records,
-runs 61 to 63). Run 61, ``make eco gds`` at 8 threads in
-``build/flow/main``, gives the layout. It was made with the flow of commit
-``3d08d6c``, whose flow files are those of the release commit ``9651f53``.
-The clock tree, reset release, utilization and latency checks, the
-placement report, the hand-off views, the spare list and the trial of a
-metal-only change were run on its layout. Run 62, the sign-off command with
-``--record`` on the layout of run 61, gives the sign-off figures: slack,
-clock arrival, power, IR drop, wiring, bench results, coverage and mutants.
-Run 63, ``make signoff`` from a clean checkout of the release commit,
-rebuilt the layout of run 61 byte for byte. It gives the figures of the
-checks that only ``make signoff`` runs: the phase tolerance, the scan shift
-check, the four-state runs of the routed netlist, the equivalence check and
-the read-back of the hand-off views. The hold margin analysis of section 5.3
-was made on the build of release 5.0. Runs 63 and 64, ``make signoff`` and
-the release run of the sign-off command, are given in section 11.
+The figures of release 7.0 come from three runs (Taimen-HDC run records,
+runs 65, 67 and 68). Run 65, ``make gds`` at 8 threads in
+``build/flow/main``, laid out the RTL of release 7.0. Run 67, ``make gds``
+again in the same folder with the ECO stage of commit ``0031026``, redid
+only the ECO stage and the GDS, so it keeps the synthesis, placement, clock
+tree and route stage of run 65. Its layout is that of release 7.0. The flow
+files are those of the release 6.0 commit ``9651f53`` apart from the ECO
+stage. The own checks on the layout of run 67 give the figures of the routed
+layout, the floorplan, the clock trees, utilization, reset release, latency,
+the phase tolerance and the hand-off views with their read-back. Run 68, the
+sign-off command with ``--record`` on the layout of run 67, gives the
+sign-off figures: slack, clock arrival, power, IR drop, wiring, bench
+results, coverage and mutants. The scan shift check, the four-state runs of
+the routed netlist, ``make equivalence`` and ``make handoff-readback-bad``
+have not been run for release 7.0. Runs 69 and 70, ``make signoff`` from a
+clean checkout and the release run of the sign-off command, are not yet run
+(section 11).
 
-The release 5.0 figures given for comparison come from runs 52 and 53, the
-layout and the recorded sign-off of release 5.0.
+The release 6.0 figures given for comparison come from runs 61 to 63: the
+layout (run 61), its recorded sign-off (run 62) and ``make signoff`` from a
+clean checkout of the release commit, which rebuilt the layout of run 61
+byte for byte (run 63). The hold margin analysis of section 5.3 was made on
+the build of release 5.0.
 
 
 2 Outline and pins
 ==================
 
-2.1 Changes against release 5.0
+2.1 Changes against release 6.0
 -------------------------------
 
-The chip floorplan of release 5.0 holds for release 6.0. The die, the core,
+The chip floorplan of release 6.0 holds for release 7.0. The die, the core,
 the macro positions, the pins and the supply straps are those of release
-5.0, and the floorplan check (``make check-floorplan``) proves the die, the
-macro positions and the pins against the plan on the layout of run 61. The
+6.0, and the floorplan check (``make check-floorplan``) proves the die, the
+macro positions and the pins against the plan on the layout of run 67. The
 pins keep their names, directions, edges, layers, shapes and positions, and
 their order along each edge (Taimen-HDC interface document, section 3).
 
 The antenna figures of the LEF pins follow the wiring, which is drawn again
-in release 6.0, so the chip's antenna check must read the LEF of release
-6.0. The outline and pins of both releases are given in the table below,
-each from the DEF of its layout (runs 61 and 52) and the hand-off LEF made
-from it. Pin positions are the centres of the pin shapes. The pin shapes,
-layers and directions of the LEF of run 61 are those of the LEF of release
-5.0, and only the antenna figures differ.
+in release 7.0, so the chip's antenna check must read the LEF of release
+7.0. The outline and pins of both releases are given in the table below,
+each from the DEF of its layout (runs 67 and 61) and the hand-off LEF made
+from it. Pin positions are the centres of the pin shapes. The pin shapes and
+layers of the LEF of run 67 are those of the LEF of release 6.0, and only
+the antenna figures differ.
 
 ======================================  ================================  ================================
-Item                                    Release 6.0 (run 61)              Release 5.0 (run 52)
+Item                                    Release 7.0 (run 67)              Release 6.0 (run 61)
 ======================================  ================================  ================================
 Die                                     2,823.84 um x 1,776.60 um         2,823.84 um x 1,776.60 um
 Core, x                                 10.08 um to 2,813.76 um           10.08 um to 2,813.76 um
@@ -152,7 +165,7 @@ Pin order along each edge               Taimen-HDC interface document,    Taimen
 Pin layers                              Metal2 south, Metal3 west,        Metal2 south, Metal3 west,
                                         TopMetal2 supply                  TopMetal2 supply
 Signal pin shape                        0.2 um x 0.72 um on the die edge  0.2 um x 0.72 um on the die edge
-Antenna figures of the LEF pins         From the wiring of run 61         From the wiring of run 52
+Antenna figures of the LEF pins         From the wiring of run 67         From the wiring of run 61
 ======================================  ================================  ================================
 
 The pitch within each group is 11.04 um on the south edge and 4.2 um on the
@@ -165,11 +178,11 @@ of lane 4 (Taimen-HDC specification, section 13.4).
 2.2 Outline
 -----------
 
-The outline of run 61 is given in the table below. The core is 5,841 sites
+The outline of run 67 is given in the table below. The core is 5,841 sites
 of 0.48 um by 464 rows of 3.78 um, and its margins are whole sites and rows,
 10.08 um at the west and east edges and 11.34 um at the south and north
-edges, as in release 5.0. The abstract row is that of the hand-off LEF of
-run 61, and it is the same as in release 5.0.
+edges, as in release 6.0. The abstract row is that of the hand-off LEF of
+run 67, and it is the same as in release 6.0.
 
 ===========  ======================================================
 Item         Value
@@ -181,7 +194,7 @@ Core         x 10.08 um to 2,813.76 um, y 11.34 um to 1,765.26 um
 Abstract     LEF class BLOCK, no symmetry declared
 ===========  ======================================================
 
-The die area is that of release 5.0. The utilization of the core at each
+The die area is that of release 6.0. The utilization of the core at each
 stage, from ``make check-utilization``, is given in the table below. The
 starting utilization is measured at the scan stage, before the spare cells
 are placed, as it was defined at release 5.0, and stays within the 62%
@@ -189,12 +202,12 @@ are placed, as it was defined at release 5.0, and stays within the 62%
 (Taimen-HDC specification, section 13.1).
 
 =============================  ====================  ====================
-Stage                          Release 6.0 (run 61)  Release 5.0 (run 52)
+Stage                          Release 7.0 (run 67)  Release 6.0 (run 61)
 =============================  ====================  ====================
-Start, scan stage              61.94%                61.94%
-Start, with the spare cells    62.44%                No spare cells
-Placed                         63.82%                63.31%
-Routed                         65.24%                64.61%
+Start, scan stage              61.93%                61.94%
+Start, with the spare cells    62.43%                62.44%
+Placed                         63.83%                63.82%
+Routed                         65.36%                65.24%
 =============================  ====================  ====================
 
 The block is placed in R0, with its south edge facing the converter and the
@@ -204,7 +217,7 @@ west to east, so a mirrored placement would reverse it.
 2.3 Pin sides
 -------------
 
-The signal pins of run 61 lie on two edges, as given in the table below.
+The signal pins of run 67 lie on two edges, as given in the table below.
 The order along each edge is given in the Taimen-HDC interface document,
 section 3, and the positions in section 2.1. Every signal pin is a
 0.2 um x 0.72 um shape on the die edge.
@@ -227,7 +240,7 @@ East                 No signal pins, only the supply strap ends
 2.4 Keep-outs
 -------------
 
-What the layout of run 61 leaves at each edge is given in the table below.
+What the layout of run 67 leaves at each edge is given in the table below.
 The margins hold no cells, and no spare cell stands in them (section 10.1).
 
 =====  ========  ===========================================================
@@ -255,13 +268,13 @@ none is assumed.
 3.1 Supply pins and straps
 --------------------------
 
-The block has one supply pair, VDD and VSS. Release 6.0 keeps the supply
-straps of release 5.0, so the chip's straps of release 5.0 meet them as
-before. The supply pins in the hand-off LEF made from the layout of run 61
-are given in the table below, and they are those of run 52. Each strap runs
+The block has one supply pair, VDD and VSS. Release 7.0 keeps the supply
+straps of release 6.0, so the chip's straps of release 6.0 meet them as
+before. The supply pins in the hand-off LEF made from the layout of run 67
+are given in the table below, and they are those of run 61. Each strap runs
 the full die width and is a pin at both ends, and the VDD and VSS straps
-alternate every 37.8 um. The LEF of run 61 holds 69 VDD and 72 VSS shapes
-on TopMetal2, three to each strap, as did that of run 52.
+alternate every 37.8 um. The LEF of run 67 holds 69 VDD and 72 VSS shapes
+on TopMetal2, three to each strap, as did that of run 61.
 
 ====  =========  ======  ======================  ======================  ======  =======
 Net   Layer      Straps  Lowest strap, y (um)    Highest strap, y (um)   Width   Pitch
@@ -271,7 +284,7 @@ VSS   TopMetal2  24      17.80 to 20.00          1,756.60 to 1,758.80    2.2 um 
 ====  =========  ======  ======================  ======================  ======  =======
 
 The grid inside the block, as the flow settings build it, is given in the
-table below. It is that of release 5.0. The straps lie symmetrically in the
+table below. It is that of release 6.0. The straps lie symmetrically in the
 core, with the outermost of the 74 TopMetal1 straps centred 22.14 um inside
 the west and east core edges and the outermost of the 47 TopMetal2 straps
 7.56 um inside the south and north core edges (Taimen-HDC specification,
@@ -306,37 +319,37 @@ included, and feeding both ends comes closest to that condition.
 The specification's static IR-drop limit is 3% per rail, 36 mV of the 1.2 V
 supply. In a hierarchy the drops of the levels add, so this limit is shared
 between the block and the chip. The block's figures come from the power and
-IR checks of run 62, which take their activity from the workload run of the
-testbench. The power was 71.57 mW on that run at the typical corner, 0.5%
-below the 71.94 mW of release 5.0 (run 53) and within the sign-off goal of
+IR checks of run 68, which take their activity from the workload run of the
+testbench. The power was 72.42 mW on that run at the typical corner, 1.2%
+above the 71.57 mW of release 6.0 (run 62) and within the sign-off goal of
 80 mW. The power of each kind of cell, as the power check reports it, is
 given in the table below. The leakage is 0.027 mW.
 
 =====================  ====================  ====================
-Cells                  Release 6.0 (run 62)  Release 5.0 (run 53)
+Cells                  Release 7.0 (run 68)  Release 6.0 (run 62)
 =====================  ====================  ====================
-Clock network          11.04 mW              11.61 mW
-Sequential             37.02 mW              37.05 mW
-Combinational          22.90 mW              22.68 mW
+Clock network          11.66 mW              11.04 mW
+Sequential             37.12 mW              37.02 mW
+Combinational          23.03 mW              22.90 mW
 Macros                 0.61 mW               0.61 mW
-Total                  71.57 mW              71.94 mW
+Total                  72.42 mW              71.57 mW
 =====================  ====================  ====================
 
 The spare flip-flops have their clock pins tied low, so they add no sink
 to a clock tree and no clock power (section 10.1).
 
-The drop was computed at the power of run 62 with every TopMetal2 pin shape
+The drop was computed at the power of run 68 with every TopMetal2 pin shape
 held at the supply, 69 for VDD and 72 for VSS. The block's own static drop
 and the share that remains for the chip are given in the table below. The
-chip's share is rounded down. Against release 5.0 (0.135% on VDD and 0.118%
-on VSS in run 53) the chip's share is 0.01 point larger on VDD and the same
-on VSS.
+chip's share is rounded down. Against release 6.0 (0.128% on VDD and 0.119%
+on VSS in run 62) the chip's share is 0.01 point smaller on VDD and the
+same on VSS.
 
 ====  =======================  ============  ======================
-Net   Block, run 62            Limit         Left for the chip
+Net   Block, run 68            Limit         Left for the chip
 ====  =======================  ============  ======================
-VDD   0.128% (1.54 mV)         3% (36 mV)    2.87% (34.4 mV)
-VSS   0.119% (1.42 mV)         3% (36 mV)    2.88% (34.5 mV)
+VDD   0.140% (1.68 mV)         3% (36 mV)    2.86% (34.3 mV)
+VSS   0.119% (1.43 mV)         3% (36 mV)    2.88% (34.5 mV)
 ====  =======================  ============  ======================
 
 The chip's share covers its own grid up to the strap ends and the drop
@@ -372,7 +385,7 @@ scan_clk  40.0 ns  W     Shift mode only                                        
 -------------------
 
 The insertion delay of each tree, counted from its clock pin, is given in
-the table below for runs 61 and 52, from the clock-tree check (``make
+the table below for runs 67 and 61, from the clock-tree check (``make
 check-clock-tree``). The arrivals are late arrivals of the rising edge on
 extracted wires, with the 5% derates. Latest is the latest sink of the
 tree, macro clock pins included. The limits are 2.7 ns of insertion, and
@@ -381,75 +394,77 @@ at the typical corner.
 
 ========  ======  ======  ===========  =========  ===========  =========
 Clock     Mode    Corner  Latest (ns)  Skew (ns)  Latest (ns)  Skew (ns)
-                          6.0          6.0        5.0          5.0
+                          7.0          7.0        6.0          6.0
 ========  ======  ======  ===========  =========  ===========  =========
-smp_clk   func    slow    1.471        0.285      1.560        0.255
-smp_clk   func    fast    0.640        0.108      0.667        0.098
-cal_clk   func    slow    2.166        0.308      2.308        0.291
-cal_clk   func    fast    0.952        0.122      1.005        0.130
-reg_clk   func    slow    2.011        0.067      1.668        0.072
-reg_clk   func    fast    0.861        0.033      0.718        0.032
-scan_clk  shift   slow    2.611        0.376      2.406        0.310
-scan_clk  shift   fast    1.152        0.161      1.052        0.141
+smp_clk   func    slow    1.707        0.318      1.471        0.285
+smp_clk   func    fast    0.720        0.127      0.640        0.108
+cal_clk   func    slow    2.333        0.287      2.166        0.308
+cal_clk   func    fast    1.022        0.125      0.952        0.122
+reg_clk   func    slow    1.821        0.081      2.011        0.067
+reg_clk   func    fast    0.813        0.032      0.861        0.033
+scan_clk  shift   slow    2.572        0.324      2.611        0.376
+scan_clk  shift   fast    1.124        0.141      1.152        0.161
 ========  ======  ======  ===========  =========  ===========  =========
 
-In release 5.0 the trees had 3,792 sinks on smp_clk (7 of them macro clock
-pins), 8,696 on cal_clk (9), 1,010 on reg_clk and 13,498 on scan_clk (16).
-The spare flip-flops are no sinks, because their clock pins are tied low
-(Taimen-HDC specification, section 9.1).
+In run 67 the trees have 3,792 sinks on smp_clk (7 of them macro clock
+pins), 8,697 on cal_clk (9), 1,010 on reg_clk and 13,499 on scan_clk (16),
+one more on cal_clk and on scan_clk than in release 6.0. The spare
+flip-flops are no sinks, because their clock pins are tied low (Taimen-HDC
+specification, section 9.1).
 
 Every tree meets both limits at both corners. At slow the smp and cal trees
-end earlier than in release 5.0, and the reg and scan trees later. The
-longest, scan_clk at 2.611 ns, keeps 0.09 ns of the insertion limit against
-0.29 ns in release 5.0. The skew of
-smp_clk grows from 0.255 ns to 0.285 ns, that of cal_clk from 0.291 ns to
-0.308 ns and that of scan_clk from 0.310 ns to 0.376 ns. The skew of
-smp_clk, at 57% of its limit, still comes closest.
+end later than in release 6.0, and the reg and scan trees earlier. The
+longest, scan_clk at 2.572 ns, keeps 0.13 ns of the insertion limit against
+0.09 ns in release 6.0. The skew of smp_clk grows from 0.285 ns to
+0.318 ns, and those of cal_clk and scan_clk fall to 0.287 ns and 0.324 ns.
+The skew of smp_clk, at 64% of its limit, still comes closest.
 
 Each root mux is placed beside the pin of its functional clock. scan_clk
 enters beside cal_clk, next to the cal root mux, and a buffered feed from
 its pin reaches the reg and smp root muxes. The scan feeds are balanced to
-the trees on the routed layout. In run 52 this took one sg13g2_buf_8 before
-the reg root mux, and the cal root mux took scan_clk directly. In run 61 it
-took one sg13g2_dlygate4sd2_1 before the smp root mux and one between the
-scan_clk pin and the cal root mux, and none before the reg root mux. As in
-release 5.0 the reg tree starts with no delay cell. Its sinks are reached
-at 1.944 to 2.011 ns at slow, within the spread of the cal tree, and it
-ends 0.16 ns before the cal tree, against 0.64 ns in release 5.0
-(Taimen-HDC specification, section 9.1). The timing of the paths between
-the two clocks includes that offset (section 4.3).
+the trees on the routed layout. In run 67 this took one sg13g2_buf_8 before
+the cal root mux and one before the reg root mux, and none before the smp
+root mux. In run 61 it took one sg13g2_dlygate4sd2_1 before the smp root
+mux and one before the cal root mux. As in release 6.0 the reg tree starts
+with no delay cell. At slow its sinks are reached at 1.740 to 1.821 ns,
+before the earliest cal sink at 2.046 ns, and it ends 0.51 ns before the
+cal tree, against 0.16 ns in release 6.0 (Taimen-HDC specification, section
+9.1). The timing of the paths between the two clocks includes that offset
+(section 4.3).
 
 The mean clock arrival at the registers, from which the port budgets of
 section 5 count, is given in the table below in ns as the sign-off clocks
-check reports it at all three corners, for runs 62 and 53. The trees of
-release 6.0 differ (table above), so the chip must take the arrivals of
-release 6.0. The mean is computed apart from the table above, which takes
+check reports it at all three corners, for runs 68 and 62. The trees of
+release 7.0 differ (table above), so the chip must take the arrivals of
+release 7.0. The mean is computed apart from the table above, which takes
 the late arrival, so the two do not compare exactly.
 
 ========  ======  ======  ======  =======  =======  ======  ======
 Clock     Mode    Slow    Slow    Typical  Typical  Fast    Fast
-                  6.0     5.0     6.0      5.0      6.0     5.0
+                  7.0     6.0     7.0      6.0      7.0     6.0
 ========  ======  ======  ======  =======  =======  ======  ======
-smp_clk   func    1.377   1.475   0.878    0.934    0.596   0.631
-cal_clk   func    2.048   2.210   1.309    1.403    0.885   0.941
-reg_clk   func    1.970   1.611   1.224    1.013    0.805   0.674
-scan_clk  shift   2.437   2.289   1.551    1.451    1.053   0.981
+smp_clk   func    1.601   1.377   1.006    0.878    0.671   0.596
+cal_clk   func    2.264   2.048   1.428    1.309    0.953   0.885
+reg_clk   func    1.764   1.970   1.133    1.224    0.772   0.805
+scan_clk  shift   2.450   2.437   1.548    1.551    1.041   1.053
 ========  ======  ======  ======  =======  =======  ======  ======
 
-At every corner the mean arrivals of reg_clk and scan_clk are later than
-in release 5.0, that of reg_clk by 0.359 ns at slow, and those of smp_clk
-and cal_clk are earlier. The largest difference between the clock arrival
-at a port register and that mean, from the same check of run 62, is given
-in the table below in ns. No port register exceeds its limit. In run 53
-the largest difference was 0.056 ns, and the shift check counted 791 port
-registers on scan_clk, one fewer than in run 62.
+At every corner the mean arrivals of smp_clk and cal_clk are later than in
+release 6.0, that of smp_clk by 0.224 ns at slow, and that of reg_clk is
+earlier, by 0.206 ns at slow. That of scan_clk is 0.013 ns later at slow
+and 0.003 ns and 0.012 ns earlier at typical and fast. The largest
+difference between the clock arrival at a port register and that mean,
+from the same check of run 68, is given in the table below in ns. No port
+register exceeds its limit. In run 62 the largest difference was 0.100 ns,
+on scan_clk at slow, and the shift check counted 792 port registers on
+scan_clk, one more than in run 68.
 
 ========  ======  ==============  =====  =======  =====  =====
 Clock     Mode    Port registers  Slow   Typical  Fast   Limit
 ========  ======  ==============  =====  =======  =====  =====
-smp_clk   func    225             0.040  0.028    0.018  0.5
-reg_clk   func    534             0.030  0.024    0.017  0.6
-scan_clk  shift   792             0.100  0.064    0.057  1.2
+smp_clk   func    225             0.055  0.030    0.024  0.5
+reg_clk   func    534             0.027  0.025    0.030  0.6
+scan_clk  shift   791             0.064  0.040    0.036  1.2
 ========  ======  ==============  =====  =======  =====  =====
 
 4.3 Phase of reg_clk against cal_clk
@@ -481,33 +496,29 @@ smallest slack that the offset takes away. Each limit was confirmed by
 timing the layout with the offset applied as a source latency of reg_clk,
 5 ps inside it (every path met) and 5 ps beyond it (a path failed). Port
 paths are left out, because the AXI budgets count from reg_clk and move with
-it. The limits of release 6.0, measured in run 63 on its rebuild of the
-layout of run 61, are given in the table below beside those of release 5.0
-on the layout of run 52. In both releases and at both corners the binding
-check is hold, from cal_clk to reg_clk for the late limit and from reg_clk
-to cal_clk for the early one.
+it. The limits of release 7.0, measured in run 67 on its layout, are given
+in the table below beside those of release 6.0, measured in run 63 on its
+rebuild of the layout of run 61. In both releases and at both corners the
+binding check is hold, from cal_clk to reg_clk for the late limit and from
+reg_clk to cal_clk for the early one.
 
 ======  ==========  ==========  ===========  ===========
 Corner  Late (ns)   Late (ns)   Early (ns)   Early (ns)
-        6.0         5.0         6.0          5.0
+        7.0         6.0         7.0          6.0
 ======  ==========  ==========  ===========  ===========
-slow    1.002       1.097       0.579        0.587
-fast    0.396       0.412       0.184        0.184
+slow    1.198       1.002       0.666        0.579
+fast    0.403       0.396       0.219        0.184
 ======  ==========  ==========  ===========  ===========
 
-The fast corner binds, so in release 6.0 reg_clk may reach its pin up to
-0.396 ns after cal_clk or up to 0.184 ns before it, against 0.412 ns and
-0.184 ns in release 5.0. The late limit is 16 ps smaller than in release
-5.0, although the reg tree now ends 0.16 ns before the cal tree instead of
-0.64 ns (section 4.2). At the fast corner of run 63 the binding paths are
-u_cal_ctrl.cal_active to u_regs.u_cal_active_sync.meta (late) and
-u_coef_store.store[143] to u_solver.staging[143] (early). In release 5.0
-they were u_cal_ctrl.cal_abort_event to u_regs.u_cal_abort_sync.meta and
-u_coef_store.store[279] to u_solver.staging[279]. The late path ends in a
-synchronizer, but because the two clocks are timed as synchronous, its hold
-check binds all the same. The check reads the PDK's Liberty, while sign-off
-reads the platform's copy and its own extraction, and the limits have not
-been timed with sign-off's views.
+The fast corner binds, so in release 7.0 reg_clk may reach its pin up to
+0.403 ns after cal_clk or up to 0.219 ns before it, against 0.396 ns and
+0.184 ns in release 6.0. At the fast corner of run 67 the binding paths are
+u_solver.staging[241] to u_coef_store.store[241] (late) and
+u_coef_store.store[0] to u_solver.staging[0] (early). In release 6.0 they
+were u_cal_ctrl.cal_active to u_regs.u_cal_active_sync.meta and
+u_coef_store.store[143] to u_solver.staging[143]. The check reads the PDK's
+Liberty, while sign-off reads the platform's copy and its own extraction,
+and the limits have not been timed with sign-off's views.
 
 
 5 Port timing
@@ -607,59 +618,51 @@ interface document, section 4).
 5.3 Timing results
 ------------------
 
-The worst slack of run 62, from the slack reports of the sign-off on its
+The worst slack of run 68, from the slack reports of the sign-off on its
 own extraction with 5% derates, is given in the table below in ns beside
-that of run 53. Output setup and hold are the paths to the output pins.
-The corner is given where the run records give it.
+that of run 62. Output setup and hold are the paths to the output pins.
+The corner is given where it is not slow for setup, output setup and
+recovery, or fast for hold, output hold and removal.
 
 ===================================  ==================================  ==================================
-Check                                Release 6.0 (run 62)                Release 5.0 (run 53)
+Check                                Release 7.0 (run 68)                Release 6.0 (run 62)
 ===================================  ==================================  ==================================
-Setup, worst                         +0.638, cal_stop_req to             +0.410 at slow,
-                                     u_cal_ctrl.u_sync_stop.meta         u_solver.update_coef[1] to
-                                                                         u_solver.staging[138]
-Setup, cal_stop_req input            +0.638                              +0.653 at slow
-Setup, cal_clk register to register  +0.726, Goertzel engine 5           +0.410, the solver's update
-                                     stage_a_sin to product_q[36]        into the staging bank
-Setup, solver update into staging    +1.185                              +0.410
-Setup, smp_clk                       +1.075, lane 2 term to              +0.829
-                                     final_high[19]
-Setup, reg_clk                       +4.329, s_axi_araddr[6] to          +3.870
-                                     s_axi_rdata[3]
-Hold, worst                          +0.086 at fast, A_DIN[4] of         +0.042 at fast, A_DIN[1] of
-                                     capture macro 6                     capture macro 5
-Recovery, worst                      +1.520, cal_rst_n to                +0.641 at slow, reg_rst_n to
-                                     u_clk_rst.u_cal_reset_sync          u_clk_rst.u_cal_reg_event.held
-Recovery, reg_rst_n                  +1.69, to                           +0.641 at slow
-                                     u_clk_rst.u_smp_reg_event
-Removal, worst                       +0.269 at fast                      +0.382 at fast
-Output setup, cal_stop_ack           +1.941                              +1.923 at slow
-Output hold, cor_data                +0.694 at slow, +0.234 at fast      +0.847 at slow
-Output hold, worst                   +0.226 at fast, s_axi_rdata[29]     +0.281 at fast
-Clock-gate enable, setup             +3.227 at slow, read word gate of   +3.102
-                                     capture macro 6
-Clock-gate enable, hold              +0.470 at fast, bin gate of         +0.481
-                                     Goertzel engine 5
+Setup, worst                         +0.267, cal_stop_req to             +0.638, cal_stop_req to
+                                     u_cal_ctrl.u_sync_stop.meta         u_cal_ctrl.u_sync_stop.meta
+Setup, cal_clk register to register  +0.681, Goertzel engine 6           +0.726, Goertzel engine 5
+                                     stage_a_sin to product_q[36]        stage_a_sin to product_q[36]
+Setup, solver update into staging    +0.748                              +1.185
+Setup, smp_clk                       +0.994, lane 7 term to              +1.075, lane 2 term to
+                                     final_high[11]                      final_high[19]
+Setup, reg_clk                       +3.719, s_axi_araddr[9] to          +4.329, s_axi_araddr[6] to
+                                     s_axi_rdata[14]                     s_axi_rdata[3]
+Hold, worst                          +0.091, A_DIN[1] of capture         +0.086, A_DIN[4] of capture
+                                     macro 6                             macro 6
+Recovery, worst                      +1.538, reg_rst_n to                +1.520, cal_rst_n to
+                                     u_clk_rst.u_smp_reg_event           u_clk_rst.u_cal_reset_sync
+Recovery, cal_rst_n                  +1.936                              +1.520
+Recovery, reg_rst_n                  +1.538                              +1.69
+Removal, worst                       +0.255                              +0.269
+Output setup, cal_stop_ack           +1.983                              +1.941
+Output setup, cor_data               +2.749                              +2.840
+Output hold, cor_data                +0.762 at slow, +0.239 at fast      +0.694 at slow, +0.234 at fast
+Output hold, worst                   +0.239, cor_data[73]                +0.226, s_axi_rdata[29]
+Clock-gate enable, setup             +3.334, bank 1 gate of              +3.227, read word gate of
+                                     evaluator lane 1                    capture macro 6
+Clock-gate enable, hold              +0.444, bin gate of Goertzel        +0.470, bin gate of Goertzel
+                                     engine 5                            engine 5
 ===================================  ==================================  ==================================
 
-The worst setup path is now the cal_stop_req input to its synchronizer,
-under the 4.0 ns bound of section 5.2, and it keeps +0.638 ns against
-+0.653 ns in release 5.0. The solver's update paths into the staging bank
-no longer carry the hold delay of the store's paths, which now lies on the
-store's own branch ahead of the staging multiplexers, and they keep
-+1.185 ns against +0.410 ns. The worst cal_clk path between registers is
-now in the Goertzel bank at +0.726 ns. At slow, output setup of cor_data
-keeps +2.840 ns.
+The worst setup path is the cal_stop_req input to its synchronizer, under
+the 4.0 ns bound of section 5.2. The worst cal_clk path between registers
+is in the Goertzel bank, and the path from the bank's capture read address
+into B_ADDR[4] of capture macro 6 keeps +0.672 ns.
 
-The flags that reg_rst_n sets in the cal and smp domains lay in the middle
-of the south band in release 5.0, so the reset crossed the die from its
-west pin through 22 buffers and reached the cal flag at 3.149 ns of its
-4.0 ns bound. In release 6.0 the cal flag is fixed beside the pin and the
-smp flag at the west end of the south band, with the test-mode gate of
-reg_rst_n beside the pin and the placer's buffers on that net removed. The
-recovery slack of reg_rst_n rises from +0.641 ns to +1.69 ns, and the worst
-recovery path is now that of cal_rst_n into its own synchronizer, at
-+1.520 ns.
+The flags that reg_rst_n sets in the cal and smp domains are fixed, the cal
+flag beside the reg_rst_n pin and the smp flag at the west end of the south
+band, and the test-mode gate of reg_rst_n stands beside the pin. The worst
+recovery path is that of reg_rst_n into the smp flag, at +1.538 ns, and
+cal_rst_n into its own synchronizer keeps +1.936 ns.
 
 The hold figures of the sign-off and of the flow's own timer differ, and
 hold repair on the routed layout sees only the latter. The difference on
@@ -677,24 +680,36 @@ shift  slow    +0.024  -0.005  +0.006
 =====  ======  ======  ======  ===============
 
 The gap lies at the SRAM data inputs at the fast corner, at most 0.042 ns,
-and elsewhere it is at most 0.004 ns. In release 6.0 the hold repair on
-the routed layout therefore gives the SRAM clock pins 0.10 ns of hold
-uncertainty, the SDC's 0.05 ns and 0.05 ns more, and keeps its margin of
-0.06 ns everywhere. The worst hold of run 62 is +0.086 ns, against
-+0.042 ns in release 5.0.
+and elsewhere it is at most 0.004 ns. The hold repair on the routed layout
+therefore gives the SRAM clock pins 0.10 ns of hold uncertainty, the SDC's
+0.05 ns and 0.05 ns more, and keeps its margin of 0.06 ns everywhere. The
+worst hold of run 68 is +0.091 ns, against +0.086 ns in release 6.0.
 
-Removal and output hold are worse than in release 5.0. Removal falls from
-+0.382 ns to +0.269 ns at fast. Output hold of cor_data falls from
-+0.847 ns to +0.694 ns at slow, and the worst output hold at fast is
-+0.226 ns, on s_axi_rdata[29], against +0.281 ns. The flow's own timer,
-at the end of the repair on the routed layout of run 61, gives a setup
-slack at slow of +0.863 ns on smp_clk, +0.445 ns on cal_clk and +4.512 ns
-on reg_clk, and a hold slack of +0.096 ns at fast, against +0.633 ns,
-+0.277 ns, +4.114 ns and +0.078 ns in run 52.
+The flow's own timer, at the end of the repair on the routed layout of run
+67, gives a setup slack at slow of +0.830 ns on smp_clk, +0.381 ns on
+cal_clk and +4.005 ns on reg_clk, and a hold slack of +0.113 ns at fast,
+against +0.863 ns, +0.445 ns, +4.512 ns and +0.096 ns in run 61.
 
-The worst slack of each mode and corner of run 62 is given in the table
+The worst slack of each mode and corner of run 68 is given in the table
 below in ns. In shift the resets are held inactive, and no recovery or
-removal path is timed.
+removal path is timed. In func the worst output hold is on cor_data at
+every corner.
+
+======  ===============  ========  =======  ============  ===========  ========  =======
+Mode    Corner           Setup     Hold     Output setup  Output hold  Recovery  Removal
+======  ===============  ========  =======  ============  ===========  ========  =======
+func    slow_1p08V_125C  +0.267    +0.363   +1.983        +0.762       +1.538    +0.691
+func    typ_1p20V_25C    +1.650    +0.194   +2.802        +0.424       +2.494    +0.404
+func    fast_1p32V_m40C  +2.441    +0.091   +3.261        +0.239       +3.017    +0.255
+shift   slow_1p08V_125C  +20.044   +0.363   +24.134       +0.513
+shift   typ_1p20V_25C    +22.843   +0.218   +25.234       +0.305
+shift   fast_1p32V_m40C  +24.382   +0.120   +25.857       +0.190
+======  ===============  ========  =======  ============  ===========  ========  =======
+
+The worst slack of release 6.0 (run 62) is given in the table below in ns
+for comparison. Against it, setup and removal are smaller at every corner
+of run 68, and output hold is larger at every corner in func and smaller at
+every corner in shift.
 
 ======  ===============  ========  =======  ============  ===========  ========  =======
 Mode    Corner           Setup     Hold     Output setup  Output hold  Recovery  Removal
@@ -707,26 +722,11 @@ shift   typ_1p20V_25C    +23.240   +0.227   +25.616       +0.346
 shift   fast_1p32V_m40C  +24.568   +0.125   +26.081       +0.222
 ======  ===============  ========  =======  ============  ===========  ========  =======
 
-At slow the worst output hold of run 62 is on s_axi_rvalid, and that of
-cor_data is +0.694 ns. The worst slack of release 5.0 (run 53) is given in
-the table below in ns for comparison. Against it, removal is smaller at
-every corner of run 62, and output hold at every corner in both modes.
-
-======  ===============  ========  =======  ============  ===========  ========  =======
-Mode    Corner           Setup     Hold     Output setup  Output hold  Recovery  Removal
-======  ===============  ========  =======  ============  ===========  ========  =======
-func    slow_1p08V_125C  +0.410    +0.299   +1.923        +0.847       +0.641    +1.050
-func    typ_1p20V_25C    +1.907    +0.142   +2.770        +0.477       +1.929    +0.609
-func    fast_1p32V_m40C  +2.617    +0.042   +3.250        +0.281       +2.621    +0.382
-shift   slow_1p08V_125C  +20.188   +0.377   +24.720       +0.827
-shift   typ_1p20V_25C    +22.894   +0.220   +25.573       +0.496
-shift   fast_1p32V_m40C  +24.391   +0.124   +26.055       +0.294
-======  ===============  ========  =======  ============  ===========  ========  =======
-
-In run 62 the sign-off timed 56,227 endpoints, of which 1,886 fall under
+In run 68 the sign-off timed 56,232 endpoints, of which 1,886 fall under
 the 20 exceptions of section 5.2, and its electrical check found no pin
 over its slew, capacitance or fanout limit at any corner in either mode.
-Run 53 gave the same counts.
+In run 62 it timed 56,227 endpoints, with the same number under the
+exceptions.
 
 
 6 Resets
@@ -787,27 +787,27 @@ reg_clk edge and the AXI readies are 1 from the next edge.
 ------------------
 
 The release must reach every reset flip-flop of its domain within one
-cycle. The release of each domain in runs 61 and 52 is given in the table
+cycle. The release of each domain in runs 67 and 61 is given in the table
 below, from the reset release check (``make check-reset-release``) at the
 slow corner on extracted wires. Latest is the latest arrival of the release
 at a reset pin of the domain.
 
 ============================  ========  ======  ===========  ===========
 Synchronizer                  Clock     Period  Latest (ns)  Latest (ns)
-                                                6.0          5.0
+                                                7.0          6.0
 ============================  ========  ======  ===========  ===========
-u_clk_rst.u_smp_reset_sync    smp_clk   8.0     3.855        3.061
-u_clk_rst.u_cal_reset_sync    cal_clk   10.0    6.850        6.359
-u_clk_rst.u_reg_reset_sync    reg_clk   20.0    5.876        7.170
+u_clk_rst.u_smp_reset_sync    smp_clk   8.0     4.172        3.855
+u_clk_rst.u_cal_reset_sync    cal_clk   10.0    6.222        6.850
+u_clk_rst.u_reg_reset_sync    reg_clk   20.0    5.878        5.876
 ============================  ========  ======  ===========  ===========
 
-Every release arrives within its period. The smp release is 0.79 ns later
-and the cal release 0.49 ns later than in release 5.0, and the reg release
-1.29 ns earlier. The cal release still comes closest to its period. In
-release 5.0 the three synchronizers reached 35, 346 and 934 reset pins. The
-reset pins of the spare flip-flops are tied low and lie on no reset tree.
-As in release 5.0, the cal synchronizer and its test-mode gate are fixed at
-the centre of their reset pins, and the reset nets are buffered afresh by
+Every release arrives within its period. The smp release is 0.32 ns later
+and the cal release 0.63 ns earlier than in release 6.0, and the reg
+release 2 ps later. The cal release still comes closest to its period. In
+run 67 the three synchronizers reach 35, 347 and 934 reset pins. The reset
+pins of the spare flip-flops are tied low and lie on no reset tree. As in
+release 6.0, the cal synchronizer and its test-mode gate are fixed at the
+centre of their reset pins, and the reset nets are buffered afresh by
 electrical repair. The sign-off recovery and removal slack is given in
 section 5.3.
 
@@ -874,12 +874,12 @@ and on the routed netlist from four start states each (all ones and three
 random). The netlist runs are zero-delay simulations, and timing is covered
 by section 5.3.
 
-The results of release 6.0 (run 62) are given in the table below. The
+The results of release 7.0 (run 68) are given in the table below. The
 last column counts the eleven bench runs, the bin175 and large_start runs
 included. The netlist figures are those of every start state.
 
 ===================  ============  ============  ==============  ===============  ==========
-Build, release 6.0   clock_stop    Start states  reapply_cycles  stop_run_cycles  Bench runs
+Build, release 7.0   clock_stop    Start states  reapply_cycles  stop_run_cycles  Bench runs
 ===================  ============  ============  ==============  ===============  ==========
 RTL                  BENCH PASS    one           21              43,134           11 of 11
 Synthesized netlist  BENCH PASS    four          21              43,134           11 of 11
@@ -887,19 +887,17 @@ Routed netlist       BENCH PASS    four          21              43,134         
 ===================  ============  ============  ==============  ===============  ==========
 
 stop_run_cycles is the length of the clock_stop run in sample cycles, and
-its limit is 50,000. In run 62 the run was 43,134 cycles long, the longest
+its limit is 50,000. In run 68 the run was 43,134 cycles long, the longest
 reapply was 21 cycles, and every run passed in every build and from every
-start state, the workload run included. Run 53 of release 5.0 gave the same
+start state, the workload run included. Run 62 of release 6.0 gave the same
 results in every build.
 
 The four-state runs of the routed netlist (``make four-state-netlist``)
-start from all unknowns with every reset at its minimum length. On release
-5.0 ``make signoff`` ran them on the layout of run 52 (run 54) and passed
-the clock_stop, calibration and resets runs at seeds 1, 2 and 3. On
-release 6.0 ``make signoff`` ran them in run 63, on its rebuild of the
-layout of run 61, and passed the same runs at the same seeds. The spare
-flip-flops are held in reset, so their outputs are known from the first
-step.
+start from all unknowns with every reset at its minimum length. They have
+not been run for release 7.0. On release 6.0 ``make signoff`` ran them in
+run 63, on its rebuild of the layout of run 61, and passed the clock_stop,
+calibration and resets runs at seeds 1, 2 and 3. The spare flip-flops are
+held in reset, so their outputs are known from the first step.
 
 
 8 Scan
@@ -926,43 +924,43 @@ scan_clk   not used  25 MHz    Shift clock, 40 ns
 The flow stitches 16 chains, each within one clock domain. Chain i runs
 from scan_in[i] to scan_out[i], and no chain inverts. There are ten cal
 chains (0 to 9), the reg chain 10 and five smp chains (11 to 15), over the
-13,482 registers of the synthesized netlist. The spare flip-flops are not
+13,483 registers of the synthesized netlist. The spare flip-flops are not
 on the chains (section 10.1).
 
 The chains are stitched by location on each layout, so scan patterns must
-be made from the scan views of release 6.0 and not taken over from release
-5.0. The chain lengths of run 61, from its scan stitching stage, are given
-in the table below beside those of run 52. The scan shift check (``make
-scan-shift``) of run 63 traced the same 16 chains on the routed netlist of
-its rebuild of the layout of run 61, with all 13,482 scan flip-flops, as
-the check of release 5.0 did on the routed netlist of run 52.
+be made from the scan views of release 7.0 and not taken over from release
+6.0. The chain lengths of run 67, from its scan stitching stage, are given
+in the table below beside those of run 61. The scan shift check (``make
+scan-shift``) has not been run for release 7.0. In run 63 it traced the 16
+chains of release 6.0 on the routed netlist of its rebuild of the layout of
+run 61, with all 13,482 scan flip-flops.
 
 =====  ======  ============  ============  ===========  ============
-Chain  Domain  Length (6.0)  Length (5.0)  Input        Output
+Chain  Domain  Length (7.0)  Length (6.0)  Input        Output
 =====  ======  ============  ============  ===========  ============
-0      cal     876           877           scan_in[0]   scan_out[0]
-1      cal     867           869           scan_in[1]   scan_out[1]
-2      cal     870           869           scan_in[2]   scan_out[2]
-3      cal     867           867           scan_in[3]   scan_out[3]
-4      cal     868           868           scan_in[4]   scan_out[4]
-5      cal     867           867           scan_in[5]   scan_out[5]
+0      cal     874           876           scan_in[0]   scan_out[0]
+1      cal     868           867           scan_in[1]   scan_out[1]
+2      cal     870           870           scan_in[2]   scan_out[2]
+3      cal     869           867           scan_in[3]   scan_out[3]
+4      cal     867           868           scan_in[4]   scan_out[4]
+5      cal     868           867           scan_in[5]   scan_out[5]
 6      cal     867           867           scan_in[6]   scan_out[6]
 7      cal     868           868           scan_in[7]   scan_out[7]
 8      cal     867           867           scan_in[8]   scan_out[8]
-9      cal     870           868           scan_in[9]   scan_out[9]
+9      cal     870           870           scan_in[9]   scan_out[9]
 10     reg     1,010         1,010         scan_in[10]  scan_out[10]
 11     smp     757           757           scan_in[11]  scan_out[11]
 12     smp     756           756           scan_in[12]  scan_out[12]
 13     smp     756           756           scan_in[13]  scan_out[13]
 14     smp     756           756           scan_in[14]  scan_out[14]
 15     smp     760           760           scan_in[15]  scan_out[15]
-Total          13,482        13,482
+Total          13,483        13,482
 =====  ======  ============  ============  ===========  ============
 
-The shift results of release 6.0 in the table below come from the scan
-shift simulation of the routed netlist in run 63, with seed 1. Each case
-shifts twice the longest chain. The simulation of the routed netlist of
-run 52 gave the same results for release 5.0.
+The shift results in the table below are those of release 6.0, from the
+scan shift simulation of the routed netlist in run 63, with seed 1. Each
+case shifts twice the longest chain. The simulation has not been run on a
+netlist of release 7.0.
 
 ===============  =======  ===================
 Case             Shifts   Result
@@ -1026,8 +1024,8 @@ arrival is nearest the mean clock arrival, so they hold for this netlist
 only. They are generated in a timer session that loads the three corners,
 and the same session times the written file against the project's SDC and
 finds every endpoint's and every input port's worst slack equal. Both
-stand-alone SDCs of run 63 were found to time as the project's SDCs do, as
-were those made from the layout of run 52.
+stand-alone SDCs made from the layout of run 67 were found to time as the
+project's SDCs do, as were those of release 6.0 in run 63.
 
 9.2 Read-back
 -------------
@@ -1054,33 +1052,34 @@ that stops reg_clk at its root mux, so that 1,010 registers lose their
 clock beside the tied spare pins, and a folder without views, and passes
 only if each is refused.
 
-The views of release 6.0 were read back in run 63. The read-back of the
+The views of release 7.0 were read back in run 67. The read-back of the
 abstract and the timing models passed, and clock to cor_valid grew from
-1.088 ns (fast) to 1.643 ns (typical) and 2.602 ns (slow), against
-1.001 ns, 1.508 ns and 2.393 ns for the views of run 52. As in release
-5.0, the models held 705 arcs, and 18 pins had none: the 11 unread inputs,
-the four constant response outputs, scan_clk, scan_en and scan_mode. The
-timing read-backs noted the 267 clock pins of the spare flip-flops as held
-by tie cells. All six passed, with the worst slack given in the table
-below in ns beside that of the views of run 52.
+1.164 ns (fast) to 1.775 ns (typical) and 2.827 ns (slow), against
+1.088 ns, 1.643 ns and 2.602 ns for the views of release 6.0 (run 63). As
+in release 6.0, the models held 705 arcs, and 18 pins had none: the 11
+unread inputs, the four constant response outputs, scan_clk, scan_en and
+scan_mode. The timing read-backs noted the 267 clock pins of the spare
+flip-flops as held by tie cells. All six passed, with the worst slack given
+in the table below in ns beside that of the views of release 6.0.
 
 ======  ===============  ========  =======  ========  =======
 Mode    Corner           Setup     Hold     Setup     Hold
-                         6.0       6.0      5.0       5.0
+                         7.0       7.0      6.0       6.0
 ======  ===============  ========  =======  ========  =======
-func    slow_1p08V_125C  +0.445    +0.263   +0.277    +0.245
-func    typ_1p20V_25C    +1.960    +0.156   +1.944    +0.151
-func    fast_1p32V_m40C  +2.635    +0.096   +2.613    +0.078
-shift   slow_1p08V_125C  +20.959   +0.262   +20.461   +0.354
-shift   typ_1p20V_25C    +23.166   +0.131   +22.842   +0.203
-shift   fast_1p32V_m40C  +24.400   +0.072   +24.185   +0.117
+func    slow_1p08V_125C  +0.381    +0.295   +0.445    +0.263
+func    typ_1p20V_25C    +1.687    +0.186   +1.960    +0.156
+func    fast_1p32V_m40C  +2.439    +0.113   +2.635    +0.096
+shift   slow_1p08V_125C  +20.352   +0.226   +20.959   +0.262
+shift   typ_1p20V_25C    +22.781   +0.107   +23.166   +0.131
+shift   fast_1p32V_m40C  +24.174   +0.051   +24.400   +0.072
 ======  ===============  ========  =======  ========  =======
 
 On its own extraction the sign-off gave setup in func at slow and hold in
-func at fast a slack of +0.638 ns and +0.086 ns in run 62, against
-+0.410 ns and +0.042 ns in release 5.0. ``make handoff-readback-bad``,
-which is not part of ``make signoff``, refused each planted fault on the
-views of release 6.0 in the build of run 63.
+func at fast a slack of +0.267 ns and +0.091 ns in run 68, against
++0.638 ns and +0.086 ns in release 6.0. ``make handoff-readback-bad``,
+which is not part of ``make signoff``, has not been run on the views of
+release 7.0. It refused each planted fault on the views of release 6.0 in
+the build of run 63.
 
 The check compares the block's place in the test top, and the LEF size with
 the die, in database units. A comparison as text in um failed on a
@@ -1095,7 +1094,7 @@ rounding of the top edge in run 28 (Taimen-HDC run records, runs 28 and
 10.1 Spare cells
 ----------------
 
-Release 6.0 carries 89 clusters of unused cells, so that a fault found
+Release 7.0 carries 89 clusters of unused cells, so that a fault found
 after tape-out can be mended by a change to the metal and via layers alone
 (Taimen-HDC specification, section 13.6). The clusters are fixed by the
 flow after the power grid and before placement, and they are not counted
@@ -1121,9 +1120,11 @@ Total                                           18          1,602
 ============================  ================  ==========  ========
 
 The 1,602 spare cells cover 24,706.7 um\ :sup:`2`, 1.40% of the
-1,770,270.2 um\ :sup:`2` of standard cells at the scan stage. With them the
-bands of the placed layout of run 61 are 72.7% (south), 9.9% (capture
-channels) and 75.1% (north) full, against 71.9%, 9.8% and 74.0% in run 52.
+1,769,929.1 um\ :sup:`2` of standard cells at the scan stage. With them the
+bands of the placed layout of run 67 are 73.0% (south), 9.9% (capture
+channels) and 75.0% (north) full, against 72.7%, 9.9% and 75.1% in run 61.
+Every spare cell of run 67 has the name, master, place and orientation
+that it has in release 6.0.
 
 Every spare cell is named ``spare_r<row>c<column>_<cell>``, with the cell
 names of the table above. The rows are numbered 0 to 5 from the south edge,
@@ -1157,16 +1158,16 @@ chains. The spare cells and their tie nets are marked do-not-touch, so that
 no repair splits a tie net or resizes a spare.
 
 The distance from every register to its nearest cluster on the layout of
-run 61, as Manhattan distance from the register's place to the mean place
+run 67, as Manhattan distance from the register's place to the mean place
 of the cluster's cells, is given in the table below. ``make handoff`` fails
 when a register lies beyond its limit.
 
 ==========================  =====  ============================  ===========
 Registers                   Count  Furthest from a cluster (um)  Limit (um)
 ==========================  =====  ============================  ===========
-South band                  3,569  175.7                         190
+South band                  3,569  178.6                         190
 Capture channels            448    488.0                         500
-North band                  9,465  182.2                         190
+North band                  9,466  179.8                         190
 ==========================  =====  ============================  ===========
 
 No cluster stands in the capture channels, so a fix to the capture writer
@@ -1182,7 +1183,9 @@ and ``make spare-list`` writes it alone. The list of the release layout is
 also committed as ``doc/taimen_hdc_spares.csv``. It is a CSV file whose first
 two lines are comments starting with ``#``, followed by a header line and
 one line per spare cell, sorted by name. Its columns are given in the table
-below.
+below. The spare list of run 67 equals the committed list of release 6.0
+line for line, apart from the first comment line, which names the layout
+that the list was read from.
 
 ===========  ==================================================================
 Column       Content
@@ -1250,11 +1253,14 @@ clock sink to a leaf of its domain. The flip-flop stays outside the scan
 chains, because a chain is stitched by location before the trees are
 built, so its faults are not tested by scan.
 
-``make spare-trial`` makes such a change on a copy of the routed layout of
-run 61 in ``build/spare_trial`` (``flow/spare_trial.tcl``). It wires one
-spare of each kind into nets of its domain without changing the function,
-and is not released. The flip-flops that it connects are given in the table
-below. The clock wire is the growth of the leaf net's half perimeter.
+``make spare-trial`` makes such a change on a copy of the routed layout in
+``build/spare_trial`` (``flow/spare_trial.tcl``). It wires one spare of
+each kind into nets of its domain without changing the function, and is
+not released. The trial given here was made on the layout of run 61 of
+release 6.0, whose spare cells stand where those of release 7.0 stand, and
+its nets are those of release 6.0. The flip-flops that it connects are
+given in the table below. The clock wire is the growth of the leaf net's
+half perimeter.
 
 ========================  =======  ======================================================
 Spare flip-flop           Pin      Net
@@ -1306,117 +1312,111 @@ SIGNOFF PARTIAL with three checks passed, as it runs no other check.
 
 A release is signed off when ``make signoff`` from a clean checkout of the
 release commit gives SIGNOFF PASS with every own check passing, and the
-sign-off command with its release bars gives SIGNOFF PASS. The figures of
-these notes come from runs 61 to 63. Runs 63 and 64 are ``make signoff``
-and the release run of the sign-off command from a clean checkout of the
-release commit ``9651f53`` (Taimen-HDC run records, runs 63 and 64). Their
-results are given in the table below beside those of release 5.0.
+sign-off command with its release bars gives SIGNOFF PASS. For release 7.0
+these are runs 69 and 70 (Taimen-HDC run records), which are not yet run.
+The runs of release 6.0 from a clean checkout of its release commit
+``9651f53`` are given in the table below for comparison.
 
 ===  =======================================  ===========  ===========  ===========
 Run  Command                                  Time         Peak memory  Verdict
 ===  =======================================  ===========  ===========  ===========
+69   ``make signoff``, release 7.0            Not yet run
+70   Sign-off command, release run, 7.0       Not yet run
 63   ``make signoff``, release 6.0            2,190 s      14.2 GB      SIGNOFF PASS
 64   Sign-off command, release run, 6.0       1,423 s      13.8 GB      FAIL, mutants
-54   ``make signoff``, release 5.0            2,068 s      13.9 GB      SIGNOFF PASS
-55   Sign-off command, release run, 5.0       1,321 s      14.1 GB      FAIL, mutants
 ===  =======================================  ===========  ===========  ===========
 
-Release 5.0 was not signed off under the release bars, because run 55
-failed on the mutants bar at the ports alone, with the other 29 checks
-passing. Release 6.0 is not signed off under them either. Run 64 failed on
-the same bar alone, with the other 29 checks passing. At the ports the main
-bench alone caught 25 of 30 mutants over all modules, against the bar of 26
-(85%), and 17 of 20 in control, which meets its bar of 70%. Mutants 16 and
-103 were proved equivalent, and the survivors were 5, 14, 18, 22 and 23
-over all modules and 96, 97 and 104 in control, as in run 55.
+Release 6.0 is not signed off under the release bars, because run 64 failed
+on the mutants bar at the ports alone, with the other 29 checks passing. At
+the ports the main bench alone caught 25 of 30 mutants over all modules,
+against the bar of 26 (85%), and 17 of 20 in control, which meets its bar
+of 70%. In run 68 the main bench alone caught the same 25 of 30 and 17 of
+20.
 
-Run 61 is ``make eco gds`` at 8 threads in ``build/flow/main``. The clock
-tree, reset release, utilization and latency checks on its layout gave the
-figures of sections 4.2, 6.3, 2.2 and 1.1, and the spare list the distances
-of section 10.1. Every figure given there is within its limit. Run 62 is
-the sign-off command with ``--record`` on the layout of run 61, and it gave
-SIGNOFF PASS with 29 checks passed.
-
-Run 63 ran at 8 threads on 15 cores. It rebuilt the layout of run 61, and
-its final DEF is byte for byte that of run 61. Its sign-off command gave
-SIGNOFF PASS with 30 checks passed, among them the goals (7 of 7) and the
-comparison with the recorded figures (22 of 22), and every own check
-passed. The own checks include ``make equivalence``, ``make
-four-state-netlist``, the scan shift, the phase tolerance, the hand-off
-views with their read-back and the checks that read only the RTL, and their
-figures are given in sections 4.3, 7.3, 8.2 and 9. The coefficient copies
-check compared 68,608 edges at 33 loads.
+Run 67 is ``make gds`` in ``build/flow/main`` with the ECO stage of
+release 7.0, on the layout of run 65 (section 1.2). Of the own checks of
+``make signoff``, check-routed, check-floorplan, check-clock-tree,
+check-utilization, check-reset-release, check-latency, phase-tolerance and
+handoff with its read-back were run on its layout, and each passed. They
+gave the figures of sections 1.1, 2, 4.2, 4.3, 6.3, 9 and 10.1, and every
+figure given there is within its limit. The own checks scan-shift,
+four-state, equivalence, random-starts, accumulator-start,
+check-solver-count, four-state-netlist and coef-copies have not been run
+for release 7.0. Run 68 is the sign-off command with ``--record`` on the
+layout of run 67, and it gave SIGNOFF PASS with 29 checks passed.
 
 The figures of the checks that bear on the release bars are given in the
-table below, those of release 6.0 from run 62.
+table below, those of release 7.0 from run 68.
 
 ========  ===================================  ===================================
-Check     Release 6.0 (run 62)                 Release 5.0 (run 53)
+Check     Release 7.0 (run 68)                 Release 6.0 (run 62)
 ========  ===================================  ===================================
 bench     11 of 11 runs, samples_per_cycle 8,  11 of 11 runs, samples_per_cycle 8,
           iteration_cycles 9,880,              iteration_cycles 9,880,
-          latency_cycles 8,                    latency_cycles 8, reapply_cycles 21,
-          reapply_cycles 21,                   stop_run_cycles 43,134
-          stop_run_cycles 43,134
+          latency_cycles 8,                    latency_cycles 8,
+          reapply_cycles 21,                   reapply_cycles 21,
+          stop_run_cycles 43,134               stop_run_cycles 43,134
 gatesim   22 of 22, the eleven runs on the     22 of 22, the eleven runs on the
           synthesized and on the routed        synthesized and on the routed
-          netlist, each from four start        netlist, each from four start states
-          states
-coverage  98.18% of lines, 97.25% of branches  98.2% of lines (1,294 of 1,318),
-                                               97.3% of branches (566 of 582)
+          netlist, each from four start        netlist, each from four start
+          states                               states
+coverage  98.19% of lines (1,301 of 1,325),    98.18% of lines, 97.25% of branches
+          97.26% of branches (569 of 585)
 mutants   28 of 30 over all modules and 17 of  28 of 30 over all modules and 17 of
           20 in control with both tops, 25 of  20 in control with both tops, 25 of
           30 and 17 of 20 by the main bench    30 and 17 of 20 by the main bench
           alone. Proved equivalent 16 and      alone. Proved equivalent 16 and
           103. Survivors 5 and 22 over all     103. Survivors 5 and 22 over all
           modules, 96, 97 and 104 in control   modules, 96, 97 and 104 in control
-power     71.57 mW at the typical corner on    71.94 mW at the typical corner on
+power     72.42 mW at the typical corner on    71.57 mW at the typical corner on
           the workload run                     the workload run
-ir        VDD 0.128%, VSS 0.119%               VDD 0.135%, VSS 0.118%
+ir        VDD 0.140%, VSS 0.119%               VDD 0.128%, VSS 0.119%
           (section 3.3)
-layout    DRC 0, LVS pass, router violations   Passed (SIGNOFF PASS)
-          0, antenna pass
-cells     110,866 at synthesis (106,655        110,866 at synthesis
-          logic, 13,482 registers), 128,407
-          placed, 1,934,879.8 um\ :sup:`2`,
-          65.29% of the core
-wiring    6,250,083 um (Metal1 113,035,        6,330,920 um
-          Metal2 1,515,607, Metal3
-          2,137,228, Metal4 1,520,775,
-          Metal5 963,438), 956,303 vias
-goals     All seven, latency margin 2 cycles,  all seven, latency margin 2 cycles,
-          die area 5,016,834 um\ :sup:`2`      die area 5,016,834 um\ :sup:`2`,
-          against the goal of                  power 71.94 mW against the goal of
-          5,030,000 um\ :sup:`2`, power        80 mW
-          71.57 mW against the goal of 80 mW
+layout    DRC 0, LVS pass, router violations   DRC 0, LVS pass, router violations
+          0, antenna pass                      0, antenna pass
+cells     110,634 at synthesis (106,601        110,866 at synthesis (106,655
+          logic, 13,483 registers), 127,805    logic, 13,482 registers), 128,407
+          placed, 1,941,021.5 um\ :sup:`2`,    placed, 1,934,879.8 um\ :sup:`2`,
+          65.41% of the core                   65.29% of the core
+wiring    6,614,572 um (Metal1 111,164,        6,250,083 um (Metal1 113,035,
+          Metal2 1,518,194, Metal3             Metal2 1,515,607, Metal3
+          2,200,985, Metal4 1,564,592,         2,137,228, Metal4 1,520,775,
+          Metal5 1,219,638), 961,450 vias      Metal5 963,438), 956,303 vias
+goals     All seven, latency margin 2 cycles,  All seven, latency margin 2 cycles,
+          die area 5,016,834 um\ :sup:`2`      die area 5,016,834 um\ :sup:`2`
+          against the goal of                  against the goal of
+          5,030,000 um\ :sup:`2`, power        5,030,000 um\ :sup:`2`, power
+          72.42 mW against the goal of 80 mW   71.57 mW against the goal of 80 mW
 ========  ===================================  ===================================
 
-In run 62, as in release 5.0, mutants 14, 18 and 23 were caught by the
+In run 68, as in release 6.0, mutants 14, 18 and 23 were caught by the
 internal top alone. Survivor 5 holds word_second at 1 in the load condition
 of first_im. It changes no output, because first_im is read only in the
 cycle after the edge that loads it. Survivor 22 is left without effect by
-the divider count bound that ``make check-solver-count`` proves, and run 63
-proved that bound again. The command's bounded proofs ended on both without
-a verdict, so both stayed in the draw as survivors. The RTL and the bench
-are those of release 5.0.
+the divider count bound that ``make check-solver-count`` proves, which run
+63 proved on release 6.0. The command's bounded proofs ended on both
+without a verdict, so both stayed in the draw as survivors.
 
 The items that are open or unchecked are given in the table below.
 
 ============================  ===================================  ============================================
-Item                          Release 6.0                          Note
+Item                          Release 7.0                          Note
 ============================  ===================================  ============================================
-Mutants at the release bar    Not met in run 64. The main bench    Not met at ``ORDER`` = 4 in releases 5.0
-                              caught 25 of 30 at the ports,        and 6.0. The main bench misses survivors 5
-                              against the bar of 26, as it did     and 22, which change no output, and
-                              in run 53 of release 5.0             mutants 14, 18 and 23, which change no
+Sign-off from a clean         Not yet run (runs 69 and 70)         The figures of the own checks that only
+checkout                                                           ``make signoff`` runs are those of release
+                                                                   6.0 (run 63) in sections 7.3, 8.2 and 9.2.
+Mutants at the release bar    Not yet checked (run 70). In run 68  Not met at ``ORDER`` = 4 in releases 5.0
+                              the main bench caught 25 of 30 at    and 6.0. The main bench misses survivors 5
+                              the ports, against the bar of 26,    and 22, which change no output, and
+                              as in run 62 of release 6.0          mutants 14, 18 and 23, which change no
                                                                    port. The sign-off pending list holds
                                                                    this as a fault of the proof bound (row
                                                                    taimen_hdc:mutants:all).
-Equivalence with the RTL      11,993 of 13,484 registers' next     The other 1,491 rest on 64 random runs of
+Equivalence with the RTL      11,992 of 13,485 registers' next     The other 1,493 rest on 64 random runs of
                               states proved by the sign-off in     20,000 cycles, which found no difference.
-                              run 62, as in release 5.0 (run 53).  The routed netlist is proved equal to the
-                              ``make equivalence`` proved the      synthesized one at every register. The
-                              netlist equal to the RTL in run 63   spare flip-flops are listed without a
+                              run 68. ``make equivalence`` has     The routed netlist is proved equal to the
+                              not been run for release 7.0         synthesized one at every register. The
+                                                                   spare flip-flops are listed without a
                                                                    partner and do not fail the check
                                                                    (Taimen-HDC design review, section 2).
                                                                    ``make equivalence`` proves the
@@ -1425,21 +1425,21 @@ Equivalence with the RTL      11,993 of 13,484 registers' next     The other 1,4
                                                                    one to one.
 Spare trial at sign-off       Frozen 8 of 8, routing 6 of 6 and    The frozen check of section 10.3, on the
                               antenna 1 of 1 items passed on the   trial layout. It counts 37 nets routed
-                              trial layout of run 61               again, two more than the trial changed,
-                                                                   and the other two are not yet identified.
+                              trial layout of run 61 of release    again, two more than the trial changed,
+                              6.0                                  and the other two are not yet identified.
                                                                    The trial itself routed 35 nets with no
                                                                    router or antenna violation.
 Extra DRC rules of the kit    Not run                              Left out (``[decks] extra_rules = false``),
                                                                    as the sign-off command does at a release
                                                                    of over 10,000 cells. The main, back-end
                                                                    and well rules passed (590 rules in
-                                                                   run 62, as in release 5.0).
+                                                                   run 68, as in release 6.0).
 DRC density rules             Not checked
 SRAMs in DRC and LVS          Black boxes                          The kit's SRAM layouts are not checked
                                                                    inside.
 IR drop along the straps      Not measured                         The block figure holds every pin shape at
                                                                    the supply (section 3.3).
-Phase tolerance               Measured in run 63, not at sign-off  The limits of section 4.3 come from the
+Phase tolerance               Measured in run 67, not at sign-off  The limits of section 4.3 come from the
                                                                    PDK's Liberty and the flow's extraction,
                                                                    and are not timed with sign-off's views.
 Parasitics at each corner     One nominal SPEF                     The kit's extraction rules hold one model
@@ -1449,10 +1449,11 @@ Stand-alone SDCs              For this netlist only                Port delays a
 Size                          ``ORDER`` = 4                        Kept from release 3.0, where it was the
                                                                    legal value whose synthesized size,
                                                                    119,484 cells, was nearest the planned
-                                                                   115,000. Releases 5.0 and 6.0 have
-                                                                   110,866 cells at synthesis by the
-                                                                   sign-off's count. ``ORDER`` = 6 is not
-                                                                   legal, because its clock-stop run takes
-                                                                   65,030 sample cycles against 50,000
-                                                                   (Taimen-HDC design review, finding G1).
+                                                                   115,000. Release 7.0 has 110,634 cells at
+                                                                   synthesis by the sign-off's count (run
+                                                                   68), and release 6.0 had 110,866.
+                                                                   ``ORDER`` = 6 is not legal, because its
+                                                                   clock-stop run takes 65,030 sample cycles
+                                                                   against 50,000 (Taimen-HDC design review,
+                                                                   finding G1).
 ============================  ===================================  ============================================

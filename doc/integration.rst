@@ -1256,25 +1256,22 @@ built, so its faults are not tested by scan.
 ``make spare-trial`` makes such a change on a copy of the routed layout in
 ``build/spare_trial`` (``flow/spare_trial.tcl``). It wires one spare of
 each kind into nets of its domain without changing the function, and is
-not released. The trial given here was made on the layout of run 61 of
-release 6.0, whose spare cells stand where those of release 7.0 stand, and
-its nets are those of release 6.0. The flip-flops that it connects are
-given in the table below. The clock wire is the growth of the leaf net's
-half perimeter.
+not released. The trial given here was made on the layout of run 67 of
+release 7.0. The flip-flops that it connects are given in the table below.
+The clock wire is the growth of the leaf net's half perimeter.
 
 ========================  =======  ======================================================
 Spare flip-flop           Pin      Net
 ========================  =======  ======================================================
-``spare_r1c08_flop_smp``  CLK      ``clknet_leaf_1_u_evaluator_g_lane_4__u_lane__0001_``,
-                                   behind a clock gate
-``spare_r1c08_flop_smp``  RESET_B  ``net20545``
-``spare_r1c08_flop_smp``  D        ``net5904``
-``spare_r2c02_flop_cal``  CLK      ``clknet_leaf_25__2335_``, 17.8 um
-``spare_r2c02_flop_cal``  RESET_B  ``net16691``
-``spare_r2c02_flop_cal``  D        ``net7142``
-``spare_r3c02_flop_reg``  CLK      ``clknet_leaf_8__2333_``, 30.4 um
-``spare_r3c02_flop_reg``  RESET_B  ``net9386``
-``spare_r3c02_flop_reg``  D        ``u_regs._0980_``
+``spare_r1c10_flop_smp``  CLK      ``clknet_leaf_232__2338_``, 59.3 um
+``spare_r1c10_flop_smp``  RESET_B  ``net16084``
+``spare_r1c10_flop_smp``  D        ``u_evaluator.g_lane[5].u_lane.bank_pipe[2]``
+``spare_r2c08_flop_cal``  CLK      ``clknet_leaf_27__2335_``, 0.0 um
+``spare_r2c08_flop_cal``  RESET_B  ``net16809``
+``spare_r2c08_flop_cal``  D        ``u_cal_ctrl._140_``
+``spare_r3c08_flop_reg``  CLK      ``clknet_leaf_9__2333_``, 0.0 um
+``spare_r3c08_flop_reg``  RESET_B  ``net15806``
+``spare_r3c08_flop_reg``  D        ``u_regs._1007_``
 ========================  =======  ======================================================
 
 The other spares of the trial and its result are given in the table below.
@@ -1282,28 +1279,28 @@ The other spares of the trial and its result are given in the table below.
 ============================  ==================================================================
 Item                          Result
 ============================  ==================================================================
-Inputs on nets                nand_0, nor_0 and andor of r2c02 on cal nets, mux of r3c02 on
-                              reg nets, xor of r1c08 on nets of lane 4's banks
-In series                     buf of r1c08 into lane 4's ``bank0[21]``, inv_0 and inv_1
-                              of r2c02 into ``u_goertzel_bank._0855_``
+Inputs on nets                nand_0, nor_0 and andor of r2c08 on cal nets, mux of r3c08 on
+                              reg nets, xor of r1c10 on nets of lane 5
+In series                     buf of r1c10 into lane 5's ``x2_pipe[4][6]``, inv_0 and inv_1
+                              of r2c08 into Goertzel engine 6's ``bin_buffer[2][6]``
 Nets routed again             35
-Incremental global route      3.0 s
-Detailed route                3.7 s
+Incremental global route      2.2 s
+Detailed route                3.2 s
 Router violations             0 at the start, 0 after
 Antenna violations (nets)     0 at the start, 0 after
-Flow timing                   The same before and after the change, in both modes at
+Flow timing                   Within 5 ps before and after the change, in both modes at
                               both corners
 Sign-off frozen check         Pass, 8 of 8 items, no cell added, removed, resized or moved
 Sign-off routing and antenna  Pass, 6 of 6 and 1 of 1 items
 ============================  ==================================================================
 
 The sign-off figures of the table come from the frozen, routing and antenna
-checks of the sign-off command on the trial layout of run 61 (``make
+checks of the sign-off command on the trial layout of run 67 (``make
 spare-trial-signoff``). The frozen check found no change to the base
 layers, the placement, the pins and their order, the outline, the ports or
 the clock tree, whose exception allows three changes for the spare
-flip-flops. It counts 37 nets routed again against the 35 nets whose pins
-the trial changed, and the other two are not yet identified. The run gives
+flip-flops. It counts 36 nets routed again against the 35 nets whose pins
+the trial changed, and the other one is not identified. The run gives
 SIGNOFF PARTIAL with three checks passed, as it runs no other check.
 
 

@@ -2,7 +2,55 @@
 Taimen-HDC release notes
 ========================
 
-1 Release 6.0
+1 Release 7.0
+=============
+
+Release 7.0 mends two faults of calibration control and lays the block out
+again from synthesis, with the outline, pins, macro positions, supply
+straps and spare cells of release 6.0.
+
+* An event during a calibration pause is no longer lost. A sample-clock
+  stop or a register reset during a pause, or a sample reset during a pause
+  before the capture, now aborts the iteration when the pause ends
+  (Taimen-HDC specification, section 12). In release 6.0 the event's flag
+  could clear within the pause, and the iteration went on and committed.
+* A software commit is pending from the register edge of its COMMIT write.
+  In release 6.0 a calibration commit whose request reached the store at
+  that edge was taken first, and the software set was applied after it
+  without CAL_DROP (Taimen-HDC interface document, section 7).
+
+Software sees a difference only in these two cases. The register map and
+REVISION (0x01) are unchanged. The ECO stage of the flow now has OpenROAD
+check the antennas of the routed layout and buffers a gate pin over the
+rule, which put one buffer at A_ADDR[3] of capture macro 5. The changes of
+the figures are given in the table below, from the layout and own checks of
+run 67 and the recorded sign-off run 68 (Taimen-HDC run records, runs 65 to
+70).
+
+================================================  ==========================  ==========================
+Figure                                            7.0                         6.0
+================================================  ==========================  ==========================
+Cells at synthesis                                110,634                     110,866
+Power, workload run, typical corner               72.42 mW                    71.57 mW
+Worst setup, slow                                 +0.267 ns (cal_stop_req     +0.638 ns (cal_stop_req
+                                                  input budget)               input budget)
+Worst setup of cal_clk, smp_clk, reg_clk, slow    +0.672, +0.994, +3.719 ns   +0.726, +1.075, +4.329 ns
+Worst hold, fast                                  +0.091 ns                   +0.086 ns
+Worst recovery                                    +1.538 ns (reg_rst_n)       +1.520 ns (cal_rst_n)
+Clock insertion, slow: smp, cal, reg, scan        1.707, 2.333, 1.821,        1.471, 2.166, 2.011,
+                                                  2.572 ns                    2.611 ns
+Reset release, slow: smp, cal, reg                4.17, 6.22, 5.88 ns         3.86, 6.85, 5.88 ns
+Static IR drop, VDD / VSS                         0.140 / 0.119%              0.128 / 0.119%
+Wire length                                       6,614,572 um                6,250,083 um
+================================================  ==========================  ==========================
+
+The specification and the interface document also state what release 6.0
+already did but did not say: the tone bins at which calibration reduces the
+harmonics, the stop point after a capture, the solver's handling of zero
+and the order of its sums, and the edges of the stop handshake and of the
+status after a commit.
+
+2 Release 6.0
 =============
 
 Release 6.0 places spare cells for metal-only changes into the block of
@@ -75,7 +123,7 @@ ports against 26, with the same draw and survivors as release 5.0. Release
 6.0 is therefore not signed off under the release bars. Both runs used a
 machine of 15 cores (Taimen-HDC run records, runs 63 and 64).
 
-2 Release 5.0
+3 Release 5.0
 =============
 
 Release 5.0 lays the block of release 4.0 out again on an outline derived
@@ -166,7 +214,7 @@ Both ran on 15 cores with the sign-off command at its default job count.
 The mutants bar stays open, so release 5.0 is not signed off under the
 release bars.
 
-3 Release 4.0
+4 Release 4.0
 =============
 
 Release 4.0 clocks the register groups that hold their value in most cycles
@@ -245,7 +293,7 @@ runs 45 and 46). Both ran on 15 cores with the sign-off command at its
 default core count. Release 4.0 is therefore not signed off, and release
 2.0 stays the signed-off release.
 
-4 Release 3.0
+5 Release 3.0
 =============
 
 Release 3.0 builds the block at ``ORDER`` = 4, the legal value nearest the
@@ -327,7 +375,7 @@ holds the item as a fault of the proof bound, because mutant 22 is
 equivalent by the project's divider count proof. ``ORDER`` = 6 stays not
 legal (Taimen-HDC design review, finding G1).
 
-5 Release 2.0
+6 Release 2.0
 =============
 
 Release 2.0 recovers area in the Goertzel bank with the function unchanged
@@ -398,7 +446,7 @@ fails on 25 of 30 (Taimen-HDC top-level test plan, section 6.2).
 ``ORDER`` = 6 is not legal, as in release 1.1, because its clock-stop run
 takes 65,030 sample cycles (Taimen-HDC design review, finding G1).
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 The files named in this section are those of commit ``618b2a0``. Main holds
@@ -455,10 +503,10 @@ release run of 1.1 is therefore made with four cores, in about 70 minutes.
 flags to the sign-off command and adds the ECO's own checks; it has not been
 run in that form.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
-4.1 Contents
+8.1 Contents
 ------------
 
 Release 1.0 is commit ``4fba3df``, whose ``make signoff``
@@ -482,7 +530,7 @@ following.
 * The Taimen-HDC integration notes, with the outline, pins, supplies, clocks,
   resets, clock stop, scan, port budgets and views.
 
-4.2 Figures
+8.2 Figures
 -----------
 
 The main figures of the release layout are given in the table below, from
@@ -506,7 +554,7 @@ Synthesized cells                                 133,446                     23
 Mutants caught, all modules / control             29 of 30 / 18 of 20         26 / 14
 ================================================  ==========================  ==================
 
-4.3 Open items
+8.3 Open items
 --------------
 
 The items below are open or unchecked in 1.0.

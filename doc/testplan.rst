@@ -1170,6 +1170,27 @@ The survivors are 5 and 22, and 96, 97 and 104 in control, as in section
 6.4. The proofs of mutants 5 and 22 again reached their bound without a
 verdict (the last lines of their logs read 16.4 s and 5.6 s).
 
+
+6.6 Release 7.0 mutants
+-----------------------
+
+Release 7.0 changes calibration control and the coefficient store. The
+check drew the same 30 and 20 mutants, with the same numbers and changes,
+and no mutant of the draw lies on a changed line. The results of the
+recorded sign-off run of the release layout (Taimen-HDC run records, run
+68, all checks in parallel at 8 jobs) are given in the table below. The
+proof times were not read for this release.
+
+=========  ===  =====  ========  ========  ==============  ==============  ===================
+Commit     -j   Time   All       Control   All, main       Control, main   Proved equivalent
+                (s)                        bench alone     bench alone
+=========  ===  =====  ========  ========  ==============  ==============  ===================
+0031026    8    1,578  28 of 30  17 of 20  25 of 30        17 of 20        16, 103
+=========  ===  =====  ========  ========  ==============  ==============  ===================
+
+The survivors are 5 and 22, and 96, 97 and 104 in control, and the internal
+top alone catches 14, 18 and 23, as in section 6.4.
+
 7 Unknown start of the netlist
 ==============================
 

@@ -61,3 +61,7 @@ run,rtl,order,stage,setup_wns_smp_ns,setup_wns_cal_ns,setup_wns_reg_ns,setup_tns
 62,real,4,eco,0.863,0.445,4.512,0.000,0.263,0.096,0,0,0 (router),110875,1862605,72.7,9.9,75.1,56_spares.rst
 63,real,4,eco,0.863,0.445,4.512,0.000,0.263,0.096,0,0,0 (router),110875,1862605,72.7,9.9,75.1,56_spares.rst
 64,real,4,eco,0.863,0.445,4.512,0.000,0.263,0.096,0,0,0 (router),110875,1862605,72.7,9.9,75.1,56_spares.rst
+65,real,4,eco,0.830,0.381,4.005,0.000,0.295,0.113,0,0,0 (router) and 1 antenna net at sign-off,110643,1863478,73.0,9.9,75.0,65_pause_events.rst
+66,real,4,eco,0.830,0.381,4.005,0.000,0.295,0.113,0,0,0 (router) and 1 antenna net at sign-off,110643,1863478,73.0,9.9,75.0,65_pause_events.rst
+67,real,4,eco,0.830,0.381,4.005,0.000,0.295,0.113,0,0,0 (router),110643,1863478,73.0,9.9,75.0,65_pause_events.rst
+68,real,4,eco,0.830,0.381,4.005,0.000,0.295,0.113,0,0,0 (router),110643,1863478,73.0,9.9,75.0,65_pause_events.rst

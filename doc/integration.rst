@@ -102,11 +102,12 @@ layout, the floorplan, the clock trees, utilization, reset release, latency,
 the phase tolerance and the hand-off views with their read-back. Run 68, the
 sign-off command with ``--record`` on the layout of run 67, gives the
 sign-off figures: slack, clock arrival, power, IR drop, wiring, bench
-results, coverage and mutants. The scan shift check, the four-state runs of
-the routed netlist, ``make equivalence`` and ``make handoff-readback-bad``
-have not been run for release 7.0. Runs 69 and 70, ``make signoff`` from a
-clean checkout and the release run of the sign-off command, are not yet run
-(section 11).
+results, coverage and mutants. Run 69, ``make signoff`` from a clean
+checkout of the release commit ``beffeec``, rebuilt the layout of run 67
+byte for byte. It gives the figures of the checks that only ``make
+signoff`` runs: the scan shift check, the four-state runs of the routed
+netlist and the equivalence check. Runs 69 and 70, the release run of the
+sign-off command, are given in section 11.
 
 The release 6.0 figures given for comparison come from runs 61 to 63: the
 layout (run 61), its recorded sign-off (run 62) and ``make signoff`` from a
@@ -893,10 +894,9 @@ start state, the workload run included. Run 62 of release 6.0 gave the same
 results in every build.
 
 The four-state runs of the routed netlist (``make four-state-netlist``)
-start from all unknowns with every reset at its minimum length. They have
-not been run for release 7.0. On release 6.0 ``make signoff`` ran them in
-run 63, on its rebuild of the layout of run 61, and passed the clock_stop,
-calibration and resets runs at seeds 1, 2 and 3. The spare flip-flops are
+start from all unknowns with every reset at its minimum length. In run 69
+they passed the clock_stop, calibration and resets runs at seeds 1, 2 and 3,
+as in release 6.0 (run 63). The spare flip-flops are
 held in reset, so their outputs are known from the first step.
 
 
@@ -931,9 +931,8 @@ The chains are stitched by location on each layout, so scan patterns must
 be made from the scan views of release 7.0 and not taken over from release
 6.0. The chain lengths of run 67, from its scan stitching stage, are given
 in the table below beside those of run 61. The scan shift check (``make
-scan-shift``) has not been run for release 7.0. In run 63 it traced the 16
-chains of release 6.0 on the routed netlist of its rebuild of the layout of
-run 61, with all 13,482 scan flip-flops.
+scan-shift``) traced the 16 chains on the routed netlist in run 69, with all
+13,483 scan flip-flops, each chain on one functional clock root.
 
 =====  ======  ============  ============  ===========  ============
 Chain  Domain  Length (7.0)  Length (6.0)  Input        Output
@@ -957,10 +956,9 @@ Chain  Domain  Length (7.0)  Length (6.0)  Input        Output
 Total          13,483        13,482
 =====  ======  ============  ============  ===========  ============
 
-The shift results in the table below are those of release 6.0, from the
-scan shift simulation of the routed netlist in run 63, with seed 1. Each
-case shifts twice the longest chain. The simulation has not been run on a
-netlist of release 7.0.
+The shift results in the table below come from the scan shift simulation
+of the routed netlist in run 69, with seed 1. Each case shifts twice the
+longest chain.
 
 ===============  =======  ===================
 Case             Shifts   Result
@@ -1077,9 +1075,8 @@ shift   fast_1p32V_m40C  +24.174   +0.051   +24.400   +0.072
 On its own extraction the sign-off gave setup in func at slow and hold in
 func at fast a slack of +0.267 ns and +0.091 ns in run 68, against
 +0.638 ns and +0.086 ns in release 6.0. ``make handoff-readback-bad``,
-which is not part of ``make signoff``, has not been run on the views of
-release 7.0. It refused each planted fault on the views of release 6.0 in
-the build of run 63.
+which is not part of ``make signoff``, refused each planted fault on the
+views of release 7.0 in the build of run 69.
 
 The check compares the block's place in the test top, and the LEF size with
 the die, in database units. A comparison as text in um failed on a
@@ -1309,38 +1306,26 @@ SIGNOFF PARTIAL with three checks passed, as it runs no other check.
 
 A release is signed off when ``make signoff`` from a clean checkout of the
 release commit gives SIGNOFF PASS with every own check passing, and the
-sign-off command with its release bars gives SIGNOFF PASS. For release 7.0
-these are runs 69 and 70 (Taimen-HDC run records), which are not yet run.
-The runs of release 6.0 from a clean checkout of its release commit
-``9651f53`` are given in the table below for comparison.
+sign-off command with its release bars gives SIGNOFF PASS. The runs of
+release 7.0 from a clean checkout of its release commit ``beffeec`` (runs
+69 and 70, Taimen-HDC run records) are given in the table below beside
+those of release 6.0 from its release commit ``9651f53``.
 
 ===  =======================================  ===========  ===========  ===========
 Run  Command                                  Time         Peak memory  Verdict
 ===  =======================================  ===========  ===========  ===========
-69   ``make signoff``, release 7.0            Not yet run
-70   Sign-off command, release run, 7.0       Not yet run
+69   ``make signoff``, release 7.0            2,760 s      14.0 GB      SIGNOFF PASS
+70   Sign-off command, release run, 7.0       1,893 s      14.1 GB      FAIL, mutants
 63   ``make signoff``, release 6.0            2,190 s      14.2 GB      SIGNOFF PASS
 64   Sign-off command, release run, 6.0       1,423 s      13.8 GB      FAIL, mutants
 ===  =======================================  ===========  ===========  ===========
 
-Release 6.0 is not signed off under the release bars, because run 64 failed
-on the mutants bar at the ports alone, with the other 29 checks passing. At
-the ports the main bench alone caught 25 of 30 mutants over all modules,
-against the bar of 26 (85%), and 17 of 20 in control, which meets its bar
-of 70%. In run 68 the main bench alone caught the same 25 of 30 and 17 of
-20.
-
-Run 67 is ``make gds`` in ``build/flow/main`` with the ECO stage of
-release 7.0, on the layout of run 65 (section 1.2). Of the own checks of
-``make signoff``, check-routed, check-floorplan, check-clock-tree,
-check-utilization, check-reset-release, check-latency, phase-tolerance and
-handoff with its read-back were run on its layout, and each passed. They
-gave the figures of sections 1.1, 2, 4.2, 4.3, 6.3, 9 and 10.1, and every
-figure given there is within its limit. The own checks scan-shift,
-four-state, equivalence, random-starts, accumulator-start,
-check-solver-count, four-state-netlist and coef-copies have not been run
-for release 7.0. Run 68 is the sign-off command with ``--record`` on the
-layout of run 67, and it gave SIGNOFF PASS with 29 checks passed.
+Run 69 gave SIGNOFF PASS with the goals and the record, and every own check
+passed. Release 7.0 is not signed off under the release bars, because run 70
+failed on the mutants bar at the ports alone, with the other 29 checks
+passing, as run 64 did for release 6.0. At the ports the main bench alone
+caught 25 of 30 mutants over all modules, against the bar of 26 (85%), and
+17 of 20 in control, which meets its bar of 70%.
 
 The figures of the checks that bear on the release bars are given in the
 table below, those of release 7.0 from run 68.
@@ -1391,7 +1376,7 @@ internal top alone. Survivor 5 holds word_second at 1 in the load condition
 of first_im. It changes no output, because first_im is read only in the
 cycle after the edge that loads it. Survivor 22 is left without effect by
 the divider count bound that ``make check-solver-count`` proves, which run
-63 proved on release 6.0. The command's bounded proofs ended on both
+69 proved on release 7.0. The command's bounded proofs ended on both
 without a verdict, so both stayed in the draw as survivors.
 
 The items that are open or unchecked are given in the table below.
@@ -1399,20 +1384,17 @@ The items that are open or unchecked are given in the table below.
 ============================  ===================================  ============================================
 Item                          Release 7.0                          Note
 ============================  ===================================  ============================================
-Sign-off from a clean         Not yet run (runs 69 and 70)         The figures of the own checks that only
-checkout                                                           ``make signoff`` runs are those of release
-                                                                   6.0 (run 63) in sections 7.3, 8.2 and 9.2.
-Mutants at the release bar    Not yet checked (run 70). In run 68  Not met at ``ORDER`` = 4 in releases 5.0
-                              the main bench caught 25 of 30 at    and 6.0. The main bench misses survivors 5
-                              the ports, against the bar of 26,    and 22, which change no output, and
-                              as in run 62 of release 6.0          mutants 14, 18 and 23, which change no
+Mutants at the release bar    Not met (run 70): the main bench     Not met at ``ORDER`` = 4 in releases 5.0
+                              caught 25 of 30 at the ports,        to 7.0. The main bench misses survivors 5
+                              against the bar of 26                and 22, which change no output, and
+                                                                   mutants 14, 18 and 23, which change no
                                                                    port. The sign-off pending list holds
                                                                    this as a fault of the proof bound (row
                                                                    taimen_hdc:mutants:all).
 Equivalence with the RTL      11,992 of 13,485 registers' next     The other 1,493 rest on 64 random runs of
                               states proved by the sign-off in     20,000 cycles, which found no difference.
-                              run 68. ``make equivalence`` has     The routed netlist is proved equal to the
-                              not been run for release 7.0         synthesized one at every register. The
+                              run 68. ``make equivalence``         The routed netlist is proved equal to the
+                              proved the netlist in run 69         synthesized one at every register. The
                                                                    spare flip-flops are listed without a
                                                                    partner and do not fail the check
                                                                    (Taimen-HDC design review, section 2).
@@ -1421,9 +1403,9 @@ Equivalence with the RTL      11,992 of 13,485 registers' next     The other 1,4
                                                                    scan_en at 0 and the registers not paired
                                                                    one to one.
 Spare trial at sign-off       Frozen 8 of 8, routing 6 of 6 and    The frozen check of section 10.3, on the
-                              antenna 1 of 1 items passed on the   trial layout. It counts 37 nets routed
-                              trial layout of run 61 of release    again, two more than the trial changed,
-                              6.0                                  and the other two are not yet identified.
+                              antenna 1 of 1 items passed on the   trial layout. It counts 36 nets routed
+                              trial layout of run 67               again, one more than the trial changed,
+                                                                   and the other one is not identified.
                                                                    The trial itself routed 35 nets with no
                                                                    router or antenna violation.
 Extra DRC rules of the kit    Not run                              Left out (``[decks] extra_rules = false``),

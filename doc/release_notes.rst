@@ -44,6 +44,12 @@ Static IR drop, VDD / VSS                         0.140 / 0.119%              0.
 Wire length                                       6,614,572 um                6,250,083 um
 ================================================  ==========================  ==========================
 
+``make signoff`` from a clean checkout of the release commit ``beffeec``
+gave SIGNOFF PASS with the goals and the record and passed every own check
+(run 69). The release run of the sign-off command failed on the mutants bar
+at the ports alone, 25 of 30 against 26, with the draw of releases 5.0 and
+6.0 (run 70), so release 7.0 is not signed off under the release bars.
+
 The specification and the interface document also state what release 6.0
 already did but did not say: the tone bins at which calibration reduces the
 harmonics, the stop point after a capture, the solver's handling of zero

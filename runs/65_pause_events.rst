@@ -110,6 +110,42 @@ run 67's layout with ``--record``, gave SIGNOFF PASS in 1,791 s::
   PASS  antenna      1 of 1 items passed, 118 s
   SIGNOFF PASS taimen_hdc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+3.3 Runs 69 and 70, the release candidate
+------------------------------------------
+
+Run 69 is ``make signoff THREADS=8`` from a clean checkout of commit
+``beffeec`` on a machine of 15 cores. It rebuilt run 67's layout byte for
+byte (the DEF's SHA-256 begins ``690525461ca5``) in 2,760 s, at most
+14.0 GB. The sign-off command passed with its goals and record::
+
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS taimen_hdc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  sign-off command and own checks passed
+
+Every own check passed. The scan shift traced 16 chains over all 13,483
+scan flip-flops, each on one clock root, and matched every chain in 2,020
+shifts with the resets released and asserted. The four-state runs of the
+routed netlist passed at seeds 1, 2 and 3, and the routed netlist was
+proved equal to the RTL. In the same build the five planted-input targets
+that CI does not run, ``make check-routed-bad``, ``check-clock-tree-bad``,
+``handoff-readback-bad``, ``phase-tolerance-bad`` and ``scan-shift-bad``,
+each refused its input.
+
+Run 70 is the release run of the sign-off command in the same checkout,
+``signoff run signoff/taimen_hdc.toml --release``, at the command's
+default core count, with the planted-input targets above running beside
+it for its first eight minutes. It failed in 1,893 s, at most 14.1 GB, on
+the mutants bar alone::
+
+  FAIL  mutants      1 of 2 items passed, 386 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+  SIGNOFF FAIL taimen_hdc (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The draw and its survivors (5, 14, 18, 22 and 23) are those of releases 5.0
+and 6.0, so the ``tool:`` row of ``signoff/pending`` still holds of the
+draw and stays, with its text naming run 70.
+
 4 Results
 =========
 

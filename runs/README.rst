@@ -50,9 +50,11 @@ to 62 come from ``make check-floorplan`` and ``make check-utilization`` on
 run 61's placement, which runs 57 to 62 share. Runs 65 to 68 lay out
 release 7.0 with ``make gds`` at 8 threads, run 67 redoing only the ECO
 stage and the GDS of run 65, and runs 66 and 68 are recorded sign-off runs
-of the layouts of runs 65 and 67 (``65_pause_events.rst``). Their band
-figures come from ``make report`` on run 65's placement, which run 67
-shares.
+of the layouts of runs 65 and 67. Runs 69 and 70 are ``make signoff`` and
+the release run of the sign-off command from a clean checkout of the
+release 7.0 candidate (``65_pause_events.rst``). The band figures of runs
+65 to 70 come from ``make report`` on run 65's placement, which the others
+share.
 The RTL column says what was synthesised: the real RTL, a trial in which a
 unit not yet written stood as a black box and was left out of the layout, or
 a stand-in top with the real ports and macros. The trial and stand-in

@@ -65,3 +65,5 @@ run,rtl,order,stage,setup_wns_smp_ns,setup_wns_cal_ns,setup_wns_reg_ns,setup_tns
 66,real,4,eco,0.830,0.381,4.005,0.000,0.295,0.113,0,0,0 (router) and 1 antenna net at sign-off,110643,1863478,73.0,9.9,75.0,65_pause_events.rst
 67,real,4,eco,0.830,0.381,4.005,0.000,0.295,0.113,0,0,0 (router),110643,1863478,73.0,9.9,75.0,65_pause_events.rst
 68,real,4,eco,0.830,0.381,4.005,0.000,0.295,0.113,0,0,0 (router),110643,1863478,73.0,9.9,75.0,65_pause_events.rst
+69,real,4,eco,0.830,0.381,4.005,0.000,0.295,0.113,0,0,0 (router),110643,1863478,73.0,9.9,75.0,65_pause_events.rst
+70,real,4,eco,0.830,0.381,4.005,0.000,0.295,0.113,0,0,0 (router),110643,1863478,73.0,9.9,75.0,65_pause_events.rst

@@ -13,19 +13,20 @@ block is built at `ORDER` = 4, the legal value nearest the planned size
 in most cycles are clocked through clock gates of their own, and clusters of
 spare cells allow metal-only changes.
 
-![Routed layout, run 61](doc/images/routed_run61.png)
+![Routed layout, run 67](doc/images/routed_run67.png)
 
-Routed layout of run 61, release 6.0, on the 2,823.84 um x 1,776.60 um die
+Routed layout of run 67, release 7.0, on the 2,823.84 um x 1,776.60 um die
 of release 5.0: the evaluator lanes along the south edge under their pins,
 the seven turned capture macros with their channels, and the calibration
 units with the bins and terms macros in the north band. 89 clusters of
 spare cells for metal-only changes lie on a grid over the south and north
-bands (`doc/specification.rst`, section 13.6). The route-stage global-route
-congestion of the same layout, with its scale, is in
-`doc/images/congestion_run61.png`: the router ended with no overflow, and
-the busiest tile of 3 x 3 gcells uses 103.5% of its adjusted capacity (449
-of 434 tracks at x 1,253 um, y 1,145 um, above channel 2_3), with the 99th
-percentile at 81%.
+bands (`doc/specification.rst`, section 13.6). The global-route congestion
+of its placement, with its scale, is in `doc/images/congestion_run65.png`
+(run 65's placement, which run 67 shares). That global route ended one
+track over on one gcell, and the busiest tile of 3 x 3 gcells uses 114.2%
+of its adjusted capacity (423 of 370 tracks at x 1,858 um, y 1,123 um),
+with the 99th percentile at 92%. The route stage's own global route ended
+with no overflow, and detailed routing with no violation.
 
 ## Releases
 
@@ -38,43 +39,45 @@ percentile at 81%.
 | 4.0 | `27b3bdf` | not signed off: `make signoff` gives SIGNOFF PASS, with every own check passing but the starting utilization (run 45); the release run fails on the mutants bar at the ports, 25 of 30 against 26 (run 46) | `make signoff` in a checkout of that commit, then the release run below |
 | 5.0 | `630f8b7` | not signed off: `make signoff` gives SIGNOFF PASS with both goals, the record and every own check passing (run 54); the release run fails on the mutants bar at the ports alone, 25 of 30 against 26 (run 55) | `make signoff` in a checkout of that commit, then the release run below |
 | 6.0 | `9651f53` | not signed off: `make signoff` gives SIGNOFF PASS with both goals, the record and every own check passing (run 63); the release run fails on the mutants bar at the ports alone, 25 of 30 against 26 (run 64) | `make signoff` in a checkout of that commit, then the release run below |
+| 7.0 | `beffeec` | not signed off: `make signoff` gives SIGNOFF PASS with both goals, the record and every own check passing (run 69); the release run fails on the mutants bar at the ports alone, 25 of 30 against 26 (run 70) | `make signoff` in a checkout of that commit, then the release run below |
 
-Release 6.0 keeps the outline, pins, macro positions, supply straps and RTL
-of release 5.0 and adds 89 clusters of spare cells for metal-only changes:
-1,602 cells and 24,706.7 um2, 1.40% of the standard-cell area, with one
-reset flip-flop of each domain in every cluster and every register within
-190 um of a cluster outside the capture channels. A scripted trial wired
-one spare of each kind into the routed layout and routed 35 nets again in
-under 7 s, with no router or antenna violation and only metal and vias
-changed (`runs/56_spares.rst`, section 4). It also takes back the margins
-that release 5.0 gave up: the store-to-staging hold delay now sits on the
-store's branch ahead of the staging multiplexers, the register-reset flags
-sit by reg_rst_n's pin and in their readers' band, and the ECO's hold
-repair keeps a measured margin at the SRAM inputs.
+Release 7.0 mends two faults of calibration control that release 6.0 had at
+every legal `ORDER`. A sample-clock stop, a register reset, or a sample
+reset before the capture, seen while calibration was paused for a stop of
+cal_clk, was lost when its flag cleared within the pause, and the iteration
+went on and committed. It is now held and aborts the iteration when the
+pause ends. A calibration commit whose request reached the coefficient
+store at the edge of a COMMIT write was taken before the software set. A
+software commit now counts as pending from that edge, so the calibration
+commit is dropped with CAL_DROP. Unit testbenches of both (`make ci`) fail
+on the RTL of release 6.0 and pass on 7.0 (test plan, section 9). The block
+is laid out again from synthesis with the outline, pins, macro positions,
+straps and spare cells of release 6.0. The ECO stage now has OpenROAD check
+the routed layout's antennas, because the router's own check passed one
+SRAM pin at a ratio of 270 against 200 (`runs/65_pause_events.rst`).
 
-From a clean checkout of commit `9651f53`, `make signoff THREADS=8` ended in
-2,190 s with SIGNOFF PASS from the sign-off command, its die-area and power
-goals and record included, and with every own check passing (run 63). It
-rebuilt the layout of run 61 byte for byte. The release run of the sign-off
+From a clean checkout of commit `beffeec`, `make signoff THREADS=8` ended in
+2,760 s with SIGNOFF PASS from the sign-off command, its die-area and power
+goals and record included, and with every own check passing (run 69). It
+rebuilt the layout of run 67 byte for byte. The release run of the sign-off
 command in the same checkout failed on one check only, the mutants bar at
-the ports, 25 of 30 against 26, with the same draw and survivors as release
-5.0 (run 64). That item stays open (below), so release 6.0 is not signed off
-under the release bars. Release 2.0 remains the last release signed off
-under them. Later commits change documents and records, the trial's
-scratch configuration, and two planted check inputs, the floorplan check's
-bad DEF and a planted SDC of `make handoff-readback-bad`, none of which
-`make signoff` runs.
+the ports, 25 of 30 against 26, with the same draw and survivors as
+releases 5.0 and 6.0 (run 70). That item stays open (below), so release 7.0
+is not signed off under the release bars. Release 2.0 remains the last
+release signed off under them. Later commits change documents and records,
+and the text of the pending row for the mutants bar, none of which changes
+what `make signoff` builds or measures.
 
 ## Targets and measured results
 
-The figures of release 6.0 in the table below come from the recorded run of
-the sign-off command (run 62) where the command measures them, and from the
-project's own checks on the same layout (run 61), both in
-`runs/56_spares.rst`. Run 63 rebuilt that layout byte for byte from a clean checkout of `9651f53` and gave the same figures. Timing is the sign-off command's, on
-its own extraction, at every corner in both modes. The release 5.0 column is
-from runs 52 to 54.
+The figures of release 7.0 in the table below come from the recorded run of
+the sign-off command (run 68) where the command measures them, and from the
+project's own checks on the same layout (run 67), both in
+`runs/65_pause_events.rst`. Run 69 rebuilt that layout byte for byte from a clean checkout of `beffeec` and gave the same figures. Timing is the sign-off command's, on
+its own extraction, at every corner in both modes. The release 6.0 column is
+from runs 61 to 64.
 
-| Target | Limit | Release 6.0 | Release 5.0 | Source |
+| Target | Limit | Release 7.0 | Release 6.0 | Source |
 |---|---|---|---|---|
 | Samples per sample cycle | 8 | 8 | 8 | bench, workload run |
 | Latency, converter port to output port | 2 ORDER + 2 cycles (10) | 8 cycles | 8 cycles | bench; `make check-latency` |
@@ -82,85 +85,72 @@ from runs 52 to 54.
 | Reapply after a restart | at most 64 sample cycles | 21 cycles | 21 cycles | bench, clock_stop run |
 | Clock-stop run length | under 50,000 sample cycles | 43,134 cycles | 43,134 cycles | bench, clock_stop run |
 | Stop-and-restart run on the routed netlist | pass | pass, with the other 21 netlist runs | pass | sign-off gatesim |
-| Power, workload run, typical corner | at most 80 mW | 71.57 mW (sequential 37.02, clock 11.04) | 71.94 mW (37.05, 11.61) | sign-off power, goal |
-| Setup and hold, func and shift, slow, typical and fast | 0 | worst setup +0.638 ns (slow, cal_stop_req into its synchronizer), worst hold +0.086 ns (fast, capture macro 6 A_DIN) | +0.410 / +0.042 ns | sign-off slack, 36 of 36 |
-| Setup by clock, slow | 0 | cal +0.726, smp +1.075, reg +4.329 ns | +0.410, +0.829, +3.870 | sign-off slack |
-| Setup and hold at the ports, slow | 0 | cal_stop_ack output +1.941 ns, cor_data output hold +0.694 ns | +1.923 / +0.847 | sign-off slack |
-| Clock-gate enables, both modes | 0 | setup +3.227 ns, hold +0.470 ns | +3.102 / +0.481 | sign-off slack report |
-| Recovery and removal on every reset flop | 0 | recovery +1.520 ns, removal +0.269 ns | +0.641 ns (recovery) | sign-off slack |
-| Reset release across its domain | one cycle | smp 3.855 ns of 8, cal 6.850 of 10, reg 5.876 of 20 | 3.061, 6.359, 7.170 | `make check-reset-release` |
-| Insertion delay, func trees, slow | 2.7 ns | smp 1.471, cal 2.166, reg 2.011 ns | 1.560, 2.308, 1.668 | `make check-clock-tree` |
-| Skew, func trees, slow, macros included | 0.5 smp / 0.7 ns | 0.285 / 0.308 / 0.067 ns | 0.255 / 0.291 / 0.072 | `make check-clock-tree` |
-| Insertion and skew, scan_clk, slow | 2.7 / 0.7 ns | 2.611 / 0.376 ns | 2.406 / 0.310 | `make check-clock-tree` |
-| Starting utilization | 62% +/- 1 point | 61.94% (62.44% with spares; placed 63.82%, routed 65.24%) | 61.94% (63.31%, 64.61%) | `make check-utilization` |
-| Spare cells | 1% to 2% of cell area | 1,602 cells, 24,706.7 um2, 1.40% | none | `flow/spare_list.py` |
-| Static IR drop | 3% per rail | VDD 0.128%, VSS 0.119% | 0.135 / 0.118% | sign-off ir |
-| Wire length | (reported) | 6,250,083 um | 6,330,920 um | sign-off routing |
+| Power, workload run, typical corner | at most 80 mW | 72.42 mW (sequential 37.12, clock 11.66) | 71.57 mW (37.02, 11.04) | sign-off power, goal |
+| Setup and hold, func and shift, slow, typical and fast | 0 | worst setup +0.267 ns (slow, cal_stop_req into its synchronizer), worst hold +0.091 ns (fast, capture macro 6 A_DIN) | +0.638 / +0.086 ns | sign-off slack, 36 of 36 |
+| Setup by clock, slow | 0 | cal +0.672, smp +0.994, reg +3.719 ns | +0.726, +1.075, +4.329 | sign-off slack |
+| Setup and hold at the ports, slow | 0 | cal_stop_ack output +1.983 ns, cor_data output hold +0.762 ns | +1.941 / +0.694 | sign-off slack |
+| Clock-gate enables, both modes | 0 | setup +3.334 ns, hold +0.444 ns | +3.227 / +0.470 | sign-off slack report |
+| Recovery and removal on every reset flop | 0 | recovery +1.538 ns, removal +0.255 ns | +1.520 / +0.269 ns | sign-off slack |
+| Reset release across its domain | one cycle | smp 4.172 ns of 8, cal 6.222 of 10, reg 5.878 of 20 | 3.855, 6.850, 5.876 | `make check-reset-release` |
+| Insertion delay, func trees, slow | 2.7 ns | smp 1.707, cal 2.333, reg 1.821 ns | 1.471, 2.166, 2.011 | `make check-clock-tree` |
+| Skew, func trees, slow, macros included | 0.5 smp / 0.7 ns | 0.318 / 0.287 / 0.081 ns | 0.285 / 0.308 / 0.067 | `make check-clock-tree` |
+| Insertion and skew, scan_clk, slow | 2.7 / 0.7 ns | 2.572 / 0.324 ns | 2.611 / 0.376 | `make check-clock-tree` |
+| Starting utilization | 62% +/- 1 point | 61.93% (placed 63.83%, routed 65.36%) | 61.94% (63.82%, 65.24%) | `make check-utilization` |
+| Spare cells | 1% to 2% of cell area | 1,602 cells, 24,706.7 um2, 1.40%, placed as in 6.0 | 1,602 cells, 1.40% | `flow/spare_list.py` |
+| Static IR drop | 3% per rail | VDD 0.140%, VSS 0.119% | 0.128 / 0.119% | sign-off ir |
+| Wire length | (reported) | 6,614,572 um | 6,250,083 um | sign-off routing |
 | Router violations, antennas, DRC (main, back-end and well rules), LVS | 0 | 0, 0, pass, pass | 0, 0, pass, pass | sign-off routing, antenna, drc, lvs |
-| Scan chains | 16, one domain each | 16, shift simulated on the routed netlist | 16 | `flow/scan_stitch.tcl`; `make scan-shift` |
-| Routed netlist against the RTL | equal | proved | proved | `make equivalence` |
+| Scan chains | 16, one domain each | 16, one clock root each; shift simulated on the routed netlist | 16 | `make check-scan-chains`; `make scan-shift` |
+| Routed netlist against the RTL | equal | proved | proved | sign-off equiv; `make equivalence` |
 | Mutants caught, all modules / control | 85% / 70% | 28 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | sign-off mutants |
-| Mutants caught at the ports (release bar) | 26 of 30 / 14 of 20 | **25 of 30** / 17 of 20: not met (run 64) | 25 of 30 / 17 of 20 | sign-off mutants, release run |
-| No control output unknown after reset, four-state, netlist | pass | pass, seeds 1, 2 and 3 (run 63) | pass | `make four-state-netlist` |
-| reg_clk phase against cal_clk at the pins | (not specified) | 0.396 ns late, 0.184 ns early (fast binds, run 63) | 0.412 ns late, 0.184 ns early | `make phase-tolerance` |
+| Mutants caught at the ports (release bar) | 26 of 30 / 14 of 20 | **25 of 30** / 17 of 20: not met (run 70) | 25 of 30 / 17 of 20 | sign-off mutants, release run |
+| No control output unknown after reset, four-state, netlist | pass | pass, seeds 1, 2 and 3 (run 69) | pass | `make four-state-netlist` |
+| reg_clk phase against cal_clk at the pins | (not specified) | 0.403 ns late, 0.219 ns early (fast binds, run 67) | 0.396 ns late, 0.184 ns early | `make phase-tolerance` |
 | Lines and branches covered | 90% | 98.2% / 97.3% | 98.2% / 97.3% | sign-off coverage |
-| Cells at synthesis | at most 191,667 (1.5 x 127,778) | 110,866 | 110,866 | sign-off size; synthesis |
+| Cells at synthesis | at most 191,667 (1.5 x 127,778) | 110,634 | 110,866 | sign-off size; synthesis |
 | Die area | at most 5,030,000 um2 | 5,016,834.1 um2 | 5,016,834.1 um2 | sign-off goals |
 
 ## What is closed and what is open
 
-Closed in release 6.0:
+Closed in release 7.0:
 
-- Spare cells for metal-only changes: 89 clusters derived from the fixes
-  that the control units would most likely need, on a grid of two columns
-  to a lane slice, clear of the macro halos, the capture channels and their
-  mouths (`doc/specification.rst`, section 13.6). The plan was reviewed
-  before layout: findings L1 to L8 (`doc/design_review.rst`), each with its
-  fix and the run that covers it.
-- The spare list (name, master, cluster, domain, place) is a hand-off view,
-  written by `flow/spare_list.py` from the final layout, which also holds
-  every register within 190 um of a cluster in the bands and 500 um in the
-  channels. The release layout's list is `doc/taimen_hdc_spares.csv`.
-- A scripted trial of a metal-only change (`make spare-trial`, with the
-  scratch configuration `signoff/taimen_hdc_spare_trial.toml`): one spare of
-  each kind wired in, 35 nets routed again, no router or antenna violation,
-  and the sign-off's frozen check on base layers, placement, pins, outline,
-  ports and clock tree. The trial is not released.
-- cal_clk setup at sign-off from +0.410 ns to +0.726 ns: the store-to-staging
-  hold delay is on the store's branch, and the update paths into staging
-  have +1.185 ns. Recovery from +0.641 ns to +1.520 ns: the register-reset
-  flags are placed by reg_rst_n's pin and in their readers' band. Hold from
-  +0.042 ns to +0.086 ns: the ECO keeps 0.05 ns more at the SRAM clock pins,
-  the gap measured between its timer and the sign-off (`runs/hold_margin.csv`).
-- The paths and causes of the output setup of cal_stop_ack and the output
-  hold of cor_data that release 5.0 lost (`runs/56_spares.rst`, section 3.4).
-- Two flow faults found with the spares: a router violation at capture
-  macro 3's pins, now cured by routing the nets of a violation again first,
-  and a slew fault left by the ECO's hold repair, now repaired after it.
-- The congestion picture has a scale, and its caption gives the overflow
-  and the busiest tile.
-- The sign-off command gave SIGNOFF PASS with the die-area and power goals
-  and the record (run 62), and `make signoff` from a clean checkout of the
-  release commit passed, sign-off command and every own check (run 63). The
-  five planted-input targets outside CI each refused their input on that
-  build.
-- `.ci/run` from fresh clones with an empty HOME passed at `af989f5` in
-  1,198 s and at `fecb2d1` in 1,141 s, whose code and checks are those of
-  `9651f53` with one more planted case each of the floorplan check and the
-  hand-off read-back, each own check failing on its planted input as it
-  should (`runs/56_spares.rst`).
+- An event seen during a calibration pause is held and aborts the iteration
+  when the pause ends (`doc/specification.rst`, section 12), and a software
+  commit is pending from the edge of its COMMIT write (section 4.4). The
+  unit testbenches `cal_pause` (96 cases) and `commit_race` (20 cases) fail
+  on release 6.0's RTL (56 and 2 cases) and pass on 7.0. The bench figures
+  are those of release 6.0.
+- The ECO stage checks the routed layout's antennas with OpenROAD, as the
+  sign-off does, and buffers each gate pin over the rule. The router's own
+  check had passed A_ADDR[3] of capture macro 5 at 270 against 200.
+- CI holds the layout that it builds to the starting utilization
+  (`make check-utilization`) and its routed netlist to 16 continuous chains
+  over every scan flip-flop, each on one functional clock root (`make
+  check-scan-chains`), beside planted sparse, missing, mixed, broken and
+  untraceable inputs that must be refused.
+- The specification and the interface document give the tone bins at which
+  calibration reduces the harmonics (every harmonic bin at least seven bins
+  from DC), the stop point after a capture, the solver's zero operand and
+  the order of its sums, the edges of the stop handshake and of the status
+  after a commit, and what the power manager may do around a pause.
+- The trial of a metal-only change (`make spare-trial`, with the scratch
+  configuration `signoff/taimen_hdc_spare_trial.toml`) runs on the layout
+  of release 7.0, and did so on run 67's: 35 nets routed again, no router
+  or antenna violation, frozen 8 of 8 (`runs/65_pause_events.rst`,
+  section 5). The trial is not released.
+- The five planted-input targets outside CI (`make check-routed-bad`, `check-clock-tree-bad`, `handoff-readback-bad`, `phase-tolerance-bad` and `scan-shift-bad`) each refused their input on run 69's build.
 
 Open:
 
 - **The release bar for mutants at the ports is not met.** The main
-  bench catches 25 of 30 against 26 in the release run of release 6.0 (run
-  64), with the same draw and survivors as release 5.0 (test plan, section
-  6.4). Survivor 5 is equivalent and survivor 22 is left without effect by
-  the divider count bound that `make check-solver-count` proves, but the
-  command's bounded proofs end on both without a verdict, and mutants 14, 18
-  and 23 reach only the internal top. The main bench is locked, so no port
-  run could be added. The item stands in `signoff/pending` as a fault of the
-  proof bound.
+  bench catches 25 of 30 against 26 in the release run of release 7.0 (run
+  70), with the same draw and survivors as releases 5.0 and 6.0 (test plan,
+  sections 6.4 and 6.6). Survivor 5 is equivalent and survivor 22 is left
+  without effect by the divider count bound that `make check-solver-count`
+  proves, but the command's bounded proofs end on both without a verdict,
+  and mutants 14, 18 and 23 reach only the internal top. The main bench is
+  locked, so no port run could be added. The item stands in
+  `signoff/pending` as a fault of the proof bound.
 - `ORDER` = 6 is not legal: its clock-stop run takes 65,030 sample cycles
   against 50,000 (design review, G1).
 - The kit's extra DRC rules and the density rules were not run, and the
@@ -170,10 +160,13 @@ Open:
 - One nominal SPEF serves every corner. The stand-alone SDCs give port
   delays against one register clock pin of each clock, so they hold for
   this netlist only.
-- Several figures fell against release 5.0, each within its limit: the
-  scan_clk tree (2.611 ns against 2.7), the smp and cal skews, the smp and
-  cal reset release and the cor_data output hold (`runs/56_spares.rst`,
-  section 3).
+- Several figures fell against release 6.0, each within its limit: the
+  worst setup (the cal_stop_req input budget, +0.267 ns), the smp and cal
+  trees, the smp reset release and the wire length
+  (`runs/65_pause_events.rst`, section 4).
+- The route stage's antennas are judged by the router's own check alone;
+  only the ECO stage's layout, which is the released one, is checked by
+  OpenROAD.
 - A spare flip-flop put into use by a fix is not on a scan chain.
 
 ## Building and testing

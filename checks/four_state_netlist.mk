@@ -69,13 +69,14 @@ four-state-netlist:
 	@$(call four_state_netlist_check,$(XSTART_NETLIST),$(XSTART_BENCH),$(FOUR_STATE_NETLIST_DIR)/good)
 
 # Without that reset the unknown sign bit reaches the solver state, and
-# clock_stop must fail on an unknown cal_stop_ack
+# clock_stop must fail on an unknown cal_stop_ack or reg_irq, the outputs that
+# calibration drives through its stop handshake and its reports
 four-state-netlist-bad:
 	@$(call four_state_netlist_inputs,$(XSTART_NETLIST),$(XSTART_BENCH))
 	@mkdir -p $(FOUR_STATE_NETLIST_DIR)
 	$(PYTHON) checks/prepare_netlist.py $(XSTART_NETLIST) $(FOUR_STATE_NETLIST_BAD) --tie-reset '$(FOUR_STATE_TIED_RESET)'
 	@( $(call four_state_netlist_check,$(FOUR_STATE_NETLIST_BAD),$(XSTART_BENCH),$(FOUR_STATE_NETLIST_DIR)/bad) ); \
 	  test $$? -ne 0 || { echo "four-state netlist: the netlist without the sign reset passed"; exit 1; }
-	@grep -q 'BENCH FAIL .*: unknown control output after reset (.* cal_stop_ack x ' $(FOUR_STATE_NETLIST_DIR)/bad/clock_stop.1/run.log \
-	  || { echo "four-state netlist: clock_stop failed without the sign reset, but not on an unknown cal_stop_ack"; exit 1; }
+	@grep -E -q 'BENCH FAIL .*: unknown control output after reset \(.* (cal_stop_ack|reg_irq) x ' $(FOUR_STATE_NETLIST_DIR)/bad/clock_stop.1/run.log \
+	  || { echo "four-state netlist: clock_stop failed without the sign reset, but not on an unknown cal_stop_ack or reg_irq"; exit 1; }
 	@echo "netlist without the sign reset rejected as expected"

@@ -146,6 +146,25 @@ The draw and its survivors (5, 14, 18, 22 and 23) are those of releases 5.0
 and 6.0, so the ``tool:`` row of ``signoff/pending`` still holds of the
 draw and stays, with its text naming run 70.
 
+3.4 CI
+------
+
+``.ci/run`` ran from a fresh clone of ``0918b11`` with an empty HOME and
+failed after 1,780 s on ``make four-state-netlist-bad`` alone. Its planted
+netlist, without the solver's sign reset, was refused in every run, but the
+first unknown control output of clock_stop was now reg_irq, with
+cal_stop_ack at 0, where the check looked for an unknown cal_stop_ack::
+
+  BENCH FAIL at 72950.0 ns: unknown control output after reset (cor_valid 1 cal_stop_ack 0 reg_irq x aw w ar b r 00110)
+
+The check now takes an unknown cal_stop_ack or reg_irq (``3d171c7``). From
+a fresh clone of ``3d171c7`` ``.ci/run`` passed in 1,705 s, at most
+6.6 GB, on 15 cores, including the new utilization and scan chain checks
+and their planted inputs. CI took 1,141 s to 1,252 s at release 6.0. The
+ECO's antenna round and the new checks add to it, and ``make signoff`` and
+the release run also took longer than at release 6.0 (2,760 s against
+2,190 s, and 1,893 s against 1,423 s). The shares were not measured.
+
 4 Results
 =========
 

@@ -65,8 +65,9 @@ the ports, 25 of 30 against 26, with the same draw and survivors as
 releases 5.0 and 6.0 (run 70). That item stays open (below), so release 7.0
 is not signed off under the release bars. Release 2.0 remains the last
 release signed off under them. Later commits change documents and records,
-and the text of the pending row for the mutants bar, none of which changes
-what `make signoff` builds or measures.
+the text of the pending row for the mutants bar, and the failure that `make
+four-state-netlist-bad`, which only CI runs, expects of its planted
+netlist. None of them changes what `make signoff` builds or measures.
 
 ## Targets and measured results
 
@@ -138,6 +139,11 @@ Closed in release 7.0:
   of release 7.0, and did so on run 67's: 35 nets routed again, no router
   or antenna violation, frozen 8 of 8 (`runs/65_pause_events.rst`,
   section 5). The trial is not released.
+- `.ci/run` from a fresh clone of `3d171c7` with an empty HOME passed in
+  1,705 s, at most 6.6 GB, with every planted input refused. A run at
+  `0918b11` had failed on `make four-state-netlist-bad`, whose planted
+  netlist was refused with reg_irq, not cal_stop_ack, as its first unknown
+  output (`runs/65_pause_events.rst`, section 3.4).
 - The five planted-input targets outside CI (`make check-routed-bad`, `check-clock-tree-bad`, `handoff-readback-bad`, `phase-tolerance-bad` and `scan-shift-bad`) each refused their input on run 69's build.
 
 Open:

@@ -8,6 +8,7 @@ module hdc_capture_rd (
   input  logic         unit_enable,
   input  logic         test_enable,
   input  logic         rst_n,
+  input  logic         abort,
   input  logic         rd_enable,
   input  logic [8:0]   rd_addr,
   input  logic [223:0] mem_rd_data,
@@ -27,7 +28,7 @@ module hdc_capture_rd (
     if (!rst_n) begin
       read_pending <= 1'b0;
     end else begin
-      read_pending <= rd_enable;
+      read_pending <= rd_enable & ~abort;
     end
   end
 

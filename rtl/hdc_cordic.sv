@@ -6,6 +6,7 @@ module hdc_cordic (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
+  input  logic        abort,
   input  logic [8:0]  angle,
   output logic        busy,
   output logic        done,
@@ -57,12 +58,19 @@ module hdc_cordic (
 
   assign last_step = (step == 5'(ITERATIONS - 1));
 
-  // A start while busy restarts the rotation and drops the old result
+  // A start while busy restarts the rotation and drops the old result. An
+  // abort drops it too, because the clock gate closes after the abort edge
+  // and a rotation left standing would finish when the gate opens again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rotate <= 1'b0;
       finish <= 1'b0;
       step   <= 5'd0;
+      busy   <= 1'b0;
+      done   <= 1'b0;
+    end else if (abort) begin
+      rotate <= 1'b0;
+      finish <= 1'b0;
       busy   <= 1'b0;
       done   <= 1'b0;
     end else begin

@@ -347,7 +347,7 @@ module hdc_normal_eq #(
     if (!rst_n) begin
       term_read_pending <= 1'b0;
     end else begin
-      term_read_pending <= term_rd_enable;
+      term_read_pending <= term_rd_enable & ~abort;
     end
   end
 

@@ -190,6 +190,7 @@ module taimen_hdc #(
   logic [8:0]   cap_rd_addr;
   logic [95:0]  cap_rd_raw;
   logic [127:0] cap_rd_cor;
+  logic         unit_abort;
 
   hdc_capture_wr u_capture_wr (
     .clk           (smp_clk_root),
@@ -296,6 +297,7 @@ module taimen_hdc #(
     .unit_enable   (enable_capture_rd),
     .test_enable   (scan_en),
     .rst_n         (cal_ctl_rst_n),
+    .abort         (unit_abort),
     .rd_enable     (cap_rd_enable),
     .rd_addr       (cap_rd_addr),
     .mem_rd_data   (mem_rd_data),
@@ -312,7 +314,6 @@ module taimen_hdc #(
   logic         measure_start;
   logic         measure_busy;
   logic         measure_done;
-  logic         unit_abort;
   logic [8:0]   cal_tone_bin;
   logic         cordic_start;
   logic [8:0]   cordic_angle;
@@ -328,6 +329,7 @@ module taimen_hdc #(
     .clk     (cordic_clk),
     .rst_n   (cal_ctl_rst_n),
     .start   (cordic_start),
+    .abort   (unit_abort),
     .angle   (cordic_angle),
     .busy    (cordic_busy),
     .done    (cordic_done),

@@ -12,7 +12,9 @@ C1 from a reading of the RTL behind the mutants that the bench did not
 catch, and E1 from a gate-level simulation of release 1.0 from an unknown
 start. E1 is fixed in release 1.1 by ECO 1. G1 to G8 come from a review of
 the shared Goertzel bank of release 2.0 (specification, section 6.3), made
-against the requirements and the plan only. The shared bank replaces R6's fix: one
+against the requirements and the plan only. The stale CORDIC result of G6 was
+found later, in the release 7.0 RTL, by a sweep of aborts over the
+measurement, and is fixed in release 8.0. The shared bank replaces R6's fix: one
 multiply-add serves two lanes at ``ORDER`` = 3, and the clock-stop run
 measured 38,975 sample cycles. H1 to H7 come from a review of the
 ``ORDER`` = 4 plan of release 3.0, made against the requirements and the
@@ -213,11 +215,16 @@ G5    Minor     The pass counter ranges were not      The ranges are given in se
                 phase now reaches 5 and needs 3
                 bits.
 
-G6    Minor     A CORDIC start and an abort in one    Abort takes priority and no CORDIC start  Reading of hdc_goertzel_bank,
-                cycle: a rotation left running        is issued in an abort cycle. The CORDIC   hdc_cordic and hdc_cal_ctrl. No
-                behind a closed gate keeps busy at    takes its angle and quadrant at start.    run places an abort on the first
-                1, and a result mapped with a later   Its busy is not part of the stop          cycle of a pass.
-                angle would be wrong.                 handshake. Written in section 6.3.3.
+G6    Serious   A CORDIC start and an abort in one    Abort takes priority and no CORDIC start  The measure_abort unit testbench,
+                cycle, or an abort during a           is issued in an abort cycle. The abort    which aborts in every cycle of
+                rotation. The rotation stands behind  reaches the CORDIC while its gate is      every rotation at ORDER = 3, 4 and
+                the closed gate and finishes at the   open and ends the rotation with busy and  5 and compares the next
+                first edge of the next MEASURE,       done low, and it clears the capture and   measurement with the model (test
+                where its done answers the bank's     term read-pending flags. The CORDIC       plan, section 9.3).
+                first start, so harmonic 2 is         takes its angle and quadrant at start,
+                measured with the cut rotation's COS  and its busy is not part of the stop
+                and the next commit is wrong.         handshake. Written in sections 6.2,
+                                                      6.3.3 and 9.4.
 
 G7    Minor     The entry cycle of a recurrence,      The entry cycle is (n + 1) C + w for      Documentation only.
                 written as (n + 1) C + w - s C, put   every slot.

@@ -435,8 +435,9 @@ Quadrant  COS     SIN
 
 Over all 512 angles the error is at most 1 LSB (2\ :sup:`-16`). done is
 asserted 20 cycles after start, and the outputs hold until the next start. A
-start during a rotation restarts it. The Goertzel bank forms
-K = sat_18(2 COS).
+start during a rotation restarts it. An abort ends a rotation with busy and
+done low, and the outputs keep the last finished result. Abort takes priority
+over a start in the same cycle. The Goertzel bank forms K = sat_18(2 COS).
 
 6.3 Goertzel bank
 -----------------
@@ -586,10 +587,11 @@ stage in every engine in the same cycle, so no power, bin or bins-memory
 write of the aborted pass follows it. Abort takes priority over a start of
 the bank and over the CORDIC start of a pass, and no CORDIC start is issued
 in an abort cycle. The CORDIC takes its angle and quadrant at start, so a
-result that it holds is never mapped with a later angle. The CORDIC has no
-abort, and a rotation cut off by its closed clock gate leaves busy at 1 until
-the next start. Its busy does not take part in the stop handshake of section
-12.
+result that it holds is never mapped with a later angle. The abort reaches
+the CORDIC at the edge at which its gate is still open and ends a rotation in
+progress (section 6.2). When the gates open at the next MEASURE, the bank's
+first start is therefore answered only by its own rotation. The CORDIC's busy
+does not take part in the stop handshake of section 12.
 Ring states, sample registers, powers and bin buffers are datapath and keep
 their values. A new start clears the states of every recurrence at its first
 step, and every bin is written by its own pass before it is unloaded, so none
@@ -768,7 +770,8 @@ stop is requested. It runs the steps below.
 
 In the interface that the units share, start, abort and done are one-cycle
 pulses and busy is a level. An abort returns the unit to idle with
-its SRAM enables low. Each unit's clock-gate enable comes from hdc_cal_ctrl
+its SRAM enables low, and no done, result or read of the aborted step is
+delivered when the unit's gate opens again. Each unit's clock-gate enable comes from hdc_cal_ctrl
 and covers the cycles of start and abort.
 
 An iteration must take fewer than 18,000 calibration cycles. Cycles spent
@@ -1093,12 +1096,10 @@ step. No output or software-visible register reads them there.
 
 While cal_stop_ack is 1 every calibration gate, unit and group, is closed.
 The load conditions of the group gates are decoded from registers behind the
-unit gate, which keep their value while it is closed. An abort pulse that
-meets a capture or term read leaves the read-pending flag of that port at 1,
-and the unit enable then holds the capture read word gates or the term gate
-closed. In the other groups every closing of the unit gate leaves the
-condition at 0, and the unit enable keeps the gate closed from any start
-state.
+unit gate, which keep their value while it is closed. The abort clears the
+read-pending flags of the capture and term read ports with the other
+conditions, so every closing of the unit gate leaves each condition at 0, and
+the unit enable keeps the gate closed from any start state.
 
 
 10 Resets

@@ -119,12 +119,10 @@ violation stops the run with $error.
 
 A unit takes the abort at the end of the cycle in which abort is pulsed, and
 its gate closes after that cycle. The read-pending flags of the capture reader
-(read_pending) and of the terms port (term_read_pending) are loaded in the
-same cycle from the read enable of another unit, which has not yet taken the
-abort. If a read was issued in the cycle before the pulse, the flag is left
-at 1 behind the closed unit gate, and only the unit enable in the enable of
-the capture read word gates or of the term gate holds them closed until the
-next measure or solve step.
+(read_pending) and of the terms port (term_read_pending) are loaded at that
+edge from the read enable of another unit, which has not yet taken the abort.
+If a read was issued in the cycle before the pulse, only the abort itself
+keeps the flag from being left at 1 behind the closed unit gate.
 
 In the clock_stop run the internal top adds two sample-clock stops of its
 own that reach this cycle, as listed in the table below. smp_clk is stopped
@@ -1026,9 +1024,9 @@ No.   Mutant                                        Reason
                                                     of a sample again before its recurrence reads it
 102   CORDIC finish inverted as the load            as in section 6.2. The final value is loaded at the
       condition of cos_out (control)                edge at which done rises, and the bank takes COS at
-                                                    the pass start one edge later. A rotation cut off by
-                                                    an abort is restarted by the next start, whose own
-                                                    done the bank awaits
+                                                    the pass start one edge later. An abort ends a
+                                                    rotation with done low, and the bank then awaits
+                                                    the done of its own next start
 ====  ============================================  ======================================================
 
 Mutants 29 and 96 could only add or remove solver stall cycles. The
@@ -1337,9 +1335,9 @@ unknown cal_stop_ack, about 70 us into the run, while resets passes.
 9 Unit testbenches
 ==================
 
-Two unit testbenches check calibration control and the coefficient store at
-the cycles where their handshakes meet domain events and software. Both are
-SystemVerilog, built by Verilator (``--binary --timing``) through
+Three unit testbenches check calibration control, the coefficient store and
+the measurement units at the cycles where their handshakes meet domain
+events, aborts and software. They are SystemVerilog, built by Verilator (``--binary --timing``) through
 ``tests/unit/run_bench.sh``, and run by ``make ci`` with the other unit tests.
 Each prints one PASS or FAIL line per case and a summary line, and its
 ``run.sh`` exits non-zero on any failed case or a failed build. With
@@ -1442,10 +1440,45 @@ COMMIT_PENDING or LOAD_BUSY, that IRQ_STATUS and ITER_COUNT agree with the
 store's ITER_DONE and CAL_DROP pulses, and that COEF_ACTIVE reads the final
 set.
 
-9.3 Results
+9.3 measure_abort
+-----------------
+
+``tests/unit/measure_abort/tb_measure_abort.sv`` connects calibration
+control, the four unit clock gates, the capture writer and macros, the
+capture reader, the CORDIC, the Goertzel bank and the normal equations as the
+top level does. The snapshot and commit handshakes and the solver are stubs
+in the bench, and the abort flags are driven straight into calibration
+control. ``run.sh`` builds it at ``ORDER`` = 3, 4 and 5 with the data of
+``tests/unit/measure/gen_capture.py`` (tone bin 37).
+
+A clean iteration first records the cycles, counted from the entry to
+MEASURE, in which a CORDIC rotation is in progress (2 to 22 and 24 to 44,
+then 2,085 to 2,105 at ``ORDER`` = 4, and 1,572 to 1,592 and 3,120 to 3,140
+at ``ORDER`` = 5). An abort is then decided in every such cycle and in one
+cycle on either side, from a register reset and a sample-clock stop in turn.
+That gives 46, 69 and 92 cases at ``ORDER`` = 3, 4 and 5, with one more case
+that aborts in SOLVE while the solver stub issues a term read. Each case
+checks the following (specification, sections 6.2, 6.3.3, 7 and 9.4).
+
+* The iteration that calibration control starts next writes every bin once
+  with the model's value and every term once with the model's value, and its
+  measurement takes as many cycles as the clean one.
+* From the edge after the abort to the next MEASURE, the CORDIC's busy and
+  done, the bank's busy, the capture read enable and read_pending, the bin
+  write enable, the enables of the bins and terms macros and
+  term_read_pending are 0.
+* At the next MEASURE no CORDIC done arrives before the bank's first start
+  has been taken.
+
+The bench does not cover the real solver's abort, aborts in CAPTURE or held
+across a pause, the abort flags' synchronizers, another tone bin or another
+phase between smp_clk and cal_clk. The idle checks name internal signals of
+the capture reader and the normal-equation unit.
+
+9.4 Results
 -----------
 
-Both testbenches were run on the RTL of f309905 and on its parent, with the
+The first two testbenches were run on the RTL of f309905 and on its parent, with the
 parent's ``hdc_cal_ctrl.sv`` and ``hdc_coef_store.sv`` copied into a scratch
 folder under ``build/`` and given by ``RTL_DIR``. The results are given in the
 table below. The times are wall-clock for a clean build and the run, with
@@ -1459,6 +1492,32 @@ cal_pause    f309905^     40 passed, 56 failed    6.4
 commit_race  f309905      20 passed, 0 failed     9.2
 commit_race  f309905^     18 passed, 2 failed     9.8
 ===========  ===========  ======================  =======
+
+measure_abort was run on the RTL of fb2182b and, with ``RTL_DIR``, on the
+RTL of release 7.0 (twice, with the same result). The release 7.0 RTL has no
+abort input on the CORDIC or the capture reader, so ``run.sh`` leaves those
+two connections out there. The results are given in the table below, with
+wall-clock seconds for a clean build and the run of all three orders at
+four threads.
+
+=============  ===========  ======================  =======
+Testbench      RTL          Result                  Seconds
+=============  ===========  ======================  =======
+measure_abort  fb2182b      207 passed, 0 failed    40
+measure_abort  release 7.0  19 passed, 188 failed   40
+=============  ===========  ======================  =======
+
+On the release 7.0 RTL the failed checks were the following. With the abort
+three cycles before a rotation's done falls, the held rotation finished when
+the gate opened, and its done came before the bank's first start. In the
+first rotation (cycle 19) that result has the right angle, and the
+measurement only ended 20 cycles early. In every later rotation (cycle 41 at
+every order, 2,102 at ``ORDER`` = 4, 1,589 and 3,137 at ``ORDER`` = 5)
+harmonic 2 was measured with another harmonic's result, so bins and terms
+were wrong (at ``ORDER`` = 3, 24 of 48 bins and 40 of 40 terms). An abort one
+cycle later left done at 1, which also came before the start. The idle check
+failed in 188 cases, on the CORDIC's busy or done left at 1 and on
+read_pending or term_read_pending left at 1.
 
 On the parent every cal_pause case that expects an abort fails, also when
 cal_stop_req falls one cycle after the restart, because the flag has cleared

@@ -470,10 +470,11 @@ module taimen_hdc_internal_tb;
   // Timed aborts in the clock_stop run
   // --------------------------------------------------------------------------
 
-  // An abort pulse in the cycle of a capture or term read leaves that port's
-  // read-pending flag at 1 behind the closed unit gate, where only the unit
-  // enable holds the word gate closed. Two extra sample-clock stops are timed
-  // on such reads, in iterations that the bench aborts anyway.
+  // An abort pulse in the cycle of a capture or term read must clear that
+  // port's read-pending flag, or the flag stands behind the closed unit gate
+  // and opens the word gate when the unit gate opens again. Two extra
+  // sample-clock stops are timed on such reads, in iterations that the bench
+  // aborts anyway.
 
   // smp_clk_valid falling in a cycle gives the abort pulse three cycles
   // later, after two synchronizer stages and the registered abort

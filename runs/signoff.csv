@@ -5,20 +5,20 @@ taimen_hdc,bench_order,4
 taimen_hdc,bench_reapply_cycles,21
 taimen_hdc,bench_samples_per_cycle,8
 taimen_hdc,bench_stop_run_cycles,43134
-taimen_hdc,cell_area_um2,1.94102e+06
+taimen_hdc,cell_area_um2,1.93402e+06
 taimen_hdc,core_area_um2,4.91743e+06
 taimen_hdc,die_area_um2,5.01683e+06
-taimen_hdc,excepted_endpoints,1886
+taimen_hdc,excepted_endpoints,1888
 taimen_hdc,exceptions,20
-taimen_hdc,hold_slack_ns,0.091182
+taimen_hdc,hold_slack_ns,0.08485
 taimen_hdc,latency_margin_cycles,2
 taimen_hdc,max_delays_ns,12
 taimen_hdc,period_ns,8
-taimen_hdc,power_mw,72.4156
-taimen_hdc,setup_slack_ns,0.266682
-taimen_hdc,synth_cells,110634
-taimen_hdc,timed_endpoints,56232
-taimen_hdc,wire_length_um,6.61457e+06
+taimen_hdc,power_mw,71.5719
+taimen_hdc,setup_slack_ns,0.746998
+taimen_hdc,synth_cells,110925
+taimen_hdc,timed_endpoints,56233
+taimen_hdc,wire_length_um,6.37485e+06
 taimen_hdc_eco1,bench_iteration_cycles,4376
 taimen_hdc_eco1,bench_latency_cycles,6
 taimen_hdc_eco1,bench_order,3

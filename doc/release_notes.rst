@@ -2,7 +2,53 @@
 Taimen-HDC release notes
 ========================
 
-1 Release 7.0
+1 Release 8.0
+=============
+
+Release 8.0 mends a fault of the calibration units and lays the block out
+again from synthesis, with the outline, pins, macro positions, supply straps
+and spare cells of release 7.0.
+
+* An abort in MEASURE while the CORDIC was rotating no longer corrupts the
+  next calibration commit. In release 7.0 the rotation stood behind the
+  CORDIC's closed clock gate, finished when the gate opened at the next
+  MEASURE, and its done answered the Goertzel bank's first start, so the
+  pass of harmonic 2 used a stale cosine. The CORDIC now ends a rotation on
+  an abort with busy and done low (Taimen-HDC specification, sections 6.2
+  and 6.3.3). The abort also clears the read-pending flags of the capture
+  reader and of the terms port, which could clock their output registers
+  once when the gates opened again without changing a result (section 9.4).
+
+Software sees a difference only in the commit that follows such an abort.
+The register map and REVISION (0x01) are unchanged, and no flip-flop was
+added. The changes of the figures are given in the table below, from the
+layout of run 71, the recorded sign-off run 72 and the own checks of run 73
+(Taimen-HDC run records, runs 71 to 74).
+
+================================================  ==========================  ==========================
+Figure                                            8.0                         7.0
+================================================  ==========================  ==========================
+Cells at synthesis                                110,925                     110,634
+Power, workload run, typical corner               71.57 mW                    72.42 mW
+Worst setup, slow                                 +0.747 ns (cal_clk,         +0.267 ns (cal_stop_req
+                                                  Goertzel engine 6)          input budget)
+Worst setup of cal_clk, smp_clk, reg_clk, slow    +0.747, +1.073, +2.952 ns   +0.672, +0.994, +3.719 ns
+Worst hold, fast                                  +0.085 ns                   +0.091 ns
+Worst recovery                                    +1.438 ns (reg_rst_n)       +1.538 ns (reg_rst_n)
+Clock insertion, slow: smp, cal, reg, scan        1.541, 2.099, 1.533,        1.707, 2.333, 1.821,
+                                                  2.419 ns                    2.572 ns
+Reset release, slow: smp, cal, reg                3.43, 6.07, 7.92 ns         4.17, 6.22, 5.88 ns
+Static IR drop, VDD / VSS                         0.148 / 0.150%              0.140 / 0.119%
+Wire length                                       6,374,853 um                6,614,572 um
+================================================  ==========================  ==========================
+
+``make signoff`` from a clean checkout of the release commit ``2b146e3``
+gave SIGNOFF PASS with the goals and the record and passed every own check
+(run 73). The release run of the sign-off command failed on the mutants bar
+at the ports alone, 25 of 30 against 26, with the draw of releases 5.0 to
+7.0 (run 74), so release 8.0 is not signed off under the release bars.
+
+2 Release 7.0
 =============
 
 Release 7.0 mends two faults of calibration control and lays the block out
@@ -56,7 +102,7 @@ harmonics, the stop point after a capture, the solver's handling of zero
 and the order of its sums, and the edges of the stop handshake and of the
 status after a commit.
 
-2 Release 6.0
+3 Release 6.0
 =============
 
 Release 6.0 places spare cells for metal-only changes into the block of
@@ -129,7 +175,7 @@ ports against 26, with the same draw and survivors as release 5.0. Release
 6.0 is therefore not signed off under the release bars. Both runs used a
 machine of 15 cores (Taimen-HDC run records, runs 63 and 64).
 
-3 Release 5.0
+4 Release 5.0
 =============
 
 Release 5.0 lays the block of release 4.0 out again on an outline derived
@@ -220,7 +266,7 @@ Both ran on 15 cores with the sign-off command at its default job count.
 The mutants bar stays open, so release 5.0 is not signed off under the
 release bars.
 
-4 Release 4.0
+5 Release 4.0
 =============
 
 Release 4.0 clocks the register groups that hold their value in most cycles
@@ -299,7 +345,7 @@ runs 45 and 46). Both ran on 15 cores with the sign-off command at its
 default core count. Release 4.0 is therefore not signed off, and release
 2.0 stays the signed-off release.
 
-5 Release 3.0
+6 Release 3.0
 =============
 
 Release 3.0 builds the block at ``ORDER`` = 4, the legal value nearest the
@@ -381,7 +427,7 @@ holds the item as a fault of the proof bound, because mutant 22 is
 equivalent by the project's divider count proof. ``ORDER`` = 6 stays not
 legal (Taimen-HDC design review, finding G1).
 
-6 Release 2.0
+7 Release 2.0
 =============
 
 Release 2.0 recovers area in the Goertzel bank with the function unchanged
@@ -452,7 +498,7 @@ fails on 25 of 30 (Taimen-HDC top-level test plan, section 6.2).
 ``ORDER`` = 6 is not legal, as in release 1.1, because its clock-stop run
 takes 65,030 sample cycles (Taimen-HDC design review, finding G1).
 
-7 Release 1.1
+8 Release 1.1
 =============
 
 The files named in this section are those of commit ``618b2a0``. Main holds
@@ -509,7 +555,7 @@ release run of 1.1 is therefore made with four cores, in about 70 minutes.
 flags to the sign-off command and adds the ECO's own checks; it has not been
 run in that form.
 
-8 Release 1.0
+9 Release 1.0
 =============
 
 8.1 Contents

@@ -1189,6 +1189,31 @@ Commit     -j   Time   All       Control   All, main       Control, main   Prove
 The survivors are 5 and 22, and 96, 97 and 104 in control, and the internal
 top alone catches 14, 18 and 23, as in section 6.4.
 
+6.7 Release 8.0 mutants
+-----------------------
+
+Release 8.0 changes the CORDIC, the capture reader and the normal-equation
+unit. The check drew the same 30 and 20 mutants, with the same numbers and
+changes. Two of them lie in changed files, on lines that the change left
+as they were: mutant 16 (read_pending stuck at 1 in the enable of a capture
+read word gate), which is again proved equivalent, and mutant 104 (the
+CORDIC's finish inverted as the load condition of cos_out), which survives
+for the reason given for it in section 6.3 (as mutant 102). The results of the recorded sign-off run of the release
+layout (Taimen-HDC run records, run 72, all checks in parallel at 8 jobs)
+are given in the table below. The proof times were not read for this
+release.
+
+=========  ===  =====  ========  ========  ==============  ==============  ===================
+Commit     -j   Time   All       Control   All, main       Control, main   Proved equivalent
+                (s)                        bench alone     bench alone
+=========  ===  =====  ========  ========  ==============  ==============  ===================
+fb2182b    8    1,575  28 of 30  17 of 20  25 of 30        17 of 20        16, 103
+=========  ===  =====  ========  ========  ==============  ==============  ===================
+
+The survivors are 5 and 22, and 96, 97 and 104 in control, and the internal
+top alone catches 14, 18 and 23, as in section 6.4. The release run of the
+release candidate (run 74) gave the same results.
+
 7 Unknown start of the netlist
 ==============================
 

@@ -54,7 +54,11 @@ of the layouts of runs 65 and 67. Runs 69 and 70 are ``make signoff`` and
 the release run of the sign-off command from a clean checkout of the
 release 7.0 candidate (``65_pause_events.rst``). The band figures of runs
 65 to 70 come from ``make report`` on run 65's placement, which the others
-share.
+share. Runs 71 to 74 lay out release 8.0 with ``make gds`` at 8 threads (run
+71), record its sign-off (run 72) and run ``make signoff`` and the release
+run of the sign-off command from a clean checkout of the release candidate
+(runs 73 and 74, ``71_cordic_abort.rst``). Their band figures come from
+``make report`` on run 71's placement.
 The RTL column says what was synthesised: the real RTL, a trial in which a
 unit not yet written stood as a black box and was left out of the layout, or
 a stand-in top with the real ports and macros. The trial and stand-in
@@ -99,8 +103,8 @@ control as a black box, which is about 170 cells.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run ...
 --record``) and holds the main figures of the whole run on the layout of
-release 6.0, from run 62 (``56_spares.rst``), which replaced release 5.0's of
-run 53. The rows named ``taimen_hdc_eco1`` are release 1.1's, from run 21.
+release 8.0, from run 72 (``71_cordic_abort.rst``), which replaced release
+7.0's of run 68. The rows named ``taimen_hdc_eco1`` are release 1.1's, from run 21.
 Later runs of the command are held within 2% of it by its ``record`` check.
 It is replaced only by another recording run.
 

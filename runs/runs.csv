@@ -67,3 +67,7 @@ run,rtl,order,stage,setup_wns_smp_ns,setup_wns_cal_ns,setup_wns_reg_ns,setup_tns
 68,real,4,eco,0.830,0.381,4.005,0.000,0.295,0.113,0,0,0 (router),110643,1863478,73.0,9.9,75.0,65_pause_events.rst
 69,real,4,eco,0.830,0.381,4.005,0.000,0.295,0.113,0,0,0 (router),110643,1863478,73.0,9.9,75.0,65_pause_events.rst
 70,real,4,eco,0.830,0.381,4.005,0.000,0.295,0.113,0,0,0 (router),110643,1863478,73.0,9.9,75.0,65_pause_events.rst
+71,real,4,eco,0.901,0.396,3.352,0.000,0.312,0.106,0,0,0 (router),110934,1862873,72.7,9.7,75.1,71_cordic_abort.rst
+72,real,4,eco,0.901,0.396,3.352,0.000,0.312,0.106,0,0,0 (router),110934,1862873,72.7,9.7,75.1,71_cordic_abort.rst
+73,real,4,eco,0.901,0.396,3.352,0.000,0.312,0.106,0,0,0 (router),110934,1862873,72.7,9.7,75.1,71_cordic_abort.rst
+74,real,4,eco,0.901,0.396,3.352,0.000,0.312,0.106,0,0,0 (router),110934,1862873,72.7,9.7,75.1,71_cordic_abort.rst

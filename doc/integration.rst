@@ -14,34 +14,38 @@ is on the west edge. The block is timed in two modes, ``func`` and
 ``shift``. Its ports and registers are given in the Taimen-HDC interface
 document and its behaviour in the Taimen-HDC specification.
 
-These notes describe release 7.0. It keeps the ports, the register map, the
-modes, the clocks and the port budgets of release 6.0 (commit ``9651f53``),
+These notes describe release 8.0. It keeps the ports, the register map, the
+modes, the clocks and the port budgets of release 7.0 (commit ``beffeec``),
 and its outline of 2,823.84 um x 1,776.60 um, every pin, the macro
-positions, the supply straps and the 89 clusters of spare cells. The RTL
-differs from release 6.0 in calibration control and the coefficient store,
-and the block is synthesized and laid out again with the flow of release
-6.0, apart from the ECO stage. The changes are as follows.
+positions, the supply straps and the 89 clusters of spare cells. Only the
+RTL of three calibration units differs from release 7.0, with the top that
+takes the unit abort to two of them (commit ``fb2182b``), and the block is
+synthesized and laid out again with the flow of release 7.0. The changes
+are as follows.
 
-* An event that aborts a calibration iteration and is seen while calibration
-  is paused for a cal_clk stop (a sample-clock stop, a register reset, or a
-  sample reset before the capture) is held in the register pause_abort, and
-  the iteration aborts when the pause ends (section 7.2, and Taimen-HDC
-  specification, section 12). The block has 13,483 scan flip-flops, one
-  more than release 6.0.
-* The coefficient store counts a software commit as pending from the
-  register edge of its COMMIT write, so a calibration commit or snapshot is
-  granted only at a later edge (Taimen-HDC specification, section 4.4, and
-  Taimen-HDC interface document, section 7).
-* The ECO stage checks the antenna rules on the routed DEF, apart from the
-  router's own check, and places a buffer (sg13g2_buf_2,
-  ``eco_antenna_buffer_*``) beside each gate pin over the rule. In run 67 it
-  placed one, at pin A_ADDR[3] of capture macro 5, whose Metal2 ratio was
-  270 against the rule's 200.
+* The CORDIC takes the unit abort and ends a rotation in progress with busy
+  and done low, at the abort edge, while its clock gate is still open. Abort
+  takes priority over a start in the same cycle. In release 7.0 a rotation
+  cut by an abort in MEASURE finished when the gate opened at the next
+  MEASURE, and the Goertzel bank took its done as the answer to its own
+  start, so the pass of harmonic 2 ran with a stale K (Taimen-HDC
+  specification, sections 6.2 and 6.3.3).
+* The capture reader and the normal-equation unit clear their read-pending
+  flags on an abort, so no read of an aborted step clocks an output
+  register when the unit gate opens again (Taimen-HDC specification,
+  section 9.4). The capture reader gains an abort input for this.
+* No flip-flop is added, and the block keeps its 13,483 scan flip-flops.
+
+The ECO stage checks the antenna rules on the routed DEF, apart from the
+router's own check, and places a buffer (sg13g2_buf_2,
+``eco_antenna_buffer_*``) beside each gate pin over the rule. In run 71 no
+gate pin was over the rule, so it placed none. In run 67 of release 7.0 it
+placed one, at pin A_ADDR[3] of capture macro 5.
 
 For the chip the outline, the pin positions and the supply straps stay as
-in release 6.0, so the chip floorplan of release 6.0 holds. The netlist, the
-placement and the wiring change, so every view of release 6.0 must be
-replaced by the views of release 7.0. The spare list alone is unchanged
+in release 7.0, so the chip floorplan of release 7.0 holds. The netlist, the
+placement and the wiring change, so every view of release 7.0 must be
+replaced by the views of release 8.0. The spare list alone is unchanged
 (section 10.2).
 
 1.1 What software and the chip see
@@ -49,15 +53,15 @@ replaced by the views of release 7.0. The spare list alone is unchanged
 
 Each lane has ``ORDER`` - 1 coefficients, c\ :sub:`2` to c\ :sub:`ORDER`, so
 a set holds 8 x 3 = 24 coefficients. The register map is unchanged and
-REVISION stays 0x01, so the ID register reads the same value in releases 6.0
-and 7.0 and software cannot tell them apart. The items that software and the
+REVISION stays 0x01, so the ID register reads the same value in releases 7.0
+and 8.0 and software cannot tell them apart. The items that software and the
 ports see are given in the table below, after the Taimen-HDC interface
 document, sections 6.1, 6.2, 7 and 8. The two releases differ only in the
-last two rows. The bench figures of release 7.0 come from run 68 and those
-of release 6.0 from run 62.
+last row. The bench figures of release 8.0 come from run 72 and those of
+release 7.0 from run 68.
 
 =============================  ==============================  ==============================
-Item                           Release 7.0                     Release 6.0
+Item                           Release 8.0                     Release 7.0
 =============================  ==============================  ==============================
 ID register (0x000)            0x48440104, ORDER field 4       0x48440104, ORDER field 4
 Coefficients a lane            3, c\ :sub:`2` to c\ :sub:`4`   3, c\ :sub:`2` to c\ :sub:`4`
@@ -66,15 +70,18 @@ COEF_SHADOW[l][k]              0x100 + 32 l + 0x0, 0x4, 0x8    0x100 + 32 l + 0x
 COEF_ACTIVE[l][k]              0x200 + 32 l + 0x0, 0x4, 0x8    0x200 + 32 l + 0x0, 0x4, 0x8
 Unmapped in each lane's slot   0xC to 0x1C                     0xC to 0x1C
 Input edge E to cor_data       after edge E + 7                after edge E + 7
-Latency on the bench           8 sample cycles (run 68)        8 sample cycles (run 62)
+Latency on the bench           8 sample cycles (run 72)        8 sample cycles (run 68)
 Calibration iteration          9,880 calibration cycles        9,880 calibration cycles
 Clock-stop run                 43,134 sample cycles            43,134 sample cycles
 Longest reapply                21 sample cycles                21 sample cycles
-Software commit                Pending from the register edge  A calibration commit requested
-                               of the COMMIT write             at the edge of the write was
-                                                               taken over it
-Abort event in a cal_clk       Held in pause_abort, and the    Lost if it cleared before the
-pause                          iteration aborts at the resume  pause ended
+Software commit                Pending from the register edge  Pending from the register edge
+                               of the COMMIT write             of the COMMIT write
+Abort event in a cal_clk       Held in pause_abort, and the    Held in pause_abort, and the
+pause                          iteration aborts at the resume  iteration aborts at the resume
+Abort in MEASURE during a      The rotation ends at the        The rotation finished when the
+CORDIC rotation                abort, and the bank's next      gate opened again, and the
+                               start is answered by its own    next commit could be far from
+                               rotation                        the model
 =============================  ==============================  ==============================
 
 Software must take the number of coefficients per lane from the ORDER field
@@ -84,61 +91,60 @@ whatever COEF_SHADOW holds for c\ :sub:`4` (0 after a register reset), and
 it cannot save or restore a calibrated c\ :sub:`4`. Unmapped offsets read 0
 and ignore writes. The latency of 8 sample cycles, from driving adc_data to
 sampling cor_data, is within the limit of 2 ``ORDER`` + 2. The latency
-check of run 67 counts 8 register stages in every lane against that limit
+check of run 73 counts 8 register stages in every lane against that limit
 of 10.
 
 1.2 Source of the figures
 -------------------------
 
-The figures of release 7.0 come from three runs (Taimen-HDC run records,
-runs 65, 67 and 68). Run 65, ``make gds`` at 8 threads in
-``build/flow/main``, laid out the RTL of release 7.0. Run 67, ``make gds``
-again in the same folder with the ECO stage of commit ``0031026``, redid
-only the ECO stage and the GDS, so it keeps the synthesis, placement, clock
-tree and route stage of run 65. Its layout is that of release 7.0. The flow
-files are those of the release 6.0 commit ``9651f53`` apart from the ECO
-stage. The own checks on the layout of run 67 give the figures of the routed
-layout, the floorplan, the clock trees, utilization, reset release, latency,
-the phase tolerance and the hand-off views with their read-back. Run 68, the
-sign-off command with ``--record`` on the layout of run 67, gives the
-sign-off figures: slack, clock arrival, power, IR drop, wiring, bench
-results, coverage and mutants. Run 69, ``make signoff`` from a clean
-checkout of the release commit ``beffeec``, rebuilt the layout of run 67
-byte for byte. It gives the figures of the checks that only ``make
-signoff`` runs: the scan shift check, the four-state runs of the routed
-netlist and the equivalence check. Runs 69 and 70, the release run of the
-sign-off command, are given in section 11.
+The figures of release 8.0 come from three runs (Taimen-HDC run records,
+runs 71 to 73). Run 71, ``make gds`` at 8 threads, laid out the RTL of
+commit ``fb2182b`` from synthesis with the flow files of release 7.0, and
+its report stage gives the bands of the placed layout. Its layout is that
+of release 8.0. Run 72, the sign-off command with ``--record`` on the
+layout of run 71, gives the sign-off figures: slack, clock arrival, power,
+IR drop, wiring, bench results, coverage and mutants. Run 73, ``make
+signoff`` from a clean checkout of commit ``2b146e3``, rebuilt the layout
+of run 71 byte for byte (the DEF's SHA-256 begins ``4a8aff18df7e``). Its
+own checks give the figures of the routed layout, the floorplan, the clock
+trees, utilization, reset release, latency, the phase tolerance, the scan
+chains and the hand-off views with their read-back, and it gives the
+figures of the checks that only ``make signoff`` runs: the scan shift
+check, the four-state runs of the routed netlist and the equivalence check.
+Runs 73 and 74, the release run of the sign-off command, are given in
+section 11.
 
-The release 6.0 figures given for comparison come from runs 61 to 63: the
-layout (run 61), its recorded sign-off (run 62) and ``make signoff`` from a
-clean checkout of the release commit, which rebuilt the layout of run 61
-byte for byte (run 63). The hold margin analysis of section 5.3 was made on
-the build of release 5.0.
+The release 7.0 figures given for comparison come from runs 67 to 69: the
+layout with its own checks (run 67), its recorded sign-off (run 68) and
+``make signoff`` from a clean checkout of the release commit ``beffeec``,
+which rebuilt the layout of run 67 byte for byte (run 69). The hold margin
+analysis of section 5.3 was made on the build of release 5.0.
 
 
 2 Outline and pins
 ==================
 
-2.1 Changes against release 6.0
+2.1 Changes against release 7.0
 -------------------------------
 
-The chip floorplan of release 6.0 holds for release 7.0. The die, the core,
+The chip floorplan of release 7.0 holds for release 8.0. The die, the core,
 the macro positions, the pins and the supply straps are those of release
-6.0, and the floorplan check (``make check-floorplan``) proves the die, the
-macro positions and the pins against the plan on the layout of run 67. The
-pins keep their names, directions, edges, layers, shapes and positions, and
-their order along each edge (Taimen-HDC interface document, section 3).
+7.0, and the floorplan check (``make check-floorplan``) proved the die, the
+macro positions and the pins against the plan in run 73. The pins keep
+their names, directions, edges, layers, shapes and positions, and their
+order along each edge (Taimen-HDC interface document, section 3).
 
 The antenna figures of the LEF pins follow the wiring, which is drawn again
-in release 7.0, so the chip's antenna check must read the LEF of release
-7.0. The outline and pins of both releases are given in the table below,
-each from the DEF of its layout (runs 67 and 61) and the hand-off LEF made
+in release 8.0, so the chip's antenna check must read the LEF of release
+8.0. The outline and pins of both releases are given in the table below,
+each from the DEF of its layout (runs 71 and 67) and the hand-off LEF made
 from it. Pin positions are the centres of the pin shapes. The pin shapes and
-layers of the LEF of run 67 are those of the LEF of release 6.0, and only
-the antenna figures differ.
+layers of the hand-off LEF of run 73 are those of the LEF of release 7.0,
+and only the antenna figures differ, on 305 of the 365 pins that carry
+them.
 
 ======================================  ================================  ================================
-Item                                    Release 7.0 (run 67)              Release 6.0 (run 61)
+Item                                    Release 8.0 (run 71)              Release 7.0 (run 67)
 ======================================  ================================  ================================
 Die                                     2,823.84 um x 1,776.60 um         2,823.84 um x 1,776.60 um
 Core, x                                 10.08 um to 2,813.76 um           10.08 um to 2,813.76 um
@@ -166,7 +172,7 @@ Pin order along each edge               Taimen-HDC interface document,    Taimen
 Pin layers                              Metal2 south, Metal3 west,        Metal2 south, Metal3 west,
                                         TopMetal2 supply                  TopMetal2 supply
 Signal pin shape                        0.2 um x 0.72 um on the die edge  0.2 um x 0.72 um on the die edge
-Antenna figures of the LEF pins         From the wiring of run 67         From the wiring of run 61
+Antenna figures of the LEF pins         From the wiring of run 71         From the wiring of run 67
 ======================================  ================================  ================================
 
 The pitch within each group is 11.04 um on the south edge and 4.2 um on the
@@ -179,11 +185,11 @@ of lane 4 (Taimen-HDC specification, section 13.4).
 2.2 Outline
 -----------
 
-The outline of run 67 is given in the table below. The core is 5,841 sites
+The outline of run 71 is given in the table below. The core is 5,841 sites
 of 0.48 um by 464 rows of 3.78 um, and its margins are whole sites and rows,
 10.08 um at the west and east edges and 11.34 um at the south and north
-edges, as in release 6.0. The abstract row is that of the hand-off LEF of
-run 67, and it is the same as in release 6.0.
+edges, as in release 7.0. The abstract row is that of the hand-off LEF of
+run 73, and it is the same as in release 7.0.
 
 ===========  ======================================================
 Item         Value
@@ -195,20 +201,21 @@ Core         x 10.08 um to 2,813.76 um, y 11.34 um to 1,765.26 um
 Abstract     LEF class BLOCK, no symmetry declared
 ===========  ======================================================
 
-The die area is that of release 6.0. The utilization of the core at each
-stage, from ``make check-utilization``, is given in the table below. The
-starting utilization is measured at the scan stage, before the spare cells
-are placed, as it was defined at release 5.0, and stays within the 62%
-+/- 1 point of the floorplan target. The spare cells add 0.50 point to it
-(Taimen-HDC specification, section 13.1).
+The die area is that of release 7.0. The utilization of the core at each
+stage, from ``make check-utilization`` (run 73 on the layout of run 71, and
+run 67), is given in the table below. The starting utilization is measured
+at the scan stage, before the spare cells are placed, as it was defined at
+release 5.0, and stays within the 62% +/- 1 point of the floorplan target.
+The spare cells add 0.50 point to it (Taimen-HDC specification, section
+13.1).
 
 =============================  ====================  ====================
-Stage                          Release 7.0 (run 67)  Release 6.0 (run 61)
+Stage                          Release 8.0 (run 73)  Release 7.0 (run 67)
 =============================  ====================  ====================
-Start, scan stage              61.93%                61.94%
-Start, with the spare cells    62.43%                62.44%
-Placed                         63.83%                63.82%
-Routed                         65.36%                65.24%
+Start, scan stage              61.94%                61.93%
+Start, with the spare cells    62.44%                62.43%
+Placed                         63.82%                63.83%
+Routed                         65.22%                65.36%
 =============================  ====================  ====================
 
 The block is placed in R0, with its south edge facing the converter and the
@@ -218,7 +225,7 @@ west to east, so a mirrored placement would reverse it.
 2.3 Pin sides
 -------------
 
-The signal pins of run 67 lie on two edges, as given in the table below.
+The signal pins of run 71 lie on two edges, as given in the table below.
 The order along each edge is given in the Taimen-HDC interface document,
 section 3, and the positions in section 2.1. Every signal pin is a
 0.2 um x 0.72 um shape on the die edge.
@@ -241,7 +248,7 @@ East                 No signal pins, only the supply strap ends
 2.4 Keep-outs
 -------------
 
-What the layout of run 67 leaves at each edge is given in the table below.
+What the layout of run 71 leaves at each edge is given in the table below.
 The margins hold no cells, and no spare cell stands in them (section 10.1).
 
 =====  ========  ===========================================================
@@ -269,13 +276,13 @@ none is assumed.
 3.1 Supply pins and straps
 --------------------------
 
-The block has one supply pair, VDD and VSS. Release 7.0 keeps the supply
-straps of release 6.0, so the chip's straps of release 6.0 meet them as
-before. The supply pins in the hand-off LEF made from the layout of run 67
-are given in the table below, and they are those of run 61. Each strap runs
-the full die width and is a pin at both ends, and the VDD and VSS straps
-alternate every 37.8 um. The LEF of run 67 holds 69 VDD and 72 VSS shapes
-on TopMetal2, three to each strap, as did that of run 61.
+The block has one supply pair, VDD and VSS. Release 8.0 keeps the supply
+straps of release 7.0, so the chip's straps of release 7.0 meet them as
+before. The supply pins in the hand-off LEF made in run 73 from the layout
+of run 71 are given in the table below, and they are those of run 67. Each
+strap runs the full die width and is a pin at both ends, and the VDD and
+VSS straps alternate every 37.8 um. The LEF of run 73 holds 69 VDD and 72
+VSS shapes on TopMetal2, three to each strap, as did that of run 67.
 
 ====  =========  ======  ======================  ======================  ======  =======
 Net   Layer      Straps  Lowest strap, y (um)    Highest strap, y (um)   Width   Pitch
@@ -285,7 +292,7 @@ VSS   TopMetal2  24      17.80 to 20.00          1,756.60 to 1,758.80    2.2 um 
 ====  =========  ======  ======================  ======================  ======  =======
 
 The grid inside the block, as the flow settings build it, is given in the
-table below. It is that of release 6.0. The straps lie symmetrically in the
+table below. It is that of release 7.0. The straps lie symmetrically in the
 core, with the outermost of the 74 TopMetal1 straps centred 22.14 um inside
 the west and east core edges and the outermost of the 47 TopMetal2 straps
 7.56 um inside the south and north core edges (Taimen-HDC specification,
@@ -320,37 +327,37 @@ included, and feeding both ends comes closest to that condition.
 The specification's static IR-drop limit is 3% per rail, 36 mV of the 1.2 V
 supply. In a hierarchy the drops of the levels add, so this limit is shared
 between the block and the chip. The block's figures come from the power and
-IR checks of run 68, which take their activity from the workload run of the
-testbench. The power was 72.42 mW on that run at the typical corner, 1.2%
-above the 71.57 mW of release 6.0 (run 62) and within the sign-off goal of
+IR checks of run 72, which take their activity from the workload run of the
+testbench. The power was 71.57 mW on that run at the typical corner, 1.2%
+below the 72.42 mW of release 7.0 (run 68) and within the sign-off goal of
 80 mW. The power of each kind of cell, as the power check reports it, is
 given in the table below. The leakage is 0.027 mW.
 
 =====================  ====================  ====================
-Cells                  Release 7.0 (run 68)  Release 6.0 (run 62)
+Cells                  Release 8.0 (run 72)  Release 7.0 (run 68)
 =====================  ====================  ====================
-Clock network          11.66 mW              11.04 mW
-Sequential             37.12 mW              37.02 mW
-Combinational          23.03 mW              22.90 mW
+Clock network          10.97 mW              11.66 mW
+Sequential             37.08 mW              37.12 mW
+Combinational          22.91 mW              23.03 mW
 Macros                 0.61 mW               0.61 mW
-Total                  72.42 mW              71.57 mW
+Total                  71.57 mW              72.42 mW
 =====================  ====================  ====================
 
 The spare flip-flops have their clock pins tied low, so they add no sink
 to a clock tree and no clock power (section 10.1).
 
-The drop was computed at the power of run 68 with every TopMetal2 pin shape
+The drop was computed at the power of run 72 with every TopMetal2 pin shape
 held at the supply, 69 for VDD and 72 for VSS. The block's own static drop
 and the share that remains for the chip are given in the table below. The
-chip's share is rounded down. Against release 6.0 (0.128% on VDD and 0.119%
-on VSS in run 62) the chip's share is 0.01 point smaller on VDD and the
-same on VSS.
+chip's share is rounded down. Against release 7.0 (0.140% on VDD and 0.119%
+on VSS in run 68) the block's drop is 0.008 point larger on VDD and 0.030
+point larger on VSS, and the chip's share is smaller by as much.
 
 ====  =======================  ============  ======================
-Net   Block, run 68            Limit         Left for the chip
+Net   Block, run 72            Limit         Left for the chip
 ====  =======================  ============  ======================
-VDD   0.140% (1.68 mV)         3% (36 mV)    2.86% (34.3 mV)
-VSS   0.119% (1.43 mV)         3% (36 mV)    2.88% (34.5 mV)
+VDD   0.148% (1.77 mV)         3% (36 mV)    2.85% (34.2 mV)
+VSS   0.150% (1.80 mV)         3% (36 mV)    2.85% (34.2 mV)
 ====  =======================  ============  ======================
 
 The chip's share covers its own grid up to the strap ends and the drop
@@ -386,86 +393,85 @@ scan_clk  40.0 ns  W     Shift mode only                                        
 -------------------
 
 The insertion delay of each tree, counted from its clock pin, is given in
-the table below for runs 67 and 61, from the clock-tree check (``make
-check-clock-tree``). The arrivals are late arrivals of the rising edge on
-extracted wires, with the 5% derates. Latest is the latest sink of the
-tree, macro clock pins included. The limits are 2.7 ns of insertion, and
-0.5 ns of skew on smp_clk and 0.7 ns on the others. The check does not run
-at the typical corner.
+the table below for the layouts of runs 71 and 67, from the clock-tree
+check (``make check-clock-tree``, run 73 for release 8.0). The arrivals are
+late arrivals of the rising edge on extracted wires, with the 5% derates.
+Latest is the latest sink of the tree, macro clock pins included. The
+limits are 2.7 ns of insertion, and 0.5 ns of skew on smp_clk and 0.7 ns on
+the others. The check does not run at the typical corner.
 
 ========  ======  ======  ===========  =========  ===========  =========
 Clock     Mode    Corner  Latest (ns)  Skew (ns)  Latest (ns)  Skew (ns)
-                          7.0          7.0        6.0          6.0
+                          8.0          8.0        7.0          7.0
 ========  ======  ======  ===========  =========  ===========  =========
-smp_clk   func    slow    1.707        0.318      1.471        0.285
-smp_clk   func    fast    0.720        0.127      0.640        0.108
-cal_clk   func    slow    2.333        0.287      2.166        0.308
-cal_clk   func    fast    1.022        0.125      0.952        0.122
-reg_clk   func    slow    1.821        0.081      2.011        0.067
-reg_clk   func    fast    0.813        0.032      0.861        0.033
-scan_clk  shift   slow    2.572        0.324      2.611        0.376
-scan_clk  shift   fast    1.124        0.141      1.152        0.161
+smp_clk   func    slow    1.541        0.329      1.707        0.318
+smp_clk   func    fast    0.666        0.131      0.720        0.127
+cal_clk   func    slow    2.099        0.359      2.333        0.287
+cal_clk   func    fast    0.946        0.139      1.022        0.125
+reg_clk   func    slow    1.533        0.073      1.821        0.081
+reg_clk   func    fast    0.670        0.037      0.813        0.032
+scan_clk  shift   slow    2.419        0.386      2.572        0.324
+scan_clk  shift   fast    1.067        0.155      1.124        0.141
 ========  ======  ======  ===========  =========  ===========  =========
 
-In run 67 the trees have 3,792 sinks on smp_clk (7 of them macro clock
+In run 73 the trees have 3,792 sinks on smp_clk (7 of them macro clock
 pins), 8,697 on cal_clk (9), 1,010 on reg_clk and 13,499 on scan_clk (16),
-one more on cal_clk and on scan_clk than in release 6.0. The spare
-flip-flops are no sinks, because their clock pins are tied low (Taimen-HDC
-specification, section 9.1).
+as in release 7.0. The spare flip-flops are no sinks, because their clock
+pins are tied low (Taimen-HDC specification, section 9.1).
 
-Every tree meets both limits at both corners. At slow the smp and cal trees
-end later than in release 6.0, and the reg and scan trees earlier. The
-longest, scan_clk at 2.572 ns, keeps 0.13 ns of the insertion limit against
-0.09 ns in release 6.0. The skew of smp_clk grows from 0.285 ns to
-0.318 ns, and those of cal_clk and scan_clk fall to 0.287 ns and 0.324 ns.
-The skew of smp_clk, at 64% of its limit, still comes closest.
+Every tree meets both limits at both corners. At slow every tree ends
+earlier than in release 7.0, smp_clk by 0.166 ns, cal_clk by 0.234 ns,
+reg_clk by 0.288 ns and scan_clk by 0.153 ns. The longest, scan_clk at
+2.419 ns, keeps 0.28 ns of the insertion limit against 0.13 ns in release
+7.0. The skews of smp_clk, cal_clk and scan_clk grow to 0.329 ns, 0.359 ns
+and 0.386 ns, and that of reg_clk falls to 0.073 ns. The skew of smp_clk,
+at 66% of its limit, still comes closest.
 
 Each root mux is placed beside the pin of its functional clock. scan_clk
 enters beside cal_clk, next to the cal root mux, and a buffered feed from
 its pin reaches the reg and smp root muxes. The scan feeds are balanced to
-the trees on the routed layout. In run 67 this took one sg13g2_buf_8 before
-the cal root mux and one before the reg root mux, and none before the smp
-root mux. In run 61 it took one sg13g2_dlygate4sd2_1 before the smp root
-mux and one before the cal root mux. As in release 6.0 the reg tree starts
-with no delay cell. At slow its sinks are reached at 1.740 to 1.821 ns,
-before the earliest cal sink at 2.046 ns, and it ends 0.51 ns before the
-cal tree, against 0.16 ns in release 6.0 (Taimen-HDC specification, section
-9.1). The timing of the paths between the two clocks includes that offset
-(section 4.3).
+the trees on the routed layout. In run 71 this took one
+sg13g2_dlygate4sd1_1 before the cal root mux and one sg13g2_dlygate4sd2_1
+before the reg root mux, and none before the smp root mux. In run 67 it
+took one sg13g2_buf_8 before the cal root mux and one before the reg root
+mux. As in release 7.0 the reg tree starts with no delay cell. At slow its
+sinks are reached at 1.461 to 1.533 ns, before the earliest cal sink at
+1.740 ns, and it ends 0.57 ns before the cal tree, against 0.51 ns in
+release 7.0 (Taimen-HDC specification, section 9.1). The timing of the
+paths between the two clocks includes that offset (section 4.3).
 
 The mean clock arrival at the registers, from which the port budgets of
 section 5 count, is given in the table below in ns as the sign-off clocks
-check reports it at all three corners, for runs 68 and 62. The trees of
-release 7.0 differ (table above), so the chip must take the arrivals of
-release 7.0. The mean is computed apart from the table above, which takes
+check reports it at all three corners, for runs 72 and 68. The trees of
+release 8.0 differ (table above), so the chip must take the arrivals of
+release 8.0. The mean is computed apart from the table above, which takes
 the late arrival, so the two do not compare exactly.
 
 ========  ======  ======  ======  =======  =======  ======  ======
 Clock     Mode    Slow    Slow    Typical  Typical  Fast    Fast
-                  7.0     6.0     7.0      6.0      7.0     6.0
+                  8.0     7.0     8.0      7.0      8.0     7.0
 ========  ======  ======  ======  =======  =======  ======  ======
-smp_clk   func    1.601   1.377   1.006    0.878    0.671   0.596
-cal_clk   func    2.264   2.048   1.428    1.309    0.953   0.885
-reg_clk   func    1.764   1.970   1.133    1.224    0.772   0.805
-scan_clk  shift   2.450   2.437   1.548    1.551    1.041   1.053
+smp_clk   func    1.445   1.601   0.914    1.006    0.618   0.671
+cal_clk   func    1.979   2.264   1.278    1.428    0.877   0.953
+reg_clk   func    1.487   1.764   0.948    1.133    0.640   0.772
+scan_clk  shift   2.261   2.450   1.445    1.548    0.989   1.041
 ========  ======  ======  ======  =======  =======  ======  ======
 
-At every corner the mean arrivals of smp_clk and cal_clk are later than in
-release 6.0, that of smp_clk by 0.224 ns at slow, and that of reg_clk is
-earlier, by 0.206 ns at slow. That of scan_clk is 0.013 ns later at slow
-and 0.003 ns and 0.012 ns earlier at typical and fast. The largest
-difference between the clock arrival at a port register and that mean,
-from the same check of run 68, is given in the table below in ns. No port
-register exceeds its limit. In run 62 the largest difference was 0.100 ns,
-on scan_clk at slow, and the shift check counted 792 port registers on
-scan_clk, one more than in run 68.
+At every corner the mean arrival of every clock is earlier than in release
+7.0, at slow by 0.156 ns on smp_clk, 0.285 ns on cal_clk, 0.277 ns on
+reg_clk and 0.189 ns on scan_clk. The largest difference between the clock
+arrival at a port register and that mean, from the same check of run 72,
+is given in the table below in ns. No port register exceeds its limit. In
+run 68 the largest difference was 0.064 ns, on scan_clk at slow, and the
+shift check counted 791 port registers on scan_clk, one fewer than in run
+72.
 
 ========  ======  ==============  =====  =======  =====  =====
 Clock     Mode    Port registers  Slow   Typical  Fast   Limit
 ========  ======  ==============  =====  =======  =====  =====
-smp_clk   func    225             0.055  0.030    0.024  0.5
-reg_clk   func    534             0.027  0.025    0.030  0.6
-scan_clk  shift   791             0.064  0.040    0.036  1.2
+smp_clk   func    225             0.082  0.039    0.017  0.5
+reg_clk   func    534             0.027  0.029    0.024  0.6
+scan_clk  shift   792             0.090  0.050    0.030  1.2
 ========  ======  ==============  =====  =======  =====  =====
 
 4.3 Phase of reg_clk against cal_clk
@@ -497,27 +503,27 @@ smallest slack that the offset takes away. Each limit was confirmed by
 timing the layout with the offset applied as a source latency of reg_clk,
 5 ps inside it (every path met) and 5 ps beyond it (a path failed). Port
 paths are left out, because the AXI budgets count from reg_clk and move with
-it. The limits of release 7.0, measured in run 67 on its layout, are given
-in the table below beside those of release 6.0, measured in run 63 on its
-rebuild of the layout of run 61. In both releases and at both corners the
+it. The limits of release 8.0, measured in run 73 on its rebuild of the
+layout of run 71, are given in the table below beside those of release 7.0,
+measured in run 67 on its layout. In both releases and at both corners the
 binding check is hold, from cal_clk to reg_clk for the late limit and from
 reg_clk to cal_clk for the early one.
 
 ======  ==========  ==========  ===========  ===========
 Corner  Late (ns)   Late (ns)   Early (ns)   Early (ns)
-        7.0         6.0         7.0          6.0
+        8.0         7.0         8.0          7.0
 ======  ==========  ==========  ===========  ===========
-slow    1.198       1.002       0.666        0.579
-fast    0.403       0.396       0.219        0.184
+slow    1.188       1.198       0.722        0.666
+fast    0.449       0.403       0.198        0.219
 ======  ==========  ==========  ===========  ===========
 
-The fast corner binds, so in release 7.0 reg_clk may reach its pin up to
-0.403 ns after cal_clk or up to 0.219 ns before it, against 0.396 ns and
-0.184 ns in release 6.0. At the fast corner of run 67 the binding paths are
-u_solver.staging[241] to u_coef_store.store[241] (late) and
-u_coef_store.store[0] to u_solver.staging[0] (early). In release 6.0 they
-were u_cal_ctrl.cal_active to u_regs.u_cal_active_sync.meta and
-u_coef_store.store[143] to u_solver.staging[143]. The check reads the PDK's
+The fast corner binds, so in release 8.0 reg_clk may reach its pin up to
+0.449 ns after cal_clk or up to 0.198 ns before it, against 0.403 ns and
+0.219 ns in release 7.0. At the fast corner of run 73 the binding paths are
+u_solver.staging[290] to u_coef_store.store[290] (late) and
+u_regs.tone_bin[5] to u_cal_ctrl.tone_bin[5] (early). In release 7.0 they
+were u_solver.staging[241] to u_coef_store.store[241] and
+u_coef_store.store[0] to u_solver.staging[0]. The check reads the PDK's
 Liberty, while sign-off reads the platform's copy and its own extraction,
 and the limits have not been timed with sign-off's views.
 
@@ -619,51 +625,54 @@ interface document, section 4).
 5.3 Timing results
 ------------------
 
-The worst slack of run 68, from the slack reports of the sign-off on its
+The worst slack of run 72, from the slack reports of the sign-off on its
 own extraction with 5% derates, is given in the table below in ns beside
-that of run 62. Output setup and hold are the paths to the output pins.
+that of run 68. Output setup and hold are the paths to the output pins.
 The corner is given where it is not slow for setup, output setup and
 recovery, or fast for hold, output hold and removal.
 
 ===================================  ==================================  ==================================
-Check                                Release 7.0 (run 68)                Release 6.0 (run 62)
+Check                                Release 8.0 (run 72)                Release 7.0 (run 68)
 ===================================  ==================================  ==================================
-Setup, worst                         +0.267, cal_stop_req to             +0.638, cal_stop_req to
-                                     u_cal_ctrl.u_sync_stop.meta         u_cal_ctrl.u_sync_stop.meta
-Setup, cal_clk register to register  +0.681, Goertzel engine 6           +0.726, Goertzel engine 5
-                                     stage_a_sin to product_q[36]        stage_a_sin to product_q[36]
-Setup, solver update into staging    +0.748                              +1.185
-Setup, smp_clk                       +0.994, lane 7 term to              +1.075, lane 2 term to
-                                     final_high[11]                      final_high[19]
-Setup, reg_clk                       +3.719, s_axi_araddr[9] to          +4.329, s_axi_araddr[6] to
-                                     s_axi_rdata[14]                     s_axi_rdata[3]
-Hold, worst                          +0.091, A_DIN[1] of capture         +0.086, A_DIN[4] of capture
-                                     macro 6                             macro 6
-Recovery, worst                      +1.538, reg_rst_n to                +1.520, cal_rst_n to
-                                     u_clk_rst.u_smp_reg_event           u_clk_rst.u_cal_reset_sync
-Recovery, cal_rst_n                  +1.936                              +1.520
-Recovery, reg_rst_n                  +1.538                              +1.69
-Removal, worst                       +0.255                              +0.269
-Output setup, cal_stop_ack           +1.983                              +1.941
-Output setup, cor_data               +2.749                              +2.840
-Output hold, cor_data                +0.762 at slow, +0.239 at fast      +0.694 at slow, +0.234 at fast
-Output hold, worst                   +0.239, cor_data[73]                +0.226, s_axi_rdata[29]
-Clock-gate enable, setup             +3.334, bank 1 gate of              +3.227, read word gate of
-                                     evaluator lane 1                    capture macro 6
-Clock-gate enable, hold              +0.444, bin gate of Goertzel        +0.470, bin gate of Goertzel
-                                     engine 5                            engine 5
+Setup, worst                         +0.747, Goertzel engine 6           +0.267, cal_stop_req to
+                                     stage_a_sin to product_q[35]        u_cal_ctrl.u_sync_stop.meta
+Setup, cal_clk register to register  +0.747, the worst setup path        +0.681, Goertzel engine 6
+                                                                         stage_a_sin to product_q[36]
+Setup, cal_stop_req                  +1.093                              +0.267
+Setup, solver update into staging    +1.008                              +0.748
+Setup, smp_clk                       +1.073, lane 7 term to              +0.994, lane 7 term to
+                                     final_high[19]                      final_high[11]
+Setup, reg_clk                       +2.952, s_axi_araddr[7] to          +3.719, s_axi_araddr[9] to
+                                     s_axi_rdata[14]                     s_axi_rdata[14]
+Hold, worst                          +0.085, A_DIN[30] of capture        +0.091, A_DIN[1] of capture
+                                     macro 0                             macro 6
+Recovery, worst                      +1.438, reg_rst_n to                +1.538, reg_rst_n to
+                                     u_clk_rst.u_smp_reg_event           u_clk_rst.u_smp_reg_event
+Recovery, cal_rst_n                  +2.392                              +1.936
+Recovery, reg_rst_n                  +1.438                              +1.538
+Removal, worst                       +0.293                              +0.255
+Output setup, cal_stop_ack           +2.195                              +1.983
+Output setup, cor_data               +2.757                              +2.749
+Output hold, cor_data                +0.945 at slow, +0.318 at fast      +0.762 at slow, +0.239 at fast
+Output hold, worst                   +0.318, cor_data[35]                +0.239, cor_data[73]
+Clock-gate enable, setup             +3.218, bank 1 gate of              +3.334, bank 1 gate of
+                                     evaluator lane 2                    evaluator lane 1
+Clock-gate enable, hold              +0.439, bin gate of Goertzel        +0.444, bin gate of Goertzel
+                                     engine 3                            engine 5
 ===================================  ==================================  ==================================
 
-The worst setup path is the cal_stop_req input to its synchronizer, under
-the 4.0 ns bound of section 5.2. The worst cal_clk path between registers
-is in the Goertzel bank, and the path from the bank's capture read address
-into B_ADDR[4] of capture macro 6 keeps +0.672 ns.
+The worst setup path lies between registers of the Goertzel bank. The
+cal_stop_req input to its synchronizer, the worst setup path of release 7.0,
+keeps +1.093 ns under the 4.0 ns bound of section 5.2. The worst path into
+a read address of a capture macro, B_ADDR[4] of capture macro 0, keeps
++4.534 ns, against +0.672 ns into B_ADDR[4] of capture macro 6 in release
+7.0.
 
 The flags that reg_rst_n sets in the cal and smp domains are fixed, the cal
 flag beside the reg_rst_n pin and the smp flag at the west end of the south
 band, and the test-mode gate of reg_rst_n stands beside the pin. The worst
-recovery path is that of reg_rst_n into the smp flag, at +1.538 ns, and
-cal_rst_n into its own synchronizer keeps +1.936 ns.
+recovery path is that of reg_rst_n into the smp flag, at +1.438 ns, and
+cal_rst_n into its own synchronizer keeps +2.392 ns.
 
 The hold figures of the sign-off and of the flow's own timer differ, and
 hold repair on the routed layout sees only the latter. The difference on
@@ -684,17 +693,33 @@ The gap lies at the SRAM data inputs at the fast corner, at most 0.042 ns,
 and elsewhere it is at most 0.004 ns. The hold repair on the routed layout
 therefore gives the SRAM clock pins 0.10 ns of hold uncertainty, the SDC's
 0.05 ns and 0.05 ns more, and keeps its margin of 0.06 ns everywhere. The
-worst hold of run 68 is +0.091 ns, against +0.086 ns in release 6.0.
+worst hold of run 72 is +0.085 ns, against +0.091 ns in release 7.0.
 
 The flow's own timer, at the end of the repair on the routed layout of run
-67, gives a setup slack at slow of +0.830 ns on smp_clk, +0.381 ns on
-cal_clk and +4.005 ns on reg_clk, and a hold slack of +0.113 ns at fast,
-against +0.863 ns, +0.445 ns, +4.512 ns and +0.096 ns in run 61.
+71, gives a setup slack at slow of +0.901 ns on smp_clk, +0.396 ns on
+cal_clk and +3.352 ns on reg_clk, and a hold slack of +0.106 ns at fast,
+against +0.830 ns, +0.381 ns, +4.005 ns and +0.113 ns in run 67.
 
-The worst slack of each mode and corner of run 68 is given in the table
+The worst slack of each mode and corner of run 72 is given in the table
 below in ns. In shift the resets are held inactive, and no recovery or
 removal path is timed. In func the worst output hold is on cor_data at
 every corner.
+
+======  ===============  ========  =======  ============  ===========  ========  =======
+Mode    Corner           Setup     Hold     Output setup  Output hold  Recovery  Removal
+======  ===============  ========  =======  ============  ===========  ========  =======
+func    slow_1p08V_125C  +0.747    +0.366   +2.195        +0.945       +1.438    +0.784
+func    typ_1p20V_25C    +2.163    +0.191   +2.932        +0.542       +2.429    +0.463
+func    fast_1p32V_m40C  +2.756    +0.085   +3.346        +0.318       +2.978    +0.293
+shift   slow_1p08V_125C  +19.355   +0.366   +25.025       +0.679
+shift   typ_1p20V_25C    +22.516   +0.218   +25.757       +0.405
+shift   fast_1p32V_m40C  +24.239   +0.124   +26.162       +0.244
+======  ===============  ========  =======  ============  ===========  ========  =======
+
+The worst slack of release 7.0 (run 68) is given in the table below in ns
+for comparison. Against it, setup is larger at every corner in func and
+smaller at every corner in shift, output setup, output hold and removal are
+larger at every corner, and recovery is smaller at every corner of run 72.
 
 ======  ===============  ========  =======  ============  ===========  ========  =======
 Mode    Corner           Setup     Hold     Output setup  Output hold  Recovery  Removal
@@ -707,27 +732,10 @@ shift   typ_1p20V_25C    +22.843   +0.218   +25.234       +0.305
 shift   fast_1p32V_m40C  +24.382   +0.120   +25.857       +0.190
 ======  ===============  ========  =======  ============  ===========  ========  =======
 
-The worst slack of release 6.0 (run 62) is given in the table below in ns
-for comparison. Against it, setup and removal are smaller at every corner
-of run 68, and output hold is larger at every corner in func and smaller at
-every corner in shift.
-
-======  ===============  ========  =======  ============  ===========  ========  =======
-Mode    Corner           Setup     Hold     Output setup  Output hold  Recovery  Removal
-======  ===============  ========  =======  ============  ===========  ========  =======
-func    slow_1p08V_125C  +0.638    +0.348   +1.941        +0.653       +1.520    +0.772
-func    typ_1p20V_25C    +1.920    +0.175   +2.783        +0.382       +2.454    +0.441
-func    fast_1p32V_m40C  +2.642    +0.086   +3.258        +0.226       +2.957    +0.269
-shift   slow_1p08V_125C  +20.779   +0.385   +24.796       +0.580
-shift   typ_1p20V_25C    +23.240   +0.227   +25.616       +0.346
-shift   fast_1p32V_m40C  +24.568   +0.125   +26.081       +0.222
-======  ===============  ========  =======  ============  ===========  ========  =======
-
-In run 68 the sign-off timed 56,232 endpoints, of which 1,886 fall under
+In run 72 the sign-off timed 56,233 endpoints, of which 1,888 fall under
 the 20 exceptions of section 5.2, and its electrical check found no pin
 over its slew, capacitance or fanout limit at any corner in either mode.
-In run 62 it timed 56,227 endpoints, with the same number under the
-exceptions.
+In run 68 it timed 56,232 endpoints, 1,886 of them under the exceptions.
 
 
 6 Resets
@@ -788,26 +796,27 @@ reg_clk edge and the AXI readies are 1 from the next edge.
 ------------------
 
 The release must reach every reset flip-flop of its domain within one
-cycle. The release of each domain in runs 67 and 61 is given in the table
-below, from the reset release check (``make check-reset-release``) at the
-slow corner on extracted wires. Latest is the latest arrival of the release
-at a reset pin of the domain.
+cycle. The release of each domain on the layouts of runs 71 and 67 is
+given in the table below, from the reset release check (``make
+check-reset-release``, run 73 for release 8.0) at the slow corner on
+extracted wires. Latest is the latest arrival of the release at a reset pin
+of the domain.
 
 ============================  ========  ======  ===========  ===========
 Synchronizer                  Clock     Period  Latest (ns)  Latest (ns)
-                                                7.0          6.0
+                                                8.0          7.0
 ============================  ========  ======  ===========  ===========
-u_clk_rst.u_smp_reset_sync    smp_clk   8.0     4.172        3.855
-u_clk_rst.u_cal_reset_sync    cal_clk   10.0    6.222        6.850
-u_clk_rst.u_reg_reset_sync    reg_clk   20.0    5.878        5.876
+u_clk_rst.u_smp_reset_sync    smp_clk   8.0     3.431        4.172
+u_clk_rst.u_cal_reset_sync    cal_clk   10.0    6.070        6.222
+u_clk_rst.u_reg_reset_sync    reg_clk   20.0    7.921        5.878
 ============================  ========  ======  ===========  ===========
 
-Every release arrives within its period. The smp release is 0.32 ns later
-and the cal release 0.63 ns earlier than in release 6.0, and the reg
-release 2 ps later. The cal release still comes closest to its period. In
-run 67 the three synchronizers reach 35, 347 and 934 reset pins. The reset
+Every release arrives within its period. The smp release is 0.74 ns and
+the cal release 0.15 ns earlier than in release 7.0, and the reg release
+2.04 ns later. The cal release still comes closest to its period. In run
+73 the three synchronizers reach 35, 347 and 934 reset pins. The reset
 pins of the spare flip-flops are tied low and lie on no reset tree. As in
-release 6.0, the cal synchronizer and its test-mode gate are fixed at the
+release 7.0, the cal synchronizer and its test-mode gate are fixed at the
 centre of their reset pins, and the reset nets are buffered afresh by
 electrical repair. The sign-off recovery and removal slack is given in
 section 5.3.
@@ -875,12 +884,12 @@ and on the routed netlist from four start states each (all ones and three
 random). The netlist runs are zero-delay simulations, and timing is covered
 by section 5.3.
 
-The results of release 7.0 (run 68) are given in the table below. The
+The results of release 8.0 (run 72) are given in the table below. The
 last column counts the eleven bench runs, the bin175 and large_start runs
 included. The netlist figures are those of every start state.
 
 ===================  ============  ============  ==============  ===============  ==========
-Build, release 7.0   clock_stop    Start states  reapply_cycles  stop_run_cycles  Bench runs
+Build, release 8.0   clock_stop    Start states  reapply_cycles  stop_run_cycles  Bench runs
 ===================  ============  ============  ==============  ===============  ==========
 RTL                  BENCH PASS    one           21              43,134           11 of 11
 Synthesized netlist  BENCH PASS    four          21              43,134           11 of 11
@@ -888,16 +897,16 @@ Routed netlist       BENCH PASS    four          21              43,134         
 ===================  ============  ============  ==============  ===============  ==========
 
 stop_run_cycles is the length of the clock_stop run in sample cycles, and
-its limit is 50,000. In run 68 the run was 43,134 cycles long, the longest
+its limit is 50,000. In run 72 the run was 43,134 cycles long, the longest
 reapply was 21 cycles, and every run passed in every build and from every
-start state, the workload run included. Run 62 of release 6.0 gave the same
+start state, the workload run included. Run 68 of release 7.0 gave the same
 results in every build.
 
 The four-state runs of the routed netlist (``make four-state-netlist``)
-start from all unknowns with every reset at its minimum length. In run 69
+start from all unknowns with every reset at its minimum length. In run 73
 they passed the clock_stop, calibration and resets runs at seeds 1, 2 and 3,
-as in release 6.0 (run 63). The spare flip-flops are
-held in reset, so their outputs are known from the first step.
+as in release 7.0 (run 69). The spare flip-flops are held in reset, so their
+outputs are known from the first step.
 
 
 8 Scan
@@ -928,21 +937,21 @@ chains (0 to 9), the reg chain 10 and five smp chains (11 to 15), over the
 on the chains (section 10.1).
 
 The chains are stitched by location on each layout, so scan patterns must
-be made from the scan views of release 7.0 and not taken over from release
-6.0. The chain lengths of run 67, from its scan stitching stage, are given
-in the table below beside those of run 61. The scan shift check (``make
-scan-shift``) traced the 16 chains on the routed netlist in run 69, with all
+be made from the scan views of release 8.0 and not taken over from release
+7.0. The chain lengths of run 71, from its scan stitching stage, are given
+in the table below beside those of run 67. The scan shift check (``make
+scan-shift``) traced the 16 chains on the routed netlist in run 73, with all
 13,483 scan flip-flops, each chain on one functional clock root.
 
 =====  ======  ============  ============  ===========  ============
-Chain  Domain  Length (7.0)  Length (6.0)  Input        Output
+Chain  Domain  Length (8.0)  Length (7.0)  Input        Output
 =====  ======  ============  ============  ===========  ============
-0      cal     874           876           scan_in[0]   scan_out[0]
-1      cal     868           867           scan_in[1]   scan_out[1]
-2      cal     870           870           scan_in[2]   scan_out[2]
-3      cal     869           867           scan_in[3]   scan_out[3]
-4      cal     867           868           scan_in[4]   scan_out[4]
-5      cal     868           867           scan_in[5]   scan_out[5]
+0      cal     875           874           scan_in[0]   scan_out[0]
+1      cal     869           868           scan_in[1]   scan_out[1]
+2      cal     869           870           scan_in[2]   scan_out[2]
+3      cal     868           869           scan_in[3]   scan_out[3]
+4      cal     867           867           scan_in[4]   scan_out[4]
+5      cal     868           868           scan_in[5]   scan_out[5]
 6      cal     867           867           scan_in[6]   scan_out[6]
 7      cal     868           868           scan_in[7]   scan_out[7]
 8      cal     867           867           scan_in[8]   scan_out[8]
@@ -953,11 +962,11 @@ Chain  Domain  Length (7.0)  Length (6.0)  Input        Output
 13     smp     756           756           scan_in[13]  scan_out[13]
 14     smp     756           756           scan_in[14]  scan_out[14]
 15     smp     760           760           scan_in[15]  scan_out[15]
-Total          13,483        13,482
+Total          13,483        13,483
 =====  ======  ============  ============  ===========  ============
 
 The shift results in the table below come from the scan shift simulation
-of the routed netlist in run 69, with seed 1. Each case shifts twice the
+of the routed netlist in run 73, with seed 1. Each case shifts twice the
 longest chain.
 
 ===============  =======  ===================
@@ -1022,8 +1031,8 @@ arrival is nearest the mean clock arrival, so they hold for this netlist
 only. They are generated in a timer session that loads the three corners,
 and the same session times the written file against the project's SDC and
 finds every endpoint's and every input port's worst slack equal. Both
-stand-alone SDCs made from the layout of run 67 were found to time as the
-project's SDCs do, as were those of release 6.0 in run 63.
+stand-alone SDCs made in run 73 from the layout of run 71 were found to time
+as the project's SDCs do, as were those of release 7.0 in run 67.
 
 9.2 Read-back
 -------------
@@ -1050,33 +1059,33 @@ that stops reg_clk at its root mux, so that 1,010 registers lose their
 clock beside the tied spare pins, and a folder without views, and passes
 only if each is refused.
 
-The views of release 7.0 were read back in run 67. The read-back of the
+The views of release 8.0 were read back in run 73. The read-back of the
 abstract and the timing models passed, and clock to cor_valid grew from
-1.164 ns (fast) to 1.775 ns (typical) and 2.827 ns (slow), against
-1.088 ns, 1.643 ns and 2.602 ns for the views of release 6.0 (run 63). As
-in release 6.0, the models held 705 arcs, and 18 pins had none: the 11
+1.032 ns (fast) to 1.562 ns (typical) and 2.490 ns (slow), against
+1.164 ns, 1.775 ns and 2.827 ns for the views of release 7.0 (run 67). As
+in release 7.0, the models held 705 arcs, and 18 pins had none: the 11
 unread inputs, the four constant response outputs, scan_clk, scan_en and
 scan_mode. The timing read-backs noted the 267 clock pins of the spare
 flip-flops as held by tie cells. All six passed, with the worst slack given
-in the table below in ns beside that of the views of release 6.0.
+in the table below in ns beside that of the views of release 7.0.
 
 ======  ===============  ========  =======  ========  =======
 Mode    Corner           Setup     Hold     Setup     Hold
-                         7.0       7.0      6.0       6.0
+                         8.0       8.0      7.0       7.0
 ======  ===============  ========  =======  ========  =======
-func    slow_1p08V_125C  +0.381    +0.295   +0.445    +0.263
-func    typ_1p20V_25C    +1.687    +0.186   +1.960    +0.156
-func    fast_1p32V_m40C  +2.439    +0.113   +2.635    +0.096
-shift   slow_1p08V_125C  +20.352   +0.226   +20.959   +0.262
-shift   typ_1p20V_25C    +22.781   +0.107   +23.166   +0.131
-shift   fast_1p32V_m40C  +24.174   +0.051   +24.400   +0.072
+func    slow_1p08V_125C  +0.396    +0.312   +0.381    +0.295
+func    typ_1p20V_25C    +2.205    +0.185   +1.687    +0.186
+func    fast_1p32V_m40C  +2.766    +0.106   +2.439    +0.113
+shift   slow_1p08V_125C  +19.756   +0.295   +20.352   +0.226
+shift   typ_1p20V_25C    +22.432   +0.154   +22.781   +0.107
+shift   fast_1p32V_m40C  +23.973   +0.073   +24.174   +0.051
 ======  ===============  ========  =======  ========  =======
 
 On its own extraction the sign-off gave setup in func at slow and hold in
-func at fast a slack of +0.267 ns and +0.091 ns in run 68, against
-+0.638 ns and +0.086 ns in release 6.0. ``make handoff-readback-bad``,
+func at fast a slack of +0.747 ns and +0.085 ns in run 72, against
++0.267 ns and +0.091 ns in release 7.0. ``make handoff-readback-bad``,
 which is not part of ``make signoff``, refused each planted fault on the
-views of release 7.0 in the build of run 69.
+views of release 8.0 in the build of run 73.
 
 The check compares the block's place in the test top, and the LEF size with
 the die, in database units. A comparison as text in um failed on a
@@ -1091,7 +1100,7 @@ rounding of the top edge in run 28 (Taimen-HDC run records, runs 28 and
 10.1 Spare cells
 ----------------
 
-Release 7.0 carries 89 clusters of unused cells, so that a fault found
+Release 8.0 carries 89 clusters of unused cells, so that a fault found
 after tape-out can be mended by a change to the metal and via layers alone
 (Taimen-HDC specification, section 13.6). The clusters are fixed by the
 flow after the power grid and before placement, and they are not counted
@@ -1117,11 +1126,11 @@ Total                                           18          1,602
 ============================  ================  ==========  ========
 
 The 1,602 spare cells cover 24,706.7 um\ :sup:`2`, 1.40% of the
-1,769,929.1 um\ :sup:`2` of standard cells at the scan stage. With them the
-bands of the placed layout of run 67 are 73.0% (south), 9.9% (capture
-channels) and 75.0% (north) full, against 72.7%, 9.9% and 75.1% in run 61.
-Every spare cell of run 67 has the name, master, place and orientation
-that it has in release 6.0.
+1,770,264.7 um\ :sup:`2` of standard cells at the scan stage. With them the
+bands of the placed layout of run 71 are 72.7% (south), 9.7% (capture
+channels) and 75.1% (north) full, against 73.0%, 9.9% and 75.0% in run 67.
+Every spare cell of run 71 has the name, master, place and
+orientation that it has in release 7.0.
 
 Every spare cell is named ``spare_r<row>c<column>_<cell>``, with the cell
 names of the table above. The rows are numbered 0 to 5 from the south edge,
@@ -1155,16 +1164,16 @@ chains. The spare cells and their tie nets are marked do-not-touch, so that
 no repair splits a tie net or resizes a spare.
 
 The distance from every register to its nearest cluster on the layout of
-run 67, as Manhattan distance from the register's place to the mean place
+run 71 (``make handoff`` in run 73), as Manhattan distance from the register's place to the mean place
 of the cluster's cells, is given in the table below. ``make handoff`` fails
 when a register lies beyond its limit.
 
 ==========================  =====  ============================  ===========
 Registers                   Count  Furthest from a cluster (um)  Limit (um)
 ==========================  =====  ============================  ===========
-South band                  3,569  178.6                         190
+South band                  3,569  183.8                         190
 Capture channels            448    488.0                         500
-North band                  9,466  179.8                         190
+North band                  9,466  181.2                         190
 ==========================  =====  ============================  ===========
 
 No cluster stands in the capture channels, so a fix to the capture writer
@@ -1180,9 +1189,9 @@ and ``make spare-list`` writes it alone. The list of the release layout is
 also committed as ``doc/taimen_hdc_spares.csv``. It is a CSV file whose first
 two lines are comments starting with ``#``, followed by a header line and
 one line per spare cell, sorted by name. Its columns are given in the table
-below. The spare list of run 67 equals the committed list of release 6.0
-line for line, apart from the first comment line, which names the layout
-that the list was read from.
+below. The spare list of run 73 equals the committed list, read from the
+layout of run 63 of release 6.0, line for line, apart from the first comment
+line, which names the layout that the list was read from.
 
 ===========  ==================================================================
 Column       Content
@@ -1253,22 +1262,22 @@ built, so its faults are not tested by scan.
 ``make spare-trial`` makes such a change on a copy of the routed layout in
 ``build/spare_trial`` (``flow/spare_trial.tcl``). It wires one spare of
 each kind into nets of its domain without changing the function, and is
-not released. The trial given here was made on the layout of run 67 of
-release 7.0. The flip-flops that it connects are given in the table below.
+not released. The trial given here was made on the layout of run 71 of
+release 8.0. The flip-flops that it connects are given in the table below.
 The clock wire is the growth of the leaf net's half perimeter.
 
 ========================  =======  ======================================================
 Spare flip-flop           Pin      Net
 ========================  =======  ======================================================
-``spare_r1c10_flop_smp``  CLK      ``clknet_leaf_232__2338_``, 59.3 um
-``spare_r1c10_flop_smp``  RESET_B  ``net16084``
-``spare_r1c10_flop_smp``  D        ``u_evaluator.g_lane[5].u_lane.bank_pipe[2]``
-``spare_r2c08_flop_cal``  CLK      ``clknet_leaf_27__2335_``, 0.0 um
-``spare_r2c08_flop_cal``  RESET_B  ``net16809``
-``spare_r2c08_flop_cal``  D        ``u_cal_ctrl._140_``
-``spare_r3c08_flop_reg``  CLK      ``clknet_leaf_9__2333_``, 0.0 um
-``spare_r3c08_flop_reg``  RESET_B  ``net15806``
-``spare_r3c08_flop_reg``  D        ``u_regs._1007_``
+``spare_r1c11_flop_smp``  CLK      ``clknet_leaf_275__2338_``, 81.4 um
+``spare_r1c11_flop_smp``  RESET_B  ``net16559``
+``spare_r1c11_flop_smp``  D        ``net17280``
+``spare_r2c08_flop_cal``  CLK      ``clknet_leaf_26__2335_``, 0.0 um
+``spare_r2c08_flop_cal``  RESET_B  ``net17216``
+``spare_r2c08_flop_cal``  D        ``u_clk_rst.u_cal_reset_sync.meta``
+``spare_r3c00_flop_reg``  CLK      ``clknet_leaf_1__2333_``, 7.6 um
+``spare_r3c00_flop_reg``  RESET_B  ``net10125``
+``spare_r3c00_flop_reg``  D        ``u_regs._1214_``
 ========================  =======  ======================================================
 
 The other spares of the trial and its result are given in the table below.
@@ -1276,29 +1285,30 @@ The other spares of the trial and its result are given in the table below.
 ============================  ==================================================================
 Item                          Result
 ============================  ==================================================================
-Inputs on nets                nand_0, nor_0 and andor of r2c08 on cal nets, mux of r3c08 on
-                              reg nets, xor of r1c10 on nets of lane 5
-In series                     buf of r1c10 into lane 5's ``x2_pipe[4][6]``, inv_0 and inv_1
-                              of r2c08 into Goertzel engine 6's ``bin_buffer[2][6]``
+Inputs on nets                nand_0, nor_0 and andor of r2c08 on cal nets, mux of r3c00 on
+                              reg nets, xor of r1c11 on nets of lane 5
+In series                     buf of r1c11 into lane 5's ``term[2][11]``, inv_0 and inv_1
+                              of r2c08 into the CORDIC's net ``_1069_``
 Nets routed again             35
-Incremental global route      2.2 s
-Detailed route                3.2 s
+Incremental global route      2.4 s
+Detailed route                2.8 s
 Router violations             0 at the start, 0 after
 Antenna violations (nets)     0 at the start, 0 after
-Flow timing                   Within 5 ps before and after the change, in both modes at
+Flow timing                   Within 1 ps before and after the change, in both modes at
                               both corners
 Sign-off frozen check         Pass, 8 of 8 items, no cell added, removed, resized or moved
 Sign-off routing and antenna  Pass, 6 of 6 and 1 of 1 items
 ============================  ==================================================================
 
 The sign-off figures of the table come from the frozen, routing and antenna
-checks of the sign-off command on the trial layout of run 67 (``make
+checks of the sign-off command on the trial layout of run 71 (``make
 spare-trial-signoff``). The frozen check found no change to the base
 layers, the placement, the pins and their order, the outline, the ports or
 the clock tree, whose exception allows three changes for the spare
-flip-flops. It counts 36 nets routed again against the 35 nets whose pins
-the trial changed, and the other one is not identified. The run gives
-SIGNOFF PARTIAL with three checks passed, as it runs no other check.
+flip-flops. It counts 35 nets routed again, as many as the trial routed.
+On the trial layout of run 67 of release 7.0 it counted 36 against 35, and
+the other net was not identified. The run gives SIGNOFF PARTIAL with three
+checks passed, as it runs no other check.
 
 
 11 Open and unchecked items
@@ -1307,31 +1317,31 @@ SIGNOFF PARTIAL with three checks passed, as it runs no other check.
 A release is signed off when ``make signoff`` from a clean checkout of the
 release commit gives SIGNOFF PASS with every own check passing, and the
 sign-off command with its release bars gives SIGNOFF PASS. The runs of
-release 7.0 from a clean checkout of its release commit ``beffeec`` (runs
-69 and 70, Taimen-HDC run records) are given in the table below beside
-those of release 6.0 from its release commit ``9651f53``.
+release 8.0 from a clean checkout of its release candidate, commit
+``2b146e3`` (runs 73 and 74, Taimen-HDC run records), are given in the table
+below beside those of release 7.0 from its release commit ``beffeec``.
 
-===  =======================================  ===========  ===========  ===========
+===  =======================================  ===========  ===========  =============
 Run  Command                                  Time         Peak memory  Verdict
-===  =======================================  ===========  ===========  ===========
+===  =======================================  ===========  ===========  =============
+73   ``make signoff``, release 8.0            2,219 s      14.2 GB      SIGNOFF PASS
+74   Sign-off command, release run, 8.0       1,430 s      14.1 GB      FAIL, mutants
 69   ``make signoff``, release 7.0            2,760 s      14.0 GB      SIGNOFF PASS
 70   Sign-off command, release run, 7.0       1,893 s      14.1 GB      FAIL, mutants
-63   ``make signoff``, release 6.0            2,190 s      14.2 GB      SIGNOFF PASS
-64   Sign-off command, release run, 6.0       1,423 s      13.8 GB      FAIL, mutants
-===  =======================================  ===========  ===========  ===========
+===  =======================================  ===========  ===========  =============
 
-Run 69 gave SIGNOFF PASS with the goals and the record, and every own check
-passed. Release 7.0 is not signed off under the release bars, because run 70
+Run 73 gave SIGNOFF PASS with the goals and the record, and every own check
+passed. Release 8.0 is not signed off under the release bars, because run 74
 failed on the mutants bar at the ports alone, with the other 29 checks
-passing, as run 64 did for release 6.0. At the ports the main bench alone
+passing, as run 70 did for release 7.0. At the ports the main bench alone
 caught 25 of 30 mutants over all modules, against the bar of 26 (85%), and
 17 of 20 in control, which meets its bar of 70%.
 
 The figures of the checks that bear on the release bars are given in the
-table below, those of release 7.0 from run 68.
+table below, those of release 8.0 from run 72.
 
 ========  ===================================  ===================================
-Check     Release 7.0 (run 68)                 Release 6.0 (run 62)
+Check     Release 8.0 (run 72)                 Release 7.0 (run 68)
 ========  ===================================  ===================================
 bench     11 of 11 runs, samples_per_cycle 8,  11 of 11 runs, samples_per_cycle 8,
           iteration_cycles 9,880,              iteration_cycles 9,880,
@@ -1342,59 +1352,59 @@ gatesim   22 of 22, the eleven runs on the     22 of 22, the eleven runs on the
           synthesized and on the routed        synthesized and on the routed
           netlist, each from four start        netlist, each from four start
           states                               states
-coverage  98.19% of lines (1,301 of 1,325),    98.18% of lines, 97.25% of branches
-          97.26% of branches (569 of 585)
+coverage  98.20% of lines (1,306 of 1,330),    98.19% of lines (1,301 of 1,325),
+          97.27% of branches (570 of 586)      97.26% of branches (569 of 585)
 mutants   28 of 30 over all modules and 17 of  28 of 30 over all modules and 17 of
           20 in control with both tops, 25 of  20 in control with both tops, 25 of
           30 and 17 of 20 by the main bench    30 and 17 of 20 by the main bench
           alone. Proved equivalent 16 and      alone. Proved equivalent 16 and
           103. Survivors 5 and 22 over all     103. Survivors 5 and 22 over all
           modules, 96, 97 and 104 in control   modules, 96, 97 and 104 in control
-power     72.42 mW at the typical corner on    71.57 mW at the typical corner on
+power     71.57 mW at the typical corner on    72.42 mW at the typical corner on
           the workload run                     the workload run
-ir        VDD 0.140%, VSS 0.119%               VDD 0.128%, VSS 0.119%
+ir        VDD 0.148%, VSS 0.150%               VDD 0.140%, VSS 0.119%
           (section 3.3)
 layout    DRC 0, LVS pass, router violations   DRC 0, LVS pass, router violations
           0, antenna pass                      0, antenna pass
-cells     110,634 at synthesis (106,601        110,866 at synthesis (106,655
-          logic, 13,483 registers), 127,805    logic, 13,482 registers), 128,407
-          placed, 1,941,021.5 um\ :sup:`2`,    placed, 1,934,879.8 um\ :sup:`2`,
-          65.41% of the core                   65.29% of the core
-wiring    6,614,572 um (Metal1 111,164,        6,250,083 um (Metal1 113,035,
-          Metal2 1,518,194, Metal3             Metal2 1,515,607, Metal3
-          2,200,985, Metal4 1,564,592,         2,137,228, Metal4 1,520,775,
-          Metal5 1,219,638), 961,450 vias      Metal5 963,438), 956,303 vias
+cells     110,925 at synthesis (106,868        110,634 at synthesis (106,601
+          logic, 13,483 registers), 128,198    logic, 13,483 registers), 127,805
+          placed, 1,934,021.6 um\ :sup:`2`,    placed, 1,941,021.5 um\ :sup:`2`,
+          65.27% of the core                   65.41% of the core
+wiring    6,374,853 um (Metal1 112,979,        6,614,572 um (Metal1 111,164,
+          Metal2 1,497,095, Metal3             Metal2 1,518,194, Metal3
+          2,142,932, Metal4 1,510,031,         2,200,985, Metal4 1,564,592,
+          Metal5 1,111,816), 957,442 vias      Metal5 1,219,638), 961,450 vias
 goals     All seven, latency margin 2 cycles,  All seven, latency margin 2 cycles,
           die area 5,016,834 um\ :sup:`2`      die area 5,016,834 um\ :sup:`2`
           against the goal of                  against the goal of
           5,030,000 um\ :sup:`2`, power        5,030,000 um\ :sup:`2`, power
-          72.42 mW against the goal of 80 mW   71.57 mW against the goal of 80 mW
+          71.57 mW against the goal of 80 mW   72.42 mW against the goal of 80 mW
 ========  ===================================  ===================================
 
-In run 68, as in release 6.0, mutants 14, 18 and 23 were caught by the
+In run 72, as in release 7.0, mutants 14, 18 and 23 were caught by the
 internal top alone. Survivor 5 holds word_second at 1 in the load condition
 of first_im. It changes no output, because first_im is read only in the
 cycle after the edge that loads it. Survivor 22 is left without effect by
 the divider count bound that ``make check-solver-count`` proves, which run
-69 proved on release 7.0. The command's bounded proofs ended on both
+73 proved on release 8.0. The command's bounded proofs ended on both
 without a verdict, so both stayed in the draw as survivors.
 
 The items that are open or unchecked are given in the table below.
 
 ============================  ===================================  ============================================
-Item                          Release 7.0                          Note
+Item                          Release 8.0                          Note
 ============================  ===================================  ============================================
-Mutants at the release bar    Not met (run 70): the main bench     Not met at ``ORDER`` = 4 in releases 5.0
-                              caught 25 of 30 at the ports,        to 7.0. The main bench misses survivors 5
+Mutants at the release bar    Not met (run 74): the main bench     Not met at ``ORDER`` = 4 in releases 5.0
+                              caught 25 of 30 at the ports,        to 8.0. The main bench misses survivors 5
                               against the bar of 26                and 22, which change no output, and
                                                                    mutants 14, 18 and 23, which change no
                                                                    port. The sign-off pending list holds
                                                                    this as a fault of the proof bound (row
                                                                    taimen_hdc:mutants:all).
-Equivalence with the RTL      11,992 of 13,485 registers' next     The other 1,493 rest on 64 random runs of
+Equivalence with the RTL      11,993 of 13,485 registers' next     The other 1,492 rest on 64 random runs of
                               states proved by the sign-off in     20,000 cycles, which found no difference.
-                              run 68. ``make equivalence``         The routed netlist is proved equal to the
-                              proved the netlist in run 69         synthesized one at every register. The
+                              run 72. ``make equivalence``         The routed netlist is proved equal to the
+                              proved the netlist in run 73         synthesized one at every register. The
                                                                    spare flip-flops are listed without a
                                                                    partner and do not fail the check
                                                                    (Taimen-HDC design review, section 2).
@@ -1403,22 +1413,22 @@ Equivalence with the RTL      11,992 of 13,485 registers' next     The other 1,4
                                                                    scan_en at 0 and the registers not paired
                                                                    one to one.
 Spare trial at sign-off       Frozen 8 of 8, routing 6 of 6 and    The frozen check of section 10.3, on the
-                              antenna 1 of 1 items passed on the   trial layout. It counts 36 nets routed
-                              trial layout of run 67               again, one more than the trial changed,
-                                                                   and the other one is not identified.
-                                                                   The trial itself routed 35 nets with no
-                                                                   router or antenna violation.
+                              antenna 1 of 1 items passed on the   trial layout. It counts 35 nets routed
+                              trial layout of run 71               again, as many as the trial routed with
+                                                                   no router or antenna violation. On the
+                                                                   trial layout of release 7.0 it counted
+                                                                   one more, which was not identified.
 Extra DRC rules of the kit    Not run                              Left out (``[decks] extra_rules = false``),
                                                                    as the sign-off command does at a release
                                                                    of over 10,000 cells. The main, back-end
                                                                    and well rules passed (590 rules in
-                                                                   run 68, as in release 6.0).
+                                                                   run 72, as in release 7.0).
 DRC density rules             Not checked
 SRAMs in DRC and LVS          Black boxes                          The kit's SRAM layouts are not checked
                                                                    inside.
 IR drop along the straps      Not measured                         The block figure holds every pin shape at
                                                                    the supply (section 3.3).
-Phase tolerance               Measured in run 67, not at sign-off  The limits of section 4.3 come from the
+Phase tolerance               Measured in run 73, not at sign-off  The limits of section 4.3 come from the
                                                                    PDK's Liberty and the flow's extraction,
                                                                    and are not timed with sign-off's views.
 Parasitics at each corner     One nominal SPEF                     The kit's extraction rules hold one model
@@ -1428,9 +1438,9 @@ Stand-alone SDCs              For this netlist only                Port delays a
 Size                          ``ORDER`` = 4                        Kept from release 3.0, where it was the
                                                                    legal value whose synthesized size,
                                                                    119,484 cells, was nearest the planned
-                                                                   115,000. Release 7.0 has 110,634 cells at
+                                                                   115,000. Release 8.0 has 110,925 cells at
                                                                    synthesis by the sign-off's count (run
-                                                                   68), and release 6.0 had 110,866.
+                                                                   72), and release 7.0 had 110,634.
                                                                    ``ORDER`` = 6 is not legal, because its
                                                                    clock-stop run takes 65,030 sample cycles
                                                                    against 50,000 (Taimen-HDC design review,

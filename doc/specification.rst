@@ -943,10 +943,11 @@ worst cal_clk setup paths at +0.410 ns (Taimen-HDC run records, run 52).
 Since release 6.0 the tree stage first measures every store-to-staging path
 at the four scenes, puts a delay cell on the store's own input to the
 multiplexer wherever one is short of hold, and closes the nets from the
-multiplexer to D to later repairs. In run 67 that took 416 cells, and the
-worst update path into staging has +0.748 ns at sign-off (run 68). The reg
-tree of run 67 ends at 1.740 to 1.821 ns, before the cal tree's 2.046 to
-2.333 ns, which is why the store's branch needs more delay than the 55
+multiplexer to D to later repairs. In run 71 of release 8.0 that took 468
+cells, against 416 in run 67 of release 7.0, and the worst update path into
+staging has +1.008 ns at sign-off (run 72), against +0.748 ns (run 68). The
+reg tree of run 71 ends at 1.461 to 1.533 ns, before the cal tree's 1.740
+to 2.099 ns, which is why the store's branch needs more delay than the 55
 cells of release 6.0.
 
 The clock trees must meet an insertion delay of at most 2.7 ns and a skew of
@@ -956,23 +957,25 @@ included. The setup uncertainty is 3% of each period and the hold uncertainty
 edge and is planned on Metal5 with a wide rule, because its insertion delay is
 estimated at 2.3 to 2.8 ns against the 2.7 ns limit.
 
-On the routed layout of release 7.0 the trees measure at the slow corner
-as given in the table below (``make check-clock-tree``, run 67), beside
-those of release 6.0 (run 61). The spare flip-flops of section 13.6 are no
-sinks, since their clock pins are tied low. The sign-off slack check times
-the enable of every clock gate at every corner in both modes. On run 68 the
-worst enable setup is +3.334 ns (slow, the bank 1 gate of lane 1) and the
-worst enable hold +0.444 ns (fast, the bin gate of Goertzel engine 5).
+On the routed layout of release 8.0 (run 71) the trees measure at the slow
+corner as given in the table below (``make check-clock-tree`` in run 73,
+which rebuilt that layout), beside those of release 7.0 (run 67). The spare
+flip-flops of section 13.6 are no sinks, since their clock pins are tied
+low. The sign-off slack check times the enable of every clock gate at every
+corner in both modes. On run 72 the worst enable setup is +3.218 ns (slow,
+the bank 1 gate of lane 2) and the worst enable hold +0.439 ns (fast, the
+bin gate of Goertzel engine 3), against +3.334 ns (the bank 1 gate of lane
+1) and +0.444 ns (the bin gate of Goertzel engine 5) on run 68.
 
-========  ================  =========  ================  =========
+========  ================  =========  ================  ===========
 Clock     Insertion (ns)    Skew (ns)  Insertion (ns),   Skew (ns),
-                                       release 6.0       release 6.0
-========  ================  =========  ================  =========
-smp_clk   1.707             0.318      1.471             0.285
-cal_clk   2.333             0.287      2.166             0.308
-reg_clk   1.821             0.081      2.011             0.067
-scan_clk  2.572             0.324      2.611             0.376
-========  ================  =========  ================  =========
+                                       release 7.0       release 7.0
+========  ================  =========  ================  ===========
+smp_clk   1.541             0.329      1.707             0.318
+cal_clk   2.099             0.359      2.333             0.287
+reg_clk   1.533             0.073      1.821             0.081
+scan_clk  2.419             0.386      2.572             0.324
+========  ================  =========  ================  ===========
 
 9.2 Clock-domain crossings
 --------------------------
@@ -1358,12 +1361,14 @@ floorplan target. The die of release 5.0 is 2.4% smaller. Release 2.0, at
 um\ :sup:`2`).
 
 The spare cells of section 13.6 are added after the scan stage and are not
-counted in the starting utilization, which stays defined as above. With
-their 24,706.7 um\ :sup:`2` the layout starts at 62.43%. Placement repair,
-the clock trees, hold repair and the ECO raise the cell area, spares
-included, to 63.83% of the core when placed and 65.36% when routed, as
-measured by ``make check-utilization`` on the layout of run 67 (Taimen-HDC
-run records, run 67). Release 6.0 gave 63.82% and 65.24%.
+counted in the starting utilization, which stays defined as above. In
+release 8.0 the scan stage starts at 61.94%, and with the spare cells'
+24,706.7 um\ :sup:`2` the layout starts at 62.44%. Placement repair, the
+clock trees, hold repair and the ECO raise the cell area, spares included,
+to 63.82% of the core when placed and 65.22% when routed, as measured by
+``make check-utilization`` in run 73 on its rebuild of the layout of run 71
+(Taimen-HDC run records, runs 71 and 73). Release 7.0 started at 61.93% and
+62.43% and gave 63.83% and 65.36% (run 67).
 
 13.2 Bands
 ----------
@@ -1415,8 +1420,9 @@ North             Every other unit, unit clock gates           1,174,025.5
 ================  ===========================================  =====================
 
 In the placed layout of run 52 the bands are 71.9% (south),
-9.8% (capture) and 74.0% (north) full, and with the spare cells of section
-13.6 in run 65 73.0%, 9.9% and 75.0%. Placement repair
+9.8% (capture) and 74.0% (north) full. With the spare cells of section
+13.6 they are 72.7%, 9.7% and 75.1% in run 71 of release 8.0, against
+73.0%, 9.9% and 75.0% in run 65 of release 7.0. Placement repair
 adds more in the north band, whose Goertzel loops are sized and buffered for
 setup, than in the south. Two rows more for the north band were tried in run
 49 and gave a longer cal tree and less cal_clk setup, so the split above is
@@ -1618,7 +1624,7 @@ The layout carries clusters of unused cells, so that a fault found after
 tape-out can be mended by a change to the metal and via layers alone. The
 clusters are placed by the flow after the power grid and before placement
 (``flow/spares.tcl``), and they are never counted as logic. The synthesized
-netlist keeps its 110,866 cells.
+netlist keeps its 110,925 cells (release 8.0, run 72).
 
 The changes that such a fix most likely needs were derived from the units
 that hold the control logic, as given in the table below.
@@ -1677,24 +1683,26 @@ across them. The seven grid points of the top row that fall on the bins and
 terms macros or their halos are dropped. The lowest clusters stand at
 y = 79.38 um, above the input and output registers that lie within 50 um of
 the south pins, and the westmost start at x = 66.72 um, east of the strip
-kept for the clock roots and the west pins' buffers. In runs 61 and 67 the clusters
-in the rows next to the capture band moved 31.3 um away from it, and the two
-beside the terms macro 55 um and 81 um along their row.
+kept for the clock roots and the west pins' buffers. In runs 61, 67 and 71 the
+clusters in the rows next to the capture band moved 31.3 um away from it,
+and the two beside the terms macro 55 um and 81 um along their row.
 
 This gives 89 clusters, 1,602 cells and 24,706.7 um\ :sup:`2`, which is
 1.40% of the standard-cell area at the scan stage (section 13.1). The moves
 and the cells' own extent take the distances past the grid's figures. Those
-of the final layout of run 67 are measured by ``flow/spare_list.py`` from
-the placed cells and given in the table below. ``make handoff`` holds every register in
-either band to 190 um of a cluster and every register in the channels to
-500 um, and fails beyond.
+of the final layout of run 71 are measured by ``flow/spare_list.py`` from
+the placed cells (run 73) and given in the table below. On the layout of
+run 67 of release 7.0 they were 178.6 um in the south band, 488.0 um in the
+channels and 179.8 um in the north band. ``make handoff`` holds every
+register in either band to 190 um of a cluster and every register in the
+channels to 500 um, and fails beyond.
 
 ==========================  =====  ============================  =======
 Registers                   Count  Furthest from a cluster (um)  Limit
 ==========================  =====  ============================  =======
-South band                  3,569  178.6                         190
+South band                  3,569  183.8                         190
 Capture channels            448    488.0                         500
-North band                  9,466  179.8                         190
+North band                  9,466  181.2                         190
 ==========================  =====  ============================  =======
 
 The channel registers lie up to 488 um from a cluster, at the middle of the

@@ -133,6 +133,20 @@ The draw and its survivors (5, 14, 18, 22 and 23) are those of releases 5.0
 to 7.0, so the ``tool:`` row of ``signoff/pending`` still holds of the draw
 and stays, with its text naming run 74 (test plan, section 6.7).
 
+3.3 CI
+------
+
+``.ci/run`` ran from a fresh clone of ``254022b``, which adds only the text
+of the pending row to the release candidate, with an empty HOME, on 15
+cores. It passed in 1,306 s, at most 6.6 GB. The unit testbenches gave::
+
+  cal_pause: 96 passed, 0 failed
+  commit_race: 20 passed, 0 failed
+  measure_abort: 207 passed, 0 failed
+
+and every planted input of ``make ci`` was refused. CI took 1,705 s at
+release 7.0, and the cause of the difference was not looked into.
+
 4 Results
 =========
 
